@@ -49,11 +49,17 @@ SLICE_VIEW_SOURCE ?= 7_final
 
 TOOLS := yosys=$(shell yosys -V 2>/dev/null | tr -c "[:alnum:].+\n" _) openroad=$(shell openroad -version 2>/dev/null | tr -c "[:alnum:].+\n" _)
 
+# Constraints of the flow: the slice's functional file, and at the top a file
+# that sources its functional file with the test pins free and a setup margin
+FLOW_SDC_dcmp_slice := constraints/dcmp_slice.func.sdc
+FLOW_SDC_dcmp_top := constraints/dcmp_top.flow.sdc
+FLOW_SDC_SOURCES_dcmp_top := constraints/dcmp_top.func.sdc
+
 # Tool environment of a level
 environment = DESIGN=$(1) OUT=$(BUILD)/$(1) NUM_THREADS=$(NUM_THREADS) \
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	CELL_LIB_SLOW=$(CELL_LIB_slow) MACRO_LIB_SLOW="$(MACRO_LIB_$(1)_slow)" \
-	SDC=constraints/$(1).func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	SDC=$(FLOW_SDC_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_MACRO_LIBS=$(SRAM_LIB_slow) CLOCK_PERIOD_NS=8.51
 
 # Both corners, from the clock tree on
@@ -66,7 +72,7 @@ openroad_stage = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && start=$$(d
 		tail -n 20 $(BUILD)/$(1)/logs/$(2).log; echo "$(2) of $(1) failed"; exit 1; fi && \
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/reports/runtimes.txt
 
-OPENROAD_INPUTS = flow/load.tcl flow/$*/settings.tcl constraints/$*.func.sdc $(KIT_VIEWS) $(BLOCK_VIEWS_$*) \
+OPENROAD_INPUTS = flow/load.tcl flow/$*/settings.tcl $(FLOW_SDC_$*) $(FLOW_SDC_SOURCES_$*) $(KIT_VIEWS) $(BLOCK_VIEWS_$*) \
 	threads=$(NUM_THREADS) $(TOOLS)
 CORNER_INPUTS = $(CELL_LIB_fast) $(MACRO_LIB_$*_fast)
 
@@ -135,7 +141,7 @@ $(BUILD)/%/stamps/7_final_gds: FORCE
 		$(CELL_GDS) $(MACRO_GDS_$*) $(TOOLS) klayout=$$(klayout -v | tr -c "[:alnum:].+\n" _)
 
 $(BUILD)/%/stamps/views: FORCE
-	@flow/stamp.sh $@ flow/write_views.tcl constraints/$*.func.sdc $(KIT_VIEWS) \
+	@flow/stamp.sh $@ flow/write_views.tcl flow/scale_spef.py constraints/$*.func.sdc $(KIT_VIEWS) \
 		$(CELL_LIB_typ) $(CELL_LIB_fast) $(SRAM_LIB_typ) $(SRAM_LIB_fast) $(PLATFORM_DIR)/rcx_patterns.rules \
 		source=$(SLICE_VIEW_SOURCE) $(TOOLS)
 

@@ -27,11 +27,16 @@ foreach net [[ord::get_db_block] getNets] {
         break
     }
 }
+# The kit's extraction rules are nominal only, and sign-off times the slow
+# corner with 1.12 times their capacitance and the fast corner with 0.88
+# times, so each corner's view is written from its own scaled parasitics.
 if {$routed} {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $views/$design.spef
-    read_spef $views/$design.spef
+    set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    exec python3 flow/scale_spef.py $views/$design.spef $views/${design}_$corner.spef $factor
+    read_spef $views/${design}_$corner.spef
 } else {
     estimate_parasitics -placement
 }

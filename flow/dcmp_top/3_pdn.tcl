@@ -39,13 +39,16 @@ set strap_pitch [expr {[lindex $edges 2] - [lindex $edges 0]}]
 
 # Core grid: cell rails, TopMetal1 straps over the whole die in the gaps
 # between the slices' pairs, and TopMetal2 straps across everything
-# The offset places the centre of a pair's first strap.
-set offset [expr {($slice_x + [lindex $edges 0] + $strap_pitch / 2 + $strap_width / 2 - [$core xMin]) % $strap_pitch}]
+# The top's pairs (top_strap_width and top_strap_spacing in the settings) are
+# centred in the gaps, and the offset places the centre of a pair's first strap.
+set top_width [expr {round($top_strap_width * $dbu)}]
+set top_spacing [expr {round($top_strap_spacing * $dbu)}]
+set gap_centre [expr {[lindex $edges 0] + ($strap_pitch + 2 * $strap_width + $pair_spacing) / 2}]
+set offset [expr {($slice_x + $gap_centre - (2 * $top_width + $top_spacing) / 2 + $top_width / 2 - [$core xMin]) % $strap_pitch}]
 define_pdn_grid -name top -voltage_domains CORE -starts_with $first_type
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width [expr {$strap_width / double($dbu)}] \
-    -spacing [expr {$pair_spacing / double($dbu)}] -pitch [expr {$strap_pitch / double($dbu)}] \
-    -offset [expr {$offset / double($dbu)}] -extend_to_boundary
+add_pdn_stripe -grid top -layer TopMetal1 -width $top_strap_width -spacing $top_strap_spacing \
+    -pitch [expr {$strap_pitch / double($dbu)}] -offset [expr {$offset / double($dbu)}] -extend_to_boundary
 
 # North supply bus: two TopMetal2 rails along the north edge, VDD outside,
 # landing on every TopMetal1 strap
@@ -78,7 +81,7 @@ set tap_count [expr {[dict get $supply_taps VDD] + [dict get $supply_taps VSS]}]
 set die_width [expr {[$die dx] / double($dbu)}]
 set gap_low [expr {[$core yMax] - round(($bus_width + $bus_spacing / 2) * $dbu)}]
 set gaps {}
-set gap_phase [expr {[$core xMin] + $offset - $strap_width / 2 + ($strap_pitch + 2 * $strap_width + $pair_spacing) / 2}]
+set gap_phase [expr {[$core xMin] + $offset - $top_width / 2 + ($strap_pitch + 2 * $top_width + $top_spacing) / 2}]
 for {set tap 0} {$tap < $tap_count} {incr tap} {
     set spread [expr {$die_width * ($tap + 0.5) / $tap_count * $dbu}]
     set center [expr {$gap_phase + $strap_pitch * round(($spread - $gap_phase) / $strap_pitch)}]

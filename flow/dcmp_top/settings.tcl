@@ -23,6 +23,16 @@ set pin_edges {
 }
 set supply_taps {VDD 5 VSS 5}
 
+# The top's own TopMetal1 straps, a VDD and VSS pair in each gap between the
+# slices' pairs
+# They carry the current of the southern slices from the north bus. At the
+# slices' 4 um the top's share of the static drop read 1.253% at the BIST
+# power of the grid analysis on runs 6 and 7, against its 1.0%. Straps of
+# 10 um cut the resistance of that path by 2.5 times and leave 19.8 um to the
+# slices' straps on each side.
+set top_strap_width 10.0
+set top_strap_spacing 4.0
+
 # North supply bus on the supply pin layer: two rails, VDD outside
 set bus_width 10.0
 set bus_spacing 5.0
@@ -40,6 +50,8 @@ set scan_chains {
 }
 
 # Test enables that the functional constraints hold by case analysis
+# The clock tree stage buffers and repairs them once on placement estimates,
+# and the flow's file frees them from then on (constraints/dcmp_top.flow.sdc).
 set held_test_ports {test_mode test_scan_en test_mbist_en}
 
 # Clock tree
