@@ -57,7 +57,13 @@ puts "eco: $clock_splits clock buffers added on nets over the fanout limit"
 # Count what is left to repair
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
+# The held test pins' trees count too, with their case analysis lifted as in
+# the route stage's repair.
+foreach name $held_test_ports {
+    unset_case_analysis [get_ports $name]
+}
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+read_constraints
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" \
     $setup_slack $hold_slack $electrical]
 
@@ -75,7 +81,11 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $clock_splits > 0}
     # Repair on the extracted wires
     # Nets that the repair changes fall back to estimates from their placement.
     global_route -start_incremental
+    foreach name $held_test_ports {
+        unset_case_analysis [get_ports $name]
+    }
     repair_design -slew_margin 20 -cap_margin 20
+    read_constraints
     repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin 0.05
     repair_timing -hold -hold_margin 0.05
 

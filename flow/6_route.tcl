@@ -60,7 +60,16 @@ report_stage 6_1_global_route
 # Placement estimates miss the detours of long nets, so small gates were left
 # driving wires of 100 to 300 fF across the partition. The margins keep the
 # repaired nets inside the limits once they are extracted.
+# The test pins that the constraints hold by case analysis have no slew while
+# held, so their case analysis is lifted for this repair: in run 9 their routed
+# trees at the top failed sign-off's slew limit at 136 pins and its capacitance
+# limit at 46, after only the tree stage had repaired them, on placement
+# estimates.
+foreach name $held_test_ports {
+    unset_case_analysis [get_ports $name]
+}
 repair_design -slew_margin 20 -cap_margin 20
+read_constraints
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_design.rpt {*}$route_flags

@@ -50,8 +50,6 @@ set scan_chains {
 }
 
 # Test enables that the functional constraints hold by case analysis
-# The clock tree stage buffers and repairs them once on placement estimates,
-# and the flow's file frees them from then on (constraints/dcmp_top.flow.sdc).
 set held_test_ports {test_mode test_scan_en test_mbist_en}
 
 # Clock tree
