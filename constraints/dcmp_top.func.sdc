@@ -13,8 +13,6 @@ set_clock_uncertainty -hold 0.050 [get_clocks {clk_core clk_link clk_reg}]
 set_case_analysis 0 [get_ports test_mode]
 # Shift is off, so every scan flop takes its functional input
 set_case_analysis 0 [get_ports test_scan_en]
-# Memory BIST is off, so the slices' macros take their functional ports
-set_case_analysis 0 [get_ports test_mbist_en]
 
 # Port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -84,6 +82,10 @@ set_output_delay {*}$reg -max 16.0 $answers
 set_output_delay {*}$reg -min 0.0 $answers
 
 # Test pins, south edge, at half the period of their chain's clock
+# test_mbist_en is free in this mode: BIST stays off while it is low, and it
+# enters through the two-flop synchronizer u_mbist_sync, which the crossing
+# check judges as the synchronizer of an asynchronous pin. Its budget is that
+# of the other test pins.
 # Chains 0 and 1 run in the top's link domain, 2 in its core domain, 3 in its
 # register domain, and 4 to 15 in the slices.
 set link_scan_in [get_ports {test_scan_in[0] test_scan_in[1]}]

@@ -52,9 +52,16 @@ to = ["u_link_reset.stage*", "u_core_reset.stage*", "u_reg_reset.stage*"]
 modes = ["func", "bist"]
 reason = "reset_sync of each domain, two flops released on its own clock"
 
+# Memory BIST request from its pin
+# The functional mode leaves test_mbist_en free, and bist holds it high, so
+# the entry names the functional mode alone.
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_mbist_en"]
+modes = ["func"]
+reason = "asynchronous test pin, bit_sync of two flops on clk_core"
+
 # Two-flop synchronizers between the three clocks
-# test_mbist_en is left out because func and bist hold it by case analysis, so
-# no searched mode sees u_mbist_sync, and an entry for it would match nothing.
 [[crossing]]
 scheme = "synchroniser"
 from = [

@@ -50,7 +50,7 @@ set scan_chains {
 }
 
 # Test enables that the functional constraints hold by case analysis
-set held_test_ports {test_mode test_scan_en test_mbist_en}
+set held_test_ports {test_mode test_scan_en}
 
 # Clock tree
 # The slices stay on the tree, which reads their latency from their timing views.
