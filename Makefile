@@ -79,7 +79,7 @@ CORNER_INPUTS = $(CELL_LIB_fast) $(MACRO_LIB_$*_fast)
 .PHONY: all slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-eco \
 	slice-final slice-gds slice-views top-synth top-floorplan top-pdn top-global-place top-place top-cts \
 	top-route top-eco top-final top-gds images ci-place ci ci-function ci-early ci-reset-x signoff signoff-slice signoff-top \
-	project-checks scan-shift netlist-bist flat-timing partition-report grid-analysis check-floorplan clean FORCE
+	project-checks scan-shift netlist-bist flat-timing partition-report grid-analysis check-floorplan top-views handoff clean FORCE
 
 all: slice-gds slice-views top-gds images
 
@@ -313,6 +313,49 @@ project-checks: top-gds
 
 signoff: signoff-slice signoff-top project-checks
 	@grep -H . $(SIGNOFF_STATUS)/*; ! grep -qv "^0$$" $(SIGNOFF_STATUS)/*
+
+# Abstract and timing views of the top for chip integration, one session a corner
+# The view's constraints are the functional file without its port drivers,
+# because write_timing_model would add a driver's delay to every arc.
+TOP_VIEWS := $(BUILD)/dcmp_top/views
+$(TOP_VIEWS)/dcmp_top.lef: $(BUILD)/dcmp_top/7_final.odb flow/write_views.tcl constraints/dcmp_top.func.sdc
+	@mkdir -p $(TOP_VIEWS)
+	@sed '/set_driving_cell/d' constraints/dcmp_top.func.sdc > $(TOP_VIEWS)/dcmp_top.view.sdc
+	@$(foreach corner,slow typ fast,\
+		$(call environment,dcmp_top) SDC=$(TOP_VIEWS)/dcmp_top.view.sdc CHECKPOINT=$< CORNER=$(corner) \
+		CORNER_LIBS="$(CELL_LIB_$(corner)) $(SRAM_LIB_$(corner)) $(SLICE_VIEWS)/dcmp_slice_$(corner).lib" \
+		openroad -exit -no_splash -threads $(NUM_THREADS) flow/write_views.tcl \
+			> $(BUILD)/dcmp_top/logs/views_$(corner).log 2>&1 && ) true
+	@ls $(TOP_VIEWS)
+
+top-views: $(TOP_VIEWS)/dcmp_top.lef
+
+# Hand-off folder: GDS, abstracts, timing views and constraints of both levels,
+# with the netlists, parasitics per corner and timing reports per mode and
+# corner that the last sign-off run wrote, and the grid analysis
+HANDOFF := $(BUILD)/handoff
+handoff: slice-gds slice-views top-gds top-views
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@for level in dcmp_slice dcmp_top; do \
+		mkdir -p $(HANDOFF)/$$level/timing && \
+		cp $(BUILD)/$$level/7_final.gds $(HANDOFF)/$$level/$$level.gds && \
+		cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.bist.sdc $(HANDOFF)/$$level/ && \
+		if [ -d $(BUILD)/signoff/$$level/timing ]; then \
+			cp $(BUILD)/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v && \
+			cp $(BUILD)/signoff/$$level/layout/final.pg.v $(HANDOFF)/$$level/$$level.pg.v && \
+			for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
+				cp $$spef $(HANDOFF)/$$level/$${level}_$$(basename $$spef); \
+			done && \
+			for report in $(BUILD)/signoff/$$level/timing/*/*/*.rpt; do \
+				corner=$$(basename $$(dirname $$report)); mode=$$(basename $$(dirname $$(dirname $$report))); \
+				mkdir -p $(HANDOFF)/$$level/timing/$$mode/$$corner && cp $$report $(HANDOFF)/$$level/timing/$$mode/$$corner/; \
+			done; \
+		else echo "handoff: no sign-off timing reports of $$level (run make signoff first)"; exit 1; fi || exit 1; \
+	done
+	@if [ -f $(BUILD)/grid/report.txt ]; then cp $(BUILD)/grid/report.txt $(HANDOFF)/grid_analysis.txt; \
+		else echo "handoff: no grid analysis (run make grid-analysis first)"; exit 1; fi
+	@find $(HANDOFF) -type f | sort
 
 clean:
 	rm -rf $(BUILD)/dcmp_slice $(BUILD)/dcmp_top

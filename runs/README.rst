@@ -98,3 +98,25 @@ is the placed standard-cell and macro area over the partition's core area.
      - 0
      - 31,816 cells
      - ``top_route.rst``
+   * - 8
+     - 9faca6e
+     - ``dcmp_slice``
+     - GDS, ECO and sign-off (frozen outline)
+     - +0.128
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 56.2%, 41,985 cells
+     - ``slice_freeze_outline.rst``
+   * - 9
+     - 9faca6e
+     - ``dcmp_top``
+     - GDS, ECO and sign-off without DRC and LVS
+     - -0.028
+     - -0.03
+     - +0.046
+     - 0
+     - 0
+     - 58.6%, 86,339 cells with fill
+     - ``top_freeze_outline.rst``
