@@ -1,5 +1,6 @@
 # Top timing for the implementation flow: the functional constraints with a
-# setup margin and a tighter slew limit. Sign-off reads the mode files alone.
+# setup margin and tighter electrical limits. Sign-off reads the mode files
+# alone.
 source constraints/dcmp_top.func.sdc
 
 # Setup margin
@@ -9,11 +10,15 @@ source constraints/dcmp_top.func.sdc
 set_clock_uncertainty -setup 0.356 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.340 [get_clocks clk_link]
 
-# Slew limit
-# In run 11 the FIFO's read select reached the deaggregator's entry registers
-# through an sg13g2_inv_1 and an sg13g2_buf_1 that each drove 0.2 to 0.3 pF at
-# 1.5 to 1.9 ns of slew. The path read +0.07 ns on global routes and -0.86 ns
-# once extracted with sign-off's slow capacitance, and no repair saw it. The
-# flow holds every net to 0.8 ns, a third of the cells' limit, so that long
-# nets get drivers whose delay does not swing with the extraction.
+# Slew and capacitance limits
+# Nets that run past the slices detour around their outlines, so their
+# placement estimate was 0.29 pF where the extracted slow corner read 0.66 pF
+# (run 11, the deaggregator's bus to the slices), and a weak driver's delay
+# then swings by up to 1 ns. In run 11 the FIFO's read select reached the
+# deaggregator's entries through an sg13g2_inv_1 and an sg13g2_buf_1 on 0.2 to
+# 0.3 pF at 1.5 to 1.9 ns of slew: +0.07 ns on global routes, -0.86 ns
+# extracted. The flow holds every net to 0.8 ns and 0.15 pF, so that long nets
+# get strong drivers, and a net that a later repair splits on placement
+# estimates still stays inside the cells' limits once routed.
 set_max_transition 0.8 [current_design]
+set_max_capacitance 0.15 [current_design]
