@@ -61,24 +61,39 @@ You build everything from a clean checkout with the installed tools, with
    * - Target
      - Result
    * - ``all``
-     - Slice placed with its views, top placed, and a picture of each
-   * - ``slice-synth``, ``slice-floorplan``, ``slice-pdn``,
-       ``slice-global-place``, ``slice-place``
+     - Both levels to GDS with the slice's views, and the pictures
+   * - ``slice-synth`` to ``slice-gds``, by stage (``-floorplan``, ``-pdn``,
+       ``-global-place``, ``-place``, ``-cts``, ``-route``, ``-eco``,
+       ``-final``, ``-gds``)
      - The slice up to that stage
    * - ``slice-views``
-     - Abstract LEF and slow, typical and fast Liberty of the placed slice
-   * - ``top-synth``, ``top-floorplan``, ``top-pdn``, ``top-global-place``,
-       ``top-place``
-     - The top up to that stage (the later ones build the slice's views first)
+     - Abstract LEF and slow, typical and fast Liberty of the routed slice
+   * - ``top-synth`` to ``top-gds``, by stage as for the slice
+     - The top up to that stage (from the floorplan on, the slice's views
+       first)
+   * - ``top-views``
+     - Abstract LEF and slow, typical and fast Liberty of the routed top
    * - ``images``
-     - ``build/LEVEL/reports/4_place.png`` of both levels
+     - Pictures of both levels after placement and after routing, in
+       ``build/LEVEL/reports/``
+   * - ``signoff``
+     - Every level from the checkout to GDS, ``signoff run`` on the slice and
+       then the top, and the project's own checks; fails if any of them fails
+   * - ``project-checks``
+     - ``scan-shift``, ``netlist-bist``, ``flat-timing``,
+       ``partition-report``, ``grid-analysis`` and ``ci-reset-x`` on the final
+       databases
+   * - ``handoff``
+     - ``build/handoff/``: GDS, abstracts, Liberty per corner, netlists,
+       parasitics per corner and constraints of both levels, sign-off's timing
+       reports per mode and corner, and the grid analysis (after ``signoff``)
    * - ``check-floorplan``
      - Floorplan and scan targets on the latest database of each level
    * - ``ci``
-     - What continuous integration runs: ``ci-function``, ``ci-place`` and
-       ``ci-early``
+     - What continuous integration runs: ``ci-function``, ``ci-reset-x``,
+       ``ci-place`` and ``ci-early``
    * - ``ci-function``
-     - Sign-off lock, design, bench and mutants of both levels
+     - Sign-off lock, design, bench, mutants and coverage of both levels
    * - ``ci-place``
      - The slice through global placement, with its constraint, macro,
        supply and floorplan checks
@@ -98,45 +113,50 @@ Views
 
 Timing views are written one corner to a session, because with several corners
 loaded the fast view gets the slow clock-to-output. They are written without a
-driving cell on the inputs, so the chip's drivers and loads apply. The corners
-are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The SRAM's
-fast Liberty is characterized at -55 C and stands in at the fast corner.
+driving cell on the inputs, so the chip's drivers and loads apply, and from the
+routed level's extraction with its capacitance scaled as sign-off takes each
+corner (1.12 at slow, 0.88 at fast). The corners are ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The SRAM's fast Liberty is
+characterized at -55 C and stands in at the fast corner. ``make handoff``
+collects every view below in ``build/handoff/LEVEL/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 44 26
+   :widths: 22 12 66
 
    * - View
      - Level
-     - File
-     - State
-   * - LEF abstract
-     - slice
-     - ``build/dcmp_slice/views/dcmp_slice.lef``
-     - Built from the placed slice
-   * - Liberty, per corner
-     - slice
-     - ``build/dcmp_slice/views/dcmp_slice_slow.lib``, ``_typ.lib``,
-       ``_fast.lib``
-     - Built from the placed slice, ideal clocks
+     - Source
    * - GDS
      - both
      - ``build/LEVEL/7_final.gds``, which the sign-off configurations read
-     - Not built yet
-   * - LEF abstract and Liberty
-     - top
-     -
-     - Not built yet
-   * - Final netlist and SPEF per corner
+   * - LEF abstract
      - both
-     - ``build/signoff/LEVEL/layout/final.v`` and
-       ``build/signoff/LEVEL/parasitics/CORNER.spef``, written by the sign-off
+     - ``build/LEVEL/views/LEVEL.lef``
+   * - Liberty, per corner
+     - both
+     - ``build/LEVEL/views/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - Final netlist, with and without supply pins
+     - both
+     - ``build/signoff/LEVEL/layout/final.v`` and ``final.pg.v``, written by
+       the sign-off run
+   * - SPEF, per corner
+     - both
+     - ``build/signoff/LEVEL/parasitics/CORNER.spef``, written by the sign-off
        run
-     - Not built yet
    * - SDC, per mode
      - both
      - ``constraints/LEVEL.MODE.sdc`` for ``func``, ``shift`` and ``bist``
-     - In the repository
+   * - Timing reports, per mode and corner
+     - both
+     - ``build/signoff/LEVEL/timing/MODE/CORNER/*.rpt``
+   * - Grid analysis
+     - both
+     - ``build/grid/report.txt`` (``make grid-analysis``)
+
+The top's Liberty leaves out the paths inside the slices, whose own views it
+reads. A sign-off run empties its folder first, so run ``make handoff`` before
+you run it again.
 
 The slice's abstract obstructs Metal1 to Metal5 over its whole outline and
 TopMetal1 only along its own supply straps, so a parent can run TopMetal1 in the

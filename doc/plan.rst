@@ -295,7 +295,8 @@ gives what each reset does at the ports.
      - Held pins
      - Clocks
    * - ``func``
-     - ``test_mode`` = 0, ``test_scan_en`` = 0, ``test_mbist_en`` = 0
+     - ``test_mode`` = 0, ``test_scan_en`` = 0 (``test_mbist_en`` free at the
+       top, into its synchronizer)
      - All three at their functional periods
    * - ``shift``
      - ``test_mode`` = 1, ``test_scan_en`` = 1, all three resets = 1
@@ -336,6 +337,15 @@ and ``bist``.
      - shift clock, 40 ns
      - 20 ns (50%)
      - 40 - 20 - 1.2 = 18.8 ns
+
+The flow times the top with ``constraints/dcmp_top.flow.sdc``, which reads
+the functional file and adds 0.1 ns of setup uncertainty to ``clk_core`` and
+``clk_link``, a slew limit of 0.8 ns and a capacitance limit of 0.15 pF. Nets
+that run past the slices detour around their outlines, so the placement
+estimate can read less than half of the routed capacitance, and a weak driver's
+delay then swings by up to 1 ns between the estimate and the extraction. The
+tighter limits give such nets strong drivers. The slice's flow reads its
+functional file as it is.
 
 The east budget is split at the slice boundary. Of the 3.95 ns on the east
 outputs, the slice keeps 2.95 ns from its output register to its pins, and
@@ -657,9 +667,9 @@ the slices keep Metal5 for signals outside the macros.
      - The top's cells
    * - Top
      - TopMetal1
-     - 55 pairs of 4.0 um straps at the same 75.6 um pitch over the full die
-       height, centred in the gaps between the slices' pairs (25.8 um clear
-       of them)
+     - 55 pairs of 10.0 um straps, 4.0 um apart, at the same 75.6 um pitch
+       over the full die height, centred in the gaps between the slices'
+       pairs (19.8 um clear of them)
      - Rails, bus and TopMetal2 straps
    * - Top
      - TopMetal2
@@ -680,9 +690,13 @@ the slices keep Metal5 for signals outside the macros.
 The top joins the slices through a grid on the slice instances that adds only
 the vias from their TopMetal1 pins to its TopMetal2 straps. ``check_power_grid``
 finds every strap, macro and tap connected for VDD and VSS at both levels, after
-the grid stage and again after placement. The static drop, the current density
-and the power of the sizing workloads have not been computed yet, and the strap
-widths above are not yet sized against the 2% and 70% rules.
+the grid stage and again after placement.
+
+The top's TopMetal1 straps carry the southern slices' current from the north
+bus, so they set most of the top's share of the drop. At the slices' 4 um width
+the grid analysis on runs 6 and 7 read 1.253% for the top at the BIST power,
+against its 1.0% share. At 10 um they read 0.920% (run 11), and the figures of
+the final run are in the README.
 
 Sizing estimates
 ~~~~~~~~~~~~~~~~

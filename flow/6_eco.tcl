@@ -79,16 +79,15 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $clock_splits > 0}
     global_route -congestion_report_file $reports/6_eco_congestion.rpt {*}$route_flags
 
     # Repair on the extracted wires
-    # The placement estimate comes first, so that each net that the repair
-    # changes is estimated from its placement. Without it, such nets fell back
-    # to wire load models with no wire, and in run 11 the repair left
-    # sg13g2_buf_1 driving 0.5 to 0.65 pF on the top's bus to the slices. (The
-    # estimate from the global routes stopped the repair with RSZ-0074 on the
-    # routed database.) The extracted parasitics are then read again for the
+    # Nets that the repair changes fall back to wire load models with no wire,
+    # unless a placement estimate comes first (eco_placement_estimates in the
+    # level's settings). The extracted parasitics are then read again for the
     # other nets.
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $out/6_route_$corner.spef
+    if {[info exists eco_placement_estimates] && $eco_placement_estimates} {
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $out/6_route_$corner.spef
+        }
     }
     global_route -start_incremental
     foreach name $held_test_ports {

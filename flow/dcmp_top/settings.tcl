@@ -67,5 +67,15 @@ set macro_clock_lead 0.0
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set allow_route_overflow 1
 
+# ECO
+# The nets that the ECO's repair changes are estimated from their placement.
+# On wire load models with no wire, in run 11 the repair left sg13g2_buf_1
+# driving 0.5 to 0.65 pF on the deaggregator's bus to the slices. (The
+# estimate from global routes stopped the repair with RSZ-0074 on the routed
+# database.) The slice's ECO keeps wire load models: with placement estimates
+# its routed clock slew at one register rose to 155 ps at typical (run 12),
+# over the 150 ps limit.
+set eco_placement_estimates 1
+
 # Hardened blocks, whose pins get antenna diodes at routing
 set hardened_blocks {dcmp_slice}
