@@ -68,28 +68,31 @@ puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and capacitance violatio
     $setup_slack $hold_slack $electrical]
 
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $clock_splits > 0} {
-    # Global routes for the whole block, with the route stage's layers
-    # The router's incremental mode needs them in this session. The database's
-    # wires are kept.
     set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     set route_flags [expr {$allow_route_overflow ? {-allow_congestion} : {}}]
-    global_route -congestion_report_file $reports/6_eco_congestion.rpt {*}$route_flags
 
     # Repair on the extracted wires
-    # Nets that the repair changes fall back to wire load models with no wire,
-    # unless a placement estimate comes first (eco_placement_estimates in the
-    # level's settings). The extracted parasitics are then read again for the
-    # other nets.
-    if {[info exists eco_placement_estimates] && $eco_placement_estimates} {
+    # With eco_placement_estimates in the level's settings, the nets that the
+    # repair changes are estimated from their placement, and the extracted
+    # parasitics are read again for the other nets. The block is then routed
+    # globally afresh after the repair, because the router's incremental mode
+    # stopped the repair with GRT-0703 on such estimates (run 13). Otherwise
+    # the changed nets fall back to wire load models with no wire, inside the
+    # router's incremental mode, which needs global routes for the whole
+    # block in this session.
+    set placement_estimates [expr {[info exists eco_placement_estimates] && $eco_placement_estimates}]
+    if {$placement_estimates} {
         estimate_parasitics -placement
         foreach corner {slow fast} {
             read_spef -corner $corner $out/6_route_$corner.spef
         }
+    } else {
+        global_route -congestion_report_file $reports/6_eco_congestion.rpt {*}$route_flags
+        global_route -start_incremental
     }
-    global_route -start_incremental
     foreach name $held_test_ports {
         unset_case_analysis [get_ports $name]
     }
@@ -117,7 +120,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $clock_splits > 0}
     # Unroute every signal net
     # The detailed router cannot read back some of its own jogs at macro and
     # block pins from the database (DRT-1010, non-orthogonal wire), so every
-    # signal net is routed again on the session's global routes.
+    # signal net is routed again.
     set unrouted 0
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -127,7 +130,11 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $clock_splits > 0}
     }
     puts "eco: [expr {[llength [$block getInsts]] - [llength $locked]}] cells added or changed, $unrouted nets to route again"
     global_connect
-    global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt {*}$route_flags
+    if {$placement_estimates} {
+        global_route -congestion_report_file $reports/6_eco_congestion.rpt {*}$route_flags
+    } else {
+        global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt {*}$route_flags
+    }
 
     # Route the touched nets, and repair antennas again where they break the ratio
     set_thread_count $::env(NUM_THREADS)
