@@ -49,6 +49,10 @@ Slice cases (``tests/cases/slice/NAME/``)
      - As at the top, with the time in core cycles after reset release.
    * - ``expect.hex``
      - As at the top.
+   * - ``timing.hex``
+     - 32 bits for each record of ``expect.hex``: the core cycle, counted
+       from reset release, in which the bench takes that beat. Only runs
+       without a core reset or BIST have this file.
 
 .. list-table:: Event codes
    :header-rows: 1
@@ -113,6 +117,11 @@ on with the next segment that matches. Every beat of a required segment must
 arrive. A beat that matches nothing fails the run, and so does a required beat
 that is still missing when the outputs have drained.
 
+At the slice, a case with ``timing.hex`` also fixes the cycle of every beat.
+A beat that matches its record but leaves in another cycle fails the run, so a
+pipeline stage, a wait of the unpacker or a cycle lost in the input queue shows
+even where the order of the beats stays the same.
+
 Both benches also check the ports against the reset values of the
 specification. While the core reset is asserted, the slice bench requires
 ``out_valid``, ``in_ready``, both release pulses, ``ctl_suppressed`` and
@@ -147,6 +156,23 @@ fixed, so the files come out the same each time. The generator prints one line
 for each case with its frames, the required, optional and absent segments of
 each slice and its length, and it stops with a message when one of its own
 checks fails.
+
+Slice cycle model
+~~~~~~~~~~~~~~~~~
+
+``model/slice_timing.py`` steps the slice one core cycle at a time and gives
+``timing.hex``. It keeps the bench's side (idle cycles, credits and the rule
+that a header waits until its whole segment has credits), the input queue
+(head register, input stage and store, with the bypass of an idle queue), the
+unpacker (its three states, the two 128-bit slots of the bit buffer, the bit
+pointer and the rule that it decodes only with 80 bits ahead or the last beat
+loaded), and the output register with its four skid entries and five credits.
+It takes the length of every codeword pair from the payload bits of
+``in.hex``, and which segments are sent from the expected list. A pair that
+is decoded in cycle n is pushed into the output in cycle n + 3, so that a
+segment entering an idle slice leaves its first beat 6 cycles after its
+header, as the plan gives. The model has no reset or BIST, so the cases with
+either have no ``timing.hex``.
 
 Self-check
 ~~~~~~~~~~

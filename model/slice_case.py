@@ -6,6 +6,7 @@ from dataclasses import dataclass
 from case_files import event_word, segment_beats, write_hex
 from dcmp_model import (HEADER_CREDITS, MASK16, WORD_CREDITS, Probe, SliceModel, follows, header_beat,
                         line_step, payload_beats)
+from slice_timing import SliceTiming
 
 FAST_LATENCY = 2
 SLOW_LATENCY = 7
@@ -208,6 +209,7 @@ class SliceCase:
         self._check_quiet()
         self._expect()
         self._self_check()
+        self._time_beats()
         end = max(span.last for span in self.slow) + 100
         for cycle, _, _, _ in self.events:
             end = max(end, cycle + 50)
@@ -333,6 +335,16 @@ class SliceCase:
                 else:
                     assert kind != "required", f"{self.name} ({label}): required segment {index} not sent"
 
+    # Output cycle of every listed beat, where no reset or BIST makes it uncertain
+    def _time_beats(self):
+        self.beat_cycles = None
+        if self.resets or self.bist_runs:
+            return
+        assert "optional" not in self.classes
+        sent = [kind == "required" for kind in self.classes]
+        self.beat_cycles = SliceTiming(self.records(), self.events, sent).run()
+        assert len(self.beat_cycles) == len(self.expect), f"{self.name}: the cycle model sends another beat count"
+
     def records(self):
         result = []
         for segment in self.segments:
@@ -351,10 +363,13 @@ class SliceCase:
         write_hex(f"{folder}/in.hex", self.records(), 36)
         write_hex(f"{folder}/events.hex", self.words(), 32)
         write_hex(f"{folder}/expect.hex", self.expect, 16)
+        if self.beat_cycles is not None:
+            write_hex(f"{folder}/timing.hex", self.beat_cycles, 8)
 
     def summary(self):
         counts = {kind: self.classes.count(kind) for kind in ("required", "optional", "absent")}
         cycles = max(span.last for span in self.slow)
+        timed = "untimed" if self.beat_cycles is None else f"last beat in cycle {self.beat_cycles[-1]}"
         return (f"slice/{self.name}: {len(self.segments)} segments, required/optional/absent "
                 f"{counts['required']}/{counts['optional']}/{counts['absent']}, "
-                f"{len(self.records())} beats, about {cycles} core cycles")
+                f"{len(self.records())} beats, about {cycles} core cycles, {timed}")

@@ -100,9 +100,11 @@ module dcmp_slice_tb;
     logic [143:0] input_records [0:INPUT_RECORDS];
     logic [127:0] event_records [0:EVENT_RECORDS];
     logic [63:0] expected [0:EXPECT_RECORDS];
+    logic [31:0] beat_cycles [0:EXPECT_RECORDS];
     int input_count = 0;
     int event_count = 0;
     int expected_count = 0;
+    int timed_count = 0;
 
     // Run state
     int errors = 0;
@@ -191,6 +193,9 @@ module dcmp_slice_tb;
                 return;
             end
             if (expected[next_expected][44:0] == seen) begin
+                if (timed_count > 0 && cycle != int'(beat_cycles[next_expected]))
+                    report_error($sformatf("beat %s (record %0d) left in cycle %0d, the case gives cycle %0d", seen_text,
+                                           next_expected, cycle, beat_cycles[next_expected]));
                 next_expected++;
                 beats_checked++;
                 return;
@@ -566,6 +571,16 @@ module dcmp_slice_tb;
         event_count = case_count("events.hex", EVENT_RECORDS, 144'(event_records[0]));
         expected_count = case_count("expect.hex", EXPECT_RECORDS, 144'(expected[0]));
         $display("case: %0d input beats, %0d events, %0d listed beats", input_count, event_count, expected_count);
+
+        // Read the output cycles where the case gives them
+        if (file_exists({folder, "timing.hex"})) begin
+            $readmemh({folder, "timing.hex"}, beat_cycles);
+            timed_count = case_count("timing.hex", EXPECT_RECORDS, 144'(beat_cycles[0]));
+            if (timed_count != expected_count)
+                report_error($sformatf("timing.hex holds %0d records for %0d listed beats", timed_count, expected_count));
+            else
+                $display("case: every listed beat is checked in its cycle");
+        end
         watchdog_cycles = 4 * (input_count + idle_total() + expected_count) + 20000;
         if (event_count > 0)
             watchdog_cycles += int'(event_records[event_count][127:96]);
