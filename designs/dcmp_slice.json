@@ -20,6 +20,7 @@
       "+test=macro_gaps",
       "+test=multiword",
       "+test=stall",
+      "+test=stall +test_mode=1",
       "+test=validity",
       "+test=reset",
       "+test=bist"

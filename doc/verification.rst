@@ -388,6 +388,11 @@ link cycle 10, and traffic starts at link cycle 300.
      - ``out_ready`` toggling in fixed and random patterns, then low for 400
        cycles with the queue full
      - Everything required
+   * - ``stall`` with ``+test_mode=1``
+     - The ``stall`` case with ``test_mode`` high, so that every clock gate
+       of the slice is open and each gated register must hold through its
+       own enable, as in the scan capture cycle
+     - As for ``stall``, in the same cycles
    * - ``validity``
      - Lost segments in predicted and key firings, forced breaks, a key
        segment at depth 0 inside a predicted firing

@@ -552,10 +552,16 @@ module dcmp_slice_tb;
     // Run
     initial begin
         string folder;
+        int gates_open;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "";
+
+        // Open every clock gate when asked, as the scan capture cycle does
+        if ($value$plusargs("test_mode=%d", gates_open))
+            test_mode = gates_open != 0;
+
         folder = {"tests/cases/slice/", test_name, "/"};
-        $display("slice bench: test %s, core period %0.3f ns", test_name, period_ns);
+        $display("slice bench: test %s, test_mode %b, core period %0.3f ns", test_name, test_mode, period_ns);
 
         // Read the case
         if (test_name == "" || !file_exists({folder, "in.hex"}) || !file_exists({folder, "events.hex"}) ||
