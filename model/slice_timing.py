@@ -62,7 +62,7 @@ class Queue:
 class SliceTiming:
     def __init__(self, records, events, sent):
         self.records = records
-        self.events = sorted((cycle, order, code) + (fields,) for cycle, order, code, fields in events)
+        self.events = sorted(events, key=lambda event: (event[0], event[1]))
         self.segments = []
         index = 0
         while index < len(records):
