@@ -429,3 +429,182 @@ register cycle after the release. From the release on, ``bf_valid``,
 ``PDK_ROOT``, writes to ``build/reset_x`` and ends with a line that counts the
 passed and failed checks. When the simulation cannot be built or does not
 finish, it counts one failed check.
+
+Surviving mutants
+-----------------
+
+The mutant check of ``signoff`` (default seed) leaves the mutants below alive
+at both levels. Each one was examined. Where a run can catch a mutant, the
+benches have that run, for example the cycle check of ``timing.hex`` and the
+slice run with ``test_mode`` high. The ones that remain either change no output
+on any input that the top can apply, or need a run far longer than the bench
+budget allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Place
+     - Change
+     - Why no run catches it
+   * - Slice
+     - ``line_predictor.sv:170``
+     - ``hold_pending`` has no reset
+     - No output changes while each core reset spans a rising edge of
+       ``clk_core``
+   * - Slice
+     - ``mbist_collar.sv:42``
+     - ``request`` has no reset
+     - No output changes while ``mbist_en`` is low during a core reset, as the
+       top keeps it
+   * - Slice
+     - ``rice_unpacker.sv:125``
+     - ``take_first`` without ``state == DECODE``
+     - No output changes on any input
+   * - Top
+     - ``frame_crc.sv:150``
+     - ``payload_last`` has no reset
+     - No output changes while each link reset spans a rising edge of
+       ``clk_link``
+   * - Top
+     - ``link_fifo.sv:326``
+     - ``read_select`` has no reset
+     - No output changes while each core reset spans a rising edge of
+       ``clk_core``
+   * - Top
+     - ``residual_unmap.sv:60`` in slice 1
+     - ``residual_valid`` ignores ``flush``
+     - No output changes while ``mbist_en`` stays high for two cycles or more
+   * - Top
+     - ``line_predictor.sv:120`` in slice 3
+     - A flush sets ``recent_valid`` to 2'b01
+     - Changes only predictions that no firing defines
+   * - Top
+     - ``gated_register.sv:25``, holding register of macro 1 in slice 3
+     - Bit 21 inverts on every edge that the gate passes without its enable
+     - Shows only with ``test_mode`` high, where the top has no function
+   * - Top
+     - ``event_counter.sv:33``, ``FIFO_OVERFLOW``
+     - The counter saturates at 0xFFFB
+     - Needs 65,535 FIFO overflows
+   * - Top
+     - ``slice_input.sv:98`` in slice 3
+     - ``word_from_stage`` stuck at 0
+     - Moves beats in time only, and the top bench has no cycle model
+
+Resets without a clock edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain's reset leaves its ``reset_sync`` on the second rising edge after
+the pin rises, so inside the design every reset stays low over at least one
+rising edge of its clock. A register without its reset therefore still takes
+its reset value at that edge, provided its own next-state logic gives that
+value while the domain is in reset. The three registers above all do so, and
+until that edge nothing that they drive is used.
+
+* ``hold_pending`` loads ``(arrive || hold_pending) && read_now && !flush``.
+  In reset ``read_now`` is low, because ``read_request`` needs ``head_valid``
+  or the unpacker's ``DECODE`` state. Before the edge it reaches only
+  ``mem_enable`` and ``write_enable``, which the reset holds low.
+* ``read_select`` loads its reset value in reset, because ``core_settled`` is
+  cleared and ``core_request`` selects the clearing branch. Before the edge the
+  deaggregator takes no entry, since both pointers are zero.
+* ``payload_last`` loads 0 in reset, because ``checked_locked`` is cleared.
+  Before the edge the link FIFO ignores it, since ``link_running`` is low.
+
+The first and the third were checked with SymbiYosys by k-induction, on a
+miter of the unit and its mutant in which the asynchronous resets act at the
+clock edge (``async2sync``), which models a reset that spans an edge. For
+``line_predictor`` every output is equal in every cycle, given that
+``read_request`` and ``residual_valid`` are low in reset, and that condition
+was proved on ``dcmp_slice`` by k-induction as well. For ``frame_crc`` every
+output is equal in every cycle, except ``payload_last`` while the reset is
+low. An equivalence check of the whole slice against the ``hold_pending``
+mutant (ABC signal correspondence, with the SRAMs cut out and their pins
+compared) also passes. ``read_select`` rests on the reasoning above, because
+the FIFO has two clocks.
+
+BIST request over a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without its reset, ``request`` follows ``mbist_en`` during a core reset. If
+``mbist_en`` is high as the reset ends, the macros move to their BIST ports
+one cycle early, and an access broadcast in the second cycle after the reset
+takes effect. In the top, ``mbist_en`` comes from ``mbist_ctrl``, which the
+same core reset clears, so it is low whenever a slice is in reset, and the
+controller's first access comes four cycles after it raises ``mbist_en``. The
+slice equivalence check passes with ``mbist_en`` held low during reset, and
+finds the early access within four cycles without that condition.
+
+First cycle of a segment
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unpacker sets ``first_cycle`` only when it loads a segment, which also
+sets ``DECODE``, and a flush or reset clears both. Otherwise it leaves
+``DECODE`` only after decoding a pair, and the first pair is decoded only with
+a beat at the head, which clears ``first_cycle`` in the same cycle. ``first_cycle`` therefore implies ``DECODE``, and the mutated
+``take_first`` equals the original in every reachable state. The property
+``!first_cycle || state == DECODE`` was proved on ``rice_unpacker`` by
+k-induction.
+
+Flush of one cycle
+~~~~~~~~~~~~~~~~~~
+
+Without ``!flush``, a pair that the unpacker decoded in the cycle before the
+flush rises still sets ``residual_valid``. Every user of ``residual_valid``
+in the predictor also checks ``flush``, except the first-pair registers, which
+are loaded again before their next use, because every segment starts at a
+depth that is a multiple of 4. The mutant can therefore change an output only
+when the flush lasts a single cycle, which needs ``mbist_en`` high for a
+single cycle. ``mbist_ctrl`` holds it high for at least seven cycles (setup
+and settle). A k-induction proof of the unmap stage, the predictor and the
+output stage against the mutant passes under these conditions: the flush
+stays high for a second cycle, a pair never follows a flush cycle, and the
+second pair of a word follows its first pair with no flush between them.
+
+Recent writes after BIST
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``recent_valid`` set to 2'b01 by the flush, the last word written before
+BIST stays a valid recent write until two more words are written. Only a
+prediction can read it, and only a non-key segment uses its prediction. A
+non-key segment is sent only on a valid line, and BIST clears every line, so
+the channel first needs a key firing that ends at the line depth. With a line
+of 8 samples or more that firing writes two words, which replace both recent
+entries. With a line of 4 samples it writes one word, and the next predicted
+segment of that channel reads that word, which the newer recent entry holds.
+The stale entry can only be read when ``LINE_DEPTH`` is raised in the middle
+of a firing and a non-key frame continues past the old depth. Those words hold
+what BIST left, not samples of the previous firing, so such a segment has no
+result to check.
+
+Open clock gates
+~~~~~~~~~~~~~~~~
+
+The inverted bit of the holding register appears only on an edge that the
+clock gate passes while the register's enable is low, which happens only with
+``test_mode`` high. The top has no function to check in that mode: the link
+FIFO entries and the register file's map and line depth load on every edge
+that their gates pass, because they have no enable on their data. The slice,
+whose gated registers all keep their enable on the data, is checked with its
+gates open by its own run with ``+test_mode=1``.
+
+Long counter
+~~~~~~~~~~~~
+
+The saturation value is reached only after 65,535 counts. The link FIFO
+overflows at most once a frame, a frame takes at least three link words, and
+the core side keeps up with the link unless it is slowed down, so the run would
+need about 1.6 ms of link traffic at the least. That is about twice the
+simulated time of all eleven top runs together, and every run is repeated
+many times at gate level and for the mutants.
+
+Word from the input stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stuck ``word_from_stage`` sends a word through the store instead of
+straight to the head register, which costs one cycle and changes no data. The
+top bench checks the order of each slice's beats but not their cycles, because
+the cycle in which a frame reaches a slice depends on the link FIFO's crossing,
+for which no model gives exact cycles. The same mutation inside the slice fails
+the slice's ``macro_gaps`` run on ``timing.hex``.
