@@ -529,7 +529,7 @@ BIST request over a core reset
 
 Without its reset, ``request`` follows ``mbist_en`` during a core reset. If
 ``mbist_en`` is high as the reset ends, the macros move to their BIST ports
-one cycle early, and an access broadcast in the second cycle after the reset
+one cycle early, and an access broadcast in the third cycle after the reset
 takes effect. In the top, ``mbist_en`` comes from ``mbist_ctrl``, which the
 same core reset clears, so it is low whenever a slice is in reset, and the
 controller's first access comes four cycles after it raises ``mbist_en``. The
