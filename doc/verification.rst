@@ -436,9 +436,10 @@ Surviving mutants
 The mutant check of ``signoff`` (default seed) leaves the mutants below alive
 at both levels. Each one was examined. Where a run can catch a mutant, the
 benches have that run, for example the cycle check of ``timing.hex`` and the
-slice run with ``test_mode`` high. The ones that remain either change no output
-on any input that the top can apply, or need a run far longer than the bench
-budget allows.
+slice run with ``test_mode`` high. The rest change no output on any input
+that the top applies in its functional mode, change only results that no
+firing defines, or need a run longer than the bench budget or a cycle model of
+the whole top.
 
 .. list-table::
    :header-rows: 1
