@@ -10,7 +10,7 @@ the fixed plan gave the five cases in the second table.
 Each row gives the failing case, its severity, the fix as built in this project
 and the run or check that covers it. A bench run is named as the top's or the
 slice's run of that name. Every bench run named here exists and passes on the
-RTL, 9 of 9 runs in the slice's testbench and 11 of 11 in the top's, under the
+RTL, 10 of 10 runs in the slice's testbench and 11 of 11 in the top's, under the
 sign-off bench check. A check marked (not yet run) exists but has not been run
 on this design. Results on a routed database name the run in ``runs/``.
 

@@ -523,7 +523,9 @@ output is equal in every cycle, except ``payload_last`` while the reset is
 low. An equivalence check of the whole slice against the ``hold_pending``
 mutant (ABC signal correspondence, with the SRAMs cut out and their pins
 compared) also passes. ``read_select`` rests on the reasoning above, because
-the FIFO has two clocks.
+the FIFO has two clocks. These proofs and the equivalence checks below were
+run once in scratch folders; they are not kept in the repository and are not
+part of ``make ci`` or ``make signoff``.
 
 BIST request over a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
