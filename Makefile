@@ -295,16 +295,18 @@ grid-analysis:
 # Every level from a clean checkout to GDS, then sign-off of each level and the
 # project's own checks. The slice is signed off while the top is built (make -j2).
 # Every step runs, and the target fails at the end if any of them did.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
+SIGNOFF_FLAGS ?=
 
 signoff-slice: slice-gds slice-views
 	@mkdir -p $(SIGNOFF_STATUS)
-	@signoff run signoff/dcmp_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dcmp_slice; \
+	@signoff run signoff/dcmp_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dcmp_slice; \
 		echo $$? > $(SIGNOFF_STATUS)/dcmp_slice
 
 signoff-top: top-gds signoff-slice
 	@mkdir -p $(SIGNOFF_STATUS)
-	@signoff run signoff/dcmp_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dcmp_top; \
+	@signoff run signoff/dcmp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dcmp_top; \
 		echo $$? > $(SIGNOFF_STATUS)/dcmp_top
 
 project-checks: top-gds
