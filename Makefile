@@ -133,6 +133,9 @@ $(BUILD)/%/stamps/6_route: FORCE
 $(BUILD)/%/stamps/6_eco: FORCE
 	@flow/stamp.sh $@ flow/6_eco.tcl flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 
+$(BUILD)/%/stamps/6_fix: FORCE
+	@flow/stamp.sh $@ flow/6_clock_fix.tcl $(wildcard flow/$*/6_clock_fix.tcl) flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
+
 $(BUILD)/%/stamps/7_final: FORCE
 	@flow/stamp.sh $@ flow/7_final.tcl $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -183,7 +186,13 @@ $(BUILD)/%/6_eco.odb: $(BUILD)/%/6_route.odb $(BUILD)/%/stamps/6_eco
 	@$(call openroad_stage,$*,6_eco,flow/6_eco.tcl,$(call corner_environment,$*))
 	@grep -h "^eco:" $(BUILD)/$*/logs/6_eco.log
 
-$(BUILD)/%/7_final.odb: $(BUILD)/%/6_eco.odb $(BUILD)/%/stamps/7_final
+# Clock pins over the level's slew limit get a buffer each, and the block is
+# routed again; a level without a limit passes through
+$(BUILD)/%/6_fix.odb: $(BUILD)/%/6_eco.odb $(BUILD)/%/stamps/6_fix
+	@$(call openroad_stage,$*,6_fix,flow/6_clock_fix.tcl,$(call corner_environment,$*))
+	@grep -h "^clock fix:" $(BUILD)/$*/logs/6_fix.log
+
+$(BUILD)/%/7_final.odb: $(BUILD)/%/6_fix.odb $(BUILD)/%/stamps/7_final
 	@$(call openroad_stage,$*,7_final,flow/7_final.tcl,$(call corner_environment,$*))
 
 # GDS: the final DEF, written beside the database, with the cells' and macros' own layouts
@@ -201,13 +210,13 @@ $(BUILD)/%/7_final.gds: $(BUILD)/%/7_final.odb $(BUILD)/%/stamps/7_final_gds
 # that a view written again with the same content redoes nothing.
 $(BUILD)/dcmp_top/2_floorplan.odb $(BUILD)/dcmp_top/3_pdn.odb $(BUILD)/dcmp_top/4_1_global_place.odb \
 $(BUILD)/dcmp_top/4_place.odb $(BUILD)/dcmp_top/5_cts.odb $(BUILD)/dcmp_top/6_route.odb \
-$(BUILD)/dcmp_top/6_eco.odb $(BUILD)/dcmp_top/7_final.odb: | $(SLICE_LEF) $(SLICE_VIEWS)/dcmp_slice_slow.lib $(SLICE_VIEWS)/dcmp_slice_fast.lib
+$(BUILD)/dcmp_top/6_eco.odb $(BUILD)/dcmp_top/6_fix.odb $(BUILD)/dcmp_top/7_final.odb: | $(SLICE_LEF) $(SLICE_VIEWS)/dcmp_slice_slow.lib $(SLICE_VIEWS)/dcmp_slice_fast.lib
 $(BUILD)/dcmp_top/7_final.gds: $(BUILD)/dcmp_slice/7_final.gds
 
 # The stamps that hash the slice's views wait for them under make -j
 $(BUILD)/dcmp_top/stamps/2_floorplan $(BUILD)/dcmp_top/stamps/3_pdn $(BUILD)/dcmp_top/stamps/4_1_global_place \
 $(BUILD)/dcmp_top/stamps/4_place $(BUILD)/dcmp_top/stamps/5_cts $(BUILD)/dcmp_top/stamps/6_route \
-$(BUILD)/dcmp_top/stamps/6_eco $(BUILD)/dcmp_top/stamps/7_final: $(SLICE_LEF)
+$(BUILD)/dcmp_top/stamps/6_eco $(BUILD)/dcmp_top/stamps/6_fix $(BUILD)/dcmp_top/stamps/7_final: $(SLICE_LEF)
 $(BUILD)/dcmp_top/stamps/7_final_gds: $(BUILD)/dcmp_slice/7_final.gds
 
 # Abstract and timing views of the slice, one session a corner
