@@ -214,10 +214,12 @@ $(BUILD)/dcmp_top/6_eco.odb $(BUILD)/dcmp_top/6_fix.odb $(BUILD)/dcmp_top/7_fina
 $(BUILD)/dcmp_top/7_final.gds: $(BUILD)/dcmp_slice/7_final.gds
 
 # The stamps that hash the slice's views wait for them under make -j
+# The waits are order-only: a view written again is newer but may hold the same
+# content, and only a change of content may redo the top's stages.
 $(BUILD)/dcmp_top/stamps/2_floorplan $(BUILD)/dcmp_top/stamps/3_pdn $(BUILD)/dcmp_top/stamps/4_1_global_place \
 $(BUILD)/dcmp_top/stamps/4_place $(BUILD)/dcmp_top/stamps/5_cts $(BUILD)/dcmp_top/stamps/6_route \
-$(BUILD)/dcmp_top/stamps/6_eco $(BUILD)/dcmp_top/stamps/6_fix $(BUILD)/dcmp_top/stamps/7_final: $(SLICE_LEF)
-$(BUILD)/dcmp_top/stamps/7_final_gds: $(BUILD)/dcmp_slice/7_final.gds
+$(BUILD)/dcmp_top/stamps/6_eco $(BUILD)/dcmp_top/stamps/6_fix $(BUILD)/dcmp_top/stamps/7_final: | $(SLICE_LEF)
+$(BUILD)/dcmp_top/stamps/7_final_gds: | $(BUILD)/dcmp_slice/7_final.gds
 
 # Abstract and timing views of the slice, one session a corner
 $(SLICE_LEF): $(BUILD)/dcmp_slice/$(SLICE_VIEW_SOURCE).odb $(BUILD)/dcmp_slice/stamps/views
