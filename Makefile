@@ -210,7 +210,7 @@ $(BUILD)/%/7_final.gds: $(BUILD)/%/7_final.odb $(BUILD)/%/stamps/7_final_gds
 # that a view written again with the same content redoes nothing.
 $(BUILD)/dcmp_top/2_floorplan.odb $(BUILD)/dcmp_top/3_pdn.odb $(BUILD)/dcmp_top/4_1_global_place.odb \
 $(BUILD)/dcmp_top/4_place.odb $(BUILD)/dcmp_top/5_cts.odb $(BUILD)/dcmp_top/6_route.odb \
-$(BUILD)/dcmp_top/6_eco.odb $(BUILD)/dcmp_top/6_fix.odb $(BUILD)/dcmp_top/7_final.odb: | $(SLICE_LEF) $(SLICE_VIEWS)/dcmp_slice_slow.lib $(SLICE_VIEWS)/dcmp_slice_fast.lib
+$(BUILD)/dcmp_top/6_eco.odb $(BUILD)/dcmp_top/6_fix.odb $(BUILD)/dcmp_top/7_final.odb: | $(SLICE_LEF)
 $(BUILD)/dcmp_top/7_final.gds: $(BUILD)/dcmp_slice/7_final.gds
 
 # The stamps that hash the slice's views wait for them under make -j
