@@ -55,7 +55,7 @@ foreach entry $pins {
         puts [format "clock fix: %s at %.3f ns left, hold slack %.3f ns at fast" $name $slew $hold]
         continue
     }
-    set iterm [$block findITerm $name]
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
     lassign [$iterm getAvgXY] found x y
     insert_buffer -buffer_cell $clock_fix_buffer -load_pins [get_pins $name] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \

@@ -120,3 +120,58 @@ is the placed standard-cell and macro area over the partition's core area.
      - 0
      - 58.6%, 86,339 cells with fill
      - ``top_freeze_outline.rst``
+   * - 10
+     - 5db0c93
+     - ``dcmp_slice``
+     - GDS and sign-off (``SIGNOFF PASS``)
+     - +0.202
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 56.2%, 41,991 cells
+     - ``top_bus_buffers.rst``
+   * - 11
+     - 59eefdc
+     - ``dcmp_top``
+     - GDS and sign-off (slack and electrical fail)
+     - -0.713
+     - -3.98
+     - +0.062
+     - 0
+     - 0
+     - 32,966 cells
+     - ``top_bus_buffers.rst``
+   * - 12
+     - 290dc40
+     - ``dcmp_slice``
+     - GDS, sign-off stopped (clock slew fails)
+     -
+     -
+     -
+     - 0
+     -
+     - 41,987 cells
+     - ``top_bus_buffers.rst``
+   * - 13
+     - 290dc40
+     - ``dcmp_top``
+     - ECO stopped (``GRT-0703``)
+     - -0.104 (flow, extracted)
+     - -0.20
+     - -0.048 (flow)
+     - 0
+     -
+     - 34,466 cells
+     - ``top_bus_buffers.rst``
+   * - 14
+     - 68df227
+     - ``dcmp_top``
+     - GDS, sign-off of slack, electrical and clocks (clock slew fails)
+     - +0.092
+     - 0
+     - +0.027
+     - 0
+     -
+     - 34,473 cells
+     - ``final_run.rst``
