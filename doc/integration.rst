@@ -12,39 +12,14 @@ supply taps are on the north edge.
 State of the build
 ------------------
 
-The flow takes both levels to GDS: synthesis, floorplan with the scan swap,
-power grid, placement with scan stitching, clock tree with timing repair,
-global and detailed routing with antenna repair, fill, and the GDS. The
-slice's abstract and per-corner Liberty are written from the routed slice, and
-the top is built against them (``make slice-views``). Neither level meets
-setup yet: the routed slice misses by 0.858 ns at slow in sign-off, and the
-routed top by about 3.5 ns in the flow's own extraction (see ``runs/``). The
-top's sign-off, DRC, LVS and the hand-off folder have not run, so no view of
-the top is ready for integration.
-
-The RTL testbenches pass every run, 9 of 9 for the slice and 11 of 11 for the
-top, under the sign-off bench check. Gate-level simulation, the scan shift
-simulation and memory BIST on the final netlist have not been run yet.
-
-.. list-table:: Placed results (slow corner, estimated parasitics, ``func``)
-   :header-rows: 1
-
-   * - Level
-     - Cells
-     - Utilization
-     - Setup WNS
-   * - ``dcmp_slice``
-     - 37,440
-     - 54.9%
-     - -0.279 ns
-   * - ``dcmp_top``
-     - 26,166
-     - 53.6%
-     - +0.183 ns
-
-The slice's worst path ran from ``mbist_en`` to ``in_ready``. The RTL has since
-lowered ``in_ready`` through a register, which removes that path, and the slice
-has not been placed again since.
+The flow takes both levels from the RTL to GDS: synthesis, floorplan with the
+scan swap, power grid, placement with scan stitching, clock tree with timing
+repair, global routing with repair, detailed routing with antenna repair, an
+ECO stage that repairs on the extracted routes and routes again, a clock pin
+slew stage, fill and the GDS. The slice's abstract and per-corner Liberty are
+written from the routed slice, and the top is built against them. The
+sign-off verdicts, the figures and what stays open are in the README and in
+``signoff/pending``; each run is recorded in ``runs/``.
 
 Building
 --------

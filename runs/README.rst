@@ -175,3 +175,15 @@ is the placed standard-cell and macro area over the partition's core area.
      -
      - 34,473 cells
      - ``final_run.rst``
+   * - 15
+     - 5193125
+     - both
+     - GDS, sign-off of both levels, project checks (slice ``SIGNOFF PASS``;
+       top fails one antenna net)
+     - slice +0.202, top +0.152
+     - 0
+     - slice +0.062, top +0.031
+     - 0
+     - 0
+     - slice 56.2%, top 61.5% of its rows
+     - ``final_run.rst``

@@ -9,52 +9,73 @@ from its four 512x64 SRAMs and drives two samples a cycle toward the beamformer
 on the east edge. It is built in IHP SG13G2 as a slice (`dcmp_slice`), hardened
 once and placed four times, and a top (`dcmp_top`).
 
-![Top level after detailed placement: the top's strip on the west, four slices stacked north to south](doc/images/dcmp_top_placed.png)
+![Routed top: the top's strip on the west, four slices stacked north to south, supply straps on TopMetal1 and TopMetal2](doc/images/dcmp_top_routed.png)
 
-The picture is the top after detailed placement (commit ffb853d). The slice
-is in `doc/images/dcmp_slice_placed.png`.
+The picture is the routed top of run 15 (commit 5193125), drawn from its GDS.
+The routed slice is in `doc/images/dcmp_slice_routed.png`.
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS at full size with
-no routing violation, neither meets setup yet, and the full sign-off run of
-both levels has not been made.
+The design is not signed off. The slice is (`SIGNOFF PASS dcmp_slice`, every mode and corner). The top passes 30 checks, DRC and LVS among them, and fails one: a single net over the antenna ratio (223.6 against 200). Flat timing across the hierarchy, the top's utilization and the build's single `make signoff` run are open too.
+
+The figures below are from run 15 at commit 5193125, the sign-off runs and
+project checks that `make signoff` makes, on databases built by `make` and, for
+the top's last three stages, by their Makefile commands (`runs/final_run.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, all three modes | Met at slow with OCV | Slice routed: -0.858 ns at slow in func and bist (sign-off, extracted). Top routed: -3.535 ns (flow's own extraction, sign-off not run) | runs 6 and 7 |
-| Hold, all three modes | Met at slow and fast | Slice routed: +0.004 ns (sign-off). Top routed: -0.260 ns slow, -0.116 ns fast (flow's own) | runs 6 and 7 |
-| Static IR drop | 2% per rail at 1.25x peak | Slice passes sign-off's own limit at its workload's power; the project's grid analysis at 1.25x peak is not written yet | run 6 |
-| DC current density | Under 70% of the limit | Not measured | |
+| Setup, all three modes | Met at slow with OCV | Slice +0.202 ns, top +0.152 ns (worst over modes, slow) | sign-off |
+| Hold, all three modes | Met at slow and fast | Slice +0.062 ns, top +0.031 ns | sign-off |
+| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.500% (slice 0.275, top 1.225), VSS 1.066%; met. At the BIST power itself the top takes 0.980% of its 1.0% share | grid analysis |
+| DC current density | Under 70% of DCCURRENTDENSITY at 1.25 times peak power | Worst 97.1% of the 70% bar (Via1 to Via4 in the slice); met | grid analysis |
 | Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | slice bench, latency run |
 | Slice throughput | 2 samples per cycle | 2.00 at both levels (`FIGURE samples_per_cycle`) | workload runs |
-| Utilization | 56% | Slice 54.9%, top 53.6% after placement | runs 4 and 5 |
-| Memory BIST | Passes on all 16 macros, final netlist | Passes on the RTL (top bench, mbist run), and fails on a planted stuck bit; netlist not run | |
+| Utilization | 56%, setting the outline at RTL freeze | Slice 56.2%, top 61.5% (missed) of the top's own rows | partition report |
+| Memory BIST | Passes on all 16 macros in the final netlist | Passes: 2,560 writes and reads on each of the 16 macros, no fail bit | netlist BIST |
 
-The bench figures are from commit 75b1b21, the placement figures from commit
-ffb853d and the routed levels from the flow of commit ddc6fb4.
+Peak power is the BIST workload on all sixteen macros, 174.54 mW at the typical
+corner; the maximal-toggle workload draws 98.15 mW. Both rest on the
+typical SRAM Liberty and are estimates.
 
 Closed:
-- Specification, interface, plan, integration notes and the review table (`doc/`).
-- Reference model and case generator (`model/`, cases in `tests/cases/`).
-- RTL of every unit (`rtl/`), with the window W at 40 bits.
-- Slice and top benches: every run passes on the RTL (slice 9 runs, top 11
-  runs), and the mutant check passes at both levels (slice 28 of 30 and 16 of
-  20 in control logic, top 26 of 30 and 17 of 20).
-- The four-state reset simulation of the top (`tests/reset_x/`).
-- Constraints for the func, shift and bist modes at both levels (`constraints/`).
-- The flow through detailed placement on the designed floorplan, within 5% of
-  the period at the slow corner at both levels.
+- RTL of every unit, frozen as of commit 75b1b21 (`doc/specification.rst`).
+- Both levels to GDS from a clean checkout by `make`, with the ECO and
+  clock-fix stages as scripts.
+- Slice sign-off: `SIGNOFF PASS dcmp_slice` (run 15, the layout of run 10). Top sign-off: setup, hold, electrical, clocks, crossings, gate-level simulation, equivalence, DRC, LVS, IR and the levels check pass.
+- Benches: 10 slice runs and 11 top runs pass on the RTL and on both
+  netlists (gate-level simulation). Coverage slice 99.5% of lines and 99.3% of branches, top 98.3% and 96.8%. Mutants: slice 29 of 30
+  and 18 of 20 in control logic, top 26 of 30 and 17 of 20. The survivors are
+  explained in `doc/verification.rst`.
+- The project's own checks on run 15: scan shift through all 16 chains, memory BIST on the final netlists, the four-state reset simulation and the grid analysis pass; the partition report is in `runs/final_run.rst`.
+- The hand-off views (`make handoff`, `doc/integration.rst`).
 
-Open (each sign-off miss is listed in `signoff/pending`):
-- Slice setup at slow (-0.858 ns, prediction add into the write holding
-  registers) and a few slew and capacitance misses on the routed slice.
-- Top setup (-3.5 ns on the link FIFO's clock-gate enables) and hold on scan
-  paths, the top's sign-off, and the full `make signoff` run of both levels.
-- Coverage at RTL freeze, gate-level simulation, equivalence, crossings, DRC
-  and LVS, which have not run.
-- The project's own scripts still to write: scan shift simulation, flat
-  timing, grid analysis at 1.25x peak, BIST on the final netlist.
+Open (each miss stands in `signoff/pending` with its figure):
+- Top: one net over the antenna ratio, `net12471` on Metal2 at
+  `u_deaggregator.count_continuity_reg/D`, 223.6 against 200, left by the
+  clock-fix stage's routing, which the flow's own antenna check passed.
+- Flat timing of the top with the four slice netlists: setup -0.066 ns at slow
+  and hold -0.023 ns at fast. The top's sign-off reads the slices through
+  their timing views and passes.
+- The top's own cells fill 61.5% of its rows against 56%, because its flow
+  repairs against tighter limits (0.8 ns, 0.15 pF, 0.1 ns more setup
+  uncertainty) to hold long nets past the slices.
+- One `make signoff` from a clean checkout: GNU make 4.4.1 redid the top from
+  its floorplan after the slice's views were written again with the same
+  content, so run 15 finished the top's last stages by their Makefile commands
+  (`runs/final_run.rst`).
+
+Weaknesses known and not yet removed:
+- Sign-off's `rtl` check rests 50 of the slice's 16,473 compare points on
+  random runs (the unpacker's window), not on a proof.
+- `equiv` and `rtl` compare the netlists with `test_scan_en` low; scan is
+  covered by the project's scan shift simulation.
+- The grid analysis leaves unjudged the resistors that it cannot match to a
+  grid shape (mostly the cells' pin links and rail segments).
+- The stricter antenna deck that catches diodes hidden behind the slices'
+  abstracts has not been run on the top's GDS.
+- The top's flow repairs against tighter limits than sign-off's (0.8 ns,
+  0.15 pF and 0.1 ns of extra setup uncertainty), which costs area in the top's
+  strip.
 
 ## Tools
 
@@ -69,24 +90,23 @@ The test command is
 
     make ci
 
-It runs the `lock`, `design`, `bench` and `mutants` checks of `signoff` on both
-levels, takes the slice through global placement with the flow's own checks
-(constraint warnings, unconstrained endpoints, macro legality, supply
-connections and the floorplan and scan targets in `flow/check_floorplan.tcl`),
-runs the four-state reset simulation, and runs `signoff run --early` on the
-placed slice and the synthesized top.
-`.ci/run` installs what it needs and calls it.
+It runs the `lock`, `design`, `bench`, `mutants` and `coverage` checks of
+`signoff` on both levels, the four-state reset simulation, takes the slice
+through global placement with the flow's own checks (constraint warnings,
+unconstrained endpoints, macro legality, supply connections and the floorplan
+and scan targets in `flow/check_floorplan.tcl`), and runs `signoff run --early`
+on the placed slice and the synthesized top. `.ci/run` installs what it needs
+and calls it.
 
-Other targets:
+Other targets (all of them in `doc/integration.rst`):
 
 | Target | Result |
 |---|---|
-| `make slice-place`, `make top-place` | A level through detailed placement, checkpoints in `build/LEVEL/` |
-| `make slice-gds`, `make top-gds` | A level through routing to its GDS |
-| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on both |
-| `make slice-views` | Abstract LEF and Liberty of the slice for the top |
+| `make slice-gds`, `make top-gds` | A level through routing to its GDS, checkpoints in `build/LEVEL/` |
+| `make signoff` | Every level to GDS, `signoff run` on the slice and then the top, and the project's own checks (about two hours on 15 cores) |
+| `make project-checks` | Scan shift, netlist BIST, flat timing, partition report, grid analysis and the reset simulation on the final databases |
+| `make handoff` | GDS, abstracts, Liberty, netlists, parasitics, constraints, timing reports and the grid analysis in `build/handoff/` |
 | `make images` | Layout pictures in `build/LEVEL/reports/` |
-| `make check-floorplan` | Floorplan and scan targets on the latest checkpoint |
 | `python3 model/make_cases.py` | Regenerates every bench case |
 
 `build/` may be a link to a cache folder. Each stage is redone when the content
@@ -98,12 +118,13 @@ of its inputs changes.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking benches of the top and the slice |
-| `model/` | Reference model and case generator |
+| `model/` | Reference model, case generator and the slice's cycle model |
 | `tests/cases/` | Generated bench cases |
 | `tests/faults/` | Planted faults for the sign-off fault check |
-| `constraints/` | SDC per level and mode |
+| `tests/scan_shift/`, `tests/netlist_bist/`, `tests/grid/`, `tests/reset_x/` | The project's own checks |
+| `constraints/` | SDC per level and mode, and the top's flow constraints |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `signoff/` | Sign-off configurations and the locked limits |
+| `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `designs/` | Design descriptions of both levels |
-| `doc/` | Specification, interface, plan, integration notes, review table |
+| `doc/` | Specification, interface, plan, integration notes, verification, review table |
 | `runs/` | Table of runs and a record of each run that decided something |
