@@ -11,6 +11,7 @@ if {[file exists flow/$design/6_clock_fix.tcl]} {
 if {![info exists clock_pin_slew_limit]} {
     puts "clock fix: no limit set, database kept"
     file copy -force $out/6_eco.odb $out/6_fix.odb
+    file mtime $out/6_fix.odb [clock seconds]
     exit
 }
 
@@ -66,6 +67,7 @@ foreach entry $pins {
 
 if {$fixed == 0} {
     file copy -force $out/6_eco.odb $out/6_fix.odb
+    file mtime $out/6_fix.odb [clock seconds]
     exit
 }
 
@@ -99,14 +101,19 @@ set route_flags [expr {$allow_route_overflow ? {-allow_congestion} : {}}]
 global_route -congestion_report_file $reports/6_fix_congestion.rpt {*}$route_flags
 set_thread_count $::env(NUM_THREADS)
 detailed_route -output_drc $reports/6_fix_drc.rpt -droute_end_iter 64 -verbose 1
+# Each round of diodes lets the router move other wires, and a moved wire can
+# break the ratio again: the top's reroute left 47, 4, 2 and then one net
+# after three rounds (run 15), so the rounds go on until none is left, up to
+# eight.
 set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 3} {
+while {[check_antennas] > 0 && $antenna_rounds < 8} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
     global_connect
     detailed_route -output_drc $reports/6_fix_drc.rpt -droute_end_iter 64 -verbose 1
     incr antenna_rounds
 }
 check_antennas -report_file $reports/6_fix_antennas.rpt
+puts "clock fix: $antenna_rounds antenna rounds, [check_antennas] nets over the ratio"
 
 # Write the database ahead of extraction, then time it
 write_db $out/6_fix.odb

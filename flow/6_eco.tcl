@@ -140,7 +140,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $clock_splits > 0}
     set_thread_count $::env(NUM_THREADS)
     detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
     set antenna_rounds 0
-    while {[check_antennas] > 0 && $antenna_rounds < 3} {
+    while {[check_antennas] > 0 && $antenna_rounds < 8} {
         repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
         global_connect
         detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1

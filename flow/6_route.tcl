@@ -98,7 +98,7 @@ detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter 64 -verbose
 
 # Repeat antenna repair where the detailed routes still break the ratio
 set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 3} {
+while {[check_antennas] > 0 && $antenna_rounds < 8} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
     global_connect
     detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1

@@ -8,8 +8,25 @@ SLICE_NETLIST=${SLICE_NETLIST:-build/dcmp_slice/7_final.v}
 SLICE_SPEF=${SLICE_SPEF:-build/dcmp_slice/7_final.spef}
 FLAT_OUT=${FLAT_OUT:-build/flat_timing}
 THREADS=${THREADS:-4}
-KIT=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 SRAM=RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Liberty views: sign-off's own
+# Sign-off times with the flow platform's copies of the kit's views, whose
+# cells are revision 0.1.3; the flow builds with the kit's libs.ref views,
+# revision 0.1.4. Flat timing stands beside sign-off, so it reads the views
+# that sign-off reads. FLAT_VIEWS=kit times with the flow's views instead.
+if [ "${FLAT_VIEWS:-platform}" = kit ]; then
+    KIT=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+    CELL_LIB_DIR=$KIT/sg13g2_stdcell/lib
+    SRAM_LIB_DIR=$KIT/sg13g2_sram/lib
+else
+    CELL_LIB_DIR=${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2/lib
+    SRAM_LIB_DIR=$CELL_LIB_DIR
+fi
+
+# Views of each corner
+declare -A cell_lib=([slow]=sg13g2_stdcell_slow_1p08V_125C [fast]=sg13g2_stdcell_fast_1p32V_m40C)
+declare -A sram_lib=([slow]=${SRAM}_slow_1p08V_125C [fast]=${SRAM}_fast_1p32V_m55C)
 
 # Check the inputs
 missing=0
@@ -18,6 +35,14 @@ for file in "$TOP_NETLIST" "$TOP_SPEF" "$SLICE_NETLIST" "$SLICE_SPEF"; do
         echo "flat: FAIL missing input $file"
         missing=1
     fi
+done
+for corner in slow fast; do
+    for file in "$CELL_LIB_DIR/${cell_lib[$corner]}.lib" "$SRAM_LIB_DIR/${sram_lib[$corner]}.lib"; do
+        if [ ! -s "$file" ]; then
+            echo "flat: FAIL missing view $file"
+            missing=1
+        fi
+    done
 done
 if [ $missing -ne 0 ]; then
     exit 1
@@ -28,8 +53,6 @@ rm -f "$FLAT_OUT"/*.txt
 # Corner views and capacitance factors
 # The flow extracts one nominal SPEF a level, and sign-off takes max and min RC
 # as its capacitance times 1.12 and 0.88.
-declare -A cell_lib=([slow]=sg13g2_stdcell_slow_1p08V_125C [fast]=sg13g2_stdcell_fast_1p32V_m40C)
-declare -A sram_lib=([slow]=${SRAM}_slow_1p08V_125C [fast]=${SRAM}_fast_1p32V_m55C)
 declare -A factor=([slow]=1.12 [fast]=0.88)
 
 # Time each mode at each corner, one corner a session
@@ -49,8 +72,8 @@ for corner in slow fast; do
         echo "flat: timing $mode at $corner"
         log=$FLAT_OUT/logs/${mode}_$corner.log
         MODE=$mode CORNER=$corner REPORTS=$FLAT_OUT SDC=constraints/dcmp_top.$mode.sdc \
-            CELL_LIB=$KIT/sg13g2_stdcell/lib/${cell_lib[$corner]}.lib \
-            SRAM_LIB=$KIT/sg13g2_sram/lib/${sram_lib[$corner]}.lib \
+            CELL_LIB=$CELL_LIB_DIR/${cell_lib[$corner]}.lib \
+            SRAM_LIB=$SRAM_LIB_DIR/${sram_lib[$corner]}.lib \
             TOP_NETLIST=$TOP_NETLIST SLICE_NETLIST=$SLICE_NETLIST TOP_SPEF=$top_spef SLICE_SPEF=$slice_spef \
             sta -no_splash -threads "$THREADS" -exit flow/flat_timing.tcl > "$log" 2>&1
         result=$?
