@@ -5,7 +5,11 @@ BUILD ?= build
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
+# No database is an intermediate file: make keeps each one, and a stage is
+# judged by its own inputs. With .SECONDARY in its place, GNU make 4.4.1 redid
+# the top from its floorplan when a later stage's database was missing
+# (tests/make_rebuild, scenario top_fix_missing).
+.NOTINTERMEDIATE:
 
 # Kit views
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -78,7 +82,7 @@ CORNER_INPUTS = $(CELL_LIB_fast) $(MACRO_LIB_$*_fast)
 
 .PHONY: all slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-eco \
 	slice-final slice-gds slice-views top-synth top-floorplan top-pdn top-global-place top-place top-cts \
-	top-route top-eco top-final top-gds images ci-place ci ci-function ci-early ci-reset-x signoff signoff-slice signoff-top \
+	top-route top-eco top-final top-gds images ci-place ci ci-function ci-early ci-reset-x ci-make-rebuild signoff signoff-slice signoff-top \
 	project-checks scan-shift netlist-bist flat-timing partition-report grid-analysis check-floorplan top-views handoff clean FORCE
 
 all: slice-gds slice-views top-gds images
@@ -271,7 +275,11 @@ ci-place: $(BUILD)/dcmp_slice/4_1_global_place.odb
 # slice through global placement, and the early sign-off of both levels
 SIGNOFF_CORES ?= 8
 
-ci: ci-function ci-reset-x ci-place ci-early
+ci: ci-function ci-reset-x ci-make-rebuild ci-place ci-early
+
+# Which stages the Makefile redoes, with stand-in tools
+ci-make-rebuild:
+	bash tests/make_rebuild/run.sh
 
 # Four-state reset simulation of the top
 ci-reset-x:
