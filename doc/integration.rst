@@ -66,7 +66,10 @@ You build everything from a clean checkout with the installed tools, with
      - Floorplan and scan targets on the latest database of each level
    * - ``ci``
      - What continuous integration runs: ``ci-function``, ``ci-reset-x``,
-       ``ci-place`` and ``ci-early``
+       ``ci-make-rebuild``, ``ci-place`` and ``ci-early``
+   * - ``ci-make-rebuild``
+     - The Makefile on a copy of the checkout with stand-in tools, checking
+       which stages each change redoes (``tests/make_rebuild/run.sh``)
    * - ``ci-function``
      - Sign-off lock, design, bench, mutants and coverage of both levels
    * - ``ci-place``
@@ -94,6 +97,13 @@ corner (1.12 at slow, 0.88 at fast). The corners are ``slow_1p08V_125C``,
 ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The SRAM's fast Liberty is
 characterized at -55 C and stands in at the fast corner. ``make handoff``
 collects every view below in ``build/handoff/LEVEL/``.
+
+Note that two revisions of the kit's cell Liberty are installed. The flow and
+the views are built with the kit's own files in ``libs.ref`` (revision 0.1.4),
+while sign-off and the project's flat timing read the flow platform's copies
+(revision 0.1.3). On the slice's worst path of run 15 the two differ by
+0.27 ns at slow, revision 0.1.4 being the slower. The slice's views, and so the
+top's sign-off, carry revision 0.1.4 inside the slices.
 
 .. list-table::
    :header-rows: 1

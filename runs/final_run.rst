@@ -83,8 +83,9 @@ Sign-off of the top::
 
 The record row is gone from ``signoff/pending``, since this run wrote the
 top's figures to ``runs/signoff.csv``. The antenna net was rerouted by the
-clock-fix stage, whose own ``check_antennas`` reported no violation, so the
-stage repaired nothing.
+clock-fix stage. Its antenna rounds found 47, 4 and 2 nets and placed 57, 4
+and 2 diodes, and the stage stopped after its third round with this one net
+left, as its own report ``6_fix_antennas.rpt`` shows (223.60 on Metal2).
 
 .. list-table:: Figures of run 15
    :header-rows: 1
@@ -123,3 +124,42 @@ The project's checks on the final databases:
 - Partition report: the top's own cells fill 61.5% of its rows.
 - Flat timing: fails, setup -0.066 ns at slow (func and bist), hold -0.023 ns
   at fast. Run 11 read -0.861 and -0.145 ns.
+
+Flat timing against sign-off's views
+------------------------------------
+
+The worst flat path of run 15 ends inside a slice::
+
+   Startpoint: g_slice[1].u_slice/u_unmap.residual_depth[9]_reg
+   Endpoint: g_slice[1].u_slice/u_predictor.g_macro[3].u_hold.q[46]_reg
+   -0.066   slack (VIOLATED)
+
+The slice's own sign-off gives the same path +0.202 ns. Timed alone with the
+flow's Liberty, the slice reads -0.065 ns on it, with either the flow's or
+sign-off's parasitics, so the top's clock tree is not the cause. Sign-off
+reads the flow platform's copies of the cell Liberty (revision 0.1.3), while
+the flow and the flat timing script read the kit's ``libs.ref`` files
+(revision 0.1.4). With the platform's files the slice alone reads +0.202 ns on
+this path, as sign-off does.
+
+``flow/flat_timing.sh`` now reads the views that sign-off reads
+(``FLAT_VIEWS=kit`` keeps the old choice). On the databases of run 15:
+
+.. list-table:: Flat timing of run 15 (ns)
+   :header-rows: 1
+
+   * - Views
+     - Setup, slow (func, bist)
+     - Hold, fast (all modes)
+     - Result
+   * - Kit ``libs.ref``, revision 0.1.4
+     - -0.066
+     - -0.023
+     - fail
+   * - Flow platform, revision 0.1.3 (sign-off's)
+     - +0.138
+     - +0.031
+     - pass
+
+The flow still builds with revision 0.1.4, which is the slower on this path.
+Whether the two revisions order every path the same way was not checked.
