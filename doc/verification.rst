@@ -428,7 +428,8 @@ register cycle after the release. From the release on, ``bf_valid``,
 ``bf_valid`` and ``test_mbist_done`` must stay low. The script needs
 ``PDK_ROOT``, writes to ``build/reset_x`` and ends with a line that counts the
 passed and failed checks. When the simulation cannot be built or does not
-finish, it counts one failed check.
+finish, it counts one failed check. ``RESET_X_RTL`` takes the RTL from another
+folder with the same layout as ``rtl/``.
 
 Surviving mutants
 -----------------
@@ -611,3 +612,150 @@ top bench checks the order of each slice's beats but not their cycles, because
 the cycle in which a frame reaches a slice depends on the link FIFO's crossing,
 for which no model gives exact cycles. The same mutation inside the slice fails
 the slice's ``macro_gaps`` run on ``timing.hex``.
+
+Project checks on bad inputs
+----------------------------
+
+Each of the project's own checks was run on an input with a known defect, to
+show that it fails and names the defect. The runs were made on the run 15
+databases at commit e8340c2, with the ``RESET_X_RTL`` override of
+``tests/reset_x/run.sh`` added. Each check was started by its own script (not
+by its make target), one at a time with at most four threads, and its outputs
+went to a scratch folder through the overrides in the table. A missing input
+was also tried for each check.
+
+You make the bad inputs from the checkout with the commands below. Here
+``build/`` holds the run 15 databases and that run's grid analysis
+(``build/grid``), and ``/tmp/neg`` is a scratch folder.
+
+.. code-block:: sh
+
+   mkdir -p /tmp/neg/scan /tmp/neg/flat /tmp/neg/partition /tmp/neg/grid_power /tmp/neg/grid_tap/dcmp_top /tmp/neg/grid_tap/out
+   git show 48356aa:Makefile > /tmp/neg/Makefile.old
+   sed -e 's/\.SCD(net22761)/.SCD(SWAP)/; s/\.SCD(net22752)/.SCD(net22761)/; s/\.SCD(SWAP)/.SCD(net22752)/' build/dcmp_slice/7_final.v > /tmp/neg/scan/slice_swapped.v
+   perl -0pe "s/(sg13g2_sdfrbpq_1 _49550_ \(.*?\.SCE\()net20968\)/\${1}1'b0)/s" build/dcmp_slice/7_final.v > /tmp/neg/scan/slice_sce_low.v
+   sed -e 's/^\*D_NET \*31957 0.101011$/*D_NET *31957 2.101011/' -e 's/^5 \*31957:10 0.0303643$/5 *31957:10 2.0303643/' build/dcmp_top/7_final.spef > /tmp/neg/flat/dcmp_top_loaded.spef
+   openroad -exit -no_splash <(echo 'read_db build/dcmp_top/7_final.odb; set die [[ord::get_db_block] getDieArea]; odb::dbBlockage_create [ord::get_db_block] [$die xMin] [$die yMin] [$die xMax] [expr {([$die yMin] + [$die yMax]) / 2}]; write_db /tmp/neg/partition/dcmp_top_blocked.odb')
+   openroad -exit -no_splash <(echo 'read_db build/dcmp_top/7_final.odb; foreach pin [[[ord::get_db_block] findBTerm VDD] getBPins] {if {[[lindex [$pin getBoxes] 0] xMin] == 3667620} {odb::dbBPin_destroy $pin}}; write_db /tmp/neg/grid_tap/dcmp_top/7_final.odb')
+   ln -s $PWD/build/dcmp_top/7_final.v $PWD/build/dcmp_top/7_final.spef /tmp/neg/grid_tap/dcmp_top/
+   cp build/grid/power.txt build/grid/power_*.tsv /tmp/neg/grid_power/
+   cp build/grid/power.txt build/grid/power_*.tsv /tmp/neg/grid_tap/out/
+   cp -r rtl /tmp/neg/rtl_reset && sed -i '0,/pending <= 1.b0;/{/pending <= 1.b0;/d}' /tmp/neg/rtl_reset/top/reg_port.sv
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 36 8
+
+   * - Check
+     - Bad input and overrides
+     - Printed
+     - Exit
+   * - Scan shift
+     - Scan inputs of ``u_collar.bist_address[0]_reg`` and
+       ``u_collar.bist_address[1]_reg`` swapped in the slice netlist
+       (``SCAN_LEVELS=dcmp_slice SCAN_SLICE_NETLIST=/tmp/neg/scan/slice_swapped.v``)
+     - ``chain 0: starts at test_scan_in[2]``
+     - 1
+   * - Scan shift
+     - Scan enable of flop ``_49550_`` (``u_unpacker.depth[6]``) tied low in
+       the slice netlist, which the chain trace does not see
+       (``SCAN_LEVELS=dcmp_slice SCAN_SLICE_NETLIST=/tmp/neg/scan/slice_sce_low.v``)
+     - ``chain 1: length 1689, first known output at cycle 3338, 1699 of 1753
+       bits wrong, fail``
+     - 1
+   * - Scan shift
+     - No slice netlist
+       (``SCAN_LEVELS=dcmp_slice SCAN_SLICE_NETLIST=/tmp/neg/scan/slice_missing.v``)
+     - ``scan_shift: dcmp_slice: no netlist /tmp/neg/scan/slice_missing.v``
+     - 1
+   * - Netlist BIST
+     - Read data bit 5 of macro 1 in slice 2 stuck at 1 (``--stuck-bit``)
+     - ``FAIL: BIST_FAIL 00000200, no macro failed``
+     - 1
+   * - Netlist BIST
+     - No slice netlist (``BIST_SLICE_NETLIST=/tmp/neg/no_slice.v``)
+     - ``netlist_bist: no netlist /tmp/neg/no_slice.v``
+     - 1
+   * - Flat timing
+     - 2 pF added to net ``net18104`` of the top, from ``wire18113`` to the
+       ``in_first`` pin of slice 0 (``TOP_SPEF=/tmp/neg/flat/dcmp_top_loaded.spef``)
+     - ``flat: FAIL func slow: setup slack -1.642 ns (into the slices)``
+     - 1
+   * - Flat timing
+     - No top SPEF (``TOP_SPEF=/tmp/neg/no_top.spef``)
+     - ``flat: FAIL missing input /tmp/neg/no_top.spef``
+     - 1
+   * - Partition report
+     - The run 15 databases unchanged, whose top fills 61.5% of its rows
+       against 56%
+     - ``dcmp_top 772087 0 1255997 61.5%``
+     - 0
+   * - Partition report
+     - Hard blockage over the southern half of the top
+       (``TOP_DB=/tmp/neg/partition/dcmp_top_blocked.odb``)
+     - ``dcmp_top 772087 0 455101 169.7%``
+     - 0
+   * - Partition report
+     - Top parasitics from before the ECO (``TOP_SPEF=build/dcmp_top/6_route.spef``)
+     - ``[ERROR FLW-0024] the parasitics do not match
+       build/dcmp_top/7_final.odb``
+     - 1
+   * - Partition report
+     - No slice database (``SLICE_DB=/tmp/neg/no_slice.odb``)
+     - ``partitions: FAIL missing /tmp/neg/no_slice.odb``
+     - 1
+   * - Grid analysis
+     - VDD tap at x = 3,667.6 um removed from the top
+       (``TOP_DIR=/tmp/neg/grid_tap/dcmp_top GRID_OUT=/tmp/neg/grid_tap/out
+       GRID_STAGES="ir report"``)
+     - ``[ERROR UKN-0002] VDD has 4 TopMetal2 taps, not 5``
+     - 1
+   * - Grid analysis
+     - Grid loaded with 2.5 times the peak workload instead of 1.25
+       (``GRID_POWER_SCALE=2.5 GRID_OUT=/tmp/neg/grid_power GRID_STAGES="ir report"``)
+     - ``MISS: VDD drop 3.000% over 2.0%``
+     - 1
+   * - Grid analysis
+     - No slice folder (``SLICE_DIR=/tmp/neg/no_slice``)
+     - ``grid: missing /tmp/neg/no_slice/7_final.v``
+     - 1
+   * - Reset simulation
+     - Reset of ``pending`` removed from ``reg_port.sv``
+       (``RESET_X_RTL=/tmp/neg/rtl_reset``)
+     - ``FAIL: read of ID acknowledged (reg_ack 0 after 20 cycles)``
+     - 1
+   * - Reset simulation
+     - No RTL (``RESET_X_RTL=/tmp/neg/no_rtl``)
+     - ``reset_x: compile failed, see .../compile.log``
+     - 1
+   * - Makefile rebuild
+     - The Makefile of commit 48356aa, with ``.SECONDARY:``
+       (``MAKE_REBUILD_MAKEFILE=/tmp/neg/Makefile.old``)
+     - ``make_rebuild: FAIL top_fix_missing``
+     - 1
+   * - Makefile rebuild
+     - No Makefile (``MAKE_REBUILD_MAKEFILE=/tmp/neg/no_Makefile``)
+     - ``make_rebuild: FAIL clean: make failed, see .../clean.log``
+     - 1
+
+The partition report does not fail on utilization or clock skew. It measures
+both and prints them, but holds neither against a limit, so it passes on run
+15, whose top misses the 56% of the specification, and on a top with half its
+rows blocked. It fails only on a missing input, on a level that cannot be
+measured and on parasitics that do not match the database. The top's
+utilization stands in ``signoff/pending`` as ``top_utilization``.
+
+The grid runs took the power tables of the run 15 grid analysis and ran only
+the IR and report stages, so the netlist simulation and power stages were not
+tried on a bad input. The removed tap is caught by the tap count in
+``tests/grid/ir.tcl`` before the solver runs. The raised power goes through
+the solver and the report, which also finds Via1 to Via4 of the slice over the
+current density limit.
+
+Flat timing, the reset simulation and the rebuild test were also run on the
+unchanged inputs at the same commit, and they pass (flat timing with WNS
+0.138 ns and WHS 0.031 ns). Against that run, the loaded net changes only the
+setup figures of the functional and BIST modes at the slow corner, and their
+worst path passes through ``wire18113/X`` with 2.358 pF. The reset run
+without the reset of ``pending`` leaves ``reg_ack`` low, so every register read
+fails while the check of known control outputs still passes.

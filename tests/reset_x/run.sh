@@ -3,6 +3,7 @@
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${RESET_X_OUT:-$root/build/reset_x}
+rtl=${RESET_X_RTL:-rtl}
 sram=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 cd "$root" || exit 1
@@ -17,10 +18,10 @@ give_up() {
 [ -f "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" ] || give_up "no SRAM model under $sram (is PDK_ROOT set?)"
 
 # Compile the RTL with the kit's SRAM model and the clock gate model
-echo "reset_x: compiling dcmp_top in $out"
+echo "reset_x: compiling dcmp_top from $rtl in $out"
 iverilog -g2012 -DFUNCTIONAL -s dcmp_reset_x_tb -o "$out/reset_x.vvp" \
     "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    tb/models/sg13g2_slgcp_1.sv rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv tests/reset_x/dcmp_reset_x_tb.sv \
+    tb/models/sg13g2_slgcp_1.sv "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv tests/reset_x/dcmp_reset_x_tb.sv \
     > "$out/compile.log" 2>&1
 status=$?
 grep -v "constant selects in always_\* processes" "$out/compile.log"
