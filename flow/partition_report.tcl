@@ -228,8 +228,29 @@ dict for {pin corners} [dict get $results dcmp_top pins] {
     lappend table [format "%-28s %-9s %8.3f %8.3f" $pin [dict get $results dcmp_top pin_clocks $pin] \
         [dict get $corners slow] [dict get $corners fast]]
 }
+
+# Judge each level's utilization against the specification's 56%
+# The target is given to a whole percent, so each level is compared at that
+# precision: 56.2% meets it, 56.5% and over or under 55.5% miss it.
+set target 56
+set misses {}
+lappend table ""
+dict for {level figures} $results {
+    set percent [expr {100 * [dict get $figures utilization]}]
+    set verdict [expr {abs($percent - $target) < 0.5 ? "met" : "MISS"}]
+    lappend table [format "%-11s utilization %.1f%% against %d%%, %s" $level $percent $target $verdict]
+    if {$verdict ne "met"} {
+        lappend misses [format "%s %.1f%% against %d%%" $level $percent $target]
+    }
+}
+
 set handle [open $output w]
 puts $handle [join $table "\n"]
 close $handle
 puts [join $table "\n"]
 puts "partitions: written to $output"
+if {[llength $misses]} {
+    puts "partitions: FAIL utilization [join $misses {, }]"
+    exit 1
+}
+puts "partitions: pass"
