@@ -688,13 +688,13 @@ You make the bad inputs from the checkout with the commands below. Here
    * - Partition report
      - The run 15 databases unchanged, whose top fills 61.5% of its rows
        against 56%
-     - ``dcmp_top 772087 0 1255997 61.5%``
-     - 0
+     - ``partitions: FAIL utilization dcmp_top 61.5% against 56%``
+     - 1
    * - Partition report
      - Hard blockage over the southern half of the top
        (``TOP_DB=/tmp/neg/partition/dcmp_top_blocked.odb``)
-     - ``dcmp_top 772087 0 455101 169.7%``
-     - 0
+     - ``partitions: FAIL utilization dcmp_top 169.7% against 56%``
+     - 1
    * - Partition report
      - Top parasitics from before the ECO (``TOP_SPEF=build/dcmp_top/6_route.spef``)
      - ``[ERROR FLW-0024] the parasitics do not match
@@ -738,12 +738,14 @@ You make the bad inputs from the checkout with the commands below. Here
      - ``make_rebuild: FAIL clean: make failed, see .../clean.log``
      - 1
 
-The partition report does not fail on utilization or clock skew. It measures
-both and prints them, but holds neither against a limit, so it passes on run
-15, whose top misses the 56% of the specification, and on a top with half its
-rows blocked. It fails only on a missing input, on a level that cannot be
-measured and on parasitics that do not match the database. The top's
-utilization stands in ``signoff/pending`` as ``top_utilization``.
+At commit e8340c2 the partition report did not fail on utilization. It
+printed the figure without a limit, so it passed on run 15, whose top misses
+the 56% of the specification, and on a top with half its rows blocked. From
+commit 1a9191a on, it holds each level's utilization to 56% at whole-percent
+precision and fails on a miss. The two utilization rows above are the runs of
+that commit on the same inputs. Clock skew and insertion delay are reported
+without a limit, because the specification sets none. The top's utilization
+stands in ``signoff/pending`` as ``top_utilization``.
 
 The grid runs took the power tables of the run 15 grid analysis and ran only
 the IR and report stages, so the netlist simulation and power stages were not
