@@ -414,6 +414,49 @@ link cycle 10, and traffic starts at link cycle 300.
        the core reset, and the last segment predicted from the word that BIST
        wrote
 
+Checks on the final databases
+-----------------------------
+
+Sign-off judges each level alone. The checks below cover what it does not,
+and ``make project-checks`` runs them on the final databases of both levels.
+Each one fails on a miss, a missing input or an output it cannot read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Check
+     - Script
+     - What must hold
+   * - Scan shift
+     - ``tests/scan_shift/run.sh``
+     - Every chain traced from its ``test_scan_out`` through the final
+       netlist, with every scan flop on one chain, and an LFSR pattern shifted
+       through all chains at once in Icarus comes out unchanged after the
+       chain's length (3 chains at the slice, 16 at the top)
+   * - Memory BIST
+     - ``tests/netlist_bist/run.sh``
+     - BIST on the top's final netlist with four slice netlists and the kit's
+       SRAM model ends with ``test_mbist_done`` inside its window, no fail
+       bit, and 2,560 writes and reads on each of the 16 macros
+   * - Flat timing
+     - ``flow/flat_timing.sh``
+     - Setup and hold met in every mode at slow and fast, with the four
+       slice netlists and their parasitics in place of the slice's views
+       (sign-off's Liberty, capacitance times 1.12 at slow and 0.88 at fast)
+   * - Partition report
+     - ``flow/partition_report.tcl``
+     - Each level's utilization at 56% to a whole percent. Clock insertion
+       delay and skew of every clock and macro pin are reported
+   * - Grid analysis
+     - ``tests/grid/run.sh``
+     - Static drop of both levels together under 2% on each rail, and every
+       strap, via and tap under 70% of its current limit, at 1.25 times the
+       power of the peak workload
+   * - Reset simulation
+     - ``tests/reset_x/run.sh``
+     - No control output unknown after reset (below)
+
 Four-state reset simulation
 ---------------------------
 
