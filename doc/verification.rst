@@ -450,9 +450,9 @@ Each one fails on a miss, a missing input or an output it cannot read.
        delay and skew of every clock and macro pin are reported
    * - Grid analysis
      - ``tests/grid/run.sh``
-     - Static drop of both levels together under 2% on each rail, and every
-       strap, via and tap under 70% of its current limit, at 1.25 times the
-       power of the peak workload
+     - Static drop of both levels together under 2% on each rail, each
+       level within its share, and every strap, via and tap under 70% of its
+       current limit, at 1.25 times the power of the peak workload
    * - Reset simulation
      - ``tests/reset_x/run.sh``
      - No control output unknown after reset (below)
