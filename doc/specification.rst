@@ -415,8 +415,8 @@ are those of the sign-off databases (``runs/``), without fill.
      - 547,923 um2
      - 566,499 um2
    * - Routed cells
-     - 706,803 um2
-     - 772,087 um2 (run 15)
+     - 706,914 um2 (run 16)
+     - 772,093 um2 (run 16)
    * - Macros
      - 4 x 150,102 = 600,410 um2
      - 4 slices of 3,811.68 x 627.48 um
@@ -425,7 +425,7 @@ are those of the sign-off databases (``runs/``), without fill.
      - 1.295 mm2, a west strip of 464.16 um and an east region of 24 um
    * - Utilization once routed
      - 56.2%
-     - 61.5% of the top's own rows (run 15; 56% was the target)
+     - 61.5% of the top's own rows (run 16; 56% was the target)
    * - Outline
      - 3,811.68 x 627.48 um
      - 4,315.20 x 2,668.68 um (1.62:1)

@@ -187,3 +187,16 @@ is the placed standard-cell and macro area over the partition's core area.
      - 0
      - slice 56.2%, top 61.5% of its rows
      - ``final_run.rst``
+   * - 16
+     - dc9f1ae
+     - both
+     - One ``make signoff`` from a clean checkout: GDS, sign-off of both
+       levels (both ``SIGNOFF PASS``), project checks (partition report
+       fails on the top's utilization)
+     - slice +0.202, top +0.152
+     - 0
+     - slice +0.062, top +0.031
+     - 0
+     - 0
+     - slice 56.2%, top 61.5% of its rows
+     - ``clean_signoff.rst``

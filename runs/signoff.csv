@@ -14,7 +14,7 @@ dcmp_slice,synth_cells,29951
 dcmp_slice,timed_endpoints,32795
 dcmp_slice,wire_length_um,2.47665e+06
 dcmp_top,bench_samples_per_cycle,2
-dcmp_top,cell_area_um2,772087
+dcmp_top,cell_area_um2,772093
 dcmp_top,core_area_um2,1.14099e+07
 dcmp_top,die_area_um2,1.15159e+07
 dcmp_top,excepted_endpoints,1190
