@@ -63,7 +63,10 @@ had their dates set back, and the top's ``6_fix``, ``7_final`` and GDS steps
 were run by their Makefile commands. Sign-off then ran as ``make signoff``
 runs it (``signoff run ... -j 8 --record``, the slice first), and the
 project's checks as ``make -k -j 3`` of their targets. So run 15 is not one
-``make signoff`` from a clean checkout; the make fault stays open.
+``make signoff`` from a clean checkout. The fault came from the Makefile's
+``.SECONDARY:`` rule, which ``.NOTINTERMEDIATE:`` replaces from commit e8340c2
+on (``tests/make_rebuild`` repeats the case), and run 16 is one
+``make signoff`` (``clean_signoff.rst``).
 
 Results
 -------
