@@ -141,7 +141,7 @@ $(BUILD)/%/stamps/6_fix: FORCE
 	@flow/stamp.sh $@ flow/6_clock_fix.tcl $(wildcard flow/$*/6_clock_fix.tcl) flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/%/stamps/7_final: FORCE
-	@flow/stamp.sh $@ flow/7_final.tcl $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
+	@flow/stamp.sh $@ flow/7_final.tcl flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/%/stamps/7_final_gds: FORCE
 	@flow/stamp.sh $@ flow/stream_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \

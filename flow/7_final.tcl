@@ -21,12 +21,13 @@ write_db $out/7_final.odb
 write_def $out/7_final.def
 write_verilog -remove_cells $fill_cells $out/7_final.v
 
-# Extracted parasitics, one set for both corners
+# Extract the routed wires, with the corners' capacitance as sign-off takes it
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/7_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/7_final.spef
+foreach {corner factor} {slow 1.12 fast 0.88} {
+    exec python3 flow/scale_spef.py $out/7_final.spef $out/7_final_$corner.spef $factor
+    read_spef -corner $corner $out/7_final_$corner.spef
 }
 
 check_antennas -report_file $reports/7_antennas.rpt
