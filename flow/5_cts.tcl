@@ -38,8 +38,16 @@ puts "clock tree: [llength $early_pins] macro clock pins held out of the tree"
 # Build the tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at
 # most 8 sinks, and the trunk from the west pin is buffered every 200 um.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+# Trunk and leaf buffers come from the level's settings, where they are set.
+set buffer_options {}
+if {[dict get $clock_buffers trunk] ne ""} {
+    lappend buffer_options -tree_buf [dict get $clock_buffers trunk]
+}
+if {[dict get $clock_buffers leaf] ne ""} {
+    lappend buffer_options -sink_clustering_buffer [dict get $clock_buffers leaf]
+}
+clock_tree_synthesis -root_buf [dict get $clock_buffers root] -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    {*}$buffer_options -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

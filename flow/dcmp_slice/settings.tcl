@@ -38,6 +38,7 @@ set held_test_ports {test_mode test_scan_en}
 # slow corner, so they are clocked 0.8 ns ahead of the registers around them.
 set early_macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set macro_clock_lead 0.8
+set clock_buffers {root sg13g2_buf_16 trunk {} leaf {}}
 
 # Routing
 # Metal2 and Metal3 carry the pin access and most short wires of the dense

@@ -57,6 +57,14 @@ set held_test_ports {test_mode test_scan_en}
 set early_macros {}
 set macro_clock_lead 0.0
 
+# Tree buffers by level of the tree
+# A leaf drives at most 8 flops within 60 um, about 60 fF with its wire, which
+# a sg13g2_buf_4 takes in 0.15 ns at the slow corner. The trunk buffers stand
+# up to 200 um apart, so they are 8-fold. Only the roots at the clock pins are
+# 16-fold. With 16-fold buffers throughout (run 16) the tree took 2,382 of
+# them, 110,441 um2 and 14% of the top's area.
+set clock_buffers {root sg13g2_buf_16 trunk sg13g2_buf_8 leaf sg13g2_buf_4}
+
 # Routing
 # The top's cells are sparse and its wires long, but the bf_* wires crowd
 # Metal2 to Metal4 where they turn to their pins in the narrow east region.
