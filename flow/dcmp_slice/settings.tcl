@@ -33,6 +33,10 @@ set scan_chains {
 # Test enables that the functional constraints hold by case analysis
 set held_test_ports {test_mode test_scan_en}
 
+# Tie cells
+# Every tied pin keeps a tie cell of its own.
+set tie_sharing {}
+
 # Clock tree
 # The line SRAMs hold A_DIN and A_BM about 1.05 ns after their clock at the
 # slow corner, so they are clocked 0.8 ns ahead of the registers around them.
