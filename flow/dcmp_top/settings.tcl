@@ -53,11 +53,12 @@ set scan_chains {
 set held_test_ports {test_mode test_scan_en}
 
 # Tie cells
-# Pins in each square of 20 um share a tie cell, up to the kit's fanout limit
+# Pins in each square of 40 um share a tie cell, up to the kit's fanout limit
 # of 8. Each of the 5,907 flops without a reset had a tie cell of its own on
-# its RESET_B in run 16, 42,980 um2 in all. A shared net stays under 40 um
-# long, about 8 fF, so the tie cell's output is never slow.
-set tie_sharing {fanout 8 distance 20}
+# its RESET_B in run 16, 42,980 um2 in all. Squares of 20 um hold about three
+# such flops at this density, and removed only 3,851 tie cells. A shared net
+# spans at most 80 um, under 20 fF, and carries a constant.
+set tie_sharing {fanout 8 distance 40}
 
 # Clock tree
 # The slices stay on the tree, which reads their latency from their timing views.
