@@ -99,39 +99,14 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $clock_splits > 0}
     repair_design -slew_margin 20 -cap_margin 20
     read_constraints
 
-    # Shorten hold delay cells on failing setup paths
-    # Hold repair before routing puts delay cells on register outputs that
-    # also start long paths, and repair_timing never makes a delay cell
-    # faster. On the slice of run 16 a sg13g2_dlygate4sd3_1 of 0.87 ns at the
-    # slow corner stood first on the worst path, with 0.25 ns of hold slack
-    # left on its loads. Each such cell takes the fastest delay cell that
-    # keeps the hold slack of every path through it at the repair's margin.
-    set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-    set slow_cells {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.05] {
-        foreach point [get_property $path points] {
-            set cell [get_cells -of_objects [get_property $point pin]]
-            if {[lsearch $delay_cells [get_name [get_property $cell liberty_cell]]] > 0} {
-                dict set slow_cells [get_full_name $cell] 1
-            }
-        }
-    }
-    set trimmed 0
-    foreach name [dict keys $slow_cells] {
-        set master [get_name [get_property [get_cells $name] liberty_cell]]
-        foreach faster [lrange $delay_cells 0 [expr {[lsearch $delay_cells $master] - 1}]] {
-            replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
-            if {[get_property [get_pins $name/X] slack_min] >= 0.05} {
-                incr trimmed
-                break
-            }
-            replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-        }
-    }
-    puts "eco: $trimmed hold delay cells on failing setup paths made faster"
-
     repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin 0.05
-    repair_timing -hold -hold_margin 0.05
+
+    # Repair hold, keeping setup slack for the rerouted wires
+    # The new cells' nets are timed without wires here. On the slice at cell
+    # Liberty 0.1.4 (run 16's database) this repair put a 0.87 ns delay cell
+    # on the output of u_unmap.residual_depth[9], where it took that path to
+    # -0.065 ns once routed.
+    repair_timing -hold -hold_margin 0.05 -setup_margin 0.15
 
     # Legalize only the new and resized cells
     set locked {}
