@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
 set slices [lmap name [lsort -dictionary [dict keys $slices]] {dict get $slices $name}]
 
 # Area that scan and the tie cells will add for certain: each flop's scan twin,
-# and a tie cell for every tied pin
+# and a tie cell for every group of tied pins that may share one
 set known_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
                 set tied [expr {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] - 2}]
             }
         }
-        set known_area [expr {$known_area + $tied * $area}]
+        set known_area [expr {$known_area + ceil($tied / double([dict get $tie_sharing fanout])) * $area}]
     }
 }
 set slice_master [[lindex $slices 0] getMaster]
@@ -45,13 +45,15 @@ set bus_band [expr {ceil((2 * $bus_width + 2 * $bus_spacing) / $row_height) * $r
 set core_height [expr {[llength $slices] * $slice_height + ([llength $slices] - 1) * $channel + $bus_band}]
 
 # Top region: the west strip and the east region
-# Scan and the tie cells are counted exactly above, and the measured growth to
-# the routed design is added, as in the slice. The cells then fill 56% of the
-# region once routed.
+# Scan and the tie cells are counted above, and the measured growth to the
+# routed design is added, as in the slice. The cells then fill 56% of the
+# region's rows once routed. The keep-outs west and east of each slice hold
+# no rows, so the region is that much larger.
 # The east region is one column of output port buffers, 50 sites wide. The strip
 # is at least wide enough for the south pins at four Metal2 tracks each.
 set placed_area [expr {($cell_area + $known_area) * (1 + $allowance)}]
-set region_area [expr {$placed_area / $utilization_target}]
+set side_keep_outs [expr {2 * [llength $slices] * $slice_keep_out_rows * $row_height * $slice_height}]
+set region_area [expr {$placed_area / $utilization_target + $side_keep_outs}]
 set east_width [expr {50 * $site_width}]
 set south_count 0
 foreach pattern [dict get $pin_edges south] {

@@ -10,9 +10,10 @@ set utilization_target 0.56
 set utilization_tolerance 0.03
 
 # Growth of the cell area from the scan netlist to the routed design
-# Measured after routing repair (the clock tree, hold buffers and repaired
-# wires): 28% in all, of which 19% comes after detailed placement.
-set allowance 0.28
+# Estimated for the tree of 8-fold and 4-fold buffers and the shared tie cells
+# from run 16's routed top, which grew by 40.6% with a tree of 16-fold buffers
+# and a tie cell a pin: 31% in all.
+set allowance 0.31
 set growth_after_placement 0.19
 
 # Pin edges
