@@ -10,19 +10,10 @@ FLAT_OUT=${FLAT_OUT:-build/flat_timing}
 THREADS=${THREADS:-4}
 SRAM=RM_IHPSG13_1P_512x64_c2_bm_bist
 
-# Liberty views: sign-off's own
-# Sign-off times with the flow platform's copies of the kit's views, whose
-# cells are revision 0.1.3; the flow builds with the kit's libs.ref views,
-# revision 0.1.4. Flat timing stands beside sign-off, so it reads the views
-# that sign-off reads. FLAT_VIEWS=kit times with the flow's views instead.
-if [ "${FLAT_VIEWS:-platform}" = kit ]; then
-    KIT=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
-    CELL_LIB_DIR=$KIT/sg13g2_stdcell/lib
-    SRAM_LIB_DIR=$KIT/sg13g2_sram/lib
-else
-    CELL_LIB_DIR=${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2/lib
-    SRAM_LIB_DIR=$CELL_LIB_DIR
-fi
+# Liberty views: the kit's, as the flow and sign-off read them
+KIT=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+CELL_LIB_DIR=$KIT/sg13g2_stdcell/lib
+SRAM_LIB_DIR=$KIT/sg13g2_sram/lib
 
 # Views of each corner
 declare -A cell_lib=([slow]=sg13g2_stdcell_slow_1p08V_125C [fast]=sg13g2_stdcell_fast_1p32V_m40C)

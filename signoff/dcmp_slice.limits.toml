@@ -33,3 +33,8 @@ min = 2.0
 [[goal]]
 figure = "bench_slice_latency_cycles"
 max = 7
+
+# Outline set at RTL freeze from 56% utilization: 3,811.68 x 627.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 2392000

@@ -92,3 +92,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 2.0
+
+# Outline set at RTL freeze from 56% utilization: 4,315.20 x 2,668.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 11516000
