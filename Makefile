@@ -82,7 +82,7 @@ CORNER_INPUTS = $(CELL_LIB_fast) $(MACRO_LIB_$*_fast)
 
 .PHONY: all slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-eco \
 	slice-final slice-gds slice-views top-synth top-floorplan top-pdn top-global-place top-place top-cts \
-	top-route top-eco top-final top-gds images ci-place ci ci-function ci-early ci-reset-x ci-make-rebuild signoff signoff-slice signoff-top \
+	top-route top-eco top-final top-gds images flow-timing signoff-timing ci-place ci ci-function ci-early ci-reset-x ci-make-rebuild signoff signoff-slice signoff-top \
 	project-checks scan-shift netlist-bist flat-timing partition-report grid-analysis check-floorplan top-views handoff clean FORCE
 
 all: slice-gds slice-views top-gds images
@@ -332,7 +332,21 @@ project-checks: top-gds
 	@mkdir -p $(SIGNOFF_STATUS)
 	@$(MAKE) --no-print-directory -k -j 3 $(PROJECT_CHECKS); echo $$? > $(SIGNOFF_STATUS)/project_checks
 
-signoff: signoff-slice signoff-top project-checks
+# Flow timing of each final database by mode and corner, one session each,
+# against sign-off's figures on the same database
+flow-timing: top-gds
+	@$(foreach level,dcmp_slice dcmp_top,$(foreach mode,func shift bist,$(foreach corner,slow fast,\
+		DESIGN=$(level) OUT=$(BUILD)/$(level) MODE=$(mode) CORNER=$(corner) \
+		CORNER_LIBS="$(CELL_LIB_$(corner)) $(MACRO_LIB_$(level)_$(corner))" \
+		openroad -exit -no_splash -threads $(NUM_THREADS) flow/mode_timing.tcl \
+			> $(BUILD)/$(level)/logs/7_timing_$(mode)_$(corner).log 2>&1 && ))) true
+	@python3 flow/compare_timing.py $(BUILD)
+
+signoff-timing: signoff-top
+	@mkdir -p $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory flow-timing; echo $$? > $(SIGNOFF_STATUS)/flow_timing
+
+signoff: signoff-slice signoff-top signoff-timing project-checks
 	@grep -H . $(SIGNOFF_STATUS)/*; ! grep -qv "^0$$" $(SIGNOFF_STATUS)/*
 
 # Abstract and timing views of the top for chip integration, one session a corner
