@@ -37,7 +37,8 @@ puts "clock tree: [llength $early_pins] macro clock pins held out of the tree"
 
 # Build the tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at
-# most 8 sinks, and the trunk from the west pin is buffered every 200 um.
+# most 8 sinks within the level's diameter, and the trunk from the west pin is
+# buffered every 200 um.
 # Trunk and leaf buffers come from the level's settings, where they are set.
 set buffer_options {}
 if {[dict get $clock_buffers trunk] ne ""} {
@@ -47,7 +48,7 @@ if {[dict get $clock_buffers leaf] ne ""} {
     lappend buffer_options -sink_clustering_buffer [dict get $clock_buffers leaf]
 }
 clock_tree_synthesis -root_buf [dict get $clock_buffers root] -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    {*}$buffer_options -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    {*}$buffer_options -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -43,6 +43,7 @@ set tie_sharing {}
 set early_macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set macro_clock_lead 0.8
 set clock_buffers {root sg13g2_buf_16 trunk {} leaf {}}
+set clock_cluster_diameter 60
 
 # Routing
 # Metal2 and Metal3 carry the pin access and most short wires of the dense

@@ -73,6 +73,7 @@ set macro_clock_lead 0.0
 # 16-fold. With 16-fold buffers throughout (run 16) the tree took 2,382 of
 # them, 110,441 um2 and 14% of the top's area.
 set clock_buffers {root sg13g2_buf_16 trunk sg13g2_buf_8 leaf sg13g2_buf_4}
+set clock_cluster_diameter 100
 
 # Routing
 # The top's cells are sparse and its wires long, but the bf_* wires crowd
