@@ -339,8 +339,8 @@ and ``bist``.
      - 40 - 20 - 1.2 = 18.8 ns
 
 The flow times the top with ``constraints/dcmp_top.flow.sdc``, which reads
-the functional file and adds 0.1 ns of setup uncertainty to ``clk_core`` and
-``clk_link``, a slew limit of 0.8 ns and a capacitance limit of 0.15 pF. Nets
+the functional file and adds a slew limit of 0.8 ns and a capacitance limit of
+0.15 pF. Nets
 that run past the slices detour around their outlines, so the placement
 estimate can read less than half of the routed capacitance, and a weak driver's
 delay then swings by up to 1 ns between the estimate and the extraction. The
