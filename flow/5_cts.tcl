@@ -141,6 +141,63 @@ foreach iterm $early_pins {
     incr index
 }
 
+# Hang each hardened block as late as its own latency asks
+# The tree builder balances the registers to a hardened block's longest
+# internal clock path from its timing view, and overshoots. On run 17's probe
+# of the top the core registers' mean latency stood 3.15 ns after the slices'
+# clock pins at the slow corner, against the slices' longest internal path of
+# 2.74 ns, and a port path into a slice missed by the difference. Each block's
+# clock pin gets a chain of buffers beside it that takes up the difference.
+if {[llength $hardened_blocks]} {
+    set block_latency 0.0
+    foreach lib $::env(MACRO_LIB_SLOW) {
+        set handle [open $lib]
+        set text [read $handle]
+        close $handle
+        if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+            set block_latency [expr {max($block_latency, $value)}]
+        }
+    }
+    set block_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $hardened_blocks} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [get_property [get_pins [$iterm getName]] is_register_clock]} {
+                    lappend block_pins $iterm
+                }
+            }
+        }
+    }
+    set mean_arrival {}
+    dict for {clock pins} [::clock_arrival::latencies $hardened_blocks] {
+        set values {}
+        dict for {pin corners} $pins {
+            lappend values [sta::time_sta_ui [dict get $corners slow]]
+        }
+        dict set mean_arrival $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+
+    # Chain of sg13g2_buf_8 beside the pin, about 0.11 ns each at the slow corner
+    set chain_step 0.11
+    set index 0
+    foreach iterm $block_pins {
+        set pin [get_pins [$iterm getName]]
+        set clock [get_name [lindex [get_property $pin clocks] 0]]
+        set gap [expr {[dict get $mean_arrival $clock] - [get_property $pin arrival_max_rise]}]
+        set count [expr {max(0, int(round(($gap - $block_latency) / $chain_step)))}]
+        lassign [$iterm getAvgXY] found x y
+        for {set stage 0} {$stage < $count} {incr stage} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$iterm getName]] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name block_clock_delay_${index}_$stage -net_name block_clock_delay_${index}_$stage
+            [$iterm getNet] setSigType CLOCK
+        }
+        puts [format "clock tree: %s %.3f ns before the registers' mean against %.3f ns, %d buffers added" \
+            [$iterm getName] $gap $block_latency $count]
+        incr index
+    }
+}
+
 # Legalize the tree
 detailed_placement
 estimate_parasitics -placement

@@ -10,11 +10,13 @@ set utilization_target 0.56
 set utilization_tolerance 0.03
 
 # Growth of the cell area from the scan netlist to the routed design
-# Estimated for the tree of 8-fold and 4-fold buffers and the shared tie cells
-# from run 16's routed top, which grew by 40.6% with a tree of 16-fold buffers
-# and a tie cell a pin: 31% in all.
-set allowance 0.31
-set growth_after_placement 0.19
+# Measured on the probe of run 17 (the tree of 8-fold and 4-fold buffers and
+# shared tie cells, to global routing repair), with run 16's growth from there
+# to the routed design added: 30% in all, of which 21% comes after detailed
+# placement. Run 16, with a tree of 16-fold buffers and a tie cell a pin,
+# grew by 40.6%.
+set allowance 0.30
+set growth_after_placement 0.21
 
 # Pin edges
 set pin_edges {
