@@ -53,5 +53,14 @@ set clock_cluster_diameter 60
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set allow_route_overflow 0
 
+# ECO
+# The nets that the ECO's repair changes are estimated from their placement,
+# and the extracted parasitics are read again for the other nets. On wire load
+# models with no wire, the repair of run 17 split a fanout with an
+# sg13g2_buf_1 that drove 0.22 pF once routed, and the gate enable behind it
+# missed by 0.69 ns. With these estimates one register's routed clock slew
+# rose to 155 ps at typical in run 12, which the clock fix stage now repairs.
+set eco_placement_estimates 1
+
 # Hardened blocks, whose pins get antenna diodes at routing
 set hardened_blocks {}

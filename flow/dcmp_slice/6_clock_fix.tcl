@@ -1,0 +1,7 @@
+# Slice clock pin slew after routing
+# Sign-off holds register clock pins to 150 ps at the typical corner, and the
+# slice of run 16 read 146 ps. A pin over 0.18 ns at slow gets a buffer of its
+# own, when its hold slack at fast leaves 0.15 ns for the buffer.
+set clock_pin_slew_limit 0.18
+set clock_fix_hold_room 0.15
+set clock_fix_buffer sg13g2_buf_4
