@@ -335,48 +335,84 @@ project-checks: top-gds
 signoff: signoff-slice signoff-top project-checks
 	@grep -H . $(SIGNOFF_STATUS)/*; ! grep -qv "^0$$" $(SIGNOFF_STATUS)/*
 
-# Abstract and timing views of the top for chip integration, one session a corner
+# Hand-off to chip integration
+# Every file comes from the final database of its level as it stands. No rule
+# below names a database as a prerequisite, so make handoff never runs the
+# flow. A level's stamp hashes its database and the hand-off's inputs, and is
+# touched when the database is newer than the stamp.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := dcmp_slice dcmp_top
+HANDOFF_MODES := func shift bist
+HANDOFF_CORNERS := slow fast
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+# Liberty of a level at a corner: the kit's cells and SRAM, and at the top the slice's own view
+handoff_libs = $(CELL_LIB_$(2)) $(SRAM_LIB_$(2)) $(if $(filter dcmp_top,$(1)),$(SLICE_VIEWS)/dcmp_slice_$(2).lib)
+
+$(HANDOFF)/stamps/%: FORCE
+	@flow/stamp.sh $@ $(BUILD)/$*/7_final.odb flow/write_handoff.tcl flow/write_handoff_sdc.tcl flow/scale_spef.py \
+		flow/write_views.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$*.$(mode).sdc) $(SDC_HELPER) \
+		$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(RCX_RULES) $(PLATFORM_DIR)/rcx_patterns.rules \
+		$(foreach corner,slow typ fast,$(call handoff_libs,$*,$(corner))) $(TOOLS)
+	@if [ $(BUILD)/$*/7_final.odb -nt $@ ]; then touch $@; fi
+
+# Netlists and parasitics of a level at a corner, the netlists with the slow corner
+# SDC of each mode at that corner, checked in a second session against the mode's own file
+define handoff_corner
+$(HANDOFF)/$(1)/$(1)_$(2).spef $(if $(filter slow,$(2)),$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v) &: $(HANDOFF)/stamps/$(1)
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
+	@DESIGN=$(1) CORNER=$(2) CHECKPOINT=$(BUILD)/$(1)/7_final.odb HANDOFF_DIR=$(HANDOFF)/$(1) NUM_THREADS=$(NUM_THREADS) \
+		TECH_LEF=$(TECH_LEF) RCX_RULES=$(RCX_RULES) \
+		openroad -exit -no_splash -threads $(NUM_THREADS) flow/write_handoff.tcl > $(HANDOFF)/logs/$(1)_$(2).log 2>&1 || \
+		{ tail -n 20 $(HANDOFF)/logs/$(1)_$(2).log; echo "handoff: parasitics of $(1) at $(2) failed"; exit 1; }
+	@grep -h "^handoff: .*spef" $(HANDOFF)/logs/$(1)_$(2).log
+
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).$(2).sdc): $(HANDOFF)/$(1)/$(1).%.$(2).sdc: $(HANDOFF)/$(1)/$(1)_$(2).spef
+	@DESIGN=$(1) MODE=$$* CORNER=$(2) CHECKPOINT=$(BUILD)/$(1)/7_final.odb SPEF=$$< SOURCE_SDC=constraints/$(1).$$*.sdc \
+		TARGET=$$@ FACTS=$(HANDOFF)/logs/$(1).$$*.$(2).facts CORNER_LIBS="$(call handoff_libs,$(1),$(2))" \
+		NUM_THREADS=$(NUM_THREADS) ROLE=write openroad -exit -no_splash -threads $(NUM_THREADS) flow/write_handoff_sdc.tcl \
+		> $(HANDOFF)/logs/$(1).$$*.$(2).log 2>&1 && \
+	DESIGN=$(1) MODE=$$* CORNER=$(2) CHECKPOINT=$(BUILD)/$(1)/7_final.odb SPEF=$$< SOURCE_SDC=constraints/$(1).$$*.sdc \
+		TARGET=$$@ FACTS=$(HANDOFF)/logs/$(1).$$*.$(2).facts CORNER_LIBS="$(call handoff_libs,$(1),$(2))" \
+		NUM_THREADS=$(NUM_THREADS) ROLE=check openroad -exit -no_splash -threads $(NUM_THREADS) flow/write_handoff_sdc.tcl \
+		> $(HANDOFF)/logs/$(1).$$*.$(2).check.log 2>&1 || \
+		{ rm -f $$@; tail -n 20 $(HANDOFF)/logs/$(1).$$*.$(2).log $(HANDOFF)/logs/$(1).$$*.$(2).check.log; \
+		echo "handoff: constraints of $(1) in $$* mode at $(2) failed"; exit 1; }
+	@grep -h "^handoff: .*times" $(HANDOFF)/logs/$(1).$$*.$(2).check.log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))))
+
+# Abstract and timing views of the top, one session a corner
 # The view's constraints are the functional file without its port drivers,
-# because write_timing_model would add a driver's delay to every arc.
+# because write_timing_model would add a driver's delay to every arc. The
+# slice's views are those that the top was built and signed off with, so make
+# handoff takes them as they stand.
 TOP_VIEWS := $(BUILD)/dcmp_top/views
-$(TOP_VIEWS)/dcmp_top.lef: $(BUILD)/dcmp_top/7_final.odb flow/write_views.tcl constraints/dcmp_top.func.sdc
-	@mkdir -p $(TOP_VIEWS)
+$(TOP_VIEWS)/dcmp_top.lef: $(HANDOFF)/stamps/dcmp_top
+	@mkdir -p $(TOP_VIEWS) $(BUILD)/dcmp_top/logs
 	@sed '/set_driving_cell/d' constraints/dcmp_top.func.sdc > $(TOP_VIEWS)/dcmp_top.view.sdc
 	@$(foreach corner,slow typ fast,\
-		$(call environment,dcmp_top) SDC=$(TOP_VIEWS)/dcmp_top.view.sdc CHECKPOINT=$< CORNER=$(corner) \
-		CORNER_LIBS="$(CELL_LIB_$(corner)) $(SRAM_LIB_$(corner)) $(SLICE_VIEWS)/dcmp_slice_$(corner).lib" \
+		$(call environment,dcmp_top) SDC=$(TOP_VIEWS)/dcmp_top.view.sdc CHECKPOINT=$(BUILD)/dcmp_top/7_final.odb \
+		CORNER=$(corner) CORNER_LIBS="$(call handoff_libs,dcmp_top,$(corner))" \
 		openroad -exit -no_splash -threads $(NUM_THREADS) flow/write_views.tcl \
-			> $(BUILD)/dcmp_top/logs/views_$(corner).log 2>&1 && ) true
+			> $(BUILD)/dcmp_top/logs/views_$(corner).log 2>&1 || \
+		{ tail -n 20 $(BUILD)/dcmp_top/logs/views_$(corner).log; echo "handoff: $(corner) view of dcmp_top failed"; exit 1; };)
 	@ls $(TOP_VIEWS)
 
 top-views: $(TOP_VIEWS)/dcmp_top.lef
 
-# Hand-off folder: GDS, abstracts, timing views and constraints of both levels,
-# with the netlists, parasitics per corner and timing reports per mode and
-# corner that the last sign-off run wrote, and the grid analysis
-HANDOFF := $(BUILD)/handoff
-handoff: slice-gds slice-views top-gds top-views
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	@for level in dcmp_slice dcmp_top; do \
-		mkdir -p $(HANDOFF)/$$level/timing && \
-		cp $(BUILD)/$$level/7_final.gds $(HANDOFF)/$$level/$$level.gds && \
-		cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.bist.sdc $(HANDOFF)/$$level/ && \
-		if [ -d $(BUILD)/signoff/$$level/timing ]; then \
-			cp $(BUILD)/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v && \
-			cp $(BUILD)/signoff/$$level/layout/final.pg.v $(HANDOFF)/$$level/$$level.pg.v && \
-			for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
-				cp $$spef $(HANDOFF)/$$level/$${level}_$$(basename $$spef); \
-			done && \
-			for report in $(BUILD)/signoff/$$level/timing/*/*/*.rpt; do \
-				corner=$$(basename $$(dirname $$report)); mode=$$(basename $$(dirname $$(dirname $$report))); \
-				mkdir -p $(HANDOFF)/$$level/timing/$$mode/$$corner && cp $$report $(HANDOFF)/$$level/timing/$$mode/$$corner/; \
-			done; \
-		else echo "handoff: no sign-off timing reports of $$level (run make signoff first)"; exit 1; fi || exit 1; \
-	done
-	@if [ -f $(BUILD)/grid/report.txt ]; then cp $(BUILD)/grid/report.txt $(HANDOFF)/grid_analysis.txt; \
-		else echo "handoff: no grid analysis (run make grid-analysis first)"; exit 1; fi
-	@find $(HANDOFF) -type f | sort
+# Hand-off folder
+# The script copies the GDS, views, sign-off's timing reports, flat timing and
+# grid analysis beside the files written above, fails on any file that is
+# missing or stale against its database, and prints the list.
+HANDOFF_WRITTEN := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level).pg.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef \
+		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc)))
+
+handoff: $(HANDOFF_WRITTEN) $(TOP_VIEWS)/dcmp_top.lef
+	@python3 flow/collect_handoff.py --build $(BUILD) --handoff $(HANDOFF) \
+		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
 
 clean:
 	rm -rf $(BUILD)/dcmp_slice $(BUILD)/dcmp_top
