@@ -189,7 +189,7 @@ def finish(handoff, entries):
         return 0
     if (handoff / "files.txt").exists():
         (handoff / "files.txt").unlink()
-    print(f"handoff: FAIL, {len(failures)} problems")
+    print(f"handoff: FAIL, {len(failures)} problem{'' if len(failures) == 1 else 's'}")
     return 1
 
 
