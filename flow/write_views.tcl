@@ -71,10 +71,17 @@ if {$corner eq "slow"} {
         }
     }
 
-    # Obstruct Metal1 to Metal5 over the whole outline, so that the top routes
-    # no signal across the slice, and the pin layer only along the straps, so
-    # that the top's own straps can run in the gaps between them
-    set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+    # Obstruct every routing layer below the pin layer over the whole outline,
+    # so that the parent routes no signal across the block, and the pin layer
+    # only along the straps, so that the parent's own straps can run in the
+    # gaps between them. That is Metal1 to Metal5 for the slice, and TopMetal1
+    # too for the top, whose own straps and the slices' run on it.
+    set signal_layers {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < [$pin_layer getRoutingLevel]} {
+            lappend signal_layers [$layer getName]
+        }
+    }
     set input [open $draft]
     set output [open $views/$design.lef w]
     set section ""
