@@ -63,10 +63,20 @@ if {$corner eq "slow"} {
         }
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
-                if {![$box isVia] && [$box getTechLayer] eq $pin_layer} {
-                    lappend straps [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / $dbu - $spacing}] [expr {[$box yMin] / $dbu}] \
-                        [expr {[$box xMax] / $dbu + $spacing}] [expr {[$box yMax] / $dbu}]]
+                if {[$box isVia] || [$box getTechLayer] ne $pin_layer} {
+                    continue
                 }
+
+                # Widen a strap by the spacing on its long sides only, and
+                # keep it inside the outline, where a horizontal strap of the
+                # top would otherwise stick out at both ends
+                set x_margin [expr {[$box getDX] < [$box getDY] ? $spacing : 0.0}]
+                set y_margin [expr {[$box getDX] < [$box getDY] ? 0.0 : $spacing}]
+                lappend straps [format "%.3f %.3f %.3f %.3f" \
+                    [expr {max([$box xMin] / $dbu - $x_margin, [$die xMin] / $dbu)}] \
+                    [expr {max([$box yMin] / $dbu - $y_margin, [$die yMin] / $dbu)}] \
+                    [expr {min([$box xMax] / $dbu + $x_margin, [$die xMax] / $dbu)}] \
+                    [expr {min([$box yMax] / $dbu + $y_margin, [$die yMax] / $dbu)}]]
             }
         }
     }
