@@ -9,6 +9,13 @@ enter on the west edge, the four sample streams leave toward the beamformer on
 the east edge, and the register port and test pins sit on the south edge. The
 supply taps are on the north edge.
 
+The figures in these notes are from run 16, one ``make signoff`` of a clean
+checkout that gave ``SIGNOFF PASS`` at both levels (``runs/clean_signoff.rst``),
+and from ``make handoff`` on that run's databases. Each table names the report
+that its figures come from, so you refresh them by reading the same reports of a
+later run. Figures that rest on the typical SRAM Liberty or on a level's
+abstract are marked as estimates.
+
 State of the build
 ------------------
 
@@ -19,7 +26,7 @@ ECO stage that repairs on the extracted routes and routes again, a clock pin
 slew stage, fill and the GDS. The slice's abstract and per-corner Liberty are
 written from the routed slice, and the top is built against them. The
 sign-off verdicts, the figures and what stays open are in the README and in
-``signoff/pending``; each run is recorded in ``runs/``.
+``signoff/pending``. Each run is recorded in ``runs/``.
 
 Building
 --------
@@ -47,21 +54,21 @@ You build everything from a clean checkout with the installed tools, with
      - The top up to that stage (from the floorplan on, the slice's views
        first)
    * - ``top-views``
-     - Abstract LEF and slow, typical and fast Liberty of the routed top
+     - Abstract LEF and slow, typical and fast Liberty of the routed top, from
+       its final database as it stands
    * - ``images``
      - Pictures of both levels after placement and after routing, in
        ``build/LEVEL/reports/``
    * - ``signoff``
      - Every level from the checkout to GDS, ``signoff run`` on the slice and
-       then the top, and the project's own checks; fails if any of them fails
+       then the top, and the project's own checks. Fails if any of them fails
    * - ``project-checks``
      - ``scan-shift``, ``netlist-bist``, ``flat-timing``,
        ``partition-report``, ``grid-analysis`` and ``ci-reset-x`` on the final
        databases
    * - ``handoff``
-     - ``build/handoff/``: GDS, abstracts, Liberty per corner, netlists,
-       parasitics per corner and constraints of both levels, sign-off's timing
-       reports per mode and corner, and the grid analysis (after ``signoff``)
+     - ``build/handoff/``, the files listed under Hand-off, from the final
+       databases after ``make signoff``
    * - ``check-floorplan``
      - Floorplan and scan targets on the latest database of each level
    * - ``ci``
@@ -84,242 +91,510 @@ You build everything from a clean checkout with the installed tools, with
 ``SIGNOFF_CORES`` (default 8) those of the sign-off runs. When other jobs run on
 the machine, set both lower, for example ``make all NUM_THREADS=4``. The thread
 count is one of the inputs of every OpenROAD stage, so a change of it runs those
-stages again.
+stages again. ``BUILD`` moves the build folder.
 
-Views
------
+Hand-off
+--------
 
-Timing views are written one corner to a session, because with several corners
-loaded the fast view gets the slow clock-to-output. They are written without a
-driving cell on the inputs, so the chip's drivers and loads apply, and from the
-routed level's extraction with its capacitance scaled as sign-off takes each
-corner (1.12 at slow, 0.88 at fast). The corners are ``slow_1p08V_125C``,
-``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The SRAM's fast Liberty is
-characterized at -55 C and stands in at the fast corner. ``make handoff``
-collects every view below in ``build/handoff/LEVEL/``.
+``make handoff`` fills ``build/handoff/`` from the final database of each level
+(``build/LEVEL/7_final.odb``) as it stands, and never runs the flow. Run it
+after ``make signoff``, which also writes the flat timing and the grid analysis
+that the hand-off copies. It takes about 2 minutes with ``-j4 NUM_THREADS=1``
+(run 16 databases), and a second run with nothing changed takes a second.
 
-Note that two revisions of the kit's cell Liberty are installed. The flow and
-the views are built with the kit's own files in ``libs.ref`` (revision 0.1.4),
-while sign-off and the project's flat timing read the flow platform's copies
-(revision 0.1.3). On the slice's worst path of run 15 the two differ by
-0.27 ns at slow, revision 0.1.4 being the slower. The slice's views, and so the
-top's sign-off, carry revision 0.1.4 inside the slices.
-
-.. list-table::
+.. list-table:: Hand-off files, in ``build/handoff/`` (LEVEL is ``dcmp_slice`` or ``dcmp_top``)
    :header-rows: 1
-   :widths: 22 12 66
+   :widths: 36 64
 
-   * - View
-     - Level
-     - Source
-   * - GDS
-     - both
-     - ``build/LEVEL/7_final.gds``, which the sign-off configurations read
-   * - LEF abstract
-     - both
-     - ``build/LEVEL/views/LEVEL.lef``
-   * - Liberty, per corner
-     - both
-     - ``build/LEVEL/views/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
-   * - Final netlist, with and without supply pins
-     - both
-     - ``build/signoff/LEVEL/layout/final.v`` and ``final.pg.v``, written by
-       the sign-off run
-   * - SPEF, per corner
-     - both
-     - ``build/signoff/LEVEL/parasitics/CORNER.spef``, written by the sign-off
-       run
-   * - SDC, per mode
-     - both
-     - ``constraints/LEVEL.MODE.sdc`` for ``func``, ``shift`` and ``bist``
-   * - Timing reports, per mode and corner
-     - both
-     - ``build/signoff/LEVEL/timing/MODE/CORNER/*.rpt``
-   * - Grid analysis
-     - both
-     - ``build/grid/report.txt`` (``make grid-analysis``)
+   * - File
+     - Content
+   * - ``LEVEL/LEVEL.gds``
+     - Layout, streamed from the final DEF with the cells' and macros' own
+       layouts. It must be the GDS that sign-off judged
+   * - ``LEVEL/LEVEL.lef``
+     - Abstract (see Floorplan and keep-outs)
+   * - ``LEVEL/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing views, each written in an OpenROAD session of its own. The
+       slice's must be the views that the top was signed off with
+   * - ``LEVEL/LEVEL.v``
+     - Netlist without supply pins, and without the cells that have no signal
+       pin (fill, tap and decap), as sign-off simulates it
+   * - ``LEVEL/LEVEL.pg.v``
+     - Netlist with supply pins and every cell, for LVS
+   * - ``LEVEL/LEVEL_slow.spef``, ``_fast.spef``
+     - Parasitics at max RC (slow) and min RC (fast)
+   * - ``LEVEL/LEVEL.MODE.CORNER.sdc``
+     - Stand-alone constraints of each mode (``func``, ``shift``, ``bist``) at
+       ``slow`` and ``fast``
+   * - ``LEVEL/timing/MODE/CORNER/setup.rpt``, ``hold.rpt``
+     - Sign-off's worst setup and hold paths of each mode at each corner
+       (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``)
+   * - ``timing_summary.txt``
+     - Worst setup and hold slack of each level, mode and corner from sign-off,
+       and the flat timing summary
+   * - ``flat_timing/``
+     - Flat timing of the whole block, the four slice netlists in place of the
+       slice's views: setup and hold paths and a summary for each mode at slow
+       and fast, and ``summary.txt`` over all of them
+   * - ``grid_analysis.txt``
+     - Grid analysis of both levels: the peak workload and its power, the
+       static drop per rail and level, and the worst current density by pin,
+       strap, via and tap
+   * - ``files.txt``
+     - Every file above with its size, SHA-256 and content
 
-The top's Liberty leaves out the paths inside the slices, whose own views it
-reads. A sign-off run empties its folder first, so run ``make handoff`` before
-you run it again.
+The netlists and parasitics are written by ``flow/write_handoff.tcl``, one
+session for each corner. The extraction is sign-off's own: the kit's OpenRCX
+rules (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``), the via
+resistance of the technology LEF (20 ohm a cut on Via1 to Via4, 4.0 on
+TopVia1, 2.2 on TopVia2, where the database carries ten times less from the
+flow's RC settings), and the nominal capacitance times 1.12 at slow and 0.88 at
+fast with the resistance unchanged. On run 16 the slice's slow SPEF equals
+sign-off's to the sixth significant digit in every value.
 
-The slice's abstract obstructs Metal1 to Metal5 over its whole outline and
-TopMetal1 only along its own supply straps, so a parent can run TopMetal1 in the
-gaps between them. A sign-off run empties its folder first, so copy the netlist
-and SPEF before you run it again.
+The SDC files are written by ``flow/write_handoff_sdc.tcl``. It times the level
+with the corner's parasitics, reads the mode's own file from ``constraints/``
+command by command, and writes each command with numbers in place of the words
+of the sign-off helper that the mode files source. Every port budget in a mode
+file counts from the mean clock arrival at the level's registers, which the
+helper gives as a reference register's clock pin. The written file puts that
+pin's late arrival into each ``-max`` delay and its early arrival into each
+``-min`` delay, added at inputs and taken off at outputs, and states the
+mean and the reference in a comment. Clocks are propagated, and the file holds
+no ``source`` and no variable. A second session reads the written file and
+must find the same worst setup and hold slack at every port that is not under
+case analysis, and for the whole level, as the mode file gave, within 0.3 ps.
+
+.. list-table:: Reference clock arrivals of the top's SDC (run 16, ``make handoff``), ns
+   :header-rows: 1
+
+   * - Clock
+     - Mean at slow
+     - Reference late, early at slow
+     - Mean at fast
+     - Reference late, early at fast
+   * - ``clk_core``
+     - 4.354
+     - 4.619, 4.090
+     - 1.908
+     - 2.030, 1.786
+   * - ``clk_link``
+     - 1.766
+     - 1.881, 1.652
+     - 0.753
+     - 0.807, 0.699
+   * - ``clk_reg``
+     - 0.801
+     - 0.858, 0.742
+     - 0.344
+     - 0.371, 0.317
+
+The hand-off fails when any file is missing or empty, when a written or copied
+file is older than its level's database (the flat timing and the grid analysis
+than both databases), when sign-off's ``report.json`` records another hash for
+the database or the GDS, when a slice view differs from the one that the top's
+sign-off recorded, or when the grid analysis lacks one of its sections. A
+level's stamp (``build/handoff/stamps/LEVEL``) hashes its database with the
+scripts, constraints, rules and Liberty of the hand-off, and is touched when
+the database is newer. The level's files are written again when it changes.
+
+Two revisions of the kit's cell Liberty are installed. The flow, the views and
+the hand-off's SDC are built with the kit's own files in ``libs.ref`` (revision
+0.1.4), while sign-off and the project's flat timing read the flow platform's
+copies (revision 0.1.3). The written SDC and the SPEF do not depend on the
+revision beyond the reference arrivals, which on run 16 lie within 3 ps of
+sign-off's (``clk_core`` at slow 4.354 against 4.357 ns). With revision 0.1.4
+the run 16 top, with the slices by their views, reads -0.023 ns of hold at
+fast in the functional and BIST modes, at
+``u_deaggregator.head_credit[8]_reg/D``, where sign-off reads +0.031 ns with
+revision 0.1.3. The slice's views carry revision 0.1.4 inside
+the slices.
+
+Floorplan and keep-outs
+-----------------------
+
+The four slices are placed in R0, stacked from ``g_slice[0]`` in the north to
+``g_slice[3]`` in the south, with plain channels of 37.80 um (10 rows) between
+them. The top's own logic fills a strip on the west and the output buffers a
+narrow strip on the east. The top's cells keep 7.56 um (2 rows) from every
+slice, and hard placement blockages keep the channels and the north supply
+bus free of cells, so the channels carry only the top's routes.
+
+.. list-table:: Regions of the top (run 16 database), um
+   :header-rows: 1
+
+   * - Region
+     - x
+     - y
+   * - West strip, the top's own logic
+     - 0 to 471.84
+     - 0 to 2,668.68
+   * - ``g_slice[0]``
+     - 471.84 to 4,283.52
+     - 2,003.40 to 2,630.88
+   * - ``g_slice[1]``
+     - 471.84 to 4,283.52
+     - 1,338.12 to 1,965.60
+   * - ``g_slice[2]``
+     - 471.84 to 4,283.52
+     - 672.84 to 1,300.32
+   * - ``g_slice[3]``
+     - 471.84 to 4,283.52
+     - 7.56 to 635.04
+   * - Plain channels
+     - 471.84 to 4,283.52
+     - 635.04 to 672.84, 1,300.32 to 1,338.12, 1,965.60 to 2,003.40
+   * - North supply bus
+     - 471.84 to 4,283.52
+     - 2,630.88 to 2,668.68
+   * - East strip, output buffers
+     - 4,283.52 to 4,315.20
+     - 0 to 2,668.68
+
+Signals route on Metal2 to Metal5 at the top and on Metal1 to Metal5 in the
+slices. The top's abstract obstructs Metal1 to TopMetal1 over the whole outline
+and TopMetal2 along the block's own TopMetal2 straps, widened by the layer's
+spacing, so the chip can run its own TopMetal2 in the gaps between them and
+nothing below. The slice's abstract obstructs Metal1 to Metal5 over its outline
+and TopMetal1 along its straps, which is how the top runs its own TopMetal1
+straps between the slices' pairs.
 
 Pins and edges
 --------------
 
-The interface description lists every port. The table below gives where they
-are placed and the budgets that the chip must meet outside the block. Each
-budget counts from the mean arrival of the clock at the block's port registers,
-not from the clock pin, and every minimum delay is 0 ns.
+The interface description lists every port. The table below gives where the
+pins are placed. Every signal pin is on the outline, on Metal3 on the west and
+east edges (1.44 x 0.20 um and 0.72 x 0.20 um) and on Metal2 on the south edge
+(0.20 x 0.72 um).
 
-.. list-table::
+.. list-table:: Pin placement (run 16 database, centres), um
    :header-rows: 1
-   :widths: 10 40 26 24
+   :widths: 10 46 12 32
 
    * - Edge
      - Ports
-     - Placement
-     - Outside budget
+     - Layer
+     - Position
    * - West
-     - ``clk_link``, ``rst_link_n``, ``link_data[63:0]``, ``link_valid``
-     - Metal3, in bit order over the north half (y = 1,308 to 2,559 um)
-     - 3.2 ns input on ``clk_link``
+     - ``clk_link``
+     - Metal3
+     - y = 1,354.08
+   * - West
+     - ``link_data[63:0]``, in bit order, then ``link_valid`` and
+       ``rst_link_n``
+     - Metal3
+     - y = 1,373.40 to 2,609.88, then 2,629.62 and 2,648.94
    * - East
-     - ``bf_valid[3:0]``, ``bf_sample0[63:0]``, ``bf_sample1[63:0]``,
-       ``bf_channel[11:0]``, ``bf_depth[39:0]``
-     - Metal3, field s directly east of slice s's output pins
-     - 4.3 ns output on ``clk_core``
-   * - East
-     - ``bf_ready[3:0]``
-     - Metal3, bit s with field s
-     - 4.3 ns input on ``clk_core``
+     - Slice s's fields of ``bf_valid``, ``bf_ready``, ``bf_sample0``,
+       ``bf_sample1``, ``bf_channel`` and ``bf_depth`` (47 pins)
+     - Metal3
+     - y = 2,249.10 to 2,384.34 (s = 0), 1,583.82 to 1,719.06 (1), 918.54 to
+       1,053.78 (2), 253.26 to 388.50 (3)
    * - South
-     - ``clk_reg``, ``rst_reg_n``, ``reg_*``
-     - Metal2, under the west strip (x = 8 to 426 um)
-     - 16 ns in and out on ``clk_reg``
+     - ``test_scan_out[15:0]``, ``reg_rdata[31:0]``, ``reg_wdata[31:0]``,
+       ``test_scan_in[15:0]``, interleaved
+     - Metal2
+     - x = 8.16 to 461.28
    * - South
-     - ``clk_core``, ``rst_core_n``
-     - Metal2, under the west strip
-     -
+     - ``test_scan_en``, ``test_mode``, ``test_mbist_fail``,
+       ``test_mbist_en``, ``test_mbist_done``, ``rst_reg_n``, ``rst_core_n``,
+       ``reg_write``, ``reg_req``, ``reg_addr[7:0]``, ``reg_ack``
+     - Metal2
+     - x = 422.88 to 469.92 (``reg_req`` at 441.12)
    * - South
-     - ``test_mode``, ``test_scan_en``, ``test_scan_in[15:0]``,
-       ``test_scan_out[15:0]``, ``test_mbist_en``, ``test_mbist_done``,
-       ``test_mbist_fail``
-     - Metal2, under the west strip
-     - 50% of the shift period
+     - ``clk_core``, ``clk_reg``
+     - Metal2
+     - x = 398.88 and 470.88
    * - North
      - Five VDD and five VSS taps
-     - TopMetal2, see Supply
-     -
+     - TopMetal2
+     - See Supply
 
 The PHY abuts the west edge. The lane inputs are registered next to their pins,
 and the block keeps 8.0 - 3.2 - 0.24 = 4.56 ns of the link cycle for itself, so
 the PHY's clock-to-output and the wire across the abutment must fit in 3.2 ns.
 The beamformer lies east. Each slice drives one field of the ``bf_*`` buses
-from pins in front of that slice, and takes one ``bf_ready`` bit. The block
-spends 3.95 ns of the core cycle from its output registers to the pins, so the
-beamformer has 4.3 ns for the wire and its setup. ``bf_ready`` must arrive
-within 4.3 ns of the clock at the block's registers.
+from pins in front of that slice, and takes one ``bf_ready`` bit.
 
-Supply
+Port timing
+-----------
+
+Each budget below is the delay outside the block, counted from the mean
+arrival of the port's clock at the block's registers, not from the clock pin.
+Every minimum delay is 0 ns. In the hand-off SDC the budgets are resolved into
+delays from the clock edge at the port (see Hand-off).
+
+.. list-table:: Port budgets by mode, ns (``constraints/dcmp_top.MODE.sdc``)
+   :header-rows: 1
+   :widths: 40 14 16 14 16
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+     - ``bist``
+   * - ``link_data[63:0]``, ``link_valid`` in
+     - ``clk_link``
+     - 3.2
+     - 20.0
+     - 3.2
+   * - ``bf_valid``, ``bf_sample0``, ``bf_sample1``, ``bf_channel``,
+       ``bf_depth`` out
+     - ``clk_core``
+     - 4.3
+     - 20.0
+     - 4.3
+   * - ``bf_ready[3:0]`` in
+     - ``clk_core``
+     - 4.3
+     - 20.0
+     - 4.3
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``,
+       ``reg_rdata`` out
+     - ``clk_reg``
+     - 16.0
+     - 20.0
+     - 16.0
+   * - ``test_scan_in[1:0]`` in, ``test_scan_out[1:0]`` out
+     - ``clk_link``
+     - 4.0
+     - 20.0
+     - 4.0
+   * - ``test_scan_in[3]`` in, ``test_scan_out[3]`` out
+     - ``clk_reg``
+     - 20.0
+     - 20.0
+     - 20.0
+   * - ``test_scan_in[2]``, ``[15:4]``, ``test_mode``, ``test_scan_en`` in,
+       ``test_scan_out[2]``, ``[15:4]``, ``test_mbist_done``,
+       ``test_mbist_fail`` out
+     - ``clk_core``
+     - 4.255
+     - 20.0
+     - 4.255
+   * - ``test_mbist_en`` in
+     - ``clk_core``
+     - 4.255
+     - 0, bound 8.0
+     - held at 1
+   * - ``rst_link_n``, ``rst_core_n``, ``rst_reg_n`` in
+     - own domain
+     - 0, bound 8.0
+     - held at 1
+     - 0, bound 8.0
+
+A bound is a ``set_max_delay -ignore_clock_latency`` up to the first flop of
+the pin's synchronizer, with hold not checked. In ``func`` and ``bist`` the
+clocks run at 117.5 MHz (core), 125 MHz (link) and 25 MHz (register), and
+``test_mode`` and ``test_scan_en`` are held at 0. In ``shift`` all three clocks
+run at 25 MHz from the tester and ``test_mode``, ``test_scan_en`` and the
+three resets are held at 1.
+
+The block spends 3.95 ns of the core cycle from its output registers to the
+``bf_*`` pins, so the beamformer has 4.3 ns for the wire and its setup.
+``bf_ready`` must arrive within 4.3 ns of the clock at the block's registers.
+
+Clocks
 ------
 
-The chip's core ring lands on ten taps along the north edge. Each tap is a
-TopMetal2 pin 20 um wide that runs from the die edge to its own rail of the
-block's north bus. VDD is the outer rail, and the VSS taps pass through gaps in
-it.
+The three clocks are asynchronous to each other. Each clock port drives its
+tree from the pin, so the chip sees the insertion delays below at the block's
+registers. The slices' registers are clocked through the slices' own trees
+behind their clock pins.
 
-.. list-table:: Tap centres (x from the die's west edge)
+.. list-table:: Clock insertion delay and skew (run 16, ``build/reports/partitions.txt``), ns
    :header-rows: 1
+   :widths: 30 12 10 10 10 10 10
 
-   * - Net
-     - Centres
-   * - VDD
-     - 230.02, 1,061.62, 1,893.22, 2,724.82, 3,556.42 um
-   * - VSS
-     - 608.02, 1,439.62, 2,271.22, 3,102.82, 3,934.42 um
+   * - Sinks
+     - Corner
+     - Count
+     - Min
+     - Mean
+     - Max
+     - Skew
+   * - ``clk_core``, top registers
+     - slow
+     - 1,611
+     - 4.005
+     - 4.354
+     - 4.637
+     - 0.632
+   * - ``clk_core``, top registers
+     - fast
+     - 1,611
+     - 1.765
+     - 1.908
+     - 2.076
+     - 0.311
+   * - ``clk_core``, slice clock pins
+     - slow
+     - 4
+     - 1.414
+     - 1.463
+     - 1.554
+     - 0.140
+   * - ``clk_core``, slice clock pins
+     - fast
+     - 4
+     - 0.623
+     - 0.654
+     - 0.676
+     - 0.053
+   * - ``clk_core`` inside a slice, from its pin
+     - slow
+     - 5,068
+     - 1.909
+     - 2.341
+     - 2.919
+     - 1.010
+   * - ``clk_core`` inside a slice, from its pin
+     - fast
+     - 5,068
+     - 0.884
+     - 1.070
+     - 1.301
+     - 0.418
+   * - ``clk_link``
+     - slow
+     - 4,921
+     - 1.549
+     - 1.766
+     - 1.927
+     - 0.379
+   * - ``clk_link``
+     - fast
+     - 4,921
+     - 0.665
+     - 0.753
+     - 0.830
+     - 0.166
+   * - ``clk_reg``
+     - slow
+     - 46
+     - 0.786
+     - 0.801
+     - 0.811
+     - 0.025
+   * - ``clk_reg``
+     - fast
+     - 46
+     - 0.341
+     - 0.344
+     - 0.347
+     - 0.006
 
-The grid is sized for the heavier of two workloads, which is estimated to be
-memory BIST at about 170 mW. At 1.25 times that power each tap carries about
-35 mA, and at the workload's power about 28 mA. These figures are estimates
-until the grid analysis of the two sizing runs gives the peak workload and its
-power. The grid's connectivity is checked at both levels, and the drop and
-current density have not been computed yet.
+Skew is the spread from the earliest to the latest register. The typical corner
+is not reported.
 
-The block's static drop is held to 2% per rail at 1.25 times its peak power,
-measured from its taps to every cell and macro. It is shared between the top
-(1.0% at the workload's power) and the slice (0.6%). The drop from the chip's
-pads to the taps is the chip's share and adds to it, so you must budget the
-ring and pads so that the sum stays within the chip's own limit. The analysis
-runs at the typical corner. At the fast corner the SRAM Liberty charges 104.6 pJ
-a write and 87.0 pJ a read, 26 to 31% above the typical 80.0 and 68.9 pJ, so
-BIST draws more there.
+Resets
+------
 
-Clocks and resets
------------------
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-flop synchronizer in its domain. Each reset is defined alone, so
+you may assert and release the three resets in any order. The specification's
+Resets section gives the full behaviour.
 
-The three clocks are asynchronous to each other, and each domain has an
-active-low reset, asserted asynchronously and released through a two-flop
-synchronizer in its domain.
-
-.. list-table::
+.. list-table:: Reset of each domain
    :header-rows: 1
    :widths: 14 16 16 54
 
    * - Domain
      - Clock
      - Reset
-     - Reset alone
+     - Sequence and effect
    * - Link
      - ``clk_link``, 125 MHz from the PHY
      - ``rst_link_n``
-     - Lock is lost and the framer hunts. The core side finishes the frame it
-       is reading and discards the rest of the FIFO. The first frame after
-       the reset marks every channel broken.
+     - Lock is lost and the framer hunts. The link domain leaves reset on the
+       second rising edge of ``clk_link`` after the pin rises and takes its
+       first word on the third. The core side finishes the frame it is
+       reading and discards the rest of the FIFO, and the link side takes no
+       frame for about 11 link cycles after the pin rises. The first frame
+       after the reset carries the resync flag.
    * - Core
      - ``clk_core``, 117.5 MHz
      - ``rst_core_n``
      - Slices, deaggregator, registers and BIST control are reset and every
-       line is invalid. ``bf_valid`` is low. Frames that arrive during the
-       reset and for a few link cycles after it are dropped uncounted, and
-       register requests wait.
+       line is invalid. ``bf_valid`` is low, and ``reg_ack`` does not rise
+       until the reset ends. The domain leaves reset on the second rising edge
+       of ``clk_core`` after the pin rises. Frames that arrive during the
+       reset and for 10 to 12 link cycles after it are dropped uncounted.
    * - Register
      - ``clk_reg``, 25 MHz
      - ``rst_reg_n``
-     - A request in flight is abandoned and ``reg_ack`` is low.
+     - A request in flight is abandoned and ``reg_ack`` is low. The domain
+       leaves reset on the second rising edge of ``clk_reg`` after the pin
+       rises. A request that the core domain had already taken is still
+       performed.
 
-The specification's Resets section gives the full behaviour. Each reset is
-defined alone, so you may assert and release the three resets in any order. A
-domain leaves reset on the second edge of its clock after its pin rises. A link
-or core reset also clears the other domain's side of the link FIFO through a
-synchronized request and acknowledge, and both sides leave the clear together.
-Keep both ``clk_link`` and ``clk_core`` running whenever either of these resets
-is released, because otherwise the FIFO stays in its clear and passes no
-frames. While ``rst_core_n`` is low, ``reg_ack`` does not rise, so the host
-must allow for a register access that waits out a core reset. The
-specification's Register port section gives the timing of an access. After a
-link reset or a loss of lock, the predicted segments of each channel are
-suppressed until its next intact key firing.
+A link or core reset also clears the other domain's side of the link FIFO
+through a synchronized request and acknowledge, and both sides leave the clear
+together. Keep both ``clk_link`` and ``clk_core`` running whenever either of
+these resets is released, because otherwise the FIFO stays in its clear and
+passes no frames. The host must allow for a register access that waits out a
+core reset. After a link reset or a loss of lock, the predicted segments of
+each channel are suppressed until its next intact key firing.
 
 Scan
 ----
 
 Scan is full, and the chains are stitched in layout, so the placed netlist has
-them and the RTL does not (its ``test_scan_out`` pins are tied low). There are
-16 chains, each from ``test_scan_in[i]`` to ``test_scan_out[i]``, and none
-crosses a clock domain.
+them and the RTL does not (its ``test_scan_out`` pins are tied low). None of
+the 16 chains crosses a clock domain.
 
-.. list-table::
+.. list-table:: Scan chains (run 16, ``tests/scan_shift``, ``build/scan_shift/dcmp_top.chains``)
    :header-rows: 1
 
    * - Chains
-     - Partition and clock
+     - Ports
+     - Partition
+     - Clock
      - Flops
    * - 0, 1
-     - Top, ``clk_link``
+     - ``test_scan_in[0]`` to ``test_scan_out[0]``, ``[1]`` to ``[1]``
+     - Top
+     - ``clk_link``
      - 2,461 and 2,460
    * - 2
-     - Top, ``clk_core``
+     - ``test_scan_in[2]`` to ``test_scan_out[2]``
+     - Top
+     - ``clk_core``
      - 1,611
    * - 3
-     - Top, ``clk_reg``
+     - ``test_scan_in[3]`` to ``test_scan_out[3]``
+     - Top
+     - ``clk_reg``
      - 46
-   * - 4+3s to 6+3s
-     - Slice s (4 to 6 in slice 0, up to 13 to 15 in slice 3), ``clk_core``
+   * - 4, 5, 6
+     - ``test_scan_in[4+i]`` to ``test_scan_out[4+i]``
+     - ``g_slice[0]`` (north)
+     - ``clk_core``
+     - 1,690, 1,689 and 1,689
+   * - 7, 8, 9
+     - ``test_scan_in[7+i]`` to ``test_scan_out[7+i]``
+     - ``g_slice[1]``
+     - ``clk_core``
+     - 1,690, 1,689 and 1,689
+   * - 10, 11, 12
+     - ``test_scan_in[10+i]`` to ``test_scan_out[10+i]``
+     - ``g_slice[2]``
+     - ``clk_core``
+     - 1,690, 1,689 and 1,689
+   * - 13, 14, 15
+     - ``test_scan_in[13+i]`` to ``test_scan_out[13+i]``
+     - ``g_slice[3]`` (south)
+     - ``clk_core``
      - 1,690, 1,689 and 1,689
 
 To shift, hold ``test_mode`` and ``test_scan_en`` at 1 and all three resets at
 1, and drive all three clock ports at 25 MHz from the tester. A load takes
-2,461 shifts, 98.4 us. Inputs and outputs of the chains have half the shift
-period as their budget. While ``test_mode`` is 1 the reset synchronizers pass
+2,461 shifts, 98.4 us. While ``test_mode`` is 1 the reset synchronizers pass
 the reset pins straight through, so a reset pin that goes low acts on its
 domain at once, and the clock gates are open. Capture (``test_scan_en`` low
-with ``test_mode`` high) is not one of the block's timed modes. The scan shift
-simulation through every chain has not been run yet.
+with ``test_mode`` high) is not one of the block's timed modes. On run 16 a
+pattern shifted through all 16 chains of the final netlists at once came out
+unchanged after each chain's length.
 
 Memory BIST
 -----------
@@ -333,9 +608,9 @@ and register clocks at their functional periods.
    them in ``BIST_DROP``. A beat offered on ``bf_valid`` when the slices are
    flushed is withdrawn without being taken.
 2. Wait for ``test_mbist_done``. The algorithm makes 10 accesses at each of 512
-   addresses, one a cycle, which take 5,120 x 8.51 ns = 43.6 us. The first
-   access follows the start of BIST in the slices by four cycles, and
-   ``test_mbist_done`` rises six cycles after the last read.
+   addresses, one a cycle, so the run takes 5,133 core cycles from
+   ``test_mbist_en`` to ``test_mbist_done``, 43.7 us at 8.51 ns (run 16,
+   netlist BIST on the final netlists).
 3. Read ``test_mbist_fail``, which is 1 if any macro failed. The ``BIST_FAIL``
    register has one bit for each macro, and ``STATUS`` shows BIST running,
    done and failed.
@@ -346,5 +621,93 @@ If you lower ``test_mbist_en`` before ``test_mbist_done`` rises, the run stops
 and ``test_mbist_done`` never rises. Frames that were queued in a slice when
 BIST began are lost, and the predicted segments of each channel are suppressed
 until its next intact key firing. The fail bits stay readable until the next
-BIST run or core reset. Memory BIST on the final netlist of the whole design has
-not been run yet.
+BIST run or core reset. On run 16 BIST passed on the final netlists with 2,560
+writes and reads on each of the 16 macros and no fail bit.
+
+Supply
+------
+
+The chip's core ring lands on ten taps along the north edge. Each tap is a
+TopMetal2 pin 20 um wide that runs from the die edge to its own rail of the
+block's north bus. VDD is the outer rail, and the VSS taps pass through gaps in
+it.
+
+.. list-table:: Supply taps and their current (run 16; current from ``build/grid/em_dcmp_top_NET.csv`` at 1.25 times the peak workload, an estimate)
+   :header-rows: 1
+
+   * - Net
+     - Tap x, um
+     - Tap y, um
+     - Current, mA
+   * - VDD
+     - 190.02 to 210.02, 1,097.22 to 1,117.22, 1,928.82 to 1,948.82,
+       2,760.42 to 2,780.42, 3,667.62 to 3,687.62
+     - 2,646.12 to 2,668.68
+     - 26.6, 38.8, 38.8, 38.6, 38.9 (181.7 in all)
+   * - VSS
+     - 643.62 to 663.62, 1,475.22 to 1,495.22, 2,382.42 to 2,402.42,
+       3,214.02 to 3,234.02, 4,121.22 to 4,141.22
+     - 2,631.12 to 2,668.68
+     - 37.7, 37.3, 37.3, 37.3, 32.3 (181.9 in all)
+
+A tap's current is the sum over the grid segments that leave its pin in the
+grid analysis's current file. At the peak workload's own power the currents are
+0.8 times these. The worst tap segment carries 2.05 mA/um, 18.3% of the bar of
+11.2 mA/um (70% of the technology's 16 mA/um).
+
+The block's static drop is held to 2% per rail at 1.25 times its peak power,
+measured from its taps to every cell and macro. It is shared between the top
+(1.0% at the workload's power) and the slice (0.6%). The drop from the chip's
+pads to the taps is the chip's share and adds to it, so you must budget the
+ring and pads so that the sum stays within the chip's own limit.
+
+.. list-table:: Static drop at 1.25 times the peak workload (run 16, ``grid_analysis.txt``), % of 1.2 V
+   :header-rows: 1
+
+   * - Rail
+     - Slice
+     - Top
+     - Sum
+     - Limit
+   * - VDD
+     - 0.275
+     - 1.225
+     - 1.500
+     - 2.0
+   * - VSS
+     - 0.244
+     - 0.822
+     - 1.066
+     - 2.0
+
+Power
+-----
+
+The grid is sized for the heavier of two workloads, simulated on the final
+netlists: the link at full rate with maximal-toggle residuals in all slices
+(``maxtoggle``), and memory BIST on all sixteen macros at once (``mbist``).
+Power is computed at the typical corner only, with the typical SRAM Liberty,
+so every figure below is an estimate.
+
+.. list-table:: Power by workload at the typical corner, estimates (run 16, ``grid_analysis.txt``), mW
+   :header-rows: 1
+
+   * - Workload
+     - Top's own cells
+     - Each slice
+     - Block
+     - Block at 1.25 times
+   * - ``maxtoggle``
+     - 37.97
+     - 15.02 to 15.05
+     - 98.15
+     - 122.69
+   * - ``mbist`` (peak)
+     - 17.45
+     - 39.27
+     - 174.54
+     - 218.17
+
+The slow and fast corners have not been computed. At the fast corner the SRAM
+Liberty charges 104.6 pJ a write and 87.0 pJ a read, 26 to 31% above the typical
+80.0 and 68.9 pJ, so BIST draws more there.
