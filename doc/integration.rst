@@ -251,8 +251,8 @@ bus free of cells, so the channels carry only the top's routes.
      - 4,283.52 to 4,315.20
      - 0 to 2,668.68
 
-Signals route on Metal2 to Metal5 at the top and on Metal1 to Metal5 in the
-slices. The top's abstract obstructs Metal1 to TopMetal1 over the whole outline
+Signals route on Metal2 to Metal5 at both levels, and Metal1 is left to the
+cells' pins and rails. The top's abstract obstructs Metal1 to TopMetal1 over the whole outline
 and TopMetal2 along the block's own TopMetal2 straps, widened by the layer's
 spacing, so the chip can run its own TopMetal2 in the gaps between them and
 nothing below. The slice's abstract obstructs Metal1 to Metal5 over its outline
