@@ -804,3 +804,87 @@ setup figures of the functional and BIST modes at the slow corner, and their
 worst path passes through ``wire18113/X`` with 2.358 pF. The reset run
 without the reset of ``pending`` leaves ``reg_ack`` low, so every register read
 fails while the check of known control outputs still passes.
+
+Hand-off check
+~~~~~~~~~~~~~~
+
+``make handoff`` (``flow/collect_handoff.py`` and the check session of
+``flow/write_handoff_sdc.tcl``, see the integration notes) was run on bad
+inputs at commit bee3090, on links to the run 16 build in a scratch build
+folder, with ``make handoff BUILD=/tmp/neg/build NUM_THREADS=1 -j4``. A first
+run on the unchanged links passed and wrote 87 files, and each bad input below
+was undone before the next. The two SDC rows ran the script's check and write
+sessions by hand on the top's functional mode at slow, with the environment of
+the Makefile's rule.
+
+You make the scratch build and the bad inputs with the commands below, where
+``build/`` holds the run 16 build and ``/tmp/neg`` is the scratch folder. The
+runs used another scratch folder, shortened to ``...`` in the printed lines.
+
+.. code-block:: sh
+
+   for level in dcmp_slice dcmp_top; do mkdir -p /tmp/neg/build/$level; ln -s $PWD/build/$level/7_final.odb $PWD/build/$level/7_final.gds /tmp/neg/build/$level/; done
+   mkdir -p /tmp/neg/build/dcmp_slice/views /tmp/neg/build/grid
+   ln -s $PWD/build/dcmp_slice/views/* /tmp/neg/build/dcmp_slice/views/
+   ln -s $PWD/build/grid/report.txt /tmp/neg/build/grid/
+   ln -s $PWD/build/signoff $PWD/build/flat_timing /tmp/neg/build/
+   rm /tmp/neg/build/dcmp_top/7_final.odb && cp build/dcmp_top/7_final.odb /tmp/neg/build/dcmp_top/
+   ln -sf $PWD/build/dcmp_slice/6_fix.odb /tmp/neg/build/dcmp_slice/7_final.odb
+   rm /tmp/neg/build/dcmp_slice/views/dcmp_slice.lef && sed 's/^  SIZE \(.*\) BY .* ;/  SIZE \1 BY 1500.0 ;/' build/dcmp_slice/views/dcmp_slice.lef > /tmp/neg/build/dcmp_slice/views/dcmp_slice.lef
+   rm /tmp/neg/build/grid/report.txt && grep -v '^tap ' build/grid/report.txt > /tmp/neg/build/grid/report.txt
+   sed 's/^set_input_delay -clock clk_link -max 5.0813 /set_input_delay -clock clk_link -max 5.2813 /' /tmp/neg/build/handoff/dcmp_top/dcmp_top.func.slow.sdc > /tmp/neg/dcmp_top.func.slow.sdc
+   sed 's/^set_input_delay {\*}\$link -max 3.2 \$lanes$/set_input_delay -clock clk_link -max [expr {3.2 + [mean_clock_arrival clk_link]}] $lanes/' constraints/dcmp_top.func.sdc > /tmp/neg/dcmp_top.func.inline.sdc
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 46 10
+
+   * - Bad input
+     - Printed
+     - Exit
+   * - The top's database written again after sign-off: a copy of run 16's,
+       the same content with a new date
+     - The top's SPEF, SDC and views are written again, then 39 lines such as
+       ``handoff: FAIL dcmp_top/dcmp_top.gds: older than
+       .../dcmp_top/7_final.odb`` (the GDS, 18 sign-off reports, 19 flat
+       timing files and the grid analysis), and ``handoff: FAIL, 39 problems``
+     - 2
+   * - The slice's database from before the clock-fix stage (``6_fix.odb``)
+       in place of the final one
+     - ``handoff: FAIL dcmp_slice: sign-off judged another database than
+       .../dcmp_slice/7_final.odb``
+     - 2
+   * - The slice's abstract with its height changed to 1,500 um
+     - ``handoff: FAIL dcmp_slice/dcmp_slice.lef: differs from the file that
+       sign-off judged``
+     - 2
+   * - The grid analysis without its tap rows
+     - ``handoff: FAIL grid_analysis.txt: no current density of taps``
+     - 2
+   * - No grid analysis
+     - ``handoff: FAIL grid_analysis.txt: no .../grid/report.txt``
+     - 2
+   * - No databases (``BUILD=/tmp/neg/empty``)
+     - ``stamp: .../empty/dcmp_slice/7_final.odb is missing``, and the same
+       for the top
+     - 2
+   * - The top's written functional SDC at slow with the lanes' ``-max``
+       delay 0.2 ns too large (``ROLE=check``,
+       ``TARGET=/tmp/neg/dcmp_top.func.slow.sdc``)
+     - ``handoff: link_data[0] max slack 3.3755 against 3.5755`` and 64 more,
+       then ``[ERROR FLW-0042] ... times 65 of 715 port and design slacks
+       differently from constraints/dcmp_top.func.sdc``
+     - 1
+   * - A mode file whose lane delay calls ``mean_clock_arrival`` inside an
+       ``expr`` (``ROLE=write``,
+       ``SOURCE_SDC=/tmp/neg/dcmp_top.func.inline.sdc``)
+     - ``[ERROR FLW-0046] .../inline.sdc.part still holds
+       'mean_clock_arrival'``
+     - 1
+
+After the bad database of the slice was undone, the next run wrote the slice's
+files again and passed. The newer database of the top shows the date check
+only, because its content is that of run 16 and its hash matches sign-off's.
+The other database of the slice is older than the slice's GDS and reports, so
+it shows the hash check alone.
+
