@@ -57,7 +57,12 @@ Closed:
   BIST on the final netlists, flat timing, the four-state reset simulation and
   the grid analysis pass. Each check was seen to fail on a bad input
   (`doc/verification.rst`).
-- The hand-off views (`make handoff`, `doc/integration.rst`).
+- The hand-off (`make handoff`, about 2 minutes on run 16): GDS, abstract and
+  slow, typical and fast Liberty, netlists, SPEF at slow and fast and
+  stand-alone SDC per mode and corner of both levels, written from the final
+  databases, with sign-off's timing reports, the flat timing and the grid
+  analysis. It fails on a file that is missing or stale against its database
+  (`doc/integration.rst`).
 
 Open (each miss stands in `signoff/pending` with its figure):
 - The top's own cells fill 61.5% of its rows against 56%. Its clock tree
@@ -70,6 +75,8 @@ Weaknesses known and not yet removed:
   while sign-off and flat timing read the flow platform's copies (revision
   0.1.3). On the slice's worst path the flow's revision is 0.27 ns slower, and
   flat timing of run 15 with it read -0.066 ns setup and -0.023 ns hold.
+  On run 16 the hand-off's timing of the top with it reads -0.023 ns of hold
+  at fast (`doc/integration.rst`).
   Whether the two revisions order every path the same way was not checked.
 - Sign-off's `rtl` check rests 50 of the slice's 16,473 compare points on
   random runs (the unpacker's window), not on a proof.
@@ -112,7 +119,7 @@ Other targets (all of them in `doc/integration.rst`):
 | `make slice-gds`, `make top-gds` | A level through routing to its GDS, checkpoints in `build/LEVEL/` |
 | `make signoff` | Every level to GDS, `signoff run` on the slice and then the top, and the project's own checks (151 minutes on 15 cores in run 16) |
 | `make project-checks` | Scan shift, netlist BIST, flat timing, partition report, grid analysis and the reset simulation on the final databases |
-| `make handoff` | GDS, abstracts, Liberty, netlists, parasitics, constraints, timing reports and the grid analysis in `build/handoff/` |
+| `make handoff` | GDS, abstracts, Liberty, netlists, parasitics, stand-alone constraints, timing reports, flat timing and the grid analysis in `build/handoff/`, from the final databases as they stand |
 | `make images` | Layout pictures in `build/LEVEL/reports/` |
 | `python3 model/make_cases.py` | Regenerates every bench case |
 
