@@ -149,8 +149,9 @@ rules (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``), the via
 resistance of the technology LEF (20 ohm a cut on Via1 to Via4, 4.0 on
 TopVia1, 2.2 on TopVia2, where the database carries ten times less from the
 flow's RC settings), and the nominal capacitance times 1.12 at slow and 0.88 at
-fast with the resistance unchanged. On run 16 the slice's slow SPEF equals
-sign-off's to the sixth significant digit in every value.
+fast with the resistance unchanged. On run 16 all four SPEF files equal
+sign-off's, scaled the same way, to the sixth significant digit in every
+value.
 
 The SDC files are written by ``flow/write_handoff_sdc.tcl``. It times the level
 with the corner's parasitics, reads the mode's own file from ``constraints/``
