@@ -63,18 +63,35 @@ if {$corner eq "slow"} {
         }
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
-                if {![$box isVia] && [$box getTechLayer] eq $pin_layer} {
-                    lappend straps [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / $dbu - $spacing}] [expr {[$box yMin] / $dbu}] \
-                        [expr {[$box xMax] / $dbu + $spacing}] [expr {[$box yMax] / $dbu}]]
+                if {[$box isVia] || [$box getTechLayer] ne $pin_layer} {
+                    continue
                 }
+
+                # Widen a strap by the spacing on its long sides only, and
+                # keep it inside the outline, where a horizontal strap of the
+                # top would otherwise stick out at both ends
+                set x_margin [expr {[$box getDX] < [$box getDY] ? $spacing : 0.0}]
+                set y_margin [expr {[$box getDX] < [$box getDY] ? 0.0 : $spacing}]
+                lappend straps [format "%.3f %.3f %.3f %.3f" \
+                    [expr {max([$box xMin] / $dbu - $x_margin, [$die xMin] / $dbu)}] \
+                    [expr {max([$box yMin] / $dbu - $y_margin, [$die yMin] / $dbu)}] \
+                    [expr {min([$box xMax] / $dbu + $x_margin, [$die xMax] / $dbu)}] \
+                    [expr {min([$box yMax] / $dbu + $y_margin, [$die yMax] / $dbu)}]]
             }
         }
     }
 
-    # Obstruct Metal1 to Metal5 over the whole outline, so that the top routes
-    # no signal across the slice, and the pin layer only along the straps, so
-    # that the top's own straps can run in the gaps between them
-    set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+    # Obstruct every routing layer below the pin layer over the whole outline,
+    # so that the parent routes no signal across the block, and the pin layer
+    # only along the straps, so that the parent's own straps can run in the
+    # gaps between them. That is Metal1 to Metal5 for the slice, and TopMetal1
+    # too for the top, whose own straps and the slices' run on it.
+    set signal_layers {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < [$pin_layer getRoutingLevel]} {
+            lappend signal_layers [$layer getName]
+        }
+    }
     set input [open $draft]
     set output [open $views/$design.lef w]
     set section ""
