@@ -30,7 +30,8 @@
       "+test=registers",
       "+test=key_loss",
       "+test=mbist",
-      "+test=maxtoggle"
+      "+test=maxtoggle",
+      "+test=segment_pairs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -122,6 +122,15 @@ A beat that matches its record but leaves in another cycle fails the run, so a
 pipeline stage, a wait of the unpacker or a cycle lost in the input queue shows
 even where the order of the beats stays the same.
 
+The top bench has no cycle model, because the cycle in which a frame reaches
+its slice depends on the link FIFO's crossing. It checks instead that the beats
+of one segment leave in consecutive core cycles while ``bf_ready`` of the slice
+stays high, outside a core reset and BIST. The specification's throughput rule
+gives this bound. A frame reaches its slice as one burst of beats, one a
+cycle, which is faster than the decoder takes their bits, so the queue never
+runs dry inside a segment. A payload beat that reaches the unpacker a cycle
+late makes the decoder wait inside the segment, and the run fails.
+
 Both benches also check the ports against the reset values of the
 specification. While the core reset is asserted, the slice bench requires
 ``out_valid``, ``in_ready``, both release pulses, ``ctl_suppressed`` and
@@ -359,6 +368,13 @@ link cycle 10, and traffic starts at link cycle 300.
      - Full link rate, every codeword an escape of about 0xAAAA, samples
        alternating between 0x5555 and 0xAAAA by pair and firing
      - Everything required
+   * - ``segment_pairs``
+     - Line depth 64, key frames in pairs, back to back into each slice and
+       then 6 idle words. The first frame of a pair has 8 to 20 samples in
+       one or two payload beats, and the second 8 escapes in two beats, which
+       the decoder needs by its third pair. Some second frames therefore reach
+       their slice just as the decoder takes their first beat
+     - Everything required, every beat of a segment in consecutive cycles
 
 .. list-table:: Slice runs
    :header-rows: 1

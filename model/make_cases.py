@@ -488,6 +488,45 @@ def top_maxtoggle():
     return case
 
 
+def top_segment_pairs():
+    case = TopCase("segment_pairs", 22, (3, 1, 4, 0))
+    case.write(10, "LINE_DEPTH", 64)
+    case.link.fill_until(300)
+    plans = [(beats, count) for beats in (1, 2) for count in (8, 12, 16, 20)]
+    depths = {}
+
+    # Send two key frames back to back into every slice, then let the slices drain
+    # The first frame ends in one or two payload beats after 4 to 10 pairs, and the
+    # second needs its second beat by its third pair, so that some second beats
+    # reach their slice exactly one cycle before the decoder takes the first one.
+    for repeat in range(6):
+        for number, (beats, count) in enumerate(plans):
+            local = (repeat * len(plans) + number) % 8
+            for slice_index in (3, 2, 1, 0):
+                channel = 4 * local + slice_index
+                depth = depths.get(channel, 64)
+                if depth + count + 8 > 64:
+                    case.probe.next_firing(channel)
+                    depth = 0
+                if beats == 1:
+                    quotients = quotients_for(case.rng, count, 1, min(5.0, 120 / count))
+                    first = case.probe.frame(channel, depth, count, True, 1, quotients)
+                else:
+                    quotients = quotients_for(case.rng, count, 8, 11.5) if count > 8 else [4] * 8
+                    first = case.probe.frame(channel, depth, count, True, 8, quotients)
+                second = case.probe.frame(channel, depth + count, 8, True, 6, [4] * 8)
+                assert (len(first.payload) + 1) // 2 == beats and (len(second.payload) + 1) // 2 == 2
+                case.send(first)
+                case.send(second)
+                depths[channel] = depth + count + 8
+                case.gap_words(6)
+            case.gap_words(30)
+    case.prepare()
+    case.final_reads(ALL_COUNTERS)
+    case.complete()
+    return case
+
+
 def payload_words(k, quotients):
     bits = sum(20 if quotient == 4 else quotient + 1 + k for quotient in quotients)
     return max(1, (bits + 63) // 64)
@@ -736,7 +775,7 @@ def slice_bist():
 
 
 TOP_CASES = [top_workload, top_realtime, top_escapes, top_errors, top_ready_stall, top_reset_link,
-             top_reset_core, top_registers, top_key_loss, top_mbist, top_maxtoggle]
+             top_reset_core, top_registers, top_key_loss, top_mbist, top_maxtoggle, top_segment_pairs]
 SLICE_CASES = [slice_workload, slice_latency, slice_escapes, slice_macro_gaps, slice_multiword,
                slice_stall, slice_validity, slice_reset, slice_bist]
 

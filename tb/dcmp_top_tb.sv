@@ -150,6 +150,8 @@ module dcmp_top_tb;
     int optional_skipped [SLICES] = '{default: 0};
     int first_beat_cycle [SLICES] = '{default: -1};
     int last_beat_cycle [SLICES] = '{default: -1};
+    int last_segment [SLICES] = '{default: -1};
+    bit steady [SLICES] = '{default: 1'b0};
     bit stalled [SLICES] = '{default: 1'b0};
     logic [44:0] stalled_beat [SLICES] = '{default: '0};
     logic bist_before = 1'b0;
@@ -215,26 +217,39 @@ module dcmp_top_tb;
         $display("%0.3f ns: slice %0d optional segment %0d %s", $realtime, slice, segment, how);
     endfunction
 
-    // Match one output beat against the expected list of its slice
-    function automatic void take_beat(int slice, logic [44:0] seen);
+    // Match one output beat against the expected list of its slice; return the record or 0
+    function automatic int take_beat(int slice, logic [44:0] seen);
         string seen_text = $sformatf("ch %0d depth %0d samples %04h %04h", seen[44:42], seen[41:32], seen[15:0], seen[31:16]);
         forever begin
             if (next_expected[slice] > expected_count[slice]) begin
                 report_error($sformatf("slice %0d beat %s follows the end of its list", slice, seen_text));
-                return;
+                return 0;
             end
             if (expected[slice][next_expected[slice]][44:0] == seen) begin
                 next_expected[slice]++;
                 beats_checked[slice]++;
-                return;
+                return next_expected[slice] - 1;
             end
             if (!expected[slice][next_expected[slice]][63]) begin
                 report_error($sformatf("slice %0d beat %s does not match the %s (record %0d)", slice, seen_text,
                                        expected_text(expected[slice][next_expected[slice]]), next_expected[slice]));
-                return;
+                return 0;
             end
             skip_segment(slice);
         end
+    endfunction
+
+    // Check that the beats of one segment leave in consecutive cycles
+    // A frame reaches its slice as one burst, a beat a cycle, which is faster
+    // than the decoder takes its bits, so only bf_ready, a reset or BIST may
+    // hold a segment's next beat back.
+    function automatic void check_steady(int slice, int record);
+        int segment = int'(expected[slice][record][62:48]);
+        if (steady[slice] && segment == last_segment[slice] && core_cycle != last_beat_cycle[slice] + 1)
+            report_error($sformatf("slice %0d segment %0d: beat at depth %0d left %0d cycles after the one before", slice,
+                                   segment, expected[slice][record][41:32], core_cycle - last_beat_cycle[slice]));
+        last_segment[slice] = segment;
+        steady[slice] = 1'b1;
     endfunction
 
     function automatic bit file_exists(string path);
@@ -386,6 +401,7 @@ module dcmp_top_tb;
     // Core domain: sample the slice streams at the edge
     function automatic void core_sample();
         logic [44:0] beat;
+        int record;
         bit in_bist = test_mbist_en || bist_before;
 
         // Judge nothing before the reset has acted
@@ -456,10 +472,14 @@ module dcmp_top_tb;
             end
             stalled[slice] = rst_core_n && bf_valid[slice] && !bf_ready[slice];
             stalled_beat[slice] = beat;
+            if (!bf_ready[slice] || !rst_core_n || in_bist)
+                steady[slice] = 1'b0;
 
             // Check each beat taken by the beamformer
             if (running && rst_core_n && bf_valid[slice] && bf_ready[slice]) begin
-                take_beat(slice, beat);
+                record = take_beat(slice, beat);
+                if (record > 0)
+                    check_steady(slice, record);
                 if (first_beat_cycle[slice] < 0)
                     first_beat_cycle[slice] = core_cycle;
                 last_beat_cycle[slice] = core_cycle;
