@@ -95,6 +95,8 @@ Slice cases (``tests/cases/slice/NAME/``)
        Bits 84:80 are ``mbist_clear``, ``mbist_compare``, ``mbist_ren``,
        ``mbist_wen`` and ``mbist_men``, ``data`` bits 8:0 the address, bit 16
        ``mbist_data`` and bit 17 ``mbist_expect``
+   * - 0x0F
+     - Drive ``test_mode`` to bit 0 of ``data`` (top bench only)
 
 Register accesses run one at a time in event order, each starting at its link
 cycle or when the previous one has ended, whichever is later.
@@ -268,6 +270,14 @@ placed where no frame is handled and no link error is counted during its 130
 link cycles (110 in the registers run). A counter is read with code 0x07 when
 its value is certain, and with code 0x0D against its lower bound otherwise.
 
+While ``test_mode`` is high, the clock gates are open, and the link FIFO
+entries, the channel map, the line depth and the deaggregator's continuity
+state load on every edge because they have no enable on their data. The
+generator therefore requires every frame before the window to have left the
+deaggregator, with the slow pace and 4 core cycles to spare, every later frame
+to reach the receiver output after it, and no register access to overlap it.
+A core reset after the window restores the top.
+
 At the slice the bench keeps the credit protocol, so the model works out when
 each beat is accepted under both paces. Every beat before a reset or BIST entry
 is accepted at least 20 cycles before it, and a line depth changes only when no
@@ -280,6 +290,11 @@ The segment number in the expected beats is the frame's number in the probe's
 order at the top, and the segment's place in ``in.hex`` at the slice. Unless
 the table says otherwise, frames carry 64 samples, ``LINE_DEPTH`` is written at
 link cycle 10, and traffic starts at link cycle 300.
+
+The top bench has twelve runs in ``designs/dcmp_top.json``, and
+``scan_capture`` runs in the same testbench as an ``[[extra_bench]]`` of
+``signoff/dcmp_top.toml``. Sign-off's mutant and coverage checks run it, and its
+bench check does not.
 
 .. list-table:: Top runs
    :header-rows: 1
@@ -375,6 +390,15 @@ link cycle 10, and traffic starts at link cycle 300.
        the decoder needs by its third pair. Some second frames therefore reach
        their slice just as the decoder takes their first beat
      - Everything required, every beat of a segment in consecutive cycles
+   * - ``scan_capture``
+     - Line depth 128, a key firing of channels 11 and 15 (macro 1 of
+       slice 3), then a predicted firing held in the slice's queue by
+       ``bf_ready``. ``test_mode`` rises with the link idle, ``bf_ready``
+       rises 10 link cycles later, and ``test_mode`` falls 220 link cycles
+       after that. A core reset of 30 cycles follows, then line depth 64, a key
+       firing up to depth 64, line depth 128 and predicted frames at depth 64
+     - Everything required. The last frames are predicted from the words that
+       the slice wrote with ``test_mode`` high
 
 .. list-table:: Slice runs
    :header-rows: 1

@@ -527,6 +527,51 @@ def top_segment_pairs():
     return case
 
 
+def top_scan_capture():
+    case = TopCase("scan_capture", 23, (2, 3, 0, 4))
+    case.write(10, "LINE_DEPTH", 128)
+    case.link.fill_until(300)
+    channels = [11, 15]
+
+    # Key firing of both channels of macro 1 in slice 3
+    def firing(key, depths):
+        for depth in depths:
+            for channel in channels:
+                if depth == 0:
+                    case.probe.next_firing(channel)
+                quotients = quotients_for(case.rng, 64, 3, 6.0)
+                case.send(case.probe.frame(channel, depth, 64, key, 3, quotients))
+
+    firing(True, (0, 64))
+    case.gap_words(200)
+
+    # Hold the predicted firing in the slice's queue, then decode it with test_mode high
+    hold = case.link.cycle
+    firing(False, (0, 64))
+    start = case.link.cycle + 80
+    release = start + 10
+    end = release + 220
+    case.stall(3, hold, release)
+    case.test_mode(start, end)
+
+    # Reset the core side, which restores the map, the line depth and the continuity state
+    case.core_reset(end + 20, 30)
+    write = end + 100
+    case.write(write, "LINE_DEPTH", 64)
+    case.link.fill_until(write + 160)
+
+    # Key frames up to the old depth, then predicted frames beyond it read what test_mode wrote
+    firing(True, (0,))
+    write = case.link.cycle + 120
+    case.write(write, "LINE_DEPTH", 128)
+    case.link.fill_until(write + 160)
+    firing(False, (64,))
+    case.prepare()
+    case.final_reads(ALL_COUNTERS)
+    case.complete()
+    return case
+
+
 def payload_words(k, quotients):
     bits = sum(20 if quotient == 4 else quotient + 1 + k for quotient in quotients)
     return max(1, (bits + 63) // 64)
@@ -775,13 +820,16 @@ def slice_bist():
 
 
 TOP_CASES = [top_workload, top_realtime, top_escapes, top_errors, top_ready_stall, top_reset_link,
-             top_reset_core, top_registers, top_key_loss, top_mbist, top_maxtoggle, top_segment_pairs]
+             top_reset_core, top_registers, top_key_loss, top_mbist, top_maxtoggle, top_segment_pairs,
+              top_scan_capture]
 SLICE_CASES = [slice_workload, slice_latency, slice_escapes, slice_macro_gaps, slice_multiword,
                slice_stall, slice_validity, slice_reset, slice_bist]
 
 
 def main():
-    shutil.rmtree(ROOT, ignore_errors=True)
+    # Keep the mutant patches, which are written by hand
+    for level in ("top", "slice"):
+        shutil.rmtree(os.path.join(ROOT, level), ignore_errors=True)
     failures = 0
     for make in TOP_CASES + SLICE_CASES:
         try:

@@ -56,6 +56,7 @@ class TopCase:
         self.core_resets = []
         self.bist_runs = []
         self.stalls = {}
+        self.test_windows = []
         self.must_lose = set()
         self.notes = []
 
@@ -100,6 +101,11 @@ class TopCase:
         self.event(start, "BIST_ON")
         self.event(start + 1, "BIST_WAIT", data=0)
         self.event(end, "BIST_OFF")
+
+    def test_mode(self, start, end):
+        self.test_windows.append((start, end))
+        self.event(start, "TEST_MODE", data=1)
+        self.event(end, "TEST_MODE", data=0)
 
     # Traffic
     def send(self, frame, lose=False, words=None):
@@ -231,6 +237,18 @@ class TopCase:
                              timing.fifo_peak(shape, starts, self.slow, timing.SLOW))
         assert self.fifo_peak <= FIFO_LIMIT, f"{self.name}: link FIFO may hold {self.fifo_peak} entries"
         self.shape = shape
+        self._check_test_windows()
+
+    # With test_mode high the link FIFO entries, the channel map, the line depth and the continuity
+    # state load on every edge, so no frame may be in the top and no register access in flight
+    def _check_test_windows(self):
+        for start, end in self.test_windows:
+            for index, received in enumerate(self.received):
+                inside = self.slow[index].done + 4 * CORE_NS >= start * LINK_NS and received.start_cycle <= end
+                assert not inside, f"{self.name}: frame {index} is in the top while test_mode is high"
+            for access in self.accesses:
+                assert (access.cycle + access.window < start or access.cycle > end), \
+                    f"{self.name}: register access at cycle {access.cycle} meets test_mode"
 
     # Data must not show the marker code while the receiver hunts
     def _check_hunting(self):

@@ -128,3 +128,14 @@ reason = "the widest writable field is LINE_DEPTH bits 10:0, and a counter clear
 workload = "test=maxtoggle"
 from_ns = 2700
 to_ns = 25300
+
+# Scan capture
+# The same testbench with test_mode high while slice 3 decodes. Every gated
+# register of the slices must then hold through its own enable, and the top's
+# map, line depth and link FIFO are restored by a core reset before the next
+# frames. It stands apart from the functional runs, which fill the bench's twelve.
+[[extra_bench]]
+top = "dcmp_top_tb"
+files = ["tb/dcmp_top_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=scan_capture"]

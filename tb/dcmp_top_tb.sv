@@ -33,6 +33,7 @@ module dcmp_top_tb;
     localparam logic [7:0] EVENT_BIST_CHECK = 8'h0A;
     localparam logic [7:0] EVENT_END = 8'h0B;
     localparam logic [7:0] EVENT_READ_AT_LEAST = 8'h0D;
+    localparam logic [7:0] EVENT_TEST_MODE = 8'h0F;
 
     // Clocks and run options
     real core_period_ns = 8.51;
@@ -363,6 +364,10 @@ module dcmp_top_tb;
                     report_error($sformatf("test_mbist_fail is %b at test_mbist_done, the case gives %b", mbist_fail_seen, data[0]));
                 else
                     $display("link cycle %0d: test_mbist_done, result %b as listed", link_cycle, mbist_fail_seen);
+            end
+            EVENT_TEST_MODE: begin
+                $display("link cycle %0d: test_mode %0d", link_cycle, data[0]);
+                test_mode = data[0];
             end
             EVENT_END: begin
                 $display("link cycle %0d: end of stimulus, draining", link_cycle);
