@@ -83,7 +83,8 @@ CORNER_INPUTS = $(CELL_LIB_fast) $(MACRO_LIB_$*_fast)
 .PHONY: all slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-eco \
 	slice-final slice-gds slice-views top-synth top-floorplan top-pdn top-global-place top-place top-cts \
 	top-route top-eco top-final top-gds images ci-place ci ci-function ci-early ci-reset-x ci-make-rebuild signoff signoff-slice signoff-top \
-	project-checks scan-shift netlist-bist flat-timing partition-report grid-analysis check-floorplan top-views handoff clean FORCE
+	project-checks scan-shift netlist-bist flat-timing partition-report grid-analysis check-floorplan top-views handoff \
+	long-counter clean FORCE
 
 all: slice-gds slice-views top-gds images
 
@@ -284,6 +285,10 @@ ci-make-rebuild:
 # Four-state reset simulation of the top
 ci-reset-x:
 	bash tests/reset_x/run.sh
+
+# Saturation of FIFO_OVERFLOW, about 4 ms of link traffic and too long for the benches
+long-counter:
+	bash tests/long_counter/run.sh
 
 ci-function:
 	signoff run signoff/dcmp_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_dcmp_slice

@@ -9,7 +9,8 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import timing
-from dcmp_model import CHANNELS, MASK16, SLICES, codeword_length, quotients_for, top_quotient
+from case_files import write_hex
+from dcmp_model import CHANNELS, MASK16, SLICES, Probe, codeword_length, quotients_for, top_quotient
 from slice_case import SliceCase
 from top_case import TopCase
 
@@ -826,10 +827,20 @@ SLICE_CASES = [slice_workload, slice_latency, slice_escapes, slice_macro_gaps, s
                slice_stall, slice_validity, slice_reset, slice_bist]
 
 
+# Frame that the long counter run repeats: a predicted frame of four zero residuals
+def long_counter_frame():
+    frame = Probe(24).frame(0, 0, 4, False, 0, [0] * 4)
+    words = frame.clean_words()
+    assert len(words) == 3
+    write_hex(f"{ROOT}/long_counter/frame.hex", words, 16)
+    print("long_counter: frame of 3 link words (header, payload, trailer)")
+
+
 def main():
     # Keep the mutant patches, which are written by hand
-    for level in ("top", "slice"):
+    for level in ("top", "slice", "long_counter"):
         shutil.rmtree(os.path.join(ROOT, level), ignore_errors=True)
+    long_counter_frame()
     failures = 0
     for make in TOP_CASES + SLICE_CASES:
         try:
