@@ -13,7 +13,11 @@ Case files
 
 Every file starts with a ``//`` comment line that names its generator, which
 ``$readmemh`` skips, and then the number of records that follow as the first
-word. All fields are hexadecimal, most significant digit first.
+word. All fields are hexadecimal, most significant digit first. The generator
+also writes ``tests/cases/long_counter/frame.hex``, the three link words of the
+frame that the long counter run repeats. ``tests/cases/mutants/`` holds the
+mutant patches of the surviving-mutant checks, written by hand, and the
+generator leaves them in place.
 
 Top-level cases (``tests/cases/top/NAME/``)
 
@@ -514,16 +518,72 @@ passed and failed checks. When the simulation cannot be built or does not
 finish, it counts one failed check. ``RESET_X_RTL`` takes the RTL from another
 folder with the same layout as ``rtl/``.
 
+Long counter run
+----------------
+
+``make long-counter`` runs ``tests/long_counter/run.sh``, which builds
+``dcmp_top`` with the kit's SRAM model and the clock gate model in Verilator
+and simulates about 4 ms of link traffic. Sign-off repeats every bench run for
+each mutant and at gate level, so a run of this length stays outside the
+benches, CI and ``make signoff``.
+
+The lanes carry the marker every 2,048 words with no skew. The 2,047 data
+words between two markers are 682 copies of one predicted frame of three link
+words (``tests/cases/long_counter/frame.hex``, written by the generator) and
+one idle word. The core clock runs at 20 ns, so the core side reads fewer
+entries than the link writes, the link FIFO fills, and most frames overflow.
+The period stays below the 24 ns of one frame, so that the event synchronizer
+sees every overflow. The testbench reads ``FIFO_OVERFLOW`` every 2,000
+register cycles, and every 100 once it has passed 0xF000. No read may be lower
+than the one before, and once a read gives 0xFFFF, the next 15 reads must give
+0xFFFF as well, each about 65 overflows after the one before. The script needs
+``PDK_ROOT``, writes to ``build/long_counter`` (``LONG_COUNTER_OUT``), takes
+the RTL from another folder with ``LONG_COUNTER_RTL`` and ends with a line
+that counts the passed and failed checks. Extra arguments go to the
+simulation, for example ``+core_ns=23`` or ``+limit_ms=6`` (the time-out,
+8 ms by default).
+
+On commit 59f504e the run read 0xFFFF first at 3.959 ms of simulated time,
+after 494,900 link words, held it over the 16 reads and took 6 s.
+
+Coverage
+--------
+
+``signoff run signoff/NAME.toml --only coverage -j 4`` on
+commit 59f504e passes at both levels. Neither configuration has a coverage
+exclusion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Design's own bench alone
+   * - ``dcmp_top``
+     - 892 of 907 (98.3%)
+     - 333 of 342 (97.4%)
+     - 98.3% of lines, 96.8% of branches
+   * - ``dcmp_slice``
+     - 366 of 368 (99.5%)
+     - 133 of 134 (99.3%)
+     - The same
+
+The saturation branch of ``event_counter`` (``event_counter.sv:32``) stays
+uncovered at the top, because only the long counter run reaches it.
+
+
 Surviving mutants
 -----------------
 
 The mutant check of ``signoff`` (default seed) leaves the mutants below alive
 at both levels. Each one was examined. Where a run can catch a mutant, the
-benches have that run, for example the cycle check of ``timing.hex`` and the
-slice run with ``test_mode`` high. The rest change no output on any input
-that the top applies in its functional mode, change only results that no
-firing defines, or need a run longer than the bench budget or a cycle model of
-the whole top.
+benches have that run, for example the cycle check of ``timing.hex``, the
+slice run with ``test_mode`` high, the check of consecutive beats in the top
+runs and the top's ``scan_capture`` run. The rest change no output on any
+input that the top applies in its functional mode, change only results that no
+firing defines, or need a run longer than the bench budget, which
+``make long-counter`` makes outside the benches.
 
 .. list-table::
    :header-rows: 1
@@ -531,7 +591,7 @@ the whole top.
    * - Level
      - Place
      - Change
-     - Why no run catches it
+     - Why no bench run catches it
    * - Slice
      - ``line_predictor.sv:170``
      - ``hold_pending`` has no reset
@@ -565,17 +625,79 @@ the whole top.
      - A flush sets ``recent_valid`` to 2'b01
      - Changes only predictions that no firing defines
    * - Top
-     - ``gated_register.sv:25``, holding register of macro 1 in slice 3
-     - Bit 21 inverts on every edge that the gate passes without its enable
-     - Shows only with ``test_mode`` high, where the top has no function
-   * - Top
      - ``event_counter.sv:33``, ``FIFO_OVERFLOW``
      - The counter saturates at 0xFFFB
-     - Needs 65,535 FIFO overflows
+     - Needs 65,536 FIFO overflows. ``make long-counter`` catches it
+
+The mutant check on commit 8859146 also left the three mutants below alive.
+On commit 59f504e it catches the first two. The third is caught only by the
+long counter run, so it stays in the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Place
+     - Change
+     - Caught by
    * - Top
      - ``slice_input.sv:98`` in slice 3
      - ``word_from_stage`` stuck at 0
-     - Moves beats in time only, and the top bench has no cycle model
+     - The check of consecutive beats in ``segment_pairs``
+   * - Top
+     - ``gated_register.sv:25``, holding register of macro 1 in slice 3
+     - Bit 21 inverts on every edge that the gate passes without its enable
+     - ``scan_capture``
+   * - Top
+     - ``event_counter.sv:33``, ``FIFO_OVERFLOW``
+     - The counter saturates at 0xFFFB
+     - ``make long-counter``, outside the benches
+
+Mutant scores
+~~~~~~~~~~~~~
+
+The scores come from the command below, run at each level with its own
+folder, first on commit 8859146 and then on commit 59f504e.
+
+.. code-block:: sh
+
+   signoff run signoff/dcmp_top.toml --only mutants -j 4 --out build/so_top
+   signoff run signoff/dcmp_slice.toml --only mutants -j 4 --out build/so_slice
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Bar
+     - Commit 8859146
+     - Commit 59f504e
+   * - ``dcmp_top``
+     - All modules
+     - 85%
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90.0%)
+   * - ``dcmp_top``
+     - Control logic
+     - 70%
+     - 17 of 20 (85.0%)
+     - 18 of 20 (90.0%)
+   * - ``dcmp_slice``
+     - All modules
+     - 85%
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+   * - ``dcmp_slice``
+     - Control logic
+     - 70%
+     - 18 of 20 (90.0%)
+     - 18 of 20 (90.0%)
+
+The top's ``scan_capture`` run is an ``[[extra_bench]]``, which sign-off leaves
+out at a release. With the design's own bench alone the top catches 26 of 30
+mutants over all modules (86.7%) and 18 of 20 in control logic (90.0%), which
+still meets both bars. The mutant check of the top took 302 s before and 287 s
+after the change, and that of the slice 68 s and 73 s.
 
 Resets without a clock edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -665,36 +787,33 @@ of a firing and a non-key frame continues past the old depth. Those words hold
 what BIST left, not samples of the previous firing, so such a segment has no
 result to check.
 
-Open clock gates
-~~~~~~~~~~~~~~~~
-
-The inverted bit of the holding register appears only on an edge that the
-clock gate passes while the register's enable is low, which happens only with
-``test_mode`` high. The top has no function to check in that mode: the link
-FIFO entries and the register file's map and line depth load on every edge
-that their gates pass, because they have no enable on their data. The slice,
-whose gated registers all keep their enable on the data, is checked with its
-gates open by its own run with ``+test_mode=1``.
-
-Long counter
-~~~~~~~~~~~~
-
-The saturation value is reached only after 65,535 counts. The link FIFO
-overflows at most once a frame, a frame takes at least three link words, and
-the core side keeps up with the link unless it is slowed down, so the run would
-need about 1.6 ms of link traffic at the least. That is about twice the
-simulated time of all eleven top runs together, and every run is repeated
-many times at gate level and for the mutants.
-
 Word from the input stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stuck ``word_from_stage`` sends a word through the store instead of
-straight to the head register, which costs one cycle and changes no data. The
-top bench checks the order of each slice's beats but not their cycles, because
-the cycle in which a frame reaches a slice depends on the link FIFO's crossing,
-for which no model gives exact cycles. The same mutation inside the slice fails
-the slice's ``macro_gaps`` run on ``timing.hex``.
+straight to the head register, which costs one cycle and changes no data. It
+matters only when a payload beat reaches the input stage while the head
+register holds the beat before it, and the decoder takes that beat in the next
+cycle and needs the new one soon after. In ``segment_pairs`` the second frame
+of a pair arrives just as the first frame ends, and the decoder then waits a
+cycle in the middle of the second segment, which the check of consecutive
+beats finds. The existing top runs never meet that timing, and their beats
+leave in the same cycles with and without the mutant.
+
+Holding register with open gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The inverted bit of the holding register appears only on an edge that the
+clock gate passes while the register's enable is low, which needs
+``test_mode`` high. A write that meets a read waits one cycle in the holding
+register, so with ``test_mode`` high the mutant writes that word with bit 21
+inverted. In ``scan_capture`` the slice decodes a predicted firing of
+channels 11 and 15 with ``test_mode`` high, and after the core reset the
+predicted frames at depth 64 read the words that it wrote. The top's own
+functional state does not survive the window (the link FIFO entries, the
+channel map, the line depth and the deaggregator's continuity state load on
+every edge that their gates pass), so the run keeps the link idle in it and
+resets the core side after it.
 
 Project checks on bad inputs
 ----------------------------
@@ -844,3 +963,43 @@ setup figures of the functional and BIST modes at the slow corner, and their
 worst path passes through ``wire18113/X`` with 2.358 pF. The reset run
 without the reset of ``pending`` leaves ``reg_ack`` low, so every register read
 fails while the check of known control outputs still passes.
+
+The checks written for the surviving mutants were each run once with their
+mutant applied from ``tests/cases/mutants/`` (``git apply``, run,
+``git checkout rtl``). Each patch puts the mutant into every slice or counter,
+where sign-off's mutant sits in one instance. The consecutive-beat check ran
+through ``signoff run signoff/dcmp_top.toml --only bench`` on commit 2288ef1.
+``scan_capture`` ran on commit d9639f4 in the top testbench built by Verilator
+with the kit's SRAM model and ``tb/models/sg13g2_slgcp_1.sv``, because the
+bench check does not run extra benches. The long counter ran through
+``tests/long_counter/run.sh`` on commit 59f504e. Without the patches all three
+pass. With ``word_from_stage.patch`` the other eleven top runs pass, so only
+``segment_pairs`` meets the timing that the mutant changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 44 8
+
+   * - Check
+     - Bad input
+     - Printed
+     - Result
+   * - Consecutive beats (``segment_pairs``)
+     - ``word_from_stage.patch``
+     - ``slice 3 segment 9: beat at depth 16 left 2 cycles after the one
+       before``
+     - BENCH FAIL
+   * - ``scan_capture``
+     - ``hold_register_bit21.patch``
+     - ``slice 3 beat ch 2 depth 64 samples 0013 0033 does not match the
+       required segment 10 ch 2 depth 64 samples 0013 0013 (record 321)``
+     - BENCH FAIL
+   * - Long counter
+     - ``counter_saturation.patch``
+     - ``FAIL: FIFO_OVERFLOW fell from fffe to fffc``
+     - Exit 1
+   * - Long counter
+     - ``tests/cases/long_counter/frame.hex`` moved away
+     - ``long_counter: no tests/cases/long_counter/frame.hex (run
+       model/make_cases.py)``
+     - Exit 1
