@@ -127,7 +127,8 @@ module long_counter_tb;
             @(posedge clk_reg);
             wait_cycles++;
             if (wait_cycles > ACK_LIMIT) begin
-                $display("FAIL: no reg_ack within %0d register cycles", ACK_LIMIT);
+                $display("ERROR: no reg_ack within %0d register cycles", ACK_LIMIT);
+                $display("BENCH FAIL");
                 $finish;
             end
         end
@@ -147,7 +148,8 @@ module long_counter_tb;
         void'($value$plusargs("limit_ms=%f", limit_ms));
         $readmemh("tests/cases/long_counter/frame.hex", frame_load);
         if (frame_load[0] !== 64'd3) begin
-            $display("FAIL: tests/cases/long_counter/frame.hex does not hold three words");
+            $display("ERROR: tests/cases/long_counter/frame.hex does not hold three words");
+            $display("BENCH FAIL");
             $finish;
         end
         for (int index = 0; index < 3; index++)
@@ -164,13 +166,13 @@ module long_counter_tb;
             read_register(FIFO_OVERFLOW, value);
             reads++;
             if (value[31:16] !== 16'd0 || $isunknown(value)) begin
-                $display("FAIL: FIFO_OVERFLOW read %08h", value);
+                $display("ERROR: FIFO_OVERFLOW read %08h", value);
                 errors++;
             end else if (value[15:0] < count_before) begin
-                $display("FAIL: FIFO_OVERFLOW fell from %04h to %04h", count_before, value[15:0]);
+                $display("ERROR: FIFO_OVERFLOW fell from %04h to %04h", count_before, value[15:0]);
                 errors++;
             end else if (saturated > 0 && value[15:0] != 16'hFFFF) begin
-                $display("FAIL: FIFO_OVERFLOW left 0xFFFF for %04h", value[15:0]);
+                $display("ERROR: FIFO_OVERFLOW left 0xFFFF for %04h", value[15:0]);
                 errors++;
             end
             if (value[15:0] == 16'hFFFF)
@@ -182,10 +184,16 @@ module long_counter_tb;
                 break;
         end
 
-        if (errors == 0 && saturated < SATURATED_READS)
-            $display("FAIL: FIFO_OVERFLOW did not hold 0xFFFF within %0.1f ms", limit_ms);
-        else if (errors == 0)
-            $display("PASS: FIFO_OVERFLOW held 0xFFFF over %0d reads", SATURATED_READS);
+        if (errors == 0 && saturated < SATURATED_READS) begin
+            $display("ERROR: FIFO_OVERFLOW did not hold 0xFFFF within %0.1f ms", limit_ms);
+            errors++;
+        end
+        if (errors == 0) begin
+            $display("FIFO_OVERFLOW held 0xFFFF over %0d reads", SATURATED_READS);
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL");
+        end
         $finish;
     end
 

@@ -32,5 +32,5 @@ start=$(date +%s)
 "$out/obj/long_counter" "$@" > "$out/run.log" 2>&1
 grep -v "^- " "$out/run.log"
 echo "long_counter: took $(($(date +%s) - start)) s"
-grep -q "^PASS: " "$out/run.log" && ! grep -q "^FAIL: " "$out/run.log" || { echo "0 passed, 1 failed"; exit 1; }
+grep -q "^BENCH PASS" "$out/run.log" && ! grep -q "^BENCH FAIL" "$out/run.log" || { echo "0 passed, 1 failed"; exit 1; }
 echo "1 passed, 0 failed"
