@@ -298,7 +298,9 @@ link cycle 10, and traffic starts at link cycle 300.
 The top bench has twelve runs in ``designs/dcmp_top.json``, and
 ``scan_capture`` runs in the same testbench as an ``[[extra_bench]]`` of
 ``signoff/dcmp_top.toml``. Sign-off's mutant and coverage checks run it, and its
-bench check does not.
+bench and gate-level checks do not. On commit 324ef6f the gate-level check of
+the top passed all twelve runs on the synthesized and final netlists of run 16,
+from three random starts and from all ones.
 
 .. list-table:: Top runs
    :header-rows: 1
@@ -523,8 +525,8 @@ Long counter run
 
 ``make long-counter`` runs ``tests/long_counter/run.sh``, which builds
 ``dcmp_top`` with the kit's SRAM model and the clock gate model in Verilator
-and simulates about 4 ms of link traffic. Sign-off repeats every bench run for
-each mutant and at gate level, so a run of this length stays outside the
+and simulates about 4 ms of link traffic. Sign-off repeats the bench runs for
+each mutant and for coverage in CI, so a run of this length stays outside the
 benches, CI and ``make signoff``.
 
 The lanes carry the marker every 2,048 words with no skew. The 2,047 data
@@ -543,8 +545,14 @@ that counts the passed and failed checks. Extra arguments go to the
 simulation, for example ``+core_ns=23`` or ``+limit_ms=6`` (the time-out,
 8 ms by default).
 
-On commit 59f504e the run read 0xFFFF first at 3.959 ms of simulated time,
-after 494,900 link words, held it over the 16 reads and took 6 s.
+On commit c0ac3b4 the run read 0xFFFF first at 3.959 ms of simulated time,
+after 494,900 link words, held it over the 16 reads and took 8 s. The
+testbench ends with ``BENCH PASS`` like the benches, so it can also run as an
+``[[extra_bench]]`` of ``signoff/dcmp_top.toml`` (``top = "long_counter_tb"``,
+``plusargs = ["+core_ns=20"]``). Tried that way on commit 59f504e, sign-off's
+mutant check caught the counter mutant and 28 of 30 mutants over all modules
+(93.3%), but the mutant check of the top took 340 s instead of 287 s and the
+coverage check 54 s instead of 26 s, so the entry is not kept.
 
 Coverage
 --------
@@ -972,7 +980,7 @@ through ``signoff run signoff/dcmp_top.toml --only bench`` on commit 2288ef1.
 ``scan_capture`` ran on commit d9639f4 in the top testbench built by Verilator
 with the kit's SRAM model and ``tb/models/sg13g2_slgcp_1.sv``, because the
 bench check does not run extra benches. The long counter ran through
-``tests/long_counter/run.sh`` on commit 59f504e. Without the patches all three
+``tests/long_counter/run.sh`` on commit c0ac3b4. Without the patches all three
 pass. With ``word_from_stage.patch`` the other eleven top runs pass, so only
 ``segment_pairs`` meets the timing that the mutant changes.
 
@@ -996,8 +1004,8 @@ pass. With ``word_from_stage.patch`` the other eleven top runs pass, so only
      - BENCH FAIL
    * - Long counter
      - ``counter_saturation.patch``
-     - ``FAIL: FIFO_OVERFLOW fell from fffe to fffc``
-     - Exit 1
+     - ``ERROR: FIFO_OVERFLOW fell from fffe to fffc``
+     - BENCH FAIL, exit 1
    * - Long counter
      - ``tests/cases/long_counter/frame.hex`` moved away
      - ``long_counter: no tests/cases/long_counter/frame.hex (run
