@@ -9,7 +9,8 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import timing
-from dcmp_model import CHANNELS, MASK16, SLICES, codeword_length, quotients_for, top_quotient
+from case_files import write_hex
+from dcmp_model import CHANNELS, MASK16, SLICES, Probe, codeword_length, quotients_for, top_quotient
 from slice_case import SliceCase
 from top_case import TopCase
 
@@ -488,6 +489,90 @@ def top_maxtoggle():
     return case
 
 
+def top_segment_pairs():
+    case = TopCase("segment_pairs", 22, (3, 1, 4, 0))
+    case.write(10, "LINE_DEPTH", 64)
+    case.link.fill_until(300)
+    plans = [(beats, count) for beats in (1, 2) for count in (8, 12, 16, 20)]
+    depths = {}
+
+    # Send two key frames back to back into every slice, then let the slices drain
+    # The first frame ends in one or two payload beats after 4 to 10 pairs, and the
+    # second needs its second beat by its third pair, so that some second beats
+    # reach their slice exactly one cycle before the decoder takes the first one.
+    for repeat in range(6):
+        for number, (beats, count) in enumerate(plans):
+            local = (repeat * len(plans) + number) % 8
+            for slice_index in (3, 2, 1, 0):
+                channel = 4 * local + slice_index
+                depth = depths.get(channel, 64)
+                if depth + count + 8 > 64:
+                    case.probe.next_firing(channel)
+                    depth = 0
+                if beats == 1:
+                    quotients = quotients_for(case.rng, count, 1, min(5.0, 120 / count))
+                    first = case.probe.frame(channel, depth, count, True, 1, quotients)
+                else:
+                    quotients = quotients_for(case.rng, count, 8, 11.5) if count > 8 else [4] * 8
+                    first = case.probe.frame(channel, depth, count, True, 8, quotients)
+                second = case.probe.frame(channel, depth + count, 8, True, 6, [4] * 8)
+                assert (len(first.payload) + 1) // 2 == beats and (len(second.payload) + 1) // 2 == 2
+                case.send(first)
+                case.send(second)
+                depths[channel] = depth + count + 8
+                case.gap_words(6)
+            case.gap_words(30)
+    case.prepare()
+    case.final_reads(ALL_COUNTERS)
+    case.complete()
+    return case
+
+
+def top_scan_capture():
+    case = TopCase("scan_capture", 23, (2, 3, 0, 4))
+    case.write(10, "LINE_DEPTH", 128)
+    case.link.fill_until(300)
+    channels = [11, 15]
+
+    # Key firing of both channels of macro 1 in slice 3
+    def firing(key, depths):
+        for depth in depths:
+            for channel in channels:
+                if depth == 0:
+                    case.probe.next_firing(channel)
+                quotients = quotients_for(case.rng, 64, 3, 6.0)
+                case.send(case.probe.frame(channel, depth, 64, key, 3, quotients))
+
+    firing(True, (0, 64))
+    case.gap_words(200)
+
+    # Hold the predicted firing in the slice's queue, then decode it with test_mode high
+    hold = case.link.cycle
+    firing(False, (0, 64))
+    start = case.link.cycle + 80
+    release = start + 10
+    end = release + 220
+    case.stall(3, hold, release)
+    case.test_mode(start, end)
+
+    # Reset the core side, which restores the map, the line depth and the continuity state
+    case.core_reset(end + 20, 30)
+    write = end + 100
+    case.write(write, "LINE_DEPTH", 64)
+    case.link.fill_until(write + 160)
+
+    # Key frames up to the old depth, then predicted frames beyond it read what test_mode wrote
+    firing(True, (0,))
+    write = case.link.cycle + 120
+    case.write(write, "LINE_DEPTH", 128)
+    case.link.fill_until(write + 160)
+    firing(False, (64,))
+    case.prepare()
+    case.final_reads(ALL_COUNTERS)
+    case.complete()
+    return case
+
+
 def payload_words(k, quotients):
     bits = sum(20 if quotient == 4 else quotient + 1 + k for quotient in quotients)
     return max(1, (bits + 63) // 64)
@@ -736,13 +821,26 @@ def slice_bist():
 
 
 TOP_CASES = [top_workload, top_realtime, top_escapes, top_errors, top_ready_stall, top_reset_link,
-             top_reset_core, top_registers, top_key_loss, top_mbist, top_maxtoggle]
+             top_reset_core, top_registers, top_key_loss, top_mbist, top_maxtoggle, top_segment_pairs,
+              top_scan_capture]
 SLICE_CASES = [slice_workload, slice_latency, slice_escapes, slice_macro_gaps, slice_multiword,
                slice_stall, slice_validity, slice_reset, slice_bist]
 
 
+# Frame that the long counter run repeats: a predicted frame of four zero residuals
+def long_counter_frame():
+    frame = Probe(24).frame(0, 0, 4, False, 0, [0] * 4)
+    words = frame.clean_words()
+    assert len(words) == 3
+    write_hex(f"{ROOT}/long_counter/frame.hex", words, 16)
+    print("long_counter: frame of 3 link words (header, payload, trailer)")
+
+
 def main():
-    shutil.rmtree(ROOT, ignore_errors=True)
+    # Keep the mutant patches, which are written by hand
+    for level in ("top", "slice", "long_counter"):
+        shutil.rmtree(os.path.join(ROOT, level), ignore_errors=True)
+    long_counter_frame()
     failures = 0
     for make in TOP_CASES + SLICE_CASES:
         try:
