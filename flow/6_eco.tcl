@@ -102,11 +102,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $clock_splits > 0}
     repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin 0.05
 
     # Repair hold, keeping setup slack for the rerouted wires
-    # The new cells' nets are timed without wires here. On the slice at cell
-    # Liberty 0.1.4 (run 16's database) this repair put a 0.87 ns delay cell
-    # on the output of u_unmap.residual_depth[9], where it took that path to
-    # -0.065 ns once routed.
-    repair_timing -hold -hold_margin 0.05 -setup_margin 0.15
+    # On the slice at cell Liberty 0.1.4 (run 16's database) this repair put a
+    # 0.87 ns delay cell on the output of u_unmap.residual_depth[9], where it
+    # took that path to -0.065 ns once routed. The hold margin is the level's.
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.15
 
     # Legalize only the new and resized cells
     set locked {}

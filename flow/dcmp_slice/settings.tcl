@@ -61,6 +61,7 @@ set allow_route_overflow 0
 # missed by 0.69 ns. With these estimates one register's routed clock slew
 # rose to 155 ps at typical in run 12, which the clock fix stage now repairs.
 set eco_placement_estimates 1
+set eco_hold_margin 0.05
 
 # Hardened blocks, whose pins get antenna diodes at routing
 set hardened_blocks {}

@@ -97,5 +97,11 @@ set allow_route_overflow 1
 # over the 150 ps limit.
 set eco_placement_estimates 1
 
+# Every signal net is routed again after the ECO and again after the clock
+# fix, and hold at the fast corner moved by up to 0.054 ns and 0.019 ns in
+# those reroutes (run 16, from +0.05 after repair to -0.023 ns at the end at
+# cell Liberty 0.1.4). The top's ECO repairs hold to 0.1 ns.
+set eco_hold_margin 0.10
+
 # Hardened blocks, whose pins get antenna diodes at routing
 set hardened_blocks {dcmp_slice}
