@@ -99,7 +99,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $clock_splits > 0}
     repair_design -slew_margin 20 -cap_margin 20
     read_constraints
 
-    repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin 0.05
+    repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $eco_setup_margin
 
     # Repair hold, keeping setup slack for the rerouted wires
     # On the slice at cell Liberty 0.1.4 (run 16's database) this repair put a

@@ -63,5 +63,11 @@ set allow_route_overflow 0
 set eco_placement_estimates 1
 set eco_hold_margin 0.05
 
+# Every signal net is routed again after the repair, and the slice's worst
+# setup slack moved from +0.055 ns after repair to -0.112 ns once routed
+# (run 17), and by -0.026 ns more in a second round. The repair aims for
+# 0.2 ns.
+set eco_setup_margin 0.20
+
 # Hardened blocks, whose pins get antenna diodes at routing
 set hardened_blocks {}

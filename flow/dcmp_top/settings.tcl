@@ -102,6 +102,7 @@ set eco_placement_estimates 1
 # those reroutes (run 16, from +0.05 after repair to -0.023 ns at the end at
 # cell Liberty 0.1.4). The top's ECO repairs hold to 0.1 ns.
 set eco_hold_margin 0.10
+set eco_setup_margin 0.10
 
 # Hardened blocks, whose pins get antenna diodes at routing
 set hardened_blocks {dcmp_slice}
