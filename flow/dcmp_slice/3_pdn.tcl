@@ -12,13 +12,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rails and the TopMetal1 straps that are the slice's supply pins
-# Each VDD and VSS pair takes 16 of every 75.6 um, which leaves the gaps between
-# pairs to the top's own TopMetal1 straps. Each rail reaches a strap through a
-# stack of Via1 to Via4 as wide as the strap, one row of cuts on the 0.44 um
-# rail. Under straps of 4 um these stacks had 10 cuts and carried 97.1% of 70%
-# of the cut current limit at 1.25 times the BIST power (run 16). At 6 um they
-# have 15.
-set strap_width 6.0
+# Each VDD and VSS pair takes 12 of every 75.6 um, which leaves the gaps between
+# pairs to the top's own TopMetal1 straps. Straps of 6 um, tried for more cuts
+# in the rails' via stacks, took the slice's extracted setup slack from -0.504
+# to -0.758 ns before its ECO (run 17), which then ended at -0.103 ns.
+set strap_width 4.0
 set strap_spacing 4.0
 set strap_pitch 75.6
 define_pdn_grid -name slice -voltage_domains CORE -pins $supply_pin_layer
