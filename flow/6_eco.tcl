@@ -54,6 +54,44 @@ foreach net [$block getNets] {
 }
 puts "eco: $clock_splits clock buffers added on nets over the fanout limit"
 
+# Buffer register clock pins far from their tree buffer
+# The tree builder hangs some registers straight on a trunk net. In run 17 the
+# slice's u_predictor.write_enable[3]_reg sat 613 um from its trunk buffer and
+# read 183 ps of clock slew at typical once routed, over sign-off's 150 ps.
+# Such a pin gets a buffer of its own here, ahead of the ECO's hold repair and
+# routing.
+set clock_pin_reach 300
+set far_pins 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $clock_pin_reach} {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$iterm getName]] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clock_pin_buffer_$far_pins -net_name clock_pin_buffer_$far_pins
+            [$iterm getNet] setSigType CLOCK
+            incr far_pins
+        }
+    }
+}
+puts "eco: $far_pins register clock pins over $clock_pin_reach um from their driver buffered"
+
 # Count what is left to repair
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
@@ -67,7 +105,7 @@ read_constraints
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" \
     $setup_slack $hold_slack $electrical]
 
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $clock_splits > 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $clock_splits > 0 || $far_pins > 0} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
