@@ -521,13 +521,16 @@ Sizes
 ~~~~~
 
 The cell area is measured without the buffers that ABC inserts, which the
-floorplan removes. Two additions are known exactly from the netlist: the scan
-twin of every flop, and a tie cell for every tied pin. Every flop of the kit has
-a reset pin, so each flop without a reset gets a tie cell of its own, which is
-about 9% of the slice's cell area. The clock tree, repair and hold buffers then
-add 28% to that area by the end of routing, 19% of it after detailed placement
-(measured at both levels on the first routed databases). Cells and macros fill
-56% of the core once routed.
+floorplan removes. Two additions are known from the netlist: the scan twin of
+every flop, and the tie cells. Every flop of the kit has a reset pin, so each
+flop without a reset needs a tie cell on it. The slice gives each such pin a
+tie cell of its own, about 9% of its cell area. At the top, where 5,907 flops
+of the link FIFO have no reset, pins within a square of 40 um share a tie cell
+up to the fanout limit of 8, and the floorplan counts one tie cell for every 8
+tied pins. The clock tree, repair and hold buffers then add 28% to the slice's
+area by the end of routing (19% after detailed placement), and 30% to the
+top's (21% after detailed placement, from run 17). Cells and macros fill 56% of
+the slice's core once routed, and the top's cells 56% of its rows.
 
 .. list-table:: Outline derivation
    :header-rows: 1
@@ -540,19 +543,19 @@ add 28% to that area by the end of routing, 19% of it after detailed placement
      - 428,024 um2
    * - Scan twins and tie cells
      - 113,204 um2 (26%)
-     - 138,475 um2 (32%)
-   * - Growth to the routed design, 28%
-     - 153,418 um2
-     - 158,620 um2
+     - 100,859 um2 (24%)
+   * - Growth to the routed design
+     - 153,418 um2 (28%)
+     - 158,665 um2 (30%)
    * - Cells once routed
      - 701,341 um2
-     - 725,119 um2
+     - 687,548 um2
    * - Macros
      - 4 x 150,102 = 600,410 um2
      -
    * - Core (slice) or top region, at 56%
      - 2.325 mm2
-     - 1.295 mm2
+     - 1.266 mm2, with 37,949 um2 of rowless keep-outs beside the slices
 
 The slice's height is 162 rows (612.36 um), two macro rows of 191.34 um and a
 band of 229.68 um between them. Its width follows from its area, 3,796.32 um in
@@ -562,10 +565,11 @@ the top and bottom makes a slice outline of 3,811.68 x 627.48 um.
 The top's core is four slice outlines, three plain channels of 10 rows
 (37.8 um, the most whole rows within the 40 um limit) and a band of 8 rows
 (30.24 um) along the north edge for the supply bus, 2,653.56 um in all. The top
-region of 1.295 mm2 over that height is 488.2 um wide. Less the east region of
+region of 1.266 mm2 over that height is 477.1 um wide. Less the east region of
 24 um (50 sites, one column of port buffers) it gives a west strip of
-464.16 um, which also leaves room for the 116 south pins at four Metal2 tracks
-each. The die is then 4,315.20 x 2,668.68 um, or 1.62:1. The slice's 162 rows
+453.12 um, which also leaves room for the 116 south pins at four Metal2 tracks
+each. The die is then 4,304.16 x 2,668.68 um, or 1.61:1, inside the outline of
+4,315.20 x 2,668.68 um frozen at RTL freeze. The slice's 162 rows
 were chosen to give that ratio, because the slice's height sets the die's height
 and its area then sets the width.
 
@@ -575,13 +579,13 @@ and its area then sets the width.
    * - Item
      - Size
    * - Die
-     - 4,315.20 x 2,668.68 um (11.5 mm2)
+     - 4,304.16 x 2,668.68 um (11.49 mm2), inside the frozen 4,315.20 x 2,668.68 um
    * - Slice outline
      - 3,811.68 x 627.48 um, core 3,796.32 x 612.36 um (162 rows)
    * - Band between the macro rows
      - 229.68 um
    * - Top's west strip
-     - 464.16 um
+     - 453.12 um
    * - East region
      - 24 um
    * - Channels between slices
@@ -590,7 +594,9 @@ and its area then sets the width.
      - 30.24 um (8 rows)
 
 The first outline allowed 12% for the growth. Routed, it gave 59.9% in the slice
-and 66.1% in the top (runs 6 and 7), which set the 28% above. The floorplan
+and 66.1% in the top (runs 6 and 7), which set the slice's 28%. The top grew by
+40.6% in run 16 with a tree of 16-fold buffers and a tie cell a pin, and its
+smaller tree and shared tie cells set its 30% (``runs/top_clock_tree.rst``). The floorplan
 check projects the cell area of an earlier stage to the routed design with the
 growth still to come, so a placed database is held to the same 56%.
 
