@@ -200,3 +200,18 @@ is the placed standard-cell and macro area over the partition's core area.
      - 0
      - slice 56.2%, top 61.5% of its rows
      - ``clean_signoff.rst``
+   * - 17
+     - 26eb386, 5fcf814, 4d5faee
+     - both
+     - Experiments for the closure: run 16's slice timed at cell Liberty
+       0.1.4 (setup -0.065 ns), six slice ECO variants, five top tree
+       variants on run 16's placement and a probe of the top to global
+       routing repair
+     - slice +0.104 (last ECO variant, sign-off timing), top -0.222 (probe at
+       global routing, 0.1 ns extra uncertainty)
+     -
+     - slice +0.026, top +0.051
+     - 0
+     -
+     - top 681,560 um2 at global routing repair (probe)
+     - ``cell_liberty.rst``, ``top_clock_tree.rst``
