@@ -215,3 +215,28 @@ is the placed standard-cell and macro area over the partition's core area.
      -
      - top 681,560 um2 at global routing repair (probe)
      - ``cell_liberty.rst``, ``top_clock_tree.rst``
+   * - 18
+     - 4d5faee
+     - both
+     - One ``make signoff`` from a clean checkout on cell Liberty 0.1.4:
+       slice ``SIGNOFF PASS`` (also with ``--release``), top fails setup on
+       one endpoint; flat timing and the partition report fail
+     - slice +0.104, top -0.057
+     - top -0.057
+     - slice +0.026, top +0.026
+     - 0
+     - 0
+     - slice 56.3%, top 58.6% of its rows
+     - ``closing_signoff.rst``
+   * - 19
+     - 4d5faee with a repair in the clock fix stage
+     - ``dcmp_top``
+     - Repair of setup and hold on run 18's routed top: ``repair_timing``
+       stopped with a segmentation fault twice
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closing_signoff.rst``

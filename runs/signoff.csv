@@ -1,29 +1,29 @@
 name,figure,value
 dcmp_slice,bench_samples_per_cycle,2
 dcmp_slice,bench_slice_latency_cycles,6
-dcmp_slice,cell_area_um2,706914
+dcmp_slice,cell_area_um2,707507
 dcmp_slice,core_area_um2,2.32471e+06
 dcmp_slice,die_area_um2,2.39175e+06
 dcmp_slice,excepted_endpoints,0
 dcmp_slice,exceptions,7
-dcmp_slice,hold_slack_ns,0.061839
+dcmp_slice,hold_slack_ns,0.025736
 dcmp_slice,period_ns,8.51
-dcmp_slice,power_mw,21.2139
-dcmp_slice,setup_slack_ns,0.201844
+dcmp_slice,power_mw,21.5713
+dcmp_slice,setup_slack_ns,0.103936
 dcmp_slice,synth_cells,29951
 dcmp_slice,timed_endpoints,32795
-dcmp_slice,wire_length_um,2.47665e+06
+dcmp_slice,wire_length_um,2.47507e+06
 dcmp_top,bench_samples_per_cycle,2
-dcmp_top,cell_area_um2,772093
-dcmp_top,core_area_um2,1.14099e+07
-dcmp_top,die_area_um2,1.15159e+07
+dcmp_top,cell_area_um2,718631
+dcmp_top,core_area_um2,1.13806e+07
+dcmp_top,die_area_um2,1.14864e+07
 dcmp_top,excepted_endpoints,1190
 dcmp_top,exceptions,40
-dcmp_top,hold_slack_ns,0.030951
+dcmp_top,hold_slack_ns,0.026285
 dcmp_top,max_delays_ns,16.51
 dcmp_top,period_ns,8.51
-dcmp_top,power_mw,122.614
-dcmp_top,setup_slack_ns,0.151993
+dcmp_top,power_mw,120.563
+dcmp_top,setup_slack_ns,-0.056676
 dcmp_top,synth_cells,18805
 dcmp_top,timed_endpoints,43775
-dcmp_top,wire_length_um,2.56166e+06
+dcmp_top,wire_length_um,2.56728e+06
