@@ -413,19 +413,19 @@ are those of the sign-off databases (``runs/``), without fill.
      - 428,024 um2
    * - With scan twins and tie cells
      - 547,923 um2
-     - 566,499 um2
+     - 528,883 um2, tie cells shared at the top
    * - Routed cells
-     - 706,914 um2 (run 16)
-     - 772,093 um2 (run 16)
+     - 707,507 um2 (run 18)
+     - 718,631 um2 (run 18)
    * - Macros
      - 4 x 150,102 = 600,410 um2
      - 4 slices of 3,811.68 x 627.48 um
    * - Core (slice) or top region at 56%
      - 2.325 mm2, 3,796.32 x 612.36 um
-     - 1.295 mm2, a west strip of 464.16 um and an east region of 24 um
+     - 1.266 mm2, a west strip of 453.12 um and an east region of 24 um
    * - Utilization once routed
-     - 56.2%
-     - 61.5% of the top's own rows (run 16; 56% was the target)
+     - 56.3%
+     - 58.6% of the top's own rows (run 18; 56% is the target)
    * - Outline
      - 3,811.68 x 627.48 um
-     - 4,315.20 x 2,668.68 um (1.62:1)
+     - 4,315.20 x 2,668.68 um frozen; 4,304.16 x 2,668.68 um built (1.61:1)

@@ -11,53 +11,62 @@ once and placed four times, and a top (`dcmp_top`).
 
 ![Routed top: the top's strip on the west, four slices stacked north to south, supply straps on TopMetal1 and TopMetal2](doc/images/dcmp_top_routed.png)
 
-The picture is the routed top of run 16 (commit dc9f1ae), drawn from its GDS.
+The picture is the routed top of run 18 (commit 4d5faee), drawn from its GDS.
 The routed slice is in `doc/images/dcmp_slice_routed.png`.
 
 ## Status
 
-Both levels are signed off by the sign-off command: `SIGNOFF PASS dcmp_slice`
-and `SIGNOFF PASS dcmp_top`, every mode and corner, from one `make signoff` of
-a clean checkout (run 16). The design as a whole is not yet signed off, because
-one of the project's own checks fails: the top's own cells fill 61.5% of its
-rows against the 56% of the specification.
+The slice is signed off by the sign-off command on the kit's cell Liberty
+0.1.4: `SIGNOFF PASS dcmp_slice`, also with `--release`. The top is not:
+`SIGNOFF FAIL dcmp_top`, with 30 checks passed and setup missed by 0.057 ns
+on one endpoint at the slow corner. The design as a whole is not signed off.
+Besides that miss, two of the project's own checks fail on run 18: flat timing
+across the hierarchy and the top's utilization (58.6% against 56%). Each miss
+stands in `signoff/pending` with its figure and cause.
 
-The figures below are from run 16, `make signoff` on a new clone of commit
-dc9f1ae (`runs/clean_signoff.rst`).
+The figures below are from run 18, `make signoff` on a new clone of commit
+4d5faee with an empty build folder (`runs/closing_signoff.rst`). Sign-off,
+flat timing and the flow all read the kit's cell Liberty, revision 0.1.4.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, all three modes | Met at slow with OCV | Slice +0.202 ns, top +0.152 ns (worst over modes, slow) | sign-off |
-| Hold, all three modes | Met at slow and fast | Slice +0.062 ns, top +0.031 ns | sign-off |
-| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.138 ns, hold +0.031 ns | flat timing |
-| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.500% (slice 0.275, top 1.225), VSS 1.066%; met. At the BIST power itself the top takes 0.980% of its 1.0% share | grid analysis |
-| DC current density | Under 70% of DCCURRENTDENSITY at 1.25 times peak power | Worst 97.1% of the 70% bar (Via1 to Via4 in the slice); met | grid analysis |
+| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns; top -0.057 ns (missed, one endpoint, func and bist) | sign-off |
+| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.026 ns | sign-off |
+| Flow timing against sign-off | Within 20 ps | Equal to the picosecond in every mode, corner and level | `make flow-timing` |
+| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup -0.223 ns, hold -0.258 ns (missed) | flat timing |
+| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.468% (slice 0.260, top 1.208), VSS 0.799%; met | grid analysis |
+| DC current density | Under 70% of DCCURRENTDENSITY at 1.25 times peak power | Worst 94.8% of the 70% bar (Via1 to Via4 in the slice); met | grid analysis |
 | Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | slice bench, latency run |
 | Slice throughput | 2 samples per cycle | 2.00 at both levels (`FIGURE samples_per_cycle`) | workload runs |
-| Utilization | 56%, setting the outline at RTL freeze | Slice 56.2%, top 61.5% (missed) of the top's own rows | partition report |
-| Memory BIST | Passes on all 16 macros in the final netlist | Passes: 2,560 writes and reads on each of the 16 macros, no fail bit | netlist BIST |
+| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 58.6% of its own rows (missed) | partition report |
+| Die area | Slice at most 2,392,000 um2, top at most 11,516,000 um2 | Slice 2,391,753 um2; top 11,486,426 um2 (4,304.16 x 2,668.68 um); met | sign-off goals |
+| Memory BIST | Passes on all 16 macros in the final netlist | Passes on all 16 macros | netlist BIST |
 
-Peak power is the BIST workload on all sixteen macros, 174.54 mW at the typical
-corner; the maximal-toggle workload draws 98.15 mW. Both rest on the
-typical SRAM Liberty and are estimates.
+Peak power is the BIST workload on all sixteen macros, 171.44 mW at the typical
+corner. It rests on the typical SRAM Liberty and is an estimate.
 
 Closed:
 - RTL of every unit, frozen as of commit 75b1b21 (`doc/specification.rst`).
-- One `make signoff` from a clean checkout builds both levels to GDS, with the
-  ECO and clock-fix stages as scripts, signs off both and runs the project's
-  checks (run 16, 151 minutes on 15 cores). A stage is redone only when the
-  content of its inputs changes (`tests/make_rebuild`, run in CI).
-- Sign-off: `SIGNOFF PASS dcmp_slice` (29 checks) and `SIGNOFF PASS dcmp_top`
-  (31 checks), DRC, LVS and antennas among them.
-- Benches: 10 slice runs and 11 top runs pass on the RTL and on both
-  netlists (gate-level simulation). Coverage slice 99.5% of lines and 99.3% of branches, top 98.3% and 96.8%. Mutants: slice 29 of 30
-  and 18 of 20 in control logic, top 26 of 30 and 17 of 20. The survivors are
-  explained in `doc/verification.rst`.
-- The project's own checks on run 16: scan shift through all 16 chains, memory
-  BIST on the final netlists, flat timing, the four-state reset simulation and
-  the grid analysis pass. Each check was seen to fail on a bad input
-  (`doc/verification.rst`).
-- The hand-off (`make handoff`, about 2 minutes on run 16): GDS, abstract and
+  No change to the RTL was needed for cell Liberty 0.1.4.
+- One cell Liberty revision: the flow, the slice's timing views, flat timing
+  and sign-off all read the kit's `libs.ref` views, revision 0.1.4
+  (`runs/cell_liberty.rst`).
+- The flow's final timing uses sign-off's RC corners, and `make flow-timing`
+  (part of `make signoff`) sets it beside sign-off's per level, mode and
+  corner: no difference over 20 ps on run 18.
+- The top's clock tree takes 16-fold roots, 8-fold trunks and 4-fold leaves
+  (69,502 um2 against 107,474 um2), and its tie cells are shared (1,065
+  against 5,922) (`runs/top_clock_tree.rst`).
+- One `make signoff` from a clean checkout builds both levels to GDS, signs
+  off both and runs the project's checks (run 18, 102 minutes on 15 cores).
+- Benches: 10 slice runs and 12 top runs pass on the RTL and on both
+  netlists, with a scan capture run as an extra bench of the top. Coverage
+  slice 99.5% of lines and 99.3% of branches, top 98.3% and 97.4%. Mutants:
+  slice 29 of 30, top 27 of 30 (`doc/verification.rst`).
+- The project's own checks on run 18: scan shift through all 16 chains,
+  memory BIST on the final netlists, the four-state reset simulation and the
+  grid analysis pass.
+- The hand-off (`make handoff`, 7 minutes on run 18): GDS, abstract and
   slow, typical and fast Liberty, netlists, SPEF at slow and fast and
   stand-alone SDC per mode and corner of both levels, written from the final
   databases, with sign-off's timing reports, the flat timing and the grid
@@ -65,30 +74,52 @@ Closed:
   (`doc/integration.rst`).
 
 Open (each miss stands in `signoff/pending` with its figure):
-- The top's own cells fill 61.5% of its rows against 56%. Its clock tree
-  (110,441 um2, mostly 16-fold buffers that match the slices' latency) and a
-  tie cell for each flop without a reset (42,980 um2) take the difference
-  (`runs/clean_signoff.rst`).
+- The top's setup at sign-off: -0.057 ns on the reset of slice 0 in func and
+  bist, because the slices' clock pins stand 0.2 to 0.37 ns earlier against
+  the core registers' mean latency once extracted than the tree stage set.
+- The top's utilization: 58.6% of its rows against 56%. The tree and the
+  shared tie cells gave back 73,223 um2, but the ECO's hold repair to 0.1 ns
+  added 20,135 um2 of delay cells.
+- Flat timing: setup -0.223 ns into the slices at slow and hold -0.258 ns at
+  slow and -0.161 ns at fast from `test_mbist_en`, with the core registers'
+  latency spread over 1.07 ns at slow.
 
 Weaknesses known and not yet removed:
-- The flow builds with the kit's cell Liberty in `libs.ref` (revision 0.1.4),
-  while sign-off and flat timing read the flow platform's copies (revision
-  0.1.3). On the slice's worst path the flow's revision is 0.27 ns slower, and
-  flat timing of run 15 with it read -0.066 ns setup and -0.023 ns hold.
-  On run 16 the hand-off's timing of the top with it reads -0.023 ns of hold
-  at fast (`doc/integration.rst`).
-  Whether the two revisions order every path the same way was not checked.
+- The slice's Via1 to Via4 stacks under its 4 um TopMetal1 straps carry
+  94.8% of 70% of the cut current limit at 1.25 times the BIST power (run 18).
+  Straps of 6 um would give them 15 cuts instead of 10, but cost the slice's
+  routing 0.25 ns of setup, which no ECO recovered (run 17,
+  `runs/cell_liberty.rst`).
+- The ECO stage routes every signal net again, because the detailed router
+  cannot read back some of its own jogs at macro and block pins. Its result
+  then moves by up to 0.2 ns of setup and 0.05 ns of hold from what its repair
+  saw, so the repair aims 0.2 ns (slice) and 0.1 ns (top) above zero.
+- The top's tree leaves a spread of about 1 ns in the core registers' latency
+  at the slow corner (0.38 ns in run 16; 1.07 ns in run 18), mostly between the registers behind
+  the deaggregator's clock gates and the rest.
+- The top's flow holds every net to 0.8 ns of slew and 0.15 pF, tighter than
+  the kit's limits, because nets that detour round the slices read up to twice
+  their placement estimate once routed.
 - Sign-off's `rtl` check rests 50 of the slice's 16,473 compare points on
   random runs (the unpacker's window), not on a proof.
 - `equiv` and `rtl` compare the netlists with `test_scan_en` low; scan is
   covered by the project's scan shift simulation.
 - The grid analysis leaves unjudged the resistors that it cannot match to a
   grid shape (mostly the cells' pin links and rail segments).
-- The top's flow repairs against tighter limits than sign-off's (0.8 ns,
-  0.15 pF and 0.1 ns of extra setup uncertainty), which costs area in the top's
-  strip.
 - The reset simulation sees a missing control reset only through the register
   reads that then fail, not as an unknown output (`doc/verification.rst`).
+- The mutant of `event_counter.sv` that saturates early is caught only by
+  `make long-counter` (about 4 ms of link traffic), which stays outside CI and
+  sign-off, so sign-off counts it as a survivor.
+
+## Release 1.0
+
+Release 1.0 is not made. It needs `signoff run --release` to pass at both
+levels on the closing run's databases. On run 18 the slice passes it
+(`SIGNOFF PASS dcmp_slice: 30 passed`) and the top fails it on the setup miss
+above (`runs/closing_signoff.rst`). The hand-off (`make handoff`) was written
+from run 18's databases and is what chip integration can use until then, with
+the top's open items as they stand.
 
 ## Tools
 
@@ -117,9 +148,11 @@ Other targets (all of them in `doc/integration.rst`):
 | Target | Result |
 |---|---|
 | `make slice-gds`, `make top-gds` | A level through routing to its GDS, checkpoints in `build/LEVEL/` |
-| `make signoff` | Every level to GDS, `signoff run` on the slice and then the top, and the project's own checks (151 minutes on 15 cores in run 16) |
+| `make signoff` | Every level to GDS, `signoff run` on the slice and then the top, and the project's own checks (102 minutes on 15 cores in run 18) |
 | `make project-checks` | Scan shift, netlist BIST, flat timing, partition report, grid analysis and the reset simulation on the final databases |
 | `make handoff` | GDS, abstracts, Liberty, netlists, parasitics, stand-alone constraints, timing reports, flat timing and the grid analysis in `build/handoff/`, from the final databases as they stand |
+| `make flow-timing` | The flow's timing of each final database by mode and corner, set beside sign-off's in `build/flow_timing.txt` |
+| `make long-counter` | The long run that saturates the `FIFO_OVERFLOW` counter, outside CI |
 | `make images` | Layout pictures in `build/LEVEL/reports/` |
 | `python3 model/make_cases.py` | Regenerates every bench case |
 
