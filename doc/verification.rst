@@ -489,7 +489,8 @@ Each one fails on a miss, a missing input or an output it cannot read.
      - ``flow/flat_timing.sh``
      - Setup and hold met in every mode at slow and fast, with the four
        slice netlists and their parasitics in place of the slice's views
-       (sign-off's Liberty, capacitance times 1.12 at slow and 0.88 at fast)
+       (the kit's cell Liberty 0.1.4 as in sign-off, capacitance times 1.12
+       at slow and 0.88 at fast)
    * - Partition report
      - ``flow/partition_report.tcl``
      - Each level's utilization at 56% to a whole percent. Clock insertion
@@ -499,6 +500,12 @@ Each one fails on a miss, a missing input or an output it cannot read.
      - Static drop of both levels together under 2% on each rail, each
        level within its share, and every strap, via and tap under 70% of its
        current limit, at 1.25 times the power of the peak workload
+   * - Flow timing
+     - ``flow/mode_timing.tcl``, ``flow/compare_timing.py``
+     - The flow's worst setup and hold of each level, mode and corner, one
+       session each, beside sign-off's worst items from its ``report.json``.
+       Differences over 20 ps are marked. It fails when a figure of either
+       side is missing
    * - Reset simulation
      - ``tests/reset_x/run.sh``
      - No control output unknown after reset (below)
@@ -1054,6 +1061,14 @@ files again and passed. The newer database of the top shows the date check
 only, because its content is that of run 16 and its hash matches sign-off's.
 The other database of the slice is older than the slice's GDS and reports, so
 it shows the hash check alone.
+
+Flow timing
+~~~~~~~~~~~
+
+``flow/compare_timing.py`` was run on a folder that held the slice's
+``report.json`` of run 18 and nothing else. It listed 7 missing inputs (the
+slice's six flow reports and the top's sign-off report) and exited with 1. On a folder that does not exist it printed ``flow timing: no build
+folder`` and exited with 1. On run 18's build it exited with 0.
 
 Checks of the surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

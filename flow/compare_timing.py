@@ -26,6 +26,9 @@ def signoff_slacks(report):
 
 def main():
     build = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build")
+    if not build.is_dir():
+        print(f"flow timing: no build folder {build}")
+        return 1
     lines = ["Flow timing against sign-off's on the same final databases (ns)",
              f"{'level':11s} {'mode':6s} {'corner':6s} {'side':6s} {'flow':>8s} {'sign-off':>9s} {'diff':>7s}"]
     missing = []
