@@ -28,6 +28,13 @@ written from the routed slice, and the top is built against them. The
 sign-off verdicts, the figures and what stays open are in the README and in
 ``signoff/pending``. Each run is recorded in ``runs/``.
 
+The flow times both levels with the functional mode file's own clock
+uncertainty and no extra setup margin. Its ECO repairs setup to a margin of
+0.2 ns in the slice and 0.1 ns at the top, and hold to 0.05 ns in the slice
+and 0.1 ns at the top. At the top, the tied pins in each square of 40 um share
+one tie cell, up to 8 pins to a cell. The slice keeps a tie cell for each tied
+pin.
+
 Building
 --------
 
@@ -61,7 +68,11 @@ You build everything from a clean checkout with the installed tools, with
        ``build/LEVEL/reports/``
    * - ``signoff``
      - Every level from the checkout to GDS, ``signoff run`` on the slice and
-       then the top, and the project's own checks. Fails if any of them fails
+       then the top, the flow timing and the project's own checks. Fails if
+       any of them fails
+   * - ``flow-timing``
+     - The flow's timing of each final database by mode and corner, compared
+       with sign-off's figures on the same database
    * - ``project-checks``
      - ``scan-shift``, ``netlist-bist``, ``flat-timing``,
        ``partition-report``, ``grid-analysis`` and ``ci-reset-x`` on the final
@@ -84,6 +95,9 @@ You build everything from a clean checkout with the installed tools, with
        supply and floorplan checks
    * - ``ci-early``
      - Early sign-off of the placed slice and the synthesized top
+   * - ``long-counter``
+     - About 4 ms of overflowing link traffic, which drives ``FIFO_OVERFLOW``
+       to saturation. Kept out of CI and the benches for its run time
    * - ``clean``
      - Removes both levels' build folders
 
@@ -199,17 +213,12 @@ level's stamp (``build/handoff/stamps/LEVEL``) hashes its database with the
 scripts, constraints, rules and Liberty of the hand-off, and is touched when
 the database is newer. The level's files are written again when it changes.
 
-Two revisions of the kit's cell Liberty are installed. The flow, the views and
-the hand-off's SDC are built with the kit's own files in ``libs.ref`` (revision
-0.1.4), while sign-off and the project's flat timing read the flow platform's
-copies (revision 0.1.3). The written SDC and the SPEF do not depend on the
-revision beyond the reference arrivals, which on run 16 lie within 3 ps of
-sign-off's (``clk_core`` at slow 4.354 against 4.357 ns). With revision 0.1.4
-the run 16 top, with the slices by their views, reads -0.023 ns of hold at
-fast in the functional and BIST modes, at
-``u_deaggregator.head_credit[8]_reg/D``, where sign-off reads +0.031 ns with
-revision 0.1.3. The slice's views carry revision 0.1.4 inside
-the slices.
+Every timing of the block reads the kit's own cell Liberty in ``libs.ref``
+(revision 0.1.4): the flow, the views, the hand-off's SDC, sign-off and the
+flat timing. The flow platform installs copies of revision 0.1.3 as well,
+which nothing in the build reads. Time the block with revision 0.1.4, because
+the slice's views and the reference arrivals of the written SDC are made with
+it.
 
 Floorplan and keep-outs
 -----------------------
