@@ -2,7 +2,8 @@ Integration notes
 =================
 
 The link decompressor (``dcmp_top``) goes into the chip as one hard block of
-4,315.20 x 2,668.68 um, long west to east, the outline fixed at RTL freeze.
+4,304.16 x 2,668.68 um, long west to east, inside the outline of
+4,315.20 x 2,668.68 um fixed at RTL freeze.
 The block contains four instances of the hardened slice (``dcmp_slice``), each
 with four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. The lanes from the PHY
 enter on the west edge, the four sample streams leave toward the beamformer on
@@ -225,40 +226,43 @@ Floorplan and keep-outs
 
 The four slices are placed in R0, stacked from ``g_slice[0]`` in the north to
 ``g_slice[3]`` in the south, with plain channels of 37.80 um (10 rows) between
-them. The top's own logic fills a strip on the west and the output buffers a
-narrow strip on the east. The top's cells keep 7.56 um (2 rows) from every
-slice, and hard placement blockages keep the channels and the north supply
-bus free of cells, so the channels carry only the top's routes.
+them. The top's own logic fills a strip on the west, 453.12 um wide inside
+the core, and the output buffers a narrow strip on the east. The die of
+4,304.16 x 2,668.68 um lies inside the outline of 4,315.20 x 2,668.68 um that
+was frozen at RTL freeze. The top's cells keep 2 rows (7.56 um) from every
+slice, 7.68 um (16 sites) on its west and east sides, and hard placement
+blockages keep the channels and the north supply bus free of cells, so the
+channels carry only the top's routes.
 
-.. list-table:: Regions of the top (run 16 database), um
+.. list-table:: Regions of the top (run 18 database, commit 4d5faee), um
    :header-rows: 1
 
    * - Region
      - x
      - y
    * - West strip, the top's own logic
-     - 0 to 471.84
+     - 0 to 460.80
      - 0 to 2,668.68
    * - ``g_slice[0]``
-     - 471.84 to 4,283.52
+     - 460.80 to 4,272.48
      - 2,003.40 to 2,630.88
    * - ``g_slice[1]``
-     - 471.84 to 4,283.52
+     - 460.80 to 4,272.48
      - 1,338.12 to 1,965.60
    * - ``g_slice[2]``
-     - 471.84 to 4,283.52
+     - 460.80 to 4,272.48
      - 672.84 to 1,300.32
    * - ``g_slice[3]``
-     - 471.84 to 4,283.52
+     - 460.80 to 4,272.48
      - 7.56 to 635.04
    * - Plain channels
-     - 471.84 to 4,283.52
+     - 460.80 to 4,272.48
      - 635.04 to 672.84, 1,300.32 to 1,338.12, 1,965.60 to 2,003.40
    * - North supply bus
-     - 471.84 to 4,283.52
+     - 460.80 to 4,272.48
      - 2,630.88 to 2,668.68
    * - East strip, output buffers
-     - 4,283.52 to 4,315.20
+     - 4,272.48 to 4,304.16
      - 0 to 2,668.68
 
 Signals route on Metal2 to Metal5 at both levels, and Metal1 is left to the
@@ -277,7 +281,7 @@ pins are placed. Every signal pin is on the outline, on Metal3 on the west and
 east edges (1.44 x 0.20 um and 0.72 x 0.20 um) and on Metal2 on the south edge
 (0.20 x 0.72 um).
 
-.. list-table:: Pin placement (run 16 database, centres), um
+.. list-table:: Pin placement (run 18 database, commit 4d5faee, centres), um
    :header-rows: 1
    :widths: 10 46 12 32
 
@@ -301,20 +305,19 @@ east edges (1.44 x 0.20 um and 0.72 x 0.20 um) and on Metal2 on the south edge
      - y = 2,249.10 to 2,384.34 (s = 0), 1,583.82 to 1,719.06 (1), 918.54 to
        1,053.78 (2), 253.26 to 388.50 (3)
    * - South
-     - ``test_scan_out[15:0]``, ``reg_rdata[31:0]``, ``reg_wdata[31:0]``,
-       ``test_scan_in[15:0]``, interleaved
+     - ``test_scan_out[3:0]``, ``test_scan_in[3:0]``, ``reg_wdata[31:11]``
+       and ``reg_rdata[31:18]`` but for bits 22, 26 and 30, interleaved
      - Metal2
-     - x = 8.16 to 461.28
+     - x = 8.16 to 45.60
    * - South
-     - ``test_scan_en``, ``test_mode``, ``test_mbist_fail``,
-       ``test_mbist_en``, ``test_mbist_done``, ``rst_reg_n``, ``rst_core_n``,
-       ``reg_write``, ``reg_req``, ``reg_addr[7:0]``, ``reg_ack``
+     - Every other south port, interleaved: the rest of ``reg_rdata`` and
+       ``reg_wdata``, ``reg_addr[7:0]``, ``reg_req``, ``reg_write``,
+       ``reg_ack``, ``test_scan_in[15:4]``, ``test_scan_out[15:4]``,
+       ``test_scan_en``, ``test_mode``, ``test_mbist_en``,
+       ``test_mbist_done``, ``test_mbist_fail``, ``rst_core_n``,
+       ``rst_reg_n``, ``clk_core`` and ``clk_reg``
      - Metal2
-     - x = 422.88 to 469.92 (``reg_req`` at 441.12)
-   * - South
-     - ``clk_core``, ``clk_reg``
-     - Metal2
-     - x = 398.88 and 470.88
+     - x = 388.32 to 460.32 (``clk_core`` at 393.12, ``clk_reg`` at 449.76)
    * - North
      - Five VDD and five VSS taps
      - TopMetal2
