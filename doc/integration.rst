@@ -428,7 +428,7 @@ the ECO gives every register clock pin more than 300 um from the buffer that
 drives it a sg13g2_buf_4 of its own, which was 4 pins in the slice and 24 at
 the top in run 18.
 
-.. list-table:: Clock insertion delay and skew (run 16, ``build/reports/partitions.txt``), ns
+.. list-table:: Clock insertion delay and skew (run 18, commit 4d5faee, ``build/reports/partitions.txt``), ns
    :header-rows: 1
    :widths: 30 12 10 10 10 10 10
 
@@ -442,73 +442,73 @@ the top in run 18.
    * - ``clk_core``, top registers
      - slow
      - 1,611
-     - 4.005
-     - 4.354
-     - 4.637
-     - 0.632
+     - 4.228
+     - 4.826
+     - 5.303
+     - 1.074
    * - ``clk_core``, top registers
      - fast
      - 1,611
-     - 1.765
-     - 1.908
-     - 2.076
-     - 0.311
+     - 1.760
+     - 2.085
+     - 2.289
+     - 0.530
    * - ``clk_core``, slice clock pins
      - slow
      - 4
-     - 1.414
-     - 1.463
-     - 1.554
-     - 0.140
+     - 1.712
+     - 1.814
+     - 1.880
+     - 0.168
    * - ``clk_core``, slice clock pins
      - fast
      - 4
-     - 0.623
-     - 0.654
-     - 0.676
-     - 0.053
+     - 0.729
+     - 0.743
+     - 0.758
+     - 0.029
    * - ``clk_core`` inside a slice, from its pin
      - slow
      - 5,068
-     - 1.909
-     - 2.341
-     - 2.919
-     - 1.010
+     - 1.866
+     - 2.333
+     - 2.915
+     - 1.049
    * - ``clk_core`` inside a slice, from its pin
      - fast
      - 5,068
-     - 0.884
-     - 1.070
-     - 1.301
-     - 0.418
+     - 0.857
+     - 1.061
+     - 1.304
+     - 0.447
    * - ``clk_link``
      - slow
      - 4,921
-     - 1.549
-     - 1.766
-     - 1.927
-     - 0.379
+     - 1.746
+     - 1.896
+     - 2.053
+     - 0.307
    * - ``clk_link``
      - fast
      - 4,921
-     - 0.665
-     - 0.753
-     - 0.830
-     - 0.166
+     - 0.707
+     - 0.768
+     - 0.834
+     - 0.127
    * - ``clk_reg``
      - slow
      - 46
-     - 0.786
-     - 0.801
-     - 0.811
-     - 0.025
+     - 0.768
+     - 0.782
+     - 0.794
+     - 0.026
    * - ``clk_reg``
      - fast
      - 46
-     - 0.341
-     - 0.344
-     - 0.347
-     - 0.006
+     - 0.330
+     - 0.338
+     - 0.343
+     - 0.012
 
 Skew is the spread from the earliest to the latest register. The typical corner
 is not reported.
@@ -569,7 +569,7 @@ Scan is full, and the chains are stitched in layout, so the placed netlist has
 them and the RTL does not (its ``test_scan_out`` pins are tied low). None of
 the 16 chains crosses a clock domain.
 
-.. list-table:: Scan chains (run 16, ``tests/scan_shift``, ``build/scan_shift/dcmp_top.chains``)
+.. list-table:: Scan chains (run 18, commit 4d5faee, ``tests/scan_shift``, ``build/scan_shift/dcmp_top.chains``)
    :header-rows: 1
 
    * - Chains
@@ -618,7 +618,7 @@ To shift, hold ``test_mode`` and ``test_scan_en`` at 1 and all three resets at
 2,461 shifts, 98.4 us. While ``test_mode`` is 1 the reset synchronizers pass
 the reset pins straight through, so a reset pin that goes low acts on its
 domain at once, and the clock gates are open. Capture (``test_scan_en`` low
-with ``test_mode`` high) is not one of the block's timed modes. On run 16 a
+with ``test_mode`` high) is not one of the block's timed modes. On run 18 a
 pattern shifted through all 16 chains of the final netlists at once came out
 unchanged after each chain's length.
 
@@ -635,7 +635,7 @@ and register clocks at their functional periods.
    flushed is withdrawn without being taken.
 2. Wait for ``test_mbist_done``. The algorithm makes 10 accesses at each of 512
    addresses, one a cycle, so the run takes 5,133 core cycles from
-   ``test_mbist_en`` to ``test_mbist_done``, 43.7 us at 8.51 ns (run 16,
+   ``test_mbist_en`` to ``test_mbist_done``, 43.7 us at 8.51 ns (run 18,
    netlist BIST on the final netlists).
 3. Read ``test_mbist_fail``, which is 1 if any macro failed. The ``BIST_FAIL``
    register has one bit for each macro, and ``STATUS`` shows BIST running,
@@ -647,7 +647,7 @@ If you lower ``test_mbist_en`` before ``test_mbist_done`` rises, the run stops
 and ``test_mbist_done`` never rises. Frames that were queued in a slice when
 BIST began are lost, and the predicted segments of each channel are suppressed
 until its next intact key firing. The fail bits stay readable until the next
-BIST run or core reset. On run 16 BIST passed on the final netlists with 2,560
+BIST run or core reset. On run 18 BIST passed on the final netlists with 2,560
 writes and reads on each of the 16 macros and no fail bit.
 
 Supply
