@@ -658,7 +658,7 @@ TopMetal2 pin 20 um wide that runs from the die edge to its own rail of the
 block's north bus. VDD is the outer rail, and the VSS taps pass through gaps in
 it.
 
-.. list-table:: Supply taps and their current (run 16; current from ``build/grid/em_dcmp_top_NET.csv`` at 1.25 times the peak workload, an estimate)
+.. list-table:: Supply taps and their current (run 18, commit 4d5faee; current from ``build/grid/em_dcmp_top_NET.csv`` at 1.25 times the peak workload, an estimate)
    :header-rows: 1
 
    * - Net
@@ -666,19 +666,19 @@ it.
      - Tap y, um
      - Current, mA
    * - VDD
-     - 190.02 to 210.02, 1,097.22 to 1,117.22, 1,928.82 to 1,948.82,
-       2,760.42 to 2,780.42, 3,667.62 to 3,687.62
+     - 178.98 to 198.98, 1,086.18 to 1,106.18, 1,917.78 to 1,937.78,
+       2,824.98 to 2,844.98, 3,656.58 to 3,676.58
      - 2,646.12 to 2,668.68
-     - 26.6, 38.8, 38.8, 38.6, 38.9 (181.7 in all)
+     - 25.79, 38.10, 38.26, 38.17, 38.26 (178.58 in all)
    * - VSS
-     - 643.62 to 663.62, 1,475.22 to 1,495.22, 2,382.42 to 2,402.42,
-       3,214.02 to 3,234.02, 4,121.22 to 4,141.22
+     - 632.58 to 652.58, 1,464.18 to 1,484.18, 2,371.38 to 2,391.38,
+       3,202.98 to 3,222.98, 4,110.18 to 4,130.18
      - 2,631.12 to 2,668.68
-     - 37.7, 37.3, 37.3, 37.3, 32.3 (181.9 in all)
+     - 36.91, 36.63, 36.71, 36.61, 31.73 (178.59 in all)
 
 A tap's current is the sum over the grid segments that leave its pin in the
 grid analysis's current file. At the peak workload's own power the currents are
-0.8 times these. The worst tap segment carries 2.05 mA/um, 18.3% of the bar of
+0.8 times these. The worst tap segment carries 2.02 mA/um, 18.0% of the bar of
 11.2 mA/um (70% of the technology's 16 mA/um).
 
 The block's static drop is held to 2% per rail at 1.25 times its peak power,
@@ -687,7 +687,7 @@ measured from its taps to every cell and macro. It is shared between the top
 pads to the taps is the chip's share and adds to it, so you must budget the
 ring and pads so that the sum stays within the chip's own limit.
 
-.. list-table:: Static drop at 1.25 times the peak workload (run 16, ``grid_analysis.txt``), % of 1.2 V
+.. list-table:: Static drop at 1.25 times the peak workload, estimates from typical power (run 18, commit 4d5faee, ``grid_analysis.txt``), % of 1.2 V
    :header-rows: 1
 
    * - Rail
@@ -696,14 +696,14 @@ ring and pads so that the sum stays within the chip's own limit.
      - Sum
      - Limit
    * - VDD
-     - 0.275
-     - 1.225
-     - 1.500
+     - 0.260
+     - 1.208
+     - 1.468
      - 2.0
    * - VSS
-     - 0.244
-     - 0.822
-     - 1.066
+     - 0.234
+     - 0.565
+     - 0.799
      - 2.0
 
 Power
@@ -715,7 +715,7 @@ netlists: the link at full rate with maximal-toggle residuals in all slices
 Power is computed at the typical corner only, with the typical SRAM Liberty,
 so every figure below is an estimate.
 
-.. list-table:: Power by workload at the typical corner, estimates (run 16, ``grid_analysis.txt``), mW
+.. list-table:: Power by workload at the typical corner, estimates (run 18, commit 4d5faee, ``grid_analysis.txt``), mW
    :header-rows: 1
 
    * - Workload
@@ -724,15 +724,15 @@ so every figure below is an estimate.
      - Block
      - Block at 1.25 times
    * - ``maxtoggle``
-     - 37.97
-     - 15.02 to 15.05
-     - 98.15
-     - 122.69
+     - 34.11
+     - 15.06 to 15.10
+     - 94.45
+     - 118.06
    * - ``mbist`` (peak)
-     - 17.45
-     - 39.27
-     - 174.54
-     - 218.17
+     - 14.19
+     - 39.31
+     - 171.44
+     - 214.30
 
 The slow and fast corners have not been computed. At the fast corner the SRAM
 Liberty charges 104.6 pJ a write and 87.0 pJ a read, 26 to 31% above the typical
