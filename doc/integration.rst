@@ -10,12 +10,16 @@ enter on the west edge, the four sample streams leave toward the beamformer on
 the east edge, and the register port and test pins sit on the south edge. The
 supply taps are on the north edge.
 
-The figures in these notes are from run 16, one ``make signoff`` of a clean
-checkout that gave ``SIGNOFF PASS`` at both levels (``runs/clean_signoff.rst``),
-and from ``make handoff`` on that run's databases. Each table names the report
-that its figures come from, so you refresh them by reading the same reports of a
-later run. Figures that rest on the typical SRAM Liberty or on a level's
-abstract are marked as estimates.
+The figures in these notes are from run 18, one ``make signoff`` of a clean
+checkout of commit 4d5faee, and from ``make handoff`` on that run's databases.
+In run 18 the slice gave ``SIGNOFF PASS``. The top gave ``SIGNOFF FAIL``
+because one setup path at slow, in the functional and BIST modes, missed by
+0.057 ns (``u_core_reset.stage2_reg`` to the ``rst_core_n`` pin of
+``g_slice[0]``). The flat timing and the top's utilization (58.6% against 56%)
+missed as well, and the README and ``signoff/pending`` give what stays open.
+Each table names the report that its figures come from, so you refresh them by
+reading the same reports of a later run. Figures that rest on the typical SRAM
+Liberty or on a level's abstract are marked as estimates.
 
 State of the build
 ------------------
