@@ -168,7 +168,7 @@ rules (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``), the via
 resistance of the technology LEF (20 ohm a cut on Via1 to Via4, 4.0 on
 TopVia1, 2.2 on TopVia2, where the database carries ten times less from the
 flow's RC settings), and the nominal capacitance times 1.12 at slow and 0.88 at
-fast with the resistance unchanged. On run 16 all four SPEF files equal
+fast with the resistance unchanged. On run 18 all four SPEF files equal
 sign-off's, scaled the same way, to the sixth significant digit in every
 value.
 
@@ -185,7 +185,7 @@ no ``source`` and no variable. A second session reads the written file and
 must find the same worst setup and hold slack at every port that is not under
 case analysis, and for the whole level, as the mode file gave, within 0.3 ps.
 
-.. list-table:: Reference clock arrivals of the top's SDC (run 16, ``make handoff``), ns
+.. list-table:: Reference clock arrivals of the top's SDC (run 18, commit 4d5faee, ``make handoff``), ns
    :header-rows: 1
 
    * - Clock
@@ -194,20 +194,20 @@ case analysis, and for the whole level, as the mode file gave, within 0.3 ps.
      - Mean at fast
      - Reference late, early at fast
    * - ``clk_core``
-     - 4.354
-     - 4.619, 4.090
-     - 1.908
-     - 2.030, 1.786
+     - 4.826
+     - 5.109, 4.533
+     - 2.085
+     - 2.210, 1.959
    * - ``clk_link``
-     - 1.766
-     - 1.881, 1.652
-     - 0.753
-     - 0.807, 0.699
+     - 1.896
+     - 2.007, 1.785
+     - 0.768
+     - 0.822, 0.714
    * - ``clk_reg``
-     - 0.801
-     - 0.858, 0.742
-     - 0.344
-     - 0.371, 0.317
+     - 0.782
+     - 0.828, 0.731
+     - 0.338
+     - 0.361, 0.317
 
 The hand-off fails when any file is missing or empty, when a written or copied
 file is older than its level's database (the flat timing and the grid analysis
