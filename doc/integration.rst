@@ -118,8 +118,9 @@ Hand-off
 ``make handoff`` fills ``build/handoff/`` from the final database of each level
 (``build/LEVEL/7_final.odb``) as it stands, and never runs the flow. Run it
 after ``make signoff``, which also writes the flat timing and the grid analysis
-that the hand-off copies. It takes about 2 minutes with ``-j4 NUM_THREADS=1``
-(run 16 databases), and a second run with nothing changed takes a second.
+that the hand-off copies. On run 18's databases it took about 7 minutes and
+wrote the 87 files that ``files.txt`` lists. A second run with nothing changed
+takes about a second (run 16).
 
 .. list-table:: Hand-off files, in ``build/handoff/`` (LEVEL is ``dcmp_slice`` or ``dcmp_top``)
    :header-rows: 1
