@@ -232,12 +232,10 @@ Floorplan and keep-outs
 The four slices are placed in R0, stacked from ``g_slice[0]`` in the north to
 ``g_slice[3]`` in the south, with plain channels of 37.80 um (10 rows) between
 them. The top's own logic fills a strip on the west, 453.12 um wide inside
-the core, and the output buffers a narrow strip on the east. The die of
-4,304.16 x 2,668.68 um lies inside the outline of 4,315.20 x 2,668.68 um that
-was frozen at RTL freeze. The top's cells keep 2 rows (7.56 um) from every
-slice, 7.68 um (16 sites) on its west and east sides, and hard placement
-blockages keep the channels and the north supply bus free of cells, so the
-channels carry only the top's routes.
+the core, and the output buffers a narrow strip on the east. The top's cells
+keep 2 rows (7.56 um) from every slice, 7.68 um (16 sites) on its west and
+east sides, and hard placement blockages keep the channels and the north
+supply bus free of cells, so the channels carry only the top's routes.
 
 .. list-table:: Regions of the top (run 18 database, commit 4d5faee), um
    :header-rows: 1
