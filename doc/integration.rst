@@ -3,9 +3,9 @@ Integration notes
 
 The link decompressor (``dcmp_top``) goes into the chip as one hard block of
 4,304.16 x 2,668.68 um, long west to east, inside the outline of
-4,315.20 x 2,668.68 um fixed at RTL freeze.
-The block contains four instances of the hardened slice (``dcmp_slice``), each
-with four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. The lanes from the PHY
+4,315.20 x 2,668.68 um fixed at RTL freeze. The block contains four instances
+of the hardened slice (``dcmp_slice``), each with four
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. The lanes from the PHY
 enter on the west edge, the four sample streams leave toward the beamformer on
 the east edge, and the register port and test pins sit on the south edge. The
 supply taps are on the north edge.
