@@ -421,12 +421,15 @@ behind their clock pins.
 The top's trees start with a sg13g2_buf_16 at each clock pin, run on
 sg13g2_buf_8 along trunks that are buffered every 200 um, and end in
 sg13g2_buf_4 leaves that drive up to 8 sinks within 100 um. On ``clk_core``
-the tree reaches each slice's clock pin earlier than the top's registers by
-the slice's longest internal clock path, 2.74 ns at slow in its timing view,
-so that the registers of both levels are clocked together. Where a pin is
-reached earlier still, a chain of sg13g2_buf_8 beside it takes up the
-difference, about 0.11 ns a buffer at slow. In run 18 the chains of
-``g_slice[0]`` to ``g_slice[3]`` hold 0, 1, 0 and 2 buffers. At both levels
+the tree builder balances the top's registers against each slice's longest
+internal clock path, 2.74 ns at slow in the slice's timing view, and
+overshoots. Where the tree reaches a slice's clock pin more than 2.74 ns
+before the mean of the top's registers, a chain of sg13g2_buf_8 beside the
+pin takes up the difference, about 0.11 ns a buffer at slow. In run 18 the
+chains of ``g_slice[0]`` to ``g_slice[3]`` hold 0, 1, 0 and 2 buffers, and
+on the routed top the slices' registers are reached about 0.68 ns before the
+top's own on average at slow (1.814 + 2.333 ns against 4.826 ns in the table
+below). At both levels
 the ECO gives every register clock pin more than 300 um from the buffer that
 drives it a sg13g2_buf_4 of its own, which was 4 pins in the slice and 24 at
 the top in run 18.
