@@ -429,10 +429,9 @@ pin takes up the difference, about 0.11 ns a buffer at slow. In run 18 the
 chains of ``g_slice[0]`` to ``g_slice[3]`` hold 0, 1, 0 and 2 buffers, and
 on the routed top the slices' registers are reached about 0.68 ns before the
 top's own on average at slow (1.814 + 2.333 ns against 4.826 ns in the table
-below). At both levels
-the ECO gives every register clock pin more than 300 um from the buffer that
-drives it a sg13g2_buf_4 of its own, which was 4 pins in the slice and 24 at
-the top in run 18.
+below). At both levels the ECO gives every register clock pin more than
+300 um from the buffer that drives it a sg13g2_buf_4 of its own, which was
+4 pins in the slice and 24 at the top in run 18.
 
 .. list-table:: Clock insertion delay and skew (run 18, commit 4d5faee, ``build/reports/partitions.txt``), ns
    :header-rows: 1
