@@ -2,19 +2,24 @@ Integration notes
 =================
 
 The link decompressor (``dcmp_top``) goes into the chip as one hard block of
-4,315.20 x 2,668.68 um, long west to east, the outline fixed at RTL freeze.
-The block contains four instances of the hardened slice (``dcmp_slice``), each
-with four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. The lanes from the PHY
+4,304.16 x 2,668.68 um, long west to east, inside the outline of
+4,315.20 x 2,668.68 um fixed at RTL freeze. The block contains four instances
+of the hardened slice (``dcmp_slice``), each with four
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. The lanes from the PHY
 enter on the west edge, the four sample streams leave toward the beamformer on
 the east edge, and the register port and test pins sit on the south edge. The
 supply taps are on the north edge.
 
-The figures in these notes are from run 16, one ``make signoff`` of a clean
-checkout that gave ``SIGNOFF PASS`` at both levels (``runs/clean_signoff.rst``),
-and from ``make handoff`` on that run's databases. Each table names the report
-that its figures come from, so you refresh them by reading the same reports of a
-later run. Figures that rest on the typical SRAM Liberty or on a level's
-abstract are marked as estimates.
+The figures in these notes are from run 18, one ``make signoff`` of a clean
+checkout of commit 4d5faee, and from ``make handoff`` on that run's databases.
+In run 18 the slice gave ``SIGNOFF PASS``. The top gave ``SIGNOFF FAIL``
+because one setup path at slow, in the functional and BIST modes, missed by
+0.057 ns (``u_core_reset.stage2_reg`` to the ``rst_core_n`` pin of
+``g_slice[0]``). The flat timing and the top's utilization (58.6% against 56%)
+missed as well, and the README and ``signoff/pending`` give what stays open.
+Each table names the report that its figures come from, so you refresh them by
+reading the same reports of a later run. Figures that rest on the typical SRAM
+Liberty or on a level's abstract are marked as estimates.
 
 State of the build
 ------------------
@@ -27,6 +32,13 @@ slew stage, fill and the GDS. The slice's abstract and per-corner Liberty are
 written from the routed slice, and the top is built against them. The
 sign-off verdicts, the figures and what stays open are in the README and in
 ``signoff/pending``. Each run is recorded in ``runs/``.
+
+The flow times both levels with the functional mode file's own clock
+uncertainty and no extra setup margin. Its ECO repairs setup to a margin of
+0.2 ns in the slice and 0.1 ns at the top, and hold to 0.05 ns in the slice
+and 0.1 ns at the top. At the top, the tied pins in each square of 40 um share
+one tie cell, up to 8 pins to a cell. The slice keeps a tie cell for each tied
+pin.
 
 Building
 --------
@@ -61,7 +73,11 @@ You build everything from a clean checkout with the installed tools, with
        ``build/LEVEL/reports/``
    * - ``signoff``
      - Every level from the checkout to GDS, ``signoff run`` on the slice and
-       then the top, and the project's own checks. Fails if any of them fails
+       then the top, the flow timing and the project's own checks. Fails if
+       any of them fails
+   * - ``flow-timing``
+     - The flow's timing of each final database by mode and corner, compared
+       with sign-off's figures on the same database
    * - ``project-checks``
      - ``scan-shift``, ``netlist-bist``, ``flat-timing``,
        ``partition-report``, ``grid-analysis`` and ``ci-reset-x`` on the final
@@ -84,6 +100,9 @@ You build everything from a clean checkout with the installed tools, with
        supply and floorplan checks
    * - ``ci-early``
      - Early sign-off of the placed slice and the synthesized top
+   * - ``long-counter``
+     - About 4 ms of overflowing link traffic, which drives ``FIFO_OVERFLOW``
+       to saturation. Kept out of CI and the benches for its run time
    * - ``clean``
      - Removes both levels' build folders
 
@@ -99,8 +118,9 @@ Hand-off
 ``make handoff`` fills ``build/handoff/`` from the final database of each level
 (``build/LEVEL/7_final.odb``) as it stands, and never runs the flow. Run it
 after ``make signoff``, which also writes the flat timing and the grid analysis
-that the hand-off copies. It takes about 2 minutes with ``-j4 NUM_THREADS=1``
-(run 16 databases), and a second run with nothing changed takes a second.
+that the hand-off copies. On run 18's databases it took about 7 minutes and
+wrote the 87 files that ``files.txt`` lists. A second run with nothing changed
+takes about a second (run 16).
 
 .. list-table:: Hand-off files, in ``build/handoff/`` (LEVEL is ``dcmp_slice`` or ``dcmp_top``)
    :header-rows: 1
@@ -149,7 +169,7 @@ rules (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``), the via
 resistance of the technology LEF (20 ohm a cut on Via1 to Via4, 4.0 on
 TopVia1, 2.2 on TopVia2, where the database carries ten times less from the
 flow's RC settings), and the nominal capacitance times 1.12 at slow and 0.88 at
-fast with the resistance unchanged. On run 16 all four SPEF files equal
+fast with the resistance unchanged. On run 18 all four SPEF files equal
 sign-off's, scaled the same way, to the sixth significant digit in every
 value.
 
@@ -166,7 +186,7 @@ no ``source`` and no variable. A second session reads the written file and
 must find the same worst setup and hold slack at every port that is not under
 case analysis, and for the whole level, as the mode file gave, within 0.3 ps.
 
-.. list-table:: Reference clock arrivals of the top's SDC (run 16, ``make handoff``), ns
+.. list-table:: Reference clock arrivals of the top's SDC (run 18, commit 4d5faee, ``make handoff``), ns
    :header-rows: 1
 
    * - Clock
@@ -175,20 +195,20 @@ case analysis, and for the whole level, as the mode file gave, within 0.3 ps.
      - Mean at fast
      - Reference late, early at fast
    * - ``clk_core``
-     - 4.354
-     - 4.619, 4.090
-     - 1.908
-     - 2.030, 1.786
+     - 4.826
+     - 5.109, 4.533
+     - 2.085
+     - 2.210, 1.959
    * - ``clk_link``
-     - 1.766
-     - 1.881, 1.652
-     - 0.753
-     - 0.807, 0.699
+     - 1.896
+     - 2.007, 1.785
+     - 0.768
+     - 0.822, 0.714
    * - ``clk_reg``
-     - 0.801
-     - 0.858, 0.742
-     - 0.344
-     - 0.371, 0.317
+     - 0.782
+     - 0.828, 0.731
+     - 0.338
+     - 0.361, 0.317
 
 The hand-off fails when any file is missing or empty, when a written or copied
 file is older than its level's database (the flat timing and the grid analysis
@@ -199,57 +219,53 @@ level's stamp (``build/handoff/stamps/LEVEL``) hashes its database with the
 scripts, constraints, rules and Liberty of the hand-off, and is touched when
 the database is newer. The level's files are written again when it changes.
 
-Two revisions of the kit's cell Liberty are installed. The flow, the views and
-the hand-off's SDC are built with the kit's own files in ``libs.ref`` (revision
-0.1.4), while sign-off and the project's flat timing read the flow platform's
-copies (revision 0.1.3). The written SDC and the SPEF do not depend on the
-revision beyond the reference arrivals, which on run 16 lie within 3 ps of
-sign-off's (``clk_core`` at slow 4.354 against 4.357 ns). With revision 0.1.4
-the run 16 top, with the slices by their views, reads -0.023 ns of hold at
-fast in the functional and BIST modes, at
-``u_deaggregator.head_credit[8]_reg/D``, where sign-off reads +0.031 ns with
-revision 0.1.3. The slice's views carry revision 0.1.4 inside
-the slices.
+Every timing of the block reads the kit's own cell Liberty in ``libs.ref``
+(revision 0.1.4): the flow, the views, the hand-off's SDC, sign-off and the
+flat timing. The flow platform installs copies of revision 0.1.3 as well,
+which nothing in the build reads. Time the block with revision 0.1.4, because
+the slice's views and the reference arrivals of the written SDC are made with
+it.
 
 Floorplan and keep-outs
 -----------------------
 
 The four slices are placed in R0, stacked from ``g_slice[0]`` in the north to
 ``g_slice[3]`` in the south, with plain channels of 37.80 um (10 rows) between
-them. The top's own logic fills a strip on the west and the output buffers a
-narrow strip on the east. The top's cells keep 7.56 um (2 rows) from every
-slice, and hard placement blockages keep the channels and the north supply
-bus free of cells, so the channels carry only the top's routes.
+them. The top's own logic fills a strip on the west, 453.12 um wide inside
+the core, and the output buffers a narrow strip on the east. The top's cells
+keep 2 rows (7.56 um) from every slice, 7.68 um (16 sites) on its west and
+east sides, and hard placement blockages keep the channels and the north
+supply bus free of cells, so the channels carry only the top's routes.
 
-.. list-table:: Regions of the top (run 16 database), um
+.. list-table:: Regions of the top (run 18 database, commit 4d5faee), um
    :header-rows: 1
 
    * - Region
      - x
      - y
    * - West strip, the top's own logic
-     - 0 to 471.84
+     - 0 to 460.80
      - 0 to 2,668.68
    * - ``g_slice[0]``
-     - 471.84 to 4,283.52
+     - 460.80 to 4,272.48
      - 2,003.40 to 2,630.88
    * - ``g_slice[1]``
-     - 471.84 to 4,283.52
+     - 460.80 to 4,272.48
      - 1,338.12 to 1,965.60
    * - ``g_slice[2]``
-     - 471.84 to 4,283.52
+     - 460.80 to 4,272.48
      - 672.84 to 1,300.32
    * - ``g_slice[3]``
-     - 471.84 to 4,283.52
+     - 460.80 to 4,272.48
      - 7.56 to 635.04
    * - Plain channels
-     - 471.84 to 4,283.52
+     - 460.80 to 4,272.48
      - 635.04 to 672.84, 1,300.32 to 1,338.12, 1,965.60 to 2,003.40
    * - North supply bus
-     - 471.84 to 4,283.52
+     - 460.80 to 4,272.48
      - 2,630.88 to 2,668.68
    * - East strip, output buffers
-     - 4,283.52 to 4,315.20
+     - 4,272.48 to 4,304.16
      - 0 to 2,668.68
 
 Signals route on Metal2 to Metal5 at both levels, and Metal1 is left to the
@@ -268,7 +284,7 @@ pins are placed. Every signal pin is on the outline, on Metal3 on the west and
 east edges (1.44 x 0.20 um and 0.72 x 0.20 um) and on Metal2 on the south edge
 (0.20 x 0.72 um).
 
-.. list-table:: Pin placement (run 16 database, centres), um
+.. list-table:: Pin placement (run 18 database, commit 4d5faee, centres), um
    :header-rows: 1
    :widths: 10 46 12 32
 
@@ -292,20 +308,19 @@ east edges (1.44 x 0.20 um and 0.72 x 0.20 um) and on Metal2 on the south edge
      - y = 2,249.10 to 2,384.34 (s = 0), 1,583.82 to 1,719.06 (1), 918.54 to
        1,053.78 (2), 253.26 to 388.50 (3)
    * - South
-     - ``test_scan_out[15:0]``, ``reg_rdata[31:0]``, ``reg_wdata[31:0]``,
-       ``test_scan_in[15:0]``, interleaved
+     - ``test_scan_out[3:0]``, ``test_scan_in[3:0]``, ``reg_wdata[31:11]``
+       and ``reg_rdata[31:18]`` but for bits 22, 26 and 30, interleaved
      - Metal2
-     - x = 8.16 to 461.28
+     - x = 8.16 to 45.60
    * - South
-     - ``test_scan_en``, ``test_mode``, ``test_mbist_fail``,
-       ``test_mbist_en``, ``test_mbist_done``, ``rst_reg_n``, ``rst_core_n``,
-       ``reg_write``, ``reg_req``, ``reg_addr[7:0]``, ``reg_ack``
+     - Every other south port, interleaved: the rest of ``reg_rdata`` and
+       ``reg_wdata``, ``reg_addr[7:0]``, ``reg_req``, ``reg_write``,
+       ``reg_ack``, ``test_scan_in[15:4]``, ``test_scan_out[15:4]``,
+       ``test_scan_en``, ``test_mode``, ``test_mbist_en``,
+       ``test_mbist_done``, ``test_mbist_fail``, ``rst_core_n``,
+       ``rst_reg_n``, ``clk_core`` and ``clk_reg``
      - Metal2
-     - x = 422.88 to 469.92 (``reg_req`` at 441.12)
-   * - South
-     - ``clk_core``, ``clk_reg``
-     - Metal2
-     - x = 398.88 and 470.88
+     - x = 388.32 to 460.32 (``clk_core`` at 393.12, ``clk_reg`` at 449.76)
    * - North
      - Five VDD and five VSS taps
      - TopMetal2
@@ -403,7 +418,22 @@ tree from the pin, so the chip sees the insertion delays below at the block's
 registers. The slices' registers are clocked through the slices' own trees
 behind their clock pins.
 
-.. list-table:: Clock insertion delay and skew (run 16, ``build/reports/partitions.txt``), ns
+The top's trees start with a sg13g2_buf_16 at each clock pin, run on
+sg13g2_buf_8 along trunks that are buffered every 200 um, and end in
+sg13g2_buf_4 leaves that drive up to 8 sinks within 100 um. On ``clk_core``
+the tree builder balances the top's registers against each slice's longest
+internal clock path, 2.74 ns at slow in the slice's timing view, and
+overshoots. Where the tree reaches a slice's clock pin more than 2.74 ns
+before the mean of the top's registers, a chain of sg13g2_buf_8 beside the
+pin takes up the difference, about 0.11 ns a buffer at slow. In run 18 the
+chains of ``g_slice[0]`` to ``g_slice[3]`` hold 0, 1, 0 and 2 buffers, and
+on the routed top the slices' registers are reached about 0.68 ns before the
+top's own on average at slow (1.814 + 2.333 ns against 4.826 ns in the table
+below). At both levels the ECO gives every register clock pin more than
+300 um from the buffer that drives it a sg13g2_buf_4 of its own, which was
+4 pins in the slice and 24 at the top in run 18.
+
+.. list-table:: Clock insertion delay and skew (run 18, commit 4d5faee, ``build/reports/partitions.txt``), ns
    :header-rows: 1
    :widths: 30 12 10 10 10 10 10
 
@@ -417,73 +447,73 @@ behind their clock pins.
    * - ``clk_core``, top registers
      - slow
      - 1,611
-     - 4.005
-     - 4.354
-     - 4.637
-     - 0.632
+     - 4.228
+     - 4.826
+     - 5.303
+     - 1.074
    * - ``clk_core``, top registers
      - fast
      - 1,611
-     - 1.765
-     - 1.908
-     - 2.076
-     - 0.311
+     - 1.760
+     - 2.085
+     - 2.289
+     - 0.530
    * - ``clk_core``, slice clock pins
      - slow
      - 4
-     - 1.414
-     - 1.463
-     - 1.554
-     - 0.140
+     - 1.712
+     - 1.814
+     - 1.880
+     - 0.168
    * - ``clk_core``, slice clock pins
      - fast
      - 4
-     - 0.623
-     - 0.654
-     - 0.676
-     - 0.053
+     - 0.729
+     - 0.743
+     - 0.758
+     - 0.029
    * - ``clk_core`` inside a slice, from its pin
      - slow
      - 5,068
-     - 1.909
-     - 2.341
-     - 2.919
-     - 1.010
+     - 1.866
+     - 2.333
+     - 2.915
+     - 1.049
    * - ``clk_core`` inside a slice, from its pin
      - fast
      - 5,068
-     - 0.884
-     - 1.070
-     - 1.301
-     - 0.418
+     - 0.857
+     - 1.061
+     - 1.304
+     - 0.447
    * - ``clk_link``
      - slow
      - 4,921
-     - 1.549
-     - 1.766
-     - 1.927
-     - 0.379
+     - 1.746
+     - 1.896
+     - 2.053
+     - 0.307
    * - ``clk_link``
      - fast
      - 4,921
-     - 0.665
-     - 0.753
-     - 0.830
-     - 0.166
+     - 0.707
+     - 0.768
+     - 0.834
+     - 0.127
    * - ``clk_reg``
      - slow
      - 46
-     - 0.786
-     - 0.801
-     - 0.811
-     - 0.025
+     - 0.768
+     - 0.782
+     - 0.794
+     - 0.026
    * - ``clk_reg``
      - fast
      - 46
-     - 0.341
-     - 0.344
-     - 0.347
-     - 0.006
+     - 0.330
+     - 0.338
+     - 0.343
+     - 0.012
 
 Skew is the spread from the earliest to the latest register. The typical corner
 is not reported.
@@ -544,7 +574,7 @@ Scan is full, and the chains are stitched in layout, so the placed netlist has
 them and the RTL does not (its ``test_scan_out`` pins are tied low). None of
 the 16 chains crosses a clock domain.
 
-.. list-table:: Scan chains (run 16, ``tests/scan_shift``, ``build/scan_shift/dcmp_top.chains``)
+.. list-table:: Scan chains (run 18, commit 4d5faee, ``tests/scan_shift``, ``build/scan_shift/dcmp_top.chains``)
    :header-rows: 1
 
    * - Chains
@@ -593,7 +623,7 @@ To shift, hold ``test_mode`` and ``test_scan_en`` at 1 and all three resets at
 2,461 shifts, 98.4 us. While ``test_mode`` is 1 the reset synchronizers pass
 the reset pins straight through, so a reset pin that goes low acts on its
 domain at once, and the clock gates are open. Capture (``test_scan_en`` low
-with ``test_mode`` high) is not one of the block's timed modes. On run 16 a
+with ``test_mode`` high) is not one of the block's timed modes. On run 18 a
 pattern shifted through all 16 chains of the final netlists at once came out
 unchanged after each chain's length.
 
@@ -610,7 +640,7 @@ and register clocks at their functional periods.
    flushed is withdrawn without being taken.
 2. Wait for ``test_mbist_done``. The algorithm makes 10 accesses at each of 512
    addresses, one a cycle, so the run takes 5,133 core cycles from
-   ``test_mbist_en`` to ``test_mbist_done``, 43.7 us at 8.51 ns (run 16,
+   ``test_mbist_en`` to ``test_mbist_done``, 43.7 us at 8.51 ns (run 18,
    netlist BIST on the final netlists).
 3. Read ``test_mbist_fail``, which is 1 if any macro failed. The ``BIST_FAIL``
    register has one bit for each macro, and ``STATUS`` shows BIST running,
@@ -622,7 +652,7 @@ If you lower ``test_mbist_en`` before ``test_mbist_done`` rises, the run stops
 and ``test_mbist_done`` never rises. Frames that were queued in a slice when
 BIST began are lost, and the predicted segments of each channel are suppressed
 until its next intact key firing. The fail bits stay readable until the next
-BIST run or core reset. On run 16 BIST passed on the final netlists with 2,560
+BIST run or core reset. On run 18 BIST passed on the final netlists with 2,560
 writes and reads on each of the 16 macros and no fail bit.
 
 Supply
@@ -633,7 +663,7 @@ TopMetal2 pin 20 um wide that runs from the die edge to its own rail of the
 block's north bus. VDD is the outer rail, and the VSS taps pass through gaps in
 it.
 
-.. list-table:: Supply taps and their current (run 16; current from ``build/grid/em_dcmp_top_NET.csv`` at 1.25 times the peak workload, an estimate)
+.. list-table:: Supply taps and their current (run 18, commit 4d5faee; current from ``build/grid/em_dcmp_top_NET.csv`` at 1.25 times the peak workload, an estimate)
    :header-rows: 1
 
    * - Net
@@ -641,19 +671,19 @@ it.
      - Tap y, um
      - Current, mA
    * - VDD
-     - 190.02 to 210.02, 1,097.22 to 1,117.22, 1,928.82 to 1,948.82,
-       2,760.42 to 2,780.42, 3,667.62 to 3,687.62
+     - 178.98 to 198.98, 1,086.18 to 1,106.18, 1,917.78 to 1,937.78,
+       2,824.98 to 2,844.98, 3,656.58 to 3,676.58
      - 2,646.12 to 2,668.68
-     - 26.6, 38.8, 38.8, 38.6, 38.9 (181.7 in all)
+     - 25.79, 38.10, 38.26, 38.17, 38.26 (178.58 in all)
    * - VSS
-     - 643.62 to 663.62, 1,475.22 to 1,495.22, 2,382.42 to 2,402.42,
-       3,214.02 to 3,234.02, 4,121.22 to 4,141.22
+     - 632.58 to 652.58, 1,464.18 to 1,484.18, 2,371.38 to 2,391.38,
+       3,202.98 to 3,222.98, 4,110.18 to 4,130.18
      - 2,631.12 to 2,668.68
-     - 37.7, 37.3, 37.3, 37.3, 32.3 (181.9 in all)
+     - 36.91, 36.63, 36.71, 36.61, 31.73 (178.59 in all)
 
 A tap's current is the sum over the grid segments that leave its pin in the
 grid analysis's current file. At the peak workload's own power the currents are
-0.8 times these. The worst tap segment carries 2.05 mA/um, 18.3% of the bar of
+0.8 times these. The worst tap segment carries 2.02 mA/um, 18.0% of the bar of
 11.2 mA/um (70% of the technology's 16 mA/um).
 
 The block's static drop is held to 2% per rail at 1.25 times its peak power,
@@ -662,7 +692,7 @@ measured from its taps to every cell and macro. It is shared between the top
 pads to the taps is the chip's share and adds to it, so you must budget the
 ring and pads so that the sum stays within the chip's own limit.
 
-.. list-table:: Static drop at 1.25 times the peak workload (run 16, ``grid_analysis.txt``), % of 1.2 V
+.. list-table:: Static drop at 1.25 times the peak workload, estimates from typical power (run 18, commit 4d5faee, ``grid_analysis.txt``), % of 1.2 V
    :header-rows: 1
 
    * - Rail
@@ -671,14 +701,14 @@ ring and pads so that the sum stays within the chip's own limit.
      - Sum
      - Limit
    * - VDD
-     - 0.275
-     - 1.225
-     - 1.500
+     - 0.260
+     - 1.208
+     - 1.468
      - 2.0
    * - VSS
-     - 0.244
-     - 0.822
-     - 1.066
+     - 0.234
+     - 0.565
+     - 0.799
      - 2.0
 
 Power
@@ -690,7 +720,7 @@ netlists: the link at full rate with maximal-toggle residuals in all slices
 Power is computed at the typical corner only, with the typical SRAM Liberty,
 so every figure below is an estimate.
 
-.. list-table:: Power by workload at the typical corner, estimates (run 16, ``grid_analysis.txt``), mW
+.. list-table:: Power by workload at the typical corner, estimates (run 18, commit 4d5faee, ``grid_analysis.txt``), mW
    :header-rows: 1
 
    * - Workload
@@ -699,15 +729,15 @@ so every figure below is an estimate.
      - Block
      - Block at 1.25 times
    * - ``maxtoggle``
-     - 37.97
-     - 15.02 to 15.05
-     - 98.15
-     - 122.69
+     - 34.11
+     - 15.06 to 15.10
+     - 94.45
+     - 118.06
    * - ``mbist`` (peak)
-     - 17.45
-     - 39.27
-     - 174.54
-     - 218.17
+     - 14.19
+     - 39.31
+     - 171.44
+     - 214.30
 
 The slow and fast corners have not been computed. At the fast corner the SRAM
 Liberty charges 104.6 pJ a write and 87.0 pJ a read, 26 to 31% above the typical
