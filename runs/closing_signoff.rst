@@ -28,6 +28,11 @@ The slice's routed database is exactly that of run 17's last ECO variant
 
 The top's stages read::
 
+   clock tree: g_slice\[0\].u_slice/clk_core 2.752 ns before the registers' mean against 2.740 ns, 0 buffers added
+   clock tree: g_slice\[1\].u_slice/clk_core 2.866 ns before the registers' mean against 2.740 ns, 1 buffers added
+   clock tree: g_slice\[2\].u_slice/clk_core 2.782 ns before the registers' mean against 2.740 ns, 0 buffers added
+   clock tree: g_slice\[3\].u_slice/clk_core 2.966 ns before the registers' mean against 2.740 ns, 2 buffers added
+
    eco: 24 register clock pins over 300 um from their driver buffered
    eco: setup -0.231 ns, hold -0.029 ns, 245 slew and capacitance violations
    eco: 2192 cells added or changed, 27665 nets to route again
