@@ -209,7 +209,9 @@ Release runs
 
 ``signoff run signoff/dcmp_slice.toml --release`` on run 18's slice gave
 ``SIGNOFF PASS dcmp_slice: 30 passed; not applicable: frozen, rebuilt, levels,
-faults``. @TOP_RELEASE@
+faults``. The same on the top gave ``SIGNOFF FAIL dcmp_top (not signed off): 31
+passed; failed: slack``, on the setup miss above and nothing else (the run's
+clone held no pending rows).
 
 A repair of setup and hold in the clock fix stage on run 18's routed top
 (run 19) stopped twice with a segmentation fault inside ``repair_timing``

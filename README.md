@@ -116,8 +116,9 @@ Weaknesses known and not yet removed:
 
 Release 1.0 is not made. It needs `signoff run --release` to pass at both
 levels on the closing run's databases. On run 18 the slice passes it
-(`SIGNOFF PASS dcmp_slice: 30 passed`) and the top fails it on the setup miss
-above (`runs/closing_signoff.rst`). The hand-off (`make handoff`) was written
+(`SIGNOFF PASS dcmp_slice: 30 passed`), and the top fails it on the setup
+miss above alone (`SIGNOFF FAIL dcmp_top: 31 passed; failed: slack`,
+`runs/closing_signoff.rst`). The hand-off (`make handoff`) was written
 from run 18's databases and is what chip integration can use until then, with
 the top's open items as they stand.
 
