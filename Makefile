@@ -308,7 +308,7 @@ netlist-bist:
 	bash tests/netlist_bist/run.sh
 
 flat-timing:
-	bash flow/flat_timing.sh
+	TOP_SDC_DIR=$(HANDOFF)/dcmp_top bash flow/flat_timing.sh
 
 partition-report:
 	openroad -exit -no_splash flow/partition_report.tcl
@@ -401,6 +401,9 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).$(2).sdc): $(HANDOF
 	@grep -h "^handoff: .*times" $(HANDOFF)/logs/$(1).$$*.$(2).check.log
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))))
+
+# Flat timing reads the top's hand-off constraints
+flat-timing: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dcmp_top/dcmp_top.$(mode).$(corner).sdc))
 
 # Abstract and timing views of the top, one session a corner
 # The view's constraints are the functional file without its port drivers,

@@ -490,7 +490,9 @@ Each one fails on a miss, a missing input or an output it cannot read.
      - Setup and hold met in every mode at slow and fast, with the four
        slice netlists and their parasitics in place of the slice's views
        (the kit's cell Liberty 0.1.4 as in sign-off, capacitance times 1.12
-       at slow and 0.88 at fast)
+       at slow and 0.88 at fast), under the top's hand-off SDC of each mode
+       and corner, whose port delays count from the top's own registers as
+       sign-off of the top counts them
    * - Partition report
      - ``flow/partition_report.tcl``
      - Each level's utilization at 56% to a whole percent. Clock insertion

@@ -7,6 +7,8 @@ TOP_SPEF=${TOP_SPEF:-build/dcmp_top/7_final.spef}
 SLICE_NETLIST=${SLICE_NETLIST:-build/dcmp_slice/7_final.v}
 SLICE_SPEF=${SLICE_SPEF:-build/dcmp_slice/7_final.spef}
 FLAT_OUT=${FLAT_OUT:-build/flat_timing}
+# Constraints: the top's hand-off SDC of each mode and corner
+TOP_SDC_DIR=${TOP_SDC_DIR:-build/handoff/dcmp_top}
 THREADS=${THREADS:-4}
 SRAM=RM_IHPSG13_1P_512x64_c2_bm_bist
 
@@ -28,9 +30,10 @@ for file in "$TOP_NETLIST" "$TOP_SPEF" "$SLICE_NETLIST" "$SLICE_SPEF"; do
     fi
 done
 for corner in slow fast; do
-    for file in "$CELL_LIB_DIR/${cell_lib[$corner]}.lib" "$SRAM_LIB_DIR/${sram_lib[$corner]}.lib"; do
+    for file in "$CELL_LIB_DIR/${cell_lib[$corner]}.lib" "$SRAM_LIB_DIR/${sram_lib[$corner]}.lib" \
+        "$TOP_SDC_DIR/dcmp_top.func.$corner.sdc" "$TOP_SDC_DIR/dcmp_top.shift.$corner.sdc" "$TOP_SDC_DIR/dcmp_top.bist.$corner.sdc"; do
         if [ ! -s "$file" ]; then
-            echo "flat: FAIL missing view $file"
+            echo "flat: FAIL missing input $file"
             missing=1
         fi
     done
@@ -62,7 +65,7 @@ for corner in slow fast; do
     for mode in func shift bist; do
         echo "flat: timing $mode at $corner"
         log=$FLAT_OUT/logs/${mode}_$corner.log
-        MODE=$mode CORNER=$corner REPORTS=$FLAT_OUT SDC=constraints/dcmp_top.$mode.sdc \
+        MODE=$mode CORNER=$corner REPORTS=$FLAT_OUT SDC=$TOP_SDC_DIR/dcmp_top.$mode.$corner.sdc \
             CELL_LIB=$CELL_LIB_DIR/${cell_lib[$corner]}.lib \
             SRAM_LIB=$SRAM_LIB_DIR/${sram_lib[$corner]}.lib \
             TOP_NETLIST=$TOP_NETLIST SLICE_NETLIST=$SLICE_NETLIST TOP_SPEF=$top_spef SLICE_SPEF=$slice_spef \

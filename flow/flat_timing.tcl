@@ -66,7 +66,13 @@ proc read_parasitics {file args} {
     puts "flat: read $file [join $args], $open_ports warnings on slice ports that the top leaves open"
 }
 
-# Read the mode's constraints with the tree built, as the flow does
+# Read the top's hand-off constraints of the mode and corner
+# They give every port delay as a number, counted from the top's own registers
+# as sign-off of the top counts them, so the flat design is held to the port
+# budgets that chip integration gets. The top's own SDC would count them from
+# the mean clock arrival over every register of the flat design, the slices'
+# included, which stands earlier: on run 18 hold from test_mbist_en then read
+# -0.161 ns at the fast corner, where sign-off of the top reads +0.100 ns.
 set ::clock_tree_built 1
 sta::redirect_string_begin
 read_sdc $::env(SDC)
