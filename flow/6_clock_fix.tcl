@@ -47,12 +47,15 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# Where the level repairs hold below, every pin over the limit is buffered and
+# the repair takes up the hold that the buffers cost.
+set hold_after [info exists fix_hold_margin]
 set fixed 0
 foreach entry $pins {
     lassign $entry name slew
     set flop [get_cells [join [lrange [split $name /] 0 end-1] /]]
     set hold [get_property [lindex [find_timing_paths -to $flop -path_delay min -scenes fast -sort_by_slack] 0] slack]
-    if {$hold ne "" && $hold < $clock_fix_hold_room} {
+    if {!$hold_after && $hold ne "" && $hold < $clock_fix_hold_room} {
         puts [format "clock fix: %s at %.3f ns left, hold slack %.3f ns at fast" $name $slew $hold]
         continue
     }
@@ -65,7 +68,27 @@ foreach entry $pins {
     incr fixed
 }
 
-if {$fixed == 0} {
+# Hold left over from the ECO's reroute
+# A level may repair hold once more here, to fix_hold_margin, where the ECO's
+# reroute left an endpoint under fix_hold_floor at either corner. The ECO then
+# repairs hold to a smaller margin than the reroute's drift alone would ask.
+set hold_repaired 0
+if {[info exists fix_hold_margin]} {
+    set hold_slack [worst_slack -min]
+    puts [format "clock fix: hold %.3f ns after the ECO's reroute" $hold_slack]
+    if {$hold_slack < $fix_hold_floor} {
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $out/6_fix_start_$corner.spef
+        }
+        set count [llength [$block getInsts]]
+        repair_timing -hold -hold_margin $fix_hold_margin -setup_margin 0.15
+        set hold_repaired [expr {[llength [$block getInsts]] - $count}]
+        puts "clock fix: $hold_repaired hold buffers added"
+    }
+}
+
+if {$fixed == 0 && $hold_repaired == 0} {
     file copy -force $out/6_eco.odb $out/6_fix.odb
     file mtime $out/6_fix.odb [clock seconds]
     exit

@@ -61,10 +61,18 @@ foreach pattern [dict get $pin_edges south] {
 }
 set strip_width [expr {max($region_area / $core_height - $east_width, 4 * $south_count * $track_x)}]
 set strip_width [expr {ceil($strip_width / $site_width) * $site_width}]
-set core_width [expr {$strip_width + $slice_width + $east_width}]
 
-# Die
+# Die, within the frozen outline
+# Where the strip that the growth asks for would make the die wider than the
+# outline, the strip stops at the outline and the shortfall is printed.
 set margin_x [expr {16 * $site_width}]
+set strip_limit [expr {floor(($outline_width - 2 * $margin_x - $slice_width - $east_width) / $site_width + 1e-6) * $site_width}]
+if {$strip_width > $strip_limit} {
+    puts [format "outline: strip of %.2f um capped at %.2f um by the outline's width of %.2f um, %.0f um2 of rows short" \
+        $strip_width $strip_limit $outline_width [expr {($strip_width - $strip_limit) * $core_height}]]
+    set strip_width $strip_limit
+}
+set core_width [expr {$strip_width + $slice_width + $east_width}]
 set margin_y [expr {2 * $row_height}]
 set core_lx $margin_x
 set core_ly $margin_y

@@ -10,13 +10,18 @@ set utilization_target 0.56
 set utilization_tolerance 0.03
 
 # Growth of the cell area from the scan netlist to the routed design
-# Measured on the probe of run 17 (the tree of 8-fold and 4-fold buffers and
-# shared tie cells, to global routing repair), with run 16's growth from there
-# to the routed design added: 30% in all, of which 21% comes after detailed
-# placement. Run 16, with a tree of 16-fold buffers and a tie cell a pin,
-# grew by 40.6%.
-set allowance 0.30
+# Run 18 grew by 35.9%, from 528,883 um2 (netlist cells, scan twins and shared
+# tie cells) to 718,631 um2 routed, against the 30% that the probe of run 17
+# had measured, and filled 58.6% of its rows. 21% of the growth came after
+# detailed placement in run 16, and the floorplan check projects a placed
+# database with that figure.
+set allowance 0.36
 set growth_after_placement 0.21
+
+# Frozen outline
+# The die may be narrower than the width set at RTL freeze (the locked die
+# area goal of 11,516,000 um2 at 2,668.68 um of height), never wider.
+set outline_width 4315.20
 
 # Pin edges
 set pin_edges {
@@ -63,6 +68,14 @@ set held_test_ports {test_mode test_scan_en}
 # spans at most 80 um, under 20 fF, and carries a constant.
 set tie_sharing {fanout 8 distance 40}
 
+# Cells anchored at the slices' pins that they drive
+# The core reset synchronizer drives each slice's rst_core_n, whose recovery
+# inside the slice takes 1.80 ns of the period at the slow corner. In run 18
+# the placer put the synchronizer beside the south pins, 2,460 um from slice 0's
+# rst_core_n, and that path missed setup by 0.057 ns, the top's only miss. At
+# the mean of the four pins its longest reach is about 1,100 um.
+set placement_anchors {u_core_reset.* rst_core_n}
+
 # Clock tree
 # The slices stay on the tree, which reads their latency from their timing views.
 set early_macros {}
@@ -100,8 +113,13 @@ set eco_placement_estimates 1
 # Every signal net is routed again after the ECO and again after the clock
 # fix, and hold at the fast corner moved by up to 0.054 ns and 0.019 ns in
 # those reroutes (run 16, from +0.05 after repair to -0.023 ns at the end at
-# cell Liberty 0.1.4). The top's ECO repairs hold to 0.1 ns.
-set eco_hold_margin 0.10
+# cell Liberty 0.1.4). Run 18's ECO repaired hold to 0.1 ns, which took 1,909
+# hold buffers and 20,135 um2 more than run 16's, 1,812 of its 2,538 delay
+# cells leading to the scan inputs of the link FIFO's entries. The ECO repairs
+# hold to 0.05 ns, and the clock-fix stage repairs it once more to 0.05 ns,
+# with one more reroute, where the ECO's reroute left an endpoint under
+# 0.03 ns (flow/dcmp_top/6_clock_fix.tcl).
+set eco_hold_margin 0.05
 set eco_setup_margin 0.10
 
 # Hardened blocks, whose pins get antenna diodes at routing
