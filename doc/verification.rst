@@ -904,6 +904,12 @@ You make the bad inputs from the checkout with the commands below. Here
      - No top SPEF (``TOP_SPEF=/tmp/neg/no_top.spef``)
      - ``flat: FAIL missing input /tmp/neg/no_top.spef``
      - 1
+   * - Flat timing
+     - No hand-off SDC of the top, on run 18's databases at commit df04184
+       (``TOP_SDC_DIR`` at an empty folder)
+     - ``flat: FAIL missing input .../dcmp_top.func.slow.sdc``, and the same
+       for the other five
+     - 1
    * - Partition report
      - The run 15 databases unchanged, whose top fills 61.5% of its rows
        against 56%
