@@ -240,3 +240,41 @@ is the placed standard-cell and macro area over the partition's core area.
      -
      -
      - ``closing_signoff.rst``
+   * - 20
+     - 4d5faee with the changes of df04184 and a window step
+     - ``dcmp_top``
+     - Tree variants on run 18's placement; run 18's floorplan with the
+       reset synchronizer anchored, and the frozen outline's strip with the
+       anchor and a hold margin of 0.05 ns, both to routing; a window step at
+       the slices' clock pins in the ECO, dropped
+     - +0.007 and +0.052 (global routing repair); -0.072 with the window step
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``top_reset_anchor.rst``
+   * - 21
+     - df04184 without the clock fix's hold repair
+     - ``dcmp_top``
+     - The ECO without the window step on both routed tops of run 20, hold
+       margin 0.1 and 0.05 ns
+     - -0.103 (0.1 ns), +0.024 (0.05 ns)
+     - -0.113, 0
+     - -0.007, -0.111
+     -
+     -
+     -
+     - ``top_reset_anchor.rst``
+   * - 22
+     - df04184
+     - ``dcmp_top``
+     - Clock fix with every slow clock pin buffered and hold repaired once
+       more, on run 21's ECO at 0.05 ns, to the final database
+     - +0.041
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 55.4% of its rows
+     - ``top_reset_anchor.rst``
