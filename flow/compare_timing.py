@@ -10,11 +10,18 @@ MAX_CHECKS = ("setup", "output_setup", "recovery")
 MIN_CHECKS = ("hold", "output_hold", "removal")
 
 
-def signoff_slacks(report):
+def signoff_slacks(report, unread):
     """Worst slack of sign-off's items by side, mode and corner."""
     slacks = {}
     for item in report["checks"]["slack"]["items"]:
-        check, mode, corner = item["name"].split("/")
+        parts = item["name"].split("/")
+        # Items that judge a pending row carry no slack
+        if parts[0] == "pending":
+            continue
+        if len(parts) != 3:
+            unread.append(item["name"])
+            continue
+        check, mode, corner = parts
         side = "max" if check in MAX_CHECKS else "min" if check in MIN_CHECKS else None
         if side is None:
             continue
@@ -38,7 +45,9 @@ def main():
         if not report_file.is_file():
             missing.append(str(report_file))
             continue
-        slacks = signoff_slacks(json.loads(report_file.read_text()))
+        unread = []
+        slacks = signoff_slacks(json.loads(report_file.read_text()), unread)
+        missing.extend(f"{level} sign-off item {name} not read" for name in unread)
         for mode in ("func", "shift", "bist"):
             for corner, name in CORNERS.items():
                 flow_file = build / level / "reports" / f"7_timing_{mode}_{corner}.txt"
