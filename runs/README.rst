@@ -278,3 +278,27 @@ is the placed standard-cell and macro area over the partition's core area.
      - 0
      - 55.4% of its rows
      - ``top_reset_anchor.rst``
+   * - 23
+     - df04184
+     - both
+     - One ``make signoff`` from a clean checkout: slice ``SIGNOFF PASS``, top
+       meets every timing check and fails only on two stale pending rows;
+       flat timing and the partition report fail
+     - slice +0.104, top +0.034
+     - 0
+     - slice +0.026, top +0.023
+     - 0
+     - 0
+     - slice 56.3%, top 55.3% of its rows
+     - ``release_run.rst``
+   * - 24
+     - df04184 with an allowance of 0.315
+     - ``dcmp_top``
+     - The top from the floorplan by hand with a narrower strip (458.40 um)
+     - -0.16 (one corner, at the end)
+     -
+     - +0.016
+     - 0
+     -
+     - 56.9% of its rows
+     - ``top_reset_anchor.rst``

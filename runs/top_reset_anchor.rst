@@ -1,7 +1,7 @@
 Top: reset anchor, outline and hold margins
 ===========================================
 
-Runs 20 to 22 look for the causes of run 18's three misses at the top (setup
+Runs 20 to 22 and 24 look for the causes of run 18's three misses at the top (setup
 -0.057 ns at sign-off, 58.6% utilization, flat timing) and try a fix for each.
 All of them start from run 18's databases (commit 4d5faee, clean clone) and
 run the flow's stages by hand, with the Makefile's environment, in a scratch
@@ -131,6 +131,13 @@ Runs
        per-mode timing, which equals sign-off's); the fixed clock pins at
        0.050 ns of slew or less. The top's own cells fill 55.4% of its rows
        (695,650 um2 over 1,255,997 um2)
+
+Run 24 came after the closing run had started: the top from the floorplan,
+by hand at 7 threads, with the settings of commit df04184 but an allowance of
+0.315, which gives a strip of 458.40 um and a die of 4,309.44 um. Its routed
+top filled 56.9% of its rows (705,861 over 1,240,712 um2, with 1,666 hold
+delay cells against run 22's 1,049), and setup missed by 0.16 ns at slow on
+``test_scan_in[1]`` into slice 0. It was not carried further.
 
 The window step is not in the flow. The anchor, the outline strip and the
 hold margins are (commit df04184), and the closing run is run 23
