@@ -2,24 +2,29 @@ Integration notes
 =================
 
 The link decompressor (``dcmp_top``) goes into the chip as one hard block of
-4,304.16 x 2,668.68 um, long west to east, inside the outline of
-4,315.20 x 2,668.68 um fixed at RTL freeze. The block contains four instances
-of the hardened slice (``dcmp_slice``), each with four
-``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. The lanes from the PHY
-enter on the west edge, the four sample streams leave toward the beamformer on
-the east edge, and the register port and test pins sit on the south edge. The
-supply taps are on the north edge.
+4,315.20 x 2,668.68 um, long west to east, which is the outline fixed at RTL
+freeze. The block contains four instances of the hardened slice
+(``dcmp_slice``), each with four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros.
+The lanes from the PHY enter on the west edge, the four sample streams leave
+toward the beamformer on the east edge, and the register port and test pins sit
+on the south edge. The supply taps are on the north edge.
 
-The figures in these notes are from run 18, one ``make signoff`` of a clean
-checkout of commit 4d5faee, and from ``make handoff`` on that run's databases.
-In run 18 the slice gave ``SIGNOFF PASS``. The top gave ``SIGNOFF FAIL``
-because one setup path at slow, in the functional and BIST modes, missed by
-0.057 ns (``u_core_reset.stage2_reg`` to the ``rst_core_n`` pin of
-``g_slice[0]``). The flat timing and the top's utilization (58.6% against 56%)
-missed as well, and the README and ``signoff/pending`` give what stays open.
-Each table names the report that its figures come from, so you refresh them by
-reading the same reports of a later run. Figures that rest on the typical SRAM
-Liberty or on a level's abstract are marked as estimates.
+The figures in these notes are from run 23, one ``make signoff`` of a clean
+checkout of commit df04184, and from ``make handoff`` on that run's databases.
+The slice's databases in run 23 are those of run 18, and its netlist is
+bit-identical. In run 23 the slice gave ``SIGNOFF PASS`` with setup at +0.104
+ns and hold at +0.026 ns. Every timing of the top passed in that run. Its worst
+setup path is +0.034 ns at slow in the functional and BIST modes
+(``test_scan_in[4]`` to the ``test_scan_in[0]`` pin of ``g_slice[0]``), and its
+worst hold is +0.023 ns at fast. The top still gave ``SIGNOFF FAIL``, because
+two rows of ``signoff/pending`` that stood for run 18's setup miss had nothing
+failing under them any more. Those rows have been removed since. The flat
+timing missed setup by 0.025 ns at slow (see Hand-off), and the top's
+utilization missed its target at 55.3% against 56%. The README and
+``signoff/pending`` give what stays open. Each table names the report that its
+figures come from, so you refresh them by reading the same reports of a later
+run. Figures that rest on the typical SRAM Liberty or on a level's abstract are
+marked as estimates.
 
 State of the build
 ------------------
@@ -27,18 +32,24 @@ State of the build
 The flow takes both levels from the RTL to GDS: synthesis, floorplan with the
 scan swap, power grid, placement with scan stitching, clock tree with timing
 repair, global routing with repair, detailed routing with antenna repair, an
-ECO stage that repairs on the extracted routes and routes again, a clock pin
-slew stage, fill and the GDS. The slice's abstract and per-corner Liberty are
-written from the routed slice, and the top is built against them. The
-sign-off verdicts, the figures and what stays open are in the README and in
-``signoff/pending``. Each run is recorded in ``runs/``.
+ECO stage that repairs on the extracted routes and routes again, a clock-fix
+stage that buffers clock pins of high slew, fill and the GDS. The slice's
+abstract and per-corner Liberty are written from the routed slice, and the top
+is built against them. The sign-off verdicts, the figures and what stays open
+are in the README and in ``signoff/pending``. Each run is recorded in
+``runs/``.
 
 The flow times both levels with the functional mode file's own clock
-uncertainty and no extra setup margin. Its ECO repairs setup to a margin of
-0.2 ns in the slice and 0.1 ns at the top, and hold to 0.05 ns in the slice
-and 0.1 ns at the top. At the top, the tied pins in each square of 40 um share
-one tie cell, up to 8 pins to a cell. The slice keeps a tie cell for each tied
-pin.
+uncertainty and no extra setup margin. Its ECO repairs setup to a margin of 0.2
+ns in the slice and 0.1 ns at the top, and hold to 0.05 ns at both levels. The
+clock-fix stage gives a register clock pin over 0.18 ns of slew at slow a
+sg13g2_buf_4 of its own. In the slice it does so only when the pin's hold slack
+at fast leaves 0.15 ns for the buffer. At the top it buffers every such pin,
+and where the ECO's reroute left an endpoint under 0.03 ns of hold, it repairs
+hold once more to 0.05 ns and routes again. In run 23 the top read -0.111 ns of
+hold after the ECO's reroute, and the stage buffered 21 clock pins and repaired
+that hold. At the top, the tied pins in each square of 40 um share one tie
+cell, up to 8 pins to a cell. The slice keeps a tie cell for each tied pin.
 
 Building
 --------
@@ -118,9 +129,11 @@ Hand-off
 ``make handoff`` fills ``build/handoff/`` from the final database of each level
 (``build/LEVEL/7_final.odb``) as it stands, and never runs the flow. Run it
 after ``make signoff``, which also writes the flat timing and the grid analysis
-that the hand-off copies. On run 18's databases it took about 7 minutes and
-wrote the 87 files that ``files.txt`` lists. A second run with nothing changed
-takes about a second (run 16).
+that the hand-off copies. The flat timing reads the top's hand-off SDC, so
+``make signoff`` writes the top's SDC and SPEF files as well. On run 23's
+databases ``make handoff`` then took 244 s and wrote the rest of the 87 files
+that ``files.txt`` lists. A second run with nothing changed takes about a
+second (run 16).
 
 .. list-table:: Hand-off files, in ``build/handoff/`` (LEVEL is ``dcmp_slice`` or ``dcmp_top``)
    :header-rows: 1
@@ -154,8 +167,9 @@ takes about a second (run 16).
        and the flat timing summary
    * - ``flat_timing/``
      - Flat timing of the whole block, the four slice netlists in place of the
-       slice's views: setup and hold paths and a summary for each mode at slow
-       and fast, and ``summary.txt`` over all of them
+       slice's views, against the top's hand-off SDC of each mode and corner:
+       setup and hold paths and a summary for each mode at slow and fast, and
+       ``summary.txt`` over all of them
    * - ``grid_analysis.txt``
      - Grid analysis of both levels: the peak workload and its power, the
        static drop per rail and level, and the worst current density by pin,
@@ -169,7 +183,7 @@ rules (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``), the via
 resistance of the technology LEF (20 ohm a cut on Via1 to Via4, 4.0 on
 TopVia1, 2.2 on TopVia2, where the database carries ten times less from the
 flow's RC settings), and the nominal capacitance times 1.12 at slow and 0.88 at
-fast with the resistance unchanged. On run 18 all four SPEF files equal
+fast with the resistance unchanged. On run 23 all four SPEF files equal
 sign-off's, scaled the same way, to the sixth significant digit in every
 value.
 
@@ -186,7 +200,7 @@ no ``source`` and no variable. A second session reads the written file and
 must find the same worst setup and hold slack at every port that is not under
 case analysis, and for the whole level, as the mode file gave, within 0.3 ps.
 
-.. list-table:: Reference clock arrivals of the top's SDC (run 18, commit 4d5faee, ``make handoff``), ns
+.. list-table:: Reference clock arrivals of the top's SDC (run 23, commit df04184, comments of ``dcmp_top.MODE.CORNER.sdc``, the same in every mode), ns
    :header-rows: 1
 
    * - Clock
@@ -195,20 +209,58 @@ case analysis, and for the whole level, as the mode file gave, within 0.3 ps.
      - Mean at fast
      - Reference late, early at fast
    * - ``clk_core``
-     - 4.826
-     - 5.109, 4.533
-     - 2.085
-     - 2.210, 1.959
+     - 4.7789
+     - 5.0623, 4.4952
+     - 2.0615
+     - 2.1856, 1.9375
    * - ``clk_link``
-     - 1.896
-     - 2.007, 1.785
-     - 0.768
-     - 0.822, 0.714
+     - 1.8716
+     - 1.9905, 1.7527
+     - 0.7609
+     - 0.8135, 0.7083
    * - ``clk_reg``
-     - 0.782
-     - 0.828, 0.731
-     - 0.338
-     - 0.361, 0.317
+     - 0.7871
+     - 0.8298, 0.7319
+     - 0.3412
+     - 0.3641, 0.3189
+
+The flat timing (``flow/flat_timing.sh``) times the whole block with the four
+slice netlists and their parasitics in place of the slice's views. It reads
+the top's hand-off SDC of each mode and corner, so the flat design is held to
+the same port budgets as the top's sign-off, counted from the top's own
+registers. On run 23 it fails setup by 0.025 ns at slow in ``func`` and
+``bist``, on a path out of ``g_slice[0]`` into the top's error counters
+(``g_slice[0].u_slice/u_line_state.suppressed_reg`` to
+``u_reg_file.g_counter[7].u_counter.count[14]_reg``). Sign-off of the top
+reads +0.256 ns on that path through the slice's timing view. Hold passes.
+
+.. list-table:: Flat timing (run 23, commit df04184, ``flat_timing/summary.txt``), worst slack in ns
+   :header-rows: 1
+
+   * - Mode
+     - Setup at slow
+     - Hold at slow
+     - Setup at fast
+     - Hold at fast
+   * - ``func``
+     - -0.025
+     - 0.053
+     - 2.438
+     - 0.023
+   * - ``shift``
+     - 1.086
+     - 0.053
+     - 5.064
+     - 0.023
+   * - ``bist``
+     - -0.025
+     - 0.053
+     - 2.438
+     - 0.023
+
+The flow's own timing of each final database (``make flow-timing``,
+``build/flow_timing.txt``) equals sign-off's within 1 ps at every level, mode
+and corner in run 23.
 
 The hand-off fails when any file is missing or empty, when a written or copied
 file is older than its level's database (the flat timing and the grid analysis
@@ -231,41 +283,50 @@ Floorplan and keep-outs
 
 The four slices are placed in R0, stacked from ``g_slice[0]`` in the north to
 ``g_slice[3]`` in the south, with plain channels of 37.80 um (10 rows) between
-them. The top's own logic fills a strip on the west, 453.12 um wide inside
-the core, and the output buffers a narrow strip on the east. The top's cells
-keep 2 rows (7.56 um) from every slice, 7.68 um (16 sites) on its west and
-east sides, and hard placement blockages keep the channels and the north
-supply bus free of cells, so the channels carry only the top's routes.
+them. The top's own logic fills a strip on the west, 464.16 um wide inside
+the core, and the output buffers a narrow strip on the east. The strip is as
+wide as the frozen outline allows. In run 23 the floorplan asked for
+474.72 um and capped it at 464.16 um, and the top's cells then filled 55.3% of
+its rows (694,222 um2 of cells over 1,255,997 um2 of rows, against 56%). The
+top's cells keep 2 rows (7.56 um) from every slice, 7.68 um (16 sites) on its
+west and east sides, and hard placement blockages keep the channels and the
+north supply bus free of cells, so the channels carry only the top's routes.
 
-.. list-table:: Regions of the top (run 18 database, commit 4d5faee), um
+The core reset synchronizer (``u_core_reset``) drives the ``rst_core_n`` pin
+of every slice. Its cells are held at the mean position of those four pins
+during global placement, west of the slices' keep-outs, and are released for
+legalization. In run 23 they stand at about x = 387 to 407 um and
+y = 1,507 um in the strip.
+
+.. list-table:: Regions of the top (run 23 database, commit df04184), um
    :header-rows: 1
 
    * - Region
      - x
      - y
    * - West strip, the top's own logic
-     - 0 to 460.80
+     - 0 to 471.84
      - 0 to 2,668.68
    * - ``g_slice[0]``
-     - 460.80 to 4,272.48
+     - 471.84 to 4,283.52
      - 2,003.40 to 2,630.88
    * - ``g_slice[1]``
-     - 460.80 to 4,272.48
+     - 471.84 to 4,283.52
      - 1,338.12 to 1,965.60
    * - ``g_slice[2]``
-     - 460.80 to 4,272.48
+     - 471.84 to 4,283.52
      - 672.84 to 1,300.32
    * - ``g_slice[3]``
-     - 460.80 to 4,272.48
+     - 471.84 to 4,283.52
      - 7.56 to 635.04
    * - Plain channels
-     - 460.80 to 4,272.48
+     - 471.84 to 4,283.52
      - 635.04 to 672.84, 1,300.32 to 1,338.12, 1,965.60 to 2,003.40
    * - North supply bus
-     - 460.80 to 4,272.48
+     - 471.84 to 4,283.52
      - 2,630.88 to 2,668.68
    * - East strip, output buffers
-     - 4,272.48 to 4,304.16
+     - 4,283.52 to 4,315.20
      - 0 to 2,668.68
 
 Signals route on Metal2 to Metal5 at both levels, and Metal1 is left to the
@@ -284,7 +345,7 @@ pins are placed. Every signal pin is on the outline, on Metal3 on the west and
 east edges (1.44 x 0.20 um and 0.72 x 0.20 um) and on Metal2 on the south edge
 (0.20 x 0.72 um).
 
-.. list-table:: Pin placement (run 18 database, commit 4d5faee, centres), um
+.. list-table:: Pin placement (run 23 database, commit df04184, centres), um
    :header-rows: 1
    :widths: 10 46 12 32
 
@@ -320,7 +381,7 @@ east edges (1.44 x 0.20 um and 0.72 x 0.20 um) and on Metal2 on the south edge
        ``test_mbist_done``, ``test_mbist_fail``, ``rst_core_n``,
        ``rst_reg_n``, ``clk_core`` and ``clk_reg``
      - Metal2
-     - x = 388.32 to 460.32 (``clk_core`` at 393.12, ``clk_reg`` at 449.76)
+     - x = 398.88 to 470.88 (``clk_core`` at 398.88, ``clk_reg`` at 470.88)
    * - North
      - Five VDD and five VSS taps
      - TopMetal2
@@ -420,20 +481,22 @@ behind their clock pins.
 
 The top's trees start with a sg13g2_buf_16 at each clock pin, run on
 sg13g2_buf_8 along trunks that are buffered every 200 um, and end in
-sg13g2_buf_4 leaves that drive up to 8 sinks within 100 um. On ``clk_core``
-the tree builder balances the top's registers against each slice's longest
-internal clock path, 2.74 ns at slow in the slice's timing view, and
-overshoots. Where the tree reaches a slice's clock pin more than 2.74 ns
-before the mean of the top's registers, a chain of sg13g2_buf_8 beside the
-pin takes up the difference, about 0.11 ns a buffer at slow. In run 18 the
-chains of ``g_slice[0]`` to ``g_slice[3]`` hold 0, 1, 0 and 2 buffers, and
-on the routed top the slices' registers are reached about 0.68 ns before the
-top's own on average at slow (1.814 + 2.333 ns against 4.826 ns in the table
-below). At both levels the ECO gives every register clock pin more than
-300 um from the buffer that drives it a sg13g2_buf_4 of its own, which was
-4 pins in the slice and 24 at the top in run 18.
+sg13g2_buf_4 leaves that drive up to 8 sinks within 100 um. On ``clk_core`` the
+tree builder balances the top's registers against each slice's longest internal
+clock path, 2.74 ns at slow in the slice's timing view. Where the tree reaches
+a slice's clock pin more than 2.74 ns before the mean of the top's registers, a
+chain of sg13g2_buf_8 beside the pin takes up the difference, about 0.11 ns a
+buffer at slow. In run 23 the tree reached the four pins 2.56 to 2.64 ns before
+that mean, so no chain holds a buffer. On the routed top the clock reaches the
+pins of ``g_slice[0]`` to ``g_slice[3]`` at 2.050, 2.023, 1.972 and 1.929 ns at
+slow and at 0.896, 0.873, 0.813 and 0.781 ns at fast. The slices' registers are
+reached about 0.45 ns before the top's own on average at slow (1.994 + 2.333 ns
+against 4.779 ns in the table below). At both levels the ECO gives every
+register clock pin more than 300 um from the buffer that drives it a
+sg13g2_buf_4 of its own, which was 4 pins in the slice and 15 at the top in run
+23.
 
-.. list-table:: Clock insertion delay and skew (run 18, commit 4d5faee, ``build/reports/partitions.txt``), ns
+.. list-table:: Clock insertion delay and skew (run 23, commit df04184, ``build/reports/partitions.txt``), ns
    :header-rows: 1
    :widths: 30 12 10 10 10 10 10
 
@@ -447,31 +510,31 @@ below). At both levels the ECO gives every register clock pin more than
    * - ``clk_core``, top registers
      - slow
      - 1,611
-     - 4.228
-     - 4.826
-     - 5.303
-     - 1.074
+     - 4.638
+     - 4.779
+     - 5.195
+     - 0.557
    * - ``clk_core``, top registers
      - fast
      - 1,611
-     - 1.760
-     - 2.085
-     - 2.289
-     - 0.530
+     - 1.964
+     - 2.061
+     - 2.203
+     - 0.239
    * - ``clk_core``, slice clock pins
      - slow
      - 4
-     - 1.712
-     - 1.814
-     - 1.880
-     - 0.168
+     - 1.929
+     - 1.994
+     - 2.050
+     - 0.121
    * - ``clk_core``, slice clock pins
      - fast
      - 4
-     - 0.729
-     - 0.743
-     - 0.758
-     - 0.029
+     - 0.781
+     - 0.841
+     - 0.896
+     - 0.115
    * - ``clk_core`` inside a slice, from its pin
      - slow
      - 5,068
@@ -489,31 +552,31 @@ below). At both levels the ECO gives every register clock pin more than
    * - ``clk_link``
      - slow
      - 4,921
-     - 1.746
-     - 1.896
-     - 2.053
-     - 0.307
+     - 1.634
+     - 1.872
+     - 2.022
+     - 0.389
    * - ``clk_link``
      - fast
      - 4,921
-     - 0.707
-     - 0.768
-     - 0.834
-     - 0.127
+     - 0.681
+     - 0.761
+     - 0.843
+     - 0.162
    * - ``clk_reg``
      - slow
      - 46
-     - 0.768
-     - 0.782
-     - 0.794
-     - 0.026
+     - 0.767
+     - 0.787
+     - 0.805
+     - 0.038
    * - ``clk_reg``
      - fast
      - 46
-     - 0.330
-     - 0.338
-     - 0.343
-     - 0.012
+     - 0.331
+     - 0.341
+     - 0.347
+     - 0.016
 
 Skew is the spread from the earliest to the latest register. The typical corner
 is not reported.
@@ -574,7 +637,7 @@ Scan is full, and the chains are stitched in layout, so the placed netlist has
 them and the RTL does not (its ``test_scan_out`` pins are tied low). None of
 the 16 chains crosses a clock domain.
 
-.. list-table:: Scan chains (run 18, commit 4d5faee, ``tests/scan_shift``, ``build/scan_shift/dcmp_top.chains``)
+.. list-table:: Scan chains (run 23, commit df04184, ``tests/scan_shift``, ``build/scan_shift/dcmp_top.chains``)
    :header-rows: 1
 
    * - Chains
@@ -623,7 +686,7 @@ To shift, hold ``test_mode`` and ``test_scan_en`` at 1 and all three resets at
 2,461 shifts, 98.4 us. While ``test_mode`` is 1 the reset synchronizers pass
 the reset pins straight through, so a reset pin that goes low acts on its
 domain at once, and the clock gates are open. Capture (``test_scan_en`` low
-with ``test_mode`` high) is not one of the block's timed modes. On run 18 a
+with ``test_mode`` high) is not one of the block's timed modes. On run 23 a
 pattern shifted through all 16 chains of the final netlists at once came out
 unchanged after each chain's length.
 
@@ -640,7 +703,7 @@ and register clocks at their functional periods.
    flushed is withdrawn without being taken.
 2. Wait for ``test_mbist_done``. The algorithm makes 10 accesses at each of 512
    addresses, one a cycle, so the run takes 5,133 core cycles from
-   ``test_mbist_en`` to ``test_mbist_done``, 43.7 us at 8.51 ns (run 18,
+   ``test_mbist_en`` to ``test_mbist_done``, 43.7 us at 8.51 ns (run 23,
    netlist BIST on the final netlists).
 3. Read ``test_mbist_fail``, which is 1 if any macro failed. The ``BIST_FAIL``
    register has one bit for each macro, and ``STATUS`` shows BIST running,
@@ -652,7 +715,7 @@ If you lower ``test_mbist_en`` before ``test_mbist_done`` rises, the run stops
 and ``test_mbist_done`` never rises. Frames that were queued in a slice when
 BIST began are lost, and the predicted segments of each channel are suppressed
 until its next intact key firing. The fail bits stay readable until the next
-BIST run or core reset. On run 18 BIST passed on the final netlists with 2,560
+BIST run or core reset. On run 23 BIST passed on the final netlists with 2,560
 writes and reads on each of the 16 macros and no fail bit.
 
 Supply
@@ -663,7 +726,7 @@ TopMetal2 pin 20 um wide that runs from the die edge to its own rail of the
 block's north bus. VDD is the outer rail, and the VSS taps pass through gaps in
 it.
 
-.. list-table:: Supply taps and their current (run 18, commit 4d5faee; current from ``build/grid/em_dcmp_top_NET.csv`` at 1.25 times the peak workload, an estimate)
+.. list-table:: Supply taps and their current (run 23, commit df04184; current from ``build/grid/em_dcmp_top_NET.csv`` at 1.25 times the peak workload, an estimate)
    :header-rows: 1
 
    * - Net
@@ -671,20 +734,22 @@ it.
      - Tap y, um
      - Current, mA
    * - VDD
-     - 178.98 to 198.98, 1,086.18 to 1,106.18, 1,917.78 to 1,937.78,
-       2,824.98 to 2,844.98, 3,656.58 to 3,676.58
+     - 190.02 to 210.02, 1,097.22 to 1,117.22, 1,928.82 to 1,948.82,
+       2,760.42 to 2,780.42, 3,667.62 to 3,687.62
      - 2,646.12 to 2,668.68
-     - 25.79, 38.10, 38.26, 38.17, 38.26 (178.58 in all)
+     - 25.64, 38.21, 38.28, 38.08, 38.39 (178.60 in all)
    * - VSS
-     - 632.58 to 652.58, 1,464.18 to 1,484.18, 2,371.38 to 2,391.38,
-       3,202.98 to 3,222.98, 4,110.18 to 4,130.18
+     - 643.62 to 663.62, 1,475.22 to 1,495.22, 2,382.42 to 2,402.42,
+       3,214.02 to 3,234.02, 4,121.22 to 4,141.22
      - 2,631.12 to 2,668.68
-     - 36.91, 36.63, 36.71, 36.61, 31.73 (178.59 in all)
+     - 36.80, 36.68, 36.72, 36.65, 31.76 (178.61 in all)
 
 A tap's current is the sum over the grid segments that leave its pin in the
 grid analysis's current file. At the peak workload's own power the currents are
 0.8 times these. The worst tap segment carries 2.02 mA/um, 18.0% of the bar of
-11.2 mA/um (70% of the technology's 16 mA/um).
+11.2 mA/um (70% of the technology's 16 mA/um). The highest use of the bar in
+the whole block is inside the slice, where one stack of Via1 to Via4 on VSS
+(10 cuts a layer) carries 94.8% of it.
 
 The block's static drop is held to 2% per rail at 1.25 times its peak power,
 measured from its taps to every cell and macro. It is shared between the top
@@ -692,7 +757,7 @@ measured from its taps to every cell and macro. It is shared between the top
 pads to the taps is the chip's share and adds to it, so you must budget the
 ring and pads so that the sum stays within the chip's own limit.
 
-.. list-table:: Static drop at 1.25 times the peak workload, estimates from typical power (run 18, commit 4d5faee, ``grid_analysis.txt``), % of 1.2 V
+.. list-table:: Static drop at 1.25 times the peak workload, estimates from typical power (run 23, commit df04184, ``grid_analysis.txt``), % of 1.2 V
    :header-rows: 1
 
    * - Rail
@@ -702,13 +767,13 @@ ring and pads so that the sum stays within the chip's own limit.
      - Limit
    * - VDD
      - 0.260
-     - 1.208
-     - 1.468
+     - 1.050
+     - 1.310
      - 2.0
    * - VSS
      - 0.234
-     - 0.565
-     - 0.799
+     - 0.662
+     - 0.897
      - 2.0
 
 Power
@@ -720,7 +785,7 @@ netlists: the link at full rate with maximal-toggle residuals in all slices
 Power is computed at the typical corner only, with the typical SRAM Liberty,
 so every figure below is an estimate.
 
-.. list-table:: Power by workload at the typical corner, estimates (run 18, commit 4d5faee, ``grid_analysis.txt``), mW
+.. list-table:: Power by workload at the typical corner, estimates (run 23, commit df04184, ``grid_analysis.txt``), mW
    :header-rows: 1
 
    * - Workload
@@ -729,16 +794,19 @@ so every figure below is an estimate.
      - Block
      - Block at 1.25 times
    * - ``maxtoggle``
-     - 34.11
+     - 33.81
      - 15.06 to 15.10
-     - 94.45
-     - 118.06
+     - 94.15
+     - 117.69
    * - ``mbist`` (peak)
-     - 14.19
+     - 14.22
      - 39.31
-     - 171.44
-     - 214.30
+     - 171.47
+     - 214.33
 
-The slow and fast corners have not been computed. At the fast corner the SRAM
-Liberty charges 104.6 pJ a write and 87.0 pJ a read, 26 to 31% above the typical
-80.0 and 68.9 pJ, so BIST draws more there.
+Sign-off computes its own power at the typical corner on each level's testbench
+workload. In run 23 it gives 120.23 mW for the block, of which 86.29 mW is in
+the four slices' views, and 21.57 mW for the slice on its own testbench. These
+are estimates as well. The slow and fast corners have not been computed. At the
+fast corner the SRAM Liberty charges 104.6 pJ a write and 87.0 pJ a read, 26 to
+31% above the typical 80.0 and 68.9 pJ, so BIST draws more there.
