@@ -126,9 +126,34 @@ filled 56.9% of its rows and missed setup by 0.16 ns on a run by hand
 Release runs
 ------------
 
-@RELEASE@
+With the pending list of commit f9242ee (the two stale rows removed), in the
+clone of run 23 on its databases, as they stood at the end of ``make
+signoff``::
+
+   signoff run signoff/dcmp_slice.toml --release -j 7 --out build/signoff/release_dcmp_slice
+   SIGNOFF PASS dcmp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/dcmp_top.toml --release -j 7 --out build/signoff/release_dcmp_top
+   SIGNOFF PASS dcmp_top: 32 passed; not applicable: frozen, rebuilt
+
+The two ran side by side and took 7 and 11 minutes. The top's ``slack`` check
+passed all 57 items, with setup +0.034 ns and hold +0.023 ns as in run 23,
+and its ``goals`` check the die area goal (11,515,888 um2 against at most
+11,516,000 um2). Release 1.0 is signed off on these two verdicts.
 
 Hand-off
 --------
 
-``make handoff NUM_THREADS=2`` on run 23's databases @HANDOFF@
+``make handoff NUM_THREADS=2`` on run 23's databases wrote the remaining
+hand-off files in 244 s (the top's SPEF and SDC files had been written for the
+flat timing) and listed 87 files in ``build/handoff/files.txt``, exit 0.
+
+A later ``make images NUM_THREADS=2`` in the same clone took the new thread
+count for a changed input and began to rebuild the slice from its floorplan.
+It was stopped in the slice's routing stage, before that stage wrote its
+database: the slice's 7_final database, GDS, netlist, SPEF and views and every
+top file are those of run 23, as the release runs read them. The slice's
+checkpoints up to its tree stage in that clone are the rebuilt ones. The
+layout pictures were then drawn from the GDS and placed database by the
+Makefile's own commands, and the slice's pictures equal those of run 18 to the
+byte.

@@ -11,92 +11,104 @@ once and placed four times, and a top (`dcmp_top`).
 
 ![Routed top: the top's strip on the west, four slices stacked north to south, supply straps on TopMetal1 and TopMetal2](doc/images/dcmp_top_routed.png)
 
-The picture is the routed top of run 18 (commit 4d5faee), drawn from its GDS.
+The picture is the routed top of run 23 (commit df04184), drawn from its GDS.
 The routed slice is in `doc/images/dcmp_slice_routed.png`.
 
 ## Status
 
-The slice is signed off by the sign-off command on the kit's cell Liberty
-0.1.4: `SIGNOFF PASS dcmp_slice`, also with `--release`. The top is not:
-`SIGNOFF FAIL dcmp_top`, with 30 checks passed and setup missed by 0.057 ns
-on one endpoint at the slow corner. The design as a whole is not signed off.
-Besides that miss, two of the project's own checks fail on run 18: flat timing
-across the hierarchy and the top's utilization (58.6% against 56%). Each miss
-stands in `signoff/pending` with its figure and cause.
+Release 1.0 is signed off by the sign-off command at both levels on the
+databases of run 23: `SIGNOFF PASS dcmp_slice` and `SIGNOFF PASS dcmp_top`,
+both with `--release`, on the kit's cell Liberty 0.1.4. Only `SIGNOFF PASS`
+counts as signed off. Two of the project's own checks still miss on run 23,
+the top's utilization (55.3% against 56%) and flat timing across the
+hierarchy (-0.025 ns on one path), and both stand in `signoff/pending` with
+their figures and causes.
 
-The figures below are from run 18, `make signoff` on a new clone of commit
-4d5faee with an empty build folder (`runs/closing_signoff.rst`). Sign-off,
-flat timing and the flow all read the kit's cell Liberty, revision 0.1.4.
+The figures below are from run 23, `make signoff` on a new clone of commit
+df04184 with an empty build folder, and from the release runs on its
+databases (`runs/release_run.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns; top -0.057 ns (missed, one endpoint, func and bist) | sign-off |
-| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.026 ns | sign-off |
+| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.034 ns; met | sign-off |
+| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.023 ns; met | sign-off |
 | Flow timing against sign-off | Within 20 ps | Equal to the picosecond in every mode, corner and level | `make flow-timing` |
-| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup -0.223 ns, hold -0.258 ns (missed) | flat timing |
-| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.468% (slice 0.260, top 1.208), VSS 0.799%; met | grid analysis |
+| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup -0.025 ns out of slice 0 at slow (missed); hold +0.023 ns | flat timing |
+| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.310% (slice 0.260, top 1.050), VSS 0.897%; met | grid analysis |
 | DC current density | Under 70% of DCCURRENTDENSITY at 1.25 times peak power | Worst 94.8% of the 70% bar (Via1 to Via4 in the slice); met | grid analysis |
 | Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | slice bench, latency run |
 | Slice throughput | 2 samples per cycle | 2.00 at both levels (`FIGURE samples_per_cycle`) | workload runs |
-| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 58.6% of its own rows (missed) | partition report |
-| Die area | Slice at most 2,392,000 um2, top at most 11,516,000 um2 | Slice 2,391,753 um2; top 11,486,426 um2 (4,304.16 x 2,668.68 um); met | sign-off goals |
+| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.3% of its own rows (missed) | partition report |
+| Die area | Slice at most 2,392,000 um2, top at most 11,516,000 um2 | Slice 2,391,753 um2; top 11,515,888 um2 (4,315.20 x 2,668.68 um); met | sign-off goals |
 | Memory BIST | Passes on all 16 macros in the final netlist | Passes on all 16 macros | netlist BIST |
 
-Peak power is the BIST workload on all sixteen macros, 171.44 mW at the typical
+Peak power is the BIST workload on all sixteen macros, 171.47 mW at the typical
 corner. It rests on the typical SRAM Liberty and is an estimate.
 
 Closed:
 - RTL of every unit, frozen as of commit 75b1b21 (`doc/specification.rst`).
-  No change to the RTL was needed for cell Liberty 0.1.4.
+- Both levels signed off with `--release` on run 23's databases (slice 30
+  checks passed, top 32).
+- The top's setup miss of run 18 (-0.057 ns on the reset of slice 0). The
+  core reset synchronizer is anchored at the mean of the slices' `rst_core_n`
+  pins during global placement, about 1,100 um from each instead of 2,460 um
+  (`runs/top_reset_anchor.rst`).
 - One cell Liberty revision: the flow, the slice's timing views, flat timing
   and sign-off all read the kit's `libs.ref` views, revision 0.1.4
   (`runs/cell_liberty.rst`).
 - The flow's final timing uses sign-off's RC corners, and `make flow-timing`
   (part of `make signoff`) sets it beside sign-off's per level, mode and
-  corner: no difference over 20 ps on run 18.
-- The top's clock tree takes 16-fold roots, 8-fold trunks and 4-fold leaves
-  (69,502 um2 against 107,474 um2), and its tie cells are shared (1,065
-  against 5,922) (`runs/top_clock_tree.rst`).
+  corner: no difference over 20 ps on run 23.
+- The top's clock tree takes 16-fold roots, 8-fold trunks and 4-fold leaves,
+  its tie cells are shared (`runs/top_clock_tree.rst`), and its hold repair
+  aims at 0.05 ns in the ECO with one more repair in the clock-fix stage
+  (17,130 um2 of hold delay cells on run 22 against 41,445 um2 on run 18).
 - One `make signoff` from a clean checkout builds both levels to GDS, signs
-  off both and runs the project's checks (run 18, 102 minutes on 15 cores).
+  off both and runs the project's checks (run 23, 131 minutes on 15 cores).
 - Benches: 10 slice runs and 12 top runs pass on the RTL and on both
   netlists, with a scan capture run as an extra bench of the top. Coverage
   slice 99.5% of lines and 99.3% of branches, top 98.3% and 97.4%. Mutants:
   slice 29 of 30, top 27 of 30 (`doc/verification.rst`).
-- The project's own checks on run 18: scan shift through all 16 chains,
+- The project's own checks on run 23: scan shift through all 16 chains,
   memory BIST on the final netlists, the four-state reset simulation and the
   grid analysis pass.
-- The hand-off (`make handoff`, 7 minutes on run 18): GDS, abstract and
-  slow, typical and fast Liberty, netlists, SPEF at slow and fast and
-  stand-alone SDC per mode and corner of both levels, written from the final
-  databases, with sign-off's timing reports, the flat timing and the grid
-  analysis. It fails on a file that is missing or stale against its database
+- The hand-off (`make handoff`, run 23): GDS, abstract and slow, typical and
+  fast Liberty, netlists, SPEF at slow and fast and stand-alone SDC per mode
+  and corner of both levels, written from the final databases, with
+  sign-off's timing reports, the flat timing and the grid analysis, 87 files.
+  It fails on a file that is missing or stale against its database
   (`doc/integration.rst`).
 
 Open (each miss stands in `signoff/pending` with its figure):
-- The top's setup at sign-off: -0.057 ns on the reset of slice 0 in func and
-  bist, because the slices' clock pins stand 0.2 to 0.37 ns earlier against
-  the core registers' mean latency once extracted than the tree stage set.
-- The top's utilization: 58.6% of its rows against 56%. The tree and the
-  shared tie cells gave back 73,223 um2, but the ECO's hold repair to 0.1 ns
-  added 20,135 um2 of delay cells.
-- Flat timing: setup -0.223 ns into the slices at slow and hold -0.258 ns at
-  slow and -0.161 ns at fast from `test_mbist_en`, with the core registers'
-  latency spread over 1.07 ns at slow.
+- The top's utilization: 55.3% of its rows against 56%. The hold margins gave
+  back about 24,000 um2, so the top grew by 31.3% from the scan netlist
+  against the 36% that sized its strip, and the strip stood at the frozen
+  outline. A strip sized for 31.5% (run 24) came to 56.9% and missed setup,
+  because the cell area of one run differs from the next by more than the half
+  point that the target allows.
+- Flat timing: setup -0.025 ns at slow from `u_line_state.suppressed_reg` of
+  slice 0 to a counter of the register file. Inside the slice the flop drives
+  0.152 pF with 0.96 ns of slew, and the slice's timing view gives the path
+  0.28 ns more than the flat netlist (sign-off of the top: +0.256 ns).
 
 Weaknesses known and not yet removed:
 - The slice's Via1 to Via4 stacks under its 4 um TopMetal1 straps carry
-  94.8% of 70% of the cut current limit at 1.25 times the BIST power (run 18).
+  94.8% of 70% of the cut current limit at 1.25 times the BIST power (run 23).
   Straps of 6 um would give them 15 cuts instead of 10, but cost the slice's
   routing 0.25 ns of setup, which no ECO recovered (run 17,
   `runs/cell_liberty.rst`).
-- The ECO stage routes every signal net again, because the detailed router
-  cannot read back some of its own jogs at macro and block pins. Its result
-  then moves by up to 0.2 ns of setup and 0.05 ns of hold from what its repair
-  saw, so the repair aims 0.2 ns (slice) and 0.1 ns (top) above zero.
-- The top's tree leaves a spread of about 1 ns in the core registers' latency
-  at the slow corner (0.38 ns in run 16; 1.07 ns in run 18), mostly between the registers behind
-  the deaggregator's clock gates and the rest.
+- The ECO stage and the clock-fix stage route every signal net again, because
+  the detailed router cannot read back some of its own jogs at macro and
+  block pins. Each reroute moves setup by up to 0.2 ns and hold by up to
+  0.16 ns from what the repair saw (run 23: the ECO's repair reached
+  +0.098 ns on its estimates, its reroute left +0.000 ns, and the clock fix's
+  reroute +0.034 ns at sign-off), so the top's timing margin is small.
+- The flow's stage lines of the top come from sessions with both corners
+  loaded, in which the port budgets read up to 0.09 ns off sign-off's; the
+  per-mode flow timing, one corner a session, equals sign-off's.
+- The top's tree builder makes each of the 116 gated clock nets an H-tree of
+  its own (30 buffers for 20 sinks on one), and the core registers' latency
+  spreads over 0.56 ns at slow (run 23).
 - The top's flow holds every net to 0.8 ns of slew and 0.15 pF, tighter than
   the kit's limits, because nets that detour round the slices read up to twice
   their placement estimate once routed.
@@ -114,13 +126,27 @@ Weaknesses known and not yet removed:
 
 ## Release 1.0
 
-Release 1.0 is not made. It needs `signoff run --release` to pass at both
-levels on the closing run's databases. On run 18 the slice passes it
-(`SIGNOFF PASS dcmp_slice: 30 passed`), and the top fails it on the setup
-miss above alone (`SIGNOFF FAIL dcmp_top: 31 passed; failed: slack`,
-`runs/closing_signoff.rst`). The hand-off (`make handoff`) was written
-from run 18's databases and is what chip integration can use until then, with
-the top's open items as they stand.
+Release 1.0 is the design of commit df04184, signed off by run 23 and its
+release runs: `SIGNOFF PASS dcmp_slice: 30 passed` and `SIGNOFF PASS dcmp_top:
+32 passed` with `--release` (`runs/release_run.rst`). The commits after it up
+to the one that names the release change only the records, the documents,
+the pending list and the flow timing comparison script, and no file that
+builds the design. In run 23's own `make signoff` the top's sign-off printed
+`SIGNOFF FAIL` on two pending rows of run 18's setup miss, under which nothing
+failed any more, and the release runs were made with those rows removed.
+
+You rebuild and sign off the release from a clean checkout of tag
+`release-1.0`, the commit that names it, whose design files equal those of
+df04184, with
+
+    make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8
+    signoff run signoff/dcmp_slice.toml --release --out build/signoff/release_dcmp_slice
+    signoff run signoff/dcmp_top.toml --release --out build/signoff/release_dcmp_top
+    make handoff
+
+The thread count is part of the flow's inputs, and the same count gives the
+same databases. The top's utilization and the flat timing miss stay open in
+release 1.0, as listed above.
 
 ## Tools
 
@@ -149,7 +175,7 @@ Other targets (all of them in `doc/integration.rst`):
 | Target | Result |
 |---|---|
 | `make slice-gds`, `make top-gds` | A level through routing to its GDS, checkpoints in `build/LEVEL/` |
-| `make signoff` | Every level to GDS, `signoff run` on the slice and then the top, and the project's own checks (102 minutes on 15 cores in run 18) |
+| `make signoff` | Every level to GDS, `signoff run` on the slice and then the top, and the project's own checks (131 minutes on 15 cores in run 23) |
 | `make project-checks` | Scan shift, netlist BIST, flat timing, partition report, grid analysis and the reset simulation on the final databases |
 | `make handoff` | GDS, abstracts, Liberty, netlists, parasitics, stand-alone constraints, timing reports, flat timing and the grid analysis in `build/handoff/`, from the final databases as they stand |
 | `make flow-timing` | The flow's timing of each final database by mode and corner, set beside sign-off's in `build/flow_timing.txt` |
