@@ -18,7 +18,9 @@ setup path is +0.034 ns at slow in the functional and BIST modes
 (``test_scan_in[4]`` to the ``test_scan_in[0]`` pin of ``g_slice[0]``), and its
 worst hold is +0.023 ns at fast. The top still gave ``SIGNOFF FAIL``, because
 two rows of ``signoff/pending`` that stood for run 18's setup miss had nothing
-failing under them any more. Those rows have been removed since. The flat
+failing under them any more. With those rows removed, ``signoff run
+--release`` on run 23's databases gave ``SIGNOFF PASS`` at both levels, which
+is release 1.0 (``runs/release_run.rst``). The flat
 timing missed setup by 0.025 ns at slow (see Hand-off), and the top's
 utilization missed its target at 55.3% against 56%. The README and
 ``signoff/pending`` give what stays open. Each table names the report that its
