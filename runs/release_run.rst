@@ -33,6 +33,173 @@ so ``make flow-timing`` failed without its table. The script now skips the
 items that judge pending rows and fails on any other item that it cannot
 read (commit 7d456a5). Run on run 23's build, it gives no difference over
 20 ps at either level, mode or corner.
+The flow's figures come from ``flow/mode_timing.tcl``, one mode and corner a
+session, on the same final databases as sign-off's (``build/flow_timing.txt``).
+
+.. list-table:: Flow timing against sign-off, ``dcmp_slice``, run 23 (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Flow
+     - Sign-off
+     - Difference
+   * - func
+     - slow
+     - setup
+     - +0.104
+     - +0.104
+     - -0.000
+   * - func
+     - slow
+     - hold
+     - +0.053
+     - +0.053
+     - -0.000
+   * - func
+     - fast
+     - setup
+     - +1.820
+     - +1.820
+     - +0.000
+   * - func
+     - fast
+     - hold
+     - +0.026
+     - +0.026
+     - -0.000
+   * - shift
+     - slow
+     - setup
+     - +13.761
+     - +13.761
+     - +0.000
+   * - shift
+     - slow
+     - hold
+     - +0.053
+     - +0.053
+     - -0.000
+   * - shift
+     - fast
+     - setup
+     - +16.878
+     - +16.878
+     - -0.000
+   * - shift
+     - fast
+     - hold
+     - +0.026
+     - +0.026
+     - +0.000
+   * - bist
+     - slow
+     - setup
+     - +0.104
+     - +0.104
+     - -0.000
+   * - bist
+     - slow
+     - hold
+     - +0.053
+     - +0.053
+     - -0.000
+   * - bist
+     - fast
+     - setup
+     - +1.820
+     - +1.820
+     - +0.000
+   * - bist
+     - fast
+     - hold
+     - +0.026
+     - +0.026
+     - -0.000
+
+.. list-table:: Flow timing against sign-off, ``dcmp_top``, run 23 (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Flow
+     - Sign-off
+     - Difference
+   * - func
+     - slow
+     - setup
+     - +0.034
+     - +0.034
+     - +0.000
+   * - func
+     - slow
+     - hold
+     - +0.145
+     - +0.145
+     - -0.000
+   * - func
+     - fast
+     - setup
+     - +2.447
+     - +2.447
+     - +0.000
+   * - func
+     - fast
+     - hold
+     - +0.023
+     - +0.023
+     - +0.000
+   * - shift
+     - slow
+     - setup
+     - +1.086
+     - +1.086
+     - +0.000
+   * - shift
+     - slow
+     - hold
+     - +0.145
+     - +0.145
+     - +0.000
+   * - shift
+     - fast
+     - setup
+     - +5.064
+     - +5.064
+     - +0.000
+   * - shift
+     - fast
+     - hold
+     - +0.023
+     - +0.023
+     - +0.000
+   * - bist
+     - slow
+     - setup
+     - +0.034
+     - +0.034
+     - +0.000
+   * - bist
+     - slow
+     - hold
+     - +0.145
+     - +0.145
+     - -0.000
+   * - bist
+     - fast
+     - setup
+     - +2.447
+     - +2.447
+     - +0.000
+   * - bist
+     - fast
+     - hold
+     - +0.023
+     - +0.023
+     - +0.000
+
 
 .. list-table:: Sign-off figures of run 23
    :header-rows: 1
