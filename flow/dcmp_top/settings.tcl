@@ -11,11 +11,14 @@ set utilization_tolerance 0.03
 
 # Growth of the cell area from the scan netlist to the routed design
 # Run 18 grew by 35.9%, from 528,883 um2 (netlist cells, scan twins and shared
-# tie cells) to 718,631 um2 routed, against the 30% that the probe of run 17
-# had measured, and filled 58.6% of its rows. 21% of the growth came after
+# tie cells) to 718,631 um2 routed, and filled 58.6% of its rows. With the hold
+# margins of the clock-fix stage, run 23 grew by 31.3% and filled 55.3% of the
+# outline's strip of 464.16 um, and a strip of 458.40 um filled 56.9% in run 24.
+# An allowance of 0.322 sets the strip at 461.28 um, where run 23's area would
+# fill 55.6% of the rows and run 24's 56.5%. 21% of the growth came after
 # detailed placement in run 16, and the floorplan check projects a placed
 # database with that figure.
-set allowance 0.36
+set allowance 0.322
 set growth_after_placement 0.21
 
 # Frozen outline
