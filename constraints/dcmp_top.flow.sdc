@@ -14,3 +14,12 @@ source constraints/dcmp_top.func.sdc
 # estimates still stays inside the cells' limits once routed.
 set_max_transition 0.8 [current_design]
 set_max_capacitance 0.15 [current_design]
+
+# Setup at the slices' inputs
+# The slice's timing view reads setup at its inputs about 0.25 ns earlier than
+# flat timing of the slice's netlist does. On test_scan_in[4] into slice 0 the
+# view read +0.087 ns and flat timing -0.164 ns, with sharp clock edges at the
+# slices' pins (run 23's database with their drivers added by hand). The flow
+# adds that to the setup uncertainty at the slices' clock pins, where only
+# checks inside the slices see it.
+set_clock_uncertainty -setup [expr {0.256 + 0.25}] [get_pins {g_slice*/clk_core}]

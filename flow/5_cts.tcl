@@ -148,6 +148,7 @@ foreach iterm $early_pins {
 # clock pins at the slow corner, against the slices' longest internal path of
 # 2.74 ns, and a port path into a slice missed by the difference. Each block's
 # clock pin gets a chain of buffers beside it that takes up the difference.
+set block_pins {}
 if {[llength $hardened_blocks]} {
     set block_latency 0.0
     foreach lib $::env(MACRO_LIB_SLOW) {
@@ -158,7 +159,6 @@ if {[llength $hardened_blocks]} {
             set block_latency [expr {max($block_latency, $value)}]
         }
     }
-    set block_pins {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] in $hardened_blocks} {
             foreach iterm [$inst getITerms] {
@@ -177,14 +177,15 @@ if {[llength $hardened_blocks]} {
         dict set mean_arrival $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     }
 
-    # Chain of sg13g2_buf_8 beside the pin, about 0.11 ns each at the slow corner
+    # Chain of sg13g2_buf_8 beside the pin, about 0.11 ns each at the slow corner,
+    # ahead of the pin's own driver
     set chain_step 0.11
     set index 0
     foreach iterm $block_pins {
         set pin [get_pins [$iterm getName]]
         set clock [get_name [lindex [get_property $pin clocks] 0]]
         set gap [expr {[dict get $mean_arrival $clock] - [get_property $pin arrival_max_rise]}]
-        set count [expr {max(0, int(round(($gap - $block_latency) / $chain_step)))}]
+        set count [expr {max(0, int(round(($gap - $block_latency - $block_clock_driver_delay) / $chain_step)))}]
         lassign [$iterm getAvgXY] found x y
         for {set stage 0} {$stage < $count} {incr stage} {
             insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$iterm getName]] \
@@ -192,8 +193,18 @@ if {[llength $hardened_blocks]} {
                 -buffer_name block_clock_delay_${index}_$stage -net_name block_clock_delay_${index}_$stage
             [$iterm getNet] setSigType CLOCK
         }
-        puts [format "clock tree: %s %.3f ns before the registers' mean against %.3f ns, %d buffers added" \
-            [$iterm getName] $gap $block_latency $count]
+
+        # Drive the pin from a buffer of its own beside it
+        # The block's timing view takes an ideal clock edge at this pin. Run 23's
+        # tree hung two slices' pins on one sg13g2_buf_4 leaf 330 um away, 0.88 ns
+        # of slew at slow, and the slice's internal tree then took 0.26 ns more in
+        # flat timing than its view showed.
+        insert_buffer -buffer_cell $block_clock_driver -load_pins [get_pins [$iterm getName]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name block_clock_driver_$index -net_name block_clock_driver_$index
+        [$iterm getNet] setSigType CLOCK
+        puts [format "clock tree: %s %.3f ns before the registers' mean against %.3f ns, %d delay buffers and a %s added" \
+            [$iterm getName] $gap $block_latency $count $block_clock_driver]
         incr index
     }
 }
@@ -201,6 +212,13 @@ if {[llength $hardened_blocks]} {
 # Legalize the tree
 detailed_placement
 estimate_parasitics -placement
+
+# Report the clock slew at each hardened block's pin
+foreach iterm $block_pins {
+    set pin [get_pins [$iterm getName]]
+    puts [format "clock tree: %s rising slew %.3f ns max, %.3f ns min" [$iterm getName] \
+        [get_property $pin slew_max_rise] [get_property $pin slew_min_rise]]
+}
 
 # Port budgets from the registers' mean clock arrival
 set ::clock_tree_built 1

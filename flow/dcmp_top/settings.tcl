@@ -93,6 +93,13 @@ set macro_clock_lead 0.0
 set clock_buffers {root sg13g2_buf_16 trunk sg13g2_buf_8 leaf sg13g2_buf_4}
 set clock_cluster_diameter 100
 
+# Driver beside each slice's clock pin
+# The pin takes 0.115 pF, and the slice's internal clock net more behind it. A
+# sg13g2_buf_16 takes that in about 0.1 ns at the slow corner, which counts
+# against the block's latency gap before any delay buffer is added.
+set block_clock_driver sg13g2_buf_16
+set block_clock_driver_delay 0.10
+
 # Routing
 # The top's cells are sparse and its wires long, but the bf_* wires crowd
 # Metal2 to Metal4 where they turn to their pins in the narrow east region.
