@@ -23,3 +23,20 @@ set_max_capacitance 0.15 [current_design]
 # adds that to the setup uncertainty at the slices' clock pins, where only
 # checks inside the slices see it.
 set_clock_uncertainty -setup [expr {0.256 + 0.25}] [get_pins {g_slice*/clk_core}]
+
+# Hold out of the slices
+# On the same database the views read hold out of the slices about 0.08 ns
+# later than flat timing does at the fast corner (u_reg_port.read_hold[12]_reg
+# from slice 3: view +0.10 ns, flat +0.024 ns). The registers that the slices'
+# outputs reach get that on top of their hold uncertainty.
+set slice_cells [get_cells -filter "ref_name == dcmp_slice" *]
+set slice_outputs [get_pins -of_objects $slice_cells -filter "direction == output"]
+set slice_load_clocks {}
+foreach cell [get_fanout -from $slice_outputs -endpoints_only -only_cells -flat] {
+    foreach pin [get_pins -quiet -of_objects $cell] {
+        if {[get_property $pin is_register_clock]} {
+            lappend slice_load_clocks $pin
+        }
+    }
+}
+set_clock_uncertainty -hold [expr {0.050 + 0.08}] $slice_load_clocks
