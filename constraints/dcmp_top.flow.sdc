@@ -22,7 +22,9 @@ set_max_capacitance 0.15 [current_design]
 # slices' pins (run 23's database with their drivers added by hand). The flow
 # adds that to the setup uncertainty at the slices' clock pins, where only
 # checks inside the slices see it.
+# A pin's own uncertainty takes the place of the clock's, so both are set.
 set_clock_uncertainty -setup [expr {0.256 + 0.25}] [get_pins {g_slice*/clk_core}]
+set_clock_uncertainty -hold 0.050 [get_pins {g_slice*/clk_core}]
 
 # Hold out of the slices
 # On the same database the views read hold out of the slices about 0.08 ns
@@ -39,4 +41,5 @@ foreach cell [get_fanout -from $slice_outputs -endpoints_only -only_cells -flat]
         }
     }
 }
+set_clock_uncertainty -setup 0.256 $slice_load_clocks
 set_clock_uncertainty -hold [expr {0.050 + 0.08}] $slice_load_clocks
