@@ -528,9 +528,9 @@ tie cell of its own, about 9% of its cell area. At the top, where 5,907 flops
 of the link FIFO have no reset, pins within a square of 40 um share a tie cell
 up to the fanout limit of 8, and the floorplan counts one tie cell for every 8
 tied pins. The clock tree, repair and hold buffers then add 28% to the slice's
-area by the end of routing (19% after detailed placement), and 36% to the
+area by the end of routing (19% after detailed placement), and 32.2% to the
 top's (21% after detailed placement). Cells and macros fill 56% of the slice's
-core once routed, and the top's cells 56% of its rows where the outline allows.
+core once routed, and the top's cells 56% of its rows.
 
 .. list-table:: Outline derivation
    :header-rows: 1
@@ -546,17 +546,17 @@ core once routed, and the top's cells 56% of its rows where the outline allows.
      - 100,859 um2 (24%)
    * - Growth to the routed design
      - 153,418 um2 (28%)
-     - 190,398 um2 (36%)
+     - 170,300 um2 (32.2%)
    * - Cells once routed
      - 701,341 um2
-     - 719,281 um2
+     - 699,183 um2
    * - Macros
      - 4 x 150,102 = 600,410 um2
      -
    * - Core (slice) or top region, at 56%
      - 2.325 mm2
-     - 1.322 mm2 asked, with 37,949 um2 of rowless keep-outs beside the
-       slices; 1.256 mm2 of rows within the outline
+     - 1.286 mm2, with 37,949 um2 of rowless keep-outs beside the slices,
+       so 1.248 mm2 of rows
 
 The slice's height is 162 rows (612.36 um), two macro rows of 191.34 um and a
 band of 229.68 um between them. Its width follows from its area, 3,796.32 um in
@@ -566,13 +566,13 @@ the top and bottom makes a slice outline of 3,811.68 x 627.48 um.
 The top's core is four slice outlines, three plain channels of 10 rows
 (37.8 um, the most whole rows within the 40 um limit) and a band of 8 rows
 (30.24 um) along the north edge for the supply bus, 2,653.56 um in all. The top
-region of 1.322 mm2 over that height is 498.3 um wide. Less the east region of
+region of 1.286 mm2 over that height is 484.8 um wide. Less the east region of
 24 um (50 sites, one column of port buffers) it asks for a west strip of
-474.72 um, which would make the die 4,325.76 um wide, over the outline of
-4,315.20 x 2,668.68 um frozen at RTL freeze. The strip therefore stops at the
-outline, at 464.16 um, which also leaves room for the 116 south pins at four
-Metal2 tracks each, and the die is the frozen outline, 4,315.20 x 2,668.68 um
-or 1.62:1. The slice's 162 rows
+461.28 um in whole sites, which also leaves room for the 116 south pins at
+four Metal2 tracks each. The die is then 4,312.32 x 2,668.68 um or 1.62:1,
+2.88 um narrower than the outline of 4,315.20 x 2,668.68 um frozen at RTL
+freeze. The floorplan stops the strip at the outline's width wherever the
+allowance asks for more. The slice's 162 rows
 were chosen to give that ratio, because the slice's height sets the die's height
 and its area then sets the width.
 
@@ -582,13 +582,14 @@ and its area then sets the width.
    * - Item
      - Size
    * - Die
-     - 4,315.20 x 2,668.68 um (11.52 mm2), the frozen outline
+     - 4,312.32 x 2,668.68 um (11.51 mm2), inside the frozen outline of
+       4,315.20 x 2,668.68 um
    * - Slice outline
      - 3,811.68 x 627.48 um, core 3,796.32 x 612.36 um (162 rows)
    * - Band between the macro rows
      - 229.68 um
    * - Top's west strip
-     - 464.16 um
+     - 461.28 um
    * - East region
      - 24 um
    * - Channels between slices
@@ -600,10 +601,12 @@ The first outline allowed 12% for the growth. Routed, it gave 59.9% in the slice
 and 66.1% in the top (runs 6 and 7), which set the slice's 28%. The top grew by
 40.6% in run 16 with a tree of 16-fold buffers and a tie cell a pin, and its
 smaller tree and shared tie cells gave 30% on the probe of run 17
-(``runs/top_clock_tree.rst``). Run 18 then grew by 35.9%, which sets the 36%
-above. With the hold margins moved to the clock-fix stage, run 22 grew by
-31.5% and filled 55.4% of its rows within the outline
-(``runs/top_reset_anchor.rst``). The floorplan check projects the cell area of an earlier stage to the routed design with the
+(``runs/top_clock_tree.rst``). Run 18 then grew by 35.9%. With the hold
+margins moved to the clock-fix stage, run 23 grew by 31.3% and filled 55.3%
+of the outline's strip (464.16 um), and a strip of 458.40 um filled 56.9% in
+run 24 (``runs/top_reset_anchor.rst``). The 32.2% above puts the strip between
+them. At that strip runs 26 and 27 grew by 30.6% and 31.4% and filled 55.3%
+and 55.7% (``runs/slice_clock_pins.rst``). The floorplan check projects the cell area of an earlier stage to the routed design with the
 growth still to come, so a placed database is held to the same 56%.
 
 Slice

@@ -302,3 +302,41 @@ is the placed standard-cell and macro area over the partition's core area.
      -
      - 56.9% of its rows
      - ``top_reset_anchor.rst``
+   * - 25
+     - 21ff371 (run 23's databases)
+     - ``dcmp_top``
+     - A ``sg13g2_buf_16`` put by hand before each slice's clock pin in run
+       23's netlist and SPEF, timed flat and through the views, no repair
+     - flat -0.164 into the slices, -0.018 out (views +0.087, -0.077)
+     -
+     - flat +0.024 out of the slices at fast (views +0.10)
+     -
+     -
+     -
+     - ``slice_clock_pins.rst``
+   * - 26
+     - 62e040e
+     - both
+     - One ``make signoff`` from a clean checkout, strip 461.28 um, drivers
+       at the slices' clock pins: slice ``SIGNOFF PASS``, top fails hold;
+       flat timing and the partition report fail
+     - slice +0.104, top +0.042
+     - 0
+     - slice +0.026, top -0.038
+     - 0
+     - 0
+     - slice 56.3%, top 55.3% of its rows
+     - ``slice_clock_pins.rst``
+   * - 27
+     - 344c29a
+     - both
+     - As run 26 with hold uncertainty at the registers that the slices
+       reach: slice ``SIGNOFF PASS``, top fails setup; flat timing fails,
+       the partition report passes
+     - slice +0.104, top -0.118
+     -
+     - slice +0.026, top +0.022
+     - 0
+     - 0
+     - slice 56.3%, top 55.7% of its rows
+     - ``slice_clock_pins.rst``
