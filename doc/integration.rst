@@ -2,8 +2,9 @@ Integration notes
 =================
 
 The link decompressor (``dcmp_top``) goes into the chip as one hard block of
-4,315.20 x 2,668.68 um, long west to east, which is the outline fixed at RTL
-freeze. The block contains four instances of the hardened slice
+4,312.32 x 2,668.68 um, long west to east. The die is 2.88 um narrower than the
+outline of 4,315.20 um fixed at RTL freeze, which it may undercut but never
+exceed. The block contains four instances of the hardened slice
 (``dcmp_slice``), each with four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros.
 The lanes from the PHY enter on the west edge, the four sample streams leave
 toward the beamformer on the east edge, and the register port and test pins sit
@@ -11,22 +12,24 @@ on the south edge. The supply taps are on the north edge.
 
 The figures in these notes are from run 23, one ``make signoff`` of a clean
 checkout of commit df04184, and from ``make handoff`` on that run's databases.
-The slice's databases in run 23 are those of run 18, and its netlist is
-bit-identical. In run 23 the slice gave ``SIGNOFF PASS`` with setup at +0.104
-ns and hold at +0.026 ns. Every timing of the top passed in that run. Its worst
-setup path is +0.034 ns at slow in the functional and BIST modes
-(``test_scan_in[4]`` to the ``test_scan_in[0]`` pin of ``g_slice[0]``), and its
-worst hold is +0.023 ns at fast. The top still gave ``SIGNOFF FAIL``, because
-two rows of ``signoff/pending`` that stood for run 18's setup miss had nothing
-failing under them any more. With those rows removed, ``signoff run
---release`` on run 23's databases gave ``SIGNOFF PASS`` at both levels, which
-is release 1.0 (``runs/release_run.rst``). The flat
-timing missed setup by 0.025 ns at slow (see Hand-off), and the top's
-utilization missed its target at 55.3% against 56%. The README and
-``signoff/pending`` give what stays open. Each table names the report that its
-figures come from, so you refresh them by reading the same reports of a later
-run. Figures that rest on the typical SRAM Liberty or on a level's abstract are
-marked as estimates.
+The die, the regions, the pins, the taps and the keep-outs are from run 28's
+floorplan (commit 89e0066), which moved everything east of the strip 2.88 um
+west, and the clock pin drivers of Clocks came after run 23. The slice's
+databases in run 23 are those of run 18, and its netlist is bit-identical. In
+run 23 the slice gave ``SIGNOFF PASS`` with setup at +0.104 ns and hold at
++0.026 ns. Every timing of the top passed in that run. Its worst setup path is
++0.034 ns at slow in the functional and BIST modes (``test_scan_in[4]`` to the
+``test_scan_in[0]`` pin of ``g_slice[0]``), and its worst hold is +0.023 ns at
+fast. The top still gave ``SIGNOFF FAIL``, because two rows of
+``signoff/pending`` that stood for run 18's setup miss had nothing failing
+under them any more. With those rows removed, ``signoff run --release`` on run
+23's databases gave ``SIGNOFF PASS`` at both levels, which is release 1.0
+(``runs/release_run.rst``). The flat timing missed setup by 0.025 ns at slow
+(see Hand-off), and the top's utilization missed its target at 55.3% against
+56%. The README and ``signoff/pending`` give what stays open. Each table names
+the report that its figures come from, so you refresh them by reading the same
+reports of a later run. Figures that rest on the typical SRAM Liberty or on a
+level's abstract are marked as estimates.
 
 State of the build
 ------------------
@@ -42,16 +45,22 @@ are in the README and in ``signoff/pending``. Each run is recorded in
 ``runs/``.
 
 The flow times both levels with the functional mode file's own clock
-uncertainty and no extra setup margin. Its ECO repairs setup to a margin of 0.2
-ns in the slice and 0.1 ns at the top, and hold to 0.05 ns at both levels. The
-clock-fix stage gives a register clock pin over 0.18 ns of slew at slow a
-sg13g2_buf_4 of its own. In the slice it does so only when the pin's hold slack
-at fast leaves 0.15 ns for the buffer. At the top it buffers every such pin,
-and where the ECO's reroute left an endpoint under 0.03 ns of hold, it repairs
-hold once more to 0.05 ns and routes again. In run 23 the top read -0.111 ns of
-hold after the ECO's reroute, and the stage buffered 21 clock pins and repaired
-that hold. At the top, the tied pins in each square of 40 um share one tie
-cell, up to 8 pins to a cell. The slice keeps a tie cell for each tied pin.
+uncertainty and no extra setup margin, except where the top meets the slices.
+There the top's flow constraints (``constraints/dcmp_top.flow.sdc``) add 0.25
+ns of setup uncertainty at the slices' clock pins and 0.08 ns of hold
+uncertainty at the 69 register clock pins in the fanout of the slices' outputs,
+because the slice's timing views read those paths optimistic against flat
+timing (see Clocks). Sign-off reads the mode files alone. Its ECO repairs setup
+to a margin of 0.2 ns in the slice and 0.1 ns at the top, and hold to 0.05 ns
+at both levels. The clock-fix stage gives a register clock pin over 0.18 ns of
+slew at slow a sg13g2_buf_4 of its own. In the slice it does so only when the
+pin's hold slack at fast leaves 0.15 ns for the buffer. At the top it buffers
+every such pin, and where the ECO's reroute left an endpoint under 0.03 ns of
+hold, it repairs hold once more to 0.05 ns and routes again. In run 23 the top
+read -0.111 ns of hold after the ECO's reroute, and the stage buffered 21 clock
+pins and repaired that hold. At the top, the tied pins in each square of 40 um
+share one tie cell, up to 8 pins to a cell. The slice keeps a tie cell for each
+tied pin.
 
 Building
 --------
@@ -150,7 +159,8 @@ second (run 16).
      - Abstract (see Floorplan and keep-outs)
    * - ``LEVEL/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing views, each written in an OpenROAD session of its own. The
-       slice's must be the views that the top was signed off with
+       slice's must be the views that the top was signed off with. Their
+       setup and hold arcs carry no OCV (see Clocks)
    * - ``LEVEL/LEVEL.v``
      - Netlist without supply pins, and without the cells that have no signal
        pin (fill, tap and decap), as sign-off simulates it
@@ -285,50 +295,53 @@ Floorplan and keep-outs
 
 The four slices are placed in R0, stacked from ``g_slice[0]`` in the north to
 ``g_slice[3]`` in the south, with plain channels of 37.80 um (10 rows) between
-them. The top's own logic fills a strip on the west, 464.16 um wide inside
-the core, and the output buffers a narrow strip on the east. The strip is as
-wide as the frozen outline allows. In run 23 the floorplan asked for
-474.72 um and capped it at 464.16 um, and the top's cells then filled 55.3% of
-its rows (694,222 um2 of cells over 1,255,997 um2 of rows, against 56%). The
-top's cells keep 2 rows (7.56 um) from every slice, 7.68 um (16 sites) on its
-west and east sides, and hard placement blockages keep the channels and the
-north supply bus free of cells, so the channels carry only the top's routes.
+them. The top's own logic fills a strip on the west, 461.28 um wide inside the
+core, and the output buffers a narrow strip on the east. The floorplan sizes
+the strip from the top's cell area with its scan flops and tie cells, adds an
+allowance of 32.2% for the growth to the routed design, and makes the routed
+cells fill 56% of the strip's rows. In run 28 that gives 461.28 um, which fits
+inside the frozen outline. In run 23, with the strip capped at the outline's
+464.16 um, the top's cells filled 55.3% of its rows (694,222 um2 of cells over
+1,255,997 um2 of rows, against 56%). The top's cells keep 2 rows (7.56 um) from
+every slice, 7.68 um (16 sites) on its west and east sides, and hard placement
+blockages keep the channels and the north supply bus free of cells, so the
+channels carry only the top's routes.
 
 The core reset synchronizer (``u_core_reset``) drives the ``rst_core_n`` pin
 of every slice. Its cells are held at the mean position of those four pins
 during global placement, west of the slices' keep-outs, and are released for
-legalization. In run 23 they stand at about x = 387 to 407 um and
-y = 1,507 um in the strip.
+legalization. In run 28 they stand at x = 384 to 411 um and y = 1,504 to 1,512
+um after placement, west of the slices' ``rst_core_n`` pins at x = 469.32 um.
 
-.. list-table:: Regions of the top (run 23 database, commit df04184), um
+.. list-table:: Regions of the top (run 28's floorplan, commit 89e0066), um
    :header-rows: 1
 
    * - Region
      - x
      - y
    * - West strip, the top's own logic
-     - 0 to 471.84
+     - 0 to 468.96
      - 0 to 2,668.68
    * - ``g_slice[0]``
-     - 471.84 to 4,283.52
+     - 468.96 to 4,280.64
      - 2,003.40 to 2,630.88
    * - ``g_slice[1]``
-     - 471.84 to 4,283.52
+     - 468.96 to 4,280.64
      - 1,338.12 to 1,965.60
    * - ``g_slice[2]``
-     - 471.84 to 4,283.52
+     - 468.96 to 4,280.64
      - 672.84 to 1,300.32
    * - ``g_slice[3]``
-     - 471.84 to 4,283.52
+     - 468.96 to 4,280.64
      - 7.56 to 635.04
    * - Plain channels
-     - 471.84 to 4,283.52
+     - 468.96 to 4,280.64
      - 635.04 to 672.84, 1,300.32 to 1,338.12, 1,965.60 to 2,003.40
    * - North supply bus
-     - 471.84 to 4,283.52
+     - 468.96 to 4,280.64
      - 2,630.88 to 2,668.68
    * - East strip, output buffers
-     - 4,283.52 to 4,315.20
+     - 4,280.64 to 4,312.32
      - 0 to 2,668.68
 
 Signals route on Metal2 to Metal5 at both levels, and Metal1 is left to the
@@ -347,7 +360,7 @@ pins are placed. Every signal pin is on the outline, on Metal3 on the west and
 east edges (1.44 x 0.20 um and 0.72 x 0.20 um) and on Metal2 on the south edge
 (0.20 x 0.72 um).
 
-.. list-table:: Pin placement (run 23 database, commit df04184, centres), um
+.. list-table:: Pin placement (run 28's floorplan, commit 89e0066, centres), um
    :header-rows: 1
    :widths: 10 46 12 32
 
@@ -368,8 +381,8 @@ east edges (1.44 x 0.20 um and 0.72 x 0.20 um) and on Metal2 on the south edge
      - Slice s's fields of ``bf_valid``, ``bf_ready``, ``bf_sample0``,
        ``bf_sample1``, ``bf_channel`` and ``bf_depth`` (47 pins)
      - Metal3
-     - y = 2,249.10 to 2,384.34 (s = 0), 1,583.82 to 1,719.06 (1), 918.54 to
-       1,053.78 (2), 253.26 to 388.50 (3)
+     - y = 2,249.10 to 2,384.34 (s = 0), 1,583.82 to 1,719.06 (1),
+       918.54 to 1,053.78 (2), 253.26 to 388.50 (3)
    * - South
      - ``test_scan_out[3:0]``, ``test_scan_in[3:0]``, ``reg_wdata[31:11]``
        and ``reg_rdata[31:18]`` but for bits 22, 26 and 30, interleaved
@@ -383,7 +396,7 @@ east edges (1.44 x 0.20 um and 0.72 x 0.20 um) and on Metal2 on the south edge
        ``test_mbist_done``, ``test_mbist_fail``, ``rst_core_n``,
        ``rst_reg_n``, ``clk_core`` and ``clk_reg``
      - Metal2
-     - x = 398.88 to 470.88 (``clk_core`` at 398.88, ``clk_reg`` at 470.88)
+     - x = 396.00 to 468.00 (``clk_core`` at 396.00, ``clk_reg`` at 468.00)
    * - North
      - Five VDD and five VSS taps
      - TopMetal2
@@ -485,18 +498,28 @@ The top's trees start with a sg13g2_buf_16 at each clock pin, run on
 sg13g2_buf_8 along trunks that are buffered every 200 um, and end in
 sg13g2_buf_4 leaves that drive up to 8 sinks within 100 um. On ``clk_core`` the
 tree builder balances the top's registers against each slice's longest internal
-clock path, 2.74 ns at slow in the slice's timing view. Where the tree reaches
-a slice's clock pin more than 2.74 ns before the mean of the top's registers, a
-chain of sg13g2_buf_8 beside the pin takes up the difference, about 0.11 ns a
-buffer at slow. In run 23 the tree reached the four pins 2.56 to 2.64 ns before
-that mean, so no chain holds a buffer. On the routed top the clock reaches the
-pins of ``g_slice[0]`` to ``g_slice[3]`` at 2.050, 2.023, 1.972 and 1.929 ns at
-slow and at 0.896, 0.873, 0.813 and 0.781 ns at fast. The slices' registers are
-reached about 0.45 ns before the top's own on average at slow (1.994 + 2.333 ns
-against 4.779 ns in the table below). At both levels the ECO gives every
-register clock pin more than 300 um from the buffer that drives it a
-sg13g2_buf_4 of its own, which was 4 pins in the slice and 15 at the top in run
-23.
+clock path, 2.74 ns at slow in the slice's timing view.
+
+After the tree is built, each slice's ``clk_core`` pin gets a sg13g2_buf_16 of
+its own beside it (``block_clock_driver_N``), between the tree and the pin. The
+slice's timing views assume an ideal clock edge at that pin and cannot see its
+slew. In run 23 a shared sg13g2_buf_4 leaf 310 um away gave the pin of
+``g_slice[0]`` 0.88 ns of slew at slow, and the slice's own tree then took 0.26
+ns longer in flat timing than its view showed. With the driver the pin sees
+about 0.07 ns at slow. The driver takes about 0.10 ns at slow, so where the
+tree reaches a slice's clock pin more than 2.74 + 0.10 ns before the mean of
+the top's registers, a chain of sg13g2_buf_8 ahead of the driver takes up the
+difference, about 0.11 ns a buffer at slow.
+
+In run 23, before the drivers, the tree reached the four pins 2.56 to 2.64 ns
+before the mean of the top's registers, so no chain holds a buffer. On the
+routed top the clock reaches the pins of ``g_slice[0]`` to ``g_slice[3]`` at
+2.050, 2.023, 1.972 and 1.929 ns at slow and at 0.896, 0.873, 0.813 and 0.781
+ns at fast. The slices' registers are reached about 0.45 ns before the top's
+own on average at slow (1.994 + 2.333 ns against 4.779 ns in the table below).
+At both levels the ECO gives every register clock pin more than 300 um from the
+buffer that drives it a sg13g2_buf_4 of its own, which was 4 pins in the slice
+and 15 at the top in run 23.
 
 .. list-table:: Clock insertion delay and skew (run 23, commit df04184, ``build/reports/partitions.txt``), ns
    :header-rows: 1
@@ -582,6 +605,22 @@ sg13g2_buf_4 of its own, which was 4 pins in the slice and 15 at the top in run
 
 Skew is the spread from the earliest to the latest register. The typical corner
 is not reported.
+
+The slice's Liberty views are written by ``write_timing_model`` from the routed
+slice, which leaves the 5% derates of the slice's mode file out of the view.
+The delay arcs get the derate back from the top's own, but the setup and hold
+arcs are checks, which take no derate, so they carry no OCV of the slice's
+internal clock and data paths. With sharp edges at the pins (run 25, run 23's
+database with the drivers added), the views read setup at the slices' inputs
+about 0.25 ns optimistic at slow against flat timing, of which about 0.13 ns is
+the missing derates, and hold out of the slices about 0.08 ns optimistic at
+fast. When you time a path into a slice through its view, add at least 0.25 ns
+of setup uncertainty at the slice's clock pin, as the top's flow does, or time
+the block flat with the slice netlists and their parasitics
+(``flow/flat_timing.sh``). The top's sign-off still reads the views as written,
+and the flat timing is the check of the difference. The top's own views (``make
+top-views``) are written by the same command, so treat their setup and hold
+arcs in the same way.
 
 Resets
 ------
@@ -728,7 +767,7 @@ TopMetal2 pin 20 um wide that runs from the die edge to its own rail of the
 block's north bus. VDD is the outer rail, and the VSS taps pass through gaps in
 it.
 
-.. list-table:: Supply taps and their current (run 23, commit df04184; current from ``build/grid/em_dcmp_top_NET.csv`` at 1.25 times the peak workload, an estimate)
+.. list-table:: Supply taps (run 28's floorplan, commit 89e0066) and their current (run 23, commit df04184, from ``build/grid/em_dcmp_top_NET.csv`` at 1.25 times the peak workload, an estimate)
    :header-rows: 1
 
    * - Net
@@ -736,13 +775,13 @@ it.
      - Tap y, um
      - Current, mA
    * - VDD
-     - 190.02 to 210.02, 1,097.22 to 1,117.22, 1,928.82 to 1,948.82,
-       2,760.42 to 2,780.42, 3,667.62 to 3,687.62
+     - 187.14 to 207.14, 1,094.34 to 1,114.34, 1,925.94 to 1,945.94,
+       2,757.54 to 2,777.54, 3,664.74 to 3,684.74
      - 2,646.12 to 2,668.68
      - 25.64, 38.21, 38.28, 38.08, 38.39 (178.60 in all)
    * - VSS
-     - 643.62 to 663.62, 1,475.22 to 1,495.22, 2,382.42 to 2,402.42,
-       3,214.02 to 3,234.02, 4,121.22 to 4,141.22
+     - 640.74 to 660.74, 1,472.34 to 1,492.34, 2,379.54 to 2,399.54,
+       3,211.14 to 3,231.14, 4,118.34 to 4,138.34
      - 2,631.12 to 2,668.68
      - 36.80, 36.68, 36.72, 36.65, 31.76 (178.61 in all)
 
