@@ -614,13 +614,13 @@ internal clock and data paths. With sharp edges at the pins (run 25, run 23's
 database with the drivers added), the views read setup at the slices' inputs
 about 0.25 ns optimistic at slow against flat timing, of which about 0.13 ns is
 the missing derates, and hold out of the slices about 0.08 ns optimistic at
-fast. When you time a path into a slice through its view, add at least 0.25 ns
-of setup uncertainty at the slice's clock pin, as the top's flow does, or time
-the block flat with the slice netlists and their parasitics
-(``flow/flat_timing.sh``). The top's sign-off still reads the views as written,
-and the flat timing is the check of the difference. The top's own views (``make
-top-views``) are written by the same command, so treat their setup and hold
-arcs in the same way.
+fast. When you time paths at a slice through its views, add at least 0.25 ns of
+setup uncertainty at the slice's clock pin and 0.08 ns of hold uncertainty at
+the registers that its outputs reach, as the top's flow does, or time the block
+flat with the slice netlists and their parasitics (``flow/flat_timing.sh``).
+The top's sign-off still reads the views as written, and the flat timing is the
+check of the difference. The top's own views are written by the same command
+(``make top-views``), so treat their setup and hold arcs in the same way.
 
 Resets
 ------
