@@ -10,26 +10,22 @@ The lanes from the PHY enter on the west edge, the four sample streams leave
 toward the beamformer on the east edge, and the register port and test pins sit
 on the south edge. The supply taps are on the north edge.
 
-The figures in these notes are from run 23, one ``make signoff`` of a clean
-checkout of commit df04184, and from ``make handoff`` on that run's databases.
-The die, the regions, the pins, the taps and the keep-outs are from run 28's
-floorplan (commit 89e0066), which moved everything east of the strip 2.88 um
-west, and the clock pin drivers of Clocks came after run 23. The slice's
-databases in run 23 are those of run 18, and its netlist is bit-identical. In
-run 23 the slice gave ``SIGNOFF PASS`` with setup at +0.104 ns and hold at
-+0.026 ns. Every timing of the top passed in that run. Its worst setup path is
-+0.034 ns at slow in the functional and BIST modes (``test_scan_in[4]`` to the
-``test_scan_in[0]`` pin of ``g_slice[0]``), and its worst hold is +0.023 ns at
-fast. The top still gave ``SIGNOFF FAIL``, because two rows of
-``signoff/pending`` that stood for run 18's setup miss had nothing failing
-under them any more. With those rows removed, ``signoff run --release`` on run
-23's databases gave ``SIGNOFF PASS`` at both levels, which is release 1.0
-(``runs/release_run.rst``). The flat timing missed setup by 0.025 ns at slow
-(see Hand-off), and the top's utilization missed its target at 55.3% against
-56%. The README and ``signoff/pending`` give what stays open. Each table names
-the report that its figures come from, so you refresh them by reading the same
-reports of a later run. Figures that rest on the typical SRAM Liberty or on a
-level's abstract are marked as estimates.
+The figures in these notes are from run 28, one ``make signoff`` of a clean
+checkout of commit 89e0066, unless they name another run. The slice was built
+again in run 28 from the same inputs, and its timing views equal run 23's but
+for their dates. In run 28 the slice gave ``SIGNOFF PASS`` with setup at +0.104
+ns and hold at +0.026 ns. The top gave ``SIGNOFF FAIL`` on its ``slack`` check.
+Its worst setup path is -0.040 ns at slow in the functional and BIST modes
+(``u_framer.write_word[10]_reg/Q`` to
+``u_fifo.g_entry[25].u_gate.u_cell/GATE``), and its worst hold is +0.035 ns at
+fast. The flat timing missed setup by 0.040 ns at slow (see Hand-off). The
+top's cells fill 55.5% of its rows, which the partition report counts as met
+against 56%. Release 1.0 was signed off on run 23's databases, whose die was
+4,315.20 um wide, the full outline (``runs/release_run.rst``). The README and
+``signoff/pending`` give what stays open. Each table names the report that its
+figures come from, so you refresh them by reading the same reports of a later
+run. Figures that rest on the typical SRAM Liberty or on a level's abstract are
+marked as estimates.
 
 State of the build
 ------------------
@@ -56,11 +52,11 @@ at both levels. The clock-fix stage gives a register clock pin over 0.18 ns of
 slew at slow a sg13g2_buf_4 of its own. In the slice it does so only when the
 pin's hold slack at fast leaves 0.15 ns for the buffer. At the top it buffers
 every such pin, and where the ECO's reroute left an endpoint under 0.03 ns of
-hold, it repairs hold once more to 0.05 ns and routes again. In run 23 the top
-read -0.111 ns of hold after the ECO's reroute, and the stage buffered 21 clock
-pins and repaired that hold. At the top, the tied pins in each square of 40 um
-share one tie cell, up to 8 pins to a cell. The slice keeps a tie cell for each
-tied pin.
+hold, it repairs hold once more to 0.05 ns and routes again. In run 28 the top
+read -0.331 ns of hold after the ECO's reroute, and the stage buffered 11 clock
+pins and repaired that hold with 40 hold buffers. At the top, the tied pins in
+each square of 40 um share one tie cell, up to 8 pins to a cell. The slice
+keeps a tie cell for each tied pin.
 
 Building
 --------
@@ -192,12 +188,12 @@ second (run 16).
 The netlists and parasitics are written by ``flow/write_handoff.tcl``, one
 session for each corner. The extraction is sign-off's own: the kit's OpenRCX
 rules (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``), the via
-resistance of the technology LEF (20 ohm a cut on Via1 to Via4, 4.0 on
-TopVia1, 2.2 on TopVia2, where the database carries ten times less from the
-flow's RC settings), and the nominal capacitance times 1.12 at slow and 0.88 at
-fast with the resistance unchanged. On run 23 all four SPEF files equal
-sign-off's, scaled the same way, to the sixth significant digit in every
-value.
+resistance of the technology LEF (20 ohm a cut on Via1 to Via4, 4.0 on TopVia1,
+2.2 on TopVia2, where the database carries ten times less from the flow's RC
+settings), and the nominal capacitance times 1.12 at slow and 0.88 at fast with
+the resistance unchanged. On run 23 all four SPEF files equal sign-off's,
+scaled the same way, to the sixth significant digit in every value, and on run
+28 the top's two do as well.
 
 The SDC files are written by ``flow/write_handoff_sdc.tcl``. It times the level
 with the corner's parasitics, reads the mode's own file from ``constraints/``
@@ -212,7 +208,7 @@ no ``source`` and no variable. A second session reads the written file and
 must find the same worst setup and hold slack at every port that is not under
 case analysis, and for the whole level, as the mode file gave, within 0.3 ps.
 
-.. list-table:: Reference clock arrivals of the top's SDC (run 23, commit df04184, comments of ``dcmp_top.MODE.CORNER.sdc``, the same in every mode), ns
+.. list-table:: Reference clock arrivals of the top's SDC (run 28, commit 89e0066, comments of ``dcmp_top.MODE.CORNER.sdc``, the same in every mode), ns
    :header-rows: 1
 
    * - Clock
@@ -221,32 +217,34 @@ case analysis, and for the whole level, as the mode file gave, within 0.3 ps.
      - Mean at fast
      - Reference late, early at fast
    * - ``clk_core``
-     - 4.7789
-     - 5.0623, 4.4952
-     - 2.0615
-     - 2.1856, 1.9375
+     - 4.9093
+     - 5.1992, 4.6188
+     - 2.1172
+     - 2.2373, 1.9842
    * - ``clk_link``
-     - 1.8716
-     - 1.9905, 1.7527
-     - 0.7609
-     - 0.8135, 0.7083
+     - 1.8653
+     - 1.9832, 1.7473
+     - 0.7592
+     - 0.8127, 0.7057
    * - ``clk_reg``
-     - 0.7871
-     - 0.8298, 0.7319
-     - 0.3412
-     - 0.3641, 0.3189
+     - 0.7823
+     - 0.8338, 0.7362
+     - 0.3373
+     - 0.3645, 0.3105
 
 The flat timing (``flow/flat_timing.sh``) times the whole block with the four
-slice netlists and their parasitics in place of the slice's views. It reads
-the top's hand-off SDC of each mode and corner, so the flat design is held to
-the same port budgets as the top's sign-off, counted from the top's own
-registers. On run 23 it fails setup by 0.025 ns at slow in ``func`` and
-``bist``, on a path out of ``g_slice[0]`` into the top's error counters
-(``g_slice[0].u_slice/u_line_state.suppressed_reg`` to
-``u_reg_file.g_counter[7].u_counter.count[14]_reg``). Sign-off of the top
-reads +0.256 ns on that path through the slice's timing view. Hold passes.
+slice netlists and their parasitics in place of the slice's views. It reads the
+top's hand-off SDC of each mode and corner, so the flat design is held to the
+same port budgets as the top's sign-off, counted from the top's own registers.
+On run 28 it fails setup by 0.040 ns at slow in ``func`` and ``bist``, on a
+path from ``u_framer.write_word[10]_reg`` to
+``u_fifo.g_entry[25].u_gate.u_cell``. The path lies inside the top, where
+sign-off of the top reads the same -0.040 ns, so it is not a difference between
+the views and the slices' netlists. Setup at slow is +0.015 ns on paths into
+the slices and +0.031 ns on paths out of them. Hold passes, with +0.026 ns at
+fast, +0.218 ns into the slices and +0.039 ns out of them.
 
-.. list-table:: Flat timing (run 23, commit df04184, ``flat_timing/summary.txt``), worst slack in ns
+.. list-table:: Flat timing (run 28, commit 89e0066, ``flat_timing/summary.txt``), worst slack in ns
    :header-rows: 1
 
    * - Mode
@@ -255,24 +253,24 @@ reads +0.256 ns on that path through the slice's timing view. Hold passes.
      - Setup at fast
      - Hold at fast
    * - ``func``
-     - -0.025
+     - -0.040
      - 0.053
-     - 2.438
-     - 0.023
+     - 2.371
+     - 0.026
    * - ``shift``
-     - 1.086
+     - 1.614
      - 0.053
-     - 5.064
-     - 0.023
+     - 5.287
+     - 0.026
    * - ``bist``
-     - -0.025
+     - -0.040
      - 0.053
-     - 2.438
-     - 0.023
+     - 2.371
+     - 0.026
 
 The flow's own timing of each final database (``make flow-timing``,
 ``build/flow_timing.txt``) equals sign-off's within 1 ps at every level, mode
-and corner in run 23.
+and corner in run 28.
 
 The hand-off fails when any file is missing or empty, when a written or copied
 file is older than its level's database (the flat timing and the grid analysis
@@ -300,12 +298,11 @@ core, and the output buffers a narrow strip on the east. The floorplan sizes
 the strip from the top's cell area with its scan flops and tie cells, adds an
 allowance of 32.2% for the growth to the routed design, and makes the routed
 cells fill 56% of the strip's rows. In run 28 that gives 461.28 um, which fits
-inside the frozen outline. In run 23, with the strip capped at the outline's
-464.16 um, the top's cells filled 55.3% of its rows (694,222 um2 of cells over
-1,255,997 um2 of rows, against 56%). The top's cells keep 2 rows (7.56 um) from
-every slice, 7.68 um (16 sites) on its west and east sides, and hard placement
-blockages keep the channels and the north supply bus free of cells, so the
-channels carry only the top's routes.
+inside the frozen outline. The top's cells then filled 55.5% of its rows
+(693,239 um2 of cells over 1,248,354 um2 of rows, against 56%). The top's cells
+keep 2 rows (7.56 um) from every slice, 7.68 um (16 sites) on its west and east
+sides, and hard placement blockages keep the channels and the north supply bus
+free of cells, so the channels carry only the top's routes.
 
 The core reset synchronizer (``u_core_reset``) drives the ``rst_core_n`` pin
 of every slice. Its cells are held at the mean position of those four pins
@@ -511,17 +508,18 @@ tree reaches a slice's clock pin more than 2.74 + 0.10 ns before the mean of
 the top's registers, a chain of sg13g2_buf_8 ahead of the driver takes up the
 difference, about 0.11 ns a buffer at slow.
 
-In run 23, before the drivers, the tree reached the four pins 2.56 to 2.64 ns
-before the mean of the top's registers, so no chain holds a buffer. On the
+In run 28 the tree reached the four pins 2.74 to 2.94 ns before the mean of the
+top's registers, and only the chain of ``g_slice[3]`` holds a buffer. The
+drivers gave the pins 0.066 to 0.074 ns of slew at slow after the tree. On the
 routed top the clock reaches the pins of ``g_slice[0]`` to ``g_slice[3]`` at
-2.050, 2.023, 1.972 and 1.929 ns at slow and at 0.896, 0.873, 0.813 and 0.781
-ns at fast. The slices' registers are reached about 0.45 ns before the top's
-own on average at slow (1.994 + 2.333 ns against 4.779 ns in the table below).
+2.089, 2.121, 2.171 and 1.964 ns at slow and at 0.895, 0.876, 0.869 and 0.801
+ns at fast. The slices' registers are reached about 0.49 ns before the top's
+own on average at slow (2.086 + 2.333 ns against 4.909 ns in the table below).
 At both levels the ECO gives every register clock pin more than 300 um from the
 buffer that drives it a sg13g2_buf_4 of its own, which was 4 pins in the slice
-and 15 at the top in run 23.
+and 17 at the top in run 28.
 
-.. list-table:: Clock insertion delay and skew (run 23, commit df04184, ``build/reports/partitions.txt``), ns
+.. list-table:: Clock insertion delay and skew (run 28, commit 89e0066, ``build/reports/partitions.txt``), ns
    :header-rows: 1
    :widths: 30 12 10 10 10 10 10
 
@@ -535,31 +533,31 @@ and 15 at the top in run 23.
    * - ``clk_core``, top registers
      - slow
      - 1,611
-     - 4.638
-     - 4.779
-     - 5.195
-     - 0.557
+     - 4.452
+     - 4.909
+     - 5.715
+     - 1.263
    * - ``clk_core``, top registers
      - fast
      - 1,611
-     - 1.964
-     - 2.061
-     - 2.203
-     - 0.239
+     - 1.858
+     - 2.117
+     - 2.416
+     - 0.558
    * - ``clk_core``, slice clock pins
      - slow
      - 4
-     - 1.929
-     - 1.994
-     - 2.050
-     - 0.121
+     - 1.964
+     - 2.086
+     - 2.171
+     - 0.207
    * - ``clk_core``, slice clock pins
      - fast
      - 4
-     - 0.781
-     - 0.841
-     - 0.896
-     - 0.115
+     - 0.801
+     - 0.860
+     - 0.895
+     - 0.094
    * - ``clk_core`` inside a slice, from its pin
      - slow
      - 5,068
@@ -577,31 +575,31 @@ and 15 at the top in run 23.
    * - ``clk_link``
      - slow
      - 4,921
-     - 1.634
-     - 1.872
-     - 2.022
-     - 0.389
+     - 1.636
+     - 1.865
+     - 2.053
+     - 0.417
    * - ``clk_link``
      - fast
      - 4,921
-     - 0.681
-     - 0.761
+     - 0.688
+     - 0.759
      - 0.843
-     - 0.162
+     - 0.155
    * - ``clk_reg``
      - slow
      - 46
-     - 0.767
-     - 0.787
-     - 0.805
-     - 0.038
+     - 0.772
+     - 0.782
+     - 0.791
+     - 0.019
    * - ``clk_reg``
      - fast
      - 46
      - 0.331
-     - 0.341
-     - 0.347
-     - 0.016
+     - 0.337
+     - 0.345
+     - 0.014
 
 Skew is the spread from the earliest to the latest register. The typical corner
 is not reported.
@@ -678,7 +676,7 @@ Scan is full, and the chains are stitched in layout, so the placed netlist has
 them and the RTL does not (its ``test_scan_out`` pins are tied low). None of
 the 16 chains crosses a clock domain.
 
-.. list-table:: Scan chains (run 23, commit df04184, ``tests/scan_shift``, ``build/scan_shift/dcmp_top.chains``)
+.. list-table:: Scan chains (run 28, commit 89e0066, ``tests/scan_shift``, ``build/scan_shift/dcmp_top.chains``)
    :header-rows: 1
 
    * - Chains
@@ -727,7 +725,7 @@ To shift, hold ``test_mode`` and ``test_scan_en`` at 1 and all three resets at
 2,461 shifts, 98.4 us. While ``test_mode`` is 1 the reset synchronizers pass
 the reset pins straight through, so a reset pin that goes low acts on its
 domain at once, and the clock gates are open. Capture (``test_scan_en`` low
-with ``test_mode`` high) is not one of the block's timed modes. On run 23 a
+with ``test_mode`` high) is not one of the block's timed modes. On run 28 a
 pattern shifted through all 16 chains of the final netlists at once came out
 unchanged after each chain's length.
 
@@ -744,7 +742,7 @@ and register clocks at their functional periods.
    flushed is withdrawn without being taken.
 2. Wait for ``test_mbist_done``. The algorithm makes 10 accesses at each of 512
    addresses, one a cycle, so the run takes 5,133 core cycles from
-   ``test_mbist_en`` to ``test_mbist_done``, 43.7 us at 8.51 ns (run 23,
+   ``test_mbist_en`` to ``test_mbist_done``, 43.7 us at 8.51 ns (run 28,
    netlist BIST on the final netlists).
 3. Read ``test_mbist_fail``, which is 1 if any macro failed. The ``BIST_FAIL``
    register has one bit for each macro, and ``STATUS`` shows BIST running,
@@ -756,7 +754,7 @@ If you lower ``test_mbist_en`` before ``test_mbist_done`` rises, the run stops
 and ``test_mbist_done`` never rises. Frames that were queued in a slice when
 BIST began are lost, and the predicted segments of each channel are suppressed
 until its next intact key firing. The fail bits stay readable until the next
-BIST run or core reset. On run 23 BIST passed on the final netlists with 2,560
+BIST run or core reset. On run 28 BIST passed on the final netlists with 2,560
 writes and reads on each of the 16 macros and no fail bit.
 
 Supply
@@ -767,7 +765,7 @@ TopMetal2 pin 20 um wide that runs from the die edge to its own rail of the
 block's north bus. VDD is the outer rail, and the VSS taps pass through gaps in
 it.
 
-.. list-table:: Supply taps (run 28's floorplan, commit 89e0066) and their current (run 23, commit df04184, from ``build/grid/em_dcmp_top_NET.csv`` at 1.25 times the peak workload, an estimate)
+.. list-table:: Supply taps and their current (run 28, commit 89e0066; current from ``build/grid/em_dcmp_top_NET.csv`` at 1.25 times the peak workload, an estimate)
    :header-rows: 1
 
    * - Net
@@ -778,12 +776,12 @@ it.
      - 187.14 to 207.14, 1,094.34 to 1,114.34, 1,925.94 to 1,945.94,
        2,757.54 to 2,777.54, 3,664.74 to 3,684.74
      - 2,646.12 to 2,668.68
-     - 25.64, 38.21, 38.28, 38.08, 38.39 (178.60 in all)
+     - 25.78, 38.24, 38.21, 38.18, 38.37 (178.78 in all)
    * - VSS
      - 640.74 to 660.74, 1,472.34 to 1,492.34, 2,379.54 to 2,399.54,
        3,211.14 to 3,231.14, 4,118.34 to 4,138.34
      - 2,631.12 to 2,668.68
-     - 36.80, 36.68, 36.72, 36.65, 31.76 (178.61 in all)
+     - 36.93, 36.72, 36.66, 36.70, 31.78 (178.79 in all)
 
 A tap's current is the sum over the grid segments that leave its pin in the
 grid analysis's current file. At the peak workload's own power the currents are
@@ -798,7 +796,7 @@ measured from its taps to every cell and macro. It is shared between the top
 pads to the taps is the chip's share and adds to it, so you must budget the
 ring and pads so that the sum stays within the chip's own limit.
 
-.. list-table:: Static drop at 1.25 times the peak workload, estimates from typical power (run 23, commit df04184, ``grid_analysis.txt``), % of 1.2 V
+.. list-table:: Static drop at 1.25 times the peak workload, estimates from typical power (run 28, commit 89e0066, ``grid_analysis.txt``), % of 1.2 V
    :header-rows: 1
 
    * - Rail
@@ -808,13 +806,13 @@ ring and pads so that the sum stays within the chip's own limit.
      - Limit
    * - VDD
      - 0.260
-     - 1.050
-     - 1.310
+     - 0.892
+     - 1.152
      - 2.0
    * - VSS
      - 0.234
-     - 0.662
-     - 0.897
+     - 0.594
+     - 0.828
      - 2.0
 
 Power
@@ -826,7 +824,7 @@ netlists: the link at full rate with maximal-toggle residuals in all slices
 Power is computed at the typical corner only, with the typical SRAM Liberty,
 so every figure below is an estimate.
 
-.. list-table:: Power by workload at the typical corner, estimates (run 23, commit df04184, ``grid_analysis.txt``), mW
+.. list-table:: Power by workload at the typical corner, estimates (run 28, commit 89e0066, ``grid_analysis.txt``), mW
    :header-rows: 1
 
    * - Workload
@@ -835,18 +833,18 @@ so every figure below is an estimate.
      - Block
      - Block at 1.25 times
    * - ``maxtoggle``
-     - 33.81
+     - 34.03
      - 15.06 to 15.10
-     - 94.15
-     - 117.69
+     - 94.38
+     - 117.97
    * - ``mbist`` (peak)
-     - 14.22
+     - 14.38
      - 39.31
-     - 171.47
-     - 214.33
+     - 171.63
+     - 214.54
 
 Sign-off computes its own power at the typical corner on each level's testbench
-workload. In run 23 it gives 120.23 mW for the block, of which 86.29 mW is in
+workload. In run 28 it gives 120.46 mW for the block, of which 86.29 mW is in
 the four slices' views, and 21.57 mW for the slice on its own testbench. These
 are estimates as well. The slow and fast corners have not been computed. At the
 fast corner the SRAM Liberty charges 104.6 pJ a write and 87.0 pJ a read, 26 to
