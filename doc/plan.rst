@@ -605,8 +605,8 @@ smaller tree and shared tie cells gave 30% on the probe of run 17
 margins moved to the clock-fix stage, run 23 grew by 31.3% and filled 55.3%
 of the outline's strip (464.16 um), and a strip of 458.40 um filled 56.9% in
 run 24 (``runs/top_reset_anchor.rst``). The 32.2% above puts the strip between
-them. At that strip runs 26 and 27 grew by 30.6% and 31.4% and filled 55.3%
-and 55.7% (``runs/slice_clock_pins.rst``). The floorplan check projects the cell area of an earlier stage to the routed design with the
+them. At that strip runs 26, 27 and 28 grew by 30.6%, 31.4% and 31.1% and
+filled 55.3%, 55.7% and 55.5% (``runs/slice_clock_pins.rst``). The floorplan check projects the cell area of an earlier stage to the routed design with the
 growth still to come, so a placed database is held to the same 56%.
 
 Slice

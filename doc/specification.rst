@@ -415,18 +415,19 @@ are those of the sign-off databases (``runs/``), without fill.
      - 547,923 um2
      - 528,883 um2, tie cells shared at the top
    * - Routed cells
-     - 707,507 um2 (run 23)
-     - 694,222 um2 (run 23)
+     - 707,507 um2 (runs 23 and 28)
+     - 693,239 um2 (run 28)
    * - Macros
      - 4 x 150,102 = 600,410 um2
      - 4 slices of 3,811.68 x 627.48 um
    * - Core (slice) or top region
      - 2.325 mm2, 3,796.32 x 612.36 um
-     - 1.256 mm2 of rows, a west strip of 464.16 um (the outline's width)
-       and an east region of 24 um
+     - 1.248 mm2 of rows, a west strip of 461.28 um and an east region of
+       24 um
    * - Utilization once routed
      - 56.3%
-     - 55.3% of the top's own rows (run 23; 56% is the target)
+     - 55.5% of the top's own rows (run 28)
    * - Outline
      - 3,811.68 x 627.48 um
-     - 4,315.20 x 2,668.68 um frozen and built (1.62:1)
+     - 4,312.32 x 2,668.68 um built (1.62:1), inside the frozen 4,315.20 x
+       2,668.68 um

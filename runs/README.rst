@@ -340,3 +340,18 @@ is the placed standard-cell and macro area over the partition's core area.
      - 0
      - slice 56.3%, top 55.7% of its rows
      - ``slice_clock_pins.rst``
+   * - 28
+     - 89e0066
+     - both
+     - One ``make signoff`` from a clean checkout with setup and hold
+       uncertainty set together at each pin: slice ``SIGNOFF PASS``, top
+       fails setup on one path inside the top; flat timing fails on the same
+       path and passes across the slices' boundary; the partition report
+       passes
+     - slice +0.104, top -0.040
+     -
+     - slice +0.026, top +0.035
+     - 0
+     - 0
+     - slice 56.3%, top 55.5% of its rows
+     - ``slice_clock_pins.rst``

@@ -164,4 +164,58 @@ pin, and run 28 is the closing run with it.
 Run 28
 ------
 
-RUN28
+Run 28 (commit 89e0066) took 7,155 s. It ended with exit status 2::
+
+   SIGNOFF PASS dcmp_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   partitions: pass
+   SIGNOFF FAIL dcmp_top (not signed off): 30 passed; failed: slack; not applicable: frozen, rebuilt, record
+   GRID PASS
+   flat: FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top)
+     - Run 23
+     - Run 28
+   * - Sign-off setup at slow (ns)
+     - +0.034
+     - -0.040
+   * - Sign-off hold at fast (ns)
+     - +0.023
+     - +0.035
+   * - Flat setup at slow, into / out of the slices (ns)
+     - +0.062 / -0.025
+     - +0.015 / +0.031
+   * - Flat hold at fast, into / out of the slices (ns)
+     - +0.103 / +0.095
+     - +0.218 / +0.039
+   * - Slew at the slices' clock pins at slow (ns)
+     - 0.88 at slice 0 (sign-off)
+     - 0.066 to 0.074 (tree stage, placement estimates)
+   * - Utilization of the top's rows
+     - 55.3% (694,222 um2)
+     - 55.5% (693,239 um2), met
+   * - Die
+     - 4,315.20 x 2,668.68 um
+     - 4,312.32 x 2,668.68 um
+
+Across the slices' boundary flat timing now passes in every mode and corner,
+and the top's utilization meets 56% to a whole percent. The slice signs off
+as in run 23. Scan shift, netlist BIST, the reset simulation and the grid
+analysis pass.
+
+The top misses setup by 0.040 ns at slow (func and bist) on one path inside
+the top, ``u_framer.write_word[10]_reg`` to the enable of the link FIFO's
+clock gate ``u_fifo.g_entry[25].u_gate.u_cell``, and flat timing reads the
+same figure on it. The ECO's repair stopped at -0.026 ns on a port path into
+slice 3 (``bf_ready[3]``, in the flow's terms with the 0.25 ns at the slice
+pins), its reroute moved hold to -0.216 ns at one endpoint, and the
+clock-fix stage's hold repair (40 buffers) and reroute left the FIFO path at
+-0.040 ns. This is the reroute drift listed in the README. It was not
+repaired in this session: the next step is a setup repair of that path on
+run 28's routed database as a scripted ECO stage.
+
+Not run on run 28: ``make handoff``, the ``--release`` run of the top (it
+cannot pass with the setup miss) and ``make images``. The ``--release`` run of
+the slice on run 28's databases passed (30 checks).

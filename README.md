@@ -16,34 +16,37 @@ The routed slice is in `doc/images/dcmp_slice_routed.png`.
 
 ## Status
 
-Release 1.0 is signed off by the sign-off command at both levels on the
-databases of run 23: `SIGNOFF PASS dcmp_slice` and `SIGNOFF PASS dcmp_top`,
-both with `--release`, on the kit's cell Liberty 0.1.4. Only `SIGNOFF PASS`
-counts as signed off. Two of the project's own checks still miss on run 23,
-the top's utilization (55.3% against 56%) and flat timing across the
-hierarchy (-0.025 ns on one path), and both stand in `signoff/pending` with
-their figures and causes.
+Release 1.0 (tag `release-1.0`, design commit df04184) is signed off by the
+sign-off command at both levels on the databases of run 23: `SIGNOFF PASS
+dcmp_slice` and `SIGNOFF PASS dcmp_top`, both with `--release`. Only `SIGNOFF
+PASS` counts as signed off.
 
-The figures below are from run 23, `make signoff` on a new clone of commit
-df04184 with an empty build folder, and from the release runs on its
-databases (`runs/release_run.rst`).
+The head of main (design commit 89e0066) is not signed off. Its closing run,
+run 28, is `make signoff` on a new clone with an empty build folder
+(`runs/slice_clock_pins.rst`). The slice signs off (`SIGNOFF PASS`, also with
+`--release`). The top fails sign-off on one setup path inside the top, -0.040
+ns at slow, and flat timing fails on the same path. Both stand in
+`signoff/pending`. Run 28 meets the top's utilization and passes flat timing
+across the slices' boundary, the two misses of release 1.0.
+
+The figures below are from run 28 (commit 89e0066).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.034 ns; met | sign-off |
-| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.023 ns; met | sign-off |
-| Flow timing against sign-off | Within 20 ps | Equal to the picosecond in every mode, corner and level | `make flow-timing` |
-| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup -0.025 ns out of slice 0 at slow (missed); hold +0.023 ns | flat timing |
-| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.310% (slice 0.260, top 1.050), VSS 0.897%; met | grid analysis |
-| DC current density | Under 70% of DCCURRENTDENSITY at 1.25 times peak power | Worst 94.8% of the 70% bar (Via1 to Via4 in the slice); met | grid analysis |
+| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns; top -0.040 ns (missed, one path) | sign-off |
+| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | sign-off |
+| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup -0.040 ns inside the top (missed); +0.015 ns into and +0.031 ns out of the slices; hold +0.026 ns | flat timing |
+| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.152% (slice 0.260, top 0.892), VSS 0.828% (slice 0.234, top 0.594); met | grid analysis |
 | Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | slice bench, latency run |
 | Slice throughput | 2 samples per cycle | 2.00 at both levels (`FIGURE samples_per_cycle`) | workload runs |
-| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.3% of its own rows (missed) | partition report |
-| Die area | Slice at most 2,392,000 um2, top at most 11,516,000 um2 | Slice 2,391,753 um2; top 11,515,888 um2 (4,315.20 x 2,668.68 um); met | sign-off goals |
+| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.5% of its own rows; met to a whole percent | partition report |
+| Die area | Slice at most 2,392,000 um2, top at most 11,516,000 um2 | Slice 2,391,753 um2; top 11,508,202 um2 (4,312.32 x 2,668.68 um); met | sign-off goals |
 | Memory BIST | Passes on all 16 macros in the final netlist | Passes on all 16 macros | netlist BIST |
 
-Peak power is the BIST workload on all sixteen macros, 171.47 mW at the typical
-corner. It rests on the typical SRAM Liberty and is an estimate.
+Peak power is the BIST workload on all sixteen macros, 171.63 mW at the typical
+corner in run 28. It rests on the typical SRAM Liberty and is an estimate.
+The grid analysis of run 28 passes (`GRID PASS`), DC current density under
+70% of the limit included; its figures are in `doc/integration.rst`.
 
 Closed:
 - RTL of every unit, frozen as of commit 75b1b21 (`doc/specification.rst`).
@@ -65,6 +68,11 @@ Closed:
   (17,130 um2 of hold delay cells on run 22 against 41,445 um2 on run 18).
 - One `make signoff` from a clean checkout builds both levels to GDS, signs
   off both and runs the project's checks (run 23, 131 minutes on 15 cores).
+- The top's utilization: 55.5% of its rows on main's head (run 28), with the
+  strip at 461.28 um and the die 2.88 um narrower than the frozen outline.
+- Flat timing across the slices' boundary (run 28): each slice's clock pin
+  has a sg13g2_buf_16 of its own beside it, and the flow's constraints add
+  the views' measured error at the slices' pins (`runs/slice_clock_pins.rst`).
 - Benches: 10 slice runs and 12 top runs pass on the RTL and on both
   netlists, with a scan capture run as an extra bench of the top. Coverage
   slice 99.5% of lines and 99.3% of branches, top 98.3% and 97.4%. Mutants:
@@ -80,18 +88,28 @@ Closed:
   (`doc/integration.rst`).
 
 Open (each miss stands in `signoff/pending` with its figure):
-- The top's utilization: 55.3% of its rows against 56%. The hold margins gave
-  back about 24,000 um2, so the top grew by 31.3% from the scan netlist
-  against the 36% that sized its strip, and the strip stood at the frozen
-  outline. A strip sized for 31.5% (run 24) came to 56.9% and missed setup,
-  because the cell area of one run differs from the next by more than the half
-  point that the target allows.
-- Flat timing: setup -0.025 ns at slow from `u_line_state.suppressed_reg` of
-  slice 0 to a counter of the register file. Inside the slice the flop drives
-  0.152 pF with 0.96 ns of slew, and the slice's timing view gives the path
-  0.28 ns more than the flat netlist (sign-off of the top: +0.256 ns).
+- The top's setup on main's head: -0.040 ns at slow in func and bist on
+  `u_framer.write_word[10]_reg` to the enable of the link FIFO's clock gate
+  `u_fifo.g_entry[25].u_gate.u_cell` (run 28). The ECO's repair had stopped
+  at -0.026 ns on a port path into slice 3, and the clock-fix stage's reroute
+  left the FIFO path at -0.040 ns. The next step is a setup repair of that
+  path as a scripted ECO stage on run 28's routed database.
+- Flat timing on main's head: the same path, -0.040 ns. Across the slices'
+  boundary it passes, after the slices' clock pins got drivers of their own
+  and the flow's constraints the views' error at the slices' pins
+  (`runs/slice_clock_pins.rst`).
+- Run 28 has no hand-off folder, `--release` run of the top or layout
+  pictures. The pictures and the hand-off in this repository are those of
+  release 1.0 (run 23).
 
 Weaknesses known and not yet removed:
+- The slice's timing views carry no OCV inside their setup and hold arcs,
+  because `write_timing_model` leaves the 5% derates out of check arcs. With
+  sharp clock edges at the slices' pins they read setup at a slice's inputs
+  about 0.25 ns optimistic and hold out of a slice about 0.08 ns optimistic
+  against flat timing (run 25). The top's flow adds both at the pins
+  concerned (`constraints/dcmp_top.flow.sdc`); sign-off of the top still reads
+  the views, and flat timing checks the difference.
 - The slice's Via1 to Via4 stacks under its 4 um TopMetal1 straps carry
   94.8% of 70% of the cut current limit at 1.25 times the BIST power (run 23).
   Straps of 6 um would give them 15 cuts instead of 10, but cost the slice's
