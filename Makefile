@@ -80,9 +80,9 @@ OPENROAD_INPUTS = flow/load.tcl flow/$*/settings.tcl $(FLOW_SDC_$*) $(FLOW_SDC_S
 	threads=$(NUM_THREADS) $(TOOLS)
 CORNER_INPUTS = $(CELL_LIB_fast) $(MACRO_LIB_$*_fast)
 
-.PHONY: all slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-eco \
+.PHONY: all slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-eco slice-setup \
 	slice-final slice-gds slice-views top-synth top-floorplan top-pdn top-global-place top-place top-cts \
-	top-route top-eco top-final top-gds images flow-timing signoff-timing ci-place ci ci-function ci-early ci-reset-x ci-make-rebuild signoff signoff-slice signoff-top \
+	top-route top-eco top-setup top-final top-gds images flow-timing signoff-timing ci-place ci ci-function ci-early ci-reset-x ci-make-rebuild signoff signoff-slice signoff-top \
 	project-checks scan-shift netlist-bist flat-timing partition-report grid-analysis check-floorplan top-views handoff \
 	long-counter clean FORCE
 
@@ -96,6 +96,7 @@ slice-place: $(BUILD)/dcmp_slice/4_place.odb
 slice-cts: $(BUILD)/dcmp_slice/5_cts.odb
 slice-route: $(BUILD)/dcmp_slice/6_route.odb
 slice-eco: $(BUILD)/dcmp_slice/6_eco.odb
+slice-setup: $(BUILD)/dcmp_slice/6_setup.odb
 slice-final: $(BUILD)/dcmp_slice/7_final.odb
 slice-gds: $(BUILD)/dcmp_slice/7_final.gds
 slice-views: $(SLICE_LEF)
@@ -107,6 +108,7 @@ top-place: $(BUILD)/dcmp_top/4_place.odb
 top-cts: $(BUILD)/dcmp_top/5_cts.odb
 top-route: $(BUILD)/dcmp_top/6_route.odb
 top-eco: $(BUILD)/dcmp_top/6_eco.odb
+top-setup: $(BUILD)/dcmp_top/6_setup.odb
 top-final: $(BUILD)/dcmp_top/7_final.odb
 top-gds: $(BUILD)/dcmp_top/7_final.gds
 images: $(BUILD)/dcmp_slice/reports/4_place.png $(BUILD)/dcmp_top/reports/4_place.png \
@@ -140,6 +142,10 @@ $(BUILD)/%/stamps/6_eco: FORCE
 
 $(BUILD)/%/stamps/6_fix: FORCE
 	@flow/stamp.sh $@ flow/6_clock_fix.tcl $(wildcard flow/$*/6_clock_fix.tcl) flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(BUILD)/%/stamps/6_setup: FORCE
+	@flow/stamp.sh $@ flow/6_setup_plan.tcl flow/6_setup_eco.tcl $(wildcard flow/$*/6_setup_eco.tcl) flow/scale_spef.py \
+		$(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/%/stamps/7_final: FORCE
 	@flow/stamp.sh $@ flow/7_final.tcl flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
@@ -197,7 +203,17 @@ $(BUILD)/%/6_fix.odb: $(BUILD)/%/6_eco.odb $(BUILD)/%/stamps/6_fix
 	@$(call openroad_stage,$*,6_fix,flow/6_clock_fix.tcl,$(call corner_environment,$*))
 	@grep -h "^clock fix:" $(BUILD)/$*/logs/6_fix.log
 
-$(BUILD)/%/7_final.odb: $(BUILD)/%/6_fix.odb $(BUILD)/%/stamps/7_final
+# Setup ECO: a level under its setup floor gets cells resized on the routed
+# database, chosen on the extracted wires in a first session, and only their
+# nets are routed again; a level without settings, or over its floor, passes
+# through
+$(BUILD)/%/6_setup.odb: $(BUILD)/%/6_fix.odb $(BUILD)/%/stamps/6_setup
+	@$(call openroad_stage,$*,6_setup_plan,flow/6_setup_plan.tcl,$(call corner_environment,$*))
+	@grep -h "^setup eco:" $(BUILD)/$*/logs/6_setup_plan.log
+	@$(call openroad_stage,$*,6_setup,flow/6_setup_eco.tcl,$(call corner_environment,$*))
+	@grep -h "^setup eco:" $(BUILD)/$*/logs/6_setup.log
+
+$(BUILD)/%/7_final.odb: $(BUILD)/%/6_setup.odb $(BUILD)/%/stamps/7_final
 	@$(call openroad_stage,$*,7_final,flow/7_final.tcl,$(call corner_environment,$*))
 
 # GDS: the final DEF, written beside the database, with the cells' and macros' own layouts
@@ -215,7 +231,7 @@ $(BUILD)/%/7_final.gds: $(BUILD)/%/7_final.odb $(BUILD)/%/stamps/7_final_gds
 # that a view written again with the same content redoes nothing.
 $(BUILD)/dcmp_top/2_floorplan.odb $(BUILD)/dcmp_top/3_pdn.odb $(BUILD)/dcmp_top/4_1_global_place.odb \
 $(BUILD)/dcmp_top/4_place.odb $(BUILD)/dcmp_top/5_cts.odb $(BUILD)/dcmp_top/6_route.odb \
-$(BUILD)/dcmp_top/6_eco.odb $(BUILD)/dcmp_top/6_fix.odb $(BUILD)/dcmp_top/7_final.odb: | $(SLICE_LEF)
+$(BUILD)/dcmp_top/6_eco.odb $(BUILD)/dcmp_top/6_fix.odb $(BUILD)/dcmp_top/6_setup.odb $(BUILD)/dcmp_top/7_final.odb: | $(SLICE_LEF)
 $(BUILD)/dcmp_top/7_final.gds: $(BUILD)/dcmp_slice/7_final.gds
 
 # The stamps that hash the slice's views wait for them under make -j
@@ -223,7 +239,8 @@ $(BUILD)/dcmp_top/7_final.gds: $(BUILD)/dcmp_slice/7_final.gds
 # content, and only a change of content may redo the top's stages.
 $(BUILD)/dcmp_top/stamps/2_floorplan $(BUILD)/dcmp_top/stamps/3_pdn $(BUILD)/dcmp_top/stamps/4_1_global_place \
 $(BUILD)/dcmp_top/stamps/4_place $(BUILD)/dcmp_top/stamps/5_cts $(BUILD)/dcmp_top/stamps/6_route \
-$(BUILD)/dcmp_top/stamps/6_eco $(BUILD)/dcmp_top/stamps/6_fix $(BUILD)/dcmp_top/stamps/7_final: | $(SLICE_LEF)
+$(BUILD)/dcmp_top/stamps/6_eco $(BUILD)/dcmp_top/stamps/6_fix $(BUILD)/dcmp_top/stamps/6_setup \
+$(BUILD)/dcmp_top/stamps/7_final: | $(SLICE_LEF)
 $(BUILD)/dcmp_top/stamps/7_final_gds: | $(BUILD)/dcmp_slice/7_final.gds
 
 # Abstract and timing views of the slice, one session a corner
