@@ -14,7 +14,7 @@ dcmp_slice,synth_cells,29951
 dcmp_slice,timed_endpoints,32795
 dcmp_slice,wire_length_um,2.47507e+06
 dcmp_top,bench_samples_per_cycle,2
-dcmp_top,cell_area_um2,693239
+dcmp_top,cell_area_um2,693251
 dcmp_top,core_area_um2,1.14022e+07
 dcmp_top,die_area_um2,1.15082e+07
 dcmp_top,excepted_endpoints,1190
@@ -23,7 +23,7 @@ dcmp_top,hold_slack_ns,0.035417
 dcmp_top,max_delays_ns,16.51
 dcmp_top,period_ns,8.51
 dcmp_top,power_mw,120.465
-dcmp_top,setup_slack_ns,-0.040075
+dcmp_top,setup_slack_ns,0.087457
 dcmp_top,synth_cells,18805
 dcmp_top,timed_endpoints,43775
-dcmp_top,wire_length_um,2.55954e+06
+dcmp_top,wire_length_um,2.55952e+06
