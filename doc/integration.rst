@@ -11,17 +11,23 @@ toward the beamformer on the east edge, and the register port and test pins sit
 on the south edge. The supply taps are on the north edge.
 
 The figures in these notes are from run 28, one ``make signoff`` of a clean
-checkout of commit 89e0066, unless they name another run. The slice was built
-again in run 28 from the same inputs, and its timing views equal run 23's but
-for their dates. In run 28 the slice gave ``SIGNOFF PASS`` with setup at +0.104
-ns and hold at +0.026 ns. The top gave ``SIGNOFF FAIL`` on its ``slack`` check.
-Its worst setup path is -0.040 ns at slow in the functional and BIST modes
-(``u_framer.write_word[10]_reg/Q`` to
-``u_fifo.g_entry[25].u_gate.u_cell/GATE``), and its worst hold is +0.035 ns at
-fast. The flat timing missed setup by 0.040 ns at slow (see Hand-off). The
-top's cells fill 55.5% of its rows, which the partition report counts as met
-against 56%. Release 1.0 was signed off on run 23's databases, whose die was
-4,315.20 um wide, the full outline (``runs/release_run.rst``). The README and
+checkout of commit 89e0066, or from run 30, one ``make signoff`` of a clean
+checkout of commit 7a2cf2f, as each table names. Run 30 rebuilt both levels
+from the same inputs as run 28 with one more stage at the top, the setup ECO
+(``runs/setup_eco.rst``), which resized two cells and routed four nets again.
+Every stage line up to the clock-fix stage, the slice's views, the partition
+report (but for 12 um2 of cell area and 1 ps of one clock figure), the scan
+chains, the grid analysis's drops and current densities and the power figures
+(but for 0.001 mW in one) of run 30 equal run 28's, so
+the tables of floorplan, pins, clocks, scan, supply and power keep run 28's
+figures. In run 30 both levels gave ``SIGNOFF PASS``: the slice with setup at
++0.104 ns and hold at +0.026 ns, the top with setup at +0.087 ns at slow in
+the functional and BIST modes (``u_framer.write_word[10]_reg/Q`` to
+``u_fifo.g_entry[25].u_gate.u_cell/GATE``) and hold at +0.035 ns at fast. The
+flat timing passes (see Hand-off). The top's cells fill 55.5% of its rows,
+which the partition report counts as met against 56%. Release 1.0 was signed
+off on run 23's databases, whose die was 4,315.20 um wide, the full outline
+(``runs/release_run.rst``). The README and
 ``signoff/pending`` give what stays open. Each table names the report that its
 figures come from, so you refresh them by reading the same reports of a later
 run. Figures that rest on the typical SRAM Liberty or on a level's abstract are
@@ -34,7 +40,8 @@ The flow takes both levels from the RTL to GDS: synthesis, floorplan with the
 scan swap, power grid, placement with scan stitching, clock tree with timing
 repair, global routing with repair, detailed routing with antenna repair, an
 ECO stage that repairs on the extracted routes and routes again, a clock-fix
-stage that buffers clock pins of high slew, fill and the GDS. The slice's
+stage that buffers clock pins of high slew, a setup ECO that resizes cells on
+the extracted routes and routes only their nets again, fill and the GDS. The slice's
 abstract and per-corner Liberty are written from the routed slice, and the top
 is built against them. The sign-off verdicts, the figures and what stays open
 are in the README and in ``signoff/pending``. Each run is recorded in
@@ -54,7 +61,13 @@ pin's hold slack at fast leaves 0.15 ns for the buffer. At the top it buffers
 every such pin, and where the ECO's reroute left an endpoint under 0.03 ns of
 hold, it repairs hold once more to 0.05 ns and routes again. In run 28 the top
 read -0.331 ns of hold after the ECO's reroute, and the stage buffered 11 clock
-pins and repaired that hold with 40 hold buffers. At the top, the tied pins in
+pins and repaired that hold with 40 hold buffers. Last, where the flow's
+setup slack at slow is under 0.02 ns, the top's setup ECO resizes
+combinational cells one drive step at a time on the extracted wires, to a
+margin of 0.08 ns, and routes only the resized cells' nets again, so that no
+full reroute follows its repair. In run 30 it resized two cells and took the
+flow's setup from -0.040 to -0.002 ns; what is left is a port path into slice
+3 that only the flow's 0.25 ns at the slices' pins reaches. At the top, the tied pins in
 each square of 40 um share one tie cell, up to 8 pins to a cell. The slice
 keeps a tie cell for each tied pin.
 
@@ -76,7 +89,7 @@ You build everything from a clean checkout with the installed tools, with
      - Both levels to GDS with the slice's views, and the pictures
    * - ``slice-synth`` to ``slice-gds``, by stage (``-floorplan``, ``-pdn``,
        ``-global-place``, ``-place``, ``-cts``, ``-route``, ``-eco``,
-       ``-final``, ``-gds``)
+       ``-setup``, ``-final``, ``-gds``)
      - The slice up to that stage
    * - ``slice-views``
      - Abstract LEF and slow, typical and fast Liberty of the routed slice
@@ -236,15 +249,14 @@ The flat timing (``flow/flat_timing.sh``) times the whole block with the four
 slice netlists and their parasitics in place of the slice's views. It reads the
 top's hand-off SDC of each mode and corner, so the flat design is held to the
 same port budgets as the top's sign-off, counted from the top's own registers.
-On run 28 it fails setup by 0.040 ns at slow in ``func`` and ``bist``, on a
+On run 30 it passes in every mode and corner. Its worst setup at slow is
++0.015 ns, on a path into the slices; out of them it is +0.171 ns. The
 path from ``u_framer.write_word[10]_reg`` to
-``u_fifo.g_entry[25].u_gate.u_cell``. The path lies inside the top, where
-sign-off of the top reads the same -0.040 ns, so it is not a difference between
-the views and the slices' netlists. Setup at slow is +0.015 ns on paths into
-the slices and +0.031 ns on paths out of them. Hold passes, with +0.026 ns at
-fast, +0.218 ns into the slices and +0.039 ns out of them.
+``u_fifo.g_entry[25].u_gate.u_cell``, which missed by 0.040 ns in run 28, lies
+inside the top and passes with sign-off's figure. Hold passes, with +0.026 ns
+at fast, +0.218 ns into the slices and +0.039 ns out of them.
 
-.. list-table:: Flat timing (run 28, commit 89e0066, ``flat_timing/summary.txt``), worst slack in ns
+.. list-table:: Flat timing (run 30, commit 7a2cf2f, ``flat_timing/summary.txt``), worst slack in ns
    :header-rows: 1
 
    * - Mode
@@ -253,7 +265,7 @@ fast, +0.218 ns into the slices and +0.039 ns out of them.
      - Setup at fast
      - Hold at fast
    * - ``func``
-     - -0.040
+     - 0.015
      - 0.053
      - 2.371
      - 0.026
@@ -263,14 +275,14 @@ fast, +0.218 ns into the slices and +0.039 ns out of them.
      - 5.287
      - 0.026
    * - ``bist``
-     - -0.040
+     - 0.015
      - 0.053
      - 2.371
      - 0.026
 
 The flow's own timing of each final database (``make flow-timing``,
 ``build/flow_timing.txt``) equals sign-off's within 1 ps at every level, mode
-and corner in run 28.
+and corner in runs 28 and 30.
 
 The hand-off fails when any file is missing or empty, when a written or copied
 file is older than its level's database (the flat timing and the grid analysis

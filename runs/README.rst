@@ -355,3 +355,33 @@ is the placed standard-cell and macro area over the partition's core area.
      - 0
      - slice 56.3%, top 55.5% of its rows
      - ``slice_clock_pins.rst``
+   * - 29
+     - ce3c987 (run 28's databases)
+     - ``dcmp_top``
+     - The new setup ECO stage on run 28's clock-fix database (two cells
+       resized, four nets routed again), then ``signoff run`` of the top,
+       stopped in DRC once run 30 had signed off the same database: every
+       other group passes but ``slack``, which fails only on the two pending
+       rows of run 28's miss
+     - +0.088
+     -
+     - +0.035
+     - 0
+     - 0
+     - 29,372 cells without fill
+     - ``setup_eco.rst``
+   * - 30
+     - 7a2cf2f
+     - both
+     - One ``make signoff`` from a clean checkout with the setup ECO stage:
+       ``SIGNOFF PASS`` at both levels, and flat timing, the partition
+       report, the grid analysis, scan shift, netlist BIST and the reset
+       simulation pass; then ``--release`` at both levels, ``make handoff``
+       and ``make images``
+     - slice +0.104, top +0.087
+     - 0
+     - slice +0.026, top +0.035
+     - 0
+     - 0
+     - slice 56.3%, top 55.5% of its rows
+     - ``setup_eco.rst``

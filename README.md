@@ -11,32 +11,29 @@ once and placed four times, and a top (`dcmp_top`).
 
 ![Routed top: the top's strip on the west, four slices stacked north to south, supply straps on TopMetal1 and TopMetal2](doc/images/dcmp_top_routed.png)
 
-The picture is the routed top of run 23 (commit df04184), drawn from its GDS.
+The picture is the routed top of run 30 (commit 7a2cf2f), drawn from its GDS.
 The routed slice is in `doc/images/dcmp_slice_routed.png`.
 
 ## Status
 
-Release 1.0 (tag `release-1.0`, design commit df04184) is signed off by the
-sign-off command at both levels on the databases of run 23: `SIGNOFF PASS
-dcmp_slice` and `SIGNOFF PASS dcmp_top`, both with `--release`. Only `SIGNOFF
-PASS` counts as signed off.
+Release 1.1 (tag `release-1.1`, design commit 7a2cf2f) is signed off by the
+sign-off command at both levels on the databases of run 30, one `make signoff`
+on a new clone with an empty build folder (`runs/setup_eco.rst`): `SIGNOFF
+PASS dcmp_slice` and `SIGNOFF PASS dcmp_top`, in the run and again with
+`--release`. Every project check passed in the same run: flat timing, the
+partition report with both levels at 56% to a whole percent, the grid
+analysis, scan shift, memory BIST on the final netlists and the four-state
+reset simulation. Only `SIGNOFF PASS` counts as signed off. `signoff/pending`
+is empty.
 
-The head of main (design commit 89e0066) is not signed off. Its closing run,
-run 28, is `make signoff` on a new clone with an empty build folder
-(`runs/slice_clock_pins.rst`). The slice signs off (`SIGNOFF PASS`, also with
-`--release`). The top fails sign-off on one setup path inside the top, -0.040
-ns at slow, and flat timing fails on the same path. Both stand in
-`signoff/pending`. Run 28 meets the top's utilization and passes flat timing
-across the slices' boundary, the two misses of release 1.0.
-
-The figures below are from run 28 (commit 89e0066).
+The figures below are from run 30 (commit 7a2cf2f).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns; top -0.040 ns (missed, one path) | sign-off |
+| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | sign-off |
 | Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | sign-off |
-| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup -0.040 ns inside the top (missed); +0.015 ns into and +0.031 ns out of the slices; hold +0.026 ns | flat timing |
-| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.152% (slice 0.260, top 0.892), VSS 0.828% (slice 0.234, top 0.594); met | grid analysis |
+| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.015 ns (into the slices; +0.171 ns out of them), hold +0.026 ns; met | flat timing |
+| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.152% (slice 0.260, top 0.892), VSS 0.828% (slice 0.234, top 0.594); met (estimate, typical power) | grid analysis |
 | Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | slice bench, latency run |
 | Slice throughput | 2 samples per cycle | 2.00 at both levels (`FIGURE samples_per_cycle`) | workload runs |
 | Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.5% of its own rows; met to a whole percent | partition report |
@@ -44,14 +41,19 @@ The figures below are from run 28 (commit 89e0066).
 | Memory BIST | Passes on all 16 macros in the final netlist | Passes on all 16 macros | netlist BIST |
 
 Peak power is the BIST workload on all sixteen macros, 171.63 mW at the typical
-corner in run 28. It rests on the typical SRAM Liberty and is an estimate.
-The grid analysis of run 28 passes (`GRID PASS`), DC current density under
+corner in run 30. It rests on the typical SRAM Liberty and is an estimate.
+The grid analysis of run 30 passes (`GRID PASS`), DC current density under
 70% of the limit included; its figures are in `doc/integration.rst`.
 
 Closed:
 - RTL of every unit, frozen as of commit 75b1b21 (`doc/specification.rst`).
-- Both levels signed off with `--release` on run 23's databases (slice 30
-  checks passed, top 32).
+- Both levels signed off on run 30's databases, in `make signoff` (slice 29
+  checks passed, top 31) and with `--release`; release 1.1.
+- The top's setup miss of run 28 (-0.040 ns on the enable of the link FIFO's
+  clock gate of entry 25). A setup ECO stage after the clock-fix stage
+  resizes cells on the extracted routes and routes only their nets again, so
+  that no full reroute follows its repair: two cells resized, four nets
+  routed again, +0.087 ns at sign-off (`runs/setup_eco.rst`).
 - The top's setup miss of run 18 (-0.057 ns on the reset of slice 0). The
   core reset synchronizer is anchored at the mean of the slices' `rst_core_n`
   pins during global placement, about 1,100 um from each instead of 2,460 um
@@ -61,48 +63,43 @@ Closed:
   (`runs/cell_liberty.rst`).
 - The flow's final timing uses sign-off's RC corners, and `make flow-timing`
   (part of `make signoff`) sets it beside sign-off's per level, mode and
-  corner: no difference over 20 ps on run 23.
+  corner: no difference over 20 ps in run 30 (`runs/setup_eco.rst`).
 - The top's clock tree takes 16-fold roots, 8-fold trunks and 4-fold leaves,
   its tie cells are shared (`runs/top_clock_tree.rst`), and its hold repair
   aims at 0.05 ns in the ECO with one more repair in the clock-fix stage
   (17,130 um2 of hold delay cells on run 22 against 41,445 um2 on run 18).
 - One `make signoff` from a clean checkout builds both levels to GDS, signs
-  off both and runs the project's checks (run 23, 131 minutes on 15 cores).
-- The top's utilization: 55.5% of its rows on main's head (run 28), with the
-  strip at 461.28 um and the die 2.88 um narrower than the frozen outline.
-- Flat timing across the slices' boundary (run 28): each slice's clock pin
-  has a sg13g2_buf_16 of its own beside it, and the flow's constraints add
-  the views' measured error at the slices' pins (`runs/slice_clock_pins.rst`).
+  off both and runs the project's checks (run 30, 128 minutes on 15 cores).
+- The top's utilization: 55.5% of its rows (runs 28 and 30), with the strip at
+  461.28 um and the die 2.88 um narrower than the frozen outline.
+- Flat timing, across the slices' boundary and inside the top (run 30): each
+  slice's clock pin has a sg13g2_buf_16 of its own beside it, and the flow's
+  constraints add the views' measured error at the slices' pins
+  (`runs/slice_clock_pins.rst`).
 - Benches: 10 slice runs and 12 top runs pass on the RTL and on both
   netlists, with a scan capture run as an extra bench of the top. Coverage
   slice 99.5% of lines and 99.3% of branches, top 98.3% and 97.4%. Mutants:
   slice 29 of 30, top 27 of 30 (`doc/verification.rst`).
-- The project's own checks on run 23: scan shift through all 16 chains,
-  memory BIST on the final netlists, the four-state reset simulation and the
-  grid analysis pass.
-- The hand-off (`make handoff`, run 23): GDS, abstract and slow, typical and
+- The project's own checks on run 30: scan shift through all 16 chains of the
+  top and the 3 of the slice, memory BIST on the final netlists, the
+  four-state reset simulation, flat timing, the partition report and the grid
+  analysis pass.
+- The hand-off (`make handoff`, run 30): GDS, abstract and slow, typical and
   fast Liberty, netlists, SPEF at slow and fast and stand-alone SDC per mode
   and corner of both levels, written from the final databases, with
   sign-off's timing reports, the flat timing and the grid analysis, 87 files.
   It fails on a file that is missing or stale against its database
   (`doc/integration.rst`).
 
-Open (each miss stands in `signoff/pending` with its figure):
-- The top's setup on main's head: -0.040 ns at slow in func and bist on
-  `u_framer.write_word[10]_reg` to the enable of the link FIFO's clock gate
-  `u_fifo.g_entry[25].u_gate.u_cell` (run 28). The ECO's repair had stopped
-  at -0.026 ns on a port path into slice 3, and the clock-fix stage's reroute
-  left the FIFO path at -0.040 ns. The next step is a setup repair of that
-  path as a scripted ECO stage on run 28's routed database.
-- Flat timing on main's head: the same path, -0.040 ns. Across the slices'
-  boundary it passes, after the slices' clock pins got drivers of their own
-  and the flow's constraints the views' error at the slices' pins
-  (`runs/slice_clock_pins.rst`).
-- Run 28 has no hand-off folder, `--release` run of the top or layout
-  pictures. The pictures and the hand-off in this repository are those of
-  release 1.0 (run 23).
+Open: nothing stands in `signoff/pending`. What stays is listed as known
+weaknesses below.
 
 Weaknesses known and not yet removed:
+- The top's setup margin is thin: +0.087 ns at slow, on the FIFO gate enable
+  of run 28's miss, whose gate is clocked 1.23 ns ahead of the registers that
+  launch its enable. The flow's last figure is -0.002 ns on a port path into
+  slice 3, which only the flow's 0.25 ns at the slices' pins reaches; flat
+  timing gives the slices' inputs +0.015 ns.
 - The slice's timing views carry no OCV inside their setup and hold arcs,
   because `write_timing_model` leaves the 5% derates out of check arcs. With
   sharp clock edges at the slices' pins they read setup at a slice's inputs
@@ -111,16 +108,20 @@ Weaknesses known and not yet removed:
   concerned (`constraints/dcmp_top.flow.sdc`); sign-off of the top still reads
   the views, and flat timing checks the difference.
 - The slice's Via1 to Via4 stacks under its 4 um TopMetal1 straps carry
-  94.8% of 70% of the cut current limit at 1.25 times the BIST power (run 23).
-  Straps of 6 um would give them 15 cuts instead of 10, but cost the slice's
-  routing 0.25 ns of setup, which no ECO recovered (run 17,
+  94.8% of 70% of the cut current limit at 1.25 times the BIST power (runs 23
+  to 30). Straps of 6 um would give them 15 cuts instead of 10, but cost the
+  slice's routing 0.25 ns of setup, which no ECO recovered (run 17,
   `runs/cell_liberty.rst`).
 - The ECO stage and the clock-fix stage route every signal net again, because
-  the detailed router cannot read back some of its own jogs at macro and
-  block pins. Each reroute moves setup by up to 0.2 ns and hold by up to
-  0.16 ns from what the repair saw (run 23: the ECO's repair reached
-  +0.098 ns on its estimates, its reroute left +0.000 ns, and the clock fix's
-  reroute +0.034 ns at sign-off), so the top's timing margin is small.
+  the detailed router could not read back some of its own jogs at macro and
+  block pins. Each reroute moves setup and hold by up to about 0.27 ns from
+  what the repair saw (run 28). The setup ECO reroutes only the
+  nets of the cells it resizes, but it mends setup only; a hold miss left by
+  the clock-fix stage's reroute would stay.
+- The setup ECO's own checks after the resizing (hold floor, added slew or
+  capacitance violations, slack restored after a trial) have not fired in any
+  run and were not tried on a bad input; its checks of the edits it applies
+  were (`runs/setup_eco.rst`).
 - The flow's stage lines of the top come from sessions with both corners
   loaded, in which the port budgets read up to 0.09 ns off sign-off's; the
   per-mode flow timing, one corner a session, equals sign-off's.
@@ -141,6 +142,29 @@ Weaknesses known and not yet removed:
 - The mutant of `event_counter.sv` that saturates early is caught only by
   `make long-counter` (about 4 ms of link traffic), which stays outside CI and
   sign-off, so sign-off counts it as a survivor.
+
+## Release 1.1
+
+Release 1.1 is the design of commit 7a2cf2f, signed off by run 30 and its
+release runs on the same databases: `SIGNOFF PASS dcmp_slice: 30 passed` and
+`SIGNOFF PASS dcmp_top: 32 passed` with `--release` (`runs/setup_eco.rst`).
+The commits after it up to the one that names the release change only the
+records, the documents, the pictures, the pending list and the recorded
+sign-off figures, and no file that builds the design. The release runs read
+the pending list with one row, `flat_timing`, which sign-off does not judge;
+the release commit empties it.
+
+You rebuild and sign off the release from a clean checkout of tag
+`release-1.1` with
+
+    make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8
+    signoff run signoff/dcmp_slice.toml --release --out build/signoff/release_dcmp_slice
+    signoff run signoff/dcmp_top.toml --release --out build/signoff/release_dcmp_top
+    make handoff NUM_THREADS=8
+    make images NUM_THREADS=8
+
+The thread count is part of the flow's inputs, and the same count gives the
+same databases.
 
 ## Release 1.0
 
@@ -163,8 +187,9 @@ df04184, with
     make handoff
 
 The thread count is part of the flow's inputs, and the same count gives the
-same databases. The top's utilization and the flat timing miss stay open in
-release 1.0, as listed above.
+same databases. The top's utilization (55.3% of its rows against 56%) and a
+flat timing miss of 0.025 ns at slow out of slice 0 stayed open in release
+1.0; release 1.1 closes both.
 
 ## Tools
 
@@ -193,7 +218,7 @@ Other targets (all of them in `doc/integration.rst`):
 | Target | Result |
 |---|---|
 | `make slice-gds`, `make top-gds` | A level through routing to its GDS, checkpoints in `build/LEVEL/` |
-| `make signoff` | Every level to GDS, `signoff run` on the slice and then the top, and the project's own checks (131 minutes on 15 cores in run 23) |
+| `make signoff` | Every level to GDS, `signoff run` on the slice and then the top, and the project's own checks (128 minutes on 15 cores in run 30) |
 | `make project-checks` | Scan shift, netlist BIST, flat timing, partition report, grid analysis and the reset simulation on the final databases |
 | `make handoff` | GDS, abstracts, Liberty, netlists, parasitics, stand-alone constraints, timing reports, flat timing and the grid analysis in `build/handoff/`, from the final databases as they stand |
 | `make flow-timing` | The flow's timing of each final database by mode and corner, set beside sign-off's in `build/flow_timing.txt` |
