@@ -30,10 +30,10 @@ foreach {name master_name} $setup_edits {
     set inst [$block findInst $name]
     set master [[ord::get_db] findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} {
-        utl::error FLW 44 "setup eco: $name or $master_name is not in the database"
+        utl::error FLW 54 "setup eco: $name or $master_name is not in the database"
     }
     if {![$inst swapMaster $master]} {
-        utl::error FLW 45 "setup eco: $name cannot take $master_name"
+        utl::error FLW 55 "setup eco: $name cannot take $master_name"
     }
     lappend resized $inst
 }

@@ -170,7 +170,7 @@ for {set round 0} {$round < $setup_eco_max_moves} {incr round} {
         }
         replace_cell $cell $from
         if {abs([endpoint_slack $endpoint] - $slack) > 1e-4} {
-            utl::error FLW 46 "setup eco: $endpoint_name does not come back to its slack once [$inst getName] is restored"
+            utl::error FLW 56 "setup eco: $endpoint_name does not come back to its slack once [$inst getName] is restored"
         }
         if {$fits && $gain > 0.001 && (![llength $best] || $gain > [lindex $best 0])} {
             set best [list $gain $inst $from $to]
@@ -216,11 +216,11 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "setup eco: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations after resizing" \
     $setup_after $hold_after $electrical]
 if {$hold_after < min($setup_eco_hold_floor, $hold_before)} {
-    utl::error FLW 42 [format "setup eco: the resizing takes hold to %.3f ns, under the floor of %.3f ns" \
+    utl::error FLW 52 [format "setup eco: the resizing takes hold to %.3f ns, under the floor of %.3f ns" \
         $hold_after $setup_eco_hold_floor]
 }
 if {$electrical > $electrical_before} {
-    utl::error FLW 43 "setup eco: the resizing adds slew or capacitance violations ($electrical_before to $electrical)"
+    utl::error FLW 53 "setup eco: the resizing adds slew or capacitance violations ($electrical_before to $electrical)"
 }
 write_edits $edits [format "setup %.3f to %.3f ns, hold %.3f to %.3f ns on the extracted wires" \
     $setup_before $setup_after $hold_before $hold_after]

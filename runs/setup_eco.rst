@@ -102,8 +102,12 @@ The first session's checks after the resizing (``FLW-0042`` hold under the
 floor, ``FLW-0043`` added slew or capacitance violations) and its check that
 an endpoint comes back to its slack once a trial resize is undone
 (``FLW-0046``) have not fired in any run and were not tried on a bad input.
-Their numbers repeat numbers of ``flow/write_handoff_sdc.tcl``'s messages;
-the message text tells them apart.
+In runs 29 and 30 their numbers repeated numbers of
+``flow/write_handoff_sdc.tcl``'s messages. From run 31 on, the stage's five
+messages are ``FLW-0052`` to ``FLW-0056`` (``FLW-0044`` above is now
+``FLW-0054``, ``FLW-0045`` is ``FLW-0055``), and the top's strap check in its
+grid stage is ``FLW-0025``, no longer a repeat of the partition report's
+``FLW-0021``.
 
 Run 29: the stage on run 28's databases
 ---------------------------------------

@@ -150,7 +150,7 @@ foreach net {VDD VSS} {
 }
 puts [format "TopMetal1 clearance to the slices' straps: %.2f um" [expr {$clearance / double($dbu)}]]
 if {$clearance < [[$tech findLayer TopMetal1] getSpacing]} {
-    utl::error FLW 21 "the top's TopMetal1 straps run into the slices' straps"
+    utl::error FLW 25 "the top's TopMetal1 straps run into the slices' straps"
 }
 
 # Every strap, slice and tap is connected
