@@ -27,7 +27,11 @@ the functional and BIST modes (``u_framer.write_word[10]_reg/Q`` to
 flat timing passes (see Hand-off). The top's cells fill 55.5% of its rows,
 which the partition report counts as met against 56%. Release 1.0 was signed
 off on run 23's databases, whose die was 4,315.20 um wide, the full outline
-(``runs/release_run.rst``). The README and
+(``runs/release_run.rst``). Run 31 (commit eee94a7,
+release 1.2) ran every stage again on a new machine, with six flow messages
+renumbered, and gave the same recorded sign-off figures, flat timing, partition
+report, grid analysis and pictures as run 30; the figures named after run 30
+hold for it. The README and
 ``signoff/pending`` give what stays open. Each table names the report that its
 figures come from, so you refresh them by reading the same reports of a later
 run. Figures that rest on the typical SRAM Liberty or on a level's abstract are

@@ -1078,6 +1078,19 @@ Flow timing
 slice's six flow reports and the top's sign-off report) and exited with 1. On a folder that does not exist it printed ``flow timing: no build
 folder`` and exited with 1. On run 18's build it exited with 0.
 
+Setup ECO
+~~~~~~~~~
+
+The setup ECO stage's five checks were each seen to fail once: ``FLW-0054``
+and ``FLW-0055`` (an edit that the routed database cannot take) on bad edits
+files with run 28's ``6_fix.odb`` of the top, under their earlier numbers
+``FLW-0044`` and ``FLW-0045``; ``FLW-0052`` (hold under the floor after the
+resizing), ``FLW-0053`` (added slew or capacitance violations) and
+``FLW-0056`` (a trial resize that does not restore the slack) on run 31's
+``6_fix.odb`` of the top, each with one bad line in a scratch copy of
+``flow/6_setup_plan.tcl``. Each exited with 1. The lines and the printed
+errors are in ``runs/setup_eco.rst``.
+
 Checks of the surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -385,3 +385,18 @@ is the placed standard-cell and macro area over the partition's core area.
      - 0
      - slice 56.3%, top 55.5% of its rows
      - ``setup_eco.rst``
+   * - 31
+     - eee94a7
+     - both
+     - Run 30 again on a new machine, with the setup ECO's messages
+       renumbered: one ``make signoff`` from a clean checkout, ``SIGNOFF
+       PASS`` at both levels and every project check passing, every recorded
+       figure equal to run 30's; then ``--release`` at both levels, ``make
+       handoff`` and ``make images`` (release 1.2)
+     - slice +0.104, top +0.087
+     - 0
+     - slice +0.026, top +0.035
+     - 0
+     - 0
+     - slice 56.3%, top 55.5% of its rows
+     - ``setup_eco.rst``

@@ -98,16 +98,46 @@ folder (2 threads)::
    [WARNING ODB-0045] Failed(termSize) to swap: sg13g2_buf_4 -> sg13g2_nand2_1 place15559
    [ERROR FLW-0045] setup eco: place15559 cannot take sg13g2_nand2_1
 
-The first session's checks after the resizing (``FLW-0042`` hold under the
-floor, ``FLW-0043`` added slew or capacitance violations) and its check that
-an endpoint comes back to its slack once a trial resize is undone
-(``FLW-0046``) have not fired in any run and were not tried on a bad input.
-In runs 29 and 30 their numbers repeated numbers of
-``flow/write_handoff_sdc.tcl``'s messages. From run 31 on, the stage's five
-messages are ``FLW-0052`` to ``FLW-0056`` (``FLW-0044`` above is now
-``FLW-0054``, ``FLW-0045`` is ``FLW-0055``), and the top's strap check in its
-grid stage is ``FLW-0025``, no longer a repeat of the partition report's
-``FLW-0021``.
+In runs 29 and 30 the first session's checks after the resizing (hold under
+the floor, added slew or capacitance violations) and its check that an
+endpoint comes back to its slack once a trial resize is undone had not fired,
+and their numbers repeated numbers of ``flow/write_handoff_sdc.tcl``'s
+messages. From run 31 on, the stage's five messages are ``FLW-0052`` to
+``FLW-0056`` (``FLW-0044`` above is now ``FLW-0054``, ``FLW-0045`` is
+``FLW-0055``), and the top's strap check in its grid stage is ``FLW-0025``,
+no longer a repeat of the partition report's ``FLW-0021``.
+
+Each of the three checks was seen to fail once on run 31's ``6_fix.odb`` of
+the top (commit eee94a7, 4 threads), with a copy of
+``flow/6_setup_plan.tcl`` that holds one bad line, in a scratch clone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 56 10
+
+   * - Bad line
+     - Printed
+     - Exit
+   * - ``set_clock_uncertainty -hold 0.5 [all_clocks]`` ahead of the
+       judgement after the resizing
+     - ``setup eco: setup -0.002 ns, hold -0.415 ns, 185 slew and capacitance
+       violations after resizing``, then ``[ERROR FLW-0052] setup eco: the
+       resizing takes hold to -0.415 ns, under the floor of 0.020 ns``
+     - 1
+   * - ``set_max_transition 0.05 [current_design]`` at the same place
+     - ``[ERROR FLW-0053] setup eco: the resizing adds slew or capacitance
+       violations (185 to 90305)``
+     - 1
+   * - The trial resize left in place: ``replace_cell $cell $to`` where the
+       script restores the cell
+     - ``[ERROR FLW-0056] setup eco: u_fifo.g_entry[25].u_gate.u_cell/GATE
+       does not come back to its slack once place14700 is restored``
+     - 1
+
+In the first two, the session printed the same lines as run 31's own stage
+up to its count of resizes (``2 resizes in 2 cells``) before the bad line took
+effect; the third stopped at the first trial that moved the endpoint's slack, on
+``place14700``.
 
 Run 29: the stage on run 28's databases
 ---------------------------------------
@@ -418,3 +448,50 @@ same as those of run 23 committed before.
 The release runs read ``signoff/pending`` with its one row left,
 ``flat_timing``, which no sign-off check judges; the list is empty from the
 release commit on. This is release 1.1.
+
+Run 31: the closing run again on a new machine
+----------------------------------------------
+
+The build folders of runs 28 to 30 were lost with their machine. Run 31 is
+``make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` in a new clone of
+commit eee94a7 with an empty build folder and an empty home folder, on a new
+machine of the same kind with ``signoff`` 1.6d. Commit eee94a7 differs from
+run 30's 7a2cf2f only in the numbers of five messages of the setup ECO stage
+and one of the top's grid stage (see above), so every flow stage ran again.
+The run took 8,093 s (135 minutes) on 15 cores, beside one CI run
+(``.ci/run``, passed in 465 s) and the three bad-input sessions of the setup
+ECO above, and ended with exit status 0::
+
+   SIGNOFF PASS dcmp_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   partitions: pass
+   flat: pass
+   SIGNOFF PASS dcmp_top: 31 passed; not applicable: frozen, rebuilt, record
+   GRID PASS
+
+What was compared with run 30, and found equal:
+
+- ``runs/signoff.csv``, which ``--record`` wrote again, byte for byte (every
+  recorded figure of both levels);
+- the flow's timing against sign-off's (``build/flow_timing.txt``), all 24
+  rows of the table above to the picosecond, ``0 differences over 20 ps``;
+- flat timing's summary (setup +0.015 ns at slow, hold +0.026 ns at fast),
+  the partition report (slice 56.3%, top 55.5% of their rows) and the grid
+  analysis (VDD 1.152%, VSS 0.828%, Via1 to Via4 at 94.8% of the bar);
+- the setup ECO's lines, the same two resizes as in runs 29 and 30;
+- the pictures of both levels, placed and routed, byte for byte against those
+  of run 30 in ``doc/images/``.
+
+Run 30's databases, GDS and logs were not at hand, so they were not compared.
+
+After run 31, in the same clone and build folder::
+
+   signoff run signoff/dcmp_slice.toml --release --out build/signoff/release_dcmp_slice
+   SIGNOFF PASS dcmp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/dcmp_top.toml --release --out build/signoff/release_dcmp_top
+   SIGNOFF PASS dcmp_top: 32 passed; not applicable: frozen, rebuilt
+
+The two ran side by side, then ``make handoff NUM_THREADS=8`` (87 files in
+``build/handoff``) and ``make images NUM_THREADS=8``. The pending list was
+empty. This is release 1.2: the design of release 1.1 with the renumbered
+messages, rebuilt and signed off with ``signoff`` 1.6d.

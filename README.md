@@ -11,22 +11,26 @@ once and placed four times, and a top (`dcmp_top`).
 
 ![Routed top: the top's strip on the west, four slices stacked north to south, supply straps on TopMetal1 and TopMetal2](doc/images/dcmp_top_routed.png)
 
-The picture is the routed top of run 30 (commit 7a2cf2f), drawn from its GDS.
+The picture is the routed top of run 31 (commit eee94a7), drawn from its GDS;
+it is byte for byte the picture of run 30.
 The routed slice is in `doc/images/dcmp_slice_routed.png`.
 
 ## Status
 
-Release 1.1 (tag `release-1.1`, design commit 7a2cf2f) is signed off by the
-sign-off command at both levels on the databases of run 30, one `make signoff`
-on a new clone with an empty build folder (`runs/setup_eco.rst`): `SIGNOFF
-PASS dcmp_slice` and `SIGNOFF PASS dcmp_top`, in the run and again with
-`--release`. Every project check passed in the same run: flat timing, the
+Release 1.2 (tag `release-1.2`, design commit eee94a7) is signed off by the
+sign-off command (`signoff` 1.6d) at both levels on the databases of run 31,
+one `make signoff` on a new clone with an empty build folder, on a new machine
+(`runs/setup_eco.rst`): `SIGNOFF PASS dcmp_slice` and `SIGNOFF PASS
+dcmp_top`, in the run and again with `--release`. It is the design of release
+1.1 with six flow messages renumbered, and every figure that run 31 recorded
+equals run 30's. Every project check passed in the same run: flat timing, the
 partition report with both levels at 56% to a whole percent, the grid
 analysis, scan shift, memory BIST on the final netlists and the four-state
 reset simulation. Only `SIGNOFF PASS` counts as signed off. `signoff/pending`
 is empty.
 
-The figures below are from run 30 (commit 7a2cf2f).
+The figures below are from run 31 (commit eee94a7); run 30 (commit 7a2cf2f)
+gave the same.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -41,14 +45,15 @@ The figures below are from run 30 (commit 7a2cf2f).
 | Memory BIST | Passes on all 16 macros in the final netlist | Passes on all 16 macros | netlist BIST |
 
 Peak power is the BIST workload on all sixteen macros, 171.63 mW at the typical
-corner in run 30. It rests on the typical SRAM Liberty and is an estimate.
-The grid analysis of run 30 passes (`GRID PASS`), DC current density under
+corner in run 31. It rests on the typical SRAM Liberty and is an estimate.
+The grid analysis of run 31 passes (`GRID PASS`), DC current density under
 70% of the limit included; its figures are in `doc/integration.rst`.
 
 Closed:
 - RTL of every unit, frozen as of commit 75b1b21 (`doc/specification.rst`).
-- Both levels signed off on run 30's databases, in `make signoff` (slice 29
-  checks passed, top 31) and with `--release`; release 1.1.
+- Both levels signed off on run 31's databases, in `make signoff` (slice 29
+  checks passed, top 31) and with `--release`; release 1.2. Run 30 did the
+  same for release 1.1.
 - The top's setup miss of run 28 (-0.040 ns on the enable of the link FIFO's
   clock gate of entry 25). A setup ECO stage after the clock-fix stage
   resizes cells on the extracted routes and routes only their nets again, so
@@ -63,16 +68,16 @@ Closed:
   (`runs/cell_liberty.rst`).
 - The flow's final timing uses sign-off's RC corners, and `make flow-timing`
   (part of `make signoff`) sets it beside sign-off's per level, mode and
-  corner: no difference over 20 ps in run 30 (`runs/setup_eco.rst`).
+  corner: no difference over 20 ps in runs 30 and 31 (`runs/setup_eco.rst`).
 - The top's clock tree takes 16-fold roots, 8-fold trunks and 4-fold leaves,
   its tie cells are shared (`runs/top_clock_tree.rst`), and its hold repair
   aims at 0.05 ns in the ECO with one more repair in the clock-fix stage
   (17,130 um2 of hold delay cells on run 22 against 41,445 um2 on run 18).
 - One `make signoff` from a clean checkout builds both levels to GDS, signs
-  off both and runs the project's checks (run 30, 128 minutes on 15 cores).
-- The top's utilization: 55.5% of its rows (runs 28 and 30), with the strip at
+  off both and runs the project's checks (run 31, 135 minutes on 15 cores).
+- The top's utilization: 55.5% of its rows (runs 28, 30 and 31), with the strip at
   461.28 um and the die 2.88 um narrower than the frozen outline.
-- Flat timing, across the slices' boundary and inside the top (run 30): each
+- Flat timing, across the slices' boundary and inside the top (run 31): each
   slice's clock pin has a sg13g2_buf_16 of its own beside it, and the flow's
   constraints add the views' measured error at the slices' pins
   (`runs/slice_clock_pins.rst`).
@@ -80,11 +85,11 @@ Closed:
   netlists, with a scan capture run as an extra bench of the top. Coverage
   slice 99.5% of lines and 99.3% of branches, top 98.3% and 97.4%. Mutants:
   slice 29 of 30, top 27 of 30 (`doc/verification.rst`).
-- The project's own checks on run 30: scan shift through all 16 chains of the
+- The project's own checks on run 31: scan shift through all 16 chains of the
   top and the 3 of the slice, memory BIST on the final netlists, the
   four-state reset simulation, flat timing, the partition report and the grid
   analysis pass.
-- The hand-off (`make handoff`, run 30): GDS, abstract and slow, typical and
+- The hand-off (`make handoff`, run 31): GDS, abstract and slow, typical and
   fast Liberty, netlists, SPEF at slow and fast and stand-alone SDC per mode
   and corner of both levels, written from the final databases, with
   sign-off's timing reports, the flat timing and the grid analysis, 87 files.
@@ -109,7 +114,7 @@ Weaknesses known and not yet removed:
   the views, and flat timing checks the difference.
 - The slice's Via1 to Via4 stacks under its 4 um TopMetal1 straps carry
   94.8% of 70% of the cut current limit at 1.25 times the BIST power (runs 23
-  to 30). Straps of 6 um would give them 15 cuts instead of 10, but cost the
+  to 31). Straps of 6 um would give them 15 cuts instead of 10, but cost the
   slice's routing 0.25 ns of setup, which no ECO recovered (run 17,
   `runs/cell_liberty.rst`).
 - The ECO stage and the clock-fix stage route every signal net again, because
@@ -118,10 +123,6 @@ Weaknesses known and not yet removed:
   what the repair saw (run 28). The setup ECO reroutes only the
   nets of the cells it resizes, but it mends setup only; a hold miss left by
   the clock-fix stage's reroute would stay.
-- The setup ECO's own checks after the resizing (hold floor, added slew or
-  capacitance violations, slack restored after a trial) have not fired in any
-  run and were not tried on a bad input; its checks of the edits it applies
-  were (`runs/setup_eco.rst`).
 - The flow's stage lines of the top come from sessions with both corners
   loaded, in which the port budgets read up to 0.09 ns off sign-off's; the
   per-mode flow timing, one corner a session, equals sign-off's.
@@ -142,6 +143,26 @@ Weaknesses known and not yet removed:
 - The mutant of `event_counter.sv` that saturates early is caught only by
   `make long-counter` (about 4 ms of link traffic), which stays outside CI and
   sign-off, so sign-off counts it as a survivor.
+
+## Release 1.2
+
+Release 1.2 is the design of commit eee94a7, signed off by run 31 and its
+release runs on the same databases: `SIGNOFF PASS dcmp_slice: 30 passed` and
+`SIGNOFF PASS dcmp_top: 32 passed` with `--release`, read with `signoff` 1.6d
+and an empty pending list (`runs/setup_eco.rst`). Its design files equal
+those of release 1.1 but for the numbers of six flow messages; run 31 ran
+every stage again on a new machine, and every figure that it recorded equals
+run 30's. The commits after eee94a7 up to the one that names the release
+change only the records and the documents.
+
+You rebuild and sign off the release from a clean checkout of tag
+`release-1.2` with
+
+    make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8
+    signoff run signoff/dcmp_slice.toml --release --out build/signoff/release_dcmp_slice
+    signoff run signoff/dcmp_top.toml --release --out build/signoff/release_dcmp_top
+    make handoff NUM_THREADS=8
+    make images NUM_THREADS=8
 
 ## Release 1.1
 
@@ -218,7 +239,7 @@ Other targets (all of them in `doc/integration.rst`):
 | Target | Result |
 |---|---|
 | `make slice-gds`, `make top-gds` | A level through routing to its GDS, checkpoints in `build/LEVEL/` |
-| `make signoff` | Every level to GDS, `signoff run` on the slice and then the top, and the project's own checks (128 minutes on 15 cores in run 30) |
+| `make signoff` | Every level to GDS, `signoff run` on the slice and then the top, and the project's own checks (135 minutes on 15 cores in run 31) |
 | `make project-checks` | Scan shift, netlist BIST, flat timing, partition report, grid analysis and the reset simulation on the final databases |
 | `make handoff` | GDS, abstracts, Liberty, netlists, parasitics, stand-alone constraints, timing reports, flat timing and the grid analysis in `build/handoff/`, from the final databases as they stand |
 | `make flow-timing` | The flow's timing of each final database by mode and corner, set beside sign-off's in `build/flow_timing.txt` |
