@@ -156,7 +156,7 @@ run 30's. The commits after eee94a7 up to the one that names the release
 change only the records and the documents.
 
 You rebuild and sign off the release from a clean checkout of tag
-`release-1.2` with
+`release-1.2`, or of commit eee94a7, whose design files are the same, with
 
     make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8
     signoff run signoff/dcmp_slice.toml --release --out build/signoff/release_dcmp_slice
@@ -176,7 +176,7 @@ the pending list with one row, `flat_timing`, which sign-off does not judge;
 the release commit empties it.
 
 You rebuild and sign off the release from a clean checkout of tag
-`release-1.1` with
+`release-1.1`, or of commit 7a2cf2f, whose design files are the same, with
 
     make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8
     signoff run signoff/dcmp_slice.toml --release --out build/signoff/release_dcmp_slice
