@@ -492,6 +492,14 @@ After run 31, in the same clone and build folder::
    SIGNOFF PASS dcmp_top: 32 passed; not applicable: frozen, rebuilt
 
 The two ran side by side, then ``make handoff NUM_THREADS=8`` (87 files in
-``build/handoff``) and ``make images NUM_THREADS=8``. The pending list was
+``build/handoff``) and ``make images NUM_THREADS=8``.
+
+The kit's antenna deck in its stricter copy (a diode that only a higher metal
+joins is not counted; the copy is made from the kit's deck at run time, as
+before on runs 15 and 16) was then run with KLayout on run 31's GDS of both
+levels, 6 threads for the top and 4 for the slice. It found no antenna item
+in either (1,040 s for the top, 521 s for the slice); sign-off's antenna check
+does not see these nets. On run 15 the same copy had found the one top net
+that sign-off then failed. The pending list was
 empty. This is release 1.2: the design of release 1.1 with the renumbered
 messages, rebuilt and signed off with ``signoff`` 1.6d.

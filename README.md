@@ -89,6 +89,9 @@ Closed:
   top and the 3 of the slice, memory BIST on the final netlists, the
   four-state reset simulation, flat timing, the partition report and the grid
   analysis pass.
+- The kit's antenna deck in a stricter copy, which counts no diode that only
+  a higher metal joins, finds nothing on run 31's GDS of either level
+  (`runs/setup_eco.rst`). It is run by hand, outside `make signoff`.
 - The hand-off (`make handoff`, run 31): GDS, abstract and slow, typical and
   fast Liberty, netlists, SPEF at slow and fast and stand-alone SDC per mode
   and corner of both levels, written from the final databases, with
