@@ -259,3 +259,96 @@ Second review
      - The first frame after a link reset or a loss of lock carries a resync
        flag, and the deaggregator then treats every channel as broken.
      - Top ``key_loss`` (outage case) and ``errors`` (loss of lock).
+
+Line depth ECO
+--------------
+
+These items come from the request for the functional ECO on release 1.2, in
+which ``LINE_DEPTH`` refuses a depth that the slices cannot use and
+``STATUS.DEPTH_REFUSED`` records the refusal. The ECO changes only the routed
+top, so each fix is part of the ECO's flow (``flow/eco_*``) rather than of the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix as built
+     - Covered by
+   * - E1
+     - serious
+     - The refusal sits on the enable of the clock gate that loads
+       ``LINE_DEPTH``, so no flop's D input changes, and copying D cones
+       alone leaves 1,028 stored.
+     - ``flow/eco_cones.py`` compares every sequential input of the two
+       synthesized netlists by function, clock gate enables, flop reset and
+       clock pins, macro inputs and outputs included, and the ECO copies the
+       new cone of each one that changed.
+     - Plan lines of run 33 (the gate enable
+       ``u_reg_file.u_depth_gate.u_cell/GATE`` is found). Top ``registers``
+       run of the ECO's bench (1,028 refused). Sign-off ``equiv`` on the ECO
+       netlist against the patched synthesis.
+   * - E2
+     - serious
+     - New scan links and read cones from a fresh synthesis get no hold or
+       slew repair, with the top's hold margin at +0.035 ns at fast.
+     - The planning session repairs slew, capacitance and hold of the new
+       nets only, with every start cell and net kept from the repair and the
+       test pins free, as the ECO stage does.
+     - Sign-off ``slack`` and ``electrical`` in all three modes at both
+       corners, and flat timing, on run 33's ECO database.
+   * - E3
+     - serious
+     - The bounds for removed cells and rerouted nets cannot be read off the
+       patch, because repair buffers and the router's moved neighbours are
+       not in it.
+     - The planning session makes the whole change on the start database and
+       writes the goals and frozen exceptions
+       (``signoff/dcmp_top_eco.frozen.toml``). ``make eco-goals`` fails when
+       the committed file is not the plan's.
+     - ``goals`` and ``frozen`` of the ECO's sign-off in run 33.
+   * - E4
+     - serious
+     - A patched bench reading release 1.2's cases makes either the release
+       bench fail or the planted faults pass.
+     - The ECO's cases are in ``tests/cases/top_eco/``, which only the
+       patched bench reads. Release 1.2's bench and cases are unchanged.
+     - CI's function checks of both top configurations, and the ECO's two
+       planted faults.
+   * - E5
+     - serious
+     - The new flop changes chain 2's length and order, and a flop left off
+       the chains breaks full scan.
+     - The new flop is a scan flop, stitched into chain 2 between two
+       neighbours on the same leaf of the core clock. The integration notes
+       give the chain's new length and the flop's place in it.
+     - Scan shift through all 16 chains of the ECO netlist in run 33.
+   * - E6
+     - minor
+     - The ECO and clock-fix stages route every signal net again, which
+       would move nets that the ECO does not touch.
+     - The apply session routes only the changed nets, in the global
+       router's incremental mode as the setup ECO stage does, and counts and
+       names the nets that the detailed router moved besides them.
+     - ``nets_rerouted`` goal of run 33, and the list in
+       ``runs/line_depth_eco.rst``.
+   * - E7
+     - minor
+     - A new clock gate or leaf buffer fails a clock tree that is kept but
+       for its sinks.
+     - The new flop joins an existing leaf with room for a sink, and the
+       frozen check names it as the tree's one new sink. No clock cell is
+       added.
+     - ``frozen`` of the ECO's sign-off in run 33.
+   * - E8
+     - minor
+     - Nothing checks that the slice and the start database are release
+       1.2's.
+     - ``flow/eco_sources.sh`` refuses a patch that touches ``rtl/slice`` or
+       ``rtl/common``, and ``make eco-release-check`` compares the slice's
+       GDS, abstract and Liberty views and the start database with release
+       1.2's checksums in ``eco/release-1.2.sha256``.
+     - ``make ci-eco-sources`` in CI, and the release check in run 33.

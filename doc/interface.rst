@@ -287,13 +287,17 @@ and ignore writes, and are acknowledged.
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 link lock, bit 1 BIST running, bit 2 BIST done, bit 3 BIST fail
+     - Bit 0 link lock, bit 1 BIST running, bit 2 BIST done, bit 3 BIST fail,
+       bit 4 ``DEPTH_REFUSED``. Bit 4 is set by a refused write to
+       ``LINE_DEPTH``, and cleared by the next accepted write to
+       ``LINE_DEPTH`` and by a core reset
    * - 0x02
      - ``LINE_DEPTH``
      - RW
      - 1024
-     - Bits 10:0, line depth in samples. You must write a multiple of 4 from
-       4 to 1,024, because other values are stored unchecked
+     - Bits 10:0, line depth in samples. A write whose bits 10:0 are not a
+       multiple of 4 from 4 to 1,024 is refused, and the register keeps its
+       value
    * - 0x03
      - ``BIST_FAIL``
      - RO
@@ -357,3 +361,12 @@ counter afterwards holds the counts of that cycle (1, or up to 4 for
 c div 4. A new map or line depth applies to frames that the deaggregator reads
 after the write has taken effect. Two link channels mapped to one local channel
 share its line, so you must keep the map one to one.
+
+Only bits 10:0 of a ``LINE_DEPTH`` write are checked and stored, so a write of
+0x1400 is taken as 1,024 and a write of 0x800 is refused. A refused write is
+acknowledged as any other, and ``DEPTH_REFUSED`` records the refusal. Because a
+write has taken effect in the core domain before ``reg_ack`` rises, a
+``STATUS`` read that you issue directly after a refused write returns bit 4
+set, with bits 3:0 as they are at that time. Reading ``STATUS`` does not clear
+the bit. This check applies from release 1.3 on. Release 1.2 stored any value
+written to bits 10:0, and its ``STATUS`` bit 4 reads zero.

@@ -311,7 +311,9 @@ two edges before are lost.
        FIFO. The link side takes no frame until the handshake completes,
        about 11 link cycles after ``rst_link_n`` rises, and a frame whose
        header arrives before then is dropped without a count. The first frame
-       taken after the reset carries the resync flag.
+       taken after the reset carries the resync flag. The register port,
+       ``LINE_DEPTH`` and ``DEPTH_REFUSED`` are not affected, so a refused
+       write in flight is performed and acknowledged as without the reset.
    * - ``rst_core_n``
      - Slices, deaggregator, register file and BIST controller return to their
        reset state, every line is invalid and the core side of the FIFO is
@@ -319,10 +321,22 @@ two edges before are lost.
        the request, 2 to 3 link cycles after ``rst_core_n`` falls, and every
        frame whose header arrives before the clear handshake completes, 10 to
        12 link cycles after ``rst_core_n`` rises. None of these drops is
-       counted. Register requests wait until the reset ends.
+       counted. Register requests wait until the reset ends. ``LINE_DEPTH``
+       returns to 1,024 and ``DEPTH_REFUSED`` to 0. A write in flight is
+       acknowledged once, but the core performs it before the reset, after
+       the reset ends or both, depending on when the reset begins and how long
+       it lasts. After a refused write's ``reg_ack``, ``DEPTH_REFUSED``
+       therefore reads 1 if the core performed the write after the reset
+       ended and 0 otherwise, and ``LINE_DEPTH`` reads 1,024 in both cases.
    * - ``rst_reg_n``
      - A request in flight is abandoned and ``reg_ack`` is low. A request that
-       the core domain had already taken is still performed.
+       the core domain had already taken is still performed. ``LINE_DEPTH``
+       and ``DEPTH_REFUSED`` belong to the core domain and keep their values.
+       A refused write that the core had taken therefore still sets
+       ``DEPTH_REFUSED``, and one that it had not taken leaves the bit as it
+       was. The core performs a request that it has taken within three core
+       cycles, well before the register reset ends, so a ``STATUS`` read
+       after the reset shows which of the two happened.
 
 The FIFO's storage has no reset. Entries left behind by a clear are never read,
 because both pointers restart at zero.
@@ -340,8 +354,10 @@ With both clocks running, ``reg_ack`` rises on the fourth rising edge of
 the second edge after the one that lowers it. A write has then taken effect in
 the core domain, and the read data of a read are stable on ``reg_rdata``.
 
-``LINE_DEPTH`` keeps bits 10:0 as written. Values that are not a multiple of 4
-from 4 to 1,024 are not checked, so you must write only those. ``SUPPRESSED``
+A write that ``LINE_DEPTH`` refuses (see the register table) is performed and
+acknowledged with the same timing as any other. The core sets ``DEPTH_REFUSED`` at
+the clock edge that raises its response, so the bit is set before ``reg_ack``
+rises, as a stored value would be. ``SUPPRESSED``
 can count up to four segments in one core cycle, one from each slice, so when
 its clearing write meets such a cycle it reads that number afterwards.
 

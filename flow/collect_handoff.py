@@ -53,7 +53,10 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--top-source", default="dcmp_top",
+                        help="build folder and sign-off run of the top's final database, such as an ECO's")
     arguments = parser.parse_args()
+    source_of = {"dcmp_slice": "dcmp_slice", "dcmp_top": arguments.top_source}
     build = Path(arguments.build)
     handoff = Path(arguments.handoff)
 
@@ -61,18 +64,18 @@ def main():
     databases = {}
     reports = {}
     for level in LEVELS:
-        database = build / level / "7_final.odb"
+        database = build / source_of[level] / "7_final.odb"
         if not database.is_file():
             fail(f"{level}: no database {database}")
             continue
         databases[level] = database
-        report_file = build / "signoff" / level / "report.json"
+        report_file = build / "signoff" / source_of[level] / "report.json"
         if not report_file.is_file():
             fail(f"{level}: no sign-off report {report_file} (make signoff)")
             continue
         reports[level] = json.loads(report_file.read_text())
         print(f"handoff: {level} sign-off verdict {reports[level].get('verdict')}")
-        if signed_hash(reports[level], f"{level}/7_final.odb") != sha256(database):
+        if signed_hash(reports[level], f"{source_of[level]}/7_final.odb") != sha256(database):
             fail(f"{level}: sign-off judged another database than {database}")
     if len(databases) < len(LEVELS):
         return finish(handoff, [])
@@ -81,9 +84,9 @@ def main():
     # hash that sign-off recorded for it, if any
     entries = []
     for level in LEVELS:
-        level_build = build / level
+        level_build = build / source_of[level]
         entries.append((f"{level}/{level}.gds", "layout, streamed from the final database",
-                        level_build / "7_final.gds", signed_hash(reports.get(level, {}), f"{level}/7_final.gds")))
+                        level_build / "7_final.gds", signed_hash(reports.get(level, {}), f"{source_of[level]}/7_final.gds")))
         views = [(f"{level}.lef", "abstract")] + \
                 [(f"{level}_{corner}.lib", f"timing view at {corner}") for corner in VIEW_CORNERS]
         for name, what in views:
@@ -99,7 +102,7 @@ def main():
                                 f"stand-alone constraints, {mode} mode at {corner}", None, None))
         for mode in arguments.modes:
             for corner, folder in SIGNOFF_CORNERS.items():
-                source = build / "signoff" / level / "timing" / mode / folder
+                source = build / "signoff" / source_of[level] / "timing" / mode / folder
                 for kind in ("setup", "hold"):
                     entries.append((f"{level}/timing/{mode}/{folder}/{kind}.rpt",
                                     f"sign-off's worst {kind} paths, {mode} mode at {corner}", source / f"{kind}.rpt", None))

@@ -40,7 +40,9 @@ def main():
              f"{'level':11s} {'mode':6s} {'corner':6s} {'side':6s} {'flow':>8s} {'sign-off':>9s} {'diff':>7s}"]
     missing = []
     over = 0
-    for level in ("dcmp_slice", "dcmp_top"):
+    # Build folders of the levels, the top's by default its own
+    levels = sys.argv[2:] if len(sys.argv) > 2 else ["dcmp_slice", "dcmp_top"]
+    for level in levels:
         report_file = build / "signoff" / level / "report.json"
         if not report_file.is_file():
             missing.append(str(report_file))

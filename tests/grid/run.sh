@@ -5,6 +5,7 @@ cd "$(dirname "$0")/../.."
 
 SLICE_DIR=${SLICE_DIR:-build/dcmp_slice}
 TOP_DIR=${TOP_DIR:-build/dcmp_top}
+TOP_BENCH=${TOP_BENCH:-tb/dcmp_top_tb.sv}
 GRID_OUT=${GRID_OUT:-build/grid}
 GRID_SIM=${GRID_SIM:-$GRID_OUT/sim}
 GRID_POWER_SCALE=${GRID_POWER_SCALE:-1.25}
@@ -39,7 +40,7 @@ if stage sim; then
         cmp -s "$GRID_SIM/$file.new" "$GRID_SIM/$file" && rm "$GRID_SIM/$file.new" || mv "$GRID_SIM/$file.new" "$GRID_SIM/$file"
     done
     sources="$GRID_SIM/trace.vlt $GRID_SIM/cells.v tb/models/sg13g2_slgcp_1.sv $SRAM_MODELS $SLICE_DIR/7_final.v \
-        $TOP_DIR/7_final.v tb/dcmp_top_tb.sv tests/grid/grid_window.sv $GRID_SIM/grid_probes.sv"
+        $TOP_DIR/7_final.v $TOP_BENCH tests/grid/grid_window.sv $GRID_SIM/grid_probes.sv"
     if [ -x "$GRID_SIM/obj/grid_sim" ] && [ -z "$(find $sources -newer "$GRID_SIM/obj/grid_sim")" ]; then
         echo "grid: simulation is up to date"
     else
