@@ -477,6 +477,10 @@ $(ECO)/7_final.gds: $(ECO)/7_final.odb $(BUILD)/dcmp_slice/7_final.gds $(ECO)/st
 		tail -n 20 $(ECO)/logs/7_final_gds.log; echo "7_final_gds of the ECO failed"; rm -f $@; exit 1; fi && \
 	echo "eco 7_final_gds $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/reports/runtimes.txt
 
+# The ECO's stamps hash the slice's views and GDS, so they wait for them
+$(ECO)/stamps/plan $(ECO)/stamps/apply: | $(SLICE_LEF)
+$(ECO)/stamps/7_final_gds: | $(BUILD)/dcmp_slice/7_final.gds
+
 # The committed frozen goals are the plan's
 eco-goals: $(ECO)/eco_frozen.toml
 	@if ! diff -u signoff/dcmp_top_eco.frozen.toml $(ECO)/eco_frozen.toml; then \
