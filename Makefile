@@ -439,7 +439,7 @@ $(ECO)/1_synth.v: $(ECO)/stamps/1_synth
 # flops, their places and repair, as edits of the start database, and the
 # frozen goals that follow
 $(ECO)/stamps/plan: FORCE
-	@flow/stamp.sh $@ flow/eco_cones.py flow/eco_plan.tcl flow/eco_spef.py $(SLICE_LEF) $(ECO_INPUTS)
+	@flow/stamp.sh $@ flow/eco_cones.py flow/eco_plan.tcl flow/eco_fill.tcl flow/eco_spef.py $(SLICE_LEF) $(ECO_INPUTS)
 
 $(ECO)/eco_edits.tcl $(ECO)/eco_frozen.toml &: $(ECO)/1_synth.v $(BUILD)/dcmp_top/7_final.odb $(ECO)/stamps/plan
 	@mkdir -p $(ECO)/logs $(ECO)/reports
@@ -454,7 +454,7 @@ $(ECO)/eco_edits.tcl $(ECO)/eco_frozen.toml &: $(ECO)/1_synth.v $(BUILD)/dcmp_to
 
 # Apply: the planned edits on the start database, the changed nets routed again
 $(ECO)/stamps/apply: FORCE
-	@flow/stamp.sh $@ flow/eco_apply.tcl flow/eco_moved.py $(ECO_INPUTS)
+	@flow/stamp.sh $@ flow/eco_apply.tcl flow/eco_fill.tcl flow/eco_moved.py $(ECO_INPUTS)
 
 $(ECO)/7_final.odb: $(ECO)/eco_edits.tcl $(ECO)/stamps/apply
 	@start=$$(date +%s) && \

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
 source flow/dcmp_top/eco_settings.tcl
+source flow/eco_fill.tcl
 source $out/eco_edits.tcl
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
@@ -86,9 +87,37 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 
 set_thread_count $::env(NUM_THREADS)
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Antenna diodes go into the room of the fill cells, with every other cell
+# locked, and the fill comes back around them
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 8} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    set fills [eco_take_fill]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set diodes {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend diodes $inst
+        }
+    }
+    lassign [eco_give_fill $fills $diodes {} ECO_ANTENNA_FILL_${antenna_rounds}_] fill_removed fill_added
+    puts "eco apply: [llength $diodes] antenna diodes added: [lmap inst $diodes {$inst getName}],\
+        [llength $fill_removed] fill cells under them removed, $fill_added fill cells added"
+    check_placement -verbose
     global_connect
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
     incr antenna_rounds

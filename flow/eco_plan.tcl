@@ -12,6 +12,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
 source flow/dcmp_top/eco_settings.tcl
+source flow/eco_fill.tcl
 package require json
 
 set handle [open $::env(ECO_CONES)]
@@ -440,13 +441,7 @@ spread $new_cells 40
 
 # Legalize the new cells alone, in the room of the fill cells
 proc legalize {movable} {
-    set fills {}
-    foreach inst [$::block getInsts] {
-        if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-            lappend fills [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-            odb::dbInst_destroy $inst
-        }
-    }
+    set fills [eco_take_fill]
     set locked {}
     foreach inst [$::block getInsts] {
         if {$inst ni $movable && [$inst getPlacementStatus] eq "PLACED"} {
@@ -573,76 +568,7 @@ foreach inst [$block getInsts] {
     }
 }
 legalize $added
-set rows {}
-foreach inst $added {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
-}
-# Sites freed by removed cells, logic and fill alike, that the new cells leave
-# free get new fill cells, widest first, in the row's orientation. The
-# legalizer's filler_placement is not used, because it does not see cells
-# created after its last run and fills over them.
-proc place_fill {name master x y orient} {
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-set row_orients {}
-foreach row [$block getRows] {
-    dict set row_orients [[$row getBBox] yMin] [$row getOrient]
-}
-set fill_widths {}
-foreach master_name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
-    lappend fill_widths [list $master_name [[[ord::get_db] findMaster $master_name] getWidth]]
-}
-set freed $removed_spans
-set fill_removed {}
-foreach fill $fills {
-    lassign $fill name master x y orient
-    set inst [place_fill $name $master $x $y $orient]
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} {
-        continue
-    }
-    foreach span [dict get $rows [$box yMin]] {
-        if {[$box xMin] < [lindex $span 1] && [lindex $span 0] < [$box xMax]} {
-            lappend freed [list [$box yMin] [$box xMin] [$box xMax]]
-            odb::dbInst_destroy $inst
-            lappend fill_removed $name
-            break
-        }
-    }
-}
-set fill_added 0
-foreach entry $freed {
-    lassign $entry row left right
-    set taken {}
-    if {[dict exists $rows $row]} {
-        foreach span [dict get $rows $row] {
-            if {$left < [lindex $span 1] && [lindex $span 0] < $right} {
-                lappend taken $span
-            }
-        }
-    }
-    set edge $left
-    foreach span [concat [lsort -integer -index 0 $taken] [list [list $right $right]]] {
-        set gap_end [expr {min([lindex $span 0], $right)}]
-        while {$edge < $gap_end} {
-            foreach fill_entry $fill_widths {
-                lassign $fill_entry fill_master width
-                if {$edge + $width <= $gap_end} {
-                    place_fill ECO_FILL_$fill_added $fill_master $edge $row [dict get $row_orients $row]
-                    incr fill_added
-                    set edge [expr {$edge + $width}]
-                    break
-                }
-            }
-        }
-        set edge [expr {max($edge, [lindex $span 1])}]
-    }
-}
+lassign [eco_give_fill $fills $added $removed_spans ECO_FILL_] fill_removed fill_added
 puts "eco plan: [llength $fill_removed] fill cells under new cells removed, $fill_added fill cells added in the freed sites"
 check_placement -verbose
 global_connect
