@@ -555,7 +555,7 @@ $(TOP_VIEWS)/dcmp_top.lef: $(HANDOFF)/stamps/dcmp_top
 	@mkdir -p $(TOP_VIEWS) $(TOP_FINAL)/logs
 	@sed '/set_driving_cell/d' constraints/dcmp_top.func.sdc > $(TOP_VIEWS)/dcmp_top.view.sdc
 	@$(foreach corner,slow typ fast,\
-		$(call environment,dcmp_top) SDC=$(TOP_VIEWS)/dcmp_top.view.sdc CHECKPOINT=$(TOP_FINAL)/7_final.odb \
+		$(call environment,dcmp_top) OUT=$(TOP_FINAL) SDC=$(TOP_VIEWS)/dcmp_top.view.sdc CHECKPOINT=$(TOP_FINAL)/7_final.odb \
 		CORNER=$(corner) CORNER_LIBS="$(call handoff_libs,dcmp_top,$(corner))" \
 		openroad -exit -no_splash -threads $(NUM_THREADS) flow/write_views.tcl \
 			> $(TOP_FINAL)/logs/views_$(corner).log 2>&1 || \
