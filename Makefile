@@ -113,7 +113,8 @@ top-setup: $(BUILD)/dcmp_top/6_setup.odb
 top-final: $(BUILD)/dcmp_top/7_final.odb
 top-gds: $(BUILD)/dcmp_top/7_final.gds
 images: $(BUILD)/dcmp_slice/reports/4_place.png $(BUILD)/dcmp_top/reports/4_place.png \
-	$(BUILD)/dcmp_slice/reports/7_final.png $(BUILD)/dcmp_top/reports/7_final.png $(BUILD)/dcmp_top_eco/reports/7_final.png
+	$(BUILD)/dcmp_slice/reports/7_final.png $(BUILD)/dcmp_top/reports/7_final.png $(BUILD)/dcmp_top_eco/reports/7_final.png \
+	$(BUILD)/dcmp_top_eco/reports/eco_region.png
 
 # Stamps
 $(BUILD)/%/stamps/1_synth: FORCE
@@ -262,6 +263,14 @@ $(BUILD)/%/reports/4_place.png: $(BUILD)/%/4_place.odb $(BUILD)/%/stamps/image
 		openroad -exit -no_splash flow/write_shapes.tcl > $(BUILD)/$*/logs/write_shapes.log 2>&1
 	@QT_QPA_PLATFORM=offscreen klayout -b -r flow/layout_image.py \
 		-rd shapes=$(BUILD)/$*/reports/4_place.shapes -rd image=$@ > $(BUILD)/$*/logs/layout_image.log 2>&1
+	@echo "picture: $@"
+
+# The ECO's new cells among the start's, around the register file
+$(BUILD)/dcmp_top_eco/reports/eco_region.png: $(BUILD)/dcmp_top_eco/7_final.odb $(BUILD)/dcmp_top_eco/stamps/image flow/eco_shapes.tcl
+	@CHECKPOINT=$< EDITS=$(BUILD)/dcmp_top_eco/eco_edits.tcl SHAPES=$(BUILD)/dcmp_top_eco/reports/eco_region.shapes \
+		openroad -exit -no_splash flow/eco_shapes.tcl > $(BUILD)/dcmp_top_eco/logs/eco_shapes.log 2>&1
+	@QT_QPA_PLATFORM=offscreen klayout -b -r flow/layout_image.py \
+		-rd shapes=$(BUILD)/dcmp_top_eco/reports/eco_region.shapes -rd image=$@ > $(BUILD)/dcmp_top_eco/logs/eco_image.log 2>&1
 	@echo "picture: $@"
 
 # Routed pictures from the GDS, routing and supply layers only

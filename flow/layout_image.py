@@ -10,6 +10,8 @@ styles = [
     ("cell", 0x40a040, 0x40a040, 0),
     ("buffer", 0xa0a040, 0xa0a040, 0),
     ("flop", 0xe06040, 0xe06040, 0),
+    ("eco_cell", 0x2040ff, 0x2040ff, 0),
+    ("eco_flop", 0xff00ff, 0xff00ff, 0),
     ("pin", 0xff2020, 0xff2020, 0),
     ("tap", 0xc000c0, 0xc000c0, 0),
 ]
