@@ -31,7 +31,9 @@ off on run 23's databases, whose die was 4,315.20 um wide, the full outline
 release 1.2) ran every stage again on a new machine, with six flow messages
 renumbered, and gave the same recorded sign-off figures, flat timing, partition
 report, grid analysis and pictures as run 30; the figures named after run 30
-hold for it. The README and
+hold for it. Release 1.3 (run 33, commit 9b1dbdd) changes only the top, by
+the ECO of the next section; the top's figures that it moves are given there,
+and the others hold for it too. The README and
 ``signoff/pending`` give what stays open. Each table names the report that its
 figures come from, so you refresh them by reading the same reports of a later
 run. Figures that rest on the typical SRAM Liberty or on a level's abstract are
@@ -74,6 +76,34 @@ flow's setup from -0.040 to -0.002 ns; what is left is a port path into slice
 3 that only the flow's 0.25 ns at the slices' pins reaches. At the top, the tied pins in
 each square of 40 um share one tie cell, up to 8 pins to a cell. The slice
 keeps a tie cell for each tied pin.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one functional ECO on the routed top. A write
+to ``LINE_DEPTH`` whose bits 10:0 are not a multiple of 4 from 4 to 1,024 is
+now refused, and ``STATUS`` bit 4 (``DEPTH_REFUSED``) records the refusal (see
+the interface description). For chip integration the change is:
+
+- No port, pin, pin order, outline, supply pin or strap of the top changed,
+  and the slice's GDS, abstract and Liberty views are release 1.2's, byte for
+  byte (the GDS but for its write times, ``eco/release-1.2.sha256``).
+- The top gained one flop, ``u_reg_file.depth_refused_reg``, a scan flop on
+  chain 2, which grows from 1,611 to 1,612 flops. It is the 1,218th flop from
+  ``test_scan_in[2]``, between ``u_deaggregator.head_credit[11]_reg`` and
+  ``u_deaggregator.head_credit[8]_reg``, on the same leaf of the core clock
+  (``clknet_leaf_2_clk_core_regs``). A load of chain 2 now takes one more
+  shift. The longest chain, and so the load time, is unchanged.
+- 187 cells were added to the top and 51 removed, none of the others moved,
+  and 484 nets were routed again (``runs/line_depth_eco.rst``). Sign-off's
+  worst setup and hold stay at +0.087 ns and +0.035 ns, and no mode or corner
+  moved by more than 20 ps. Flat timing gives +0.020 ns of setup into the
+  slices at slow and +0.026 ns of hold, the top's cells fill 55.6% of its
+  rows, and the grid analysis reads VDD 1.160% and VSS 0.828% of drop at 1.25
+  times the peak power of 171.64 mW (run 33; the power is an estimate on the
+  typical SRAM Liberty). The top's GDS,
+  abstract, Liberty views, netlists, parasitics and SDC files are written
+  again from the ECO database, and replace release 1.2's.
 
 Building
 --------
@@ -709,7 +739,7 @@ the 16 chains crosses a clock domain.
      - ``test_scan_in[2]`` to ``test_scan_out[2]``
      - Top
      - ``clk_core``
-     - 1,611
+     - 1,612 from release 1.3 (1,611 before)
    * - 3
      - ``test_scan_in[3]`` to ``test_scan_out[3]``
      - Top

@@ -1133,3 +1133,86 @@ pass. With ``word_from_stage.patch`` the other eleven top runs pass, so only
      - ``long_counter: no tests/cases/long_counter/frame.hex (run
        model/make_cases.py)``
      - Exit 1
+
+Line depth ECO
+--------------
+
+The ECO on release 1.2 (``runs/line_depth_eco.rst``) has its own bench and
+cases. ``eco/line_depth.patch`` changes the top testbench, the model and the
+case generator in a copy of the sources, and the patched testbench reads only
+``tests/cases/top_eco/``. Release 1.2's testbench and cases stay as they are,
+and CI runs the function checks of both top configurations.
+
+The patched testbench checks ``STATUS`` bit 4 in every ``STATUS`` read. The
+new cases sit in three of the twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Cases
+   * - ``registers``
+     - ``LINE_DEPTH`` writes of 0, 1, 3, 4, 5, 1,020, 1,021, 1,024, 1,025,
+       1,028, 2,044 and 2,047, and of 0xC00 (stores 1,024), 0xFFFFF804
+       (stores 4) and 0x800 (refused), each followed by reads of
+       ``LINE_DEPTH`` and ``STATUS``, for every other value with ``STATUS``
+       read directly after the write. Accepted writes after refused ones
+       clear the bit. A register reset during a refused write, a core reset
+       with the bit set, and a refused write raised during a core reset, each
+       with a ``STATUS`` read in the first register cycle after the reset.
+   * - ``reset_link``
+     - A refused write of 0 in mid-traffic, with ``STATUS`` read directly
+       after, and the later frames decoded at the old depth of 64. A
+       ``STATUS`` read in the first register cycle after the link reset.
+   * - ``reset_core``
+     - A refused write of 1,028 inside a key firing at depth 128, after which
+       the two predicted firings that follow must arrive, decoded at the old
+       depth.
+
+A read in the first register cycle after a core or link reset is raised after
+the first register clock edge that follows the release, which is the earliest
+a master on the register clock can do. The port's synchronizers then take a
+few cycles more. Three cases are not covered: a refused write in flight during
+a link reset, a register reset during a refused write with the bit clear, and a
+core reset that begins while a write is in flight, whose outcome the
+specification leaves to the timing.
+
+Two planted faults in the ECO's configuration must fail the bench, and do in
+sign-off's ``faults`` check: ``eco/faults/depth_accepts_1028.patch`` (the top
+limit of the depth checks only bits 9:3, so 1,028 is stored) and
+``eco/faults/refused_bit_sticky.patch`` (the bit is never cleared by an
+accepted write). No sign-off mutant falls in the new logic, so the two faults
+are the evidence that the bench sees it.
+
+The ECO's own checks were each seen to fail once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``flow/eco_sources.sh``
+     - ``tests/cases/eco_sources/touches_slice.patch`` and
+       ``does_not_apply.patch``
+     - Exit 1, in ``tests/eco_sources/run.sh`` in CI
+   * - ``flow/release_files.py --check``
+     - A list with one changed sum for ``build/dcmp_top/7_final.odb``
+     - ``differs from the release``, exit 1
+   * - ``make eco-goals``
+     - ``signoff/dcmp_top_eco.frozen.toml`` with the ``cells_added`` bound
+       at 186 instead of the plan's 187
+     - ``differs from the plan's``, exit 2 from make
+   * - ``FLW-0073``, router's moved nets
+     - Run 32 with an allowance of 10
+     - Exit 1 with 137 moved nets
+   * - ``FLW-0064``, no leaf with room for a new flop
+     - ``eco_leaf_sinks`` set to 1 in a scratch copy of
+       ``flow/dcmp_top/eco_settings.tcl``, on run 31's top database
+     - Exit 1
+   * - ``FLW-0062``, a source missing from the database
+     - Run 32's first plan, before names were looked up with escaped
+       brackets
+     - Exit 1

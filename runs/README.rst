@@ -400,3 +400,31 @@ is the placed standard-cell and macro area over the partition's core area.
      - 0
      - slice 56.3%, top 55.5% of its rows
      - ``setup_eco.rst``
+   * - 32
+     - 0b9080f
+     - ``dcmp_top``
+     - Trials of the line depth ECO's flow on run 31's databases (release
+       1.2): cones, plan, apply and sign-off of the ECO top in its own
+       configuration, run by hand; each failure fixed before run 33
+     - top +0.087
+     - 0
+     - top +0.035
+     - 0
+     - 9 DRC items, then 0
+     - 187 cells added, 51 removed
+     - ``line_depth_eco.rst``
+   * - 33
+     - 9b1dbdd
+     - both
+     - One ``make signoff`` from a clean checkout with the line depth ECO:
+       release 1.2 rebuilt as the ECO's start and checked against its
+       checksums, ``SIGNOFF PASS`` of the slice and of the ECO top, and every
+       project check passing on the ECO top; then ``--release`` on both
+       configurations, ``make handoff`` and ``make images`` (release 1.3)
+     - slice +0.104, top +0.087
+     - 0
+     - slice +0.026, top +0.035
+     - 0
+     - 0
+     - slice 56.3%, top 55.6% of its rows
+     - ``line_depth_eco.rst``

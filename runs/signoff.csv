@@ -27,3 +27,17 @@ dcmp_top,setup_slack_ns,0.087457
 dcmp_top,synth_cells,18805
 dcmp_top,timed_endpoints,43775
 dcmp_top,wire_length_um,2.55952e+06
+dcmp_top_eco,bench_samples_per_cycle,2
+dcmp_top_eco,cell_area_um2,694326
+dcmp_top_eco,core_area_um2,1.14022e+07
+dcmp_top_eco,die_area_um2,1.15082e+07
+dcmp_top_eco,excepted_endpoints,1194
+dcmp_top_eco,exceptions,40
+dcmp_top_eco,hold_slack_ns,0.035417
+dcmp_top_eco,max_delays_ns,16.51
+dcmp_top_eco,period_ns,8.51
+dcmp_top_eco,power_mw,120.477
+dcmp_top_eco,setup_slack_ns,0.087449
+dcmp_top_eco,synth_cells,18957
+dcmp_top_eco,timed_endpoints,43785
+dcmp_top_eco,wire_length_um,2.57256e+06

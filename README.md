@@ -11,49 +11,66 @@ once and placed four times, and a top (`dcmp_top`).
 
 ![Routed top: the top's strip on the west, four slices stacked north to south, supply straps on TopMetal1 and TopMetal2](doc/images/dcmp_top_routed.png)
 
-The picture is the routed top of run 31 (commit eee94a7), drawn from its GDS;
-it is byte for byte the picture of run 30.
-The routed slice is in `doc/images/dcmp_slice_routed.png`.
+The picture is the routed top of release 1.3, the ECO top of run 33 (commit
+9b1dbdd), drawn from its GDS. The routed slice is in
+`doc/images/dcmp_slice_routed.png`, and the ECO's new cells among the start's
+around the register file in `doc/images/dcmp_top_eco_region.png` (blue, the
+new flop in magenta).
 
 ## Status
 
-Release 1.2 (tag `release-1.2`, design commit eee94a7) is signed off by the
-sign-off command (`signoff` 1.6d) at both levels on the databases of run 31,
-one `make signoff` on a new clone with an empty build folder, on a new machine
-(`runs/setup_eco.rst`): `SIGNOFF PASS dcmp_slice` and `SIGNOFF PASS
-dcmp_top`, in the run and again with `--release`. It is the design of release
-1.1 with six flow messages renumbered, and every figure that run 31 recorded
-equals run 30's. Every project check passed in the same run: flat timing, the
-partition report with both levels at 56% to a whole percent, the grid
-analysis, scan shift, memory BIST on the final netlists and the four-state
-reset simulation. Only `SIGNOFF PASS` counts as signed off. `signoff/pending`
-is empty.
+Release 1.3 (tag `release-1.3`, design commit 9b1dbdd) is release 1.2 with a
+functional ECO on its routed top: `LINE_DEPTH` refuses a depth that the
+slices cannot use, and `STATUS` bit 4 records the refusal. It is signed off by
+the sign-off command (`signoff` 1.6d) on the databases of run 33, one `make
+signoff` on a new clone with an empty build folder
+(`runs/line_depth_eco.rst`): `SIGNOFF PASS dcmp_slice` and `SIGNOFF PASS
+dcmp_top_eco`, in the run (29 and 32 checks passed) and again with
+`--release` (30 and 33). The ECO's own
+configuration keeps release 1.2's ports, pins, pin order, outline, placement
+and clock tree (its frozen check), with 187 cells added, 51 removed, none
+moved and 484 nets routed again. The same run rebuilt release 1.2's top as
+the ECO's start, and its database and the slice's GDS, abstract and Liberty
+views equal release 1.2's. Every project check passed on the ECO top: flat
+timing, the partition report, the grid analysis, scan shift through all 16
+chains, memory BIST on the final netlists and the four-state reset
+simulation. Only `SIGNOFF PASS` counts as signed off. `signoff/pending` is
+empty.
 
-The figures below are from run 31 (commit eee94a7); run 30 (commit 7a2cf2f)
-gave the same.
+The figures below are from run 33 (commit 9b1dbdd). The slice's are release
+1.2's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | sign-off |
 | Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | sign-off |
-| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.015 ns (into the slices; +0.171 ns out of them), hold +0.026 ns; met | flat timing |
-| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.152% (slice 0.260, top 0.892), VSS 0.828% (slice 0.234, top 0.594); met (estimate, typical power) | grid analysis |
+| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.020 ns (into the slices; +0.180 ns out of them), hold +0.026 ns; met | flat timing |
+| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160% (slice 0.260, top 0.900), VSS 0.828% (slice 0.234, top 0.594); met (estimate, typical power) | grid analysis |
 | Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | slice bench, latency run |
 | Slice throughput | 2 samples per cycle | 2.00 at both levels (`FIGURE samples_per_cycle`) | workload runs |
-| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.5% of its own rows; met to a whole percent | partition report |
+| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.6% of its own rows; met to a whole percent | partition report |
 | Die area | Slice at most 2,392,000 um2, top at most 11,516,000 um2 | Slice 2,391,753 um2; top 11,508,202 um2 (4,312.32 x 2,668.68 um); met | sign-off goals |
 | Memory BIST | Passes on all 16 macros in the final netlist | Passes on all 16 macros | netlist BIST |
 
-Peak power is the BIST workload on all sixteen macros, 171.63 mW at the typical
-corner in run 31. It rests on the typical SRAM Liberty and is an estimate.
-The grid analysis of run 31 passes (`GRID PASS`), DC current density under
+Peak power is the BIST workload on all sixteen macros, 171.64 mW at the typical
+corner in run 33. It rests on the typical SRAM Liberty and is an estimate.
+The grid analysis of run 33 passes (`GRID PASS`), DC current density under
 70% of the limit included; its figures are in `doc/integration.rst`.
 
 Closed:
 - RTL of every unit, frozen as of commit 75b1b21 (`doc/specification.rst`).
-- Both levels signed off on run 31's databases, in `make signoff` (slice 29
-  checks passed, top 31) and with `--release`; release 1.2. Run 30 did the
-  same for release 1.1.
+- The functional ECO of release 1.3 on release 1.2's routed top, signed off
+  on run 33's databases in `make signoff` and with `--release` in its own
+  configuration, with the frozen check and its goals met
+  (`runs/line_depth_eco.rst`). The ECO found its changed inputs by comparing
+  both syntheses (the gate enable of `LINE_DEPTH`, not only D pins), stitched
+  its new flop into chain 2, repaired only what it added, and routed only the
+  changed nets. Its cases, bench and faults stand apart from release 1.2's,
+  which still pass in CI.
+- The slice and release 1.2's top signed off on run 31's databases, in `make
+  signoff` (slice 29 checks passed, top 31) and with `--release`; release 1.2.
+  Run 30 did the same for release 1.1. Run 33 rebuilt both as release 1.2's
+  files, byte for byte (the GDS but for its write times).
 - The top's setup miss of run 28 (-0.040 ns on the enable of the link FIFO's
   clock gate of entry 25). A setup ECO stage after the clock-fix stage
   resizes cells on the extracted routes and routes only their nets again, so
@@ -68,33 +85,42 @@ Closed:
   (`runs/cell_liberty.rst`).
 - The flow's final timing uses sign-off's RC corners, and `make flow-timing`
   (part of `make signoff`) sets it beside sign-off's per level, mode and
-  corner: no difference over 20 ps in runs 30 and 31 (`runs/setup_eco.rst`).
+  corner: no difference over 20 ps in runs 30, 31 and 33 (`runs/setup_eco.rst`).
 - The top's clock tree takes 16-fold roots, 8-fold trunks and 4-fold leaves,
   its tie cells are shared (`runs/top_clock_tree.rst`), and its hold repair
   aims at 0.05 ns in the ECO with one more repair in the clock-fix stage
   (17,130 um2 of hold delay cells on run 22 against 41,445 um2 on run 18).
-- One `make signoff` from a clean checkout builds both levels to GDS, signs
-  off both and runs the project's checks (run 31, 135 minutes on 15 cores).
-- The top's utilization: 55.5% of its rows (runs 28, 30 and 31), with the strip at
-  461.28 um and the die 2.88 um narrower than the frozen outline.
-- Flat timing, across the slices' boundary and inside the top (run 31): each
+- One `make signoff` from a clean checkout builds both levels to GDS, makes
+  the ECO, signs off the slice and the ECO top and runs the project's checks
+  (run 33, 148 minutes on 15 cores).
+- The top's utilization: 55.5% of its rows (runs 28, 30 and 31) and 55.6%
+  with the ECO (run 33), with the strip at 461.28 um and the die 2.88 um
+  narrower than the frozen outline.
+- Flat timing, across the slices' boundary and inside the top (runs 31 and
+  33): each
   slice's clock pin has a sg13g2_buf_16 of its own beside it, and the flow's
   constraints add the views' measured error at the slices' pins
   (`runs/slice_clock_pins.rst`).
 - Benches: 10 slice runs and 12 top runs pass on the RTL and on both
   netlists, with a scan capture run as an extra bench of the top. Coverage
   slice 99.5% of lines and 99.3% of branches, top 98.3% and 97.4%. Mutants:
-  slice 29 of 30, top 27 of 30 (`doc/verification.rst`).
-- The project's own checks on run 31: scan shift through all 16 chains of the
+  slice 29 of 30, top 27 of 30 (`doc/verification.rst`). The ECO top's bench,
+  its own 12 runs and scan capture, passes on the patched RTL and on both of
+  its netlists, with 98.4% of lines and 96.8% of branches, and catches 26 of
+  30 mutants and 17 of 20 in control logic by itself, and both planted faults
+  (run 33).
+- The project's own checks on run 33's ECO top, as on run 31's release 1.2
+  top: scan shift through all 16 chains of the
   top and the 3 of the slice, memory BIST on the final netlists, the
   four-state reset simulation, flat timing, the partition report and the grid
   analysis pass.
 - The kit's antenna deck in a stricter copy, which counts no diode that only
   a higher metal joins, finds nothing on run 31's GDS of either level
   (`runs/setup_eco.rst`). It is run by hand, outside `make signoff`.
-- The hand-off (`make handoff`, run 31): GDS, abstract and slow, typical and
-  fast Liberty, netlists, SPEF at slow and fast and stand-alone SDC per mode
-  and corner of both levels, written from the final databases, with
+- The hand-off (`make handoff`, run 33, the ECO top beside the slice): GDS,
+  abstract and slow, typical and fast Liberty, netlists, SPEF at slow and fast
+  and stand-alone SDC per mode and corner of both levels, written from the
+  final databases, with
   sign-off's timing reports, the flat timing and the grid analysis, 87 files.
   It fails on a file that is missing or stale against its database
   (`doc/integration.rst`).
@@ -103,6 +129,22 @@ Open: nothing stands in `signoff/pending`. What stays is listed as known
 weaknesses below.
 
 Weaknesses known and not yet removed:
+- The ECO's new flop stands 494 um from the mean place of its logic, on the
+  nearest leaf of the ungated core tree with room for a sink, because the
+  leaves near the register file drive 8 sinks each, the kit's fanout limit.
+  Its paths keep over 3 ns of setup slack at slow.
+- The ECO's cone comparison (`flow/eco_cones.py`) judges an endpoint
+  unchanged when it agrees on 65,536 random vectors, not by proof; sign-off's
+  `equiv` proves the ECO netlist against the patched synthesis.
+- The ECO's allowance for nets that the detailed router moves besides the
+  changed ones, 200, comes from run 32's trials, which moved 137 and then 124.
+  The project's count and sign-off's differ by one net (run 33).
+- Three cases of the ECO are not in its bench: a refused write in flight
+  during a link reset, a register reset during a refused write with the bit
+  clear, and a core reset that begins while a write is in flight
+  (`doc/verification.rst`).
+- The stricter antenna deck of release 1.2's record was not run on release
+  1.3's GDS; sign-off's antenna and DRC checks pass on it.
 - The top's setup margin is thin: +0.087 ns at slow, on the FIFO gate enable
   of run 28's miss, whose gate is clocked 1.23 ns ahead of the registers that
   launch its enable. The flow's last figure is -0.002 ns on a port path into
@@ -146,6 +188,30 @@ Weaknesses known and not yet removed:
 - The mutant of `event_counter.sv` that saturates early is caught only by
   `make long-counter` (about 4 ms of link traffic), which stays outside CI and
   sign-off, so sign-off counts it as a survivor.
+
+## Release 1.3
+
+Release 1.3 is release 1.2 with one functional ECO on the routed top: a write
+to `LINE_DEPTH` whose bits 10:0 are not a multiple of 4 from 4 to 1,024 is
+refused, and `STATUS` bit 4 (`DEPTH_REFUSED`) records it
+(`doc/interface.rst`). The slice, its GDS and its views are release 1.2's.
+The ECO is made on release 1.2's final top database, which `make` rebuilds
+first and checks against release 1.2's checksums, and only the nets that it
+changes are routed again (`runs/line_depth_eco.rst`, `doc/integration.rst`).
+
+You rebuild and sign off the release from a clean checkout of tag
+`release-1.3` with
+
+    make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8
+    signoff run signoff/dcmp_slice.toml --release --out build/signoff/release_dcmp_slice
+    signoff run signoff/dcmp_top_eco.toml --release --out build/signoff/release_dcmp_top_eco
+    make handoff NUM_THREADS=8
+    make images NUM_THREADS=8
+
+The hand-off's top (`build/handoff/dcmp_top/`) is the ECO top. From this
+release on, `make signoff` and `make handoff` judge and hand off the ECO top;
+release 1.2's top is built as its start, and `signoff/dcmp_top.toml` still
+signs it off on its own (`make signoff-top`).
 
 ## Release 1.2
 
@@ -229,8 +295,10 @@ The test command is
     make ci
 
 It runs the `lock`, `design`, `bench`, `mutants` and `coverage` checks of
-`signoff` on both levels, the four-state reset simulation, the Makefile's
-rebuild test with stand-in tools, takes the slice
+`signoff` on both levels and on the ECO top's configuration (with the patched
+copy of the sources that `make eco-sources` writes), the four-state reset
+simulation, the Makefile's rebuild test with stand-in tools, the ECO source
+step's test on bad patches, takes the slice
 through global placement with the flow's own checks (constraint warnings,
 unconstrained endpoints, macro legality, supply connections and the floorplan
 and scan targets in `flow/check_floorplan.tcl`), and runs `signoff run --early`
@@ -242,13 +310,15 @@ Other targets (all of them in `doc/integration.rst`):
 | Target | Result |
 |---|---|
 | `make slice-gds`, `make top-gds` | A level through routing to its GDS, checkpoints in `build/LEVEL/` |
-| `make signoff` | Every level to GDS, `signoff run` on the slice and then the top, and the project's own checks (135 minutes on 15 cores in run 31) |
-| `make project-checks` | Scan shift, netlist BIST, flat timing, partition report, grid analysis and the reset simulation on the final databases |
+| `make eco-gds` | The functional ECO on release 1.2's top: patched sources, their synthesis, the plan, the apply session and the GDS, in `build/dcmp_top_eco/` |
+| `make signoff` | Every level to GDS with the ECO, `signoff run` on the slice and the ECO top, the ECO's goal and release checks, and the project's own checks on the ECO top |
+| `make project-checks` | Scan shift, netlist BIST, flat timing, partition report, grid analysis and the reset simulation on the final databases (the top's is the ECO's) |
 | `make handoff` | GDS, abstracts, Liberty, netlists, parasitics, stand-alone constraints, timing reports, flat timing and the grid analysis in `build/handoff/`, from the final databases as they stand |
 | `make flow-timing` | The flow's timing of each final database by mode and corner, set beside sign-off's in `build/flow_timing.txt` |
 | `make long-counter` | The long run that saturates the `FIFO_OVERFLOW` counter, outside CI |
 | `make images` | Layout pictures in `build/LEVEL/reports/` |
-| `python3 model/make_cases.py` | Regenerates every bench case |
+| `python3 model/make_cases.py` | Regenerates release 1.2's bench cases |
+| `make eco-sources`, then `CASE_ROOT=tests/cases python3 build/dcmp_top_eco/src/model/make_cases.py` | Regenerates the ECO's cases in `tests/cases/top_eco/` and release 1.2's, unchanged |
 
 `build/` may be a link to a cache folder. Each stage is redone when the content
 of its inputs changes.
@@ -260,12 +330,13 @@ of its inputs changes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking benches of the top and the slice |
 | `model/` | Reference model, case generator and the slice's cycle model |
-| `tests/cases/` | Generated bench cases |
+| `tests/cases/` | Generated bench cases, release 1.2's in `top/` and the ECO's in `top_eco/` |
+| `eco/` | The ECO's patch, its planted faults and release 1.2's checksums |
 | `tests/faults/` | Planted faults for the sign-off fault check |
-| `tests/scan_shift/`, `tests/netlist_bist/`, `tests/grid/`, `tests/reset_x/`, `tests/make_rebuild/` | The project's own checks |
+| `tests/scan_shift/`, `tests/netlist_bist/`, `tests/grid/`, `tests/reset_x/`, `tests/make_rebuild/`, `tests/eco_sources/` | The project's own checks |
 | `constraints/` | SDC per level and mode, and the top's flow constraints |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
-| `designs/` | Design descriptions of both levels |
+| `designs/` | Design descriptions of both levels and of the ECO top |
 | `doc/` | Specification, interface, plan, integration notes, verification, review table |
 | `runs/` | Table of runs and a record of each run that decided something |
