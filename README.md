@@ -199,7 +199,11 @@ The ECO is made on release 1.2's final top database, which `make` rebuilds
 first and checks against release 1.2's checksums, and only the nets that it
 changes are routed again (`runs/line_depth_eco.rst`, `doc/integration.rst`).
 
-You rebuild and sign off the release from a clean checkout of tag
+Run 33 ran on commit 9b1dbdd. The commits after it up to the one that names
+the release change the hand-off's folder for the top's views (without which
+`make handoff` found none), add a picture of the ECO's region to `make
+images`, and add the records; no file that builds or signs off the design
+changed. You rebuild and sign off the release from a clean checkout of tag
 `release-1.3` with
 
     make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8
