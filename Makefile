@@ -83,11 +83,11 @@ CORNER_INPUTS = $(CELL_LIB_fast) $(MACRO_LIB_$*_fast)
 .PHONY: all slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-eco slice-setup \
 	slice-final slice-gds slice-views top-synth top-floorplan top-pdn top-global-place top-place top-cts \
 	top-route top-eco top-setup top-final top-gds images flow-timing signoff-timing ci-place ci ci-function ci-early ci-reset-x ci-make-rebuild \
-	ci-eco-sources eco-reset-x signoff signoff-slice signoff-top \
+	signoff signoff-slice signoff-top \
 	project-checks scan-shift netlist-bist flat-timing partition-report grid-analysis check-floorplan top-views handoff \
 	long-counter clean FORCE
 
-all: slice-gds slice-views top-gds eco-gds images
+all: slice-gds slice-views top-gds images
 
 slice-synth: $(BUILD)/dcmp_slice/1_synth.v
 slice-floorplan: $(BUILD)/dcmp_slice/2_floorplan.odb
@@ -113,8 +113,7 @@ top-setup: $(BUILD)/dcmp_top/6_setup.odb
 top-final: $(BUILD)/dcmp_top/7_final.odb
 top-gds: $(BUILD)/dcmp_top/7_final.gds
 images: $(BUILD)/dcmp_slice/reports/4_place.png $(BUILD)/dcmp_top/reports/4_place.png \
-	$(BUILD)/dcmp_slice/reports/7_final.png $(BUILD)/dcmp_top/reports/7_final.png $(BUILD)/dcmp_top_eco/reports/7_final.png \
-	$(BUILD)/dcmp_top_eco/reports/eco_region.png
+	$(BUILD)/dcmp_slice/reports/7_final.png $(BUILD)/dcmp_top/reports/7_final.png
 
 # Stamps
 $(BUILD)/%/stamps/1_synth: FORCE
@@ -265,14 +264,6 @@ $(BUILD)/%/reports/4_place.png: $(BUILD)/%/4_place.odb $(BUILD)/%/stamps/image
 		-rd shapes=$(BUILD)/$*/reports/4_place.shapes -rd image=$@ > $(BUILD)/$*/logs/layout_image.log 2>&1
 	@echo "picture: $@"
 
-# The ECO's new cells among the start's, around the register file
-$(BUILD)/dcmp_top_eco/reports/eco_region.png: $(BUILD)/dcmp_top_eco/7_final.odb $(BUILD)/dcmp_top_eco/stamps/image flow/eco_shapes.tcl
-	@CHECKPOINT=$< EDITS=$(BUILD)/dcmp_top_eco/eco_edits.tcl SHAPES=$(BUILD)/dcmp_top_eco/reports/eco_region.shapes \
-		openroad -exit -no_splash flow/eco_shapes.tcl > $(BUILD)/dcmp_top_eco/logs/eco_shapes.log 2>&1
-	@QT_QPA_PLATFORM=offscreen klayout -b -r flow/layout_image.py \
-		-rd shapes=$(BUILD)/dcmp_top_eco/reports/eco_region.shapes -rd image=$@ > $(BUILD)/dcmp_top_eco/logs/eco_image.log 2>&1
-	@echo "picture: $@"
-
 # Routed pictures from the GDS, routing and supply layers only
 $(BUILD)/%/reports/7_final.png: $(BUILD)/%/7_final.gds flow/gds_image.py
 	@QT_QPA_PLATFORM=offscreen klayout -b -r flow/gds_image.py -rd gds=$< \
@@ -303,7 +294,7 @@ ci-place: $(BUILD)/dcmp_slice/4_1_global_place.odb
 # slice through global placement, and the early sign-off of both levels
 SIGNOFF_CORES ?= 8
 
-ci: ci-function ci-reset-x ci-make-rebuild ci-eco-sources ci-place ci-early
+ci: ci-function ci-reset-x ci-make-rebuild ci-place ci-early
 
 # Which stages the Makefile redoes, with stand-in tools
 ci-make-rebuild:
@@ -317,25 +308,19 @@ ci-reset-x:
 long-counter:
 	bash tests/long_counter/run.sh
 
-# The ECO's configuration reads the patched copy of the sources
-ci-function: eco-sources
+ci-function:
 	signoff run signoff/dcmp_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_dcmp_slice
 	signoff run signoff/dcmp_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_dcmp_top
-	signoff run signoff/dcmp_top_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_dcmp_top_eco
-
-# The ECO's source step refuses a patch that touches the slice or does not apply
-ci-eco-sources:
-	bash tests/eco_sources/run.sh
 
 ci-early: ci-place $(BUILD)/dcmp_top/1_synth.v
 	signoff run signoff/dcmp_slice.toml --early $(BUILD)/dcmp_slice/4_1_global_place.odb --out $(BUILD)/signoff/early_dcmp_slice
 	signoff run signoff/dcmp_top.toml --early $(BUILD)/dcmp_top/1_synth.v --out $(BUILD)/signoff/early_dcmp_top
 
 # The project's own checks, each a target that fails on a miss
-PROJECT_CHECKS := scan-shift netlist-bist flat-timing partition-report grid-analysis eco-reset-x
+PROJECT_CHECKS := scan-shift netlist-bist flat-timing partition-report grid-analysis ci-reset-x
 
-# They judge the top's final database, which is the functional ECO's
-TOP_FINAL = $(ECO)
+# They judge the top's final database
+TOP_FINAL = $(BUILD)/dcmp_top
 
 scan-shift:
 	SCAN_TOP_NETLIST=$(TOP_FINAL)/7_final.v bash tests/scan_shift/run.sh
@@ -351,10 +336,7 @@ partition-report:
 	TOP_DB=$(TOP_FINAL)/7_final.odb TOP_SPEF=$(TOP_FINAL)/7_final.spef openroad -exit -no_splash flow/partition_report.tcl
 
 grid-analysis:
-	TOP_DIR=$(TOP_FINAL) TOP_BENCH=$(ECO_SRC)/tb/dcmp_top_tb.sv bash tests/grid/run.sh
-
-eco-reset-x: eco-sources
-	RESET_X_RTL=$(ECO_SRC)/rtl RESET_X_OUT=$(abspath $(BUILD))/reset_x_eco bash tests/reset_x/run.sh
+	TOP_DIR=$(TOP_FINAL) TOP_BENCH=tb/dcmp_top_tb.sv bash tests/grid/run.sh
 
 # Every level from a clean checkout to GDS, then sign-off of each level and the
 # project's own checks. The slice is signed off while the top is built (make -j2).
@@ -373,13 +355,13 @@ signoff-top: top-gds signoff-slice
 	@signoff run signoff/dcmp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dcmp_top; \
 		echo $$? > $(SIGNOFF_STATUS)/dcmp_top
 
-project-checks: eco-gds
+project-checks: top-gds
 	@mkdir -p $(SIGNOFF_STATUS)
 	@$(MAKE) --no-print-directory -k -j 3 $(PROJECT_CHECKS); echo $$? > $(SIGNOFF_STATUS)/project_checks
 
 # Flow timing of each final database by mode and corner, one session each,
 # against sign-off's figures on the same database
-flow-timing: eco-gds
+flow-timing: top-gds
 	@$(foreach level,dcmp_slice dcmp_top,$(foreach mode,func shift bist,$(foreach corner,slow fast,\
 		DESIGN=$(level) OUT=$(call final_dir,$(level)) MODE=$(mode) CORNER=$(corner) \
 		CORNER_LIBS="$(CELL_LIB_$(corner)) $(MACRO_LIB_$(level)_$(corner))" \
@@ -387,118 +369,12 @@ flow-timing: eco-gds
 			> $(call final_dir,$(level))/logs/7_timing_$(mode)_$(corner).log 2>&1 && ))) true
 	@python3 flow/compare_timing.py $(BUILD) dcmp_slice $(notdir $(TOP_FINAL))
 
-signoff-timing: signoff-eco
+signoff-timing: signoff-top
 	@mkdir -p $(SIGNOFF_STATUS)
 	@$(MAKE) --no-print-directory flow-timing; echo $$? > $(SIGNOFF_STATUS)/flow_timing
 
-# The functional ECO's top, signed off in its own configuration, with its
-# frozen goals checked against the plan and its start against release 1.2
-signoff-eco: eco-gds signoff-slice
-	@mkdir -p $(SIGNOFF_STATUS)
-	@$(MAKE) --no-print-directory eco-goals eco-release-check; echo $$? > $(SIGNOFF_STATUS)/eco_checks
-	@signoff run signoff/dcmp_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dcmp_top_eco; \
-		echo $$? > $(SIGNOFF_STATUS)/dcmp_top_eco
-
-signoff: signoff-slice signoff-eco signoff-timing project-checks
+signoff: signoff-slice signoff-top signoff-timing project-checks
 	@grep -H . $(SIGNOFF_STATUS)/*; ! grep -qv "^0$$" $(SIGNOFF_STATUS)/*
-
-# Functional ECO on release 1.2's top
-# eco/line_depth.patch changes the top's RTL, model and bench in a copy of the
-# sources. The slice is not rebuilt, so the patch may not touch rtl/slice or
-# rtl/common. The ECO starts from the final top database that the rules above
-# build, which is release 1.2's, and routes only the nets that it changes.
-ECO := $(BUILD)/dcmp_top_eco
-ECO_SRC := $(ECO)/src
-ECO_PATCH := eco/line_depth.patch
-ECO_TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
-ECO_RTL = $(SLICE_RTL) $(addprefix $(ECO_SRC)/,$(ECO_TOP_RTL))
-ECO_INPUTS = flow/load.tcl flow/dcmp_top/settings.tcl flow/dcmp_top/eco_settings.tcl $(FLOW_SDC_dcmp_top) \
-	$(FLOW_SDC_SOURCES_dcmp_top) $(KIT_VIEWS) $(BLOCK_VIEWS_dcmp_top) $(CELL_LIB_fast) $(MACRO_LIB_dcmp_top_fast) \
-	$(PLATFORM_DIR)/rcx_patterns.rules flow/scale_spef.py threads=$(NUM_THREADS) $(TOOLS)
-eco_environment = $(call environment,dcmp_top) $(call corner_environment,dcmp_top) OUT=$(ECO) \
-	ECO_START=$(BUILD)/dcmp_top/7_final.odb ECO_CONES=$(ECO)/eco_cones.json
-
-.PHONY: eco-sources eco-synth eco-plan eco-final eco-gds eco-goals eco-release-check signoff-eco
-
-eco-sources: $(ECO_SRC)/applied
-eco-synth: $(ECO)/1_synth.v
-eco-plan: $(ECO)/eco_edits.tcl
-eco-final: $(ECO)/7_final.odb
-eco-gds: $(ECO)/7_final.gds
-
-$(ECO)/stamps/sources: FORCE
-	@flow/stamp.sh $@ $(ECO_PATCH) flow/eco_sources.sh $(SLICE_RTL) $(ECO_TOP_RTL) $(sort $(wildcard model/*.py)) \
-		tb/dcmp_top_tb.sv
-
-$(ECO_SRC)/applied: $(ECO)/stamps/sources
-	@bash flow/eco_sources.sh $(ECO_PATCH) $(ECO_SRC)
-	@touch $@
-
-$(ECO)/stamps/1_synth: $(ECO_SRC)/applied FORCE
-	@flow/stamp.sh $@ flow/1_synth.tcl $(ECO_RTL) $(CELL_LIB_slow) $(SRAM_LIB_slow) blackboxes=dcmp_slice $(TOOLS)
-
-$(ECO)/1_synth.v: $(ECO)/stamps/1_synth
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	@start=$$(date +%s) && \
-	$(call environment,dcmp_top) OUT=$(ECO) RTL_FILES="$(ECO_RTL)" yosys -c flow/1_synth.tcl -l $(ECO)/logs/1_synth.log > /dev/null && \
-	echo "eco 1_synth $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/reports/runtimes.txt
-	@cat $(ECO)/reports/1_synth_cells.txt
-
-# Planning: the sequential inputs whose fan-in changed, the new cones and
-# flops, their places and repair, as edits of the start database, and the
-# frozen goals that follow
-$(ECO)/stamps/plan: FORCE
-	@flow/stamp.sh $@ flow/eco_cones.py flow/eco_plan.tcl flow/eco_fill.tcl flow/eco_spef.py $(SLICE_LEF) $(ECO_INPUTS)
-
-$(ECO)/eco_edits.tcl $(ECO)/eco_frozen.toml &: $(ECO)/1_synth.v $(BUILD)/dcmp_top/7_final.odb $(ECO)/stamps/plan
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	@python3 flow/eco_cones.py --old $(BUILD)/dcmp_top/1_synth.v --new $(ECO)/1_synth.v --liberty $(CELL_LIB_slow) \
-		--macro-lef $(SRAM_LEF) $(SLICE_LEF) --out $(ECO)/eco_cones.json | tee $(ECO)/reports/eco_cones.txt
-	@start=$$(date +%s) && \
-	if ! $(eco_environment) openroad -exit -no_splash -threads $(NUM_THREADS) flow/eco_plan.tcl \
-		> $(ECO)/logs/eco_plan.log 2>&1; then \
-		tail -n 20 $(ECO)/logs/eco_plan.log; echo "eco plan failed"; exit 1; fi && \
-	echo "eco_plan $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/reports/runtimes.txt
-	@grep -h "^eco plan:" $(ECO)/logs/eco_plan.log | grep -v "taken from"
-
-# Apply: the planned edits on the start database, the changed nets routed again
-$(ECO)/stamps/apply: FORCE
-	@flow/stamp.sh $@ flow/eco_apply.tcl flow/eco_fill.tcl flow/eco_moved.py $(ECO_INPUTS)
-
-$(ECO)/7_final.odb: $(ECO)/eco_edits.tcl $(ECO)/stamps/apply
-	@start=$$(date +%s) && \
-	if ! $(eco_environment) openroad -exit -no_splash -threads $(NUM_THREADS) flow/eco_apply.tcl \
-		> $(ECO)/logs/eco_apply.log 2>&1; then \
-		tail -n 20 $(ECO)/logs/eco_apply.log; echo "eco apply failed"; rm -f $@; exit 1; fi && \
-	echo "eco_apply $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/reports/runtimes.txt
-	@grep -h "^eco apply:\|^eco_moved:" $(ECO)/logs/eco_apply.log
-
-$(ECO)/stamps/7_final_gds: FORCE
-	@flow/stamp.sh $@ flow/stream_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
-		$(CELL_GDS) $(MACRO_GDS_dcmp_top) $(TOOLS) klayout=$$(klayout -v | tr -c "[:alnum:].+\n" _)
-
-$(ECO)/7_final.gds: $(ECO)/7_final.odb $(BUILD)/dcmp_slice/7_final.gds $(ECO)/stamps/7_final_gds
-	@start=$$(date +%s) && \
-	if ! klayout -zz -r flow/stream_gds.py -rd def_file=$(ECO)/7_final.def -rd top=dcmp_top -rd out=$@ \
-		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
-		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_dcmp_top)" -rd gds="$(CELL_GDS) $(MACRO_GDS_dcmp_top)" \
-		> $(ECO)/logs/7_final_gds.log 2>&1; then \
-		tail -n 20 $(ECO)/logs/7_final_gds.log; echo "7_final_gds of the ECO failed"; rm -f $@; exit 1; fi && \
-	echo "eco 7_final_gds $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/reports/runtimes.txt
-
-# The ECO's stamps hash the slice's views and GDS, so they wait for them
-$(ECO)/stamps/plan $(ECO)/stamps/apply: | $(SLICE_LEF)
-$(ECO)/stamps/7_final_gds: | $(BUILD)/dcmp_slice/7_final.gds
-
-# The committed frozen goals are the plan's
-eco-goals: $(ECO)/eco_frozen.toml
-	@if ! diff -u signoff/dcmp_top_eco.frozen.toml $(ECO)/eco_frozen.toml; then \
-		echo "eco goals: signoff/dcmp_top_eco.frozen.toml differs from the plan's $(ECO)/eco_frozen.toml"; exit 1; fi
-	@echo "eco goals: signoff/dcmp_top_eco.frozen.toml is the plan's"
-
-# The slice's layout and views and the ECO's start are release 1.2's
-eco-release-check: slice-gds slice-views top-final
-	@python3 flow/release_files.py --check eco/release-1.2.sha256 --build $(BUILD)
 
 # Hand-off to chip integration
 # Every file comes from the final database of its level as it stands. No rule
@@ -512,7 +388,7 @@ HANDOFF_CORNERS := slow fast
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 SDC_HELPER := /opt/signoff/sdc.tcl
 
-# Final database folder of a level: the top's is the functional ECO's
+# Final database folder of a level
 final_dir = $(if $(filter dcmp_top,$(1)),$(TOP_FINAL),$(BUILD)/$(1))
 
 # Liberty of a level at a corner: the kit's cells and SRAM, and at the top the slice's own view

@@ -385,9 +385,33 @@ REGISTER = dict(ID=0x00, STATUS=0x01, LINE_DEPTH=0x02, BIST_FAIL=0x03, CRC_FAIL=
 
 ID_VALUE = 0x44434D50
 
+LINE_DEPTH_MASK = 0x7FF
+STATUS_LOCK = 1 << 0
+STATUS_DEPTH_REFUSED = 1 << 4
+
+
+# Line depths that the slices can use: a multiple of 4 from 4 to 1,024 in bits 10:0
+def depth_usable(value):
+    depth = value & LINE_DEPTH_MASK
+    return depth % 4 == 0 and 4 <= depth <= LINE_SAMPLES
+
+
+# LINE_DEPTH and STATUS.DEPTH_REFUSED, both restored by the core reset
+class DepthRegister:
+    def reset_depth(self):
+        self.line_depth = LINE_SAMPLES
+        self.depth_refused = False
+
+    # A refused write leaves the depth as it is and sets the bit, an accepted one clears it
+    def write_line_depth(self, value):
+        usable = depth_usable(value)
+        if usable:
+            self.line_depth = value & LINE_DEPTH_MASK
+        self.depth_refused = not usable
+
 
 # Deaggregator and slices, untimed, for one outcome of every uncertain frame
-class BlockModel:
+class BlockModel(DepthRegister):
     def __init__(self):
         self.slices = [SliceModel() for _ in range(SLICES)]
         self.core_reset()
@@ -396,7 +420,7 @@ class BlockModel:
         for model in self.slices:
             model.clear_bits()
         self.map = [default_map(channel) for channel in range(CHANNELS)]
-        self.line_depth = LINE_SAMPLES
+        self.reset_depth()
         self.state = [(False, 0, 0)] * CHANNELS
         self.counters = dict.fromkeys(COUNTERS, 0)
         for model in self.slices:
@@ -437,13 +461,13 @@ class BlockModel:
 
 
 # Validity of every channel over all outcomes of the uncertain frames
-class ValidityModel:
+class ValidityModel(DepthRegister):
     def __init__(self):
         self.core_reset()
 
     def core_reset(self):
         self.map = [default_map(channel) for channel in range(CHANNELS)]
-        self.line_depth = LINE_SAMPLES
+        self.reset_depth()
         self.local_bits = {(s, l): (False, False) for s in range(SLICES) for l in range(LOCALS)}
         self.states = [{(False, 0, 0, False, False)} for _ in range(CHANNELS)]
         self.low = dict.fromkeys(COUNTERS, 0)

@@ -10,7 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import timing
 from case_files import write_hex
-from dcmp_model import CHANNELS, MASK16, SLICES, Probe, codeword_length, quotients_for, top_quotient
+from dcmp_model import (CHANNELS, MASK16, SLICES, STATUS_LOCK, Probe, codeword_length, depth_usable,
+                        quotients_for, top_quotient)
 from slice_case import SliceCase
 from top_case import TopCase
 
@@ -18,6 +19,10 @@ ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
 
 DROP_COUNTERS = ["FIFO_OVERFLOW", "QUEUE_DROP", "BIST_DROP", "CRC_FAIL", "HEADER_FAIL"]
 ALL_COUNTERS = DROP_COUNTERS + ["LOCK_LOSS", "CONTINUITY", "SUPPRESSED", "FRAMES"]
+
+# Line depths of the registers run
+# Bits 31:11 are not part of the depth, so 0xC00 stores 1,024, 0xFFFFF804 stores 4 and 0x800 is refused as 0.
+DEPTH_WRITES = [0, 1, 3, 4, 5, 1020, 1021, 1024, 1025, 1028, 2044, 2047, 0xC00, 0xFFFFF804, 0x800]
 
 
 # One frame per channel at one depth, in channel order
@@ -284,11 +289,19 @@ def top_reset_link():
                 reset = case.link.cycle
                 case.lose_unfinished(0, reset)
                 case.link_reset(20, (3, 1, 0, 4), lost_markers=True)
+
+                # Leave out the lock bit, which returns with the new stream's first marker about as the read is taken
+                case.read(reset, "STATUS", mask=0xFFFFFFFF & ~STATUS_LOCK, after="LINK_RESET")
                 case.read(case.link.cycle, "LOCK_LOSS")
                 continue
             case.send(frame)
+
+            # Refuse depth 0 in mid-traffic
+            if period == 1 and channel == 20:
+                case.write(case.link.cycle, "LINE_DEPTH", 0)
+                case.read(case.link.cycle, "STATUS")
     case.prepare()
-    case.final_reads(ALL_COUNTERS)
+    case.final_reads(ALL_COUNTERS + ["STATUS"])
     case.complete()
     return case
 
@@ -314,8 +327,14 @@ def top_reset_core():
             # Hold the traffic until the write has taken effect
             if period == 2 and channel == 10:
                 case.link.fill_until(reset + 400)
+
+            # Refuse depth 1,028 inside a key firing
+            # The predicted firings that follow are sent only while the line depth stays at 128.
+            if period == 5 and channel == 15:
+                case.write(case.link.cycle, "LINE_DEPTH", 1028)
+                case.read(case.link.cycle, "STATUS")
     case.prepare()
-    case.final_reads(ALL_COUNTERS)
+    case.final_reads(ALL_COUNTERS + ["STATUS"])
     case.complete()
     return case
 
@@ -381,6 +400,7 @@ def top_registers():
     case.register_reset(cycle + 26, 1)
     cycle += 27
     read("LINE_DEPTH")
+    cycle = depth_refusals(case, cycle, step)
 
     # Traffic with one CRC error and one header error, then every counter
     traffic([True, False, False], {1: {3: "crc", 10: "header"}})
@@ -404,6 +424,50 @@ def top_registers():
         read(name)
     case.complete()
     return case
+
+
+# Usable and refused line depths, then the bit through a register reset and a core reset
+def depth_refusals(case, cycle, step):
+    for position, value in enumerate(DEPTH_WRITES):
+        case.write(cycle, "LINE_DEPTH", value, window=step)
+        cycle += step
+        for name in ("STATUS", "LINE_DEPTH") if position % 2 == 0 else ("LINE_DEPTH", "STATUS"):
+            case.read(cycle, name, window=step)
+            cycle += step
+
+    # Reset the register port during a refused write
+    # The bit is already set, so it reads the same whether or not the core took the write.
+    case.write(cycle, "LINE_DEPTH", 2047, window=step, check=False)
+    case.register_reset(cycle + 12, 4)
+    case.read(cycle + 12, "STATUS", window=step, after="REG_RESET")
+    cycle += 12 + step
+    case.read(cycle, "LINE_DEPTH", window=step)
+    cycle += step
+
+    # Reset the core with the bit set
+    case.core_reset(cycle, 20)
+    case.read(cycle, "STATUS", window=step, after="CORE_RESET")
+    cycle += step
+    case.read(cycle, "LINE_DEPTH", window=step)
+    cycle += step
+
+    # Hold a refused write through a core reset
+    case.core_reset(cycle, 20)
+    case.write(cycle, "LINE_DEPTH", 1028, window=step)
+    cycle += step
+    for name in ("LINE_DEPTH", "STATUS"):
+        case.read(cycle, name, window=step)
+        cycle += step
+
+    # Restore the traffic's line depth
+    case.write(cycle, "LINE_DEPTH", 64, window=step)
+    cycle += step
+    for name in ("STATUS", "LINE_DEPTH"):
+        case.read(cycle, name, window=step)
+        cycle += step
+    refused = sum(1 for value in DEPTH_WRITES if not depth_usable(value))
+    case.notes.append(f"{len(DEPTH_WRITES)} line depths written, {refused} of them refused")
+    return cycle
 
 
 def top_key_loss():
@@ -842,6 +906,7 @@ def main():
         shutil.rmtree(os.path.join(ROOT, level), ignore_errors=True)
     long_counter_frame()
     failures = 0
+
     for make in TOP_CASES + SLICE_CASES:
         try:
             case = make()

@@ -4,9 +4,9 @@ import random
 from dataclasses import dataclass
 
 import timing
-from case_files import event_word, segment_beats, write_hex
-from dcmp_model import (CHANNELS, COUNTERS, ID_VALUE, REGISTER, SLICES, BlockModel, Probe,
-                        ValidityModel, default_map)
+from case_files import CODE, event_word, segment_beats, write_hex
+from dcmp_model import (CHANNELS, COUNTERS, ID_VALUE, REGISTER, SLICES, STATUS_DEPTH_REFUSED, STATUS_LOCK,
+                        BlockModel, Probe, ValidityModel, default_map, depth_usable)
 from link import LinkBuilder, Receiver
 from timing import CORE_NS, LINK_NS
 
@@ -33,6 +33,7 @@ class Access:
     window: int = REGISTER_WINDOW
     check: bool = True
     expect: object = None
+    after: int = 0
     low: int = 0
     high: int = 0
 
@@ -43,11 +44,13 @@ class Item:
     order: int
     kind: str
     payload: object = None
+    moment: float = 0.0
 
 
 class TopCase:
     def __init__(self, name, seed, skews, gap_chance=0.0):
         self.name = name
+        self.folder = "top"
         self.rng = random.Random(seed)
         self.probe = Probe(seed * 7919 + 1)
         self.link = LinkBuilder(self.rng, skews, gap_chance=gap_chance)
@@ -69,9 +72,13 @@ class TopCase:
         self.accesses.append(Access(cycle, True, address, value, window=window, check=check))
         self.event(cycle, "WRITE", address=address, data=value)
 
-    def read(self, cycle, address, mask=0xFFFFFFFF, window=REGISTER_WINDOW, expect=None):
+    # A read given a reset's event name starts in the first register cycle after that reset ends
+    def read(self, cycle, address, mask=0xFFFFFFFF, window=REGISTER_WINDOW, expect=None, after=None):
         address = REGISTER.get(address, address) if isinstance(address, str) else address
-        access = Access(cycle, False, address, mask=mask, window=window, expect=expect)
+        if address == REGISTER["STATUS"]:
+            mask |= STATUS_DEPTH_REFUSED
+        access = Access(cycle, False, address, mask=mask, window=window, expect=expect,
+                        after=CODE[after] if after else 0)
         self.accesses.append(access)
         self.event(cycle, "READ", access=access)
         return access
@@ -320,9 +327,10 @@ class TopCase:
             return count - 0.5
 
         for start, core_cycles in self.core_resets:
-            items.append(Item(position(start * LINK_NS), 0, "core_reset", (start, core_cycles)))
+            items.append(Item(position(start * LINK_NS), 0, "core_reset", (start, core_cycles), start * LINK_NS))
         for start, stop in self.bist_runs:
-            items.append(Item(position(start * LINK_NS + 6 * CORE_NS), 0, "bist_clear"))
+            moment = start * LINK_NS + 6 * CORE_NS
+            items.append(Item(position(moment), 0, "bist_clear", moment=moment))
         for order, access in enumerate(self.accesses):
             begin = self._access_start(access)
             end = begin + access.window * LINK_NS
@@ -339,8 +347,10 @@ class TopCase:
                 if kind == "link" and access.cycle - 30 <= when <= access.cycle + access.window:
                     raise AssertionError(f"{self.name}: {name} counts during the register access "
                                          f"at cycle {access.cycle}")
-            items.append(Item(position(begin), 2 + order, "access", access))
-        items.sort(key=lambda item: (item.time, item.order))
+            items.append(Item(position(begin), 2 + order, "access", access, begin))
+
+        # Between two frames, resets and accesses keep their order in time
+        items.sort(key=lambda item: (item.time, item.moment, item.order))
         self.sequence = items
 
     def _access_start(self, access):
@@ -358,6 +368,8 @@ class TopCase:
             return "link"
         if access.address in [REGISTER[name] for name in COUNTERS]:
             return "frames"
+        if access.write and access.address == REGISTER["LINE_DEPTH"] and not depth_usable(access.value):
+            return ""
         if access.write and (access.address == REGISTER["LINE_DEPTH"] or access.address >= REGISTER["MAP"]):
             return "frames"
         if not access.write and access.address == REGISTER["STATUS"]:
@@ -394,7 +406,7 @@ class TopCase:
         counter_names = {REGISTER[name]: name for name in COUNTERS}
         if access.write:
             if address == REGISTER["LINE_DEPTH"]:
-                model.line_depth = access.value
+                model.write_line_depth(access.value)
             elif REGISTER["MAP"] <= address < REGISTER["MAP"] + CHANNELS:
                 channel = address - REGISTER["MAP"]
                 if validity:
@@ -423,9 +435,13 @@ class TopCase:
         elif address == REGISTER["ID"]:
             low = high = ID_VALUE
         elif address == REGISTER["STATUS"]:
-            low = high = int(self.receiver.locked_at(access.cycle))
-            assert self.receiver.locked_at(access.cycle) == self.receiver.locked_at(access.cycle + access.window)
-            assert access.expect is None or access.expect & 1 == low
+            locked = self.receiver.locked_at(access.cycle)
+            if access.mask & STATUS_LOCK:
+                assert locked == self.receiver.locked_at(access.cycle + access.window)
+            assert access.expect is None or access.expect & STATUS_LOCK == int(locked)
+            low = high = int(locked) | (STATUS_DEPTH_REFUSED if model.depth_refused else 0)
+            if access.expect is not None:
+                low = high = access.expect | (low & STATUS_DEPTH_REFUSED)
         elif address == REGISTER["LINE_DEPTH"]:
             low = high = model.line_depth
         elif address == REGISTER["BIST_FAIL"]:
@@ -435,7 +451,7 @@ class TopCase:
             low = high = (slice_index << 3) | local
         else:
             low = high = 0
-        if access.expect is not None:
+        if access.expect is not None and address != REGISTER["STATUS"]:
             low = high = access.expect
         if validity:
             access.low, access.high = low, high
@@ -532,13 +548,13 @@ class TopCase:
                 access = fields["access"]
                 exact = access.low == access.high
                 result.append(event_word(cycle, "READ" if exact else "READ_AT_LEAST", access.address,
-                                         access.low, access.mask))
+                                         access.low, access.mask, access.after))
             else:
                 result.append(event_word(cycle, code, **fields))
         return result
 
     def write_files(self, root):
-        folder = f"{root}/top/{self.name}"
+        folder = f"{root}/{self.folder}/{self.name}"
         write_hex(f"{folder}/link.hex", [(valid << 64) | data for valid, data in self.records], 17)
         write_hex(f"{folder}/events.hex", self.words(), 32)
         for slice_index in range(SLICES):
@@ -552,7 +568,7 @@ class TopCase:
                 if self.places[index] is not None and self.places[index][0] == slice_index:
                     counts[kind] += 1
             parts.append(f"s{slice_index} {counts['required']}/{counts['optional']}/{counts['absent']}")
-        return (f"top/{self.name}: {len(self.link.placements)} frames sent, {len(self.received)} received, "
+        return (f"{self.folder}/{self.name}: {len(self.link.placements)} frames sent, {len(self.received)} received, "
                 f"segments required/optional/absent {', '.join(parts)}, {len(self.records)} link cycles, "
                 f"queue demand up to {self.queue_peak[0]} words and {self.queue_peak[1]} headers, "
                 f"link FIFO up to {self.fifo_peak} entries")

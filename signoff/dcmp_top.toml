@@ -58,6 +58,15 @@ reason = "scan flops are swapped in before placement and stitched by location af
 patch = "tests/faults/mbist_stuck_bit.patch"
 fails = "bench"
 
+# The bench must see a refused depth stored, and DEPTH_REFUSED left set
+[[fault]]
+patch = "tests/faults/depth_accepts_1028.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refused_bit_sticky.patch"
+fails = "bench"
+
 # Reset synchronizers
 # In shift the synchronizers pass the pins straight through, and that mode is
 # not searched for crossings, so the entry names the two functional modes.

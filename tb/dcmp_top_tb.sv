@@ -35,6 +35,10 @@ module dcmp_top_tb;
     localparam logic [7:0] EVENT_READ_AT_LEAST = 8'h0D;
     localparam logic [7:0] EVENT_TEST_MODE = 8'h0F;
 
+    // Refusal bit, checked in every STATUS read
+    localparam logic [7:0] ADDRESS_STATUS = 8'h01;
+    localparam logic [31:0] STATUS_DEPTH_REFUSED = 32'h10;
+
     // Clocks and run options
     real core_period_ns = 8.51;
     real link_period_ns = 8.0;
@@ -145,6 +149,10 @@ module dcmp_top_tb;
     logic ack_before = 1'b0;
     logic [31:0] read_value = '0;
 
+    // Resets whose pin rose since the last register cycle, by event code
+    logic [3:1] reset_ended = '0;
+    realtime reset_end_ns [3:1] = '{default: 0.0};
+
     // Output checking per slice
     int next_expected [SLICES] = '{default: 1};
     int beats_checked [SLICES] = '{default: 0};
@@ -192,6 +200,24 @@ module dcmp_top_tb;
                     return $sformatf("MAP %0d", address - 8'h20);
                 return "unlisted";
             end
+        endcase
+    endfunction
+
+    function automatic string reset_name(logic [15:0] code);
+        case (code)
+            16'(EVENT_LINK_RESET): return "link";
+            16'(EVENT_CORE_RESET): return "core";
+            16'(EVENT_REG_RESET): return "register";
+            default: return "unknown";
+        endcase
+    endfunction
+
+    function automatic bit reset_asserted(logic [15:0] code);
+        case (code)
+            16'(EVENT_LINK_RESET): return !rst_link_n;
+            16'(EVENT_CORE_RESET): return !rst_core_n;
+            16'(EVENT_REG_RESET): return !rst_reg_n;
+            default: return 1'b0;
         endcase
     endfunction
 
@@ -347,8 +373,13 @@ module dcmp_top_tb;
                 $display("link cycle %0d: bf_ready high for slices %04b", link_cycle, field[3:0]);
                 ready_request = ready_request | field[3:0];
             end
-            EVENT_WRITE, EVENT_READ, EVENT_READ_AT_LEAST:
+            EVENT_WRITE, EVENT_READ, EVENT_READ_AT_LEAST: begin
+                // An access held for the end of a reset must be queued while that reset is asserted
+                if (argument != 0 && !reset_asserted(argument))
+                    report_error($sformatf("register access %02h waits for the end of the %s reset, which is not asserted", field,
+                                           reset_name(argument)));
                 access_queue.push_back(record);
+            end
             EVENT_BIST_ENTER: begin
                 $display("link cycle %0d: test_mbist_en high", link_cycle);
                 bist_request = 1'b1;
@@ -383,8 +414,11 @@ module dcmp_top_tb;
     function automatic void link_drive();
         if (link_reset_left > 0) begin
             link_reset_left--;
-            if (link_reset_left == 0)
+            if (link_reset_left == 0) begin
                 rst_link_n = 1'b1;
+                reset_ended[EVENT_LINK_RESET] = 1'b1;
+                reset_end_ns[EVENT_LINK_RESET] = $realtime;
+            end
         end
         if (link_cycle < link_count) begin
             link_valid = link_records[link_cycle + 1][64];
@@ -501,8 +535,11 @@ module dcmp_top_tb;
     function automatic void core_drive();
         if (core_reset_left > 0) begin
             core_reset_left--;
-            if (core_reset_left == 0)
+            if (core_reset_left == 0) begin
                 rst_core_n = 1'b1;
+                reset_ended[EVENT_CORE_RESET] = 1'b1;
+                reset_end_ns[EVENT_CORE_RESET] = $realtime;
+            end
         end
         bf_ready = ready_request;
         test_mbist_en = bist_request;
@@ -514,7 +551,7 @@ module dcmp_top_tb;
         logic [7:0] code = access[95:88];
         logic [7:0] address = access[87:80];
         logic [31:0] data = access[79:48];
-        logic [31:0] mask = access[47:16];
+        logic [31:0] mask = (address == ADDRESS_STATUS) ? access[47:16] | STATUS_DEPTH_REFUSED : access[47:16];
         logic [31:0] value;
 
         // Check the acknowledge once the reset has acted
@@ -579,14 +616,20 @@ module dcmp_top_tb;
 
     // Register domain: release the reset and drive the request after the edge
     function automatic void reg_drive();
+        logic [15:0] held;
+        string kind;
         if (reg_reset_left > 0) begin
             reg_reset_left--;
-            if (reg_reset_left == 0)
+            if (reg_reset_left == 0) begin
                 rst_reg_n = 1'b1;
+                reset_ended[EVENT_REG_RESET] = 1'b1;
+                reset_end_ns[EVENT_REG_RESET] = $realtime;
+            end
         end
 
-        // Start the next access once the previous one has ended
-        if (access_state == 0 && rst_reg_n && access_queue.size() > 0) begin
+        // Start the next access once the previous one has ended, or at once when its reset has just ended
+        held = (access_queue.size() > 0) ? access_queue[0][15:0] : 16'h0;
+        if (access_state == 0 && rst_reg_n && access_queue.size() > 0 && (held == 0 || reset_ended[held[1:0]])) begin
             access = access_queue.pop_front();
             reg_write = (access[95:88] == EVENT_WRITE);
             reg_addr = access[87:80];
@@ -594,9 +637,23 @@ module dcmp_top_tb;
             reg_req = 1'b1;
             core_resets_at_request = core_resets;
             access_state = 1;
+            kind = reg_write ? "write" : "read";
+            if (held != 0)
+                $display("%0.3f ns: register %s %02h %s requested in the first register cycle after the %s reset, %0.3f ns %s",
+                         $realtime, kind, reg_addr, register_name(reg_addr), reset_name(held),
+                         $realtime - reset_end_ns[held[1:0]], "after its pin rose");
         end else if (access_state == 2) begin
             reg_req = 1'b0;
         end
+
+        // Check that no held access has missed the end of its reset
+        foreach (access_queue[index]) begin
+            held = access_queue[index][15:0];
+            if (held != 0 && reset_ended[held[1:0]])
+                report_error($sformatf("register access %02h cannot start in the first register cycle after the %s reset",
+                                       access_queue[index][87:80], reset_name(held)));
+        end
+        reset_ended = '0;
     endfunction
 
     // Clocks with unrelated phases

@@ -40,16 +40,26 @@ module reg_file (
     logic [COUNTERS-1:0][2:0]  counter_step;
     logic [COUNTERS-1:0][15:0] counter_value;
     logic                      depth_clock;
+    logic                      depth_write;
+    logic                      depth_usable;
+    logic                      depth_refused;
 
     assign write_strobe = access_valid && access_write;
 
     // Line depth
+    // Only a depth that the slices can use is stored: a multiple of 4 from 4
+    // to 1,024. Any other write leaves LINE_DEPTH as it is and sets
+    // STATUS.DEPTH_REFUSED, which the next stored depth clears.
+    assign depth_write = write_strobe && access_address == ADDRESS_LINE_DEPTH;
+    assign depth_usable = access_write_data[1:0] == 2'b00 && access_write_data[10:2] != 9'd0
+                          && (!access_write_data[10] || access_write_data[9:0] == 10'd0);
+
     // Every gated register with a reset keeps its gate open during reset, so
     // the reset value is also taken at a clock edge. A simulator that starts
     // with the reset already low sees no falling edge to act on.
     clock_gate u_depth_gate (
         .clk       (clk),
-        .enable    (!rst_n || (write_strobe && access_address == ADDRESS_LINE_DEPTH)),
+        .enable    (!rst_n || (depth_write && depth_usable)),
         .test_mode (test_mode),
         .gated_clk (depth_clock)
     );
@@ -59,6 +69,14 @@ module reg_file (
             line_depth <= 11'd1024;
         end else begin
             line_depth <= access_write_data[10:0];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            depth_refused <= 1'b0;
+        end else if (depth_write) begin
+            depth_refused <= !depth_usable;
         end
     end
 
@@ -121,7 +139,7 @@ module reg_file (
         if (access_address == ADDRESS_ID) begin
             access_read_data = IDENTIFICATION;
         end else if (access_address == ADDRESS_STATUS) begin
-            access_read_data[3:0] = {status_bist_fail, status_bist_done, status_bist_running, status_lock};
+            access_read_data[4:0] = {depth_refused, status_bist_fail, status_bist_done, status_bist_running, status_lock};
         end else if (access_address == ADDRESS_LINE_DEPTH) begin
             access_read_data[10:0] = line_depth;
         end else if (access_address == ADDRESS_BIST_FAIL) begin
