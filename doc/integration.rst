@@ -688,9 +688,10 @@ Resets section gives the full behaviour.
      - Lock is lost and the framer hunts. The link domain leaves reset on the
        second rising edge of ``clk_link`` after the pin rises and takes its
        first word on the third. The core side finishes the frame it is
-       reading and discards the rest of the FIFO, and the link side takes no
-       frame for about 11 link cycles after the pin rises. The first frame
-       after the reset carries the resync flag.
+       reading and discards the rest of the FIFO. Frames that arrive during
+       the reset, and within the window after it that the specification's
+       Resets section gives, are dropped uncounted. The first frame after the
+       reset carries the resync flag.
    * - Core
      - ``clk_core``, 117.5 MHz
      - ``rst_core_n``
@@ -698,7 +699,8 @@ Resets section gives the full behaviour.
        line is invalid. ``bf_valid`` is low, and ``reg_ack`` does not rise
        until the reset ends. The domain leaves reset on the second rising edge
        of ``clk_core`` after the pin rises. Frames that arrive during the
-       reset and for 10 to 12 link cycles after it are dropped uncounted.
+       reset, and within the window after it that the specification's Resets
+       section gives, are dropped uncounted.
    * - Register
      - ``clk_reg``, 25 MHz
      - ``rst_reg_n``

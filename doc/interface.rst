@@ -148,6 +148,9 @@ Top-level ports
      - south
      - Some macro failed, valid while ``test_mbist_done`` is high
 
+The behaviour is specified with each clock at its frequency for the mode
+(``func`` and ``bist``: 117.5, 125 and 25 MHz; ``shift``: 25 MHz).
+
 Slice ports
 -----------
 
@@ -268,7 +271,8 @@ raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the
 block raises ``reg_ack`` when the access is done (``reg_rdata`` is then valid for
 a read), you drop ``reg_req``, and the block drops ``reg_ack``. A write has taken
 effect in the core domain before ``reg_ack`` rises. Unlisted addresses read zero
-and ignore writes, and are acknowledged.
+and ignore writes, and are acknowledged. Bits outside a register's fields read
+zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -287,10 +291,11 @@ and ignore writes, and are acknowledged.
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 link lock, bit 1 BIST running, bit 2 BIST done, bit 3 BIST fail,
-       bit 4 ``DEPTH_REFUSED``. Bit 4 is set by a refused write to
-       ``LINE_DEPTH``, and cleared by the next accepted write to
-       ``LINE_DEPTH`` and by a core reset
+     - Bit 0 link lock. Bit 1 BIST running, from ``test_mbist_en`` rising
+       until ``test_mbist_done`` rises or an aborted run stops. Bit 2 BIST
+       done, bit 3 BIST fail, bit 4 ``DEPTH_REFUSED``. Bit 4 is set by a
+       refused write to ``LINE_DEPTH``, and cleared by the next accepted
+       write to ``LINE_DEPTH`` and by a core reset
    * - 0x02
      - ``LINE_DEPTH``
      - RW
@@ -357,10 +362,13 @@ and ignore writes, and are acknowledged.
 Counters are 16 bits wide, saturate at 0xFFFF and are cleared by a write of any
 value (RC). When counts and the clearing write meet in one core cycle, the
 counter afterwards holds the counts of that cycle (1, or up to 4 for
-``SUPPRESSED``, which takes one count from each slice). ``MAP`` c resets to slice c mod 4 and local channel
-c div 4. A new map or line depth applies to frames that the deaggregator reads
-after the write has taken effect. Two link channels mapped to one local channel
-share its line, so you must keep the map one to one.
+``SUPPRESSED``, which takes one count from each slice). ``MAP`` c resets to
+slice c mod 4 and local channel c div 4. A new map applies to frames that the
+deaggregator reads after the write has taken effect. A new line depth applies
+to the continuity check of those frames, and to the end-of-line rule of each
+segment whose header a slice's decoder takes after then. Two link channels
+mapped to one local channel share its line, so you must keep the map one to
+one.
 
 Only bits 10:0 of a ``LINE_DEPTH`` write are checked and stored, so a write of
 0x1400 is taken as 1,024 and a write of 0x800 is refused. A refused write is

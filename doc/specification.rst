@@ -308,21 +308,27 @@ two edges before are lost.
        The core side goes on reading the entries of the frame whose header the
        deaggregator has read, stops before the next header, then clears its
        pointers and acknowledges, which discards every other frame in the
-       FIFO. The link side takes no frame until the handshake completes,
-       about 11 link cycles after ``rst_link_n`` rises, and a frame whose
-       header arrives before then is dropped without a count. The first frame
-       taken after the reset carries the resync flag. The register port,
-       ``LINE_DEPTH`` and ``DEPTH_REFUSED`` are not affected, so a refused
-       write in flight is performed and acknowledged as without the reset.
+       FIFO. A frame is dropped without a count when its header has arrived
+       on all four lanes of ``link_data`` by the sixth rising edge of
+       ``clk_link`` after ``rst_link_n`` rises. When the header's last lane
+       arrives on the ninth edge or later, the frame is taken once the lanes
+       are locked, and on the seventh and eighth edges the outcome depends on
+       the phase of the clocks. The first frame taken after the reset carries
+       the resync flag. The register port, ``LINE_DEPTH`` and
+       ``DEPTH_REFUSED`` are not affected, so a refused write in flight is
+       performed and acknowledged as without the reset.
    * - ``rst_core_n``
      - Slices, deaggregator, register file and BIST controller return to their
        reset state, every line is invalid and the core side of the FIFO is
        empty. The link side drops the frame that it is writing once it sees
        the request, 2 to 3 link cycles after ``rst_core_n`` falls, and every
-       frame whose header arrives before the clear handshake completes, 10 to
-       12 link cycles after ``rst_core_n`` rises. None of these drops is
-       counted. Register requests wait until the reset ends. ``LINE_DEPTH``
-       returns to 1,024 and ``DEPTH_REFUSED`` to 0. A write in flight is
+       frame whose header has arrived on all four lanes of ``link_data`` by
+       the sixth rising edge of ``clk_link`` after ``rst_core_n`` rises. When
+       the header's last lane arrives on the ninth edge or later, the frame
+       is taken, and on the seventh and eighth edges the outcome depends on
+       the phase of the clocks. None of these drops is counted. Register
+       requests wait until the reset ends. ``LINE_DEPTH`` returns to 1,024
+       and ``DEPTH_REFUSED`` to 0. A write in flight is
        acknowledged once, but the core performs it before the reset, after
        the reset ends or both, depending on when the reset begins and how long
        it lasts. After a refused write's ``reg_ack``, ``DEPTH_REFUSED``
