@@ -294,7 +294,7 @@ ci-place: $(BUILD)/dcmp_slice/4_1_global_place.odb
 # slice through global placement, and the early sign-off of both levels
 SIGNOFF_CORES ?= 8
 
-ci: ci-function ci-reset-x ci-make-rebuild ci-place ci-early
+ci: ci-function ci-reset-x ci-make-rebuild ci-handoff-sdc ci-place ci-early
 
 # Which stages the Makefile redoes, with stand-in tools
 ci-make-rebuild:
@@ -303,6 +303,11 @@ ci-make-rebuild:
 # Four-state reset simulation of the top
 ci-reset-x:
 	bash tests/reset_x/run.sh
+
+# The hand-off SDC check refuses a file that reads with a warning
+.PHONY: ci-handoff-sdc
+ci-handoff-sdc:
+	HANDOFF_SDC_OUT=$(abspath $(BUILD))/handoff_sdc bash tests/handoff_sdc/run.sh
 
 # Saturation of FIFO_OVERFLOW, about 4 ms of link traffic and too long for the benches
 long-counter:

@@ -42,12 +42,29 @@ set ::clock_tree_built 1
 # Check a written file: it must read without a warning and time every port as
 # the mode's own constraints did
 if {$::env(ROLE) eq "check"} {
-    sta::redirect_string_begin
-    read_sdc $target
-    set messages [sta::redirect_string_end]
-    if {[regexp -line {^(Warning|Error).*$} $messages line]} {
-        utl::error FLW 41 "$target: $line"
+    # Capture the read through the logger, which carries the tool's messages
+    # The capture ends on a line of its own, so a capture that holds nothing
+    # fails instead of passing as a clean read.
+    if {[catch {utl::teeStringBegin} result]} {
+        utl::error FLW 48 "$target: its messages cannot be captured: $result"
     }
+    set status [catch {read_sdc $target} result]
+    utl::report "handoff: read of $target ended"
+    if {[catch {utl::teeStringEnd} messages]} {
+        utl::error FLW 48 "$target: its messages cannot be captured: $messages"
+    }
+    if {[string first "handoff: read of $target ended" $messages] < 0} {
+        utl::error FLW 49 "$target: the capture of its read holds none of its messages"
+    }
+    set pattern {^\s*(\[(WARNING|ERROR) [^]]*\]|(Warning|Error)\M).*$}
+    if {[regexp -line $pattern $messages line]} {
+        utl::error FLW 41 "$target: [string trim $line]"
+    }
+    if {$status} {
+        utl::error FLW 50 "$target: $result"
+    }
+
+    # Compare the slacks with those of the mode's own file
     set expected {}
     set channel [open $facts_file]
     foreach line [split [string trim [read $channel]] "\n"] {

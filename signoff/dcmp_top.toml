@@ -127,7 +127,7 @@ reason = "register request fields, held from the raised request until its acknow
 scheme = "qualified"
 from = ["u_reg_port.read_hold[*]_reg"]
 to = ["u_reg_port.reg_rdata[*]_reg"]
-reason = "read word, written with the core's response and taken by reg_rdata at the edge that raises reg_ack, one register cycle after the synchronized response"
+reason = "read word, written on clk_core at the edge that raises the response. reg_rdata follows read_hold at every clk_reg edge while the request waits, takes its final word at the edge at which the synchronized response rises, and reg_ack rises no earlier than that edge. The response crosses in two flops, so that word was written at least one register period before the edge that takes it"
 
 # Intended structure
 [[allow]]

@@ -115,9 +115,7 @@ set allow_route_overflow 1
 # On wire load models with no wire, in run 11 the repair left sg13g2_buf_1
 # driving 0.5 to 0.65 pF on the deaggregator's bus to the slices. (The
 # estimate from global routes stopped the repair with RSZ-0074 on the routed
-# database.) The slice's ECO keeps wire load models: with placement estimates
-# its routed clock slew at one register rose to 155 ps at typical (run 12),
-# over the 150 ps limit.
+# database.) The slice's ECO uses the same estimates.
 set eco_placement_estimates 1
 
 # Every signal net is routed again after the ECO and again after the clock
