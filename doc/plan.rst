@@ -78,7 +78,7 @@ specified skew needs.
    * - Unit
      - Function
    * - ``slice_input``
-     - Input queue of 24 words of 128 bits and 8 segment headers, each
+     - Input queue of 32 words of 128 bits and 12 segment headers, each
        counting its head register, which the decoder reads. An idle queue
        passes a beat straight from the port to its head register, and any other
        beat waits one cycle in an input stage. Returns a credit to the
@@ -414,74 +414,75 @@ slice needs to the 235 MS/s that it can deliver. With a 32-bit window an escape
 pair does not fit, so the uneven slice would decode one sample a cycle and need
 8 x 64 = 512 cycles a period.
 
-A slice falls behind within a period only while its frames arrive more often
-than one every 32 cycles. With equal codewords the frames of one slice arrive
-every 4 (L + 2) link cycles, which is 3.76 (L + 2) core cycles, so for L >= 7
-a frame is decoded before the next one arrives. For shorter codewords a backlog
-builds while the 32 frames are on the link, and it is largest when the eighth
-frame arrives.
+A slice falls behind while its frames arrive more often than one every 32
+core cycles (34.0 link cycles), and the backlog is largest when a run of its
+frames ends. The map decides how close a slice's frames can come. Under the
+striped map at least three frames of other slices (9 link words) lie between
+two frames of one slice. Under any other one-to-one map a slice's eight
+frames of a period can arrive back to back, and frames that come late in one
+period can meet frames that come early in the next, since the probe may size
+each period's frames differently.
 
-.. list-table:: Slice queue at the eighth arrival, equal codewords
+The queue holds 32 words and 12 headers, and the deaggregator's credits start
+there. The table gives the words and headers that the largest backlog of each
+frame order needs, including the frame that arrives, as ``model/queue_sizing.py``
+prints them. It follows each frame's P + 2 link words, ceil(P/2) queue words
+and 32 cycles of decoding, with the slow paces of the timing bounds for the
+publish, header and credit-return delays. The figures are estimates to within
+a word or two.
+
+.. list-table:: Queue needed by frame order
    :header-rows: 1
 
-   * - L (bits)
-     - Words a frame
-     - Arrival spacing (core cycles)
-     - Frames waiting
-     - Words waiting
-   * - 1
-     - 1
-     - 11.3
+   * - Frame order
+     - Map
+     - Words
+     - Headers
+   * - Equal codewords, L = 1 to 10 bits
+     - Any, worst with a slice's frames back to back
+     - 29 (L = 9)
      - 5
-     - 5
-   * - 2
-     - 1
-     - 15.0
-     - 4
-     - 4
-   * - 3
-     - 2
-     - 18.8
+   * - Worst mix: one slice's eight frames of P words, the other 24 of
+       P = 1
+     - Striped
+     - 22 (P = 13)
      - 3
-     - 6
-   * - 4
-     - 2
-     - 22.6
+   * - Worst mix
+     - Any, the busy slice's frames back to back
+     - 39 (P = 19)
+     - 7
+   * - A period of escapes late on one slice, then the worst mix at P = 13
+     - Striped
+     - 26
      - 3
-     - 6
-   * - 5
-     - 3
-     - 26.3
-     - 2
-     - 6
-   * - 6
-     - 3
-     - 30.1
-     - 1
-     - 3
-   * - 7 to 10
-     - 4 to 5
-     - 33.8 to 45.1
-     - 0
-     - at most one frame (5)
+   * - The shortest frames, late in one period and early in the next
+     - Any
+     - 35
+     - 12
+   * - Three shortest frames, then five of P = 19, back to back
+     - Any
+     - 49
+     - 7
+   * - Shortest frames late in one period, then eight of P = 20 early in the
+       next
+     - Any
+     - 80
+     - 10
 
-In the uneven case the escape frames of the busy slice arrive every
-22 + 3 x 9 = 49 link cycles (46.1 core cycles) and take 32 cycles each, so its
-queue holds at most one frame of 10 words. The other slices' frames of 4 words
-arrive just as often and take the same 32 cycles.
-
-The worst mix that the link can still carry puts P-word frames on one slice and
-the shortest frames (P = 1, 3 link words) on the other 24 channels. The busy
-slice's frames then come as close together as their size allows, every P + 11
-link cycles. By the eighth arrival, 7 (P + 11) link cycles or 6.58 (P + 11)
-core cycles after the first, the slice has decoded one frame for every 32 of
-those cycles, and the remaining frames wait in the queue. The most words wait
-at P = 13 (7 words a frame). The eighth frame arrives after 157.9 cycles, 4.9
-frames have been decoded, and 3.1 frames or 21.5 words remain, 2 of them
-already in the bit buffer. That is 19.5 words against 24. The header queue is
-fullest with the shortest frames, 5 headers against 8 at L = 1. A slice
-finishes a period's eight frames in 256 of 376 cycles, so frames of two periods
-do not pile up.
+The equal codewords, the worst mix under the striped map and the period of
+escapes followed by the worst mix fit with at least three words to spare, and
+each order that fits at 24 words also fits. The other orders do not fit. The
+worst mix under a map that puts a slice's frames back to back needs 39 words,
+the shortest frames late in one period and early in the next 35, mixed sizes that arrive together after a run of short frames up to 49 within
+one period, and short frames late in a period followed by long ones early in
+the next up to 80 (46 under the striped map). Each of them drops frames for
+queue room, and every dropped frame breaks its channel until the next key
+firing. Holding 80 words in each slice would take about 48 more words of
+flops and read multiplexers than the 32 do, about 0.9 mm2 of the slice's
+2.39 mm2 once routed (an estimate from the 40-word synthesis), which the
+outline that the die area fixes cannot carry beside the 56% target. A queue
+of 32 words already raises the slice's utilization above that target.
+``signoff/pending`` lists both.
 
 The link FIFO fills by at most 2 entries in 3 link cycles (P = 1), which is
 0.71 entries a core cycle, and the deaggregator reads one entry a cycle.

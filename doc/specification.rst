@@ -128,7 +128,9 @@ Framing rules
 
 The framer is in step or hunting. In step, a word between frames must be an
 idle word or a valid header. Any other word counts once in ``HEADER_FAIL`` and
-starts a hunt. While hunting the framer tests every word for a valid header and
+starts a hunt. It may be the header of a frame whose channel is unknown, so it
+also sets the resync flag pending (see Link FIFO and frame commit), which breaks
+every channel. While hunting the framer tests every word for a valid header and
 counts nothing.
 
 A header is valid when its sync code and CRC-8 are right, its sample count is
@@ -144,7 +146,8 @@ Link FIFO and frame commit
 
 The link FIFO has 32 entries of 130 bits: a first-entry flag, a resync flag and
 128 bits of data. A frame of P payload words takes 1 + ceil(P/2) entries. The
-first entry holds the header word in bits 63:0 and zero in bits 127:64. Each
+first entry holds the header word in bits 63:0, the lost flag in bit 64 and
+zero in bits 127:65. Each
 later entry holds payload words 2j and 2j+1 in bits 63:0 and 127:64, with zero
 in bits 127:64 of the last entry when P is odd. The largest frame takes 11
 entries.
@@ -156,6 +159,12 @@ copy of the read pointer lags the core side by a few link cycles). A frame
 that does not fit is dropped whole and the framer stays in step. It is still
 checked to its trailer and counts in ``FIFO_OVERFLOW`` only when its CRC-32
 passes. A frame that fails its CRC-32 counts in ``CRC_FAIL`` alone.
+
+The link side keeps a lost bit for each channel. It is set when a frame with a
+valid header is lost on the link side, because its CRC-32 fails, it does not
+fit or lock is lost while it is in flight. The next frame of that channel that
+is written carries the bit in its lost flag, and the bit is cleared when a
+frame of the channel is committed. A link reset clears every lost bit.
 
 The resync flag is set on the first entry of the first frame written after a
 link reset or a loss of lock. The deaggregator then treats every channel as
@@ -187,18 +196,22 @@ not follow is sent with its break flag set. After a core reset, or a frame with
 the resync flag, no channel has a known last frame. ``CONTINUITY`` counts every
 frame read whose channel has a known last frame and that does not follow it,
 whether the frame is then sent or dropped for BIST or queue room. A dropped
-frame does not update the channel's state, so the next frame of that channel
-shows the break as well. A change of the channel map does not invalidate any
+frame does not update the channel's last frame, and it sets the channel's
+broken bit, which is cleared when a frame of the channel is sent and by a core
+reset. A frame is sent with its break flag set when it does not follow, when
+its lost flag is set, or when its channel's broken bit is set, so every loss
+that the block sees breaks its channel whatever the firing numbers. Neither the
+lost flag nor the broken bit counts in ``CONTINUITY``. A change of the channel map does not invalidate any
 line, so a remapped channel must start again with a key firing.
 
 The deaggregator never waits on one slice. It holds one credit counter of words
-and one of headers for each slice, starting at 24 and 8, and takes a whole
+and one of headers for each slice, starting at 32 and 12, and takes a whole
 frame's credits when it decides to send the frame. The slice returns a credit
 for every queue entry that it frees, on ``in_release_word`` one cycle after its
 decoder takes a payload beat and on ``in_release_head`` one cycle after it
 takes a header. The deaggregator does not use ``in_ready``. The slice lowers
 ``in_ready`` only in reset, in the first cycle after reset, during BIST (see
-Memory BIST), and when all 24 words of its queue are held, which a sender that
+Memory BIST), and when all 32 words of its queue are held, which a sender that
 keeps to its credits never meets.
 
 .. list-table:: Segment header beat (``in_first`` = 1)
@@ -355,9 +368,14 @@ core reset as well.
 Register port
 -------------
 
-With both clocks running, ``reg_ack`` rises on the fourth rising edge of
-``clk_reg`` after the edge that raises ``reg_req`` (about 160 ns), and falls on
-the second edge after the one that lowers it. A write has then taken effect in
+With both clocks running, ``reg_ack`` rises on the fifth rising edge of
+``clk_reg`` after the edge that raises ``reg_req`` (about 200 ns), and falls on
+the second edge after the one that lowers it. The register domain keeps its
+own copy of the core domain's reset, asserted with ``rst_core_n`` and released
+on the second rising edge of ``clk_reg`` after the pin rises. ``reg_ack`` is a
+register that is set only while that copy is released, so it does not rise
+during a core reset, and a request still waiting then is performed after the
+reset (see Resets). A write has then taken effect in
 the core domain, and the read data of a read are stable on ``reg_rdata``.
 
 A write that ``LINE_DEPTH`` refuses (see the register table) is performed and

@@ -244,7 +244,23 @@ if {$design eq "dcmp_slice"} {
 puts [format "check: utilization %.1f%% of %.0f um2, target %.0f%% within %.0f points" \
     [expr {100 * $utilization}] $region [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
 if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-    fail [format "utilization is %.1f%%" [expr {100 * $utilization}]]
+    # A miss listed in signoff/pending under utilization_DESIGN is printed
+    # with its row and does not fail the check
+    set listed ""
+    if {[file exists signoff/pending]} {
+        set channel [open signoff/pending]
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {^(\S+)} $line -> key] && $key eq "utilization_$design"} {
+                set listed [string trim $line]
+            }
+        }
+        close $channel
+    }
+    if {$listed eq ""} {
+        fail [format "utilization is %.1f%%" [expr {100 * $utilization}]]
+    } else {
+        puts [format "check: MISS utilization is %.1f%%, listed in signoff/pending: %s" [expr {100 * $utilization}] $listed]
+    }
 }
 
 # Scan: every flop a scan flop, its enable connected

@@ -73,9 +73,9 @@ fails = "bench"
 [[crossing]]
 scheme = "reset"
 from = ["rst_link_n", "rst_core_n", "rst_reg_n"]
-to = ["u_link_reset.stage*", "u_core_reset.stage*", "u_reg_reset.stage*"]
+to = ["u_link_reset.stage*", "u_core_reset.stage*", "u_reg_reset.stage*", "u_reg_port.u_core_copy.stage*"]
 modes = ["func", "bist"]
-reason = "reset_sync of each domain, two flops released on its own clock"
+reason = "reset_sync of each domain, two flops released on its own clock, and the register domain's copy of the core reset, released on clk_reg"
 
 # Memory BIST request from its pin
 # The functional mode leaves test_mbist_en free, and bist holds it high, so

@@ -53,6 +53,16 @@ set core_rows 162
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set margin_x [expr {16 * $site_width}]
+
+# Keep the die within the frozen outline
+# Where the core that the netlist asks for would make the die wider than the
+# outline, the core stops at the outline and the shortfall is printed.
+set width_limit [expr {floor(($outline_width - 2 * $margin_x) / $site_width + 1e-6) * $site_width}]
+if {$core_width > $width_limit} {
+    puts [format "outline: core of %.2f um capped at %.2f um by the outline's width of %.2f um, %.0f um2 short" \
+        $core_width $width_limit $outline_width [expr {($core_width - $width_limit) * $core_height}]]
+    set core_width $width_limit
+}
 set margin_y [expr {2 * $row_height}]
 set core_lx $margin_x
 set core_ly $margin_y

@@ -9,6 +9,11 @@ set supply_pin_layer TopMetal1
 set utilization_target 0.56
 set utilization_tolerance 0.03
 
+# Frozen outline
+# The die may be narrower than the width set at RTL freeze (the locked die
+# area goal of 2,392,000 um2 at 627.48 um of height), never wider.
+set outline_width 3811.68
+
 # Growth of the cell area from the scan netlist to the routed design
 # Measured after routing repair (the clock tree, hold buffers and repaired
 # wires): 28% in all, of which 19% comes after detailed placement.

@@ -28,9 +28,13 @@ module slice_input (
 );
 
     // Count the head register as one entry of each queue
-    localparam int WORD_ENTRIES = 23;
-    localparam int HEAD_ENTRIES = 7;
+    localparam int WORD_ENTRIES = 31;
+    localparam int HEAD_ENTRIES = 11;
     localparam int HEAD_BITS = 31;
+    localparam int WORD_INDEX_BITS = $clog2(WORD_ENTRIES);
+    localparam int WORD_COUNT_BITS = $clog2(WORD_ENTRIES + 1);
+    localparam int HEAD_INDEX_BITS = $clog2(HEAD_ENTRIES);
+    localparam int HEAD_COUNT_BITS = $clog2(HEAD_ENTRIES + 1);
 
     logic accept;
     logic word_in;
@@ -45,9 +49,9 @@ module slice_input (
     logic stage_head;
 
     logic [127:0] word_store [WORD_ENTRIES];
-    logic [4:0] word_write;
-    logic [4:0] word_read;
-    logic [4:0] word_count;
+    logic [WORD_INDEX_BITS-1:0] word_write;
+    logic [WORD_INDEX_BITS-1:0] word_read;
+    logic [WORD_COUNT_BITS-1:0] word_count;
     logic word_head_free;
     logic word_pop;
     logic word_from_stage;
@@ -57,9 +61,9 @@ module slice_input (
 
     logic [HEAD_BITS-1:0] head_store [HEAD_ENTRIES];
     logic [HEAD_BITS-1:0] head_fields;
-    logic [2:0] head_write;
-    logic [2:0] head_read;
-    logic [2:0] head_count_stored;
+    logic [HEAD_INDEX_BITS-1:0] head_write;
+    logic [HEAD_INDEX_BITS-1:0] head_read;
+    logic [HEAD_COUNT_BITS-1:0] head_count_stored;
     logic head_head_free;
     logic head_pop;
     logic head_from_stage;
@@ -68,14 +72,14 @@ module slice_input (
     logic [HEAD_BITS-1:0] next_head;
 
     // Accept beats
-    // The deaggregator sends only against credits. The word queue holding
-    // all 24 words guards against a sender that ignores them, because no
-    // legal beat can follow. A full header queue does not, because payload
+    // The deaggregator sends only against credits. A full word queue, head
+    // register included, guards against a sender that ignores them, because
+    // no legal beat can follow. A full header queue does not, because payload
     // beats may still follow it. BIST lowers in_ready through the registered
     // flush, so that mbist_en has no path to a port.
     assign stage_word = stage_valid && !stage_first;
     assign stage_head = stage_valid && stage_first;
-    assign word_full = beat_valid && 6'(word_count) + 6'(stage_word) >= 6'(WORD_ENTRIES);
+    assign word_full = beat_valid && (WORD_COUNT_BITS+1)'(word_count) + (WORD_COUNT_BITS+1)'(stage_word) >= (WORD_COUNT_BITS+1)'(WORD_ENTRIES);
     assign in_ready = ready && !flush && !word_full;
     assign accept = in_valid && in_ready;
     assign word_in = accept && !in_first;
@@ -94,15 +98,15 @@ module slice_input (
     // register. Any other beat waits one cycle in the input stage, so that
     // the wide storage enables come from registers and not from the port.
     assign word_head_free = !beat_valid || beat_take;
-    assign word_pop = word_head_free && word_count != 5'd0;
-    assign word_from_stage = word_head_free && word_count == 5'd0 && stage_word;
-    assign word_bypass = word_head_free && word_count == 5'd0 && !stage_word && word_in;
+    assign word_pop = word_head_free && word_count != '0;
+    assign word_from_stage = word_head_free && word_count == '0 && stage_word;
+    assign word_bypass = word_head_free && word_count == '0 && !stage_word && word_in;
     assign word_store_stage = stage_word && !word_from_stage;
 
     assign head_head_free = !head_valid || head_take;
-    assign head_pop = head_head_free && head_count_stored != 3'd0;
-    assign head_from_stage = head_head_free && head_count_stored == 3'd0 && stage_head;
-    assign head_bypass = head_head_free && head_count_stored == 3'd0 && !stage_head && head_in;
+    assign head_pop = head_head_free && head_count_stored != '0;
+    assign head_from_stage = head_head_free && head_count_stored == '0 && stage_head;
+    assign head_bypass = head_head_free && head_count_stored == '0 && !stage_head && head_in;
     assign head_store_stage = stage_head && !head_from_stage;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -120,21 +124,21 @@ module slice_input (
     end
 
     // Keep the word queue
-    function automatic logic [4:0] word_next(input logic [4:0] index);
-        word_next = index == 5'(WORD_ENTRIES - 1) ? 5'd0 : index + 5'd1;
+    function automatic logic [WORD_INDEX_BITS-1:0] word_next(input logic [WORD_INDEX_BITS-1:0] index);
+        word_next = index == WORD_INDEX_BITS'(WORD_ENTRIES - 1) ? '0 : index + WORD_INDEX_BITS'(1);
     endfunction
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_valid <= 1'b0;
-            word_write <= 5'd0;
-            word_read <= 5'd0;
-            word_count <= 5'd0;
+            word_write <= '0;
+            word_read <= '0;
+            word_count <= '0;
         end else if (flush) begin
             beat_valid <= 1'b0;
-            word_write <= 5'd0;
-            word_read <= 5'd0;
-            word_count <= 5'd0;
+            word_write <= '0;
+            word_read <= '0;
+            word_count <= '0;
         end else begin
             if (word_head_free) begin
                 beat_valid <= word_pop || word_from_stage || word_bypass;
@@ -145,7 +149,7 @@ module slice_input (
             if (word_pop) begin
                 word_read <= word_next(word_read);
             end
-            word_count <= word_count + 5'(word_store_stage) - 5'(word_pop);
+            word_count <= word_count + WORD_COUNT_BITS'(word_store_stage) - WORD_COUNT_BITS'(word_pop);
         end
     end
 
@@ -155,7 +159,7 @@ module slice_input (
         ) u_entry (
             .clk       (clk),
             .test_mode (test_mode),
-            .enable    (word_store_stage && word_write == 5'(i)),
+            .enable    (word_store_stage && word_write == WORD_INDEX_BITS'(i)),
             .d         (stage_data),
             .q         (word_store[i])
         );
@@ -179,27 +183,27 @@ module slice_input (
     ) u_beat (
         .clk       (clk),
         .test_mode (test_mode),
-        .enable    (word_head_free && (word_count != 5'd0 || stage_word || (in_valid && !in_first))),
+        .enable    (word_head_free && (word_count != '0 || stage_word || (in_valid && !in_first))),
         .d         (next_beat),
         .q         (beat_data)
     );
 
     // Keep the header queue
-    function automatic logic [2:0] head_next(input logic [2:0] index);
-        head_next = index == 3'(HEAD_ENTRIES - 1) ? 3'd0 : index + 3'd1;
+    function automatic logic [HEAD_INDEX_BITS-1:0] head_next(input logic [HEAD_INDEX_BITS-1:0] index);
+        head_next = index == HEAD_INDEX_BITS'(HEAD_ENTRIES - 1) ? '0 : index + HEAD_INDEX_BITS'(1);
     endfunction
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_valid <= 1'b0;
-            head_write <= 3'd0;
-            head_read <= 3'd0;
-            head_count_stored <= 3'd0;
+            head_write <= '0;
+            head_read <= '0;
+            head_count_stored <= '0;
         end else if (flush) begin
             head_valid <= 1'b0;
-            head_write <= 3'd0;
-            head_read <= 3'd0;
-            head_count_stored <= 3'd0;
+            head_write <= '0;
+            head_read <= '0;
+            head_count_stored <= '0;
         end else begin
             if (head_head_free) begin
                 head_valid <= head_pop || head_from_stage || head_bypass;
@@ -210,7 +214,7 @@ module slice_input (
             if (head_pop) begin
                 head_read <= head_next(head_read);
             end
-            head_count_stored <= head_count_stored + 3'(head_store_stage) - 3'(head_pop);
+            head_count_stored <= head_count_stored + HEAD_COUNT_BITS'(head_store_stage) - HEAD_COUNT_BITS'(head_pop);
         end
     end
 
@@ -220,7 +224,7 @@ module slice_input (
         ) u_entry (
             .clk       (clk),
             .test_mode (test_mode),
-            .enable    (head_store_stage && head_write == 3'(i)),
+            .enable    (head_store_stage && head_write == HEAD_INDEX_BITS'(i)),
             .d         (stage_data[HEAD_BITS-1:0]),
             .q         (head_store[i])
         );
@@ -242,7 +246,7 @@ module slice_input (
     ) u_head (
         .clk       (clk),
         .test_mode (test_mode),
-        .enable    (head_head_free && (head_count_stored != 3'd0 || stage_head || (in_valid && in_first))),
+        .enable    (head_head_free && (head_count_stored != '0 || stage_head || (in_valid && in_first))),
         .d         (next_head),
         .q         (head_fields)
     );

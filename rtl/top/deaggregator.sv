@@ -23,8 +23,10 @@ module deaggregator (
     output logic         count_continuity
 );
 
-    localparam logic [4:0] WORD_CREDITS = 5'd24;
-    localparam logic [3:0] HEAD_CREDITS = 4'd8;
+    localparam int WORD_CREDITS = 32;
+    localparam int HEAD_CREDITS = 12;
+    localparam int WORD_CREDIT_BITS = $clog2(WORD_CREDITS + 1);
+    localparam int HEAD_CREDIT_BITS = $clog2(HEAD_CREDITS + 1);
 
     // Read stage
     logic         entry_valid;
@@ -41,6 +43,7 @@ module deaggregator (
     logic [10:0]  end_depth;
     logic [4:0]   map_entry;
     logic         known;
+    logic         broken;
     logic [3:0]   slice_room;
 
     // Lookup stage
@@ -52,6 +55,8 @@ module deaggregator (
     logic [1:0]   lookup_slice;
     logic [2:0]   lookup_local;
     logic         lookup_known;
+    logic         lookup_lost;
+    logic         lookup_broken;
     logic [7:0]   lookup_firing;
     logic [10:0]  lookup_last_end;
     logic         lookup_room;
@@ -62,6 +67,7 @@ module deaggregator (
     logic         same_firing;
     logic         next_firing;
     logic         follows;
+    logic         frame_break;
     logic         send_frame;
     logic         send_beat;
     logic [1:0]   beat_slice;
@@ -73,10 +79,11 @@ module deaggregator (
     logic [3:0]   frame_left;
 
     logic [31:0]       channel_known;
+    logic [31:0]       channel_broken;
     logic [31:0][7:0]  channel_firing;
     logic [31:0][10:0] channel_end;
-    logic [3:0][4:0]   word_credit;
-    logic [3:0][3:0]   head_credit;
+    logic [3:0][WORD_CREDIT_BITS-1:0] word_credit;
+    logic [3:0][HEAD_CREDIT_BITS-1:0] head_credit;
 
     // Read every entry as soon as it is committed
     assign fifo_read = fifo_available;
@@ -127,10 +134,11 @@ module deaggregator (
     // frame takes at least two entries and the update is one stage later.
     assign map_entry = channel_map[5*channel +: 5];
     assign known = channel_known[channel];
+    assign broken = channel_broken[channel];
 
     always_comb begin
         for (int s = 0; s < 4; s++) begin
-            slice_room[s] = {1'b0, words_needed} <= word_credit[s] && head_credit[s] != 4'd0;
+            slice_room[s] = WORD_CREDIT_BITS'(words_needed) <= word_credit[s] && head_credit[s] != '0;
         end
     end
 
@@ -157,6 +165,8 @@ module deaggregator (
         lookup_slice <= map_entry[4:3];
         lookup_local <= map_entry[2:0];
         lookup_known <= known && !entry[129];
+        lookup_lost <= entry[64];
+        lookup_broken <= broken;
         lookup_firing <= channel_firing[channel];
         lookup_last_end <= channel_end[channel];
         lookup_room <= slice_room[map_entry[4:3]];
@@ -168,6 +178,7 @@ module deaggregator (
     assign same_firing = lookup_data[41:34] == lookup_firing && {1'b0, lookup_data[33:24]} == lookup_last_end;
     assign next_firing = lookup_data[41:34] == lookup_firing + 8'd1 && lookup_data[33:24] == 10'd0 && lookup_last_end == line_depth;
     assign follows = lookup_known && lookup_end <= line_depth && (same_firing || next_firing);
+    assign frame_break = !follows || lookup_lost || lookup_broken;
 
     // Decide, one beat a cycle
     assign send_frame = lookup_header && !bist_active && lookup_room;
@@ -181,7 +192,7 @@ module deaggregator (
         lookup_data[16:13],
         lookup_data[23:17],
         lookup_data[33:24],
-        !follows,
+        frame_break,
         lookup_data[42],
         lookup_local
     };
@@ -218,6 +229,15 @@ module deaggregator (
         end
     end
 
+    // Mark each channel whose last frame was dropped
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            channel_broken <= '0;
+        end else if (lookup_header) begin
+            channel_broken[lookup_data[47:43]] <= !send_frame;
+        end
+    end
+
     for (genvar c = 0; c < 32; c++) begin : g_channel
         logic        state_enable;
         logic        state_clock;
@@ -246,20 +266,20 @@ module deaggregator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int s = 0; s < 4; s++) begin
-                word_credit[s] <= WORD_CREDITS;
-                head_credit[s] <= HEAD_CREDITS;
+                word_credit[s] <= WORD_CREDIT_BITS'(WORD_CREDITS);
+                head_credit[s] <= HEAD_CREDIT_BITS'(HEAD_CREDITS);
             end
         end else begin
             for (int s = 0; s < 4; s++) begin
                 if (bist_hold) begin
-                    word_credit[s] <= WORD_CREDITS;
-                    head_credit[s] <= HEAD_CREDITS;
+                    word_credit[s] <= WORD_CREDIT_BITS'(WORD_CREDITS);
+                    head_credit[s] <= HEAD_CREDIT_BITS'(HEAD_CREDITS);
                 end else if (send_frame && lookup_slice == 2'(s)) begin
-                    word_credit[s] <= word_credit[s] - {1'b0, lookup_words} + {4'd0, release_word[s]};
-                    head_credit[s] <= head_credit[s] - 4'd1 + {3'd0, release_head[s]};
+                    word_credit[s] <= word_credit[s] - WORD_CREDIT_BITS'(lookup_words) + WORD_CREDIT_BITS'(release_word[s]);
+                    head_credit[s] <= head_credit[s] - HEAD_CREDIT_BITS'(1) + HEAD_CREDIT_BITS'(release_head[s]);
                 end else begin
-                    word_credit[s] <= word_credit[s] + {4'd0, release_word[s]};
-                    head_credit[s] <= head_credit[s] + {3'd0, release_head[s]};
+                    word_credit[s] <= word_credit[s] + WORD_CREDIT_BITS'(release_word[s]);
+                    head_credit[s] <= head_credit[s] + HEAD_CREDIT_BITS'(release_head[s]);
                 end
             end
         end

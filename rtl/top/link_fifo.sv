@@ -13,6 +13,7 @@ module link_fifo (
     input  logic [63:0]  write_word,
     input  logic         frame_pass,
     input  logic         frame_drop,
+    input  logic         header_fail,
     output logic         overflow,
     output logic         read_available,
     output logic [129:0] read_entry,
@@ -42,6 +43,10 @@ module link_fifo (
     logic       frame_accepted;
     logic       frame_overflow;
     logic       resync_pending;
+
+    logic [4:0]  frame_channel;
+    logic        channel_clock;
+    logic [31:0] channel_lost;
 
     logic [63:0]  pair_low;
     logic         pair_clock;
@@ -149,7 +154,8 @@ module link_fifo (
 
     assign write_data[129] = write_header && resync_pending;
     assign write_data[128] = write_header;
-    assign write_data[127:64] = payload_odd ? write_word : 64'd0;
+    assign write_data[127:65] = payload_odd ? write_word[63:1] : 63'd0;
+    assign write_data[64] = payload_odd ? write_word[0] : write_header && channel_lost[write_word[47:43]];
     assign write_data[63:0] = payload_odd ? pair_low : write_word;
 
     clock_gate u_pair_gate (
@@ -223,14 +229,38 @@ module link_fifo (
         end
     end
 
-    // Mark the first frame after a reset or a loss of lock
+    // Mark the first frame after a reset, a loss of lock or a header failure
     always_ff @(posedge clk_link or negedge link_rst_n) begin
         if (!link_rst_n) begin
             resync_pending <= 1'b1;
-        end else if (!locked) begin
+        end else if (!locked || header_fail) begin
             resync_pending <= 1'b1;
         end else if (link_running && frame_pass && frame_accepted) begin
             resync_pending <= 1'b0;
+        end
+    end
+
+    // Hold the channel of the frame in flight
+    clock_gate u_channel_gate (
+        .clk       (clk_link),
+        .enable    (write_header),
+        .test_mode (test_mode),
+        .gated_clk (channel_clock)
+    );
+
+    always_ff @(posedge channel_clock) begin
+        frame_channel <= write_word[47:43];
+    end
+
+    // Mark each channel that lost a frame until one of its frames commits
+    // A frame that does not fit is lost whether or not its CRC-32 passes.
+    always_ff @(posedge clk_link or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            channel_lost <= '0;
+        end else if (frame_drop || (frame_pass && frame_overflow)) begin
+            channel_lost[frame_channel] <= 1'b1;
+        end else if (link_running && frame_pass && frame_accepted) begin
+            channel_lost[frame_channel] <= 1'b0;
         end
     end
 

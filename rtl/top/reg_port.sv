@@ -4,6 +4,7 @@ module reg_port (
     input  logic        reg_rst_n,
     input  logic        clk_core,
     input  logic        core_rst_n,
+    input  logic        rst_core_n,
     input  logic        test_mode,
     input  logic        reg_req,
     input  logic        reg_write,
@@ -24,6 +25,7 @@ module reg_port (
     logic        returning;
     logic        request_level;
     logic        response_sync;
+    logic        core_copy_rst_n;
     logic [40:0] request_hold;
     logic        hold_clock;
     logic        start;
@@ -71,7 +73,19 @@ module reg_port (
         .q     (response_sync)
     );
 
+    // Copy the core domain's reset state
+    reset_sync u_core_copy (
+        .clk       (clk_reg),
+        .rst_n_in  (rst_core_n),
+        .test_mode (test_mode),
+        .rst_n_out (core_copy_rst_n)
+    );
+
     // Port handshake
+    // A response that the core raised just before its own reset can still
+    // cross after that reset has begun, so acked is set only while the copy
+    // of the core reset is released. The copy is released two register
+    // cycles after rst_core_n rises, later than the core domain itself.
     always_ff @(posedge clk_reg or negedge reg_rst_n) begin
         if (!reg_rst_n) begin
             pending <= 1'b0;
@@ -83,7 +97,7 @@ module reg_port (
                 pending <= 1'b1;
                 request_level <= 1'b1;
             end
-            if (pending && !acked && response_sync) begin
+            if (pending && !acked && response_sync && core_copy_rst_n) begin
                 acked <= 1'b1;
                 request_level <= 1'b0;
             end
@@ -98,17 +112,15 @@ module reg_port (
         end
     end
 
-    // Acknowledge in the cycle that the response arrives
-    // reg_ack is gated logic rather than a register, so that a response that
-    // the core gave just before its own reset shows within two register
-    // cycles of that reset. Its terms never change in opposite directions at
-    // one edge, so it does not glitch.
-    assign reg_ack = pending && (response_sync || acked);
+    // Drive reg_ack from a flop so that it cannot glitch
+    assign reg_ack = acked;
 
     // Follow the core's held word until the response arrives
-    // The core writes the word together with its response, and the
-    // synchronized response rises at least one register edge later, so the
-    // capture at the edge that raises reg_ack is stable.
+    // The core writes the word at the edge that raises its response, so the
+    // word has been stable for a register cycle when the synchronized
+    // response rises. The edge at which it rises takes the last word, at
+    // least one edge before acked rises, and reg_rdata holds while acked is
+    // high.
     assign rdata_enable = !reg_rst_n || (pending && !acked && !response_sync);
 
     clock_gate u_rdata_gate (
