@@ -14,8 +14,8 @@ SLICES = 4
 LOCALS = 8
 LINE_SAMPLES = 1024
 MAX_PAYLOAD = 20
-WORD_CREDITS = 24
-HEADER_CREDITS = 8
+WORD_CREDITS = 36
+HEADER_CREDITS = 16
 
 MASK16 = 0xFFFF
 MASK64 = (1 << 64) - 1
@@ -422,6 +422,7 @@ class BlockModel(DepthRegister):
         self.map = [default_map(channel) for channel in range(CHANNELS)]
         self.reset_depth()
         self.state = [(False, 0, 0)] * CHANNELS
+        self.broken = [False] * CHANNELS
         self.counters = dict.fromkeys(COUNTERS, 0)
         for model in self.slices:
             model.suppressed = 0
@@ -434,21 +435,21 @@ class BlockModel(DepthRegister):
         self.state = [(False, 0, 0)] * CHANNELS
 
     # Returns (slice, segment) or None; outcome is "accept", "queue", "bist" or "discard"
-    def frame(self, header, payload, outcome, decoded=True):
+    def frame(self, header, payload, outcome, decoded=True, lost=False):
         if outcome == "discard":
             return None
         channel = header.channel
         slice_index, local = self.map[channel]
-        brk = not follows(self.state[channel], header, self.line_depth)
-        if brk and self.state[channel][0]:
+        follow = follows(self.state[channel], header, self.line_depth)
+        if not follow and self.state[channel][0]:
             self.counters["CONTINUITY"] += 1
-        if outcome == "queue":
-            self.counters["QUEUE_DROP"] += 1
-            return None
-        if outcome == "bist":
-            self.counters["BIST_DROP"] += 1
+        brk = not follow or lost or self.broken[channel]
+        if outcome in ("queue", "bist"):
+            self.counters["QUEUE_DROP" if outcome == "queue" else "BIST_DROP"] += 1
+            self.broken[channel] = True
             return None
         self.state[channel] = (True, header.firing, header.depth + header.count)
+        self.broken[channel] = False
         self.counters["FRAMES"] += 1
         head = header_beat(local, header.key, brk, header, channel)
         if not decoded:
@@ -461,6 +462,8 @@ class BlockModel(DepthRegister):
 
 
 # Validity of every channel over all outcomes of the uncertain frames
+# A state is (known, firing, end, broken, line valid, key intact): the deaggregator's
+# continuity state and broken bit of the channel, then the bits of its local channel.
 class ValidityModel(DepthRegister):
     def __init__(self):
         self.core_reset()
@@ -469,33 +472,41 @@ class ValidityModel(DepthRegister):
         self.map = [default_map(channel) for channel in range(CHANNELS)]
         self.reset_depth()
         self.local_bits = {(s, l): (False, False) for s in range(SLICES) for l in range(LOCALS)}
-        self.states = [{(False, 0, 0, False, False)} for _ in range(CHANNELS)]
+        self.current = [True] * CHANNELS
+        self.states = [{(False, 0, 0, False, False, False)} for _ in range(CHANNELS)]
         self.low = dict.fromkeys(COUNTERS, 0)
         self.high = dict.fromkeys(COUNTERS, 0)
 
     def bist_clear(self):
-        self.states = [{state[:3] + (False, False) for state in states} for states in self.states]
+        self.states = [{state[:4] + (False, False) for state in states} for states in self.states]
+        self.local_bits = dict.fromkeys(self.local_bits, (False, False))
 
     def resync(self):
         self.states = [{(False, 0, 0) + state[3:] for state in states} for states in self.states]
 
+    # The line bits stay with the local channel; a channel carries them only while the map is one to one
     def set_map(self, channel, value):
         assert all(len(states) == 1 for states in self.states), "map change during uncertainty"
         for index, states in enumerate(self.states):
-            state = next(iter(states))
-            self.local_bits[self.map[index]] = state[3:]
-        self.map[channel] = ((value >> 3) & 3, value & 7)
+            if self.current[index]:
+                self.local_bits[self.map[index]] = next(iter(states))[4:]
+        place = ((value >> 3) & 3, value & 7)
+        if place != self.map[channel]:
+            self.current[channel] = False
+        self.map[channel] = place
         if len(set(self.map)) == CHANNELS:
             for index, states in enumerate(self.states):
                 state = next(iter(states))
-                self.states[index] = {state[:3] + self.local_bits[self.map[index]]}
+                self.states[index] = {state[:4] + self.local_bits[self.map[index]]}
+            self.current = [True] * CHANNELS
 
     def _count(self, name, low, high):
         self.low[name] += low
         self.high[name] += high
 
     # Returns "required", "optional" or "absent"
-    def frame(self, header, accept, output_certain=True, drop_cause="discard"):
+    def frame(self, header, accept, output_certain=True, drop_cause="discard", lost=False):
+        assert len(set(self.map)) == CHANNELS, "frame while the map is not one to one"
         channel = header.channel
         options = [True, False] if accept == "maybe" else [accept]
         results = set()
@@ -503,20 +514,22 @@ class ValidityModel(DepthRegister):
         new_states = set()
         for state in self.states[channel]:
             for accepted in options:
-                brk = not follows(state[:3], header, self.line_depth)
+                follow = follows(state[:3], header, self.line_depth)
+                brk = not follow or lost or state[3]
                 read = accepted or drop_cause != "discard"
-                counts["CONTINUITY"].add(int(read and brk and state[0]))
+                counts["CONTINUITY"].add(int(read and not follow and state[0]))
                 counts["QUEUE_DROP"].add(int(not accepted and drop_cause == "queue"))
                 counts["BIST_DROP"].add(int(not accepted and drop_cause == "bist"))
                 counts["FRAMES"].add(int(accepted))
                 if not accepted:
-                    new_states.add(state)
+                    broken = state[3] or drop_cause != "discard"
+                    new_states.add(state[:3] + (broken,) + state[4:])
                     results.add(False)
                     counts["SUPPRESSED"].add(0)
                     continue
-                valid, intact, sent = line_step(state[3], state[4], brk, header.key, header.depth,
+                valid, intact, sent = line_step(state[4], state[5], brk, header.key, header.depth,
                                                 header.count, self.line_depth)
-                new_states.add((True, header.firing, header.depth + header.count, valid, intact))
+                new_states.add((True, header.firing, header.depth + header.count, False, valid, intact))
                 results.add(sent)
                 counts["SUPPRESSED"].add(int(not sent))
                 if not output_certain:

@@ -3,7 +3,7 @@
 from collections import deque
 from dataclasses import dataclass
 
-from dcmp_model import (MARKER, MARKER_PERIOD, LANES, MAX_SKEW, MASK16, crc32_words,
+from dcmp_model import (CHANNELS, MARKER, MARKER_PERIOD, LANES, MAX_SKEW, MASK16, crc32_words,
                         unpack_header)
 
 MARKER_WORD = sum(MARKER << (16 * lane) for lane in range(LANES))
@@ -150,6 +150,7 @@ class Received:
     resync: bool
     start_cycle: int
     end_cycle: int
+    lost: bool = False
 
 
 # Receive side: deskew, lock, framing and CRC check
@@ -159,6 +160,7 @@ class Receiver:
         self.events = []
         self.lock_changes = []
         self.resync_pending = True
+        self.lost = [False] * CHANNELS
         self.valid_count = 0
         self._reset_lanes()
 
@@ -178,7 +180,13 @@ class Receiver:
         if self.locked:
             self.lock_changes.append((cycle, False))
         self.resync_pending = True
+        self.lost = [False] * CHANNELS
         self._reset_lanes()
+
+    # A frame whose header was valid marks its channel when it is lost on the link side
+    def _lose_current(self):
+        if self.current is not None:
+            self.lost[self.current_header.channel] = True
 
     def cycle(self, cycle, valid, data):
         if not valid:
@@ -199,6 +207,7 @@ class Receiver:
                 self.events.append((cycle, "LOCK_LOSS"))
                 self.lock_changes.append((cycle, False))
                 self.resync_pending = True
+                self._lose_current()
                 self._reset_lanes()
                 return
             word = sum(part << (16 * lane) for lane, part in enumerate(parts))
@@ -226,13 +235,16 @@ class Receiver:
             if len(self.current) == self.current_header.words + 2:
                 words = self.current
                 self.current = None
+                channel = self.current_header.channel
                 if crc32_words(words[:-1]) == words[-1] & 0xFFFFFFFF:
                     self.frames.append(Received(words, self.current_header, self.resync_pending,
-                                                self.current_start, cycle))
+                                                self.current_start, cycle, self.lost[channel]))
                     self.resync_pending = False
+                    self.lost[channel] = False
                     self.in_step = True
                 else:
                     self.events.append((cycle, "CRC_FAIL"))
+                    self.lost[channel] = True
                     self.in_step = False
             return
         header = unpack_header(word)
@@ -241,8 +253,10 @@ class Receiver:
             self.current_header = header
             self.current_start = cycle
             return
+        # A word that is neither idle nor a header loses a frame of unknown channel
         if self.in_step and word != 0:
             self.events.append((cycle, "HEADER_FAIL"))
+            self.resync_pending = True
             self.in_step = False
 
     def run(self, records, link_resets):

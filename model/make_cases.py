@@ -13,7 +13,7 @@ from case_files import write_hex
 from dcmp_model import (CHANNELS, MASK16, SLICES, STATUS_LOCK, Probe, codeword_length, depth_usable,
                         quotients_for, top_quotient)
 from slice_case import SliceCase
-from top_case import TopCase
+from top_case import STALL_CAPACITY, TopCase
 
 ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -67,6 +67,10 @@ def top_workload():
 
 def top_realtime():
     case = TopCase("realtime", 12, (2, 0, 4, 1))
+
+    # The striped load sends frames of 20 words nearly back to back, which the slow pace
+    # would leave unread for longer than the link FIFO holds them
+    case.fifo_fast_only = True
     case.write(10, "LINE_DEPTH", 128)
     loads = ["key6", "key6", "6", "6", "8", "8", "10.5", "10.5", "uneven", "uneven"]
     for period, load in enumerate(loads):
@@ -89,11 +93,21 @@ def top_realtime():
             else:
                 quotients = quotients_for(case.rng, 64, k, average)
             case.send(case.probe.frame(channel, depth, 64, load == "key6", k, quotients))
+    uneven_end = case.link.cycle
+    case.gap_words(200)
+    case.write(case.link.cycle, "LINE_DEPTH", 1024)
+    case.gap_words(200)
+    striped_load(case)
+    case.gap_words(400)
+    case.read(case.link.cycle, "QUEUE_DROP")
+    case.gap_words(200)
+    block_load(case)
     case.prepare()
     words = {load: [] for load in loads}
     for placement in case.link.placements:
-        period = (placement.first_cycle - 300) // 400
-        words[loads[period]].append(placement.frame)
+        if placement.first_cycle < uneven_end:
+            period = (placement.first_cycle - 300) // 400
+            words[loads[period]].append(placement.frame)
     for load in ("6", "8", "10.5", "uneven"):
         frames = words[load]
         bits = sum(frame.bits for frame in frames) / sum(frame.count for frame in frames)
@@ -102,6 +116,68 @@ def top_realtime():
     case.final_reads(ALL_COUNTERS)
     case.complete()
     return case
+
+
+# One frame per channel in channel order, each period 400 link cycles from its first header
+def real_time_period(case, plans):
+    start = case.link.cycle
+    for channel, (depth, key, k, quotients) in enumerate(plans):
+        if depth == 0:
+            case.probe.next_firing(channel)
+        case.send(case.probe.frame(channel, depth, 64, key, k, quotients))
+    used = case.link.cycle - start
+    assert used <= 400, f"{case.name}: a period takes {used} link cycles"
+    case.link.fill_until(start + 400)
+    return used
+
+
+# Striped map, line depth 1024: periods of 396 and 192 words alternate, and slice 2 carries the
+# heaviest frames at the end of the long period and its own long frames first in the short one
+def striped_load(case):
+    escapes = [4] * 64
+    widest = [0] * 64
+    longest = {}
+    for pair in range(12):
+        for kind in ("long", "short"):
+            period = 2 * pair + (kind == "short")
+            depth = (period % 16) * 64
+            key = period < 16
+            plans = []
+            for channel in range(CHANNELS):
+                if kind == "short":
+                    words = 13 if channel % 4 == 2 else 1
+                elif channel % 4 == 2:
+                    words = 1 if channel < 16 else 20
+                elif channel == 0:
+                    words = 16
+                else:
+                    words = 20 if channel < 16 else 1
+                if words == 20:
+                    plans.append((depth, key, case.rng.randrange(12), escapes))
+                elif words == 16:
+                    plans.append((depth, key, 15, widest))
+                elif words == 13:
+                    plans.append((depth, key, 12, widest))
+                else:
+                    plans.append((depth, key, 0, widest))
+            used = real_time_period(case, plans)
+            longest[kind] = max(longest.get(kind, 0), used)
+            assert kind == "short" or used >= 396
+    case.notes.append(f"striped load: {longest['long']} and {longest['short']} link cycles in the long and "
+                      "short periods of 400")
+
+
+# Map of eight channels to a slice, then key firings whose codewords are all 10 or all 9 bits
+def block_load(case):
+    for channel in range(CHANNELS):
+        case.write(case.link.cycle, 0x20 + channel, (channel // 8) << 3 | channel % 8, window=70)
+        case.gap_words(70)
+    case.gap_words(200)
+    for period in range(12):
+        k = 9 if period % 2 == 0 else 8
+        plans = [(period * 64, True, k, [0] * 64) for _ in range(CHANNELS)]
+        used = real_time_period(case, plans)
+        assert used >= 32 * (2 + k + 1)
 
 
 def mixed_quotients(rng, count, k, style):
@@ -223,18 +299,46 @@ def top_errors():
     for key in (False, True, False):
         send_round(case, range(CHANNELS), 0, 64, key, 6, 8.5, True)
     case.lose_indices(0, 2048, 4096)
+    case.gap_words(100)
+    lose_256_firings(case, 21, damage="crc")
     case.prepare()
     case.final_reads(ALL_COUNTERS, clear=True)
     case.complete()
     return case
 
 
+# A key and four predicted firings of one channel, 256 firings that it loses, then three predicted firings
+# The three follow the last delivered firing by number and depth, so only the loss can suppress them.
+def lose_256_firings(case, channel, damage="", hold=None):
+    def firing(key, **options):
+        case.probe.next_firing(channel)
+        mapped = [case.rng.randrange(2) for _ in range(64)]
+        frame = case.probe.frame(channel, 0, 64, key, 1, mapped=mapped, **options)
+        case.send(frame)
+        case.gap_words(2)
+        return frame
+
+    for key in (True, False, False, False, False):
+        delivered = firing(key)
+    if hold is not None:
+        hold()
+    lost = [firing(False, damage=damage, damage_bit=case.rng.randrange(128)) for _ in range(256)]
+    assert all(len(frame.payload) == 2 for frame in lost)
+    assert case.probe.line[channel][:64] != delivered.samples
+    case.gap_words(60 if hold is None else 1200)
+    after = [firing(False) for _ in range(3)]
+    assert after[0].header.firing == (delivered.header.firing + 1) & 0xFF
+    case.notes.append(f"channel {channel} loses firings {lost[0].header.firing} to {lost[-1].header.firing} "
+                      f"(256 frames, {damage or 'queue room'})")
+    return lost
+
+
 def top_ready_stall():
     case = TopCase("ready_stall", 15, (3, 0, 1, 2))
     case.write(10, "LINE_DEPTH", 64)
     stalled = 2
-    plan = ["key", "pred", "pred", "gap", "pred", "key", "pred", "short", "short", "gap", "long", "gap", "key", "pred",
-            "pred"]
+    plan = ["key", "pred", "pred", "gap", "pred", "key", "pred", "short", "short", "short", "gap", "long", "gap",
+            "key", "pred", "pred"]
     start = 300
     for period, kind in enumerate(plan):
         case.link.fill_until(start + 400 * period)
@@ -243,12 +347,12 @@ def top_ready_stall():
 
         # Hold every slice while frames of one payload word use up its header credits, and later while long
         # frames use up its word credits
-        holds = {7: 700, 10: 500}
+        holds = {7: 1100, 11: 500}
         if period in holds:
             case.stall(range(SLICES), case.link.cycle + 20, case.link.cycle + holds[period])
 
         # Halve every slice's output rate for a period, so that segments start with the output full
-        if period == 14:
+        if period == 15:
             cycle = case.link.cycle + 20
             while cycle < case.link.cycle + 380:
                 case.stall(range(SLICES), cycle, cycle + 2)
@@ -261,6 +365,18 @@ def top_ready_stall():
             send_round(case, range(CHANNELS), 0, 64, False, 8, 10.0, True)
         else:
             send_round(case, range(CHANNELS), 0, 64, kind == "key", 5, 8.0, True)
+
+    # Hold slice 1 with its queue full of key frames of channel 13, then drop 256 firings of channel 9
+    case.gap_words(600)
+
+    def hold():
+        case.gap_words(200)
+        begin = case.link.cycle
+        for _ in range(STALL_CAPACITY):
+            send_round(case, [13], 0, 64, True, 1, 2.0, True, gaps=lambda position: 2)
+        case.stall(1, begin - 20, case.link.cycle + 256 * 6 + 60)
+
+    lose_256_firings(case, 9, hold=hold)
     case.prepare()
     case.final_reads(ALL_COUNTERS, clear=True)
     case.complete()
@@ -308,8 +424,7 @@ def top_reset_link():
 
 def top_reset_core():
     case = TopCase("reset_core", 17, (4, 1, 3, 0))
-    case.write(10, "LINE_DEPTH", 128)
-    start = 300
+    start = writes_cut_by_core_resets(case) + 300
     plan = [("key", 0), ("key", 64), ("pred", 0), ("pred", 64), ("key", 0), ("key", 64),
             ("pred", 0), ("pred", 64)]
     for period, (kind, depth) in enumerate(plan):
@@ -337,6 +452,23 @@ def top_reset_core():
     case.final_reads(ALL_COUNTERS + ["STATUS"])
     case.complete()
     return case
+
+
+# Core resets that fall 3 to 4 register periods after the clk_reg edge raising a write, held 100 to 300 ns
+# The write is not acknowledged before the reset, so the core performs it after the reset, whether or not
+# it did before, and the register reads back the written value. The last write sets the traffic's line depth.
+def writes_cut_by_core_resets(case):
+    writes = [(0x20 + 7, 0x1A), ("LINE_DEPTH", 64), (0x20 + 22, 0x0B), ("LINE_DEPTH", 512), (0x20 + 0, 0x1F),
+              ("LINE_DEPTH", 4), (0x20 + 31, 0x00), ("LINE_DEPTH", 128)]
+    cycle = 10
+    for address, value in writes:
+        delay_ps = case.rng.randint(120000, 160000)
+        core_cycles = case.rng.randint(13, 35)
+        case.core_reset_after_write(cycle, address, value, delay_ps, core_cycles)
+        case.read(cycle + 150, address)
+        cycle += 250 + case.rng.randrange(5)
+    case.notes.append(f"{len(writes)} writes cut by a core reset 120 to 160 ns after their request")
+    return cycle
 
 
 def top_registers():
@@ -856,9 +988,12 @@ def slice_bist():
     case.bist_access(start + 32, clear=1)
     case.check_fail(start + 36, 0)
     case.bist_off(start + 42)
+
+    # Hold back the last segment of these firings as well, because the queue takes a
+    # backlog longer than one idle count and the second BIST run must find the slice empty
     for index, key in enumerate([False, True, False]):
         for local in range(8):
-            idle = 250 if index == 0 and local == 0 else 0
+            idle = 250 if (index, local) in ((0, 0), (2, 7)) else 0
             case.segment(local, 0, 64, key, 3, quotients_for(case.rng, 64, 3, 6.0), idle=idle)
 
     # Leave channel 0's word 5 as the last word written to macro 0

@@ -56,6 +56,7 @@ class SliceCase:
         self.line_depth = line_depth
         self.depth_changes = [(0, line_depth)]
         self.state = {}
+        self.broken = set()
         self.resets = []
         self.bist_runs = []
         self.bist_writes = []
@@ -74,11 +75,14 @@ class SliceCase:
             self.probe.next_firing(local)
         frame = self.probe.frame(local, depth, count, key, k, quotients=quotients, mapped=mapped,
                                  pad_words=pad_words)
+        # A lost frame breaks its channel, as the deaggregator marks it
         if lost:
+            self.broken.add(local)
             return None
         state = self.state.get(local, (False, 0, 0))
         if brk is None:
-            brk = not follows(state, frame.header, self.line_depth)
+            brk = not follows(state, frame.header, self.line_depth) or local in self.broken
+        self.broken.discard(local)
         self.state[local] = (True, frame.header.firing, depth + count)
         head = header_beat(local, key, brk, frame.header, 4 * local)
         beats = [(1, head)] + [(0, beat) for beat in payload_beats(frame.payload)]
@@ -95,6 +99,7 @@ class SliceCase:
     def core_reset(self, cycle, length):
         self.resets.append((cycle, length))
         self.state = {}
+        self.broken = set()
         self.event(cycle, "CORE_RESET", argument=length)
 
     def bist_on(self, cycle):

@@ -2,14 +2,15 @@
 
 from collections import deque
 
-WORD_ENTRIES = 23
+from dcmp_model import HEADER_CREDITS, WORD_CREDITS
+
+# Store entries of the word queue, whose head register holds one more word
+WORD_ENTRIES = WORD_CREDITS - 1
 BEAT_BITS = 128
 WINDOW_BITS = 40
 ESCAPE_BITS = 20
 OUTPUT_PLACES = 5
 DECODE_TO_PUSH = 3
-WORD_CREDITS = 24
-HEADER_CREDITS = 8
 
 IDLE, DECODE, DISCARD = range(3)
 

@@ -5,14 +5,20 @@ from dataclasses import dataclass
 
 import timing
 from case_files import CODE, event_word, segment_beats, write_hex
-from dcmp_model import (CHANNELS, COUNTERS, ID_VALUE, REGISTER, SLICES, STATUS_DEPTH_REFUSED, STATUS_LOCK,
-                        BlockModel, Probe, ValidityModel, default_map, depth_usable)
+from dcmp_model import (CHANNELS, COUNTERS, HEADER_CREDITS, ID_VALUE, REGISTER, SLICES, STATUS_DEPTH_REFUSED,
+                        STATUS_LOCK, WORD_CREDITS, BlockModel, Probe, ValidityModel, default_map, depth_usable)
 from link import LinkBuilder, Receiver
-from timing import CORE_NS, LINK_NS
+from timing import CORE_NS, LINK_NS, REG_NS
 
 REGISTER_WINDOW = 130
 FIFO_LIMIT = timing.FIFO_ENTRIES - timing.FIFO_MARGIN
-STALL_CAPACITY = 11
+
+# Frames that a held slice can take: one per header entry, the segment in the
+# decoder and a margin for short segments that the decoder finishes into its output
+STALL_CAPACITY = HEADER_CREDITS + 3
+
+# Link cycles kept clear of traffic around a core reset placed after a register request
+PLACED_CLEARANCE = 60
 
 
 @dataclass
@@ -57,11 +63,15 @@ class TopCase:
         self.events = []
         self.accesses = []
         self.core_resets = []
+        self.placed = {}
         self.bist_runs = []
         self.stalls = {}
         self.test_windows = []
         self.must_lose = set()
         self.notes = []
+
+        # Bound the link FIFO with the fast pace alone, for a case whose FIFO_OVERFLOW read would show an overflow
+        self.fifo_fast_only = False
 
     # Bench events
     def event(self, cycle, code, **fields):
@@ -91,6 +101,18 @@ class TopCase:
     def core_reset(self, cycle, core_cycles):
         self.core_resets.append((cycle, core_cycles))
         self.event(cycle, "CORE_RESET", argument=core_cycles)
+
+    # Core reset that falls a given time after the clk_reg edge raising the request of a write
+    # The request edge comes up to one register period after the event, so the model's
+    # reset starts at the event and lasts that much longer. The write is not acknowledged
+    # before the reset falls, so the core performs it after the reset ends.
+    def core_reset_after_write(self, cycle, address, value, delay_ps, core_cycles):
+        assert delay_ps < 5 * REG_NS * 1000, "the write would be acknowledged before the reset"
+        self.write(cycle, address, value, check=False)
+        self.event(cycle, "CORE_RESET", data=delay_ps, argument=core_cycles)
+        span = core_cycles + int((REG_NS + delay_ps / 1000) / CORE_NS) + 2
+        self.placed[len(self.core_resets)] = self.accesses[-1]
+        self.core_resets.append((cycle, span))
 
     def register_reset(self, cycle, register_cycles):
         self.event(cycle, "REG_RESET", argument=register_cycles)
@@ -240,11 +262,13 @@ class TopCase:
             assert dropped > skipped, f"{self.name}: certain drops do not settle"
             skipped = dropped
         starts = [received.start_cycle for received in self.received]
-        self.fifo_peak = max(timing.fifo_peak(shape, starts, self.fast, timing.FAST),
-                             timing.fifo_peak(shape, starts, self.slow, timing.SLOW))
+        self.fifo_peak = timing.fifo_peak(shape, starts, self.fast, timing.FAST)
+        if not self.fifo_fast_only:
+            self.fifo_peak = max(self.fifo_peak, timing.fifo_peak(shape, starts, self.slow, timing.SLOW))
         assert self.fifo_peak <= FIFO_LIMIT, f"{self.name}: link FIFO may hold {self.fifo_peak} entries"
         self.shape = shape
         self._check_test_windows()
+        self._check_placed_resets()
 
     # With test_mode high the link FIFO entries, the channel map, the line depth and the continuity
     # state load on every edge, so no frame may be in the top and no register access in flight
@@ -256,6 +280,16 @@ class TopCase:
             for access in self.accesses:
                 assert (access.cycle + access.window < start or access.cycle > end), \
                     f"{self.name}: register access at cycle {access.cycle} meets test_mode"
+
+    # No frame may be near a core reset whose start is known only to a register period
+    def _check_placed_resets(self):
+        for number in self.placed:
+            start, core_cycles = self.core_resets[number]
+            begin = (start - PLACED_CLEARANCE) * LINK_NS
+            end = (start + PLACED_CLEARANCE) * LINK_NS + core_cycles * CORE_NS
+            for index, received in enumerate(self.received):
+                near = self.slow[index].last >= begin and self.fast[index].commit <= end
+                assert not near, f"{self.name}: frame {index} is near the core reset at cycle {start}"
 
     # Data must not show the marker code while the receiver hunts
     def _check_hunting(self):
@@ -310,7 +344,7 @@ class TopCase:
             entries = open_entries.setdefault(slice_index, [])
             entries[:] = [entry for entry in entries if entry[0] > time.read]
             need_words = sum(entry[1] for entry in entries) + (words + 1) // 2
-            room.append(need_words <= 24 and len(entries) + 1 <= 8)
+            room.append(need_words <= WORD_CREDITS and len(entries) + 1 <= HEADER_CREDITS)
             if room[-1]:
                 self.queue_peak = max(self.queue_peak, (need_words, len(entries) + 1))
             entries.append((time.release, (words + 1) // 2))
@@ -355,9 +389,9 @@ class TopCase:
 
     def _access_start(self, access):
         begin = access.cycle * LINK_NS
-        for start, core_cycles in self.core_resets:
+        for number, (start, core_cycles) in enumerate(self.core_resets):
             reset_end = start * LINK_NS + core_cycles * CORE_NS
-            if start * LINK_NS <= begin < reset_end:
+            if start * LINK_NS <= begin < reset_end or self.placed.get(number) is access:
                 begin = reset_end
         return begin
 
@@ -469,7 +503,8 @@ class TopCase:
             fate = self.fates[index]
             header = self.received[index].header
             self.places[index] = model.map[header.channel]
-            self.classes[index] = model.frame(header, fate.accept, fate.output_certain, fate.cause)
+            self.classes[index] = model.frame(header, fate.accept, fate.output_certain, fate.cause,
+                                              self.received[index].lost)
 
         self._walk(model, on_frame)
         self.expect = [[] for _ in range(SLICES)]
@@ -503,7 +538,7 @@ class TopCase:
             accepted = fate.accept if fate.accept != "maybe" else choose(index)
             outcome = "accept" if accepted else fate.cause
             decoded = fate.output_certain or choose(index)
-            result = model.frame(received.header, received.words[1:-1], outcome, decoded)
+            result = model.frame(received.header, received.words[1:-1], outcome, decoded, received.lost)
             if result is None:
                 return
             slice_index, local, depth, samples, is_sent = result

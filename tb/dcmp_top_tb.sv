@@ -14,6 +14,13 @@ module dcmp_top_tb;
     localparam int WATCHDOG_LINK_CYCLES = 20000;
     localparam int RESET_EDGES = 3;
 
+    // Register handshake in clk_reg edges: reg_ack rises on the fifth edge after the one raising reg_req and
+    // falls on the second after the one lowering it. The port's copy of the core reset is released through
+    // two flops, so reg_ack rises no earlier than the third edge that samples rst_core_n high.
+    localparam int ACK_RISE_EDGES = 5;
+    localparam int ACK_FALL_EDGES = 2;
+    localparam int CORE_RELEASE_EDGES = 3;
+
     // Bound the time from test_mbist_en to test_mbist_done. A run takes four idle cycles, 5,120 accesses and five
     // cycles to judge, and entry adds the synchronizer and the frame that the deaggregator is still sending.
     localparam int BIST_RUN_CYCLES = 4 + 5120 + 5;
@@ -132,8 +139,14 @@ module dcmp_top_tb;
     int link_reset_left = 0;
     int core_reset_left = 0;
     int core_resets = 0;
-    int core_low_reg_edges = 0;
+    int core_high_reg_edges = 0;
+    int reg_high_reg_edges = 0;
     int reg_reset_left = 0;
+
+    // Core reset placed after the clk_reg edge that raises the next register request
+    int placed_reset_ps = 0;
+    int placed_reset_cycles = 0;
+    realtime placed_reset_armed_ns = 0.0;
     logic [3:0] ready_request = 4'hF;
     logic bist_request = 1'b0;
     logic mbist_done_seen = 1'b0;
@@ -148,6 +161,12 @@ module dcmp_top_tb;
     int core_resets_at_request = 0;
     logic ack_before = 1'b0;
     logic [31:0] read_value = '0;
+    int reg_edge_count = 0;
+    realtime reg_edge_ns = 0.0;
+    realtime request_edge_ns = 0.0;
+    int request_edge = 0;
+    int release_edge = -1;
+    bit timed_access = 1'b0;
 
     // Resets whose pin rose since the last register cycle, by event code
     logic [3:1] reset_ended = '0;
@@ -356,10 +375,16 @@ module dcmp_top_tb;
                 link_reset_left = (argument == 0) ? 1 : int'(argument);
             end
             EVENT_CORE_RESET: begin
-                $display("link cycle %0d: core reset for %0d cycles", link_cycle, argument);
-                rst_core_n = 1'b0;
-                core_reset_left = (argument == 0) ? 1 : int'(argument);
-                core_resets++;
+                if (data == 0) begin
+                    $display("link cycle %0d: core reset for %0d cycles", link_cycle, argument);
+                    start_core_reset(int'(argument));
+                end else begin
+                    $display("link cycle %0d: core reset for %0d cycles, %0d ps after the edge raising the next register request",
+                             link_cycle, argument, data);
+                    placed_reset_ps = int'(data);
+                    placed_reset_cycles = (argument == 0) ? 1 : int'(argument);
+                    placed_reset_armed_ns = $realtime;
+                end
             end
             EVENT_REG_RESET: begin
                 $display("link cycle %0d: register reset for %0d cycles", link_cycle, argument);
@@ -408,6 +433,13 @@ module dcmp_top_tb;
                 report_error($sformatf("event code %02h is not a top event", code));
         endcase
         return 1'b1;
+    endfunction
+
+    // Assert the core reset for a number of core cycles
+    function automatic void start_core_reset(int length);
+        rst_core_n = 1'b0;
+        core_reset_left = (length < 1) ? 1 : length;
+        core_resets++;
     endfunction
 
     // Link domain: one record a cycle, then the events of that cycle
@@ -553,9 +585,16 @@ module dcmp_top_tb;
         logic [31:0] data = access[79:48];
         logic [31:0] mask = (address == ADDRESS_STATUS) ? access[47:16] | STATUS_DEPTH_REFUSED : access[47:16];
         logic [31:0] value;
+        int core_high_before = core_high_reg_edges;
+        bit timed = timed_access && access_state != 0 && core_resets == core_resets_at_request;
+
+        // Count the edges and how long each reset pin has been high
+        reg_edge_count++;
+        reg_edge_ns = $realtime;
+        core_high_reg_edges = (rst_core_n === 1'b1) ? core_high_reg_edges + 1 : 0;
+        reg_high_reg_edges = (rst_reg_n === 1'b1) ? reg_high_reg_edges + 1 : 0;
 
         // Check the acknowledge once the reset has acted
-        core_low_reg_edges = rst_core_n ? 0 : core_low_reg_edges + 1;
         if (reg_edges < RESET_EDGES) begin
             reg_edges++;
             return;
@@ -567,11 +606,18 @@ module dcmp_top_tb;
         if (ack === 1'b1 && !ack_before) begin
             if (!reg_req)
                 report_error("reg_ack rose with no request");
-            if (core_low_reg_edges >= 3)
-                report_error("reg_ack rose while the core domain was in reset");
+            if (core_high_before < CORE_RELEASE_EDGES)
+                report_error($sformatf("reg_ack rose on the clk_reg edge %0d after rst_core_n rose, before the port leaves the core reset",
+                                       core_high_before));
+            if (timed && reg_edge_count - 1 - request_edge != ACK_RISE_EDGES)
+                report_error($sformatf("reg_ack rose on the clk_reg edge %0d after the one raising reg_req, not the %0d",
+                                       reg_edge_count - 1 - request_edge, ACK_RISE_EDGES));
         end
         if (ack === 1'b0 && ack_before && reg_req && rst_reg_n && core_resets == core_resets_at_request)
             report_error("reg_ack fell while reg_req was still high");
+        if (ack === 1'b0 && ack_before && timed && release_edge >= 0 && reg_edge_count - 1 - release_edge != ACK_FALL_EDGES)
+            report_error($sformatf("reg_ack fell on the clk_reg edge %0d after the one lowering reg_req, not the %0d",
+                                   reg_edge_count - 1 - release_edge, ACK_FALL_EDGES));
         ack_before = (ack === 1'b1);
 
         // Advance the handshake
@@ -636,6 +682,10 @@ module dcmp_top_tb;
             reg_wdata = reg_write ? access[79:48] : 32'h0;
             reg_req = 1'b1;
             core_resets_at_request = core_resets;
+            request_edge = reg_edge_count;
+            request_edge_ns = reg_edge_ns;
+            release_edge = -1;
+            timed_access = core_high_reg_edges > CORE_RELEASE_EDGES && reg_high_reg_edges > CORE_RELEASE_EDGES;
             access_state = 1;
             kind = reg_write ? "write" : "read";
             if (held != 0)
@@ -643,6 +693,8 @@ module dcmp_top_tb;
                          $realtime, kind, reg_addr, register_name(reg_addr), reset_name(held),
                          $realtime - reset_end_ns[held[1:0]], "after its pin rose");
         end else if (access_state == 2) begin
+            if (reg_req)
+                release_edge = reg_edge_count;
             reg_req = 1'b0;
         end
 
@@ -655,6 +707,27 @@ module dcmp_top_tb;
         end
         reset_ended = '0;
     endfunction
+
+    // Check at any time that reg_ack does not rise while the core domain is in reset
+    always @(posedge reg_ack)
+        if (running && rst_core_n !== 1'b1)
+            report_error("reg_ack rose while rst_core_n was low");
+
+    // Pull the core reset a set time after the clk_reg edge that raises the next register request
+    initial begin
+        forever begin
+            wait (placed_reset_ps != 0 && access_state == 1 && request_edge_ns > placed_reset_armed_ns);
+            if (request_edge_ns + placed_reset_ps / 1000.0 < $realtime) begin
+                report_error($sformatf("the core reset %0d ps after the request edge is already past", placed_reset_ps));
+            end else begin
+                #(request_edge_ns + placed_reset_ps / 1000.0 - $realtime);
+                $display("%0.3f ns: core reset for %0d cycles, %0.3f ns after the clk_reg edge raising the register request",
+                         $realtime, placed_reset_cycles, $realtime - request_edge_ns);
+                start_core_reset(placed_reset_cycles);
+            end
+            placed_reset_ps = 0;
+        end
+    end
 
     // Clocks with unrelated phases
     initial begin

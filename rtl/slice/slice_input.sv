@@ -28,8 +28,8 @@ module slice_input (
 );
 
     // Count the head register as one entry of each queue
-    localparam int WORD_ENTRIES = 31;
-    localparam int HEAD_ENTRIES = 11;
+    localparam int WORD_ENTRIES = 35;
+    localparam int HEAD_ENTRIES = 15;
     localparam int HEAD_BITS = 31;
     localparam int WORD_INDEX_BITS = $clog2(WORD_ENTRIES);
     localparam int WORD_COUNT_BITS = $clog2(WORD_ENTRIES + 1);
