@@ -32,8 +32,9 @@ First review
        gets 8 frames in 640 ns but needs 2.18 us to decode them, so its
        one-frame buffer blocks the deaggregator, the other slices starve and the
        16-entry FIFO overflows within the first firing.
-     - Striped map at reset (slice = channel mod 4), a queue of 24 words and 8
-       headers in each slice with credits in the deaggregator, a frame for a
+     - Striped map at reset (slice = channel mod 4), a queue of 36 words and
+       16 headers in each slice (24 and 8 before the repair below) with
+       credits in the deaggregator, a frame for a
        full queue dropped and counted in ``QUEUE_DROP``, and a link FIFO of 32
        entries. The plan derives these sizes from the probe's frame order.
      - Top ``realtime`` (periods of 32 back-to-back frames at several codeword
@@ -265,9 +266,11 @@ Line depth ECO
 
 These items come from the request for the functional ECO on release 1.2, in
 which ``LINE_DEPTH`` refuses a depth that the slices cannot use and
-``STATUS.DEPTH_REFUSED`` records the refusal. The ECO changes only the routed
-top, so each fix is part of the ECO's flow (``flow/eco_*``) rather than of the
-RTL.
+``STATUS.DEPTH_REFUSED`` records the refusal. The ECO changed only the routed
+top, so each fix was part of the ECO's flow rather than of the RTL. The design
+now carries the refusal in its RTL and the top is laid out from it. The ECO's
+files are kept in ``eco/`` (``eco/README.rst``) and run at commit 9b1dbdd,
+where the paths below stand without the leading ``eco/``.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +355,85 @@ RTL.
        GDS, abstract and Liberty views and the start database with release
        1.2's checksums in ``eco/release-1.2.sha256``.
      - ``make ci-eco-sources`` in CI, and the release check in run 33.
+
+Repair of release 1.3
+---------------------
+
+These items come from faults found in release 1.3. The repair changes the
+RTL of both levels, and both are laid out again. Q1 and Q2 change the
+buffering, so the plan's buffer sizing is derived again for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix as built
+     - Covered by
+   * - Q1
+     - serious
+     - Striped map, periods of 396 words (escapes late on slice 2) followed
+       by the worst mix at P = 13: a slice's frames of two periods meet, and
+       6 frames in 12 pairs of periods are dropped for queue room.
+     - The slice's queue holds 36 words and 16 headers, and the
+       deaggregator's credits start there. The plan derives 26 words for
+       this order, 35 by the testbench's stricter bound.
+     - Top ``realtime`` (after its ten periods, every frame required and ``QUEUE_DROP`` read as 0).
+   * - Q2
+     - serious
+     - Channel c on slice c div 8 and equal codewords of 9 or 10 bits: each
+       slice's eight frames arrive back to back and the eighth finds the
+       queue full, 48 of 384 frames dropped.
+     - As Q1. The plan derives 29 words for equal codewords under any map.
+     - Top ``realtime`` (at its end, under that map).
+   * - Q3
+     - serious
+     - Frame orders that need more than 36 words, up to 80 (short frames
+       late in one period, then long frames early in the next, with a
+       slice's channels adjacent).
+     - None in this release: the outline that the die area fixes cannot
+       carry 80 words in each slice. The dropped frames break their
+       channels (L2). Listed in ``signoff/pending`` as ``queue_room``.
+     - ``model/queue_sizing.py``.
+   * - L1
+     - serious
+     - 256 firings of one channel fail their CRC-32, and the next non-key
+       firings are delivered against a line 256 firings old, because an
+       8-bit firing number cannot tell 256 lost firings from none.
+     - The link side keeps a lost bit per channel, set by a frame lost with a
+       valid header (CRC-32 failure, no room, loss of lock), and the next
+       frame of the channel carries it as a lost flag that breaks the
+       channel.
+     - Top ``errors`` (channel 21, then three predicted firings that must be absent).
+   * - L2
+     - serious
+     - 256 firings of one channel are dropped for queue room while its
+       slice's ``bf_ready`` is low, with the same result as L1.
+     - The deaggregator keeps a broken bit per channel, set by a frame
+       dropped for BIST or queue room and cleared by a frame sent.
+     - Top ``ready_stall`` (channel 9, the same check).
+   * - L3
+     - moderate
+     - A header failure in step loses a frame whose channel is unknown.
+     - The failure sets the resync flag pending, which breaks every channel.
+     - Top ``errors`` and ``registers``.
+   * - A1
+     - serious
+     - A write whose response the core raised just before ``rst_core_n``
+       falls gets ``reg_ack`` while the core is in reset.
+     - A copy of the core reset in the register domain, asserted with
+       ``rst_core_n`` and released by two ``clk_reg`` flops, holds off the
+       acknowledge, which is now a flop. A request not acknowledged is
+       performed after the reset.
+     - Top ``reset_core`` (eight writes cut by a core reset 127 to 155 ns after the request), and the testbench's check on every run that
+       ``reg_ack`` never rises while ``rst_core_n`` is low.
+   * - H1
+     - moderate
+     - The hand-off SDC check matched only lines that begin with
+       ``Warning``, and OpenROAD writes ``[WARNING STA-0366]``, so an SDC
+       naming a missing port passed.
+     - The check captures the read through the logger and fails on either
+       form, and on a capture that holds nothing.
+     - ``make ci-handoff-sdc`` in CI (a missing port fails the check).

@@ -78,7 +78,7 @@ specified skew needs.
    * - Unit
      - Function
    * - ``slice_input``
-     - Input queue of 32 words of 128 bits and 12 segment headers, each
+     - Input queue of 36 words of 128 bits and 16 segment headers, each
        counting its head register, which the decoder reads. An idle queue
        passes a beat straight from the port to its head register, and any other
        beat waits one cycle in an input stage. Returns a credit to the
@@ -423,7 +423,7 @@ frames of a period can arrive back to back, and frames that come late in one
 period can meet frames that come early in the next, since the probe may size
 each period's frames differently.
 
-The queue holds 32 words and 12 headers, and the deaggregator's credits start
+The queue holds 36 words and 16 headers, and the deaggregator's credits start
 there. The table gives the words and headers that the largest backlog of each
 frame order needs, including the frame that arrives, as ``model/queue_sizing.py``
 prints them. It follows each frame's P + 2 link words, ceil(P/2) queue words
@@ -469,19 +469,21 @@ a word or two.
      - 80
      - 10
 
-The equal codewords, the worst mix under the striped map and the period of
-escapes followed by the worst mix fit with at least three words to spare, and
-each order that fits at 24 words also fits. The other orders do not fit. The
-worst mix under a map that puts a slice's frames back to back needs 39 words,
-the shortest frames late in one period and early in the next 35, mixed sizes that arrive together after a run of short frames up to 49 within
-one period, and short frames late in a period followed by long ones early in
-the next up to 80 (46 under the striped map). Each of them drops frames for
-queue room, and every dropped frame breaks its channel until the next key
-firing. Holding 80 words in each slice would take about 48 more words of
-flops and read multiplexers than the 32 do, about 0.9 mm2 of the slice's
-2.39 mm2 once routed (an estimate from the 40-word synthesis), which the
-outline that the die area fixes cannot carry beside the 56% target. A queue
-of 32 words already raises the slice's utilization above that target.
+The first four orders fit, and each order that fits at 24 words also fits.
+The testbench holds the queue to a stricter bound, with frames arriving at the
+fast paces and credits returning at the slow ones. By that bound the period of
+escapes followed by the worst mix, and channel c on slice c div 8 with equal
+codewords of 9 or 10 bits, need 35 words, which sets the queue at 36. The
+other orders do not fit. The worst mix under a map that puts a slice's frames
+back to back needs 39 words, mixed sizes that arrive together after a run of
+short frames up to 49 within one period, and short frames late in a period
+followed by long ones early in the next up to 80 (46 under the striped map).
+Each of them drops frames for queue room, and every dropped frame breaks its
+channel until the next key firing. Holding 80 words in each slice would take
+44 more words of flops and read multiplexers than the 36 do, about 0.85 mm2 of
+the slice's 2.39 mm2 once routed (an estimate from a synthesis of a 40-word
+queue), which the outline that the die area fixes cannot carry. A queue of 36
+words already raises the slice's utilization above the 56% target.
 ``signoff/pending`` lists both.
 
 The link FIFO fills by at most 2 entries in 3 link cycles (P = 1), which is

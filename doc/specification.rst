@@ -205,13 +205,13 @@ lost flag nor the broken bit counts in ``CONTINUITY``. A change of the channel m
 line, so a remapped channel must start again with a key firing.
 
 The deaggregator never waits on one slice. It holds one credit counter of words
-and one of headers for each slice, starting at 32 and 12, and takes a whole
+and one of headers for each slice, starting at 36 and 16, and takes a whole
 frame's credits when it decides to send the frame. The slice returns a credit
 for every queue entry that it frees, on ``in_release_word`` one cycle after its
 decoder takes a payload beat and on ``in_release_head`` one cycle after it
 takes a header. The deaggregator does not use ``in_ready``. The slice lowers
 ``in_ready`` only in reset, in the first cycle after reset, during BIST (see
-Memory BIST), and when all 32 words of its queue are held, which a sender that
+Memory BIST), and when all 36 words of its queue are held, which a sender that
 keeps to its credits never meets.
 
 .. list-table:: Segment header beat (``in_first`` = 1)
