@@ -370,11 +370,17 @@ segment whose header a slice's decoder takes after then. Two link channels
 mapped to one local channel share its line, so you must keep the map one to
 one.
 
+A frame counted in ``CRC_FAIL``, ``FIFO_OVERFLOW``, ``QUEUE_DROP`` or
+``BIST_DROP`` breaks its channel, and a count in ``HEADER_FAIL`` breaks every
+channel. The predicted segments of a broken channel are then counted in
+``SUPPRESSED`` and not sent on ``bf_*`` until a whole key firing of it has
+arrived, however many firings were lost (the specification's Line validity
+section gives the rule).
+
 Only bits 10:0 of a ``LINE_DEPTH`` write are checked and stored, so a write of
 0x1400 is taken as 1,024 and a write of 0x800 is refused. A refused write is
 acknowledged as any other, and ``DEPTH_REFUSED`` records the refusal. Because a
 write has taken effect in the core domain before ``reg_ack`` rises, a
 ``STATUS`` read that you issue directly after a refused write returns bit 4
 set, with bits 3:0 as they are at that time. Reading ``STATUS`` does not clear
-the bit. This check applies from release 1.3 on. Release 1.2 stored any value
-written to bits 10:0, and its ``STATUS`` bit 4 reads zero.
+the bit.
