@@ -48,7 +48,8 @@ Slice cases (``tests/cases/slice/NAME/``)
      - Record
    * - ``in.hex``
      - 144 bits for each input beat: 143:136 idle cycles before the beat is
-       offered, 135:129 zero, 128 ``in_first``, 127:0 ``in_data``.
+       offered, 135:130 zero, 129 offered past its word credits, 128
+       ``in_first``, 127:0 ``in_data``.
    * - ``events.hex``
      - As at the top, with the time in core cycles after reset release.
    * - ``expect.hex``
@@ -66,7 +67,9 @@ Slice cases (``tests/cases/slice/NAME/``)
    * - 0x01
      - Hold ``rst_link_n`` low for ``argument`` link cycles
    * - 0x02
-     - Hold ``rst_core_n`` low for ``argument`` core cycles
+     - Hold ``rst_core_n`` low for ``argument`` core cycles. When ``data`` is
+       not zero (top bench only), the reset falls ``data`` ps after the
+       ``clk_reg`` edge that raises the next register request
    * - 0x03
      - Hold ``rst_reg_n`` low for ``argument`` register cycles
    * - 0x04
@@ -112,7 +115,12 @@ stream starts in record R + 2, the first that the link domain takes after its
 synchronizer. An access that ``rst_reg_n`` abandons ends with the reset. At the
 slice, the idle cycles of a beat count from the acceptance of the beat before
 it (from reset release for the first beat), and the bench holds a beat while
-``in_ready`` is low.
+``in_ready`` is low. The slice bench offers a payload beat only with a word
+credit, and a header only with a header credit and the word credits of its
+whole segment, as the deaggregator does. A beat with bit 129 set is offered
+without waiting for word credits. Header credits are kept for every beat,
+because the specification does not lower ``in_ready`` for a full header
+queue.
 
 Checking
 --------
@@ -145,6 +153,27 @@ specification. While the core reset is asserted, the slice bench requires
 may be unknown. The slice bench also requires ``in_ready`` and ``out_valid`` to
 stay low in the cycle after ``mbist_en`` falls.
 
+The slice bench counts the payload words that the input queue holds. A word
+is held from the cycle after its acceptance up to and including the cycle in
+which the decoder takes it, which the bench learns from the
+``in_release_word`` pulse in the cycle after. ``in_ready`` must be low in the
+first cycle after a core reset. Outside a core reset, that cycle and the
+cycles from the rise of ``mbist_en`` up to and including the cycle after its
+fall, ``in_ready`` must be high exactly when fewer than 36 words are held.
+A sender that keeps its credits fills all 36 words in every slice run but
+``latency``, and a beat offered past its credits waits on ``in_ready`` while
+the queue is full. The summary gives the cycles with all 36 words held and
+those in which a beat waited, and a run whose beats past their credits never
+meet a full queue fails.
+
+The top bench checks ``reg_ack`` in every run. It must never rise while
+``rst_core_n`` is low, nor before the third ``clk_reg`` edge that samples
+``rst_core_n`` high, because the port's copy of the core reset is released
+on the second. When ``rst_core_n`` and ``rst_reg_n`` have been high for more
+than three ``clk_reg`` edges as a request is raised, and no core reset meets
+the access, ``reg_ack`` must rise on the fifth edge after the one that raises
+``reg_req`` and fall on the second edge after the one that lowers it.
+
 The top bench times each BIST run. ``test_mbist_done`` must rise 5,131 to
 5,151 core cycles after ``test_mbist_en``: the specification's 5,129 cycles
 from ``mbist_en`` (four idle cycles, 5,120 accesses and five cycles to judge),
@@ -161,10 +190,12 @@ and ``link_valid`` gaps. Its block side reads the same records that the bench
 drives and handles them as the specification says: deskew and lock, framing
 with hunting, the CRC checks, frame commit with the resync flag, the channel
 map, the continuity check, the segment header beats, and each slice's line
-memory with its line-valid and key-intact bits. The block side is untimed and
-does not model FIFO overflow, so every case is built to stay clear of it. A
-write that a slice case makes through the BIST port also changes the model's
-copy of the line, because later segments are coded against it.
+memory with its line-valid and key-intact bits. It also keeps the link side's
+lost bit and the deaggregator's broken bit of each channel, so that every loss
+breaks its channel. The block side is untimed and does not model FIFO
+overflow, so every case is built to stay clear of it. A write that a slice
+case makes through the BIST port also changes the model's copy of the line,
+because later segments are coded against it.
 
 You regenerate every case with ``python3 model/make_cases.py``. The seeds are
 fixed, so the files come out the same each time. The generator prints one line
@@ -176,12 +207,14 @@ Slice cycle model
 ~~~~~~~~~~~~~~~~~
 
 ``model/slice_timing.py`` steps the slice one core cycle at a time and gives
-``timing.hex``. It keeps the bench's side (idle cycles, credits and the rule
-that a header waits until its whole segment has credits), the input queue
-(head register, input stage and store, with the bypass of an idle queue), the
-unpacker (its three states, the two 128-bit slots of the bit buffer, the bit
-pointer and the rule that it decodes only with 80 bits ahead or the last beat
-loaded), and the output register with its four skid entries and five credits.
+``timing.hex``. It keeps the bench's side (idle cycles, credits, the rule
+that a header waits until its whole segment has credits, and beats offered
+past their credits), the input queue (head register, input stage and store,
+with the bypass of an idle queue, and ``in_ready`` low while all 36 words are
+held), the unpacker (its three states, the two 128-bit slots of the bit
+buffer, the bit pointer and the rule that it decodes only with 80 bits ahead
+or the last beat loaded), and the output register with its four skid entries
+and five credits.
 It takes the length of every codeword pair from the payload bits of
 ``in.hex``, and which segments are sent from the expected list. A pair that
 is decoded in cycle n is pushed into the output in cycle n + 3, so that a
@@ -265,14 +298,23 @@ To class a frame near a disturbance, the model bounds its timing by two paces.
    * - Stall of one slice
      - Room in the queue even if every earlier frame was taken
      - Any other frame of that slice near the stall
-     - The twelfth and later frames of that slice read while it surely stalls
+     - The twentieth and later frames of that slice read while it surely stalls
+
+The model counts 19 frames as the most that a held slice takes: one for each
+of its 16 header entries, and three for the segment in the decoder and the
+short segments that the decoder finishes into its output.
 
 With the slow pace and the fast link side, each case must also keep the demand
-on a slice queue within 24 words and 8 headers outside a stall, and the link
-FIFO within 28 of its 32 entries. A register access that depends on traffic is
-placed where no frame is handled and no link error is counted during its 130
-link cycles (110 in the registers run). A counter is read with code 0x07 when
-its value is certain, and with code 0x0D against its lower bound otherwise.
+on a slice queue within 36 words and 16 headers outside a stall, and the link
+FIFO within 28 of its 32 entries. The ``realtime`` run holds the link FIFO to
+that bound with the fast pace only, because its striped load sends frames of
+20 words nearly back to back, which the slow pace would leave unread longer
+than the FIFO holds them. It relies instead on its ``FIFO_OVERFLOW`` read of 0.
+
+A register access that depends on traffic is placed where no frame is handled
+and no link error is counted during its 130 link cycles (110 in the registers
+run). A counter is read with code 0x07 when its value is certain, and with
+code 0x0D against its lower bound otherwise.
 
 While ``test_mode`` is high, the clock gates are open, and the link FIFO
 entries, the channel map, the line depth and the deaggregator's continuity
@@ -282,10 +324,12 @@ deaggregator, with the slow pace and 4 core cycles to spare, every later frame
 to reach the receiver output after it, and no register access to overlap it.
 A core reset after the window restores the top.
 
-At the slice the bench keeps the credit protocol, so the model works out when
-each beat is accepted under both paces. Every beat before a reset or BIST entry
-is accepted at least 20 cycles before it, and a line depth changes only when no
-segment is in the slice.
+At the slice the model works out when each beat is accepted under both paces.
+The fast pace takes a beat past its credits without waiting, and the slow pace
+keeps its credits, which can only make it later. Only the timed ``stall`` run
+has such beats, and the cycle model gives their exact cycles. Every beat before
+a reset or BIST entry is accepted at least 20 cycles before it, and a line
+depth changes only when no segment is in the slice.
 
 Runs
 ~~~~
@@ -315,7 +359,12 @@ from three random starts and from all ones.
    * - ``realtime``
      - Ten periods of 400 link cycles, line depth 128: a key firing and a
        predicted one at 6 bits, then 8, 10.4 and the uneven load (slice 0
-       escapes, 7 bits elsewhere, 392 words)
+       escapes, 7 bits elsewhere, 392 words). Then line depth 1,024 and case
+       A, 12 pairs of periods of 396 and 192 words under the reset map, in
+       which slice 2 gets the longest frames at the end of the long period and
+       its own long frames first in the short one, with ``QUEUE_DROP`` read
+       after it. Then case B, channel c mapped to slice c div 8, and 12 key
+       firings whose codewords are all 10 or all 9 bits
      - Everything required, every drop counter zero
    * - ``escapes``
      - Escape pairs, escape mixes and every k, macro pairs and one channel back
@@ -329,22 +378,31 @@ from three random starts and from all ones.
    * - ``errors``
      - Full link rate, line depth 64: a CRC-32 error (channel 5), a payload
        length bit error (channel 18), then lane 2 without its marker at word
-       2,048
-     - Only channels 5 and 18 suppressed until their key firing; after the
-       loss of lock every channel until its next key firing; ``CRC_FAIL``,
-       ``HEADER_FAIL`` and ``LOCK_LOSS`` 1, and every counter 0 after it is
-       cleared
+       2,048. After the relock a key firing of channel 21 and four predicted
+       ones, 256 predicted frames of it with a CRC-32 error, then three
+       predicted frames that continue the last delivered firing by number
+       and depth
+     - Channel 5 suppressed until its key firing; after the header error and
+       after the loss of lock every channel until its next key firing; the
+       three frames of channel 21 absent; ``CRC_FAIL`` 257, ``HEADER_FAIL``
+       and ``LOCK_LOSS`` 1, and every counter 0 after it is cleared
    * - ``ready_stall``
      - Slice 2 held for 740 link cycles over two real-time periods, then a
        quiet period, a predicted, a key and a predicted firing. Then every
-       slice held for 700 link cycles over two periods of frames of one
+       slice held for 1,100 link cycles over three periods of frames of one
        payload word (3 idle words apart), and later for 500 link cycles over
        a period of 10-bit codewords, so that header and then word credits run
        out. After a key and a predicted firing, a predicted firing with
-       ``bf_ready`` of every slice low for 2 of every 4 link cycles
+       ``bf_ready`` of every slice low for 2 of every 4 link cycles. At the
+       end a key firing of channel 9 and four predicted ones, then slice 1
+       held with its queue full of 19 key frames of channel 13 while 256
+       predicted frames of channel 9 arrive and are dropped for queue room,
+       then three predicted frames of channel 9 that continue the last
+       delivered firing
      - Other slices required; slice 2 optional or absent until its key firing;
-       in the later holds every slice the same; ``QUEUE_DROP`` at least 3;
-       every counter 0 after it is cleared
+       in the later holds every slice the same; the three frames of channel 9
+       absent; ``QUEUE_DROP`` at least 270; every counter 0 after it is
+       cleared
    * - ``reset_link``
      - Link reset of 20 cycles in a predicted firing, cutting channel 12's
        frame, new lane stream and a ``LOCK_LOSS`` read as the reset ends.
@@ -356,10 +414,15 @@ from three random starts and from all ones.
        later key and predicted firings required, the first key frame after
        the short reset included
    * - ``reset_core``
-     - Core reset of 30 cycles in a predicted firing of a 128-sample line,
-       with the ``LINE_DEPTH`` write pending as it ends
-     - Frames in flight optional, predicted frames after it absent, key
-       firing required although its line is invalid
+     - Eight writes (four ``MAP`` entries and ``LINE_DEPTH`` 64, 512, 4 and
+       128), each cut by a core reset of 13 to 35 cycles that falls 120 to
+       160 ns after the ``clk_reg`` edge raising its request, and each
+       followed by a read of the written register. Then a core reset of 30
+       cycles in a predicted firing of a 128-sample line, with the
+       ``LINE_DEPTH`` write pending as it ends
+     - Every written value read back; frames in flight optional, predicted
+       frames after the reset absent, key firing required although its line
+       is invalid
    * - ``registers``
      - Every register and reset value, every ``MAP`` entry written with all
        its bits inverted, read back and written back to its reset value, then
@@ -369,8 +432,8 @@ from three random starts and from all ones.
        CRC and a header error, every counter read, cleared and read again, a
        swap of the map of channels 0 and 1 followed by a key and a predicted
        firing
-     - Exact register values; the two damaged channels absent until their
-       key firing
+     - Exact register values; the channel of the CRC error and, from the
+       header error on, every channel absent until its key firing
    * - ``key_loss``
      - Line depth 256, eight channels: channel 10 loses its frame at depth
        128 of a key firing; a link reset, then firings whose number (plus 256)
@@ -432,8 +495,11 @@ from three random starts and from all ones.
      - Everything required
    * - ``stall``
      - ``out_ready`` toggling in fixed and random patterns, then low for 400
-       cycles with the queue full
-     - Everything required
+       cycles with the queue full. The beats of the fifth firing are offered
+       past their word credits, so that a beat waits on ``in_ready`` with all
+       36 words held in 686 cycles, through the long stall among them
+     - Everything required, ``in_ready`` low exactly while the queue is
+       full
    * - ``stall`` with ``+test_mode=1``
      - The ``stall`` case with ``test_mode`` high, so that every clock gate
        of the slice is open and each gated register must hold through its
@@ -566,9 +632,10 @@ coverage check 54 s instead of 26 s, so the entry is not kept.
 Coverage
 --------
 
-``signoff run signoff/NAME.toml --only coverage -j 4`` on
-commit 59f504e passes at both levels. Neither configuration has a coverage
-exclusion.
+Sign-off's coverage check passes at both levels on commit ffffad8, and at the
+slice with the ``in_ready`` check as well, which leaves the figures unchanged
+(runs with ``--only lock,design,bench,mutants,coverage``, see Mutant scores).
+Neither configuration has a coverage exclusion.
 
 .. list-table::
    :header-rows: 1
@@ -578,9 +645,9 @@ exclusion.
      - Branches
      - Design's own bench alone
    * - ``dcmp_top``
-     - 892 of 907 (98.3%)
-     - 333 of 342 (97.4%)
-     - 98.3% of lines, 96.8% of branches
+     - 914 of 929 (98.4%)
+     - 345 of 354 (97.5%)
+     - 98.4% of lines, 96.9% of branches
    * - ``dcmp_slice``
      - 366 of 368 (99.5%)
      - 133 of 134 (99.3%)
@@ -594,10 +661,11 @@ Surviving mutants
 -----------------
 
 The mutant check of ``signoff`` (default seed) leaves the mutants below alive
-at both levels. Each one was examined. Where a run can catch a mutant, the
-benches have that run, for example the cycle check of ``timing.hex``, the
-slice run with ``test_mode`` high, the check of consecutive beats in the top
-runs and the top's ``scan_capture`` run. The rest change no output on any
+at both levels, at the top on commit ffffad8 and at the slice on that commit
+with the ``in_ready`` check added to its bench. Each one was examined. Where a
+run can catch a mutant, the benches have that run, for example the cycle check
+of ``timing.hex``, the slice run with ``test_mode`` high, the check of
+consecutive beats in the top runs and the top's ``scan_capture`` run. The rest change no output on any
 input that the top applies in its functional mode, change only results that no
 firing defines, or need a run longer than the bench budget, which
 ``make long-counter`` makes outside the benches.
@@ -615,21 +683,16 @@ firing defines, or need a run longer than the bench budget, which
      - No output changes while each core reset spans a rising edge of
        ``clk_core``
    * - Slice
-     - ``mbist_collar.sv:42``
-     - ``request`` has no reset
-     - No output changes while ``mbist_en`` is low during a core reset, as the
-       top keeps it
-   * - Slice
-     - ``rice_unpacker.sv:125``
-     - ``take_first`` without ``state == DECODE``
-     - No output changes on any input
+     - ``slice_input.sv:108``
+     - ``head_count_stored == 0`` stuck at 0 in ``head_from_stage``
+     - No output changes while every segment holds at least four samples
    * - Top
      - ``frame_crc.sv:150``
      - ``payload_last`` has no reset
      - No output changes while each link reset spans a rising edge of
        ``clk_link``
    * - Top
-     - ``link_fifo.sv:326``
+     - ``link_fifo.sv:356``
      - ``read_select`` has no reset
      - No output changes while each core reset spans a rising edge of
        ``clk_core``
@@ -645,6 +708,18 @@ firing defines, or need a run longer than the bench budget, which
      - ``event_counter.sv:33``, ``FIFO_OVERFLOW``
      - The counter saturates at 0xFFFB
      - Needs 65,536 FIFO overflows. ``make long-counter`` catches it
+
+Earlier draws of the slice also left ``request`` of ``mbist_collar.sv:42``
+without its reset and ``take_first`` of ``rice_unpacker.sv:125`` without
+``state == DECODE``. Neither is drawn on commit ffffad8, and the analyses
+below (BIST request over a core reset, First cycle of a segment) still apply,
+because neither file has changed since.
+
+On commit ffffad8 the slice's check also left ``beat_valid`` inverted in
+``word_full`` (``slice_input.sv:82``) alive, which keeps ``in_ready`` high
+with all 36 words held. The slice bench's check of ``in_ready`` against the
+words held catches it in every slice run that fills the queue, and the
+``stall`` run loses beats with it (see Checks of the surviving mutants).
 
 The mutant check on commit 8859146 also left the three mutants below alive.
 On commit 59f504e it catches the first two. The third is caught only by the
@@ -674,7 +749,10 @@ Mutant scores
 ~~~~~~~~~~~~~
 
 The scores come from the command below, run at each level with its own
-folder, first on commit 8859146 and then on commit 59f504e.
+folder, first on commit 8859146 and then on commit 59f504e. On commit ffffad8
+each level ran with ``--only lock,design,bench,mutants,coverage`` (the top
+with ``faults`` as well) in a copy of the commit, and the slice ran again in
+a copy with the ``in_ready`` check, its cases and the two new mutant patches.
 
 .. code-block:: sh
 
@@ -689,19 +767,27 @@ folder, first on commit 8859146 and then on commit 59f504e.
      - Bar
      - Commit 8859146
      - Commit 59f504e
+     - Commit ffffad8
+     - With the ``in_ready`` check
    * - ``dcmp_top``
      - All modules
      - 85%
      - 26 of 30 (86.7%)
      - 27 of 30 (90.0%)
+     - 27 of 30 (90.0%)
+     - Not run
    * - ``dcmp_top``
      - Control logic
      - 70%
      - 17 of 20 (85.0%)
      - 18 of 20 (90.0%)
+     - 18 of 20 (90.0%)
+     - Not run
    * - ``dcmp_slice``
      - All modules
      - 85%
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
    * - ``dcmp_slice``
@@ -709,12 +795,17 @@ folder, first on commit 8859146 and then on commit 59f504e.
      - 70%
      - 18 of 20 (90.0%)
      - 18 of 20 (90.0%)
+     - 18 of 20 (90.0%)
+     - 19 of 20 (95.0%)
 
 The top's ``scan_capture`` run is an ``[[extra_bench]]``, which sign-off leaves
-out at a release. With the design's own bench alone the top catches 26 of 30
-mutants over all modules (86.7%) and 18 of 20 in control logic (90.0%), which
-still meets both bars. The mutant check of the top took 302 s before and 287 s
-after the change, and that of the slice 68 s and 73 s.
+out at a release. On commit 59f504e the design's own bench alone caught 26 of
+30 mutants over all modules (86.7%) and 18 of 20 in control logic (90.0%), and
+on commit ffffad8 27 of 30 (90.0%) and 18 of 20 (90.0%), which meets both bars.
+On commits 8859146 and 59f504e the mutant check of the top took 302 s and 287 s,
+and that of the slice 68 s and 73 s. On commit ffffad8, with a layout run
+sharing the machine, the top took 704 s and the slice 182 s, and 168 s with
+the ``in_ready`` check.
 
 Resets without a clock edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -816,6 +907,23 @@ of a pair arrives just as the first frame ends, and the decoder then waits a
 cycle in the middle of the second segment, which the check of consecutive
 beats finds. The existing top runs never meet that timing, and their beats
 leave in the same cycles with and without the mutant.
+
+Header from the input stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stuck comparison sends a header from the input stage through the store,
+so it reaches the head register one cycle late. A header waits in the input
+stage only when it arrives while the head register holds the header before
+it, and the mutant delays it only when the decoder takes that header in the
+next cycle. The decoder then spends at least two cycles on the segment that it
+has just loaded, because a segment of four samples or more holds at least two
+pairs, so it takes the next header no earlier than the second cycle after the
+load. By then the late header is in the head register too, and no output,
+release pulse or ``in_ready`` changes. Only a header beat with a sample count
+of 2, which the specification does not allow and the deaggregator never sends,
+would show the delay. A probe in a scratch copy of the RTL counts the
+situation twice in ``macro_gaps`` and once in ``multiword``, and with ``tests/cases/mutants/head_from_stage.patch`` every
+slice run passes with every beat in its ``timing.hex`` cycle.
 
 Holding register with open gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1106,6 +1214,26 @@ bench check does not run extra benches. The long counter ran through
 pass. With ``word_from_stage.patch`` the other eleven top runs pass, so only
 ``segment_pairs`` meets the timing that the mutant changes.
 
+The slice's ``in_ready`` check ran on a copy of commit ffffad8 (``git
+archive``) with the new slice bench, model and cases, each patch applied to
+its own copy, and the slice bench built by Verilator as sign-off's bench check
+builds it. Without the patches all ten slice runs pass. With
+``word_full_beat_valid.patch`` nine fail on the ``in_ready`` check, and only
+``latency``, whose one segment never fills the queue, passes. To see the beats
+that the mutant loses, the ``stall`` run was repeated with the comparison of
+``in_ready`` taken out of a scratch copy of the bench. ``workload``, whose
+sender keeps its credits, then passes, and ``stall`` fails on the beats offered
+past their credits. With ``head_from_stage.patch`` all ten runs pass, as
+explained above.
+
+The slice bench's two other new checks were seen to fail in the same way. A
+scratch copy of ``slice_input.sv`` whose ``in_ready`` also rises with
+``rst_core_n`` fails ``latency`` and ``reset`` with ``in_ready is high in the
+first cycle after the core reset``. With ``word_full_beat_valid.patch``, the
+``in_ready`` comparison taken out and the error limit raised, ``stall`` ends
+with ``33 beats were offered past their credits, but none met a queue with
+all 36 words held``.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 30 44 8
@@ -1128,23 +1256,33 @@ pass. With ``word_from_stage.patch`` the other eleven top runs pass, so only
      - ``counter_saturation.patch``
      - ``ERROR: FIFO_OVERFLOW fell from fffe to fffc``
      - BENCH FAIL, exit 1
+   * - ``in_ready`` against the words held (``stall``)
+     - ``word_full_beat_valid.patch``
+     - ``cycle 88: in_ready is 1 with 36 of 36 words held``
+     - BENCH FAIL
+   * - Beats past their credits (``stall``, without the ``in_ready``
+       comparison)
+     - ``word_full_beat_valid.patch``
+     - ``beat ch 7 depth 14 samples fffd 001d does not match the required
+       segment 23 ch 7 depth 14 samples fffd 0019 (record 744)``
+     - BENCH FAIL
+   * - Cycle check (``macro_gaps``, ``multiword``)
+     - ``head_from_stage.patch``
+     - Every beat in its listed cycle
+     - BENCH PASS
    * - Long counter
      - ``tests/cases/long_counter/frame.hex`` moved away
      - ``long_counter: no tests/cases/long_counter/frame.hex (run
        model/make_cases.py)``
      - Exit 1
 
-Line depth ECO
---------------
+Line depth refusals
+-------------------
 
-The ECO on release 1.2 (``runs/line_depth_eco.rst``) has its own bench and
-cases. ``eco/line_depth.patch`` changes the top testbench, the model and the
-case generator in a copy of the sources, and the patched testbench reads only
-``tests/cases/top_eco/``. Release 1.2's testbench and cases stay as they are,
-and CI runs the function checks of both top configurations.
-
-The patched testbench checks ``STATUS`` bit 4 in every ``STATUS`` read. The
-new cases sit in three of the twelve runs:
+``LINE_DEPTH`` refuses a depth that the slices cannot use and records the
+refusal in ``STATUS`` bit 4 (see the register table). The top testbench checks
+that bit in every ``STATUS`` read, and the cases sit in three of the twelve
+top runs:
 
 .. list-table::
    :header-rows: 1
@@ -1175,17 +1313,25 @@ the first register clock edge that follows the release, which is the earliest
 a master on the register clock can do. The port's synchronizers then take a
 few cycles more. Three cases are not covered: a refused write in flight during
 a link reset, a register reset during a refused write with the bit clear, and a
-core reset that begins while a write is in flight, whose outcome the
-specification leaves to the timing.
+core reset that begins while a refused write is in flight, after which
+``DEPTH_REFUSED`` depends on the timing. The core resets that cut writes in
+``reset_core`` therefore cut accepted writes only.
 
-Two planted faults in the ECO's configuration must fail the bench, and do in
-sign-off's ``faults`` check: ``eco/faults/depth_accepts_1028.patch`` (the top
-limit of the depth checks only bits 9:3, so 1,028 is stored) and
-``eco/faults/refused_bit_sticky.patch`` (the bit is never cleared by an
-accepted write). No sign-off mutant falls in the new logic, so the two faults
+Two planted faults of ``signoff/dcmp_top.toml`` must fail the bench:
+``tests/faults/depth_accepts_1028.patch`` (the top limit of the depth checks
+only bits 9:3, so 1,028 is stored) and
+``tests/faults/refused_bit_sticky.patch`` (the bit is never cleared by an
+accepted write). On commit ffffad8 sign-off's ``faults`` check caught the
+first in ``reset_core`` and the second in ``registers``. No mutant of
+sign-off's draw on that commit falls in the refusal logic, so the two faults
 are the evidence that the bench sees it.
 
-The ECO's own checks were each seen to fail once on a bad input:
+The change was first made as a functional ECO on the routed top of release 1.2
+(``runs/line_depth_eco.rst``), with its own testbench patch and cases. Its
+scripts, configuration and source-step test are kept in ``eco/``
+(``eco/README.rst``) and run at commit 9b1dbdd, where they stand at the same
+paths without the leading ``eco/``. The ECO's own checks were each seen to
+fail once on a bad input:
 
 .. list-table::
    :header-rows: 1

@@ -899,10 +899,13 @@ def slice_multiword():
 
 def slice_stall():
     case = SliceCase("stall", 36, 64)
+
+    # The fifth firing meets the long stall, and its beats are offered past their word credits
     for firing in range(8):
         for local in range(8):
             quotients = quotients_for(case.rng, 64, 4, 7.0, escapes=case.rng.randrange(8))
-            case.segment(local, 0, 64, firing == 0, 4, quotients, idle=4 if firing == local == 0 else 0)
+            case.segment(local, 0, 64, firing == 0, 4, quotients, idle=4 if firing == local == 0 else 0,
+                         past_credits=firing == 4)
     cycle = 60
     patterns = [(1, 1), (1, 2), (3, 1), (2, 5)]
     for low, high in patterns:

@@ -24,6 +24,7 @@ class Segment:
     idle: int
     beats: list
     gaps: list
+    past_credits: bool = False
 
     # Idle cycles before a beat is offered, counted from the acceptance of the beat before it
     def idle_before(self, index):
@@ -70,7 +71,7 @@ class SliceCase:
 
     # Segment into the slice, with the break that the deaggregator would set
     def segment(self, local, depth, count, key, k, quotients=None, mapped=None, pad_words=0, idle=0,
-                brk=None, lost=False, new_firing=None, gap=0):
+                brk=None, lost=False, new_firing=None, gap=0, past_credits=False):
         if new_firing or (new_firing is None and depth == 0):
             self.probe.next_firing(local)
         frame = self.probe.frame(local, depth, count, key, k, quotients=quotients, mapped=mapped,
@@ -87,7 +88,7 @@ class SliceCase:
         head = header_beat(local, key, brk, frame.header, 4 * local)
         beats = [(1, head)] + [(0, beat) for beat in payload_beats(frame.payload)]
         gaps = [self.rng.randint(0, gap) if gap else 0 for _ in beats[1:]]
-        segment = Segment(len(self.segments), frame, local, brk, idle, beats, gaps)
+        segment = Segment(len(self.segments), frame, local, brk, idle, beats, gaps, past_credits)
         self.segments.append(segment)
         return segment
 
@@ -157,7 +158,9 @@ class SliceCase:
                         _, back_words, back_heads = returns.pop(0)
                         words += back_words
                         heads += back_heads
-                    if not credits_block or (heads if first else words) > 0:
+                    # A beat past its credits can only be earlier, so the slow pace keeps them
+                    early = segment.past_credits and not first and release is None
+                    if not credits_block or (heads if first else words) > 0 or early:
                         break
                     time = max(time + 1, returns[0][0]) if returns else time + 1
                 if first:
@@ -344,10 +347,16 @@ class SliceCase:
     def _time_beats(self):
         self.beat_cycles = None
         if self.resets or self.bist_runs:
+            assert not any(segment.past_credits for segment in self.segments), f"{self.name}: untimed beats past credits"
             return
         assert "optional" not in self.classes
         sent = [kind == "required" for kind in self.classes]
-        self.beat_cycles = SliceTiming(self.records(), self.events, sent).run()
+        timing = SliceTiming(self.records(), self.events, sent)
+        self.beat_cycles = timing.run()
+        if any(segment.past_credits for segment in self.segments):
+            assert timing.refused_cycles > 0, f"{self.name}: no beat past its credits meets a full queue"
+            self.notes.append(f"a beat past its credits waits on in_ready for {timing.refused_cycles} cycles "
+                              f"with all {WORD_CREDITS} words held")
         assert len(self.beat_cycles) == len(self.expect), f"{self.name}: the cycle model sends another beat count"
 
     def records(self):
@@ -356,7 +365,7 @@ class SliceCase:
             for index, (first, data) in enumerate(segment.beats):
                 idle = segment.idle_before(index)
                 assert 0 <= idle < 256
-                result.append((idle << 136) | (first << 128) | data)
+                result.append((idle << 136) | (int(segment.past_credits) << 129) | (first << 128) | data)
         return result
 
     def words(self):

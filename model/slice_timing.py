@@ -76,6 +76,7 @@ class SliceTiming:
             self.segments.append(dict(count=count, beats=beats, lengths=pair_lengths(count, k, payload),
                                       send=sent[len(self.segments)]))
             index += 1 + beats
+        self.refused_cycles = 0
         self.segment_of = []
         for number, segment in enumerate(self.segments):
             self.segment_of += [number] * (1 + segment["beats"])
@@ -137,11 +138,12 @@ class SliceTiming:
                     idle_left -= 1
                 else:
                     record = records[next_input]
+                    past_credits = bool(record >> 129 & 1)
                     if record >> 128 & 1:
                         needed = (record >> 26 & 0x1F) + 1
-                        allowed = header_credits >= 1 and word_credits >= needed // 2
+                        allowed = header_credits >= 1 and (word_credits >= needed // 2 or past_credits)
                     else:
-                        allowed = word_credits >= 1
+                        allowed = word_credits >= 1 or past_credits
                     if allowed:
                         offering = True
                         in_valid = True
@@ -184,6 +186,8 @@ class SliceTiming:
             word_full = words.valid and len(words.store) + int(stage is not None and not stage_first) >= WORD_ENTRIES
             in_ready = ready and not word_full
             accept = in_valid and in_ready
+            if in_valid and word_full:
+                self.refused_cycles += 1
             if accept:
                 if in_first:
                     header_credits -= 1

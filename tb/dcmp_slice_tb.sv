@@ -9,6 +9,7 @@ module dcmp_slice_tb;
     localparam int EXPECT_RECORDS = 1 << 17;
     localparam int WORD_CREDITS = 36;
     localparam int HEADER_CREDITS = 16;
+    localparam int QUEUE_WORDS = 36;
     localparam int SETTLE_CYCLES = 4;
     localparam int QUIET_CYCLES = 256;
     localparam int ERROR_LIMIT = 10;
@@ -127,11 +128,17 @@ module dcmp_slice_tb;
     int header_credits = HEADER_CREDITS;
     int headers_sent = 0;
     int segments_abandoned = 0;
+    int past_credit_beats = 0;
+    int full_cycles = 0;
+    int full_spells = 0;
+    int refused_cycles = 0;
+    bit queue_full = 1'b0;
 
     // Reset and BIST state
     int reset_left = 0;
     int resets_done = 0;
     int since_reset = 0;
+    int since_release = 0;
     bit bist_requested = 1'b0;
     int since_bist = SETTLE_CYCLES;
     int bist_cycles = 0;
@@ -257,6 +264,9 @@ module dcmp_slice_tb;
             if (word_credits != WORD_CREDITS || header_credits != HEADER_CREDITS)
                 report_error($sformatf("%0d word and %0d header credits are back at the end, not %0d and %0d", word_credits,
                                        header_credits, WORD_CREDITS, HEADER_CREDITS));
+            if (past_credit_beats > 0 && refused_cycles == 0)
+                report_error($sformatf("%0d beats were offered past their credits, but none met a queue with all %0d words held",
+                                       past_credit_beats, QUEUE_WORDS));
         end
 
         // Print the figures of this run
@@ -278,6 +288,9 @@ module dcmp_slice_tb;
                  headers_sent, segments_abandoned);
         $display("summary: %0d of %0d listed beats checked, %0d optional segments left out, %0d suppressed pulses",
                  beats_checked, expected_count, optional_skipped, suppressed_pulses);
+        $display("summary: %0d cycles in %0d spells with all %0d words held, %0d beats offered past their credits",
+                 full_cycles, full_spells, QUEUE_WORDS, past_credit_beats);
+        $display("summary: %0d cycles with a beat refused by in_ready", refused_cycles);
         $display("summary: %0d events, %0d core resets, %0d errors", next_event - 1, resets_done, errors);
         finished = 1'b1;
         if (errors == 0 && why == "drained")
@@ -375,10 +388,12 @@ module dcmp_slice_tb;
         if (!rst_core_n || mbist_en || since_bist < SETTLE_CYCLES || since_reset < 1)
             return 1'b0;
         if (!record[128])
-            return word_credits >= 1;
+            return word_credits >= 1 || record[129];
 
         // Send a header only when the whole segment fits, as the deaggregator does
-        return !bist_requested && header_credits >= 1 && word_credits >= (int'(record[30:26]) + 1) / 2;
+        // Bit 129 marks a beat that is offered past its word credits. Header
+        // credits are always kept, because in_ready does not guard the header queue.
+        return !bist_requested && header_credits >= 1 && (word_credits >= (int'(record[30:26]) + 1) / 2 || record[129]);
     endfunction
 
     // Sample the outputs at the clock edge
@@ -386,6 +401,7 @@ module dcmp_slice_tb;
         bit accepted = in_valid && in_ready;
         bit taken = out_valid && out_ready;
         logic [44:0] beat = {out_channel, out_depth, out_sample1, out_sample0};
+        int queue_words;
 
         // Judge nothing before the reset has acted
         if (reset_edges < RESET_EDGES) begin
@@ -433,9 +449,36 @@ module dcmp_slice_tb;
         if (!running)
             return;
 
-        // Check the offered beat and the credits it uses
-        if (in_valid && !in_ready && since_reset > SETTLE_CYCLES && since_bist > SETTLE_CYCLES && !mbist_en)
-            report_error($sformatf("in_ready is low with %0d word and %0d header credits left", word_credits, header_credits));
+        // Check in_ready against the words that the queue holds
+        // A word is held until the decoder takes it. The release pulse comes
+        // one cycle after the take, so a pulse in this cycle is a word gone.
+        queue_words = WORD_CREDITS - word_credits - int'(in_release_word === 1'b1);
+        if (rst_core_n && !mbist_en && since_bist > 1) begin
+            if (since_release == 0) begin
+                if (in_ready !== 1'b0)
+                    report_error("in_ready is high in the first cycle after the core reset");
+            end else if (in_ready !== (queue_words < QUEUE_WORDS)) begin
+                report_error($sformatf("in_ready is %b with %0d of %0d words held", in_ready, queue_words, QUEUE_WORDS));
+            end
+        end
+        if (rst_core_n && queue_words >= QUEUE_WORDS && in_ready === 1'b0) begin
+            if (!queue_full) begin
+                full_spells++;
+                if (full_spells <= 3 && in_valid)
+                    $display("cycle %0d: all %0d words held, in_ready low with a beat offered", cycle, queue_words);
+                else if (full_spells <= 3)
+                    $display("cycle %0d: all %0d words held, in_ready low", cycle, queue_words);
+            end
+            full_cycles++;
+            if (in_valid)
+                refused_cycles++;
+            queue_full = 1'b1;
+        end else begin
+            queue_full = 1'b0;
+        end
+        since_release = rst_core_n ? since_release + 1 : 0;
+
+        // Take the offered beat and the credit it uses
         if (accepted) begin
             if (in_first) begin
                 header_credits--;
@@ -529,6 +572,11 @@ module dcmp_slice_tb;
             idle_left--;
             in_valid = 1'b0;
         end else if (may_offer()) begin
+            if (!input_records[next_input][128] && word_credits < 1) begin
+                past_credit_beats++;
+                $display("cycle %0d: input beat %0d offered past its credits (%0d word credits)", cycle, next_input,
+                         word_credits);
+            end
             offering = 1'b1;
             in_valid = 1'b1;
             in_first = input_records[next_input][128];
