@@ -633,7 +633,7 @@ Coverage
 --------
 
 Sign-off's coverage check passes at both levels on commit ffffad8, and at the
-slice with the ``in_ready`` check as well, which leaves the figures unchanged
+slice on commit 7e0134c as well, which leaves the figures unchanged
 (runs with ``--only lock,design,bench,mutants,coverage``, see Mutant scores).
 Neither configuration has a coverage exclusion.
 
@@ -661,8 +661,8 @@ Surviving mutants
 -----------------
 
 The mutant check of ``signoff`` (default seed) leaves the mutants below alive
-at both levels, at the top on commit ffffad8 and at the slice on that commit
-with the ``in_ready`` check added to its bench. Each one was examined. Where a
+at both levels, at the top on commit ffffad8 and at the slice on commit
+7e0134c, which adds the ``in_ready`` check to its bench. Each one was examined. Where a
 run can catch a mutant, the benches have that run, for example the cycle check
 of ``timing.hex``, the slice run with ``test_mode`` high, the check of
 consecutive beats in the top runs and the top's ``scan_capture`` run. The rest change no output on any
@@ -752,7 +752,8 @@ The scores come from the command below, run at each level with its own
 folder, first on commit 8859146 and then on commit 59f504e. On commit ffffad8
 each level ran with ``--only lock,design,bench,mutants,coverage`` (the top
 with ``faults`` as well) in a copy of the commit, and the slice ran again in
-a copy with the ``in_ready`` check, its cases and the two new mutant patches.
+a copy of the files of commit 7e0134c (the ``in_ready`` check, its cases and
+the two new mutant patches).
 
 .. code-block:: sh
 
@@ -768,7 +769,7 @@ a copy with the ``in_ready`` check, its cases and the two new mutant patches.
      - Commit 8859146
      - Commit 59f504e
      - Commit ffffad8
-     - With the ``in_ready`` check
+     - Commit 7e0134c
    * - ``dcmp_top``
      - All modules
      - 85%
