@@ -686,6 +686,14 @@ firing defines, or need a run longer than the bench budget, which
      - ``slice_input.sv:108``
      - ``head_count_stored == 0`` stuck at 0 in ``head_from_stage``
      - No output changes while every segment holds at least four samples
+   * - Slice
+     - ``line_predictor.sv:190``
+     - Bit 7 of the held write's address of macro 2 stuck at 0 where it
+       loads ``mem_address``
+     - Not examined. The check draws it once the input queue writes a
+       staged beat into its entry even when the beat goes straight to the
+       head register, and no run is known to catch it. It stays a listed
+       miss
    * - Top
      - ``frame_crc.sv:150``
      - ``payload_last`` has no reset

@@ -153,13 +153,17 @@ module slice_input (
         end
     end
 
+    // Write a staged word into the next free entry even when it also goes
+    // straight to the head register, so that the gate enables come from
+    // registers alone and not from the decoder's take. The entry is free
+    // then, and the write pointer does not move.
     for (genvar i = 0; i < WORD_ENTRIES; i++) begin : g_word
         gated_register #(
             .WIDTH (128)
         ) u_entry (
             .clk       (clk),
             .test_mode (test_mode),
-            .enable    (word_store_stage && word_write == WORD_INDEX_BITS'(i)),
+            .enable    (stage_word && word_write == WORD_INDEX_BITS'(i)),
             .d         (stage_data),
             .q         (word_store[i])
         );
@@ -218,13 +222,14 @@ module slice_input (
         end
     end
 
+    // Write a staged header the same way
     for (genvar i = 0; i < HEAD_ENTRIES; i++) begin : g_head
         gated_register #(
             .WIDTH (HEAD_BITS)
         ) u_entry (
             .clk       (clk),
             .test_mode (test_mode),
-            .enable    (head_store_stage && head_write == HEAD_INDEX_BITS'(i)),
+            .enable    (stage_head && head_write == HEAD_INDEX_BITS'(i)),
             .d         (stage_data[HEAD_BITS-1:0]),
             .q         (head_store[i])
         );
