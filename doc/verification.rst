@@ -761,7 +761,11 @@ folder, first on commit 8859146 and then on commit 59f504e. On commit ffffad8
 each level ran with ``--only lock,design,bench,mutants,coverage`` (the top
 with ``faults`` as well) in a copy of the commit, and the slice ran again in
 a copy of the files of commit 7e0134c (the ``in_ready`` check, its cases and
-the two new mutant patches).
+the two new mutant patches). On commit a514c5a, whose input queue writes its entries on
+register-only enables, the slice ran in the working tree with ``-j 4`` and
+caught 28 of 30 mutants over all modules (93.3%) and 19 of 20 in control logic
+(95.0%), with ``line_predictor.sv:170``, ``line_predictor.sv:190`` and
+``slice_input.sv:108`` alive.
 
 .. code-block:: sh
 
