@@ -19,45 +19,75 @@ new flop in magenta).
 
 ## Status
 
-Release 1.3 (tag `release-1.3`, design commit 9b1dbdd) is release 1.2 with a
-functional ECO on its routed top: `LINE_DEPTH` refuses a depth that the
-slices cannot use, and `STATUS` bit 4 records the refusal. It is signed off by
-the sign-off command (`signoff` 1.6d) on the databases of run 33, one `make
-signoff` on a new clone with an empty build folder
-(`runs/line_depth_eco.rst`): `SIGNOFF PASS dcmp_slice` and `SIGNOFF PASS
-dcmp_top_eco`, in the run (29 and 32 checks passed) and again with
-`--release` (30 and 33). The ECO's own
-configuration keeps release 1.2's ports, pins, pin order, outline, placement
-and clock tree (its frozen check), with 187 cells added, 51 removed, none
-moved and 484 nets routed again. The same run rebuilt release 1.2's top as
-the ECO's start, and its database and the slice's GDS, abstract and Liberty
-views equal release 1.2's. Every project check passed on the ECO top: flat
-timing, the partition report, the grid analysis, scan shift through all 16
-chains, memory BIST on the final netlists and the four-state reset
-simulation. Only `SIGNOFF PASS` counts as signed off. `signoff/pending` is
-empty.
+The main branch holds a repair of release 1.3 that is not yet laid out to the
+end or signed off. It changes the RTL of both levels:
 
-The figures below are from run 33 (commit 9b1dbdd). The slice's are release
-1.2's.
+- `reg_ack` is a register that a register-domain copy of the core reset holds
+  off, so it never rises while the core domain is in reset; it now rises on
+  the fifth `clk_reg` edge after `reg_req`.
+- The slice's input queue holds 36 words and 16 headers (24 and 8 before), so
+  that the probe's frames are delivered whole under the striped map and under
+  a map that puts a slice's channels side by side with equal codewords
+  (`doc/plan.rst`, Buffer sizing). Orders that need more than 36 words still
+  drop frames (`signoff/pending`, `queue_room`).
+- Every loss that the block sees breaks its channel until the next key
+  firing, however many firings were lost: a lost flag from the link side
+  (CRC-32 failure, no room in the FIFO, loss of lock), a broken bit in the
+  deaggregator (queue or BIST drop), and a header failure in step breaks every
+  channel.
+- The hand-off SDC check now fails on OpenROAD's `[WARNING ...]` lines.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | sign-off |
-| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | sign-off |
-| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.020 ns (into the slices; +0.180 ns out of them), hold +0.026 ns; met | flat timing |
-| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160% (slice 0.260, top 0.900), VSS 0.828% (slice 0.234, top 0.594); met (estimate, typical power) | grid analysis |
-| Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | slice bench, latency run |
-| Slice throughput | 2 samples per cycle | 2.00 at both levels (`FIGURE samples_per_cycle`) | workload runs |
-| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.6% of its own rows; met to a whole percent | partition report |
-| Die area | Slice at most 2,392,000 um2, top at most 11,516,000 um2 | Slice 2,391,753 um2; top 11,508,202 um2 (4,312.32 x 2,668.68 um); met | sign-off goals |
-| Memory BIST | Passes on all 16 macros in the final netlist | Passes on all 16 macros | netlist BIST |
+The line depth ECO of release 1.3 is now part of the RTL, and its scripts are
+in `eco/`, outside the build and CI (`eco/README.rst`, run at commit 9b1dbdd).
+The benches pass on the repaired RTL (slice 13 of 13, top 17 of 17) and CI
+passes. Run 34, one `make signoff` on a clean clone of 698692f, routed the
+larger slice without overflow or DRC items but 0.381 ns short of setup after
+its ECO stage, on the clock gate enables of the queue's entries
+(`runs/repair_run.rst`). Commit a514c5a takes the decoder's take out of those
+enables; run 35 lays it out. Neither run reached the top's layout or any
+sign-off, so the repaired design has no `SIGNOFF PASS` yet.
+
+Release 1.3 (tag `release-1.3`, design commit 9b1dbdd) stays the last
+signed-off design: `SIGNOFF PASS dcmp_slice` and `SIGNOFF PASS dcmp_top_eco`
+on the databases of run 33 (`runs/line_depth_eco.rst`), in the run (29 and 32
+checks passed) and with `--release` (30 and 33). Only `SIGNOFF PASS` counts
+as signed off.
+
+The table gives release 1.3's figures, from run 33 (commit 9b1dbdd, the
+slice's are release 1.2's), and the repaired slice's as far as run 34 got.
+
+| Target | Limit | Release 1.3 (run 33) | Repair (run 34, slice only) | Source |
+|---|---|---|---|---|
+| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | Slice -0.381 ns after the ECO stage, flow figure; not met | sign-off; flow |
+| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | Slice -0.016 ns at fast after the ECO stage, flow figure | sign-off; flow |
+| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.020 ns (into the slices; +0.180 ns out of them), hold +0.026 ns; met | Not run | flat timing |
+| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160% (slice 0.260, top 0.900), VSS 0.828% (slice 0.234, top 0.594); met (estimate, typical power) | Not run | grid analysis |
+| Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | 6 cycles, RTL bench | slice bench, latency run |
+| Slice throughput | 2 samples per cycle | 2.00 at both levels (`FIGURE samples_per_cycle`) | 2.00 at both levels, RTL benches | workload runs |
+| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.6% of its own rows; met to a whole percent | Slice 68% after the ECO stage; not met (`signoff/pending`) | partition report; flow |
+| Die area | Slice at most 2,392,000 um2, top at most 11,516,000 um2 | Slice 2,391,753 um2; top 11,508,202 um2 (4,312.32 x 2,668.68 um); met | Slice 2,391,753 um2 (outline kept) | sign-off goals; floorplan |
+| Memory BIST | Passes on all 16 macros in the final netlist | Passes on all 16 macros | Not run | netlist BIST |
 
 Peak power is the BIST workload on all sixteen macros, 171.64 mW at the typical
 corner in run 33. It rests on the typical SRAM Liberty and is an estimate.
 The grid analysis of run 33 passes (`GRID PASS`), DC current density under
 70% of the limit included; its figures are in `doc/integration.rst`.
 
-Closed:
+Open:
+- Layout and sign-off of the repaired design at both levels, with the
+  project's checks, the hand-off and the records (run 35 and after).
+- The slice's setup after routing: run 34 missed by 0.381 ns on the queue's
+  gate enables, which a514c5a addresses, and by 0.25 ns on the predictor's
+  two gate enables (`u_predictor.u_recent0` and `u_recent1`), which no change
+  addresses yet.
+- `signoff/pending`: the slice's utilization above 56% inside the frozen
+  outline (`utilization_dcmp_slice`), and frame orders that need more than
+  36 queue words (`queue_room`).
+- The integration notes (`doc/integration.rst`) still give release 1.3's
+  layout figures (scan chains, areas, the hand-off), which the repaired
+  layout will change.
+
+Closed in release 1.3 (the list below describes it, run 33):
 - RTL of every unit, frozen as of commit 75b1b21 (`doc/specification.rst`).
 - The functional ECO of release 1.3 on release 1.2's routed top, signed off
   on run 33's databases in `make signoff` and with `--release` in its own
@@ -125,15 +155,21 @@ Closed:
   It fails on a file that is missing or stale against its database
   (`doc/integration.rst`).
 
-Open: nothing stands in `signoff/pending`. What stays is listed as known
-weaknesses below.
-
-Weaknesses known and not yet removed:
+Weaknesses known and not yet removed, release 1.3's and the repair's:
+- The repair's mutant checks leave two new survivors in the slice:
+  `slice_input.sv:108` (`head_from_stage`), which changes no port on legal
+  segments, and `line_predictor.sv:190` (a held write's address bit of
+  macro 2), which was not examined (`doc/verification.rst`).
+- The queue sizes rest on `model/queue_sizing.py` and on the testbench's
+  bound, which are estimates of the pipeline's delays, not a proof.
+- No bench case makes a FIFO overflow, which rated clocks do not reach; the
+  lost flag after an overflow was seen only in a directed simulation with a
+  slowed core clock, outside the repository.
 - The ECO's new flop stands 494 um from the mean place of its logic, on the
   nearest leaf of the ungated core tree with room for a sink, because the
   leaves near the register file drive 8 sinks each, the kit's fanout limit.
   Its paths keep over 3 ns of setup slack at slow.
-- The ECO's cone comparison (`flow/eco_cones.py`) judges an endpoint
+- The ECO's cone comparison (`eco/flow/eco_cones.py`) judges an endpoint
   unchanged when it agrees on 65,536 random vectors, not by proof; sign-off's
   `equiv` proves the ECO netlist against the patched synthesis.
 - The ECO's allowance for nets that the detailed router moves besides the
@@ -299,10 +335,9 @@ The test command is
     make ci
 
 It runs the `lock`, `design`, `bench`, `mutants` and `coverage` checks of
-`signoff` on both levels and on the ECO top's configuration (with the patched
-copy of the sources that `make eco-sources` writes), the four-state reset
-simulation, the Makefile's rebuild test with stand-in tools, the ECO source
-step's test on bad patches, takes the slice
+`signoff` on both levels, the four-state reset simulation, the Makefile's
+rebuild test with stand-in tools, the hand-off SDC check on a clean and a bad
+file (`tests/handoff_sdc`), takes the slice
 through global placement with the flow's own checks (constraint warnings,
 unconstrained endpoints, macro legality, supply connections and the floorplan
 and scan targets in `flow/check_floorplan.tcl`), and runs `signoff run --early`
@@ -314,15 +349,14 @@ Other targets (all of them in `doc/integration.rst`):
 | Target | Result |
 |---|---|
 | `make slice-gds`, `make top-gds` | A level through routing to its GDS, checkpoints in `build/LEVEL/` |
-| `make eco-gds` | The functional ECO on release 1.2's top: patched sources, their synthesis, the plan, the apply session and the GDS, in `build/dcmp_top_eco/` |
-| `make signoff` | Every level to GDS with the ECO, `signoff run` on the slice and the ECO top, the ECO's goal and release checks, and the project's own checks on the ECO top |
-| `make project-checks` | Scan shift, netlist BIST, flat timing, partition report, grid analysis and the reset simulation on the final databases (the top's is the ECO's) |
+| `make signoff` | Every level to GDS, `signoff run` on the slice and the top, the flow's timing against sign-off's, and the project's own checks |
+| `make project-checks` | Scan shift, netlist BIST, flat timing, partition report, grid analysis and the reset simulation on the final databases |
 | `make handoff` | GDS, abstracts, Liberty, netlists, parasitics, stand-alone constraints, timing reports, flat timing and the grid analysis in `build/handoff/`, from the final databases as they stand |
 | `make flow-timing` | The flow's timing of each final database by mode and corner, set beside sign-off's in `build/flow_timing.txt` |
 | `make long-counter` | The long run that saturates the `FIFO_OVERFLOW` counter, outside CI |
 | `make images` | Layout pictures in `build/LEVEL/reports/` |
-| `python3 model/make_cases.py` | Regenerates release 1.2's bench cases |
-| `make eco-sources`, then `CASE_ROOT=tests/cases python3 build/dcmp_top_eco/src/model/make_cases.py` | Regenerates the ECO's cases in `tests/cases/top_eco/` and release 1.2's, unchanged |
+| `python3 model/make_cases.py` | Regenerates the bench cases in `tests/cases/` |
+| `python3 model/queue_sizing.py` | Prints the slice queue's needs by frame order (`doc/plan.rst`) |
 
 `build/` may be a link to a cache folder. Each stage is redone when the content
 of its inputs changes.
@@ -334,13 +368,13 @@ of its inputs changes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking benches of the top and the slice |
 | `model/` | Reference model, case generator and the slice's cycle model |
-| `tests/cases/` | Generated bench cases, release 1.2's in `top/` and the ECO's in `top_eco/` |
-| `eco/` | The ECO's patch, its planted faults and release 1.2's checksums |
+| `tests/cases/` | Generated bench cases of both levels, and the hand-written mutant patches and hand-off SDC case |
+| `eco/` | Release 1.3's line depth ECO, outside the build, run at commit 9b1dbdd (`eco/README.rst`) |
 | `tests/faults/` | Planted faults for the sign-off fault check |
-| `tests/scan_shift/`, `tests/netlist_bist/`, `tests/grid/`, `tests/reset_x/`, `tests/make_rebuild/`, `tests/eco_sources/` | The project's own checks |
+| `tests/scan_shift/`, `tests/netlist_bist/`, `tests/grid/`, `tests/reset_x/`, `tests/make_rebuild/`, `tests/handoff_sdc/` | The project's own checks |
 | `constraints/` | SDC per level and mode, and the top's flow constraints |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
-| `designs/` | Design descriptions of both levels and of the ECO top |
+| `designs/` | Design descriptions of both levels |
 | `doc/` | Specification, interface, plan, integration notes, verification, review table |
 | `runs/` | Table of runs and a record of each run that decided something |
