@@ -10,6 +10,12 @@ The lanes from the PHY enter on the west edge, the four sample streams leave
 toward the beamformer on the east edge, and the register port and test pins sit
 on the south edge. The supply taps are on the north edge.
 
+These notes describe the hard block of release 1.3. The design on the main
+branch changes the slice's input queue, the register port's acknowledge and
+the handling of lost frames (see the specification), and is not yet laid out
+to the end or signed off, so its block, views and figures are not given here
+and the figures below do not apply to it.
+
 The figures in these notes are from run 28, one ``make signoff`` of a clean
 checkout of commit 89e0066, or from run 30, one ``make signoff`` of a clean
 checkout of commit 7a2cf2f, as each table names. Run 30 rebuilt both levels

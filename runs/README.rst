@@ -428,3 +428,15 @@ is the placed standard-cell and macro area over the partition's core area.
      - 0
      - slice 56.3%, top 55.6% of its rows
      - ``line_depth_eco.rst``
+   * - 34
+     - 698692f
+     - ``dcmp_slice``
+     - One ``make signoff`` from a clean checkout of the repaired RTL,
+       stopped in the slice's clock-fix stage
+     - -0.381 after the ECO stage
+     - -0.936
+     - -0.016 at fast
+     - 0
+     - 0
+     - slice 68%
+     - ``repair_run.rst``
