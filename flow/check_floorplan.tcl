@@ -8,6 +8,7 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures {}
+set misses {}
 puts "check: $design at [file tail $::env(CHECKPOINT)]"
 
 # Record and print a failure
@@ -260,6 +261,7 @@ if {abs($utilization - $utilization_target) > $utilization_tolerance} {
         fail [format "utilization is %.1f%%" [expr {100 * $utilization}]]
     } else {
         puts [format "check: MISS utilization is %.1f%%, listed in signoff/pending: %s" [expr {100 * $utilization}] $listed]
+        lappend misses utilization_$design
     }
 }
 
@@ -356,4 +358,8 @@ if {[llength $failures]} {
     puts "check: [llength $failures] failures"
     exit 1
 }
-puts "check: floorplan and scan targets met"
+if {[llength $misses]} {
+    puts "check: floorplan and scan targets met but for the misses listed in signoff/pending: [join $misses {, }]"
+} else {
+    puts "check: floorplan and scan targets met"
+}
