@@ -440,3 +440,15 @@ is the placed standard-cell and macro area over the partition's core area.
      - 0
      - slice 68%
      - ``repair_run.rst``
+   * - 35
+     - a514c5a
+     - ``dcmp_slice``
+     - Slice alone in the main checkout's build, stopped at the session's
+       end in the ECO stage
+     - -1.142 once extracted
+     - -55.654
+     - -0.058 at fast
+     - 0
+     -
+     - slice 67%
+     - ``repair_run.rst``

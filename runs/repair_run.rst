@@ -3,7 +3,7 @@ Repair of release 1.3: first layout of the larger slice
 
 Runs 34 and 35 lay out the repaired RTL (``reg_ack`` held off in a core reset,
 a slice queue of 36 words and 16 headers, every loss breaking its channel).
-Neither reached sign-off of the top.
+Neither reached the top's layout or any sign-off.
 
 Run 34
 ------
@@ -56,8 +56,41 @@ Run 35
 ------
 
 ``make slice-gds slice-views NUM_THREADS=8`` in the main checkout's build
-folder on commit a514c5a, started while the documents were written. Its
-figures are in the table of runs as far as it got before the session's stop.
+folder on commit a514c5a, run while the documents were written and stopped at
+the session's end in the slice's ECO stage. The new enables took the queue's
+gates off the list of worst endpoints at every stage, and global routing and
+its repair did better than run 34's::
+
+    5_cts              WNS  -0.183 ns  TNS    -0.269 ns
+    6_1_global_route   WNS  -0.321 ns  TNS    -5.772 ns
+    6_2_global_route_repair WNS   0.036 ns  TNS     0.000 ns
+    6_3_extracted      WNS  -1.142 ns  TNS   -55.654 ns
+
+Detailed routing took 2,441 s. Once extracted, the holding registers of the
+line SRAMs and the queue's head word miss by up to 1.14 ns::
+
+    u_predictor.g_macro[1].u_hold.q[47]_reg/D (sg13g2_sdfrbpq_1)   10.36   11.51   -1.14 (VIOLATED)
+    u_predictor.g_macro[3].u_hold.q[46]_reg/D (sg13g2_sdfrbpq_1)   10.35   11.42   -1.07 (VIOLATED)
+    u_input.u_beat.q[34]_reg/D (sg13g2_sdfrbpq_1)   10.12   11.02   -0.90 (VIOLATED)
+
+The worst path starts at ``u_unmap.residual_depth[3]_reg``, launched at
+2.876 ns of clock latency and captured at 2.412 ns, so 0.46 ns of the miss is
+skew between the unmapping stage and the holding register of macro 1. The
+extracted routes read about 1.2 ns worse than the global routes that the
+repair saw, against about 0.65 ns in run 34 and 0.6 ns in release 1.2's
+runs. At 67% utilization the routes between the queue, the unpacker and the
+macros' holding registers are longer than the placement estimates allow for.
+The ECO stage's figures are not known.
+
+What follows from it, for the next run:
+
+- The estimate gap at this utilization needs the repair at global route to
+  aim higher, or the paths into the holding registers and the head word need
+  a shorter cone, or the queue's entries need to sit away from the band
+  between the macro rows. Each must be judged at global route and extracted,
+  not by a full run.
+- The predictor's two gate enables that missed in run 34 were not among the
+  worst in run 35 at any stage before extraction.
 
 Not run
 -------

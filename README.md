@@ -44,8 +44,10 @@ passes. Run 34, one `make signoff` on a clean clone of 698692f, routed the
 larger slice without overflow or DRC items but 0.381 ns short of setup after
 its ECO stage, on the clock gate enables of the queue's entries
 (`runs/repair_run.rst`). Commit a514c5a takes the decoder's take out of those
-enables; run 35 lays it out. Neither run reached the top's layout or any
-sign-off, so the repaired design has no `SIGNOFF PASS` yet.
+enables. Run 35 laid it out to the extracted routes, where the gates were
+gone from the worst paths but the holding registers of the line SRAMs and the
+queue's head word missed by up to 1.142 ns. Neither run reached the top's
+layout or any sign-off, so the repaired design has no `SIGNOFF PASS` yet.
 
 Release 1.3 (tag `release-1.3`, design commit 9b1dbdd) stays the last
 signed-off design: `SIGNOFF PASS dcmp_slice` and `SIGNOFF PASS dcmp_top_eco`
@@ -76,10 +78,11 @@ The grid analysis of run 33 passes (`GRID PASS`), DC current density under
 Open:
 - Layout and sign-off of the repaired design at both levels, with the
   project's checks, the hand-off and the records (run 35 and after).
-- The slice's setup after routing: run 34 missed by 0.381 ns on the queue's
-  gate enables, which a514c5a addresses, and by 0.25 ns on the predictor's
-  two gate enables (`u_predictor.u_recent0` and `u_recent1`), which no change
-  addresses yet.
+- The slice's setup after routing at 67% to 68% utilization: run 34 missed
+  by 0.381 ns after its ECO stage on the queue's gate enables, which a514c5a
+  removes, and by 0.25 ns on the predictor's two gate enables; run 35 missed
+  by 1.142 ns once extracted, before its ECO stage, on the paths into the
+  macros' holding registers and the queue's head word.
 - `signoff/pending`: the slice's utilization above 56% inside the frozen
   outline (`utilization_dcmp_slice`), and frame orders that need more than
   36 queue words (`queue_room`).
