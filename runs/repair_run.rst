@@ -77,8 +77,7 @@ The worst path starts at ``u_unmap.residual_depth[3]_reg``, launched at
 2.876 ns of clock latency and captured at 2.412 ns, so 0.46 ns of the miss is
 skew between the unmapping stage and the holding register of macro 1. The
 extracted routes read about 1.2 ns worse than the global routes that the
-repair saw, against about 0.65 ns in run 34 and 0.6 ns in release 1.2's
-runs. At 67% utilization the routes between the queue, the unpacker and the
+repair saw, against about 0.65 ns in run 34. At 67% utilization the routes between the queue, the unpacker and the
 macros' holding registers are longer than the placement estimates allow for.
 The ECO stage's figures are not known.
 
@@ -89,8 +88,9 @@ What follows from it, for the next run:
   a shorter cone, or the queue's entries need to sit away from the band
   between the macro rows. Each must be judged at global route and extracted,
   not by a full run.
-- The predictor's two gate enables that missed in run 34 were not among the
-  worst in run 35 at any stage before extraction.
+- The predictor's two gate enables that missed in run 34 are not among the
+  five worst endpoints of run 35's global-route repair or extracted
+  reports.
 
 Not run
 -------
