@@ -57,9 +57,9 @@ Run 35
 
 ``make slice-gds slice-views NUM_THREADS=8`` in the main checkout's build
 folder on commit a514c5a, run while the documents were written and stopped at
-the session's end in the slice's ECO stage. The new enables took the queue's
-gates off the list of worst endpoints at every stage, and global routing and
-its repair did better than run 34's::
+the session's end in the slice's ECO stage. The queue's gates are not among
+the five worst endpoints of its global-route repair and extracted reports, and
+global routing and its repair did better than run 34's::
 
     5_cts              WNS  -0.183 ns  TNS    -0.269 ns
     6_1_global_route   WNS  -0.321 ns  TNS    -5.772 ns
