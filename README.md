@@ -39,8 +39,8 @@ end or signed off. It changes the RTL of both levels:
 
 The line depth ECO of release 1.3 is now part of the RTL, and its scripts are
 in `eco/`, outside the build and CI (`eco/README.rst`, run at commit 9b1dbdd).
-The benches pass on the repaired RTL (slice 13 of 13, top 17 of 17) and CI
-passes. Run 34, one `make signoff` on a clean clone of 698692f, routed the
+The benches pass on the repaired RTL (slice 13 of 13, top 17 of 17), and CI
+(`.ci/run`) passed on a clean clone of e430b96 in 1,195 s. Run 34, one `make signoff` on a clean clone of 698692f, routed the
 larger slice without overflow or DRC items but 0.381 ns short of setup after
 its ECO stage, on the clock gate enables of the queue's entries
 (`runs/repair_run.rst`). Commit a514c5a takes the decoder's take out of those
