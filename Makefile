@@ -76,7 +76,7 @@ openroad_stage = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && start=$$(d
 		tail -n 20 $(BUILD)/$(1)/logs/$(2).log; echo "$(2) of $(1) failed"; exit 1; fi && \
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/reports/runtimes.txt
 
-OPENROAD_INPUTS = flow/load.tcl flow/$*/settings.tcl $(FLOW_SDC_$*) $(FLOW_SDC_SOURCES_$*) $(KIT_VIEWS) $(BLOCK_VIEWS_$*) \
+OPENROAD_INPUTS = flow/load.tcl flow/layer_rc.tcl flow/$*/settings.tcl $(FLOW_SDC_$*) $(FLOW_SDC_SOURCES_$*) $(KIT_VIEWS) $(BLOCK_VIEWS_$*) \
 	threads=$(NUM_THREADS) $(TOOLS)
 CORNER_INPUTS = $(CELL_LIB_fast) $(MACRO_LIB_$*_fast)
 

@@ -228,7 +228,9 @@ report_clock_tree 5_1_tree
 report_stage 5_1_tree
 
 # Repair setup, then hold at both corners
-repair_timing -setup -skip_last_gasp -repair_tns 100
+# A level may set cts_setup_margin for the slack that the estimates miss.
+set setup_margin [expr {[info exists cts_setup_margin] ? $cts_setup_margin : 0}]
+repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 optimize_mirroring

@@ -76,7 +76,9 @@ global_route -end_incremental -congestion_report_file $reports/6_congestion_desi
 
 # Repair setup, then hold at both corners, on the global routes
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin 0.1
+# A level may set route_setup_margin for the slack that detailed routing loses.
+set setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : 0.1}]
+repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement

@@ -63,6 +63,7 @@ proc read_constraints {} {
     }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 read_constraints
 
 # Cell counts of the level, macros apart

@@ -58,6 +58,14 @@ set clock_cluster_diameter 60
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set allow_route_overflow 0
 
+# Setup margins of the repairs after the tree and at global route
+# With the wire capacitance of flow/layer_rc.tcl, run 35's routed slice read
+# -0.86 ns at global route and -1.14 ns once extracted (both on the same
+# database), and -0.83 ns on placement estimates. The repairs aim for 0.3 ns
+# to cover that gap.
+set cts_setup_margin 0.3
+set route_setup_margin 0.3
+
 # ECO
 # The nets that the ECO's repair changes are estimated from their placement,
 # and the extracted parasitics are read again for the other nets. On wire load
