@@ -59,6 +59,14 @@ is built against them. The sign-off verdicts, the figures and what stays open
 are in the README and in ``signoff/pending``. Each run is recorded in
 ``runs/``.
 
+The flow's parasitic estimates take each routing layer's wire capacitance
+from ``flow/layer_rc.tcl``, fitted by ``flow/fit_layer_rc.py`` to the
+extraction of the routed slice of run 35 and scaled by sign-off's corner
+factors (1.12 at slow, 0.88 at fast); the platform's own values give Metal5
+about half its extracted capacitance. The slice's repairs after the clock
+tree and at global route aim for 0.3 ns of setup slack, for the slack that the
+estimates still miss.
+
 The flow times both levels with the functional mode file's own clock
 uncertainty and no extra setup margin, except where the top meets the slices.
 There the top's flow constraints (``constraints/dcmp_top.flow.sdc``) add 0.25

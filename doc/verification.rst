@@ -561,8 +561,10 @@ Each one fails on a miss, a missing input or an output it cannot read.
        sign-off of the top counts them
    * - Partition report
      - ``flow/partition_report.tcl``
-     - Each level's utilization at 56% to a whole percent. Clock insertion
-       delay and skew of every clock and macro pin are reported
+     - Each level's utilization at 56% to a whole percent; a miss passes
+       only where ``signoff/pending`` lists it under ``utilization_LEVEL``,
+       and is printed with that row. Clock insertion delay and skew of every
+       clock and macro pin are reported
    * - Grid analysis
      - ``tests/grid/run.sh``
      - Static drop of both levels together under 2% on each rail, each

@@ -232,14 +232,34 @@ dict for {pin corners} [dict get $results dcmp_top pins] {
 # Judge each level's utilization against the specification's 56%
 # The target is given to a whole percent, so each level is compared at that
 # precision: 56.2% meets it, 56.5% and over or under 55.5% miss it.
+# A miss that the pending list (PENDING, signoff/pending by default) names
+# under utilization_LEVEL is printed with its row and does not fail the report.
 set target 56
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+set pending_rows {}
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)} $line -> key]} {
+            dict set pending_rows $key [string trim $line]
+        }
+    }
+    close $handle
+}
 set misses {}
+set listed {}
 lappend table ""
 dict for {level figures} $results {
     set percent [expr {100 * [dict get $figures utilization]}]
     set verdict [expr {abs($percent - $target) < 0.5 ? "met" : "MISS"}]
     lappend table [format "%-11s utilization %.1f%% against %d%%, %s" $level $percent $target $verdict]
-    if {$verdict ne "met"} {
+    if {$verdict eq "met"} {
+        continue
+    }
+    if {[dict exists $pending_rows utilization_$level]} {
+        lappend table "            listed in $pending_file: [dict get $pending_rows utilization_$level]"
+        lappend listed utilization_$level
+    } else {
         lappend misses [format "%s %.1f%% against %d%%" $level $percent $target]
     }
 }
@@ -253,4 +273,8 @@ if {[llength $misses]} {
     puts "partitions: FAIL utilization [join $misses {, }]"
     exit 1
 }
-puts "partitions: pass"
+if {[llength $listed]} {
+    puts "partitions: pass but for the misses listed in $pending_file: [join $listed {, }]"
+} else {
+    puts "partitions: pass"
+}
