@@ -80,9 +80,9 @@ OPENROAD_INPUTS = flow/load.tcl flow/layer_rc.tcl flow/$*/settings.tcl $(FLOW_SD
 	threads=$(NUM_THREADS) $(TOOLS)
 CORNER_INPUTS = $(CELL_LIB_fast) $(MACRO_LIB_$*_fast)
 
-.PHONY: all slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-eco slice-setup \
+.PHONY: all slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-eco slice-setup slice-drv \
 	slice-final slice-gds slice-views top-synth top-floorplan top-pdn top-global-place top-place top-cts \
-	top-route top-eco top-setup top-final top-gds images flow-timing signoff-timing ci-place ci ci-function ci-early ci-reset-x ci-make-rebuild \
+	top-route top-eco top-setup top-drv top-final top-gds images flow-timing signoff-timing ci-place ci ci-function ci-early ci-reset-x ci-make-rebuild \
 	signoff signoff-slice signoff-top \
 	project-checks scan-shift netlist-bist flat-timing partition-report grid-analysis check-floorplan top-views handoff \
 	long-counter clean FORCE
@@ -98,6 +98,7 @@ slice-cts: $(BUILD)/dcmp_slice/5_cts.odb
 slice-route: $(BUILD)/dcmp_slice/6_route.odb
 slice-eco: $(BUILD)/dcmp_slice/6_eco.odb
 slice-setup: $(BUILD)/dcmp_slice/6_setup.odb
+slice-drv: $(BUILD)/dcmp_slice/6_drv.odb
 slice-final: $(BUILD)/dcmp_slice/7_final.odb
 slice-gds: $(BUILD)/dcmp_slice/7_final.gds
 slice-views: $(SLICE_LEF)
@@ -110,6 +111,7 @@ top-cts: $(BUILD)/dcmp_top/5_cts.odb
 top-route: $(BUILD)/dcmp_top/6_route.odb
 top-eco: $(BUILD)/dcmp_top/6_eco.odb
 top-setup: $(BUILD)/dcmp_top/6_setup.odb
+top-drv: $(BUILD)/dcmp_top/6_drv.odb
 top-final: $(BUILD)/dcmp_top/7_final.odb
 top-gds: $(BUILD)/dcmp_top/7_final.gds
 images: $(BUILD)/dcmp_slice/reports/4_place.png $(BUILD)/dcmp_top/reports/4_place.png \
@@ -139,7 +141,7 @@ $(BUILD)/%/stamps/6_route: FORCE
 	@flow/stamp.sh $@ flow/6_route.tcl $(OPENROAD_INPUTS) $(CORNER_INPUTS)
 
 $(BUILD)/%/stamps/6_eco: FORCE
-	@flow/stamp.sh $@ flow/6_eco.tcl flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
+	@flow/stamp.sh $@ flow/6_eco.tcl $(wildcard flow/$*/6_eco.tcl) flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/%/stamps/6_fix: FORCE
 	@flow/stamp.sh $@ flow/6_clock_fix.tcl $(wildcard flow/$*/6_clock_fix.tcl) flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
@@ -147,6 +149,9 @@ $(BUILD)/%/stamps/6_fix: FORCE
 $(BUILD)/%/stamps/6_setup: FORCE
 	@flow/stamp.sh $@ flow/6_setup_plan.tcl flow/6_setup_eco.tcl $(wildcard flow/$*/6_setup_eco.tcl) flow/scale_spef.py \
 		$(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(BUILD)/%/stamps/6_drv: FORCE
+	@flow/stamp.sh $@ flow/6_drv.tcl flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/%/stamps/7_final: FORCE
 	@flow/stamp.sh $@ flow/7_final.tcl flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
@@ -214,7 +219,14 @@ $(BUILD)/%/6_setup.odb: $(BUILD)/%/6_fix.odb $(BUILD)/%/stamps/6_setup
 	@$(call openroad_stage,$*,6_setup,flow/6_setup_eco.tcl,$(call corner_environment,$*))
 	@grep -h "^setup eco:" $(BUILD)/$*/logs/6_setup.log
 
-$(BUILD)/%/7_final.odb: $(BUILD)/%/6_setup.odb $(BUILD)/%/stamps/7_final
+# Electrical ECO: pins over their fanout, capacitance or slew limit once
+# routed get a buffer, and only the touched nets are routed again; a level
+# with none passes through
+$(BUILD)/%/6_drv.odb: $(BUILD)/%/6_setup.odb $(BUILD)/%/stamps/6_drv
+	@$(call openroad_stage,$*,6_drv,flow/6_drv.tcl,$(call corner_environment,$*))
+	@grep -h "^drv:" $(BUILD)/$*/logs/6_drv.log
+
+$(BUILD)/%/7_final.odb: $(BUILD)/%/6_drv.odb $(BUILD)/%/stamps/7_final
 	@$(call openroad_stage,$*,7_final,flow/7_final.tcl,$(call corner_environment,$*))
 
 # GDS: the final DEF, written beside the database, with the cells' and macros' own layouts
@@ -232,7 +244,8 @@ $(BUILD)/%/7_final.gds: $(BUILD)/%/7_final.odb $(BUILD)/%/stamps/7_final_gds
 # that a view written again with the same content redoes nothing.
 $(BUILD)/dcmp_top/2_floorplan.odb $(BUILD)/dcmp_top/3_pdn.odb $(BUILD)/dcmp_top/4_1_global_place.odb \
 $(BUILD)/dcmp_top/4_place.odb $(BUILD)/dcmp_top/5_cts.odb $(BUILD)/dcmp_top/6_route.odb \
-$(BUILD)/dcmp_top/6_eco.odb $(BUILD)/dcmp_top/6_fix.odb $(BUILD)/dcmp_top/6_setup.odb $(BUILD)/dcmp_top/7_final.odb: | $(SLICE_LEF)
+$(BUILD)/dcmp_top/6_eco.odb $(BUILD)/dcmp_top/6_fix.odb $(BUILD)/dcmp_top/6_setup.odb $(BUILD)/dcmp_top/6_drv.odb \
+$(BUILD)/dcmp_top/7_final.odb: | $(SLICE_LEF)
 $(BUILD)/dcmp_top/7_final.gds: $(BUILD)/dcmp_slice/7_final.gds
 
 # The stamps that hash the slice's views wait for them under make -j
@@ -241,7 +254,7 @@ $(BUILD)/dcmp_top/7_final.gds: $(BUILD)/dcmp_slice/7_final.gds
 $(BUILD)/dcmp_top/stamps/2_floorplan $(BUILD)/dcmp_top/stamps/3_pdn $(BUILD)/dcmp_top/stamps/4_1_global_place \
 $(BUILD)/dcmp_top/stamps/4_place $(BUILD)/dcmp_top/stamps/5_cts $(BUILD)/dcmp_top/stamps/6_route \
 $(BUILD)/dcmp_top/stamps/6_eco $(BUILD)/dcmp_top/stamps/6_fix $(BUILD)/dcmp_top/stamps/6_setup \
-$(BUILD)/dcmp_top/stamps/7_final: | $(SLICE_LEF)
+$(BUILD)/dcmp_top/stamps/6_drv $(BUILD)/dcmp_top/stamps/7_final: | $(SLICE_LEF)
 $(BUILD)/dcmp_top/stamps/7_final_gds: | $(BUILD)/dcmp_slice/7_final.gds
 
 # Abstract and timing views of the slice, one session a corner

@@ -47,8 +47,19 @@ foreach net [$block getNets] {
         set group [lrange $sinks $first [expr {$first + 7}]]
         set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group] / double($dbu)}]
         set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group] / double($dbu)}]
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap sink $group {lindex $sink 2}]] \
+        # Each sink by its exact name: a list of names given to get_pins
+        # escaped the brackets of names such as g_macro\[1\] once more, so
+        # run 36 found none of one root's 16 sinks (RSZ-3015)
+        set loads [lmap sink $group {sta::find_pin [lindex $sink 2]}]
+        if {"NULL" in $loads || "" in $loads} {
+            utl::error FLW 67 "eco: a sink of $name has no timing pin"
+        }
+        set count_before [llength [$block getInsts]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
             -location [list $x $y] -buffer_name clock_split_$clock_splits -net_name clock_split_$clock_splits
+        if {[llength [$block getInsts]] != $count_before + 1} {
+            utl::error FLW 68 "eco: no clock buffer inserted on $name"
+        }
         incr clock_splits
     }
 }
@@ -137,7 +148,21 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $clock_splits > 0 
     repair_design -slew_margin 20 -cap_margin 20
     read_constraints
 
+    # A level may repair some output ports to a larger external delay than
+    # its constraints give, where the level above needs them earlier
+    # (flow/LEVEL/6_eco.tcl)
+    if {[file exists flow/$design/6_eco.tcl]} {
+        source flow/$design/6_eco.tcl
+    }
+    if {[info exists eco_output_delays]} {
+        dict for {port delay} $eco_output_delays {
+            set_output_delay {*}[at_mean_arrival clk_core] -max $delay [get_ports $port]
+        }
+    }
     repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $eco_setup_margin
+    if {[info exists eco_output_delays]} {
+        read_constraints
+    }
 
     # Repair hold, keeping setup slack for the rerouted wires
     # On the slice at cell Liberty 0.1.4 (run 16's database) this repair put a
