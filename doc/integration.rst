@@ -53,7 +53,10 @@ scan swap, power grid, placement with scan stitching, clock tree with timing
 repair, global routing with repair, detailed routing with antenna repair, an
 ECO stage that repairs on the extracted routes and routes again, a clock-fix
 stage that buffers clock pins of high slew, a setup ECO that resizes cells on
-the extracted routes and routes only their nets again, fill and the GDS. The slice's
+the extracted routes and routes only their nets again, an electrical ECO that
+buffers each pin over its fanout, capacitance or slew limit on the extracted
+routes and routes every net again (it passes through where none is over),
+fill and the GDS. The slice's
 abstract and per-corner Liberty are written from the routed slice, and the top
 is built against them. The sign-off verdicts, the figures and what stays open
 are in the README and in ``signoff/pending``. Each run is recorded in
@@ -65,7 +68,10 @@ extraction of the routed slice of run 35 and scaled by sign-off's corner
 factors (1.12 at slow, 0.88 at fast); the platform's own values give Metal5
 about half its extracted capacitance. The slice's repairs after the clock
 tree and at global route aim for 0.3 ns of setup slack, for the slack that the
-estimates still miss.
+estimates still miss. The slice's ECO stage repairs ``ctl_suppressed`` to
+6.5 ns of external delay instead of the 4.0 ns of its constraints, because the
+top's suppressed-frame counter takes it across the top's strip
+(``flow/dcmp_slice/6_eco.tcl``); sign-off keeps the 4.0 ns.
 
 The flow times both levels with the functional mode file's own clock
 uncertainty and no extra setup margin, except where the top meets the slices.

@@ -452,3 +452,31 @@ is the placed standard-cell and macro area over the partition's core area.
      -
      - slice 67%
      - ``repair_run.rst``
+   * - 36
+     - ae5fac1
+     - ``dcmp_slice``, ``dcmp_top``
+     - One ``make signoff`` from a clean checkout with the fitted wire
+       capacitance, stopped in the top's detailed routing; slice sign-off
+       25 of 26 checks run passed, ``electrical`` failed on three pins; top
+       -0.960 ns after its global-route repair
+     - slice +0.120 after the ECO stage
+     - 0
+     - slice +0.021 at fast
+     - 0
+     - 0
+     - slice 67%
+     - ``repair_run.rst``
+   * - 36 (second pass)
+     - dd60d13
+     - ``dcmp_slice``, ``dcmp_top``
+     - The same clone moved forward: the slice again from its ECO stage
+       with the electrical stage, then the top; slice sign-off fails only
+       ``slack`` (setup -0.348 ns); top +0.118 ns after its global-route
+       repair, stopped in its detailed routing
+     - slice -0.348 after the electrical stage
+     - -0.376
+     - slice -0.033 at fast
+     - 0
+     - 0
+     - slice 67%
+     - ``repair_run.rst``

@@ -1,9 +1,9 @@
-Repair of release 1.3: first layout of the larger slice
-=======================================================
+Repair of release 1.3: layout of the larger slice
+=================================================
 
-Runs 34 and 35 lay out the repaired RTL (``reg_ack`` held off in a core reset,
+Runs 34 to 36 lay out the repaired RTL (``reg_ack`` held off in a core reset,
 a slice queue of 36 words and 16 headers, every loss breaking its channel).
-Neither reached the top's layout or any sign-off.
+Runs 34 and 35 did not reach the top's layout or any sign-off.
 
 Run 34
 ------
@@ -92,8 +92,172 @@ What follows from it, for the next run:
   five worst endpoints of run 35's global-route repair or extracted
   reports.
 
+Run 36
+------
+
+Diagnosis on run 35's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In one session on run 35's ``6_route.odb`` (commit a514c5a), the worst net of
+the extracted path, ``residual_depth[3]``, read 0.057 pF of wire by the
+global-route estimate and 0.180 pF extracted at slow, and the design showed
+no setup miss by the estimate against -1.14 ns extracted. The wire of the
+fanout buffer after it runs mostly on Metal5 (518 of 659 um), to which the
+platform's ``setRC.tcl`` gives 0.086 fF/um. A fit of each routed net's
+extracted capacitance to its routed length per layer, over all 54,690 nets,
+gives 0.150, 0.158, 0.159 and 0.168 fF/um on Metal2 to Metal5 (RMS error 14.8%
+over the 7,541 nets above 20 fF). With those values times 1.12, the same
+session read::
+
+   estimate           WNS      TNS
+   global route       -0.86    -46.5   (platform values: no miss)
+   placement          -0.83    -36.1   (platform values: -0.73, -29.0)
+   extracted          -1.14    -55.7
+
+A fit of resistance as well (0.43 ohm/um on every layer) read -0.87 ns but
+TNS -39.5 at global route and -0.39 ns on placement estimates, further from
+the extraction, so the platform's resistance stays.
+
+Commit ae5fac1 puts the fitted capacitance into every session of the flow
+(``flow/layer_rc.tcl``, written by ``flow/fit_layer_rc.py`` from the lengths
+of ``flow/net_layer_lengths.py``), at 1.12 times at slow and 0.88 times at
+fast as sign-off takes the extraction, and has the slice's repairs after the
+tree and at global route aim for 0.3 ns instead of 0 and 0.1 ns, for the
+remaining 0.28 ns between the global-route estimate and the extraction.
+
+First pass: commit ae5fac1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` on a clean clone of
+commit ae5fac1, with an empty build folder and an empty home folder. The
+slice synthesized to 47,555 cells, and its floorplan stopped at the frozen
+outline as in run 34. Global routing had no overflow (36% of the resources)
+and detailed routing ended with no violation (2,545 s). Setup at slow::
+
+    4_place            WNS  -0.022 ns  TNS    -0.022 ns
+    5_cts              WNS  -0.054 ns  TNS    -0.113 ns
+    6_1_global_route   WNS  -0.507 ns  TNS    -9.902 ns
+    6_2_global_route_repair WNS   0.120 ns  TNS     0.000 ns
+    6_3_extracted      WNS   0.008 ns  TNS     0.000 ns
+    6_eco              WNS   0.120 ns  TNS     0.000 ns
+    7_final            WNS   0.150 ns  TNS     0.000 ns
+
+The extracted routes read 0.11 ns under the global-route repair, against
+1.18 ns in run 35. Hold after the ECO stage was +0.021 ns at fast, and the
+slice filled 67% of its core.
+
+Sign-off of the slice ran 26 checks before the run was stopped; 25 passed
+(``slack`` 57 of 57 items, ``lvs`` 10 of 10). ``electrical`` failed on three
+pins in every mode::
+
+   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst g_sram[3].u_sram.u_macro/A_DOUT[34] 68.01 fF (at most 64), g_sram[3].u_sram.u_macro/A_DOUT[53] 65.74 fF (at most 64)
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_predictor.g_macro[1].u_capture.gated_clk/X 16 (at most 8)
+
+- The ECO stage's clock split passed get_pins a list of names, which escaped
+  the brackets of ``g_macro\[1\]`` once more, so none of the root's 16 sinks
+  was found and no buffer went in (RSZ-3015, a warning).
+- The two SRAM outputs went over their limit in the ECO's reroute of every
+  net, after its repair had judged them on the routes before.
+
+The top, built against these views, missed setup badly before its repairs::
+
+    5_cts              WNS  -1.229 ns  TNS    -8.952 ns
+    6_1_global_route   WNS  -3.321 ns  TNS   -49.555 ns
+    6_2_global_route_repair WNS  -0.960 ns  TNS   -14.591 ns
+
+After the global-route repair every miss was in ``u_reg_file.g_counter[7]``,
+the suppressed-frame counter, from slice 0's ``ctl_suppressed``. That view
+arc was 5.923 ns from the slice's clock pin, against 3.961 ns for release
+1.2's slice (``slice_clock_pins.rst``). In the slice,
+``u_line_state.suppressed_reg`` stood at x = 1,920 um, halfway along the
+slice, and its Q drove 0.254 pF and the next ``sg13g2_buf_2`` 0.230 pF (1.40
+and 1.05 ns); the slice met its own 4.0 ns budget on the port with 1.078 ns
+to spare, so no repair touched it. The run was stopped in the top's detailed
+routing.
+
+Fixes (commit dd60d13):
+
+- The clock split finds each sink by its exact name and stops the stage when
+  a split inserts no buffer.
+- A new stage, ``6_drv`` after the setup ECO, gives each pin over its fanout,
+  capacitance or slew limit at slow on the extracted routes a buffer and
+  routes every signal net again; a pin left over a limit stops it. Fanout is
+  counted without antenna diodes, as sign-off counts it. On the first pass's
+  slice it found exactly sign-off's three pins (and five nets over the
+  fanout limit only through diodes, which it left). Routing only the touched
+  nets, as the setup ECO does, failed there: the router stopped on DRT-1010
+  at a wire with an extended point, and with the 1,378 nets that carry such
+  points unrouted as well, it read 509,913 violations.
+- The slice's ECO repairs ``ctl_suppressed`` to 6.5 ns of external delay
+  (``flow/dcmp_slice/6_eco.tcl``); sign-off keeps the 4.0 ns budget.
+
+Second pass: commit dd60d13
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same clone was moved forward to commit dd60d13 (which holds 8911a85) and
+``make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` was run again in its
+build folder. The content stamps redid the slice from its ECO stage, and the
+slice's new views then the top from its floorplan. The slice's stages::
+
+    6_eco              WNS  -0.028 ns  TNS    -0.040 ns  hold fast +0.003 ns   2,951 s
+    6_fix              no register clock pin over 0.18 ns, database kept
+    6_setup            no settings for the level, database kept
+    6_drv              WNS  -0.348 ns  TNS    -0.376 ns  hold fast -0.033 ns   2,105 s
+
+- The ECO's clock split now inserted all 10 of its buffers, 2 of them on
+  the predictor's capture root, with no RSZ-3015 (on the first pass the same
+  count held the root's 2 calls that inserted nothing). Its setup repair
+  took ``ctl_suppressed`` to +0.068 ns against the 6.5 ns budget (an
+  in-slice arrival of about 4.7 ns, against 6.17 ns in the first pass).
+- After the ECO's reroute of every net, ``6_drv`` found the same two pins of
+  ``g_sram[3]`` over 64 fF again, and ``input28139/X``, gave each a
+  ``sg13g2_buf_4`` and routed every net again (one antenna round). No pin
+  was over a limit after it.
+- That reroute cost the slice 0.32 ns of setup and 0.036 ns of hold at fast.
+  The worst endpoint is ``u_input.u_beat.q[47]_reg/D`` at -0.348 ns, through
+  an ``sg13g2_nand3_1`` that drives 0.165 pF (1.89 ns) once rerouted; the
+  next is at -0.03 ns. Utilization stays at 67%.
+
+Sign-off of the slice on the second pass's databases passed every check that
+ran but ``slack``, including ``electrical`` (28 of 28 items), ``lvs`` (10 of
+10) and ``ir``; ``slack`` failed on setup in the functional and BIST modes::
+
+   fail setup/func/slow_1p08V_125C: -0.34847 ns (at least 0), u_input.word_read[0]_reg/Q to u_input.u_beat.q[47]_reg/D; 2 of 14392 endpoints miss, by 0.3765 ns in all
+
+Hold passed at sign-off. @@DRC@@
+
+The top, built against the second pass's slice views, in which the
+``ctl_suppressed`` arc is 3.81 to 5.12 ns over the load table (4.08 ns as the
+top loads it, against 5.92 ns on the first pass)::
+
+    5_cts              WNS  -1.430 ns  TNS   -11.771 ns
+    6_1_global_route   WNS  -3.930 ns  TNS   -67.392 ns
+    6_2_global_route_repair WNS   0.118 ns  TNS     0.000 ns
+
+After its global-route repair the suppressed-frame counter meets by
++0.12 ns, with slice 0's reset pin, and the link FIFO's gate enables, which
+lead the misses before it as in the first pass, by +0.17 ns; hold reads
++0.040 ns at fast. The run was stopped at the session's end in the top's
+detailed routing, so the top's extracted timing, ECO stages, sign-off and
+the project's checks did not run.
+
+What follows from it:
+
+- Each stage that routes every net again moves the slice's setup by up to
+  about 0.3 ns (run 28 saw 0.27 ns at the top). A repair that the last
+  reroute can undo cannot close the slice: the last stage that changes
+  cells must route only their nets.
+- Routing only the touched nets stops on the slice (DRT-1010 at a wire with
+  an extended point, 1,380 such nets on the first pass's database), which is
+  why the ECO, clock-fix and electrical stages route everything. Unrouting
+  those nets as well, without global routes of their own, left the router
+  at 509,913 violations. Making that incremental route work is the next
+  step, and then a resize-only setup ECO for the slice after the electrical
+  stage.
+
 Not run
 -------
 
-No sign-off, hand-off or project check ran on the repaired design. Release
-1.3 (run 33) remains the design that is signed off.
+Sign-off of the top, the hand-off and the project's checks have not run on
+the repaired design; sign-off of the slice ran on both passes of run 36, as
+above. Release 1.3 (run 33) remains the design that is signed off.

@@ -40,14 +40,34 @@ end or signed off. It changes the RTL of both levels:
 The line depth ECO of release 1.3 is now part of the RTL, and its scripts are
 in `eco/`, outside the build and CI (`eco/README.rst`, run at commit 9b1dbdd).
 The benches pass on the repaired RTL (slice 13 of 13, top 17 of 17), and CI
-(`.ci/run`) passed on a clean clone of e430b96 in 1,195 s. Run 34, one `make signoff` on a clean clone of 698692f, routed the
-larger slice without overflow or DRC items but 0.381 ns short of setup after
-its ECO stage, on the clock gate enables of the queue's entries
-(`runs/repair_run.rst`). Commit a514c5a takes the decoder's take out of those
-enables. Run 35 laid it out to the extracted routes, where the gates were
-gone from the worst paths but the holding registers of the line SRAMs and the
-queue's head word missed by up to 1.142 ns. Neither run reached the top's
-layout or any sign-off, so the repaired design has no `SIGNOFF PASS` yet.
+(`.ci/run`) passed on a clean clone of dd60d13 in 1,199 s; the commits
+after it change only documents, run records and the wording of a pending row.
+
+Layout of the repair (`runs/repair_run.rst`):
+- Runs 34 and 35 routed the larger slice but missed setup once extracted,
+  by up to 1.142 ns in run 35, where the global-route repair had read
+  +0.036 ns. The platform's wire values give Metal5 about half its extracted
+  capacitance. The flow now takes each layer's capacitance from a fit to run
+  35's extracted slice (`flow/layer_rc.tcl`, commit ae5fac1).
+- Run 36, first pass (clean clone of ae5fac1): the slice read +0.008 ns once
+  extracted and +0.120 ns after its ECO stage, at 67% utilization. Its
+  sign-off passed 25 of the 26 checks that ran before the run was stopped;
+  `electrical` failed on three pins (two SRAM outputs over 64 fF, one clock
+  root with 16 sinks). The top missed setup by 0.960 ns after its
+  global-route repair, on the suppressed-frame counter fed by slice 0's
+  `ctl_suppressed`.
+- Commit dd60d13 fixes the ECO's clock split, adds an electrical ECO stage
+  (`6_drv`) and repairs `ctl_suppressed` for the top in the slice's ECO.
+  Run 36, second pass (same clone, dd60d13): the electrical stage left no pin
+  over a limit, but its reroute of every net took the slice's setup from
+  -0.028 ns to -0.348 ns and hold at fast to -0.033 ns (flow figures).
+  Sign-off of that slice passed every check that ran but `slack`: setup
+  -0.348 ns on two endpoints in the functional and BIST modes. The top,
+  against its new views, met setup after its global-route repair
+  (+0.118 ns, flow figure) and was stopped in detailed routing at the
+  session's end.
+
+So the repaired design has no `SIGNOFF PASS` yet.
 
 Release 1.3 (tag `release-1.3`, design commit 9b1dbdd) stays the last
 signed-off design: `SIGNOFF PASS dcmp_slice` and `SIGNOFF PASS dcmp_top_eco`
@@ -56,17 +76,18 @@ checks passed) and with `--release` (30 and 33). Only `SIGNOFF PASS` counts
 as signed off.
 
 The table gives release 1.3's figures, from run 33 (commit 9b1dbdd, the
-slice's are release 1.2's), and the repaired slice's as far as run 34 got.
+slice's are release 1.2's), and the repair's as far as run 36's second pass
+got (commit dd60d13).
 
-| Target | Limit | Release 1.3 (run 33) | Repair (run 34, slice only) | Source |
+| Target | Limit | Release 1.3 (run 33) | Repair (run 36, second pass) | Source |
 |---|---|---|---|---|
-| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | Slice -0.381 ns after the ECO stage, flow figure; not met | sign-off; flow |
-| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | Slice -0.016 ns at fast after the ECO stage, flow figure | sign-off; flow |
+| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | Slice -0.348 ns at sign-off (func and bist); top +0.118 ns after its global-route repair, flow figure; not met | sign-off; flow |
+| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | Slice met at sign-off; top +0.040 ns at fast after its global-route repair, flow figure | sign-off; flow |
 | Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.020 ns (into the slices; +0.180 ns out of them), hold +0.026 ns; met | Not run | flat timing |
 | Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160% (slice 0.260, top 0.900), VSS 0.828% (slice 0.234, top 0.594); met (estimate, typical power) | Not run | grid analysis |
 | Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | 6 cycles, RTL bench | slice bench, latency run |
 | Slice throughput | 2 samples per cycle | 2.00 at both levels (`FIGURE samples_per_cycle`) | 2.00 at both levels, RTL benches | workload runs |
-| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.6% of its own rows; met to a whole percent | Slice 68% after the ECO stage; not met (`signoff/pending`) | partition report; flow |
+| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.6% of its own rows; met to a whole percent | Slice 67% after the electrical stage; not met (`signoff/pending`) | partition report; flow |
 | Die area | Slice at most 2,392,000 um2, top at most 11,516,000 um2 | Slice 2,391,753 um2; top 11,508,202 um2 (4,312.32 x 2,668.68 um); met | Slice 2,391,753 um2 (outline kept) | sign-off goals; floorplan |
 | Memory BIST | Passes on all 16 macros in the final netlist | Passes on all 16 macros | Not run | netlist BIST |
 
@@ -77,12 +98,13 @@ The grid analysis of run 33 passes (`GRID PASS`), DC current density under
 
 Open:
 - Layout and sign-off of the repaired design at both levels, with the
-  project's checks, the hand-off and the records (run 35 and after).
-- The slice's setup after routing at 67% to 68% utilization: run 34 missed
-  by 0.381 ns after its ECO stage on the queue's gate enables, which a514c5a
-  removes, and by 0.25 ns on the predictor's two gate enables; run 35 missed
-  by 1.142 ns once extracted, before its ECO stage, on the paths into the
-  macros' holding registers and the queue's head word.
+  project's checks, the hand-off and the records.
+- The slice's setup and hold after the last full reroute: -0.348 ns and
+  -0.033 ns at fast in run 36's second pass (flow figures). Every stage that
+  routes all nets again moves setup by up to about 0.3 ns, and routing only
+  the touched nets stops on the slice (DRT-1010).
+- The top's setup against the repaired slice's views, not yet seen after
+  the `ctl_suppressed` repair.
 - `signoff/pending`: the slice's utilization above 56% inside the frozen
   outline (`utilization_dcmp_slice`), and frame orders that need more than
   36 queue words (`queue_room`).
@@ -159,6 +181,13 @@ Closed in release 1.3 (the list below describes it, run 33):
   (`doc/integration.rst`).
 
 Weaknesses known and not yet removed, release 1.3's and the repair's:
+- The flow's wire capacitance (`flow/layer_rc.tcl`) is fitted to one routed
+  database, run 35's slice, with an RMS error of 14.8% per net above 20 fF;
+  the top's long nets were not part of the fit.
+- The electrical stage's check of what it leaves (FLW-65) has not yet failed
+  on a bad input; its search found exactly sign-off's three pins on run 36's
+  first-pass slice. The partition report's pass for a miss that
+  `signoff/pending` lists has not yet been run on a bad list.
 - The repair's mutant checks leave two new survivors in the slice:
   `slice_input.sv:108` (`head_from_stage`), which changes no port on legal
   segments, and `line_predictor.sv:190` (a held write's address bit of
@@ -201,10 +230,11 @@ Weaknesses known and not yet removed, release 1.3's and the repair's:
   to 31). Straps of 6 um would give them 15 cuts instead of 10, but cost the
   slice's routing 0.25 ns of setup, which no ECO recovered (run 17,
   `runs/cell_liberty.rst`).
-- The ECO stage and the clock-fix stage route every signal net again, because
-  the detailed router could not read back some of its own jogs at macro and
-  block pins. Each reroute moves setup and hold by up to about 0.27 ns from
-  what the repair saw (run 28). The setup ECO reroutes only the
+- The ECO stage, the clock-fix stage and the electrical stage route every
+  signal net again, because the detailed router could not read back some of
+  its own wires (DRT-1010; on the slice, wires with an extended point). Each
+  reroute moves setup and hold by up to about 0.3 ns from what the repair saw
+  (run 28; run 36's electrical stage, -0.32 ns on the slice). The setup ECO reroutes only the
   nets of the cells it resizes, but it mends setup only; a hold miss left by
   the clock-fix stage's reroute would stay.
 - The flow's stage lines of the top come from sessions with both corners
