@@ -471,8 +471,8 @@ is the placed standard-cell and macro area over the partition's core area.
      - ``dcmp_slice``, ``dcmp_top``
      - The same clone moved forward: the slice again from its ECO stage
        with the electrical stage, then the top; slice sign-off fails only
-       ``slack`` (setup -0.348 ns); top +0.118 ns after its global-route
-       repair, stopped in its detailed routing
+       ``slack`` (setup -0.348 ns; ``drc`` stopped unfinished); top +0.118 ns
+       after its global-route repair, stopped in its antenna rounds
      - slice -0.348 after the electrical stage
      - -0.376
      - slice -0.033 at fast

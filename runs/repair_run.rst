@@ -224,7 +224,10 @@ ran but ``slack``, including ``electrical`` (28 of 28 items), ``lvs`` (10 of
 
    fail setup/func/slow_1p08V_125C: -0.34847 ns (at least 0), u_input.word_read[0]_reg/Q to u_input.u_beat.q[47]_reg/D; 2 of 14392 endpoints miss, by 0.3765 ns in all
 
-Hold passed at sign-off. @@DRC@@
+Hold passed at sign-off. Its ``drc`` check had run for 48 minutes without a
+verdict when the run was stopped, so the slice's DRC is not known for this
+pass. The run's ``--record`` figures in the clone's ``runs/signoff.csv`` are
+not committed, because the slice did not pass.
 
 The top, built against the second pass's slice views, in which the
 ``ctl_suppressed`` arc is 3.81 to 5.12 ns over the load table (4.08 ns as the
@@ -237,9 +240,10 @@ top loads it, against 5.92 ns on the first pass)::
 After its global-route repair the suppressed-frame counter meets by
 +0.12 ns, with slice 0's reset pin, and the link FIFO's gate enables, which
 lead the misses before it as in the first pass, by +0.17 ns; hold reads
-+0.040 ns at fast. The run was stopped at the session's end in the top's
-detailed routing, so the top's extracted timing, ECO stages, sign-off and
-the project's checks did not run.
++0.040 ns at fast. Its detailed routing reached no violation, and the run
+was stopped at the session's end in its antenna rounds, so the top's
+extracted timing, ECO stages, sign-off and the project's checks did not
+run.
 
 What follows from it:
 

@@ -62,10 +62,11 @@ Layout of the repair (`runs/repair_run.rst`):
   over a limit, but its reroute of every net took the slice's setup from
   -0.028 ns to -0.348 ns and hold at fast to -0.033 ns (flow figures).
   Sign-off of that slice passed every check that ran but `slack`: setup
-  -0.348 ns on two endpoints in the functional and BIST modes. The top,
+  -0.348 ns on two endpoints in the functional and BIST modes (its `drc`
+  check was still running when the run was stopped). The top,
   against its new views, met setup after its global-route repair
-  (+0.118 ns, flow figure) and was stopped in detailed routing at the
-  session's end.
+  (+0.118 ns, flow figure) and was stopped after its detailed routing at
+  the session's end.
 
 So the repaired design has no `SIGNOFF PASS` yet.
 
@@ -103,8 +104,10 @@ Open:
   -0.033 ns at fast in run 36's second pass (flow figures). Every stage that
   routes all nets again moves setup by up to about 0.3 ns, and routing only
   the touched nets stops on the slice (DRT-1010).
-- The top's setup against the repaired slice's views, not yet seen after
-  the `ctl_suppressed` repair.
+- The top past its detailed routing: run 36 met setup after its
+  global-route repair (+0.118 ns) against the repaired slice's views, but its
+  extracted timing, ECO stages and sign-off have not run.
+- The slice's `drc` check on run 36's second pass did not finish.
 - `signoff/pending`: the slice's utilization above 56% inside the frozen
   outline (`utilization_dcmp_slice`), and frame orders that need more than
   36 queue words (`queue_room`).
