@@ -371,11 +371,13 @@ mapped to one local channel share its line, so you must keep the map one to
 one.
 
 A frame counted in ``CRC_FAIL``, ``FIFO_OVERFLOW``, ``QUEUE_DROP`` or
-``BIST_DROP`` breaks its channel, and a count in ``HEADER_FAIL`` breaks every
-channel. The predicted segments of a broken channel are then counted in
-``SUPPRESSED`` and not sent on ``bf_*`` until a whole key firing of it has
-arrived, however many firings were lost (the specification's Line validity
-section gives the rule).
+``BIST_DROP`` breaks its channel. A link or core reset, a count in
+``LOCK_LOSS`` or ``HEADER_FAIL``, and a stray word that the framer skips while
+it hunts, which no counter records, break every channel (the specification's
+Framing rules define a stray word). The predicted segments of a broken channel
+are then counted in ``SUPPRESSED`` and not sent on ``bf_*`` until a whole key
+firing of it has arrived, however many firings were lost (the specification's
+Line validity section gives the rule).
 
 Only bits 10:0 of a ``LINE_DEPTH`` write are checked and stored, so a write of
 0x1400 is taken as 1,024 and a write of 0x800 is refused. A refused write is

@@ -128,10 +128,14 @@ Framing rules
 
 The framer is in step or hunting. In step, a word between frames must be an
 idle word or a valid header. Any other word counts once in ``HEADER_FAIL`` and
-starts a hunt. It may be the header of a frame whose channel is unknown, so it
-also sets the resync flag pending (see Link FIFO and frame commit), which breaks
-every channel. While hunting the framer tests every word for a valid header and
+starts a hunt. While hunting the framer tests every word for a valid header and
 counts nothing.
+
+A word between frames that is neither idle nor a valid header is a stray word,
+whether the framer is in step or hunting. It may be the header of a lost frame
+whose channel is unknown, so it sets the resync flag pending (see Link FIFO and
+frame commit), which breaks every channel. Stray words in the hunt after a link
+reset or a loss of lock change nothing, because the flag is pending already.
 
 A header is valid when its sync code and CRC-8 are right, its sample count is
 a multiple of 4 from 4 to 64, its first depth is a multiple of 4, first depth
@@ -167,11 +171,11 @@ is written carries the bit in its lost flag, and the bit is cleared when a
 frame of the channel is committed. A link reset clears every lost bit.
 
 The resync flag is set on the first entry of the first frame written after a
-link reset or a loss of lock. The deaggregator then treats every channel as
-broken before it handles that frame, so that no channel can pass the continuity
-check against a frame that was sent before the outage. The flag stays pending
-until a frame is committed, so a frame that fails its CRC-32 or does not fit
-into the FIFO does not take it.
+link reset, a loss of lock or a stray word. The deaggregator then treats every
+channel as broken before it handles that frame, so that no channel can pass the
+continuity check against a frame that was sent before the outage. The flag
+stays pending until a frame is committed, so a frame that fails its CRC-32 or
+does not fit into the FIFO does not take it.
 
 Deaggregator
 ------------

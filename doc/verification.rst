@@ -129,7 +129,12 @@ Each slice's beats must match its expected list in order. A segment marked
 optional may be missing, or cut short after any beat, and the bench then goes
 on with the next segment that matches. Every beat of a required segment must
 arrive. A beat that matches nothing fails the run, and so does a required beat
-that is still missing when the outputs have drained.
+that is still missing when the outputs have drained. When a beat matches the
+first beat of a later segment instead, the required segments before it are
+reported as missing, each as one error with its number of samples, and the
+check goes on from that segment. The top bench stops after 10 errors, and
+``+error_limit=N`` raises the limit, so that a run can count every missing
+segment.
 
 At the slice, a case with ``timing.hex`` also fixes the cycle of every beat.
 A beat that matches its record but leaves in another cycle fails the run, so a
@@ -381,11 +386,18 @@ from three random starts and from all ones.
        2,048. After the relock a key firing of channel 21 and four predicted
        ones, 256 predicted frames of it with a CRC-32 error, then three
        predicted frames that continue the last delivered firing by number
-       and depth
+       and depth. Then the same for channel 3, with a key firing of
+       channel 7 after its five: 256 times a frame of channel 7 with a
+       CRC-32 error, directly followed by a frame of channel 3 with one
+       CRC-8 bit flipped and 20 idle words, so that the hunting framer skips
+       channel 3's words uncounted. Three predicted frames, a key frame and a
+       predicted frame of channel 3 follow
      - Channel 5 suppressed until its key firing; after the header error and
        after the loss of lock every channel until its next key firing; the
-       three frames of channel 21 absent; ``CRC_FAIL`` 257, ``HEADER_FAIL``
-       and ``LOCK_LOSS`` 1, and every counter 0 after it is cleared
+       three frames of channel 21 absent; the three predicted frames of
+       channel 3 absent (the skipped words are stray words) and its last two
+       frames sent; ``CRC_FAIL`` 513, ``HEADER_FAIL`` and ``LOCK_LOSS`` 1,
+       ``SUPPRESSED`` 89, and every counter 0 after it is cleared
    * - ``ready_stall``
      - Slice 2 held for 740 link cycles over two real-time periods, then a
        quiet period, a predicted, a key and a predicted firing. Then every
@@ -630,6 +642,60 @@ testbench ends with ``BENCH PASS`` like the benches, so it can also run as an
 mutant check caught the counter mutant and 28 of 30 mutants over all modules
 (93.3%), but the mutant check of the top took 340 s instead of 287 s and the
 coverage check 54 s instead of 26 s, so the entry is not kept.
+
+Queue order run
+---------------
+
+``tests/queue_orders/run.sh`` runs the top bench with ``+test=queue_orders``
+outside the bench list of ``designs/dcmp_top.json``, because the design drops
+frames in it. It builds the bench with the kit's SRAM model in Verilator,
+writes to ``build/queue_orders`` (``QUEUE_ORDERS_OUT``) and takes the RTL from
+another folder with ``QUEUE_ORDERS_RTL``. The case sends five orders of the
+plan's buffer sizing in real-time periods of 400 link cycles, every frame a
+key frame of 64 samples, and requires every frame and ``QUEUE_DROP`` 0 after
+each order. Each order ends with a spaced round of every channel, so that a
+dropped last frame shows before the order's ``QUEUE_DROP`` read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Map
+     - Periods
+   * - A
+     - Striped
+     - Six pairs: 399 words with slice 2 at P = 1 and the others at P = 14
+       (channels 0 to 19) and 13, then 172 words with channels 18, 22, 26
+       and 30 at P = 20 and the others at P = 1
+   * - B
+     - Channel c on slice c div 8
+     - Six pairs: 399 words with channels 0 to 8 at P = 13, 9 to 23 at
+       P = 14 and 24 to 31 at P = 1, then 248 words with channels 24 to 31
+       at P = 20 and the others at P = 1
+   * - C1, C2, C3
+     - Channel c on slice c div 8
+     - Twelve periods of 191 words each: channels 8b to 8b + 2 of slice b at
+       P = 1, then 8b + 3 to 8b + 7 at P = 20, the others at P = 1
+
+The script prints ``QUEUE_DROP`` and the missing samples of each order and
+fails when any frame is dropped. On the RTL of commit b60a3a3 it fails with
+the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - ``QUEUE_DROP``
+     - Samples missing
+   * - A
+     - 6
+     - 384
+   * - B
+     - 30
+     - 1,920
+   * - C1, C2, C3
+     - 24 each
+     - 1,536 each
 
 Coverage
 --------

@@ -199,6 +199,8 @@ class Frame:
             words[1 + self.damage_bit // 64 % len(self.payload)] ^= 1 << (self.damage_bit % 64)
         elif self.damage == "header":
             words[0] ^= 1 << (8 + self.damage_bit % 5)
+        elif self.damage == "crc8":
+            words[0] ^= 1 << (self.damage_bit % 8)
         return words
 
 

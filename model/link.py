@@ -253,9 +253,11 @@ class Receiver:
             self.current_header = header
             self.current_start = cycle
             return
-        # A word that is neither idle nor a header loses a frame of unknown channel
-        if self.in_step and word != 0:
-            self.events.append((cycle, "HEADER_FAIL"))
+        # A stray word, neither idle nor a header, may be the header of a lost frame of unknown channel
+        # It counts only in step, and breaks every channel while hunting as well.
+        if word != 0:
+            if self.in_step:
+                self.events.append((cycle, "HEADER_FAIL"))
             self.resync_pending = True
             self.in_step = False
 

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import timing
 from case_files import write_hex
 from dcmp_model import (CHANNELS, MASK16, SLICES, STATUS_LOCK, Probe, codeword_length, depth_usable,
-                        quotients_for, top_quotient)
+                        quotients_for, top_quotient, unpack_header)
 from slice_case import SliceCase
 from top_case import STALL_CAPACITY, TopCase
 
@@ -180,6 +180,84 @@ def block_load(case):
         assert used >= 32 * (2 + k + 1)
 
 
+# Key frames of 64 samples in P payload words: 64 codewords of P bits, or escapes for P = 20
+def sized_plan(words):
+    if words == 20:
+        return 0, True, 0, [4] * 64
+    return 0, True, words - 1, [0] * 64
+
+
+# Frame orders of the plan's buffer sizing that need more than the queue holds
+# Every frame is a key frame of a new firing at depth 0, so a dropped frame costs only its own samples.
+# Each order ends with a spaced round of every channel, which shows a dropped last frame before the
+# QUEUE_DROP read of that order.
+def top_queue_orders():
+    case = TopCase("queue_orders", 24, (1, 3, 0, 4))
+    case.queue_room_required = True
+
+    # Runs of frames of one payload word come back to back, which the slow pace would leave unread
+    # for longer than the link FIFO holds them
+    case.fifo_fast_only = True
+    case.write(10, "LINE_DEPTH", 64)
+    case.link.fill_until(300)
+    orders = []
+
+    def spaced_round():
+        for channel in range(CHANNELS):
+            case.probe.next_firing(channel)
+            case.send(case.probe.frame(channel, 0, 64, True, 0, [0] * 64))
+            case.gap_words(10)
+
+    # Send the periods back to back, one marker at most in each
+    def run_order(name, periods):
+        first = len(case.link.placements)
+        for sizes in periods:
+            words = sum(size + 2 for size in sizes)
+            used = real_time_period(case, [sized_plan(size) for size in sizes])
+            assert used in (words, words + 1), f"order {name}: {words} words take {used} link cycles"
+        for placement in case.link.placements[first:]:
+            assert len(placement.frame.payload) in (1, 13, 14, 20)
+        spaced_round()
+        case.gap_words(400)
+        case.read(case.link.cycle, "QUEUE_DROP")
+        case.write(case.link.cycle + 130, "QUEUE_DROP", 0)
+        case.gap_words(300)
+        orders.append((name, len(case.link.placements) - first))
+
+    # Striped map: long frames early in one period, escapes of slice 2 late in the next
+    long_period = [1 if channel % 4 == 2 else (14 if channel < 20 else 13) for channel in range(CHANNELS)]
+    short_period = [20 if channel in (18, 22, 26, 30) else 1 for channel in range(CHANNELS)]
+    assert sum(words + 2 for words in long_period) == 399 and sum(words + 2 for words in short_period) == 172
+    run_order("A", [long_period, short_period] * 6)
+
+    # Channel c on slice c div 8, local channel c mod 8, each started with a key firing
+    for channel in range(CHANNELS):
+        case.write(case.link.cycle, 0x20 + channel, (channel // 8) << 3 | channel % 8, window=70)
+        case.gap_words(70)
+    case.gap_words(200)
+    spaced_round()
+    case.gap_words(300)
+
+    # Long frames of slices 0 to 2 fill one period, escapes of slice 3 follow the next one's short frames
+    long_period = [13 if channel <= 8 else (14 if channel <= 23 else 1) for channel in range(CHANNELS)]
+    short_period = [1 if channel <= 23 else 20 for channel in range(CHANNELS)]
+    assert sum(words + 2 for words in long_period) == 399 and sum(words + 2 for words in short_period) == 248
+    run_order("B", [long_period, short_period] * 6)
+
+    # Three short frames of one slice, then its other five as escapes, back to back
+    for block in (1, 2, 3):
+        sizes = [20 if channel // 8 == block and channel % 8 >= 3 else 1 for channel in range(CHANNELS)]
+        assert sum(words + 2 for words in sizes) == 191
+        run_order(f"C{block}", [sizes] * 12)
+    case.prepare()
+    short = sum(1 for room in case.queue_ok if not room)
+    case.notes.append(f"orders {', '.join(f'{name} ({count} frames)' for name, count in orders)}; "
+                      f"{short} frames lack queue room by the timing bounds")
+    case.final_reads(ALL_COUNTERS)
+    case.complete()
+    return case
+
+
 def mixed_quotients(rng, count, k, style):
     escape = (4 << k) <= 0xFFFF
     short = top_quotient(k) + 1
@@ -301,6 +379,8 @@ def top_errors():
     case.lose_indices(0, 2048, 4096)
     case.gap_words(100)
     lose_256_firings(case, 21, damage="crc")
+    case.gap_words(100)
+    skip_256_firings(case, 3, 7)
     case.prepare()
     case.final_reads(ALL_COUNTERS, clear=True)
     case.complete()
@@ -331,6 +411,40 @@ def lose_256_firings(case, channel, damage="", hold=None):
     case.notes.append(f"channel {channel} loses firings {lost[0].header.firing} to {lost[-1].header.firing} "
                       f"(256 frames, {damage or 'queue room'})")
     return lost
+
+
+# A key and four predicted firings of one channel, then 256 firings that the hunting framer skips
+# Each skipped frame has a broken CRC-8 and directly follows a frame of another channel that fails its
+# CRC-32, so the framer is hunting and counts nothing. The three predicted firings that follow seem to
+# continue by number and depth, so only the skipped words can suppress them until the next key firing.
+def skip_256_firings(case, channel, failing):
+    def firing(number, key, gap=2, **options):
+        case.probe.next_firing(number)
+        mapped = [case.rng.randrange(2) for _ in range(64)]
+        frame = case.probe.frame(number, 0, 64, key, 1, mapped=mapped, **options)
+        case.send(frame)
+        case.gap_words(gap)
+        return frame
+
+    for key in (True, False, False, False, False):
+        delivered = firing(channel, key)
+    firing(failing, True)
+    skipped = []
+    for _ in range(256):
+        firing(failing, False, gap=0, damage="crc", damage_bit=case.rng.randrange(128))
+        frame = firing(channel, False, gap=20, damage="crc8", damage_bit=case.rng.randrange(8))
+        assert all(unpack_header(word) is None for word in frame.link_words())
+        skipped.append(frame)
+    assert case.probe.line[channel][:64] != delivered.samples
+    case.gap_words(60)
+    after = [firing(channel, False) for _ in range(3)]
+    assert after[0].header.firing == (delivered.header.firing + 1) & 0xFF
+    case.gap_words(20)
+    firing(channel, True)
+    firing(channel, False)
+    case.notes.append(f"channel {channel} has firings {skipped[0].header.firing} to {skipped[-1].header.firing} "
+                      f"skipped while hunting after CRC-32 failures of channel {failing} (256 frames)")
+    return skipped
 
 
 def top_ready_stall():
@@ -1024,7 +1138,7 @@ def slice_bist():
 
 TOP_CASES = [top_workload, top_realtime, top_escapes, top_errors, top_ready_stall, top_reset_link,
              top_reset_core, top_registers, top_key_loss, top_mbist, top_maxtoggle, top_segment_pairs,
-              top_scan_capture]
+              top_scan_capture, top_queue_orders]
 SLICE_CASES = [slice_workload, slice_latency, slice_escapes, slice_macro_gaps, slice_multiword,
                slice_stall, slice_validity, slice_reset, slice_bist]
 

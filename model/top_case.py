@@ -73,6 +73,10 @@ class TopCase:
         # Bound the link FIFO with the fast pace alone, for a case whose FIFO_OVERFLOW read would show an overflow
         self.fifo_fast_only = False
 
+        # Require every frame, for traffic that the plan's buffer sizing must carry whole even where the
+        # timing bounds find the queue short
+        self.queue_room_required = False
+
     # Bench events
     def event(self, cycle, code, **fields):
         self.events.append((cycle, len(self.events), code, fields))
@@ -198,7 +202,7 @@ class TopCase:
         elif stalls and not queue_ok:
             fates.append(Fate("maybe", True, "queue", "stall"))
         assert len(fates) <= 1, f"{self.name}: frame {index} meets two disturbances"
-        if not fates and not queue_ok:
+        if not fates and not queue_ok and not self.queue_room_required:
             raise AssertionError(f"{self.name}: frame {index} may be dropped for queue room")
         return fates[0] if fates else Fate()
 

@@ -10,6 +10,7 @@ module dcmp_top_tb;
     localparam int SLICES = 4;
     localparam int QUIET_CYCLES = 2048;
     localparam int ERROR_LIMIT = 10;
+    localparam int RESYNC_RECORDS = 4096;
     localparam int PROGRESS_LINK_CYCLES = 2048;
     localparam int WATCHDOG_LINK_CYCLES = 20000;
     localparam int RESET_EDGES = 3;
@@ -122,6 +123,7 @@ module dcmp_top_tb;
 
     // Run state
     int errors = 0;
+    int error_limit = ERROR_LIMIT;
     bit finishing = 1'b0;
     bit finished = 1'b0;
     bit running = 1'b0;
@@ -176,6 +178,8 @@ module dcmp_top_tb;
     int next_expected [SLICES] = '{default: 1};
     int beats_checked [SLICES] = '{default: 0};
     int optional_skipped [SLICES] = '{default: 0};
+    int segments_missing [SLICES] = '{default: 0};
+    int samples_missing [SLICES] = '{default: 0};
     int first_beat_cycle [SLICES] = '{default: -1};
     int last_beat_cycle [SLICES] = '{default: -1};
     int last_segment [SLICES] = '{default: -1};
@@ -194,7 +198,7 @@ module dcmp_top_tb;
             return;
         errors++;
         $display("ERROR %0.3f ns, link cycle %0d: %s", $realtime, link_cycle, text);
-        if (errors >= ERROR_LIMIT && !finishing)
+        if (errors >= error_limit && !finishing)
             finish_run("too many errors");
     endfunction
 
@@ -263,6 +267,40 @@ module dcmp_top_tb;
         $display("%0.3f ns: slice %0d optional segment %0d %s", $realtime, slice, segment, how);
     endfunction
 
+    // Move past required segments that a later segment's first beat shows to be missing
+    // Each one is an error, and the check goes on with the segment that arrived.
+    function automatic bit skip_missing(int slice, logic [44:0] seen);
+        int index = next_expected[slice];
+        int found = 0;
+        int first;
+        int samples;
+        for (int ahead = index + 1; ahead <= expected_count[slice] && ahead <= index + RESYNC_RECORDS; ahead++) begin
+            if (expected[slice][ahead][62:48] != expected[slice][ahead - 1][62:48] && expected[slice][ahead][44:0] == seen) begin
+                found = ahead;
+                break;
+            end
+        end
+        if (found == 0)
+            return 1'b0;
+        while (index < found) begin
+            first = index;
+            samples = 0;
+            while (index < found && expected[slice][index][62:48] == expected[slice][first][62:48]) begin
+                if (!expected[slice][index][63])
+                    samples += 2;
+                index++;
+            end
+            if (samples > 0) begin
+                segments_missing[slice]++;
+                samples_missing[slice] += samples;
+                report_error($sformatf("slice %0d %s (record %0d) is missing, %0d samples", slice,
+                                       expected_text(expected[slice][first]), first, samples));
+            end
+        end
+        next_expected[slice] = found;
+        return 1'b1;
+    endfunction
+
     // Match one output beat against the expected list of its slice; return the record or 0
     function automatic int take_beat(int slice, logic [44:0] seen);
         string seen_text = $sformatf("ch %0d depth %0d samples %04h %04h", seen[44:42], seen[41:32], seen[15:0], seen[31:16]);
@@ -277,6 +315,8 @@ module dcmp_top_tb;
                 return next_expected[slice] - 1;
             end
             if (!expected[slice][next_expected[slice]][63]) begin
+                if (skip_missing(slice, seen))
+                    continue;
                 report_error($sformatf("slice %0d beat %s does not match the %s (record %0d)", slice, seen_text,
                                        expected_text(expected[slice][next_expected[slice]]), next_expected[slice]));
                 return 0;
@@ -321,18 +361,24 @@ module dcmp_top_tb;
         real rate;
         real lowest = 1.0e9;
         int span;
+        bit first;
         if (finishing)
             return;
         finishing = 1'b1;
         $display("end of run (%s) at %0.3f ns, link cycle %0d", why, $realtime, link_cycle);
-        if (errors < ERROR_LIMIT) begin
+        if (errors < error_limit) begin
             for (int slice = 0; slice < SLICES; slice++) begin
+                first = 1'b1;
                 for (int index = next_expected[slice]; index <= expected_count[slice]; index++) begin
-                    if (!expected[slice][index][63]) begin
+                    if (expected[slice][index][63])
+                        continue;
+                    if (first || expected[slice][index][62:48] != expected[slice][index - 1][62:48])
+                        segments_missing[slice]++;
+                    if (first)
                         report_error($sformatf("slice %0d %s (record %0d) never arrived", slice,
                                                expected_text(expected[slice][index]), index));
-                        break;
-                    end
+                    first = 1'b0;
+                    samples_missing[slice] += 2;
                 end
             end
         end
@@ -346,6 +392,9 @@ module dcmp_top_tb;
             $display("slice %0d: %0d of %0d listed beats checked, %0d optional segments left out, %0d samples in %0d cycles",
                      slice, beats_checked[slice], expected_count[slice], optional_skipped[slice], 2 * beats_checked[slice],
                      (first_beat_cycle[slice] < 0) ? 0 : span);
+            if (segments_missing[slice] > 0)
+                $display("slice %0d: %0d required segments missing, %0d samples", slice, segments_missing[slice],
+                         samples_missing[slice]);
         end
         if (test_name == "workload")
             $display("FIGURE samples_per_cycle %0.2f", $floor(100.0 * lowest) / 100.0);
@@ -752,6 +801,8 @@ module dcmp_top_tb;
         string folder;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "";
+        if (!$value$plusargs("error_limit=%d", error_limit))
+            error_limit = ERROR_LIMIT;
         folder = {"tests/cases/top/", test_name, "/"};
         $display("top bench: test %s, core period %0.3f ns", test_name, core_period_ns);
         if (test_name == "" || !file_exists({folder, "link.hex"}) || !file_exists({folder, "events.hex"}) ||

@@ -46,6 +46,7 @@ module dcmp_top (
     logic        frame_drop;
     logic        crc_fail;
     logic        header_fail;
+    logic        stray_word;
     logic        overflow;
     logic [3:0]  link_events;
     logic [3:0]  core_events;
@@ -139,7 +140,8 @@ module dcmp_top (
         .frame_pass    (frame_pass),
         .frame_drop    (frame_drop),
         .crc_fail      (crc_fail),
-        .header_fail   (header_fail)
+        .header_fail   (header_fail),
+        .stray_word    (stray_word)
     );
 
     // Link to core
@@ -157,7 +159,7 @@ module dcmp_top (
         .write_word     (write_word),
         .frame_pass     (frame_pass),
         .frame_drop     (frame_drop),
-        .header_fail    (header_fail),
+        .stray_word     (stray_word),
         .overflow       (overflow),
         .read_available (fifo_available),
         .read_entry     (fifo_entry),

@@ -13,7 +13,8 @@ module frame_crc (
     output logic        frame_pass,
     output logic        frame_drop,
     output logic        crc_fail,
-    output logic        header_fail
+    output logic        header_fail,
+    output logic        stray_word
 );
 
     localparam logic [15:0] SYNC = 16'hB5E3;
@@ -160,6 +161,7 @@ module frame_crc (
             frame_drop <= 1'b0;
             crc_fail <= 1'b0;
             header_fail <= 1'b0;
+            stray_word <= 1'b0;
         end else begin
             write_header <= 1'b0;
             write_payload <= 1'b0;
@@ -169,6 +171,7 @@ module frame_crc (
             frame_drop <= 1'b0;
             crc_fail <= 1'b0;
             header_fail <= 1'b0;
+            stray_word <= 1'b0;
             if (!checked_locked) begin
                 frame_drop <= in_frame;
                 state <= HUNT;
@@ -180,8 +183,9 @@ module frame_crc (
                             remaining <= checked_word[12:8];
                             odd_next <= 1'b0;
                             state <= PAYLOAD;
-                        end else if (state == STEP && !checked_idle) begin
-                            header_fail <= 1'b1;
+                        end else if (!checked_idle) begin
+                            header_fail <= state == STEP;
+                            stray_word <= 1'b1;
                             state <= HUNT;
                         end
                     end

@@ -13,7 +13,7 @@ module link_fifo (
     input  logic [63:0]  write_word,
     input  logic         frame_pass,
     input  logic         frame_drop,
-    input  logic         header_fail,
+    input  logic         stray_word,
     output logic         overflow,
     output logic         read_available,
     output logic [129:0] read_entry,
@@ -229,11 +229,13 @@ module link_fifo (
         end
     end
 
-    // Mark the first frame after a reset, a loss of lock or a header failure
+    // Mark the first frame after a reset, a loss of lock or a stray word
+    // A stray word that the framer skips while hunting may be the header of a
+    // lost frame, so it breaks every channel as a header failure in step does.
     always_ff @(posedge clk_link or negedge link_rst_n) begin
         if (!link_rst_n) begin
             resync_pending <= 1'b1;
-        end else if (!locked || header_fail) begin
+        end else if (!locked || stray_word) begin
             resync_pending <= 1'b1;
         end else if (link_running && frame_pass && frame_accepted) begin
             resync_pending <= 1'b0;
