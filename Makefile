@@ -85,7 +85,7 @@ CORNER_INPUTS = $(CELL_LIB_fast) $(MACRO_LIB_$*_fast)
 	top-route top-eco top-setup top-drv top-final top-gds images flow-timing signoff-timing ci-place ci ci-function ci-early ci-reset-x ci-make-rebuild \
 	signoff signoff-slice signoff-top \
 	project-checks scan-shift netlist-bist flat-timing partition-report grid-analysis check-floorplan top-views handoff \
-	long-counter clean FORCE
+	long-counter queue-orders clean FORCE
 
 all: slice-gds slice-views top-gds images
 
@@ -151,7 +151,7 @@ $(BUILD)/%/stamps/6_setup: FORCE
 		$(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/%/stamps/6_drv: FORCE
-	@flow/stamp.sh $@ flow/6_drv.tcl flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
+	@flow/stamp.sh $@ flow/6_drv_plan.tcl flow/6_drv.tcl flow/drv_limits.tcl flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/%/stamps/7_final: FORCE
 	@flow/stamp.sh $@ flow/7_final.tcl flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
@@ -209,24 +209,26 @@ $(BUILD)/%/6_fix.odb: $(BUILD)/%/6_eco.odb $(BUILD)/%/stamps/6_fix
 	@$(call openroad_stage,$*,6_fix,flow/6_clock_fix.tcl,$(call corner_environment,$*))
 	@grep -h "^clock fix:" $(BUILD)/$*/logs/6_fix.log
 
+# Electrical ECO: pins over their fanout, capacitance or slew limit once
+# routed get a buffer, chosen on the extracted wires in a first session, and
+# only the buffers' nets are routed again; a level with none passes through
+$(BUILD)/%/6_drv.odb: $(BUILD)/%/6_fix.odb $(BUILD)/%/stamps/6_drv
+	@$(call openroad_stage,$*,6_drv_plan,flow/6_drv_plan.tcl,$(call corner_environment,$*))
+	@grep -h "^drv:" $(BUILD)/$*/logs/6_drv_plan.log
+	@$(call openroad_stage,$*,6_drv,flow/6_drv.tcl,$(call corner_environment,$*))
+	@grep -h "^drv:" $(BUILD)/$*/logs/6_drv.log
+
 # Setup ECO: a level under its setup floor gets cells resized on the routed
 # database, chosen on the extracted wires in a first session, and only their
 # nets are routed again; a level without settings, or over its floor, passes
 # through
-$(BUILD)/%/6_setup.odb: $(BUILD)/%/6_fix.odb $(BUILD)/%/stamps/6_setup
+$(BUILD)/%/6_setup.odb: $(BUILD)/%/6_drv.odb $(BUILD)/%/stamps/6_setup
 	@$(call openroad_stage,$*,6_setup_plan,flow/6_setup_plan.tcl,$(call corner_environment,$*))
 	@grep -h "^setup eco:" $(BUILD)/$*/logs/6_setup_plan.log
 	@$(call openroad_stage,$*,6_setup,flow/6_setup_eco.tcl,$(call corner_environment,$*))
 	@grep -h "^setup eco:" $(BUILD)/$*/logs/6_setup.log
 
-# Electrical ECO: pins over their fanout, capacitance or slew limit once
-# routed get a buffer, and only the touched nets are routed again; a level
-# with none passes through
-$(BUILD)/%/6_drv.odb: $(BUILD)/%/6_setup.odb $(BUILD)/%/stamps/6_drv
-	@$(call openroad_stage,$*,6_drv,flow/6_drv.tcl,$(call corner_environment,$*))
-	@grep -h "^drv:" $(BUILD)/$*/logs/6_drv.log
-
-$(BUILD)/%/7_final.odb: $(BUILD)/%/6_drv.odb $(BUILD)/%/stamps/7_final
+$(BUILD)/%/7_final.odb: $(BUILD)/%/6_setup.odb $(BUILD)/%/stamps/7_final
 	@$(call openroad_stage,$*,7_final,flow/7_final.tcl,$(call corner_environment,$*))
 
 # GDS: the final DEF, written beside the database, with the cells' and macros' own layouts
@@ -325,6 +327,11 @@ ci-handoff-sdc:
 # Saturation of FIFO_OVERFLOW, about 4 ms of link traffic and too long for the benches
 long-counter:
 	bash tests/long_counter/run.sh
+
+# Frame orders of the plan's traffic that the slice's queue cannot hold; the
+# run fails on the design as built and is kept outside CI as a listed miss
+queue-orders:
+	sh tests/queue_orders/run.sh
 
 ci-function:
 	signoff run signoff/dcmp_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_dcmp_slice

@@ -1,168 +1,53 @@
-# Electrical ECO on the routed database: fanout, capacitance and slew
-# The ECO stage routes every signal net again after its own repair_design has
-# judged the changed nets on placement estimates, and its reroute can take a
-# net over a limit: in run 36 two pins of g_sram[3] ended at 68 fF against
-# their 64 fF limit at slow. This stage reads the extracted routes and gives
-# each pin over its fanout, capacitance or slew limit at slow a buffer. The
-# detailed router cannot read back some of its own wires (DRT-1010, see
-# 6_eco.tcl), so, as in the clock-fix stage, every signal net is then routed
-# again. A level with nothing to repair passes through. The stage fails if a
-# violation is left.
-set checkpoint $::env(OUT)/6_setup.odb
+# Electrical ECO, second session: add the chosen buffers on the routed
+# database and route only their nets again
+# The session reads the database as the clock-fix stage wrote it, so that the
+# detailed router reads back every wire that it keeps. A level with nothing
+# to repair passes through. The stage fails if a violation is left.
+set checkpoint $::env(OUT)/6_fix.odb
 set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
+source flow/drv_limits.tcl
 
-# Extract the routed wires, with the corners' capacitance as sign-off takes it
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/6_drv_start.spef
-foreach {corner factor} {slow 1.12 fast 0.88} {
-    exec python3 flow/scale_spef.py $out/6_drv_start.spef $out/6_drv_start_$corner.spef $factor
-    read_spef -corner $corner $out/6_drv_start_$corner.spef
-}
-
-set fanout_limit 8
-set buffer_cell sg13g2_buf_4
-set clock_buffer_cell sg13g2_buf_8
-
-# Every pin by its name as the reports print it, without escapes
-set iterm_by_name {}
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        dict set iterm_by_name [string map {\\ {}} [$iterm getName]] $iterm
-    }
-}
-
-# Loads of a net that count toward its fanout
-# Sign-off counts antenna diodes as capacitance but not as fanout, while
-# OpenSTA counts them as loads, so a net with diodes can read over the fanout
-# limit here and not at sign-off. Fanout is therefore counted without them.
-proc counted_loads {net} {
-    set loads {}
-    foreach net_iterm [$net getITerms] {
-        if {[$net_iterm isInputSignal] && [[[$net_iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-            lappend loads $net_iterm
-        }
-    }
-    return $loads
-}
-
-# Pins over a limit at the slow corner, read from report_check_types
-# Each violator line starts with the pin and ends with (VIOLATED); any other
-# line must be a heading, a header, a rule or empty. A pin over the fanout
-# limit only through antenna diodes is left out.
-proc violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow
-    set text [sta::redirect_string_end]
-    set pins {}
-    set section ""
-    foreach line [split $text "\n"] {
-        set trimmed [string trim $line]
-        if {[regexp {^max (slew|capacitance|fanout)} $trimmed -> kind]} {
-            set section $kind
-        } elseif {[regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
-            if {![dict exists $::iterm_by_name $name] || $section eq ""} {
-                utl::error FLW 60 "drv: violator $name is not a pin of the database, or under no heading"
-            }
-            if {$section eq "fanout"} {
-                set net [[dict get $::iterm_by_name $name] getNet]
-                if {[llength [counted_loads $net]] <= $::fanout_limit} {
-                    puts "drv: $name over the fanout limit only through antenna diodes, left"
-                    continue
-                }
-            }
-            dict lappend pins $name $section
-        } elseif {$trimmed ne "" && ![regexp {^(Pin|-+$)} $trimmed]} {
-            utl::error FLW 61 "drv: unread line of report_check_types: $line"
-        }
-    }
-    return [dict keys $pins]
-}
-
-# The STA pin of a database pin, failing where it has none
-proc sta_pin {iterm} {
-    set pin [sta::find_pin [$iterm getName]]
-    if {$pin eq "NULL" || $pin eq ""} {
-        utl::error FLW 62 "drv: no timing pin for [$iterm getName]"
-    }
-    return $pin
-}
-
-set pins [violators]
-puts "drv: [llength $pins] pins over their fanout, capacitance or slew limit at slow"
-foreach name $pins {
-    puts "drv: over a limit: $name"
-}
-if {![llength $pins]} {
-    file copy -force $out/6_setup.odb $out/6_drv.odb
+source $out/6_drv_edits.tcl
+if {![llength $drv_edits]} {
+    puts "drv: nothing to repair, database kept"
+    file copy -force $out/6_fix.odb $out/6_drv.odb
     file mtime $out/6_drv.odb [clock seconds]
     exit
 }
 
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set route_flags [expr {$allow_route_overflow ? {-allow_congestion} : {}}]
+global_route -start_incremental
+
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set before [$inst getName] 1
 }
 
-# Each violating pin's net: a driver's net, or the net that an input pin is on
-# Its loads are split into groups of at most fanout_limit by position along
-# the row, each group behind a buffer at the group's centre; a net with one
-# group gets one buffer beside the driver, which then drives only the buffer.
+# Add each buffer in front of its loads
 set buffers 0
-set touched {}
-foreach name $pins {
-    set iterm [dict get $iterm_by_name $name]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [dict exists $touched [$net getName]]} {
-        continue
-    }
-    dict set touched [$net getName] 1
-    set driver ""
-    foreach net_iterm [$net getITerms] {
-        if {[$net_iterm isOutputSignal]} {
-            set driver $net_iterm
+foreach edit $drv_edits {
+    lassign $edit cell x y load_names
+    set loads {}
+    foreach name $load_names {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            utl::error FLW 62 "drv: no timing pin for $name"
         }
+        lappend loads $pin
     }
-    # Antenna diodes stay on the driver's net; the antenna rounds below judge
-    # the new nets
-    set sinks {}
-    foreach net_iterm [counted_loads $net] {
-        lassign [$net_iterm getAvgXY] found x y
-        lappend sinks [list $x $y $net_iterm]
+    set count_before [llength [$block getInsts]]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+        -buffer_name drv_$buffers -net_name drv_$buffers
+    if {[llength [$block getInsts]] != $count_before + 1} {
+        utl::error FLW 64 "drv: no buffer inserted for [llength $loads] loads, such as [lindex $load_names 0]"
     }
-    if {$driver eq "" || ![llength $sinks] || [llength [$net getBTerms]]} {
-        utl::error FLW 63 "drv: net [$net getName] of $name has no driver pin, no load or a port"
-    }
-    set clock [expr {[$net getSigType] eq "CLOCK"}]
-    set cell [expr {$clock ? $clock_buffer_cell : $buffer_cell}]
-    set sinks [lsort -real -index 0 $sinks]
-    if {[llength $sinks] <= $fanout_limit} {
-        lassign [$driver getAvgXY] found x y
-        set groups [list [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $sinks]]
-    } else {
-        set groups {}
-        set size [expr {int(ceil([llength $sinks] / double(int(ceil([llength $sinks] / double($fanout_limit))))))}]
-        for {set first 0} {$first < [llength $sinks]} {incr first $size} {
-            set group [lrange $sinks $first [expr {$first + $size - 1}]]
-            set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group] / double($dbu)}]
-            set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group] / double($dbu)}]
-            lappend groups [list $x $y $group]
-        }
-    }
-    foreach group $groups {
-        lassign $group x y members
-        set loads [lmap sink $members {sta_pin [lindex $sink 2]}]
-        set count_before [llength [$block getInsts]]
-        insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
-            -buffer_name drv_$buffers -net_name drv_$buffers
-        if {[llength [$block getInsts]] != $count_before + 1} {
-            utl::error FLW 64 "drv: no buffer inserted for [llength $loads] loads of [$net getName]"
-        }
-        incr buffers
-    }
-    puts "drv: [$net getName] ($name): [llength $sinks] loads behind [llength $groups] ${cell}"
+    incr buffers
 }
 
 # New clock buffers' output nets are clock nets
@@ -190,19 +75,25 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Route every signal net again
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+# Route again the nets of the new buffers, which include the nets that they split
+set nets {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "drv: $buffers buffers added, every signal net to route again"
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set route_flags [expr {$allow_route_overflow ? {-allow_congestion} : {}}]
-global_route -congestion_report_file $reports/6_drv_congestion.rpt {*}$route_flags
+puts "drv: $buffers buffers added, [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/6_drv_congestion.rpt {*}$route_flags
 
 set_thread_count $::env(NUM_THREADS)
 detailed_route -output_drc $reports/6_drv_drc.rpt -droute_end_iter 64 -verbose 1
@@ -230,6 +121,7 @@ if {[llength $unrouted]} {
 
 # Write the database ahead of extraction, then time it
 write_db $out/6_drv.odb
+define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/6_drv.spef
 foreach {corner factor} {slow 1.12 fast 0.88} {
@@ -237,12 +129,6 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
     read_spef -corner $corner $out/6_drv_$corner.spef
 }
 report_stage 6_drv
-set iterm_by_name {}
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        dict set iterm_by_name [string map {\\ {}} [$iterm getName]] $iterm
-    }
-}
 set left [violators]
 puts "drv: [llength $left] pins over a limit after routing"
 if {[llength $left]} {

@@ -1,6 +1,6 @@
 # Setup ECO, second session: resize the chosen cells on the routed database
 # and route only their nets again
-set checkpoint $::env(OUT)/6_fix.odb
+set checkpoint $::env(OUT)/6_drv.odb
 set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 source $out/6_setup_edits.tcl
 if {![llength $setup_edits]} {
     puts "setup eco: nothing to resize, database kept"
-    file copy -force $out/6_fix.odb $out/6_setup.odb
+    file copy -force $out/6_drv.odb $out/6_setup.odb
     file mtime $out/6_setup.odb [clock seconds]
     exit
 }

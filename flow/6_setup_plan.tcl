@@ -3,7 +3,7 @@
 # applies to the routed database as it was written. A database written after
 # extraction breaks Metal2 to Metal4 minimum area (see 6_eco.tcl), so this
 # session writes no database.
-set checkpoint $::env(OUT)/6_fix.odb
+set checkpoint $::env(OUT)/6_drv.odb
 set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
@@ -56,7 +56,9 @@ if {$setup_before >= $setup_eco_floor} {
 # tries each combinational cell on its path one drive step up. It keeps the
 # step that gains the most on that endpoint, when no other endpoint under the
 # margin loses slack and none newly falls under it, hold at both corners stays
-# over the floor and no slew or capacitance violation is added. An endpoint with no such step is left.
+# over the floor (or, for a level that starts under it, does not fall) and no
+# slew or capacitance violation is added. An endpoint with no such step is
+# left.
 set slow_scene [sta::find_scene slow]
 set fast_scene [sta::find_scene fast]
 proc hold_slack {} {
@@ -119,6 +121,8 @@ set original {}
 set left {}
 set moves 0
 set electrical_now $electrical_before
+# A level already under the hold floor may not lose hold
+set hold_limit [expr {min($setup_eco_hold_floor, [hold_slack])}]
 for {set round 0} {$round < $setup_eco_max_moves} {incr round} {
     set target ""
     foreach path_end [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 200 \
@@ -160,7 +164,7 @@ for {set round 0} {$round < $setup_eco_max_moves} {incr round} {
         set gain [expr {[endpoint_slack $endpoint] - $slack}]
         # No other endpoint under the margin may lose more than a picosecond,
         # and none may newly fall under it
-        set fits [expr {[hold_slack] >= $setup_eco_hold_floor}]
+        set fits [expr {[hold_slack] >= $hold_limit}]
         dict for {name value} [under_margin] {
             if {$name ne $endpoint_name && (![dict exists $before_move $name]
                     || $value < [dict get $before_move $name] - 0.001)} {

@@ -1,5 +1,5 @@
 # Fill, final database, netlist and parasitics
-set checkpoint $::env(OUT)/6_drv.odb
+set checkpoint $::env(OUT)/6_setup.odb
 set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
