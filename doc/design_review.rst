@@ -9,9 +9,10 @@ the fixed plan gave the five cases in the second table.
 
 Each row gives the failing case, its severity, the fix as built in this project
 and the run or check that covers it. A bench run is named as the top's or the
-slice's run of that name. Every bench run named here exists and passes on the
-RTL, 10 of 10 runs in the slice's testbench and 11 of 11 in the top's, under the
-sign-off bench check. A check marked (not yet run) exists but has not been run
+slice's run of that name. Every bench run named here exists. Those of the
+sign-off bench check pass on the RTL, 10 of 10 runs in the slice's testbench
+and 12 of 12 in the top's. The top's ``queue_orders`` run is kept outside that
+check, because the design drops frames in it (Q3 to Q5). A check marked (not yet run) exists but has not been run
 on this design. Results on a routed database name the run in ``runs/``.
 
 First review
@@ -361,7 +362,8 @@ Repair of release 1.3
 
 These items come from faults found in release 1.3. The repair changes the
 RTL of both levels, and both are laid out again. Q1 and Q2 change the
-buffering, so the plan's buffer sizing is derived again for them.
+buffering, so the plan's buffer sizing is derived again for them. Q3 to Q5
+are orders of the same traffic that the buffering as built does not hold.
 
 .. list-table::
    :header-rows: 1
@@ -390,13 +392,36 @@ buffering, so the plan's buffer sizing is derived again for them.
      - Top ``realtime`` (at its end, under that map).
    * - Q3
      - serious
-     - Frame orders that need more than 36 words, up to 80 (short frames
-       late in one period, then long frames early in the next, with a
-       slice's channels adjacent).
-     - None in this release: the outline that the die area fixes cannot
-       carry 80 words in each slice. The dropped frames break their
-       channels (L2). Listed in ``signoff/pending`` as ``queue_room``.
-     - ``model/queue_sizing.py``.
+     - Order B of the plan's buffer sizing (channel c on slice c div 8, the
+       shortest frames of slice 3 late in one period, its frames of P = 20
+       early in the next): slice 3 needs 80 words, 30 frames in 12 periods
+       are dropped, and each drop breaks its channel. The decoder as built
+       needs up to 81 words and 12 headers over the orders of the traffic,
+       and any decoder that keeps firing order at two samples a cycle needs
+       at least 46 words.
+     - None. The cell limit leaves room for about 38 words (an estimate),
+       the frozen outline is at 67% with 36 words, and the four SRAMs of a
+       slice are full. The throughput requirement is not met for this order,
+       which ``signoff/pending`` lists as ``queue_room``.
+     - Top ``queue_orders`` (``tests/queue_orders/run.sh``, outside the
+       sign-off bench, a listed miss), order B. ``model/queue_sizing.py``.
+   * - Q4
+     - serious
+     - Order A of the buffer sizing (striped map, periods alternating between
+       399 words with slice 2 at P = 1 and 172 words with channels 18, 22, 26
+       and 30 at P = 20): slice 2 needs 37 words, and 6 frames in 12 periods
+       are dropped.
+     - None, as Q3.
+     - Top ``queue_orders``, order A. ``model/queue_sizing.py``.
+   * - Q5
+     - serious
+     - Order C of the buffer sizing (channel c on slice c div 8, channels
+       8b + 3 to 8b + 7 at P = 20 and all others at P = 1 in every period,
+       b = 1, 2 or 3): slice b needs 48 words, and 24 frames in 12 periods
+       are dropped for each b.
+     - None, as Q3.
+     - Top ``queue_orders``, order C for b = 1, 2 and 3.
+       ``model/queue_sizing.py``.
    * - L1
      - serious
      - 256 firings of one channel fail their CRC-32, and the next non-key
@@ -419,6 +444,17 @@ buffering, so the plan's buffer sizing is derived again for them.
      - A header failure in step loses a frame whose channel is unknown.
      - The failure sets the resync flag pending, which breaks every channel.
      - Top ``errors`` and ``registers``.
+   * - L4
+     - serious
+     - After a CRC-32 failure the framer hunts, and a frame whose header
+       fails its CRC-8 then is skipped without a count or a mark. 256 such
+       losses of one channel let its next non-key firings through against a
+       line 256 firings old.
+     - Every stray word (neither idle nor a valid header), in step or
+       hunting, sets the resync flag pending, which breaks every channel.
+       Only a stray word in step counts in ``HEADER_FAIL``.
+     - Top ``errors`` (channel 3, 256 frames skipped while hunting, then
+       three predicted firings that must be absent).
    * - A1
      - serious
      - A write whose response the core raised just before ``rst_core_n``

@@ -393,45 +393,55 @@ Buffer sizing
 The probe sends one 64-sample frame for each channel every 3.2 us, the 32
 frames of a period back to back in channel order, and fills the rest of the
 period with idle words. A period is 400 link cycles and 376 core cycles. A
-frame of P payload words takes P + 2 link words, 1 + ceil(P/2) link FIFO
-entries, and ceil(P/2) queue words and one header in its slice. The striped map
-at reset (slice = channel mod 4) gives each slice every fourth frame.
+frame of P payload words (P = 1 to 20) takes P + 2 link words, 1 + ceil(P/2)
+link FIFO entries, and ceil(P/2) queue words and one header in its slice. A
+period can carry at most 399 words of frames, because one period in 2,048
+words also carries an alignment marker. The channel map can be any one-to-one
+map of the 32 channels onto the slices' local channels. At reset it is striped
+(slice = channel mod 4).
 
-The link can carry a period in real time when the sum of P + 2 over the 32
-frames is at most 400 words, or 399 in a period that contains an alignment
-marker (one word in 2,048). With equal codewords of L bits, a frame has P = L
-words, so 32 (L + 2) <= 400 allows L up to 10. Mixed frames average at most
-10.5 bits a codeword (400 / 32 - 2 = 10.5 words of 64 bits for 64 samples).
-The uneven case has one slice's eight channels sending 20-bit escapes
-(P = 20) and the other 24 channels 7-bit codewords (P = 7), which takes
-8 x 22 + 24 x 9 = 392 words.
+With equal codewords of L bits a frame has P = L words, so 32 (L + 2) <= 400
+allows L up to 10. Mixed frames average at most 10.5 bits a codeword, but one
+slice's eight channels can send 20-bit escapes while the other 24 send short
+codewords.
 
 Decoding time does not depend on the codewords. The 40-bit window holds any
 two codewords, because none is longer than 20 bits, so each cycle decodes a
 pair and a 64-sample frame takes 32 cycles. A slice's eight frames take 256 of
 the 376 core cycles of a period, which is the ratio of the 160 MS/s that a
-slice needs to the 235 MS/s that it can deliver. With a 32-bit window an escape
-pair does not fit, so the uneven slice would decode one sample a cycle and need
-8 x 64 = 512 cycles a period.
+slice needs to the 235 MS/s that it can deliver.
 
-A slice falls behind while its frames arrive more often than one every 32
-core cycles (34.0 link cycles), and the backlog is largest when a run of its
-frames ends. The map decides how close a slice's frames can come. Under the
-striped map at least three frames of other slices (9 link words) lie between
-two frames of one slice. Under any other one-to-one map a slice's eight
-frames of a period can arrive back to back, and frames that come late in one
-period can meet frames that come early in the next, since the probe may size
-each period's frames differently.
+Slice queue
+~~~~~~~~~~~
 
-The queue holds 36 words and 16 headers, and the deaggregator's credits start
-there. The table gives the words and headers that the largest backlog of each
-frame order needs, including the frame that arrives, as ``model/queue_sizing.py``
-prints them. It follows each frame's P + 2 link words, ceil(P/2) queue words
-and 32 cycles of decoding, with the slow paces of the timing bounds for the
-publish, header and credit-return delays. The figures are estimates to within
-a word or two.
+The queue holds 36 words of 128 bits and 16 headers, the head registers
+included, and the deaggregator's credits start there. A frame is sent only
+when its whole frame of words and one header are free, and is dropped
+otherwise, so the queue must hold the largest backlog that the traffic can
+build. The decoder takes the frames of its slice in order of arrival.
 
-.. list-table:: Queue needed by frame order
+A slice falls behind while its frames arrive more often than one every 32 core
+cycles (34.0 link cycles). The worst backlog builds when a slice's frames are
+the shortest late in one period and the longest early in the next. Take the
+slice's channels adjacent (channel c on slice c div 8 puts slice 3 on channels
+24 to 31). Its eight frames of P = 1 end a period of 399 words, 3 link words
+apart, and leave 256 cycles of decoding behind them. In the next period the
+other 24 channels send P = 1 (72 link words), and the slice's eight frames of
+P = 19 follow, each 10 queue words in 21 link words. The last of them ends
+262 link cycles (246 core cycles) after the first short frame, before the
+decoder has finished the short frames, which take 256 cycles. The queue then
+holds all 80 words of the long frames.
+
+``model/queue_sizing.py`` gives the words and headers that each order needs,
+including the frame that arrives, and the drops with the queue as built. It
+follows each frame's P + 2 link words, ceil(P/2) queue words and 32 cycles of
+decoding, with the slow paces of the timing bounds for the publish, header
+and credit-return delays. The figures are estimates to within a word or two.
+The testbench holds the queue to a stricter bound, with frames arriving at the
+fast paces and credits returning at the slow ones, and by that bound the
+orders of the first and third rows need 35 words, which set the queue at 36.
+
+.. list-table:: Queue needed by frame order, decoder in order of arrival
    :header-rows: 1
 
    * - Frame order
@@ -447,44 +457,121 @@ a word or two.
      - Striped
      - 22 (P = 13)
      - 3
-   * - Worst mix
-     - Any, the busy slice's frames back to back
-     - 39 (P = 19)
-     - 7
    * - A period of escapes late on one slice, then the worst mix at P = 13
      - Striped
      - 26
      - 3
-   * - The shortest frames, late in one period and early in the next
-     - Any
-     - 35
-     - 12
+   * - Worst mix
+     - Any, the busy slice's frames back to back
+     - 39 (P = 19)
+     - 7
    * - Three shortest frames, then five of P = 19, back to back
      - Any
      - 49
      - 7
-   * - Shortest frames late in one period, then eight of P = 20 early in the
-       next
+   * - The shortest frames, late in one period and early in the next
      - Any
+     - 35
+     - 12
+   * - Order A below
+     - Striped
+     - 37
+     - 4
+   * - Order C below
+     - Channel c on slice c div 8
+     - 48
+     - 7
+   * - Order B below (P = 20), or the same with P = 19
+     - Channel c on slice c div 8
      - 80
      - 10
+   * - Worst found: seven shortest frames and one of P = 5 late, then eight
+       of P = 19 early
+     - Channels 16 to 23 on one slice
+     - 81
+     - 12 (shortest frames in both periods)
 
-The first four orders fit, and each order that fits at 24 words also fits.
-The testbench holds the queue to a stricter bound, with frames arriving at the
-fast paces and credits returning at the slow ones. By that bound the period of
-escapes followed by the worst mix, and channel c on slice c div 8 with equal
-codewords of 9 or 10 bits, need 35 words, which sets the queue at 36. The
-other orders do not fit. The worst mix under a map that puts a slice's frames
-back to back needs 39 words, mixed sizes that arrive together after a run of
-short frames up to 49 within one period, and short frames late in a period
-followed by long ones early in the next up to 80 (46 under the striped map).
-Each of them drops frames for queue room, and every dropped frame breaks its
-channel until the next key firing. Holding 80 words in each slice would take
-44 more words of flops and read multiplexers than the 36 do, about 0.85 mm2 of
-the slice's 2.39 mm2 once routed (an estimate from a synthesis of a 40-word
-queue), which the outline that the die area fixes cannot carry. A queue of 36
-words already raises the slice's utilization above the 56% target.
-``signoff/pending`` lists both.
+The script searches three families of orders in about 30 seconds:
+
+- the shortest frames late in one period, then frames of P = 1, 19 or 20 early
+  in the next, under every placement of a slice's channels that forms at most
+  three runs in the channel order (50,425 placements). With
+  ``--every-placement`` it takes all 10,518,300 placements, in about ten
+  minutes, and finds the same figures;
+- 585,225 pairs of periods with a slice's channels adjacent, in which each
+  period's frames of the slice are a few of P = 1 followed by frames of one
+  size (153 patterns a period), the other frames as long as the period allows
+  in the first period and the shortest in the second;
+- 200,000 random orders of three periods under random maps, which reach 44
+  words and 6 headers.
+
+The decoder as built therefore needs 81 words and 12 headers.
+
+No decoder can do much better. A decoder that keeps each channel's frames in
+firing order and delivers at most two samples a cycle cannot decode a
+channel's sample before the same depth of its previous frame. In order B with
+P = 19, the first short frame ends at link cycle 379 of the first period and
+the last long frame at cycle 641, 262 link cycles or 246.3 core cycles later.
+In that time at most 492 samples are decoded. Each long frame's words are
+freed only as fast as the same channel's short frame is decoded beside it, so
+at best 11 words are freed for every 128 samples, 42.3 of the 88 words that
+arrived. At least 46 words are held. With P = 20, as order B is reported,
+the same count gives 45 words. The script computes this bound for every
+window between two arrivals. It does not depend on the paces, which shift
+every arrival alike, and it allows the decoder to start a frame on arrival
+and to free its words as it decodes them. Frames cannot wait in the line
+SRAMs, because the four 512x64 macros of a slice hold exactly the 1,024-sample
+lines of its eight channels.
+
+Neither queue fits. The slice's only RTL change from 24 words and 8 headers
+(release 1.2, 29,951 cells synthesized) to 36 words and 16 headers (run 36,
+47,561 cells) is the queue, so a word costs about 1,260 cells and a header
+about 310, shared out by stored bits (an estimate, 9,160 of the 17,610 added
+cells being buffers and inverters). The ``size`` check allows 51,000 cells, 1.5
+times the planned 34,000, which leaves 3,439 cells, or about 38 words at 16
+headers. By the same estimate 46 words and 16 headers would take about 60,200 cells and 81
+words about 104,400. The slice's outline (die 2,391,753 um2, core
+2,324,714 um2) is frozen by the locked die area, and the 36-word slice
+already fills 67% of the core against the 56% target.
+
+The design as built drops frames of the stated traffic, which fails the
+throughput requirement. The slice cannot hold the queue that its traffic
+needs inside the frozen outline and the cell limit, and every dropped frame
+breaks its channel until the next key firing. ``signoff/pending`` lists it as
+``queue_room``, and the top run ``queue_orders`` sends the orders below.
+
+.. list-table:: Frame orders that the design drops (12 periods each)
+   :header-rows: 1
+
+   * - Order
+     - Map
+     - Periods
+     - Needed in order of arrival
+     - Needed in firing order
+     - Drops at 36 words
+   * - A
+     - Striped
+     - Alternating. First 399 words: channels 2, 6, ..., 30 (slice 2) send
+       P = 1, the others P = 14 for channels 0 to 19 and P = 13 for 20 to 31.
+       Second 172 words: channels 18, 22, 26 and 30 send P = 20, all others
+       P = 1.
+     - 37 words, 4 headers
+     - 13 words
+     - 6
+   * - B
+     - Channel c on slice c div 8
+     - Alternating. First 399 words: channels 0 to 8 send P = 13, 9 to 23
+       P = 14, 24 to 31 P = 1. Second 248 words: channels 0 to 23 send P = 1,
+       24 to 31 P = 20.
+     - 80 words, 10 headers
+     - 45 words
+     - 30
+   * - C (b = 1, 2 or 3)
+     - Channel c on slice c div 8
+     - Every period: channels 8b + 3 to 8b + 7 send P = 20, all others P = 1.
+     - 48 words, 7 headers
+     - 25 words
+     - 24 for each b
 
 The link FIFO fills by at most 2 entries in 3 link cycles (P = 1), which is
 0.71 entries a core cycle, and the deaggregator reads one entry a cycle.
@@ -878,6 +965,9 @@ Hazards
    * - Head-of-line blocking in the deaggregator
      - Per-slice queues with credits, a frame for a full queue dropped and
        counted, and the striped channel map.
+   * - Queue room for the worst frame orders
+     - Not met. Orders A, B and C of the buffer sizing drop frames, and the
+       queue that they need does not fit the slice (see Buffer sizing).
    * - Paths from the slice's BIST inputs to its stream ports
      - ``in_ready`` and ``out_valid`` fall through the registered flush, so
        ``mbist_en`` has no path to a port.
