@@ -212,10 +212,12 @@ $(BUILD)/%/6_fix.odb: $(BUILD)/%/6_eco.odb $(BUILD)/%/stamps/6_fix
 # Electrical ECO: pins over their fanout, capacitance or slew limit once
 # routed get a buffer, chosen on the extracted wires in a first session, and
 # only the buffers' nets are routed again; a level with none passes through
+# Its limits are sign-off's, from the functional mode file, and not the
+# tighter ones that the top's flow constraints set for the repairs
 $(BUILD)/%/6_drv.odb: $(BUILD)/%/6_fix.odb $(BUILD)/%/stamps/6_drv
-	@$(call openroad_stage,$*,6_drv_plan,flow/6_drv_plan.tcl,$(call corner_environment,$*))
+	@$(call openroad_stage,$*,6_drv_plan,flow/6_drv_plan.tcl,$(call corner_environment,$*) SDC=constraints/$*.func.sdc)
 	@grep -h "^drv:" $(BUILD)/$*/logs/6_drv_plan.log
-	@$(call openroad_stage,$*,6_drv,flow/6_drv.tcl,$(call corner_environment,$*))
+	@$(call openroad_stage,$*,6_drv,flow/6_drv.tcl,$(call corner_environment,$*) SDC=constraints/$*.func.sdc)
 	@grep -h "^drv:" $(BUILD)/$*/logs/6_drv.log
 
 # Setup ECO: a level under its setup floor gets cells resized on the routed
