@@ -2,48 +2,57 @@ Integration notes
 =================
 
 The link decompressor (``dcmp_top``) goes into the chip as one hard block of
-4,312.32 x 2,668.68 um, long west to east. The die is 2.88 um narrower than the
-outline of 4,315.20 um fixed at RTL freeze, which it may undercut but never
-exceed. The block contains four instances of the hardened slice
-(``dcmp_slice``), each with four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros.
-The lanes from the PHY enter on the west edge, the four sample streams leave
-toward the beamformer on the east edge, and the register port and test pins sit
-on the south edge. The supply taps are on the north edge.
+4,315.20 x 2,668.68 um, long west to east, which is the full outline fixed at
+RTL freeze. The block contains four instances of the hardened slice
+(``dcmp_slice``), each of 3,811.68 x 627.48 um with four
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. The lanes from the PHY enter on the
+west edge, the four sample streams leave toward the beamformer on the east
+edge, and the register port and test pins sit on the south edge. The supply
+taps are on the north edge.
 
-These notes describe the hard block of release 1.3. The design on the main
-branch changes the slice's input queue, the register port's acknowledge and
-the handling of lost frames (see the specification), and is not yet laid out
-to the end or signed off, so its block, views and figures are not given here
-and the figures below do not apply to it.
+These notes describe the design on the main branch at commit e0d2e23. It is
+release 1.3 with a repaired RTL: the slice's input queue holds 36 words and 16
+headers, ``reg_ack`` is held off while the core domain is in reset, and every
+loss that the block sees breaks its channel, including a stray word that the
+framer skips while it hunts (see the specification and the interface
+description). The refusal of a bad ``LINE_DEPTH``, which release 1.3 added by
+an ECO, is part of this RTL. The block is laid out by run 37, one ``make
+signoff`` of a clone of commit 05987f4 (``runs/repair_run.rst``). The top's
+stages from its electrical ECO on ran with the Makefile of commit e0d2e23,
+which has that stage judge pins by the level's functional mode file, and the
+rest of run 37 with commit 05987f4 as it is.
 
-The figures in these notes are from run 28, one ``make signoff`` of a clean
-checkout of commit 89e0066, or from run 30, one ``make signoff`` of a clean
-checkout of commit 7a2cf2f, as each table names. Run 30 rebuilt both levels
-from the same inputs as run 28 with one more stage at the top, the setup ECO
-(``runs/setup_eco.rst``), which resized two cells and routed four nets again.
-Every stage line up to the clock-fix stage, the slice's views, the partition
-report (but for 12 um2 of cell area and 1 ps of one clock figure), the scan
-chains, the grid analysis's drops and current densities and the power figures
-(but for 0.001 mW in one) of run 30 equal run 28's, so
-the tables of floorplan, pins, clocks, scan, supply and power keep run 28's
-figures. In run 30 both levels gave ``SIGNOFF PASS``: the slice with setup at
-+0.104 ns and hold at +0.026 ns, the top with setup at +0.087 ns at slow in
-the functional and BIST modes (``u_framer.write_word[10]_reg/Q`` to
-``u_fifo.g_entry[25].u_gate.u_cell/GATE``) and hold at +0.035 ns at fast. The
-flat timing passes (see Hand-off). The top's cells fill 55.5% of its rows,
-which the partition report counts as met against 56%. Release 1.0 was signed
-off on run 23's databases, whose die was 4,315.20 um wide, the full outline
-(``runs/release_run.rst``). Run 31 (commit eee94a7,
-release 1.2) ran every stage again on a new machine, with six flow messages
-renumbered, and gave the same recorded sign-off figures, flat timing, partition
-report, grid analysis and pictures as run 30; the figures named after run 30
-hold for it. Release 1.3 (run 33, commit 9b1dbdd) changes only the top, by
-the ECO of the next section; the top's figures that it moves are given there,
-and the others hold for it too. The README and
-``signoff/pending`` give what stays open. Each table names the report that its
-figures come from, so you refresh them by reading the same reports of a later
-run. Figures that rest on the typical SRAM Liberty or on a level's abstract are
-marked as estimates.
+In run 37 the slice is routed and signed off. ``signoff`` gives ``SIGNOFF PASS
+dcmp_slice`` with 28 checks passed, and 30 with ``--release``, with setup at
++0.011 ns at slow in the functional and BIST modes
+(``u_input.word_read[4]_reg/Q`` to ``u_input.u_beat.q[47]_reg/D``) and hold at
++0.011 ns at fast (``in_data[45]`` to ``u_input.stage_data[45]_reg/D``). The
+slice's cells and macros fill 67% of its core, against the specification's 56%,
+because the larger queue has to fit the frozen outline (``signoff/pending``).
+The top is routed against run 37's slice views, and its cells fill 56.5% of its
+rows, which the partition report counts as a miss against 56%. Sign-off's
+timing reports of the top give setup at +0.190 ns at slow in the functional and
+BIST modes (``u_fifo.commit_pointer[0]_reg`` to
+``u_fifo.g_entry[25].u_gate.u_cell``) and hold at +0.015 ns at fast
+(``u_fifo.g_entry[6].entry[29]_reg`` to ``u_fifo.g_entry[31].entry[15]_reg``),
+and its ``slack`` check passed (``build/signoff/dcmp_top/timing/``). Run 37 has
+not yet given the top's sign-off verdict or the grid analysis, so the repaired
+block is not signed off. The scan shift and the netlist BIST pass on run 37's
+final netlists, and the flat timing passes in every mode and corner (see
+Hand-off). Release 1.3 (run 33) stays the last block that gave ``SIGNOFF PASS``
+at every level.
+
+Each table names the run and the report that its figures come from, and you
+refresh a table by reading the same report of a later run. The tables of the
+late stages, the top's floorplan regions and pins, the reference arrivals of
+the hand-off SDC, the flat timing, the clock trees and the scan chains carry
+run 37's figures. The tables whose report run 37 has not written (the supply
+currents, the static drop and the power) keep release 1.3's figures, from run
+28 (commit 89e0066), run 30 (commit 7a2cf2f) or run 33 (commit 9b1dbdd), and
+say so in their captions. Those figures were not refreshed from run 37 and do
+not describe the repaired block. Figures that rest on the typical SRAM Liberty
+or on a level's abstract are marked as estimates. The README and
+``signoff/pending`` give what stays open.
 
 State of the build
 ------------------
@@ -52,15 +61,15 @@ The flow takes both levels from the RTL to GDS: synthesis, floorplan with the
 scan swap, power grid, placement with scan stitching, clock tree with timing
 repair, global routing with repair, detailed routing with antenna repair, an
 ECO stage that repairs on the extracted routes and routes again, a clock-fix
-stage that buffers clock pins of high slew, a setup ECO that resizes cells on
-the extracted routes and routes only their nets again, an electrical ECO that
-buffers each pin over its fanout, capacitance or slew limit on the extracted
-routes and routes every net again (it passes through where none is over),
-fill and the GDS. The slice's
-abstract and per-corner Liberty are written from the routed slice, and the top
-is built against them. The sign-off verdicts, the figures and what stays open
-are in the README and in ``signoff/pending``. Each run is recorded in
-``runs/``.
+stage that buffers clock pins of high slew, an electrical ECO that buffers each
+pin over its fanout, capacitance or slew limit on the extracted routes and
+routes only the buffers' nets again, a setup ECO that resizes cells on the
+extracted routes and routes only their nets again, fill and the GDS. The
+electrical and setup ECOs pass through where they find nothing to mend. The
+slice's abstract and per-corner Liberty are written from the routed slice, and
+the top is built against them. The sign-off verdicts, the figures and what
+stays open are in the README and in ``signoff/pending``. Each run is recorded
+in ``runs/``.
 
 The flow's parasitic estimates take each routing layer's wire capacitance
 from ``flow/layer_rc.tcl``, fitted by ``flow/fit_layer_rc.py`` to the
@@ -77,53 +86,84 @@ The flow times both levels with the functional mode file's own clock
 uncertainty and no extra setup margin, except where the top meets the slices.
 There the top's flow constraints (``constraints/dcmp_top.flow.sdc``) add 0.25
 ns of setup uncertainty at the slices' clock pins and 0.08 ns of hold
-uncertainty at the 69 register clock pins in the fanout of the slices' outputs,
+uncertainty at the register clock pins in the fanout of the slices' outputs,
 because the slice's timing views read those paths optimistic against flat
-timing (see Clocks). Sign-off reads the mode files alone. Its ECO repairs setup
-to a margin of 0.2 ns in the slice and 0.1 ns at the top, and hold to 0.05 ns
-at both levels. The clock-fix stage gives a register clock pin over 0.18 ns of
-slew at slow a sg13g2_buf_4 of its own. In the slice it does so only when the
-pin's hold slack at fast leaves 0.15 ns for the buffer. At the top it buffers
-every such pin, and where the ECO's reroute left an endpoint under 0.03 ns of
-hold, it repairs hold once more to 0.05 ns and routes again. In run 28 the top
-read -0.331 ns of hold after the ECO's reroute, and the stage buffered 11 clock
-pins and repaired that hold with 40 hold buffers. Last, where the flow's
-setup slack at slow is under 0.02 ns, the top's setup ECO resizes
-combinational cells one drive step at a time on the extracted wires, to a
-margin of 0.08 ns, and routes only the resized cells' nets again, so that no
-full reroute follows its repair. In run 30 it resized two cells and took the
-flow's setup from -0.040 to -0.002 ns; what is left is a port path into slice
-3 that only the flow's 0.25 ns at the slices' pins reaches. At the top, the tied pins in
-each square of 40 um share one tie cell, up to 8 pins to a cell. The slice
-keeps a tie cell for each tied pin.
+timing (see Clocks). Sign-off reads the mode files alone. The ECO stage repairs
+setup to a margin of 0.2 ns in the slice and 0.1 ns at the top, and hold to
+0.05 ns at both levels. The clock-fix stage gives a register clock pin over
+0.18 ns of slew at slow a sg13g2_buf_4 of its own. In the slice it does so only
+when the pin's hold slack at fast leaves 0.15 ns for the buffer. At the top it
+buffers every such pin, and where the ECO's reroute left an endpoint under 0.03
+ns of hold, it repairs hold once more to 0.05 ns and routes again. Where the
+flow's setup slack at slow is under 0.02 ns, the setup ECO of either level
+resizes combinational cells one drive step at a time on the extracted wires, to
+a margin of 0.08 ns, and routes only the resized cells' nets again, so that no
+full reroute follows its repair. At the top, the tied pins in each square of 40
+um share one tie cell, up to 8 pins to a cell. The slice keeps a tie cell for
+each tied pin.
+
+The tables give what the late stages did to each level. Their setup figures are
+the flow's, at slow. The flow's stage lines time both corners in one session,
+in which the slice's input port budgets differ from sign-off's, so they read
+hold at fast at -0.028 ns on the input ports into ``u_input.stage_data``, where
+sign-off reads +0.011 ns.
+
+.. list-table:: The slice's late stages (run 37, commit 05987f4, ``build/dcmp_slice/logs/6_*.log`` and ``build/dcmp_slice/reports/stages.txt``, flow figures)
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Result
+   * - ECO
+     - 10 clock buffers on nets over the fanout limit, 27 register clock pins
+       over 300 um from their driver buffered, 300 cells added or changed,
+       every net routed again, setup -0.028 ns after the reroute
+   * - Clock fix
+     - No register clock pin over 0.18 ns at slow, database kept
+   * - Electrical ECO
+     - 3 pins over a limit (``g_sram[3].u_sram.u_macro/A_DOUT[34]`` and
+       ``[53]`` over 64 fF, and ``input28139/X``), each given a sg13g2_buf_4,
+       6 nets routed again, no pin over a limit after it
+   * - Setup ECO
+     - 5 cells resized on the paths into ``u_input.u_beat``, setup -0.028 to
+       +0.068 ns on the extracted wires, 10 nets routed again, setup
+       +0.011 ns once routed
+
+.. list-table:: The top's late stages (run 37, ``build/dcmp_top/logs/6_*.log`` and ``build/dcmp_top/reports/stages.txt``, flow figures)
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Result
+   * - ECO
+     - 24 register clock pins over 300 um from their driver buffered, 236
+       cells added or changed, every net routed again, setup +0.050 ns and
+       hold +0.010 ns at fast after the reroute
+   * - Clock fix
+     - 10 register clock pins over 0.18 ns at slow buffered, hold repaired
+       with 82 hold buffers, every net routed again, setup +0.110 ns and hold
+       +0.015 ns at fast, 0.045 ns of slew at worst on the buffered pins
+   * - Electrical ECO
+     - No pin over a limit of the functional mode file, database kept
+   * - Setup ECO
+     - Setup +0.110 ns, over the floor of 0.02 ns, database kept
 
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2 with one functional ECO on the routed top. A write
-to ``LINE_DEPTH`` whose bits 10:0 are not a multiple of 4 from 4 to 1,024 is
-now refused, and ``STATUS`` bit 4 (``DEPTH_REFUSED``) records the refusal (see
-the interface description). For chip integration the change is:
+Release 1.3 (run 33, commit 9b1dbdd) is the last block signed off before the
+repair. It added the refusal of a bad ``LINE_DEPTH`` (``STATUS`` bit 4,
+``DEPTH_REFUSED``) by a functional ECO on release 1.2's routed top
+(``runs/line_depth_eco.rst``). The design on the main branch has that refusal
+in its RTL, so the build makes no ECO. The ECO's patch and scripts stay in
+``eco/`` and run at commit 9b1dbdd only (``eco/README.rst``).
 
-- No port, pin, pin order, outline, supply pin or strap of the top changed,
-  and the slice's GDS, abstract and Liberty views are release 1.2's, byte for
-  byte (the GDS but for its write times, ``eco/release-1.2.sha256``).
-- The top gained one flop, ``u_reg_file.depth_refused_reg``, a scan flop on
-  chain 2, which grows from 1,611 to 1,612 flops. It is the 1,218th flop from
-  ``test_scan_in[2]``, between ``u_deaggregator.head_credit[11]_reg`` and
-  ``u_deaggregator.head_credit[8]_reg``, on the same leaf of the core clock
-  (``clknet_leaf_2_clk_core_regs``). A load of chain 2 now takes one more
-  shift. The longest chain, and so the load time, is unchanged.
-- 187 cells were added to the top and 51 removed, none of the others moved,
-  and 484 nets were routed again (``runs/line_depth_eco.rst``). Sign-off's
-  worst setup and hold stay at +0.087 ns and +0.035 ns, and no mode or corner
-  moved by more than 20 ps. Flat timing gives +0.020 ns of setup into the
-  slices at slow and +0.026 ns of hold, the top's cells fill 55.6% of its
-  rows, and the grid analysis reads VDD 1.160% and VSS 0.828% of drop at 1.25
-  times the peak power of 171.64 mW (run 33; the power is an estimate on the
-  typical SRAM Liberty). The top's GDS,
-  abstract, Liberty views, netlists, parasitics and SDC files are written
-  again from the ECO database, and replace release 1.2's.
+The repaired block keeps release 1.3's ports, pin order, supply pins and
+outline height, and its west and east pins stand where they stood. Its die is
+2.88 um wider (4,315.20 um against 4,312.32 um), so the slices, the south pins
+from ``clk_core`` to ``clk_reg`` and the north taps lie 2.88 um further east.
+The slice has 6,858 flops against 5,068, so its scan chains, timing views and
+GDS are new. Do not mix release 1.3's views with the repaired block's.
 
 Building
 --------
@@ -143,7 +183,7 @@ You build everything from a clean checkout with the installed tools, with
      - Both levels to GDS with the slice's views, and the pictures
    * - ``slice-synth`` to ``slice-gds``, by stage (``-floorplan``, ``-pdn``,
        ``-global-place``, ``-place``, ``-cts``, ``-route``, ``-eco``,
-       ``-setup``, ``-final``, ``-gds``)
+       ``-drv``, ``-setup``, ``-final``, ``-gds``)
      - The slice up to that stage
    * - ``slice-views``
      - Abstract LEF and slow, typical and fast Liberty of the routed slice
@@ -204,10 +244,11 @@ Hand-off
 (``build/LEVEL/7_final.odb``) as it stands, and never runs the flow. Run it
 after ``make signoff``, which also writes the flat timing and the grid analysis
 that the hand-off copies. The flat timing reads the top's hand-off SDC, so
-``make signoff`` writes the top's SDC and SPEF files as well. On run 23's
-databases ``make handoff`` then took 244 s and wrote the rest of the 87 files
-that ``files.txt`` lists. A second run with nothing changed takes about a
-second (run 16).
+``make signoff`` writes the top's SDC and SPEF files as well. Run 37 wrote
+those, and the rest of the hand-off has not been made from its databases. On
+release 1.0's databases (run 23) ``make handoff`` took 244 s and wrote the rest
+of the 87 files that ``files.txt`` lists, and a second run with nothing changed
+takes about a second (run 16).
 
 .. list-table:: Hand-off files, in ``build/handoff/`` (LEVEL is ``dcmp_slice`` or ``dcmp_top``)
    :header-rows: 1
@@ -258,9 +299,10 @@ rules (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``), the via
 resistance of the technology LEF (20 ohm a cut on Via1 to Via4, 4.0 on TopVia1,
 2.2 on TopVia2, where the database carries ten times less from the flow's RC
 settings), and the nominal capacitance times 1.12 at slow and 0.88 at fast with
-the resistance unchanged. On run 23 all four SPEF files equal sign-off's,
-scaled the same way, to the sixth significant digit in every value, and on run
-28 the top's two do as well.
+the resistance unchanged. On release 1.0's databases (run 23) all four SPEF
+files equal sign-off's, scaled the same way, to the sixth significant digit in
+every value, and on release 1.3's top (run 28) the top's two do as well. This
+has not been compared on run 37's databases.
 
 The SDC files are written by ``flow/write_handoff_sdc.tcl``. It times the level
 with the corner's parasitics, reads the mode's own file from ``constraints/``
@@ -275,7 +317,7 @@ no ``source`` and no variable. A second session reads the written file and
 must find the same worst setup and hold slack at every port that is not under
 case analysis, and for the whole level, as the mode file gave, within 0.3 ps.
 
-.. list-table:: Reference clock arrivals of the top's SDC (run 28, commit 89e0066, comments of ``dcmp_top.MODE.CORNER.sdc``, the same in every mode), ns
+.. list-table:: Reference clock arrivals of the top's SDC (run 37, comments of ``build/handoff/dcmp_top/dcmp_top.MODE.CORNER.sdc``, the same in every mode), ns
    :header-rows: 1
 
    * - Clock
@@ -284,33 +326,31 @@ case analysis, and for the whole level, as the mode file gave, within 0.3 ps.
      - Mean at fast
      - Reference late, early at fast
    * - ``clk_core``
-     - 4.9093
-     - 5.1992, 4.6188
-     - 2.1172
-     - 2.2373, 1.9842
+     - 5.0369
+     - 5.3339, 4.7392
+     - 2.1792
+     - 2.3151, 2.0432
    * - ``clk_link``
-     - 1.8653
-     - 1.9832, 1.7473
-     - 0.7592
-     - 0.8127, 0.7057
+     - 2.2581
+     - 2.3980, 2.1182
+     - 0.9298
+     - 0.9928, 0.8668
    * - ``clk_reg``
-     - 0.7823
-     - 0.8338, 0.7362
-     - 0.3373
-     - 0.3645, 0.3105
+     - 0.8025
+     - 0.8614, 0.7453
+     - 0.3443
+     - 0.3715, 0.3169
 
 The flat timing (``flow/flat_timing.sh``) times the whole block with the four
 slice netlists and their parasitics in place of the slice's views. It reads the
 top's hand-off SDC of each mode and corner, so the flat design is held to the
 same port budgets as the top's sign-off, counted from the top's own registers.
-On run 30 it passes in every mode and corner. Its worst setup at slow is
-+0.015 ns, on a path into the slices; out of them it is +0.171 ns. The
-path from ``u_framer.write_word[10]_reg`` to
-``u_fifo.g_entry[25].u_gate.u_cell``, which missed by 0.040 ns in run 28, lies
-inside the top and passes with sign-off's figure. Hold passes, with +0.026 ns
-at fast, +0.218 ns into the slices and +0.039 ns out of them.
+On run 37's databases it passes in every mode and corner. Its worst setup at
+slow is +0.013 ns, on ``u_input.u_beat.q[47]_reg`` inside each slice, with
++0.024 ns into the slices and +0.258 ns out of them. Hold passes, with +0.013
+ns at fast, +0.114 ns into the slices and +0.077 ns out of them.
 
-.. list-table:: Flat timing (run 30, commit 7a2cf2f, ``flat_timing/summary.txt``), worst slack in ns
+.. list-table:: Flat timing (run 37, ``build/flat_timing/summary.txt``), worst slack in ns
    :header-rows: 1
 
    * - Mode
@@ -319,24 +359,25 @@ at fast, +0.218 ns into the slices and +0.039 ns out of them.
      - Setup at fast
      - Hold at fast
    * - ``func``
-     - 0.015
-     - 0.053
-     - 2.371
-     - 0.026
+     - 0.013
+     - 0.097
+     - 2.417
+     - 0.013
    * - ``shift``
-     - 1.614
-     - 0.053
-     - 5.287
-     - 0.026
+     - 0.808
+     - 0.097
+     - 4.933
+     - 0.013
    * - ``bist``
-     - 0.015
-     - 0.053
-     - 2.371
-     - 0.026
+     - 0.013
+     - 0.097
+     - 2.417
+     - 0.013
 
 The flow's own timing of each final database (``make flow-timing``,
 ``build/flow_timing.txt``) equals sign-off's within 1 ps at every level, mode
-and corner in runs 28 and 30.
+and corner in runs 28 and 30, before the repair. It has not run on run 37's
+databases.
 
 The hand-off fails when any file is missing or empty, when a written or copied
 file is older than its level's database (the flat timing and the grid analysis
@@ -359,52 +400,61 @@ Floorplan and keep-outs
 
 The four slices are placed in R0, stacked from ``g_slice[0]`` in the north to
 ``g_slice[3]`` in the south, with plain channels of 37.80 um (10 rows) between
-them. The top's own logic fills a strip on the west, 461.28 um wide inside the
+them. The top's own logic fills a strip on the west, 464.16 um wide inside the
 core, and the output buffers a narrow strip on the east. The floorplan sizes
 the strip from the top's cell area with its scan flops and tie cells, adds an
 allowance of 32.2% for the growth to the routed design, and makes the routed
-cells fill 56% of the strip's rows. In run 28 that gives 461.28 um, which fits
-inside the frozen outline. The top's cells then filled 55.5% of its rows
-(693,239 um2 of cells over 1,248,354 um2 of rows, against 56%). The top's cells
-keep 2 rows (7.56 um) from every slice, 7.68 um (16 sites) on its west and east
-sides, and hard placement blockages keep the channels and the north supply bus
-free of cells, so the channels carry only the top's routes.
+cells fill 56% of the strip's rows. In run 37 that asks for 468.96 um, and the
+strip stops at 464.16 um, the most that the frozen outline leaves, 12,737 um2
+of rows short (``build/dcmp_top/logs/2_floorplan.log``). The top's cells keep 2
+rows (7.56 um) from every slice, 7.68 um (16 sites) on its west and east sides,
+and hard placement blockages keep the channels and the north supply bus free of
+cells, so the channels carry only the top's routes.
 
-The core reset synchronizer (``u_core_reset``) drives the ``rst_core_n`` pin
-of every slice. Its cells are held at the mean position of those four pins
-during global placement, west of the slices' keep-outs, and are released for
-legalization. In run 28 they stand at x = 384 to 411 um and y = 1,504 to 1,512
-um after placement, west of the slices' ``rst_core_n`` pins at x = 469.32 um.
+The slice's floorplan asks for a core 4,486.08 um wide at 56% and stops at the
+frozen outline's 3,796.32 um, so the slice's cells and macros fill 67.3% of its
+core in run 37: 964,695 um2 of cells and 600,410 um2 of macros over 2,324,715
+um2 (``build/signoff/dcmp_slice/report.json``). The top's cells fill 56.5% of
+its rows in run 37 (709,978 um2 of cells over 1,255,997 um2 of rows), which the
+partition report counts as a miss against 56%
+(``build/reports/partitions.txt``).
 
-.. list-table:: Regions of the top (run 28's floorplan, commit 89e0066), um
+The core reset synchronizer (``u_core_reset``) drives the ``rst_core_n`` pin of
+every slice. Its cells are held at the mean position of those four pins during
+global placement, west of the slices' keep-outs, and are released for
+legalization. In run 37 they stand at x = 387 to 414 um and y = 1,508 to 1,516
+um after placement (``build/dcmp_top/4_place.odb``), west of the slices'
+``rst_core_n`` pins at x = 472.20 um.
+
+.. list-table:: Regions of the top (run 37, commit 05987f4, ``build/dcmp_top/3_pdn.odb``), um
    :header-rows: 1
 
    * - Region
      - x
      - y
    * - West strip, the top's own logic
-     - 0 to 468.96
+     - 0 to 471.84
      - 0 to 2,668.68
    * - ``g_slice[0]``
-     - 468.96 to 4,280.64
+     - 471.84 to 4,283.52
      - 2,003.40 to 2,630.88
    * - ``g_slice[1]``
-     - 468.96 to 4,280.64
+     - 471.84 to 4,283.52
      - 1,338.12 to 1,965.60
    * - ``g_slice[2]``
-     - 468.96 to 4,280.64
+     - 471.84 to 4,283.52
      - 672.84 to 1,300.32
    * - ``g_slice[3]``
-     - 468.96 to 4,280.64
+     - 471.84 to 4,283.52
      - 7.56 to 635.04
    * - Plain channels
-     - 468.96 to 4,280.64
+     - 471.84 to 4,283.52
      - 635.04 to 672.84, 1,300.32 to 1,338.12, 1,965.60 to 2,003.40
    * - North supply bus
-     - 468.96 to 4,280.64
+     - 471.84 to 4,283.52
      - 2,630.88 to 2,668.68
    * - East strip, output buffers
-     - 4,280.64 to 4,312.32
+     - 4,283.52 to 4,315.20
      - 0 to 2,668.68
 
 Signals route on Metal2 to Metal5 at both levels, and Metal1 is left to the
@@ -423,7 +473,7 @@ pins are placed. Every signal pin is on the outline, on Metal3 on the west and
 east edges (1.44 x 0.20 um and 0.72 x 0.20 um) and on Metal2 on the south edge
 (0.20 x 0.72 um).
 
-.. list-table:: Pin placement (run 28's floorplan, commit 89e0066, centres), um
+.. list-table:: Pin placement (run 37, commit 05987f4, ``build/dcmp_top/3_pdn.odb``, centres), um
    :header-rows: 1
    :widths: 10 46 12 32
 
@@ -459,7 +509,7 @@ east edges (1.44 x 0.20 um and 0.72 x 0.20 um) and on Metal2 on the south edge
        ``test_mbist_done``, ``test_mbist_fail``, ``rst_core_n``,
        ``rst_reg_n``, ``clk_core`` and ``clk_reg``
      - Metal2
-     - x = 396.00 to 468.00 (``clk_core`` at 396.00, ``clk_reg`` at 468.00)
+     - x = 398.88 to 470.88 (``clk_core`` at 398.88, ``clk_reg`` at 470.88)
    * - North
      - Five VDD and five VSS taps
      - TopMetal2
@@ -561,31 +611,62 @@ The top's trees start with a sg13g2_buf_16 at each clock pin, run on
 sg13g2_buf_8 along trunks that are buffered every 200 um, and end in
 sg13g2_buf_4 leaves that drive up to 8 sinks within 100 um. On ``clk_core`` the
 tree builder balances the top's registers against each slice's longest internal
-clock path, 2.74 ns at slow in the slice's timing view.
+clock path, 2.878 ns at slow in run 37's slow timing view of the slice
+(``max_clock_tree_path``).
 
 After the tree is built, each slice's ``clk_core`` pin gets a sg13g2_buf_16 of
 its own beside it (``block_clock_driver_N``), between the tree and the pin. The
 slice's timing views assume an ideal clock edge at that pin and cannot see its
 slew. In run 23 a shared sg13g2_buf_4 leaf 310 um away gave the pin of
 ``g_slice[0]`` 0.88 ns of slew at slow, and the slice's own tree then took 0.26
-ns longer in flat timing than its view showed. With the driver the pin sees
-about 0.07 ns at slow. The driver takes about 0.10 ns at slow, so where the
-tree reaches a slice's clock pin more than 2.74 + 0.10 ns before the mean of
-the top's registers, a chain of sg13g2_buf_8 ahead of the driver takes up the
-difference, about 0.11 ns a buffer at slow.
+ns longer in flat timing than its view showed. The driver takes about 0.10 ns
+at slow, so where the tree reaches a slice's clock pin more than the slice's
+longest internal path plus 0.10 ns before the mean of the top's registers, a
+chain of sg13g2_buf_8 ahead of the driver takes up the difference, about 0.11
+ns a buffer at slow.
 
-In run 28 the tree reached the four pins 2.74 to 2.94 ns before the mean of the
-top's registers, and only the chain of ``g_slice[3]`` holds a buffer. The
-drivers gave the pins 0.066 to 0.074 ns of slew at slow after the tree. On the
-routed top the clock reaches the pins of ``g_slice[0]`` to ``g_slice[3]`` at
-2.089, 2.121, 2.171 and 1.964 ns at slow and at 0.895, 0.876, 0.869 and 0.801
-ns at fast. The slices' registers are reached about 0.49 ns before the top's
-own on average at slow (2.086 + 2.333 ns against 4.909 ns in the table below).
-At both levels the ECO gives every register clock pin more than 300 um from the
-buffer that drives it a sg13g2_buf_4 of its own, which was 4 pins in the slice
-and 17 at the top in run 28.
+In run 37 the tree reached the four pins 2.706 to 2.976 ns before the mean of
+the top's registers, against 2.878 ns, so no pin has a chain, and the drivers
+gave the pins 0.077 to 0.085 ns of slew at slow after the tree
+(``build/dcmp_top/logs/5_cts.log``). At both levels the ECO gives every
+register clock pin more than 300 um from the buffer that drives it a
+sg13g2_buf_4 of its own, which was 27 pins in the slice and 24 at the top in
+run 37. On the routed top the clock reaches the pins of ``g_slice[0]`` to
+``g_slice[3]`` at 2.039, 2.040, 1.928 and 2.037 ns at slow and at 0.869, 0.869,
+0.800 and 0.836 ns at fast. The slices' registers are reached about 0.22 ns
+before the top's own on average at slow (2.011 + 2.805 ns against 5.037 ns in
+the tables below).
 
-.. list-table:: Clock insertion delay and skew (run 28, commit 89e0066, ``build/reports/partitions.txt``), ns
+.. list-table:: Clock insertion delay and skew inside the slice, from its ``clk_core`` pin (run 37, commit 05987f4, ``build/dcmp_slice/reports/7_final_clocks.txt``), ns
+   :header-rows: 1
+   :widths: 30 12 10 10 10 10 10
+
+   * - Sinks
+     - Corner
+     - Count
+     - Min
+     - Mean
+     - Max
+     - Skew
+   * - Registers
+     - slow
+     - 6,858
+     - 2.496
+     - 2.805
+     - 3.088
+     - 0.592
+   * - Registers
+     - fast
+     - 6,858
+     - 1.134
+     - 1.266
+     - 1.400
+     - 0.267
+
+The four line SRAMs are clocked ahead of the registers around them, at 1.967 to
+2.218 ns at slow and 0.894 to 0.985 ns at fast in the same report.
+
+.. list-table:: Clock insertion delay and skew of the top (run 37, ``build/reports/partitions.txt``), ns
    :header-rows: 1
    :widths: 30 12 10 10 10 10 10
 
@@ -598,74 +679,60 @@ and 17 at the top in run 28.
      - Skew
    * - ``clk_core``, top registers
      - slow
-     - 1,611
-     - 4.452
-     - 4.909
-     - 5.715
-     - 1.263
+     - 1,653
+     - 4.557
+     - 5.037
+     - 5.396
+     - 0.839
    * - ``clk_core``, top registers
      - fast
-     - 1,611
-     - 1.858
-     - 2.117
-     - 2.416
-     - 0.558
+     - 1,653
+     - 1.949
+     - 2.179
+     - 2.322
+     - 0.373
    * - ``clk_core``, slice clock pins
      - slow
      - 4
-     - 1.964
-     - 2.086
-     - 2.171
-     - 0.207
+     - 1.928
+     - 2.011
+     - 2.040
+     - 0.112
    * - ``clk_core``, slice clock pins
      - fast
      - 4
-     - 0.801
-     - 0.860
-     - 0.895
-     - 0.094
-   * - ``clk_core`` inside a slice, from its pin
-     - slow
-     - 5,068
-     - 1.866
-     - 2.333
-     - 2.915
-     - 1.049
-   * - ``clk_core`` inside a slice, from its pin
-     - fast
-     - 5,068
-     - 0.857
-     - 1.061
-     - 1.304
-     - 0.447
+     - 0.800
+     - 0.844
+     - 0.869
+     - 0.069
    * - ``clk_link``
      - slow
-     - 4,921
-     - 1.636
-     - 1.865
-     - 2.053
-     - 0.417
+     - 4,959
+     - 1.931
+     - 2.258
+     - 2.429
+     - 0.498
    * - ``clk_link``
      - fast
-     - 4,921
-     - 0.688
-     - 0.759
-     - 0.843
-     - 0.155
+     - 4,959
+     - 0.808
+     - 0.930
+     - 1.012
+     - 0.204
    * - ``clk_reg``
      - slow
-     - 46
-     - 0.772
-     - 0.782
-     - 0.791
-     - 0.019
+     - 48
+     - 0.795
+     - 0.803
+     - 0.806
+     - 0.011
    * - ``clk_reg``
      - fast
-     - 46
-     - 0.331
-     - 0.337
-     - 0.345
-     - 0.014
+     - 48
+     - 0.341
+     - 0.344
+     - 0.350
+     - 0.009
 
 Skew is the spread from the earliest to the latest register. The typical corner
 is not reported.
@@ -674,17 +741,19 @@ The slice's Liberty views are written by ``write_timing_model`` from the routed
 slice, which leaves the 5% derates of the slice's mode file out of the view.
 The delay arcs get the derate back from the top's own, but the setup and hold
 arcs are checks, which take no derate, so they carry no OCV of the slice's
-internal clock and data paths. With sharp edges at the pins (run 25, run 23's
-database with the drivers added), the views read setup at the slices' inputs
-about 0.25 ns optimistic at slow against flat timing, of which about 0.13 ns is
-the missing derates, and hold out of the slices about 0.08 ns optimistic at
-fast. When you time paths at a slice through its views, add at least 0.25 ns of
-setup uncertainty at the slice's clock pin and 0.08 ns of hold uncertainty at
-the registers that its outputs reach, as the top's flow does, or time the block
-flat with the slice netlists and their parasitics (``flow/flat_timing.sh``).
-The top's sign-off still reads the views as written, and the flat timing is the
-check of the difference. The top's own views are written by the same command
-(``make top-views``), so treat their setup and hold arcs in the same way.
+internal clock and data paths. With sharp edges at the pins (run 25, release
+1.0's databases of run 23 with the drivers added), the views read setup at the
+slices' inputs about 0.25 ns optimistic at slow against flat timing, of which
+about 0.13 ns is the missing derates, and hold out of the slices about 0.08 ns
+optimistic at fast. These differences have not been measured again on run 37's
+slice. When you time paths at a slice through its views, add at least 0.25 ns
+of setup uncertainty at the slice's clock pin and 0.08 ns of hold uncertainty
+at the registers that its outputs reach, as the top's flow does, or time the
+block flat with the slice netlists and their parasitics
+(``flow/flat_timing.sh``). The top's sign-off still reads the views as written,
+and the flat timing is the check of the difference. The top's own views are
+written by the same command (``make top-views``), so treat their setup and hold
+arcs in the same way.
 
 Resets
 ------
@@ -744,7 +813,7 @@ Scan is full, and the chains are stitched in layout, so the placed netlist has
 them and the RTL does not (its ``test_scan_out`` pins are tied low). None of
 the 16 chains crosses a clock domain.
 
-.. list-table:: Scan chains (run 28, commit 89e0066, ``tests/scan_shift``, ``build/scan_shift/dcmp_top.chains``)
+.. list-table:: Scan chains (run 37, ``tests/scan_shift``, ``build/scan_shift/dcmp_top.chains``)
    :header-rows: 1
 
    * - Chains
@@ -756,46 +825,46 @@ the 16 chains crosses a clock domain.
      - ``test_scan_in[0]`` to ``test_scan_out[0]``, ``[1]`` to ``[1]``
      - Top
      - ``clk_link``
-     - 2,461 and 2,460
+     - 2,480 and 2,479
    * - 2
      - ``test_scan_in[2]`` to ``test_scan_out[2]``
      - Top
      - ``clk_core``
-     - 1,612 from release 1.3 (1,611 before)
+     - 1,653
    * - 3
      - ``test_scan_in[3]`` to ``test_scan_out[3]``
      - Top
      - ``clk_reg``
-     - 46
+     - 48
    * - 4, 5, 6
      - ``test_scan_in[4+i]`` to ``test_scan_out[4+i]``
      - ``g_slice[0]`` (north)
      - ``clk_core``
-     - 1,690, 1,689 and 1,689
+     - 2,286 each
    * - 7, 8, 9
      - ``test_scan_in[7+i]`` to ``test_scan_out[7+i]``
      - ``g_slice[1]``
      - ``clk_core``
-     - 1,690, 1,689 and 1,689
+     - 2,286 each
    * - 10, 11, 12
      - ``test_scan_in[10+i]`` to ``test_scan_out[10+i]``
      - ``g_slice[2]``
      - ``clk_core``
-     - 1,690, 1,689 and 1,689
+     - 2,286 each
    * - 13, 14, 15
      - ``test_scan_in[13+i]`` to ``test_scan_out[13+i]``
      - ``g_slice[3]`` (south)
      - ``clk_core``
-     - 1,690, 1,689 and 1,689
+     - 2,286 each
 
 To shift, hold ``test_mode`` and ``test_scan_en`` at 1 and all three resets at
 1, and drive all three clock ports at 25 MHz from the tester. A load takes
-2,461 shifts, 98.4 us. While ``test_mode`` is 1 the reset synchronizers pass
+2,480 shifts, 99.2 us. While ``test_mode`` is 1 the reset synchronizers pass
 the reset pins straight through, so a reset pin that goes low acts on its
 domain at once, and the clock gates are open. Capture (``test_scan_en`` low
-with ``test_mode`` high) is not one of the block's timed modes. On run 28 a
-pattern shifted through all 16 chains of the final netlists at once came out
-unchanged after each chain's length.
+with ``test_mode`` high) is not one of the block's timed modes. On run 37's
+final netlists a pattern shifted through all 16 chains at once came out
+unchanged after each chain's length (``build/scan_shift/dcmp_top.log``).
 
 Memory BIST
 -----------
@@ -810,8 +879,8 @@ and register clocks at their functional periods.
    flushed is withdrawn without being taken.
 2. Wait for ``test_mbist_done``. The algorithm makes 10 accesses at each of 512
    addresses, one a cycle, so the run takes 5,133 core cycles from
-   ``test_mbist_en`` to ``test_mbist_done``, 43.7 us at 8.51 ns (run 28,
-   netlist BIST on the final netlists).
+   ``test_mbist_en`` to ``test_mbist_done``, 43.7 us at 8.51 ns (run 37,
+   netlist BIST on the final netlists, ``build/netlist_bist/run.log``).
 3. Read ``test_mbist_fail``, which is 1 if any macro failed. The ``BIST_FAIL``
    register has one bit for each macro, and ``STATUS`` shows BIST running,
    done and failed.
@@ -822,7 +891,7 @@ If you lower ``test_mbist_en`` before ``test_mbist_done`` rises, the run stops
 and ``test_mbist_done`` never rises. Frames that were queued in a slice when
 BIST began are lost, and the predicted segments of each channel are suppressed
 until its next intact key firing. The fail bits stay readable until the next
-BIST run or core reset. On run 28 BIST passed on the final netlists with 2,560
+BIST run or core reset. On run 37's final netlists BIST passed with 2,560
 writes and reads on each of the 16 macros and no fail bit.
 
 Supply
@@ -833,7 +902,7 @@ TopMetal2 pin 20 um wide that runs from the die edge to its own rail of the
 block's north bus. VDD is the outer rail, and the VSS taps pass through gaps in
 it.
 
-.. list-table:: Supply taps and their current (run 28, commit 89e0066; current from ``build/grid/em_dcmp_top_NET.csv`` at 1.25 times the peak workload, an estimate)
+.. list-table:: Supply taps and their current (tap positions from run 37, commit 05987f4, ``build/dcmp_top/3_pdn.odb``; currents are release 1.3's, not refreshed from run 37: run 28, commit 89e0066, ``build/grid/em_dcmp_top_NET.csv`` at 1.25 times the peak workload, an estimate)
    :header-rows: 1
 
    * - Net
@@ -841,22 +910,23 @@ it.
      - Tap y, um
      - Current, mA
    * - VDD
-     - 187.14 to 207.14, 1,094.34 to 1,114.34, 1,925.94 to 1,945.94,
-       2,757.54 to 2,777.54, 3,664.74 to 3,684.74
+     - 190.02 to 210.02, 1,097.22 to 1,117.22, 1,928.82 to 1,948.82,
+       2,760.42 to 2,780.42, 3,667.62 to 3,687.62
      - 2,646.12 to 2,668.68
      - 25.78, 38.24, 38.21, 38.18, 38.37 (178.78 in all)
    * - VSS
-     - 640.74 to 660.74, 1,472.34 to 1,492.34, 2,379.54 to 2,399.54,
-       3,211.14 to 3,231.14, 4,118.34 to 4,138.34
+     - 643.62 to 663.62, 1,475.22 to 1,495.22, 2,382.42 to 2,402.42,
+       3,214.02 to 3,234.02, 4,121.22 to 4,141.22
      - 2,631.12 to 2,668.68
      - 36.93, 36.72, 36.66, 36.70, 31.78 (178.79 in all)
 
 A tap's current is the sum over the grid segments that leave its pin in the
 grid analysis's current file. At the peak workload's own power the currents are
-0.8 times these. The worst tap segment carries 2.02 mA/um, 18.0% of the bar of
-11.2 mA/um (70% of the technology's 16 mA/um). The highest use of the bar in
-the whole block is inside the slice, where one stack of Via1 to Via4 on VSS
-(10 cuts a layer) carries 94.8% of it.
+0.8 times these. The grid analysis has not run on run 37's databases. In
+release 1.3's (run 28) the worst tap segment carries 2.02 mA/um, 18.0% of the
+bar of 11.2 mA/um (70% of the technology's 16 mA/um), and the highest use of
+the bar in the whole block is inside the slice, where one stack of Via1 to Via4
+on VSS (10 cuts a layer) carries 94.8% of it.
 
 The block's static drop is held to 2% per rail at 1.25 times its peak power,
 measured from its taps to every cell and macro. It is shared between the top
@@ -864,7 +934,10 @@ measured from its taps to every cell and macro. It is shared between the top
 pads to the taps is the chip's share and adds to it, so you must budget the
 ring and pads so that the sum stays within the chip's own limit.
 
-.. list-table:: Static drop at 1.25 times the peak workload, estimates from typical power (run 28, commit 89e0066, ``grid_analysis.txt``), % of 1.2 V
+Release 1.3's ECO moved the VDD sum to 1.160% at a peak power of 171.64 mW (run
+33), and left the rest of the table below as it was.
+
+.. list-table:: Static drop at 1.25 times the peak workload, estimates from typical power, release 1.3's figures, not refreshed from run 37 (run 28, commit 89e0066, ``grid_analysis.txt``), % of 1.2 V
    :header-rows: 1
 
    * - Rail
@@ -889,10 +962,11 @@ Power
 The grid is sized for the heavier of two workloads, simulated on the final
 netlists: the link at full rate with maximal-toggle residuals in all slices
 (``maxtoggle``), and memory BIST on all sixteen macros at once (``mbist``).
-Power is computed at the typical corner only, with the typical SRAM Liberty,
-so every figure below is an estimate.
+Power is computed at the typical corner only, with the typical SRAM Liberty, so
+every figure below is an estimate. The grid analysis has not run on run 37's
+netlists, and the larger slice will change these figures.
 
-.. list-table:: Power by workload at the typical corner, estimates (run 28, commit 89e0066, ``grid_analysis.txt``), mW
+.. list-table:: Power by workload at the typical corner, estimates, release 1.3's figures, not refreshed from run 37 (run 28, commit 89e0066, ``grid_analysis.txt``), mW
    :header-rows: 1
 
    * - Workload
@@ -912,8 +986,10 @@ so every figure below is an estimate.
      - 214.54
 
 Sign-off computes its own power at the typical corner on each level's testbench
-workload. In run 28 it gives 120.46 mW for the block, of which 86.29 mW is in
-the four slices' views, and 21.57 mW for the slice on its own testbench. These
+workload. In run 37 it gives 23.41 mW for the slice on its own testbench
+(``build/signoff/dcmp_slice/report.json``), against 21.57 mW for release 1.3's
+slice. The top's sign-off has not run on run 37. On release 1.3's block (run
+28) it gave 120.46 mW, of which 86.29 mW is in the four slices' views. These
 are estimates as well. The slow and fast corners have not been computed. At the
 fast corner the SRAM Liberty charges 104.6 pJ a write and 87.0 pJ a read, 26 to
 31% above the typical 80.0 and 68.9 pJ, so BIST draws more there.

@@ -678,8 +678,9 @@ dropped last frame shows before the order's ``QUEUE_DROP`` read.
        P = 1, then 8b + 3 to 8b + 7 at P = 20, the others at P = 1
 
 The script prints ``QUEUE_DROP`` and the missing samples of each order and
-fails when any frame is dropped. On the RTL of commit b60a3a3 it fails with
-the figures below.
+fails when any frame is dropped. On the RTL of commit 2b2cd33 it fails with
+the figures below, which are also those of the RTL before that commit's
+framer change. ``make queue-orders`` runs it, outside CI.
 
 .. list-table::
    :header-rows: 1

@@ -480,3 +480,19 @@ is the placed standard-cell and macro area over the partition's core area.
      - 0
      - slice 67%
      - ``repair_run.rst``
+   * - 37
+     - 05987f4, e0d2e23
+     - ``dcmp_slice``, ``dcmp_top``
+     - The same clone moved forward: the slice from its electrical stage,
+       which now routes only its buffers' nets, and the setup ECO after it;
+       the top from its synthesis (framer change). ``SIGNOFF PASS`` of the
+       slice in the run and with ``--release``; the top's electrical stage
+       was run again after commit e0d2e23, then the top's sign-off and the
+       project's checks (see the record)
+     - slice +0.011, top +0.110 (flow, final)
+     - 0
+     - slice +0.011 at fast (sign-off)
+     - 0
+     - 0
+     - slice 67.3%, top 56.5%
+     - ``repair_run.rst``

@@ -1,9 +1,10 @@
 Repair of release 1.3: layout of the larger slice
 =================================================
 
-Runs 34 to 36 lay out the repaired RTL (``reg_ack`` held off in a core reset,
-a slice queue of 36 words and 16 headers, every loss breaking its channel).
-Runs 34 and 35 did not reach the top's layout or any sign-off.
+Runs 34 to 37 lay out the repaired RTL (``reg_ack`` held off in a core reset,
+a slice queue of 36 words and 16 headers, every loss breaking its channel,
+and from run 37 the framer's stray words). Runs 34 and 35 did not reach the
+top's layout or any sign-off.
 
 Run 34
 ------
@@ -259,9 +260,130 @@ What follows from it:
   step, and then a resize-only setup ECO for the slice after the electrical
   stage.
 
+Run 37
+------
+
+The clone of run 36 was moved forward to commit 05987f4 and
+``make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` was run in its build
+folder again. The slice's RTL and every stage up to its clock-fix stage are
+those of run 36's second pass, so the content stamps kept them and redid the
+slice from its electrical stage. The top's RTL changed (commit 2b2cd33), so
+the top was built from its synthesis.
+
+The electrical stage had extracted and then routed in one session. A probe
+on run 36's ``6_fix.odb`` showed that the extraction is what leaves wires the
+detailed router cannot read back: the same resize with only its two nets
+routed again, in a session that had not extracted, read 28 violations after
+the first pass and no DRT-1010. The 1,380 nets with extended points, which
+the first version of this run unrouted as well in the extracting session,
+were a symptom (511,953 violations after the first pass; that version was
+stopped). The stage now chooses its buffers in one session
+(``flow/6_drv_plan.tcl``) and adds them in another that reads the database
+as written, and the setup ECO follows it. The slice's stages::
+
+    6_drv_plan         3 pins over a limit: g_sram[3] A_DOUT[34] and [53], input28139/X
+    6_drv              3 buffers added, 6 nets routed again, 0 violations after 3 passes
+                       WNS  -0.028 ns  TNS    -0.040 ns  hold fast -0.028 ns   1,063 s
+    6_setup_plan       5 resizes, -0.028 to +0.068 ns on the extracted wires
+    6_setup            5 cells resized, 10 nets routed again, no antenna round
+                       WNS  +0.011 ns  TNS     0.000 ns  hold fast -0.028 ns     533 s
+    7_final            WNS  +0.011 ns                    hold fast -0.028 ns     164 s
+
+The first setup plan chose nothing, because the slice was already under the
+hold floor of 0.02 ns, and every resize was then refused for that. A level
+that starts under the floor may now resize as long as hold does not fall.
+The resizes are two ``sg13g2_buf_4`` to ``sg13g2_buf_8`` and three
+``sg13g2_buf_1`` to ``sg13g2_buf_2`` on the paths into ``u_input.u_beat``.
+The routing of their nets took 0.057 ns of the gain back on
+``u_input.u_beat.q[47]_reg/D``. The hold figure at fast is on the input
+ports into ``u_input.stage_data``; the stage lines come from sessions with
+both corners loaded, whose port budgets differ from sign-off's, and sign-off
+reads hold at +0.011 ns there.
+
+Sign-off of the slice, in the run::
+
+   setup worst +0.0114 ns (func and bist, slow), hold worst +0.0113 ns (fast)
+
+The electrical stage's check of what it leaves was run once on a bad input:
+an edits file with only the third of the three buffers above, on run 36's
+``6_fix.odb``, gave ``[ERROR FLW-0065] drv: pins still over a limit:
+g_sram[3].u_sram.u_macro/A_DOUT[34], g_sram[3].u_sram.u_macro/A_DOUT[53]``.
+
+The top was synthesized from commit 2b2cd33's RTL (19,389 cells, 6,660
+flops) and built against run 37's slice views::
+
+    5_cts              WNS  -1.047 ns  TNS    -3.612 ns
+    6_1_global_route   WNS  -2.867 ns  TNS   -29.817 ns
+    6_2_global_route_repair WNS   0.016 ns  TNS     0.000 ns
+    6_3_extracted      WNS   0.081 ns  TNS     0.000 ns  hold fast +0.016 ns
+    6_eco              WNS   0.050 ns  TNS     0.000 ns  hold fast +0.010 ns   2,921 s
+    6_fix              WNS   0.110 ns  TNS     0.000 ns  hold fast +0.015 ns   2,643 s
+    7_final            WNS   0.110 ns  TNS     0.000 ns  hold fast +0.015 ns
+
+The clock-fix stage buffered 10 register clock pins and added 82 hold
+buffers, and routed every net again. The electrical stage's first session
+then stopped::
+
+   [ERROR FLW-0060] drv: violator clk_core is not a pin of the database, or under no heading
+
+The top's flow constraints hold every net to 0.15 pF and 0.8 ns, and at those
+limits ``report_check_types`` listed hundreds of nets at -0.00 and the
+``clk_core`` port. Commit e0d2e23 has both sessions of the stage read the
+level's functional mode file, whose limits are sign-off's; the Makefile is
+not part of the stamps, so ``make -o signoff-slice -j2 signoff
+SIGNOFF_FLAGS=--record NUM_THREADS=8`` went on from there without redoing
+the slice or its sign-off. The stage found no pin over a limit, and the setup
+ECO passed through at +0.110 ns.
+
+Sign-off of the top on run 37's databases, in the run: every check that had
+finished when these records were written passed, among them::
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        57 of 57 items passed
+   PASS  lvs          10 of 10 items passed
+
+with setup +0.190 ns at slow (functional and BIST modes) and hold +0.015 ns
+at fast in sign-off's own reports. Its ``drc`` check, with the kit's extra
+rules, was still running (the slice's took 5,488 s on a loaded machine). A
+``--release`` run on the same databases, started beside it::
+
+   FAIL  record       11 of 16 items passed, 0 s
+        fail cell_area_um2: 7.0998e+05, recorded as 6.9325e+05 (within 1.39e+04)
+        fail excepted_endpoints: 1210, recorded as 1190 (within 0.02)
+        fail power_mw: 129.48, recorded as 120.47 (within 2.41)
+        fail synth_cells: 19391, recorded as 18805 (within 376)
+   PASS  drc          3 of 3 items passed, 1829 s
+   SIGNOFF FAIL dcmp_top (not signed off): 31 passed; failed: record; not applicable: frozen, rebuilt
+
+``runs/signoff.csv`` still held release 1.2's figures of the top, because the
+run's ``--record`` writes them only when its own sign-off of the top ends.
+The slice's release run, after its run had recorded, passed
+(``SIGNOFF PASS dcmp_slice: 30 passed``).
+
+The project's checks on run 37: scan shift (16 chains at the top, 3 in each
+slice), memory BIST on the final netlist (5,133 cycles), the four-state reset
+simulation and flat timing (setup +0.013 ns, hold +0.013 ns, every mode at
+slow and fast) pass. The partition report first failed on the top at 56.5%
+of its rows against 56%, which ``signoff/pending`` did not list::
+
+   partitions: FAIL utilization dcmp_top 56.5% against 56%
+
+That is the report's check seen failing on a pending list without the row.
+With the row ``utilization_dcmp_top`` added it passes but for the two listed
+misses. The hand-off SDC check passed on the top's six hand-off SDCs, which
+flat timing reads. The grid analysis had not finished.
+
+After sign-off a ``make images NUM_THREADS=4`` in the clone redid the slice's
+global placement (the thread count is part of the stamps) before it was
+stopped; the signed-off databases are unchanged, but a later ``make`` in that
+build folder redoes the slice from its placement. The routed pictures were
+drawn from the GDS with the Makefile's command.
+
 Not run
 -------
 
-Sign-off of the top, the hand-off and the project's checks have not run on
-the repaired design; sign-off of the slice ran on both passes of run 36, as
-above. Release 1.3 (run 33) remains the design that is signed off.
+The top has no ``SIGNOFF PASS`` yet: its run's ``drc`` check had not ended,
+and its release run failed only ``record``. The grid analysis, ``make
+flow-timing`` and ``make handoff`` of run 37 did not finish before these
+records. Release 1.3 (run 33) remains the last design signed off at both
+levels.

@@ -11,109 +11,112 @@ once and placed four times, and a top (`dcmp_top`).
 
 ![Routed top: the top's strip on the west, four slices stacked north to south, supply straps on TopMetal1 and TopMetal2](doc/images/dcmp_top_routed.png)
 
-The picture is the routed top of release 1.3, the ECO top of run 33 (commit
-9b1dbdd), drawn from its GDS. The routed slice is in
-`doc/images/dcmp_slice_routed.png`, and the ECO's new cells among the start's
-around the register file in `doc/images/dcmp_top_eco_region.png` (blue, the
-new flop in magenta).
+The picture is the routed top of the repair, run 37 (commit 05987f4, the
+top's last stages with e0d2e23's Makefile), drawn from its GDS. The routed
+slice of the same run is in `doc/images/dcmp_slice_routed.png`. The placed
+pictures and `doc/images/dcmp_top_eco_region.png` (the ECO's new cells of
+release 1.3) are older and were not drawn again.
 
 ## Status
 
-The main branch holds a repair of release 1.3 that is not yet laid out to the
-end or signed off. It changes the RTL of both levels:
+The main branch holds the repair of release 1.3, laid out by run 37 from
+commit 05987f4 (`runs/repair_run.rst`). It changes the RTL of both levels:
 
 - `reg_ack` is a register that a register-domain copy of the core reset holds
   off, so it never rises while the core domain is in reset; it now rises on
   the fifth `clk_reg` edge after `reg_req`.
 - The slice's input queue holds 36 words and 16 headers (24 and 8 before), so
   that the probe's frames are delivered whole under the striped map and under
-  a map that puts a slice's channels side by side with equal codewords
-  (`doc/plan.rst`, Buffer sizing). Orders that need more than 36 words still
-  drop frames (`signoff/pending`, `queue_room`).
+  a map that puts a slice's channels side by side with equal codewords.
 - Every loss that the block sees breaks its channel until the next key
   firing, however many firings were lost: a lost flag from the link side
   (CRC-32 failure, no room in the FIFO, loss of lock), a broken bit in the
-  deaggregator (queue or BIST drop), and a header failure in step breaks every
-  channel.
-- The hand-off SDC check now fails on OpenROAD's `[WARNING ...]` lines.
+  deaggregator (queue or BIST drop), and every stray word (a word between
+  frames that is neither idle nor a valid header, in step or while the framer
+  hunts), which breaks every channel.
+- The hand-off SDC check fails on OpenROAD's `[WARNING ...]` lines.
 
-The line depth ECO of release 1.3 is now part of the RTL, and its scripts are
-in `eco/`, outside the build and CI (`eco/README.rst`, run at commit 9b1dbdd).
-The benches pass on the repaired RTL (slice 13 of 13, top 17 of 17), and CI
-(`.ci/run`) passed on a clean clone of dd60d13 in 1,199 s; the commits
-after it change only documents, run records and the wording of a pending row.
+**The block loses frames of its own stated traffic.** Under the plan's
+traffic (one 64-sample frame per channel every 3.2 us, at most 399 words of
+frames a period), some frame orders need more queue room than a slice has:
+the decoder as built needs up to 81 words and 12 headers, and any decoder
+that keeps each channel's firing order at two samples a cycle needs at least
+46 words (`doc/plan.rst`, Buffer sizing; `model/queue_sizing.py`). A queue
+of that size does not fit the frozen outline and the cell limit (about 38
+words fit under 51,000 cells, an estimate), and the SRAMs are full. `make
+queue-orders` sends five such orders and fails: `QUEUE_DROP` reads 6, 30,
+24, 24 and 24, and each dropped frame breaks its channel until its next key
+firing. This is a failure of the throughput requirement, listed in
+`signoff/pending` (`queue_room`) and in the design review (Q3 to Q5).
 
-Layout of the repair (`runs/repair_run.rst`):
-- Runs 34 and 35 routed the larger slice but missed setup once extracted,
-  by up to 1.142 ns in run 35, where the global-route repair had read
-  +0.036 ns. The platform's wire values give Metal5 about half its extracted
-  capacitance. The flow now takes each layer's capacitance from a fit to run
-  35's extracted slice (`flow/layer_rc.tcl`, commit ae5fac1).
-- Run 36, first pass (clean clone of ae5fac1): the slice read +0.008 ns once
-  extracted and +0.120 ns after its ECO stage, at 67% utilization. Its
-  sign-off passed 25 of the 26 checks that ran before the run was stopped;
-  `electrical` failed on three pins (two SRAM outputs over 64 fF, one clock
-  root with 16 sinks). The top missed setup by 0.960 ns after its
-  global-route repair, on the suppressed-frame counter fed by slice 0's
-  `ctl_suppressed`.
-- Commit dd60d13 fixes the ECO's clock split, adds an electrical ECO stage
-  (`6_drv`) and repairs `ctl_suppressed` for the top in the slice's ECO.
-  Run 36, second pass (same clone, dd60d13): the electrical stage left no pin
-  over a limit, but its reroute of every net took the slice's setup from
-  -0.028 ns to -0.348 ns and hold at fast to -0.033 ns (flow figures).
-  Sign-off of that slice passed every check that ran but `slack`: setup
-  -0.348 ns on two endpoints in the functional and BIST modes (its `drc`
-  check was still running when the run was stopped). The top,
-  against its new views, met setup after its global-route repair
-  (+0.118 ns, flow figure) and was stopped after its detailed routing at
-  the session's end.
-
-So the repaired design has no `SIGNOFF PASS` yet.
+Run 37 built the repair from commit 05987f4, in the build folder of run 36's
+clean clone, whose content stamps kept the slice's stages up to its
+clock-fix stage from run 36's second pass; the top's electrical stage ran
+again after commit e0d2e23 (`runs/repair_run.rst`):
+- `SIGNOFF PASS dcmp_slice: 28 passed` in the run, and `30 passed` with
+  `--release`: setup +0.011 ns, hold +0.011 ns, at 67% utilization.
+- The top, in the run: every check that had finished by this commit passed,
+  `slack` (setup +0.190 ns, hold +0.015 ns), `electrical`, `routing`,
+  `antenna`, `lvs` and the function, logic and grid checks among them; its
+  `drc` check with the kit's extra rules was still running. With
+  `--release` on the same databases: `SIGNOFF FAIL dcmp_top: 31 passed;
+  failed: record`. Only `record` failed, because `runs/signoff.csv` still
+  held release 1.2's figures of the top (cell area, power, synthesized
+  cells, excepted endpoints) when the release run started, and the run's own
+  `--record` had not yet written the new ones. So the top has no `SIGNOFF
+  PASS` yet. Its release `drc` (kit deck without the extra rules) passed.
+- The project's checks: scan shift through all chains of both levels, memory
+  BIST on the final netlist, the four-state reset simulation and flat timing
+  (+0.013 ns setup, +0.013 ns hold) pass; the partition report passes but for
+  the two utilization misses that `signoff/pending` lists; the grid analysis
+  had not finished.
 
 Release 1.3 (tag `release-1.3`, design commit 9b1dbdd) stays the last
-signed-off design: `SIGNOFF PASS dcmp_slice` and `SIGNOFF PASS dcmp_top_eco`
-on the databases of run 33 (`runs/line_depth_eco.rst`), in the run (29 and 32
-checks passed) and with `--release` (30 and 33). Only `SIGNOFF PASS` counts
-as signed off.
+design signed off at both levels (run 33, `runs/line_depth_eco.rst`). Only
+`SIGNOFF PASS` counts as signed off.
 
-The table gives release 1.3's figures, from run 33 (commit 9b1dbdd, the
-slice's are release 1.2's), and the repair's as far as run 36's second pass
-got (commit dd60d13).
+The benches pass on the repaired RTL (slice 10 of 10 runs, top 12 of 12),
+and CI (`.ci/run`) passed on a clean clone of commit 05987f4 in 1,294 s with
+an empty home folder; the commits after it change the electrical stage's
+constraints file in the Makefile, the documents, the records and the
+pending list.
 
-| Target | Limit | Release 1.3 (run 33) | Repair (run 36, second pass) | Source |
+The ECO scripts of release 1.3 are in `eco/`, outside the build and CI
+(`eco/README.rst`), and run at commit 9b1dbdd; the repair builds the change
+into the RTL.
+
+The table gives the repair's figures from run 37 (commit 05987f4) beside
+release 1.3's, from run 33 (commit 9b1dbdd, the slice's are release 1.2's).
+
+| Target | Limit | Release 1.3 (run 33) | Repair (run 37) | Source |
 |---|---|---|---|---|
-| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | Slice -0.348 ns at sign-off (func and bist); top +0.118 ns after its global-route repair, flow figure; not met | sign-off; flow |
-| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | Slice met at sign-off; top +0.040 ns at fast after its global-route repair, flow figure | sign-off; flow |
-| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.020 ns (into the slices; +0.180 ns out of them), hold +0.026 ns; met | Not run | flat timing |
-| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160% (slice 0.260, top 0.900), VSS 0.828% (slice 0.234, top 0.594); met (estimate, typical power) | Not run | grid analysis |
-| Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | 6 cycles, RTL bench | slice bench, latency run |
-| Slice throughput | 2 samples per cycle | 2.00 at both levels (`FIGURE samples_per_cycle`) | 2.00 at both levels, RTL benches | workload runs |
-| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.6% of its own rows; met to a whole percent | Slice 67% after the electrical stage; not met (`signoff/pending`) | partition report; flow |
-| Die area | Slice at most 2,392,000 um2, top at most 11,516,000 um2 | Slice 2,391,753 um2; top 11,508,202 um2 (4,312.32 x 2,668.68 um); met | Slice 2,391,753 um2 (outline kept) | sign-off goals; floorplan |
-| Memory BIST | Passes on all 16 macros in the final netlist | Passes on all 16 macros | Not run | netlist BIST |
+| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | Slice +0.011 ns, top +0.190 ns; met | sign-off |
+| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | Slice +0.011 ns, top +0.015 ns (fast); met | sign-off |
+| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.020 ns (into the slices; +0.180 ns out of them), hold +0.026 ns; met | Setup +0.013 ns (+0.024 ns into the slices, +0.258 ns out of them), hold +0.013 ns; met | flat timing |
+| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160% (slice 0.260, top 0.900), VSS 0.828% (slice 0.234, top 0.594); met (estimate, typical power) | Not finished in run 37 | grid analysis |
+| Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | 6 cycles | slice bench, latency run |
+| Slice throughput | 2 samples per cycle, 160 MS/s of need delivered whole | 2.00 at both levels (`FIGURE samples_per_cycle`) | 2.00 at both levels; frames dropped in five orders of the stated traffic (`make queue-orders`); not met | workload runs; queue-order run |
+| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.6% of its own rows; met to a whole percent | Slice 67.3%; top 56.5% of its own rows; not met (`signoff/pending`) | partition report |
+| Die area | Slice at most 2,392,000 um2, top at most 11,516,000 um2 | Slice 2,391,753 um2; top 11,508,202 um2 (4,312.32 x 2,668.68 um); met | Slice 2,391,753 um2 (outline kept); top 11,515,888 um2 (4,315.20 x 2,668.68 um, the whole outline); met | sign-off goals |
+| Memory BIST | Passes on all 16 macros in the final netlist | Passes on all 16 macros | Passes on all 16 macros (5,133 cycles) | netlist BIST |
 
 Peak power is the BIST workload on all sixteen macros, 171.64 mW at the typical
 corner in run 33. It rests on the typical SRAM Liberty and is an estimate.
-The grid analysis of run 33 passes (`GRID PASS`), DC current density under
-70% of the limit included; its figures are in `doc/integration.rst`.
+The grid analysis of run 33 passed (`GRID PASS`); run 37's had not
+finished at this commit.
 
 Open:
-- Layout and sign-off of the repaired design at both levels, with the
-  project's checks, the hand-off and the records.
-- The slice's setup and hold after the last full reroute: -0.348 ns and
-  -0.033 ns at fast in run 36's second pass (flow figures). Every stage that
-  routes all nets again moves setup by up to about 0.3 ns, and routing only
-  the touched nets stops on the slice (DRT-1010).
-- The top past its detailed routing: run 36 met setup after its
-  global-route repair (+0.118 ns) against the repaired slice's views, but its
-  extracted timing, ECO stages and sign-off have not run.
-- The slice's `drc` check on run 36's second pass did not finish.
+- The block drops frames of its stated traffic (above; `queue_room`).
 - `signoff/pending`: the slice's utilization above 56% inside the frozen
-  outline (`utilization_dcmp_slice`), and frame orders that need more than
-  36 queue words (`queue_room`).
-- The integration notes (`doc/integration.rst`) still give release 1.3's
-  layout figures (scan chains, areas, the hand-off), which the repaired
-  layout will change.
+  outline (`utilization_dcmp_slice`, 67.3%), the top's at 56.5% of its rows
+  (`utilization_dcmp_top`), and `queue_room`.
+- `SIGNOFF PASS` of the top: the run's `drc` check and a `--release` run
+  after the run's `--record` figures are in `runs/signoff.csv`.
+- The grid analysis, `make flow-timing` and the hand-off (`make handoff`,
+  whose SDC check passed on the top's six hand-off SDCs in run 37) of the
+  repaired design, and the placed pictures.
+- The top's utilization growth over release 1.3 (11,600 um2) has not been
+  analysed by cell type.
 
 Closed in release 1.3 (the list below describes it, run 33):
 - RTL of every unit, frozen as of commit 75b1b21 (`doc/specification.rst`).
@@ -187,10 +190,6 @@ Weaknesses known and not yet removed, release 1.3's and the repair's:
 - The flow's wire capacitance (`flow/layer_rc.tcl`) is fitted to one routed
   database, run 35's slice, with an RMS error of 14.8% per net above 20 fF;
   the top's long nets were not part of the fit.
-- The electrical stage's check of what it leaves (FLW-65) has not yet failed
-  on a bad input; its search found exactly sign-off's three pins on run 36's
-  first-pass slice. The partition report's pass for a miss that
-  `signoff/pending` lists has not yet been run on a bad list.
 - The repair's mutant checks leave two new survivors in the slice:
   `slice_input.sv:108` (`head_from_stage`), which changes no port on legal
   segments, and `line_predictor.sv:190` (a held write's address bit of
@@ -233,16 +232,24 @@ Weaknesses known and not yet removed, release 1.3's and the repair's:
   to 31). Straps of 6 um would give them 15 cuts instead of 10, but cost the
   slice's routing 0.25 ns of setup, which no ECO recovered (run 17,
   `runs/cell_liberty.rst`).
-- The ECO stage, the clock-fix stage and the electrical stage route every
-  signal net again, because the detailed router could not read back some of
-  its own wires (DRT-1010; on the slice, wires with an extended point). Each
+- The ECO stage and the clock-fix stage route every signal net again,
+  because they extract and route in one session, and the extraction leaves
+  wires that the detailed router cannot read back (DRT-1010). Each such
   reroute moves setup and hold by up to about 0.3 ns from what the repair saw
-  (run 28; run 36's electrical stage, -0.32 ns on the slice). The setup ECO reroutes only the
-  nets of the cells it resizes, but it mends setup only; a hold miss left by
-  the clock-fix stage's reroute would stay.
-- The flow's stage lines of the top come from sessions with both corners
-  loaded, in which the port budgets read up to 0.09 ns off sign-off's; the
-  per-mode flow timing, one corner a session, equals sign-off's.
+  (run 28; run 36's electrical stage, -0.32 ns on the slice). The electrical
+  and setup ECOs choose their edits in a session of their own and route only
+  their own nets (run 37), but the setup ECO mends setup only; a hold miss
+  left by an earlier reroute would stay.
+- A header damaged so that it still passes its CRC-8 (four bit errors or
+  more) with a larger payload length can make the framer take the next frame
+  as its payload. The damaged frame then fails its CRC-32 and breaks its own
+  channel, but where the hunt that follows starts in idle words, the frame
+  it swallowed leaves no mark.
+- The flow's stage lines come from sessions with both corners loaded, in
+  which the port budgets read up to 0.09 ns off sign-off's (run 37's slice:
+  hold -0.028 ns at fast on its input ports in the stage lines, +0.011 ns at
+  sign-off); the per-mode flow timing, one corner a session, equals
+  sign-off's.
 - The top's tree builder makes each of the 116 gated clock nets an H-tree of
   its own (30 buffers for 20 sinks on one), and the core registers' latency
   spreads over 0.56 ns at slow (run 23).
