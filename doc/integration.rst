@@ -35,12 +35,12 @@ timing reports of the top give setup at +0.190 ns at slow in the functional and
 BIST modes (``u_fifo.commit_pointer[0]_reg`` to
 ``u_fifo.g_entry[25].u_gate.u_cell``) and hold at +0.015 ns at fast
 (``u_fifo.g_entry[6].entry[29]_reg`` to ``u_fifo.g_entry[31].entry[15]_reg``),
-and its ``slack`` check passed (``build/signoff/dcmp_top/timing/``). Run 37 has
-not yet given the top's sign-off verdict or the grid analysis, so the repaired
-block is not signed off. The scan shift and the netlist BIST pass on run 37's
+and sign-off of the top in run 37 gave ``SIGNOFF PASS dcmp_top: 31 passed``.
+The top's ``--release`` run failed only ``record`` (it started before the run
+had recorded the top's figures) and was not repeated, and run 37's grid
+analysis had not finished when these notes were written. The scan shift and the netlist BIST pass on run 37's
 final netlists, and the flat timing passes in every mode and corner (see
-Hand-off). Release 1.3 (run 33) stays the last block that gave ``SIGNOFF PASS``
-at every level.
+Hand-off). Release 1.3 (run 33) stays the last released block.
 
 Each table names the run and the report that its figures come from, and you
 refresh a table by reading the same report of a later run. The tables of the

@@ -335,17 +335,17 @@ SIGNOFF_FLAGS=--record NUM_THREADS=8`` went on from there without redoing
 the slice or its sign-off. The stage found no pin over a limit, and the setup
 ECO passed through at +0.110 ns.
 
-Sign-off of the top on run 37's databases, in the run: every check that had
-finished when these records were written passed, among them::
+Sign-off of the top on run 37's databases, in the run::
 
    PASS  electrical   28 of 28 items passed
    PASS  slack        57 of 57 items passed
    PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed, 3026 s
+   SIGNOFF PASS dcmp_top: 31 passed; not applicable: frozen, rebuilt, record
 
 with setup +0.190 ns at slow (functional and BIST modes) and hold +0.015 ns
-at fast in sign-off's own reports. Its ``drc`` check, with the kit's extra
-rules, was still running (the slice's took 5,488 s on a loaded machine). A
-``--release`` run on the same databases, started beside it::
+at fast. A ``--release`` run on the same databases, started before the run
+had ended::
 
    FAIL  record       11 of 16 items passed, 0 s
         fail cell_area_um2: 7.0998e+05, recorded as 6.9325e+05 (within 1.39e+04)
@@ -357,6 +357,7 @@ rules, was still running (the slice's took 5,488 s on a loaded machine). A
 
 ``runs/signoff.csv`` still held release 1.2's figures of the top, because the
 run's ``--record`` writes them only when its own sign-off of the top ends.
+The recorded figures are committed; the top's release run was not repeated.
 The slice's release run, after its run had recorded, passed
 (``SIGNOFF PASS dcmp_slice: 30 passed``).
 
@@ -382,8 +383,8 @@ drawn from the GDS with the Makefile's command.
 Not run
 -------
 
-The top has no ``SIGNOFF PASS`` yet: its run's ``drc`` check had not ended,
-and its release run failed only ``record``. The grid analysis, ``make
+Both levels give ``SIGNOFF PASS`` in the run; the top's release run failed
+only ``record`` and was not repeated after the figures were recorded. The grid analysis, ``make
 flow-timing`` and ``make handoff`` of run 37 did not finish before these
 records. Release 1.3 (run 33) remains the last design signed off at both
 levels.

@@ -55,16 +55,13 @@ clock-fix stage from run 36's second pass; the top's electrical stage ran
 again after commit e0d2e23 (`runs/repair_run.rst`):
 - `SIGNOFF PASS dcmp_slice: 28 passed` in the run, and `30 passed` with
   `--release`: setup +0.011 ns, hold +0.011 ns, at 67% utilization.
-- The top, in the run: every check that had finished by this commit passed,
-  `slack` (setup +0.190 ns, hold +0.015 ns), `electrical`, `routing`,
-  `antenna`, `lvs` and the function, logic and grid checks among them; its
-  `drc` check with the kit's extra rules was still running. With
-  `--release` on the same databases: `SIGNOFF FAIL dcmp_top: 31 passed;
-  failed: record`. Only `record` failed, because `runs/signoff.csv` still
-  held release 1.2's figures of the top (cell area, power, synthesized
-  cells, excepted endpoints) when the release run started, and the run's own
-  `--record` had not yet written the new ones. So the top has no `SIGNOFF
-  PASS` yet. Its release `drc` (kit deck without the extra rules) passed.
+- `SIGNOFF PASS dcmp_top: 31 passed` in the run (`drc` with the kit's extra
+  rules included, 3,026 s): setup +0.190 ns, hold +0.015 ns. A `--release`
+  run on the same databases, started before the run had recorded its
+  figures, gave `SIGNOFF FAIL dcmp_top: 31 passed; failed: record`, because
+  `runs/signoff.csv` still held release 1.2's figures of the top. The run's
+  `--record` has since written them (committed), and the top's release run
+  has not been repeated, so the top's `--release` verdict is still open.
 - The project's checks: scan shift through all chains of both levels, memory
   BIST on the final netlist, the four-state reset simulation and flat timing
   (+0.013 ns setup, +0.013 ns hold) pass; the partition report passes but for
@@ -72,8 +69,9 @@ again after commit e0d2e23 (`runs/repair_run.rst`):
   had not finished.
 
 Release 1.3 (tag `release-1.3`, design commit 9b1dbdd) stays the last
-design signed off at both levels (run 33, `runs/line_depth_eco.rst`). Only
-`SIGNOFF PASS` counts as signed off.
+release (run 33, `runs/line_depth_eco.rst`): the repair is signed off at both
+levels in run 37, but its top's `--release` run is open and the block drops
+frames of its stated traffic. Only `SIGNOFF PASS` counts as signed off.
 
 The benches pass on the repaired RTL (slice 10 of 10 runs, top 12 of 12),
 and CI (`.ci/run`) passed on a clean clone of commit 05987f4 in 1,294 s with
@@ -110,8 +108,7 @@ Open:
 - `signoff/pending`: the slice's utilization above 56% inside the frozen
   outline (`utilization_dcmp_slice`, 67.3%), the top's at 56.5% of its rows
   (`utilization_dcmp_top`), and `queue_room`.
-- `SIGNOFF PASS` of the top: the run's `drc` check and a `--release` run
-  after the run's `--record` figures are in `runs/signoff.csv`.
+- The top's `--release` run against the recorded figures.
 - The grid analysis, `make flow-timing` and the hand-off (`make handoff`,
   whose SDC check passed on the top's six hand-off SDCs in run 37) of the
   repaired design, and the placed pictures.
