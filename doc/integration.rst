@@ -37,8 +37,9 @@ BIST modes (``u_fifo.commit_pointer[0]_reg`` to
 (``u_fifo.g_entry[6].entry[29]_reg`` to ``u_fifo.g_entry[31].entry[15]_reg``),
 and sign-off of the top in run 37 gave ``SIGNOFF PASS dcmp_top: 31 passed``.
 The top's ``--release`` run failed only ``record`` (it started before the run
-had recorded the top's figures) and was not repeated, and run 37's grid
-analysis had not finished when these notes were written. The scan shift and the netlist BIST pass on run 37's
+had recorded the top's figures) and was not repeated. Run 37's grid analysis
+fails on the slice's via current density (``signoff/pending``,
+``grid_current_density``), and its figures are not yet in the tables below. The scan shift and the netlist BIST pass on run 37's
 final netlists, and the flat timing passes in every mode and corner (see
 Hand-off). Release 1.3 (run 33) stays the last released block.
 

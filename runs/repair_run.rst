@@ -372,7 +372,20 @@ of its rows against 56%, which ``signoff/pending`` did not list::
 That is the report's check seen failing on a pending list without the row.
 With the row ``utilization_dcmp_top`` added it passes but for the two listed
 misses. The hand-off SDC check passed on the top's six hand-off SDCs, which
-flat timing reads. The grid analysis had not finished.
+flat timing reads. The grid analysis fails on current density, static drop
+meeting::
+
+   grid: ir dcmp_top VDD drop_mv 13.500 drop_pct 1.1250 power_mw 221.000
+   grid: ir dcmp_slice VDD drop_mv 3.770 drop_pct 0.3142 power_mw 50.400
+   MISS: 2 via items on Via3 of dcmp_slice VSS over the limit, worst 0.012 against 0.010 at (2370.18, 211.68)
+   MISS: 2 via items on Via4 of dcmp_slice VSS over the limit, worst 0.012 against 0.010 at (2370.18, 211.68)
+   GRID FAIL
+
+The flow-timing comparison, which ``make signoff`` runs after the top's
+sign-off, began to rebuild the slice from its clock tree, because the
+``make images`` below had redone the slice's placement; the make was stopped
+then. The slice's ``5_cts.odb`` was written again, and its later databases,
+which sign-off judged, were not touched.
 
 After sign-off a ``make images NUM_THREADS=4`` in the clone redid the slice's
 global placement (the thread count is part of the stamps) before it was
@@ -384,7 +397,6 @@ Not run
 -------
 
 Both levels give ``SIGNOFF PASS`` in the run; the top's release run failed
-only ``record`` and was not repeated after the figures were recorded. The grid analysis, ``make
-flow-timing`` and ``make handoff`` of run 37 did not finish before these
-records. Release 1.3 (run 33) remains the last design signed off at both
+only ``record`` and was not repeated after the figures were recorded. The grid analysis fails on the slice's via current density, and ``make
+flow-timing`` and ``make handoff`` of run 37 did not run to the end. Release 1.3 (run 33) remains the last design signed off at both
 levels.

@@ -65,8 +65,13 @@ again after commit e0d2e23 (`runs/repair_run.rst`):
 - The project's checks: scan shift through all chains of both levels, memory
   BIST on the final netlist, the four-state reset simulation and flat timing
   (+0.013 ns setup, +0.013 ns hold) pass; the partition report passes but for
-  the two utilization misses that `signoff/pending` lists; the grid analysis
-  had not finished.
+  the two utilization misses that `signoff/pending` lists. The grid
+  analysis fails (`GRID FAIL`): static drop meets, but 2 via items on each
+  of Via3 and Via4 of the slice's VSS carry 0.012 against the bar of 0.010
+  (70% of the cut current limit), listed in `signoff/pending` as
+  `grid_current_density`. The flow-timing comparison did not run: the make
+  was stopped when it began to rebuild the slice's clock tree (see the
+  record).
 
 Release 1.3 (tag `release-1.3`, design commit 9b1dbdd) stays the last
 release (run 33, `runs/line_depth_eco.rst`): the repair is signed off at both
@@ -74,10 +79,9 @@ levels in run 37, but its top's `--release` run is open and the block drops
 frames of its stated traffic. Only `SIGNOFF PASS` counts as signed off.
 
 The benches pass on the repaired RTL (slice 10 of 10 runs, top 12 of 12),
-and CI (`.ci/run`) passed on a clean clone of commit 05987f4 in 1,294 s with
-an empty home folder; the commits after it change the electrical stage's
-constraints file in the Makefile, the documents, the records and the
-pending list.
+and CI (`.ci/run`) passed on a clean clone of commit ad74728 in 1,105 s with
+an empty home folder; the commits after it change only the documents, the
+records and the pending list.
 
 The ECO scripts of release 1.3 are in `eco/`, outside the build and CI
 (`eco/README.rst`), and run at commit 9b1dbdd; the repair builds the change
@@ -91,7 +95,7 @@ release 1.3's, from run 33 (commit 9b1dbdd, the slice's are release 1.2's).
 | Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | Slice +0.011 ns, top +0.190 ns; met | sign-off |
 | Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | Slice +0.011 ns, top +0.015 ns (fast); met | sign-off |
 | Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.020 ns (into the slices; +0.180 ns out of them), hold +0.026 ns; met | Setup +0.013 ns (+0.024 ns into the slices, +0.258 ns out of them), hold +0.013 ns; met | flat timing |
-| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160% (slice 0.260, top 0.900), VSS 0.828% (slice 0.234, top 0.594); met (estimate, typical power) | Not finished in run 37 | grid analysis |
+| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160% (slice 0.260, top 0.900), VSS 0.828% (slice 0.234, top 0.594); met (estimate, typical power) | VDD 1.439% (slice 0.314, top 1.125), VSS 0.900% (slice 0.238, top 0.662); met (estimate, typical power); via current density on the slice's VSS over the project's bar (`signoff/pending`) | grid analysis |
 | Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | 6 cycles | slice bench, latency run |
 | Slice throughput | 2 samples per cycle, 160 MS/s of need delivered whole | 2.00 at both levels (`FIGURE samples_per_cycle`) | 2.00 at both levels; frames dropped in five orders of the stated traffic (`make queue-orders`); not met | workload runs; queue-order run |
 | Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.6% of its own rows; met to a whole percent | Slice 67.3%; top 56.5% of its own rows; not met (`signoff/pending`) | partition report |
@@ -100,18 +104,20 @@ release 1.3's, from run 33 (commit 9b1dbdd, the slice's are release 1.2's).
 
 Peak power is the BIST workload on all sixteen macros, 171.64 mW at the typical
 corner in run 33. It rests on the typical SRAM Liberty and is an estimate.
-The grid analysis of run 33 passed (`GRID PASS`); run 37's had not
-finished at this commit.
+The grid analysis of run 33 passed (`GRID PASS`); run 37's fails on the
+slice's via current density, as above.
 
 Open:
 - The block drops frames of its stated traffic (above; `queue_room`).
 - `signoff/pending`: the slice's utilization above 56% inside the frozen
   outline (`utilization_dcmp_slice`, 67.3%), the top's at 56.5% of its rows
-  (`utilization_dcmp_top`), and `queue_room`.
+  (`utilization_dcmp_top`), `grid_current_density` and `queue_room`.
 - The top's `--release` run against the recorded figures.
-- The grid analysis, `make flow-timing` and the hand-off (`make handoff`,
-  whose SDC check passed on the top's six hand-off SDCs in run 37) of the
-  repaired design, and the placed pictures.
+- The slice's via current density under its TopMetal1 straps
+  (`grid_current_density`).
+- `make flow-timing` and the hand-off (`make handoff`, whose SDC check
+  passed on the top's six hand-off SDCs in run 37) of the repaired design,
+  and the placed pictures.
 - The top's utilization growth over release 1.3 (11,600 um2) has not been
   analysed by cell type.
 
@@ -226,7 +232,8 @@ Weaknesses known and not yet removed, release 1.3's and the repair's:
   the views, and flat timing checks the difference.
 - The slice's Via1 to Via4 stacks under its 4 um TopMetal1 straps carry
   94.8% of 70% of the cut current limit at 1.25 times the BIST power (runs 23
-  to 31). Straps of 6 um would give them 15 cuts instead of 10, but cost the
+  to 31), and in run 37 two items on each of Via3 and Via4 of its VSS are
+  over that bar (`grid_current_density`). Straps of 6 um would give them 15 cuts instead of 10, but cost the
   slice's routing 0.25 ns of setup, which no ECO recovered (run 17,
   `runs/cell_liberty.rst`).
 - The ECO stage and the clock-fix stage route every signal net again,
