@@ -97,6 +97,7 @@ slice-place: $(BUILD)/dcmp_slice/4_place.odb
 slice-cts: $(BUILD)/dcmp_slice/5_cts.odb
 slice-route: $(BUILD)/dcmp_slice/6_route.odb
 slice-eco: $(BUILD)/dcmp_slice/6_eco.odb
+slice-grid: $(BUILD)/dcmp_slice/6_grid.odb
 slice-setup: $(BUILD)/dcmp_slice/6_setup.odb
 slice-drv: $(BUILD)/dcmp_slice/6_drv.odb
 slice-final: $(BUILD)/dcmp_slice/7_final.odb
@@ -110,6 +111,7 @@ top-place: $(BUILD)/dcmp_top/4_place.odb
 top-cts: $(BUILD)/dcmp_top/5_cts.odb
 top-route: $(BUILD)/dcmp_top/6_route.odb
 top-eco: $(BUILD)/dcmp_top/6_eco.odb
+top-grid: $(BUILD)/dcmp_top/6_grid.odb
 top-setup: $(BUILD)/dcmp_top/6_setup.odb
 top-drv: $(BUILD)/dcmp_top/6_drv.odb
 top-final: $(BUILD)/dcmp_top/7_final.odb
@@ -145,6 +147,9 @@ $(BUILD)/%/stamps/6_eco: FORCE
 
 $(BUILD)/%/stamps/6_fix: FORCE
 	@flow/stamp.sh $@ flow/6_clock_fix.tcl $(wildcard flow/$*/6_clock_fix.tcl) flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(BUILD)/%/stamps/6_grid: FORCE
+	@flow/stamp.sh $@ flow/6_grid.tcl $(wildcard flow/$*/grid_moves.tcl) flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/%/stamps/6_setup: FORCE
 	@flow/stamp.sh $@ flow/6_setup_plan.tcl flow/6_setup_eco.tcl $(wildcard flow/$*/6_setup_eco.tcl) flow/scale_spef.py \
@@ -209,12 +214,19 @@ $(BUILD)/%/6_fix.odb: $(BUILD)/%/6_eco.odb $(BUILD)/%/stamps/6_fix
 	@$(call openroad_stage,$*,6_fix,flow/6_clock_fix.tcl,$(call corner_environment,$*))
 	@grep -h "^clock fix:" $(BUILD)/$*/logs/6_fix.log
 
+# Grid ECO: cells that overload a rail's via stack in the grid analysis move
+# to rails with room, and only their nets are routed again; a level without
+# moves passes through
+$(BUILD)/%/6_grid.odb: $(BUILD)/%/6_fix.odb $(BUILD)/%/stamps/6_grid
+	@$(call openroad_stage,$*,6_grid,flow/6_grid.tcl,$(call corner_environment,$*))
+	@grep -h "^grid eco:" $(BUILD)/$*/logs/6_grid.log
+
 # Electrical ECO: pins over their fanout, capacitance or slew limit once
 # routed get a buffer, chosen on the extracted wires in a first session, and
 # only the buffers' nets are routed again; a level with none passes through
 # Its limits are sign-off's, from the functional mode file, and not the
 # tighter ones that the top's flow constraints set for the repairs
-$(BUILD)/%/6_drv.odb: $(BUILD)/%/6_fix.odb $(BUILD)/%/stamps/6_drv
+$(BUILD)/%/6_drv.odb: $(BUILD)/%/6_grid.odb $(BUILD)/%/stamps/6_drv
 	@$(call openroad_stage,$*,6_drv_plan,flow/6_drv_plan.tcl,$(call corner_environment,$*) SDC=constraints/$*.func.sdc)
 	@grep -h "^drv:" $(BUILD)/$*/logs/6_drv_plan.log
 	@$(call openroad_stage,$*,6_drv,flow/6_drv.tcl,$(call corner_environment,$*) SDC=constraints/$*.func.sdc)
@@ -248,7 +260,8 @@ $(BUILD)/%/7_final.gds: $(BUILD)/%/7_final.odb $(BUILD)/%/stamps/7_final_gds
 # that a view written again with the same content redoes nothing.
 $(BUILD)/dcmp_top/2_floorplan.odb $(BUILD)/dcmp_top/3_pdn.odb $(BUILD)/dcmp_top/4_1_global_place.odb \
 $(BUILD)/dcmp_top/4_place.odb $(BUILD)/dcmp_top/5_cts.odb $(BUILD)/dcmp_top/6_route.odb \
-$(BUILD)/dcmp_top/6_eco.odb $(BUILD)/dcmp_top/6_fix.odb $(BUILD)/dcmp_top/6_setup.odb $(BUILD)/dcmp_top/6_drv.odb \
+$(BUILD)/dcmp_top/6_eco.odb $(BUILD)/dcmp_top/6_fix.odb $(BUILD)/dcmp_top/6_grid.odb $(BUILD)/dcmp_top/6_setup.odb \
+$(BUILD)/dcmp_top/6_drv.odb \
 $(BUILD)/dcmp_top/7_final.odb: | $(SLICE_LEF)
 $(BUILD)/dcmp_top/7_final.gds: $(BUILD)/dcmp_slice/7_final.gds
 
@@ -257,7 +270,7 @@ $(BUILD)/dcmp_top/7_final.gds: $(BUILD)/dcmp_slice/7_final.gds
 # content, and only a change of content may redo the top's stages.
 $(BUILD)/dcmp_top/stamps/2_floorplan $(BUILD)/dcmp_top/stamps/3_pdn $(BUILD)/dcmp_top/stamps/4_1_global_place \
 $(BUILD)/dcmp_top/stamps/4_place $(BUILD)/dcmp_top/stamps/5_cts $(BUILD)/dcmp_top/stamps/6_route \
-$(BUILD)/dcmp_top/stamps/6_eco $(BUILD)/dcmp_top/stamps/6_fix $(BUILD)/dcmp_top/stamps/6_setup \
+$(BUILD)/dcmp_top/stamps/6_eco $(BUILD)/dcmp_top/stamps/6_fix $(BUILD)/dcmp_top/stamps/6_grid $(BUILD)/dcmp_top/stamps/6_setup \
 $(BUILD)/dcmp_top/stamps/6_drv $(BUILD)/dcmp_top/stamps/7_final: | $(SLICE_LEF)
 $(BUILD)/dcmp_top/stamps/7_final_gds: | $(BUILD)/dcmp_slice/7_final.gds
 

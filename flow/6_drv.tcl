@@ -1,9 +1,9 @@
 # Electrical ECO, second session: add the chosen buffers on the routed
 # database and route only their nets again
-# The session reads the database as the clock-fix stage wrote it, so that the
+# The session reads the database as the grid stage wrote it, so that the
 # detailed router reads back every wire that it keeps. A level with nothing
 # to repair passes through. The stage fails if a violation is left.
-set checkpoint $::env(OUT)/6_fix.odb
+set checkpoint $::env(OUT)/6_grid.odb
 set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
@@ -12,7 +12,7 @@ source flow/drv_limits.tcl
 source $out/6_drv_edits.tcl
 if {![llength $drv_edits]} {
     puts "drv: nothing to repair, database kept"
-    file copy -force $out/6_fix.odb $out/6_drv.odb
+    file copy -force $out/6_grid.odb $out/6_drv.odb
     file mtime $out/6_drv.odb [clock seconds]
     exit
 }

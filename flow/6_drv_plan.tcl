@@ -8,7 +8,7 @@
 # session that the detailed router cannot read back (DRT-1010 and 500,000
 # violations in run 37), so the stage's second session applies the edits to
 # the database as it was written.
-set checkpoint $::env(OUT)/6_fix.odb
+set checkpoint $::env(OUT)/6_grid.odb
 set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
