@@ -80,12 +80,12 @@ OPENROAD_INPUTS = flow/load.tcl flow/layer_rc.tcl flow/$*/settings.tcl $(FLOW_SD
 	threads=$(NUM_THREADS) $(TOOLS)
 CORNER_INPUTS = $(CELL_LIB_fast) $(MACRO_LIB_$*_fast)
 
-.PHONY: all slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-eco slice-setup slice-drv \
+.PHONY: all slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-eco slice-grid slice-setup slice-drv \
 	slice-final slice-gds slice-views top-synth top-floorplan top-pdn top-global-place top-place top-cts \
-	top-route top-eco top-setup top-drv top-final top-gds images flow-timing signoff-timing ci-place ci ci-function ci-early ci-reset-x ci-make-rebuild \
+	top-route top-eco top-grid top-setup top-drv top-final top-gds images flow-timing signoff-timing ci-place ci ci-function ci-early ci-reset-x ci-make-rebuild \
 	signoff signoff-slice signoff-top \
 	project-checks scan-shift netlist-bist flat-timing partition-report grid-analysis check-floorplan top-views handoff \
-	long-counter queue-orders clean FORCE
+	long-counter queue-orders grid-moves clean FORCE
 
 all: slice-gds slice-views top-gds images
 
@@ -338,6 +338,13 @@ ci-reset-x:
 .PHONY: ci-handoff-sdc
 ci-handoff-sdc:
 	HANDOFF_SDC_OUT=$(abspath $(BUILD))/handoff_sdc bash tests/handoff_sdc/run.sh
+
+# Moves of the slice's grid ECO, written from the grid analysis of a finished
+# run; the file is committed, and the stage stops if the database it names has
+# changed (GRID_RUN names the run for the file's header)
+grid-moves:
+	python3 flow/grid_moves.py $(BUILD)/grid $(BUILD)/dcmp_slice/7_final.def $(CELL_LEF) dcmp_slice \
+		flow/dcmp_slice/grid_moves.tcl "$(GRID_RUN)"
 
 # Saturation of FIFO_OVERFLOW, about 4 ms of link traffic and too long for the benches
 long-counter:

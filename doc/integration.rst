@@ -62,11 +62,13 @@ The flow takes both levels from the RTL to GDS: synthesis, floorplan with the
 scan swap, power grid, placement with scan stitching, clock tree with timing
 repair, global routing with repair, detailed routing with antenna repair, an
 ECO stage that repairs on the extracted routes and routes again, a clock-fix
-stage that buffers clock pins of high slew, an electrical ECO that buffers each
+stage that buffers clock pins of high slew, a grid ECO that moves the cells
+that overload a rail's via stack in the grid analysis (slice only), an
+electrical ECO that buffers each
 pin over its fanout, capacitance or slew limit on the extracted routes and
 routes only the buffers' nets again, a setup ECO that resizes cells on the
 extracted routes and routes only their nets again, fill and the GDS. The
-electrical and setup ECOs pass through where they find nothing to mend. The
+grid, electrical and setup ECOs pass through where they find nothing to mend. The
 slice's abstract and per-corner Liberty are written from the routed slice, and
 the top is built against them. The sign-off verdicts, the figures and what
 stays open are in the README and in ``signoff/pending``. Each run is recorded

@@ -803,6 +803,20 @@ the grid analysis on runs 6 and 7 read 1.253% for the top at the BIST power,
 against its 1.0% share. At 10 um they read 0.920% (run 11), and the figures of
 the final run are in the README.
 
+A slice's cells reach its straps only through the via stacks where a rail
+crosses a TopMetal1 strap. The 0.44 um rail takes one row of cuts and the 4 um
+strap ten, so each stack has ten cuts on Via1 to Via4. At the bar of 0.010 mA
+a cut (70% of the kit's limit) a stack carries 0.100 mA, which at 1.25 times
+the workload and 1.2 V is 96 uW of cells on the rail beside it, shared with
+the stack a pitch away. A sg13g2_buf_16 of the clock tree takes 20 to 70 uW in
+either sizing workload, so three or four of them on one rail beside a stack
+overload it, although the grid as a whole has ample room. Run 37's tree did
+this at two stacks (118% and 112% of the bar). Wider straps would give more
+cuts, but at 6 um they cost the slice 0.25 ns of routed setup (run 17). The
+grid ECO stage therefore moves the heaviest cells off any stack over 85% of
+its bar in the grid analysis, an even number of rows to a rail with room,
+after the clock-fix stage (``flow/grid_moves.py``, ``flow/6_grid.tcl``).
+
 Sizing estimates
 ~~~~~~~~~~~~~~~~
 
