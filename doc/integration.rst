@@ -10,50 +10,58 @@ west edge, the four sample streams leave toward the beamformer on the east
 edge, and the register port and test pins sit on the south edge. The supply
 taps are on the north edge.
 
-These notes describe the design on the main branch at commit e0d2e23. It is
+These notes describe the design on the main branch at commit 7ac3381. It is
 release 1.3 with a repaired RTL: the slice's input queue holds 36 words and 16
 headers, ``reg_ack`` is held off while the core domain is in reset, and every
 loss that the block sees breaks its channel, including a stray word that the
 framer skips while it hunts (see the specification and the interface
 description). The refusal of a bad ``LINE_DEPTH``, which release 1.3 added by
-an ECO, is part of this RTL. The block is laid out by run 37, one ``make
+an ECO, is part of this RTL. Both levels were built by run 37, one ``make
 signoff`` of a clone of commit 05987f4 (``runs/repair_run.rst``). The top's
 stages from its electrical ECO on ran with the Makefile of commit e0d2e23,
 which has that stage judge pins by the level's functional mode file, and the
-rest of run 37 with commit 05987f4 as it is.
+rest of run 37 with commit 05987f4 as it is. Run 38 rebuilt the slice in the
+same build folder from its new grid ECO stage on, through its electrical and
+setup ECOs, final stage, views and GDS (``runs/grid_eco.rst``). Its slice
+stages ran at commit 17a1c3a, and its sign-off and checks at commit 7ac3381,
+which changes no stage of the flow. The top's databases are run 37's, and the
+top's GDS was streamed again with the slice's new GDS.
 
-In run 37 the slice is routed and signed off. ``signoff`` gives ``SIGNOFF PASS
-dcmp_slice`` with 28 checks passed, and 30 with ``--release``, with setup at
-+0.011 ns at slow in the functional and BIST modes
-(``u_input.word_read[4]_reg/Q`` to ``u_input.u_beat.q[47]_reg/D``) and hold at
-+0.011 ns at fast (``in_data[45]`` to ``u_input.stage_data[45]_reg/D``). The
-slice's cells and macros fill 67% of its core, against the specification's 56%,
-because the larger queue has to fit the frozen outline (``signoff/pending``).
-The top is routed against run 37's slice views, and its cells fill 56.5% of its
-rows, which the partition report counts as a miss against 56%. Sign-off's
-timing reports of the top give setup at +0.190 ns at slow in the functional and
-BIST modes (``u_fifo.commit_pointer[0]_reg`` to
-``u_fifo.g_entry[25].u_gate.u_cell``) and hold at +0.015 ns at fast
-(``u_fifo.g_entry[6].entry[29]_reg`` to ``u_fifo.g_entry[31].entry[15]_reg``),
-and sign-off of the top in run 37 gave ``SIGNOFF PASS dcmp_top: 31 passed``.
-The top's ``--release`` run failed only ``record`` (it started before the run
-had recorded the top's figures) and was not repeated. Run 37's grid analysis
-fails on the slice's via current density (``signoff/pending``,
-``grid_current_density``), and its figures are not yet in the tables below. The scan shift and the netlist BIST pass on run 37's
-final netlists, and the flat timing passes in every mode and corner (see
-Hand-off). Release 1.3 (run 33) stays the last released block.
+In run 38 the slice is routed and signed off. ``signoff`` gives ``SIGNOFF PASS
+dcmp_slice`` with 29 checks passed, with setup at +0.070 ns at slow in the
+functional and BIST modes (``u_input.word_read[1]_reg`` to
+``u_input.u_beat.q[47]_reg/D``) and hold at +0.007 ns at fast in all three
+modes (``in_data[45]`` to ``u_input.stage_data[45]_reg/D``). Its ``--release``
+run has not been made. The slice's cells and macros fill 67% of its core,
+against the specification's 56%, because the larger queue has to fit the
+frozen outline (``signoff/pending``). The top is routed against run 37's slice
+views, and its cells fill 56.5% of its rows, which the partition report counts
+as a miss against 56%. Sign-off's timing reports of the top give setup at
++0.190 ns at slow in the functional and BIST modes
+(``u_fifo.commit_pointer[0]_reg`` to ``u_fifo.g_entry[25].u_gate.u_cell``) and
+hold at +0.015 ns at fast (``u_fifo.g_entry[6].entry[29]_reg`` to
+``u_fifo.g_entry[31].entry[15]_reg``), and sign-off of the top in run 37 gave
+``SIGNOFF PASS dcmp_top: 31 passed``. Run 38 signed off the same top again
+against the slice's new views and GDS, with ``SIGNOFF PASS dcmp_top: 31
+passed`` and the same setup and hold figures. Run 37's grid analysis failed on the current density of a rail via stack
+in the slice, at 117.2% of the bar. Run 38's grid ECO moved 13 cells off the
+overloaded stacks, 12 of them sg13g2_buf_16 clock buffers, and run 38's grid
+analysis passes with 84.5% of the bar at worst (see Supply). The scan shift,
+the netlist BIST and the reset simulation pass on the final netlists (the
+top's of run 37, the slice's of run 38), and the flat timing passes in every
+mode and corner (see Hand-off). Release 1.3 (run 33) stays the last released
+block.
 
 Each table names the run and the report that its figures come from, and you
 refresh a table by reading the same report of a later run. The tables of the
-late stages, the top's floorplan regions and pins, the reference arrivals of
-the hand-off SDC, the flat timing, the clock trees and the scan chains carry
-run 37's figures. The tables whose report run 37 has not written (the supply
-currents, the static drop and the power) keep release 1.3's figures, from run
-28 (commit 89e0066), run 30 (commit 7a2cf2f) or run 33 (commit 9b1dbdd), and
-say so in their captions. Those figures were not refreshed from run 37 and do
-not describe the repaired block. Figures that rest on the typical SRAM Liberty
-or on a level's abstract are marked as estimates. The README and
-``signoff/pending`` give what stays open.
+slice's late stages from its grid ECO on, the slice's clock tree, the flat
+timing, the scan chains, the supply currents, the static drop and the power
+carry run 38's figures. The tables of the top's late stages, floorplan regions
+and pins, clock tree and the reference arrivals of its hand-off SDC rest on run
+37's top databases and name run 37. Where run 38 wrote such a report again, its
+figures are unchanged.
+Figures that rest on the typical SRAM Liberty or on a level's abstract are
+marked as estimates. The README and ``signoff/pending`` give what stays open.
 
 State of the build
 ------------------
@@ -107,11 +115,12 @@ each tied pin.
 
 The tables give what the late stages did to each level. Their setup figures are
 the flow's, at slow. The flow's stage lines time both corners in one session,
-in which the slice's input port budgets differ from sign-off's, so they read
-hold at fast at -0.028 ns on the input ports into ``u_input.stage_data``, where
-sign-off reads +0.011 ns.
+in which the slice's input port budgets differ from sign-off's, so in run 38
+they read hold at fast at -0.027 ns on the input ports into
+``u_input.stage_data``, where sign-off reads +0.007 ns. The slice's ECO and
+clock-fix databases are run 37's, which run 38 kept.
 
-.. list-table:: The slice's late stages (run 37, commit 05987f4, ``build/dcmp_slice/logs/6_*.log`` and ``build/dcmp_slice/reports/stages.txt``, flow figures)
+.. list-table:: The slice's late stages (ECO and clock fix from run 37, commit 05987f4, the rest from run 38, commit 17a1c3a, ``build/dcmp_slice/logs/6_*.log`` and ``build/dcmp_slice/reports/stages.txt``, flow figures)
    :header-rows: 1
    :widths: 22 78
 
@@ -123,14 +132,19 @@ sign-off reads +0.011 ns.
        every net routed again, setup -0.028 ns after the reroute
    * - Clock fix
      - No register clock pin over 0.18 ns at slow, database kept
+   * - Grid ECO
+     - 13 cells moved off overloaded rail via stacks, 12 of them
+       sg13g2_buf_16 clock buffers, each legal where it was moved, 25 nets
+       routed again with no violation left, setup -0.024 ns after it
    * - Electrical ECO
-     - 3 pins over a limit (``g_sram[3].u_sram.u_macro/A_DOUT[34]`` and
-       ``[53]`` over 64 fF, and ``input28139/X``), each given a sg13g2_buf_4,
-       6 nets routed again, no pin over a limit after it
+     - 3 pins over a limit, the same as in run 37
+       (``g_sram[3].u_sram.u_macro/A_DOUT[34]`` and ``[53]``, and
+       ``input28139/X``), each given a sg13g2_buf_4, 6 nets routed again, no
+       pin over a limit after it
    * - Setup ECO
-     - 5 cells resized on the paths into ``u_input.u_beat``, setup -0.028 to
-       +0.068 ns on the extracted wires, 10 nets routed again, setup
-       +0.011 ns once routed
+     - 5 cells resized on the paths into ``u_input.u_beat``, setup -0.024 to
+       +0.074 ns on the extracted wires, 9 nets routed again, setup
+       +0.070 ns once routed
 
 .. list-table:: The top's late stages (run 37, ``build/dcmp_top/logs/6_*.log`` and ``build/dcmp_top/reports/stages.txt``, flow figures)
    :header-rows: 1
@@ -248,7 +262,8 @@ Hand-off
 after ``make signoff``, which also writes the flat timing and the grid analysis
 that the hand-off copies. The flat timing reads the top's hand-off SDC, so
 ``make signoff`` writes the top's SDC and SPEF files as well. Run 37 wrote
-those, and the rest of the hand-off has not been made from its databases. On
+those, and run 38 wrote them again from run 37's top database. The rest of the
+hand-off has not been made from the current databases. On
 release 1.0's databases (run 23) ``make handoff`` took 244 s and wrote the rest
 of the 87 files that ``files.txt`` lists, and a second run with nothing changed
 takes about a second (run 16).
@@ -305,7 +320,7 @@ settings), and the nominal capacitance times 1.12 at slow and 0.88 at fast with
 the resistance unchanged. On release 1.0's databases (run 23) all four SPEF
 files equal sign-off's, scaled the same way, to the sixth significant digit in
 every value, and on release 1.3's top (run 28) the top's two do as well. This
-has not been compared on run 37's databases.
+has not been compared on the databases of runs 37 and 38.
 
 The SDC files are written by ``flow/write_handoff_sdc.tcl``. It times the level
 with the corner's parasitics, reads the mode's own file from ``constraints/``
@@ -320,7 +335,7 @@ no ``source`` and no variable. A second session reads the written file and
 must find the same worst setup and hold slack at every port that is not under
 case analysis, and for the whole level, as the mode file gave, within 0.3 ps.
 
-.. list-table:: Reference clock arrivals of the top's SDC (run 37, comments of ``build/handoff/dcmp_top/dcmp_top.MODE.CORNER.sdc``, the same in every mode), ns
+.. list-table:: Reference clock arrivals of the top's SDC (run 37's top database, written again by run 38 with the same figures, comments of ``build/handoff/dcmp_top/dcmp_top.MODE.CORNER.sdc``, the same in every mode), ns
    :header-rows: 1
 
    * - Clock
@@ -348,12 +363,15 @@ The flat timing (``flow/flat_timing.sh``) times the whole block with the four
 slice netlists and their parasitics in place of the slice's views. It reads the
 top's hand-off SDC of each mode and corner, so the flat design is held to the
 same port budgets as the top's sign-off, counted from the top's own registers.
-On run 37's databases it passes in every mode and corner. Its worst setup at
-slow is +0.013 ns, on ``u_input.u_beat.q[47]_reg`` inside each slice, with
-+0.024 ns into the slices and +0.258 ns out of them. Hold passes, with +0.013
-ns at fast, +0.114 ns into the slices and +0.077 ns out of them.
+In run 38, with run 37's top and run 38's slice, it passes in every mode and
+corner. Its worst setup at slow is +0.019 ns, on the recovery path from
+``u_core_reset.stage2_reg`` to ``u_input.word_write[5]_reg`` of
+``g_slice[0]``, which is also the worst path into the slices, and +0.284 ns out
+of them. Inside the slices ``u_input.u_beat.q[47]_reg`` has +0.072 ns. Hold
+passes, with +0.015 ns at fast in the top's link FIFO, +0.114 ns into the
+slices and +0.076 ns out of them.
 
-.. list-table:: Flat timing (run 37, ``build/flat_timing/summary.txt``), worst slack in ns
+.. list-table:: Flat timing (run 38, commit 7ac3381, ``build/flat_timing/summary.txt``), worst slack in ns
    :header-rows: 1
 
    * - Mode
@@ -362,25 +380,25 @@ ns at fast, +0.114 ns into the slices and +0.077 ns out of them.
      - Setup at fast
      - Hold at fast
    * - ``func``
-     - 0.013
-     - 0.097
+     - 0.019
+     - 0.098
      - 2.417
-     - 0.013
+     - 0.015
    * - ``shift``
      - 0.808
-     - 0.097
+     - 0.098
      - 4.933
-     - 0.013
+     - 0.015
    * - ``bist``
-     - 0.013
-     - 0.097
+     - 0.019
+     - 0.098
      - 2.417
-     - 0.013
+     - 0.015
 
 The flow's own timing of each final database (``make flow-timing``,
 ``build/flow_timing.txt``) equals sign-off's within 1 ps at every level, mode
-and corner in runs 28 and 30, before the repair. It has not run on run 37's
-databases.
+and corner in runs 28 and 30, before the repair. It has not run on the
+databases of runs 37 and 38.
 
 The hand-off fails when any file is missing or empty, when a written or copied
 file is older than its level's database (the flat timing and the grid analysis
@@ -416,7 +434,7 @@ cells, so the channels carry only the top's routes.
 
 The slice's floorplan asks for a core 4,486.08 um wide at 56% and stops at the
 frozen outline's 3,796.32 um, so the slice's cells and macros fill 67.3% of its
-core in run 37: 964,695 um2 of cells and 600,410 um2 of macros over 2,324,715
+core in run 38: 964,687 um2 of cells and 600,410 um2 of macros over 2,324,715
 um2 (``build/signoff/dcmp_slice/report.json``). The top's cells fill 56.5% of
 its rows in run 37 (709,978 um2 of cells over 1,255,997 um2 of rows), which the
 partition report counts as a miss against 56%
@@ -637,10 +655,10 @@ sg13g2_buf_4 of its own, which was 27 pins in the slice and 24 at the top in
 run 37. On the routed top the clock reaches the pins of ``g_slice[0]`` to
 ``g_slice[3]`` at 2.039, 2.040, 1.928 and 2.037 ns at slow and at 0.869, 0.869,
 0.800 and 0.836 ns at fast. The slices' registers are reached about 0.22 ns
-before the top's own on average at slow (2.011 + 2.805 ns against 5.037 ns in
+before the top's own on average at slow (2.011 + 2.807 ns against 5.037 ns in
 the tables below).
 
-.. list-table:: Clock insertion delay and skew inside the slice, from its ``clk_core`` pin (run 37, commit 05987f4, ``build/dcmp_slice/reports/7_final_clocks.txt``), ns
+.. list-table:: Clock insertion delay and skew inside the slice, from its ``clk_core`` pin (run 38, commit 17a1c3a, ``build/dcmp_slice/reports/7_final_clocks.txt``), ns
    :header-rows: 1
    :widths: 30 12 10 10 10 10 10
 
@@ -654,22 +672,22 @@ the tables below).
    * - Registers
      - slow
      - 6,858
-     - 2.496
-     - 2.805
-     - 3.088
-     - 0.592
+     - 2.497
+     - 2.807
+     - 3.087
+     - 0.591
    * - Registers
      - fast
      - 6,858
      - 1.134
      - 1.266
      - 1.400
-     - 0.267
+     - 0.266
 
-The four line SRAMs are clocked ahead of the registers around them, at 1.967 to
-2.218 ns at slow and 0.894 to 0.985 ns at fast in the same report.
+The four line SRAMs are clocked ahead of the registers around them, at 1.980 to
+2.218 ns at slow and 0.900 to 0.985 ns at fast in the same report.
 
-.. list-table:: Clock insertion delay and skew of the top (run 37, ``build/reports/partitions.txt``), ns
+.. list-table:: Clock insertion delay and skew of the top (run 37's top database, as run 38's ``build/reports/partitions.txt`` reads it), ns
    :header-rows: 1
    :widths: 30 12 10 10 10 10 10
 
@@ -748,11 +766,11 @@ internal clock and data paths. With sharp edges at the pins (run 25, release
 1.0's databases of run 23 with the drivers added), the views read setup at the
 slices' inputs about 0.25 ns optimistic at slow against flat timing, of which
 about 0.13 ns is the missing derates, and hold out of the slices about 0.08 ns
-optimistic at fast. These differences have not been measured again on run 37's
-slice. When you time paths at a slice through its views, add at least 0.25 ns
-of setup uncertainty at the slice's clock pin and 0.08 ns of hold uncertainty
-at the registers that its outputs reach, as the top's flow does, or time the
-block flat with the slice netlists and their parasitics
+optimistic at fast. These differences have not been measured again on the
+slices of runs 37 and 38. When you time paths at a slice through its views,
+add at least 0.25 ns of setup uncertainty at the slice's clock pin and 0.08 ns
+of hold uncertainty at the registers that its outputs reach, as the top's flow
+does, or time the block flat with the slice netlists and their parasitics
 (``flow/flat_timing.sh``). The top's sign-off still reads the views as written,
 and the flat timing is the check of the difference. The top's own views are
 written by the same command (``make top-views``), so treat their setup and hold
@@ -816,7 +834,7 @@ Scan is full, and the chains are stitched in layout, so the placed netlist has
 them and the RTL does not (its ``test_scan_out`` pins are tied low). None of
 the 16 chains crosses a clock domain.
 
-.. list-table:: Scan chains (run 37, ``tests/scan_shift``, ``build/scan_shift/dcmp_top.chains``)
+.. list-table:: Scan chains (run 38, run 37's top netlist with run 38's slice, ``tests/scan_shift``, ``build/scan_shift/dcmp_top.chains``)
    :header-rows: 1
 
    * - Chains
@@ -865,9 +883,10 @@ To shift, hold ``test_mode`` and ``test_scan_en`` at 1 and all three resets at
 2,480 shifts, 99.2 us. While ``test_mode`` is 1 the reset synchronizers pass
 the reset pins straight through, so a reset pin that goes low acts on its
 domain at once, and the clock gates are open. Capture (``test_scan_en`` low
-with ``test_mode`` high) is not one of the block's timed modes. On run 37's
-final netlists a pattern shifted through all 16 chains at once came out
-unchanged after each chain's length (``build/scan_shift/dcmp_top.log``).
+with ``test_mode`` high) is not one of the block's timed modes. On the final
+netlists of run 38 (the top's from run 37) a pattern shifted through all 16
+chains at once came out unchanged after each chain's length
+(``build/scan_shift/dcmp_top.log``).
 
 Memory BIST
 -----------
@@ -882,7 +901,7 @@ and register clocks at their functional periods.
    flushed is withdrawn without being taken.
 2. Wait for ``test_mbist_done``. The algorithm makes 10 accesses at each of 512
    addresses, one a cycle, so the run takes 5,133 core cycles from
-   ``test_mbist_en`` to ``test_mbist_done``, 43.7 us at 8.51 ns (run 37,
+   ``test_mbist_en`` to ``test_mbist_done``, 43.7 us at 8.51 ns (run 38,
    netlist BIST on the final netlists, ``build/netlist_bist/run.log``).
 3. Read ``test_mbist_fail``, which is 1 if any macro failed. The ``BIST_FAIL``
    register has one bit for each macro, and ``STATUS`` shows BIST running,
@@ -894,8 +913,9 @@ If you lower ``test_mbist_en`` before ``test_mbist_done`` rises, the run stops
 and ``test_mbist_done`` never rises. Frames that were queued in a slice when
 BIST began are lost, and the predicted segments of each channel are suppressed
 until its next intact key firing. The fail bits stay readable until the next
-BIST run or core reset. On run 37's final netlists BIST passed with 2,560
-writes and reads on each of the 16 macros and no fail bit.
+BIST run or core reset. On the final netlists of run 38 (the top's from run
+37) BIST passed with 2,560 writes and reads on each of the 16 macros and no
+fail bit.
 
 Supply
 ------
@@ -905,7 +925,7 @@ TopMetal2 pin 20 um wide that runs from the die edge to its own rail of the
 block's north bus. VDD is the outer rail, and the VSS taps pass through gaps in
 it.
 
-.. list-table:: Supply taps and their current (tap positions from run 37, commit 05987f4, ``build/dcmp_top/3_pdn.odb``; currents are release 1.3's, not refreshed from run 37: run 28, commit 89e0066, ``build/grid/em_dcmp_top_NET.csv`` at 1.25 times the peak workload, an estimate)
+.. list-table:: Supply taps and their current (tap positions from run 37, commit 05987f4, ``build/dcmp_top/3_pdn.odb``; currents from run 38, commit 7ac3381, ``build/grid/em_dcmp_top_NET.csv`` at 1.25 times the peak workload, an estimate from typical power)
    :header-rows: 1
 
    * - Net
@@ -916,20 +936,21 @@ it.
      - 190.02 to 210.02, 1,097.22 to 1,117.22, 1,928.82 to 1,948.82,
        2,760.42 to 2,780.42, 3,667.62 to 3,687.62
      - 2,646.12 to 2,668.68
-     - 25.78, 38.24, 38.21, 38.18, 38.37 (178.78 in all)
+     - 26.60, 39.39, 39.47, 39.26, 39.58 (184.30 in all)
    * - VSS
      - 643.62 to 663.62, 1,475.22 to 1,495.22, 2,382.42 to 2,402.42,
        3,214.02 to 3,234.02, 4,121.22 to 4,141.22
      - 2,631.12 to 2,668.68
-     - 36.93, 36.72, 36.66, 36.70, 31.78 (178.79 in all)
+     - 38.01, 37.84, 37.89, 37.80, 32.76 (184.30 in all)
 
-A tap's current is the sum over the grid segments that leave its pin in the
-grid analysis's current file. At the peak workload's own power the currents are
-0.8 times these. The grid analysis has not run on run 37's databases. In
-release 1.3's (run 28) the worst tap segment carries 2.02 mA/um, 18.0% of the
-bar of 11.2 mA/um (70% of the technology's 16 mA/um), and the highest use of
-the bar in the whole block is inside the slice, where one stack of Via1 to Via4
-on VSS (10 cuts a layer) carries 94.8% of it.
+A tap's current is the sum over the TopMetal2 segments of the grid that leave
+its pin in the grid analysis's current file. At the peak workload's own power
+the currents are 0.8 times these. In run 38 the worst tap segment carries 2.08
+mA/um, 18.6% of the bar of 11.2 mA/um (70% of the technology's 16 mA/um), and
+the highest use of the bar in the whole block is inside the slice, where one
+stack of Via1 to Via4 on VSS (10 cuts a layer) at (2143.38, 498.96) in the
+slice's coordinates carries 84.5% of it (``build/grid/report.txt``). In run 37
+the worst such stack carried 117.2% of the bar, which the grid ECO mended.
 
 The block's static drop is held to 2% per rail at 1.25 times its peak power,
 measured from its taps to every cell and macro. It is shared between the top
@@ -937,10 +958,10 @@ measured from its taps to every cell and macro. It is shared between the top
 pads to the taps is the chip's share and adds to it, so you must budget the
 ring and pads so that the sum stays within the chip's own limit.
 
-Release 1.3's ECO moved the VDD sum to 1.160% at a peak power of 171.64 mW (run
-33), and left the rest of the table below as it was.
+At the workload's own power the slice takes 0.251% on VDD and 0.191% on VSS,
+and the top 0.900% and 0.529%, within their shares.
 
-.. list-table:: Static drop at 1.25 times the peak workload, estimates from typical power, release 1.3's figures, not refreshed from run 37 (run 28, commit 89e0066, ``grid_analysis.txt``), % of 1.2 V
+.. list-table:: Static drop at 1.25 times the peak workload, estimates from typical power (run 38, commit 7ac3381, ``build/grid/report.txt``), % of 1.2 V
    :header-rows: 1
 
    * - Rail
@@ -949,14 +970,14 @@ Release 1.3's ECO moved the VDD sum to 1.160% at a peak power of 171.64 mW (run
      - Sum
      - Limit
    * - VDD
-     - 0.260
-     - 0.892
-     - 1.152
+     - 0.314
+     - 1.125
+     - 1.439
      - 2.0
    * - VSS
-     - 0.234
-     - 0.594
-     - 0.828
+     - 0.238
+     - 0.662
+     - 0.900
      - 2.0
 
 Power
@@ -966,10 +987,11 @@ The grid is sized for the heavier of two workloads, simulated on the final
 netlists: the link at full rate with maximal-toggle residuals in all slices
 (``maxtoggle``), and memory BIST on all sixteen macros at once (``mbist``).
 Power is computed at the typical corner only, with the typical SRAM Liberty, so
-every figure below is an estimate. The grid analysis has not run on run 37's
-netlists, and the larger slice will change these figures.
+every figure below is an estimate. Run 38's grid analysis simulated run 37's
+top netlist with run 38's slice netlist. The repaired block draws more than
+release 1.3's, whose peak workload came to 171.63 mW (run 28).
 
-.. list-table:: Power by workload at the typical corner, estimates, release 1.3's figures, not refreshed from run 37 (run 28, commit 89e0066, ``grid_analysis.txt``), mW
+.. list-table:: Power by workload at the typical corner, estimates (run 38, commit 7ac3381, ``build/grid/power.txt`` and ``build/grid/report.txt``), mW
    :header-rows: 1
 
    * - Workload
@@ -978,21 +1000,23 @@ netlists, and the larger slice will change these figures.
      - Block
      - Block at 1.25 times
    * - ``maxtoggle``
-     - 34.03
-     - 15.06 to 15.10
-     - 94.38
-     - 117.97
+     - 35.73
+     - 16.76 to 16.80
+     - 102.87
+     - 128.59
    * - ``mbist`` (peak)
-     - 14.38
-     - 39.31
-     - 171.63
-     - 214.54
+     - 15.52
+     - 40.35
+     - 176.92
+     - 221.15
 
 Sign-off computes its own power at the typical corner on each level's testbench
-workload. In run 37 it gives 23.41 mW for the slice on its own testbench
-(``build/signoff/dcmp_slice/report.json``), against 21.57 mW for release 1.3's
-slice. The top's sign-off has not run on run 37. On release 1.3's block (run
-28) it gave 120.46 mW, of which 86.29 mW is in the four slices' views. These
+workload. In run 38 it gives 23.40 mW for the slice on its own testbench
+(``build/signoff/dcmp_slice/report.json``), against 23.41 mW in run 37 and
+21.57 mW for release 1.3's slice. On run 37's top the sign-off gave 129.48 mW
+with run 37's slice views (``runs/repair_run.rst``) and 129.44 mW with run 38's
+(``build/signoff/dcmp_top/report.json``). On release 1.3's block (run 28) it gave
+120.46 mW, of which 86.29 mW is in the four slices' views. These
 are estimates as well. The slow and fast corners have not been computed. At the
 fast corner the SRAM Liberty charges 104.6 pJ a write and 87.0 pJ a read, 26 to
 31% above the typical 80.0 and 68.9 pJ, so BIST draws more there.

@@ -1281,6 +1281,20 @@ resizing), ``FLW-0053`` (added slew or capacitance violations) and
 ``flow/6_setup_plan.tcl``. Each exited with 1. The lines and the printed
 errors are in ``runs/setup_eco.rst``.
 
+Grid ECO
+~~~~~~~~
+
+The grid ECO stage's checks of its moves file were each seen to fail once, on
+run 37's ``6_fix.odb`` of the slice, with one changed field in a scratch copy
+of ``flow/dcmp_slice/grid_moves.tcl``: a starting x of 2368.9 instead of
+2368.8 gave ``FLW-0071`` (the cell is not where the moves were written), and
+the master ``sg13g2_buf_8`` instead of ``sg13g2_buf_16`` gave ``FLW-0070``.
+Both exited with 1 before any change to the database. The legalizer check
+(``FLW-0072``) and the unrouted-net check (``FLW-0073``) have not been seen to
+fail. The moves themselves were judged by solving the slice's grid again with
+the cells at their new places, and then by run 38's grid analysis
+(``runs/grid_eco.rst``).
+
 Checks of the surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

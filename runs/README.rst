@@ -496,3 +496,18 @@ is the placed standard-cell and macro area over the partition's core area.
      - 0
      - slice 67.3%, top 56.5%
      - ``repair_run.rst``
+   * - 38
+     - 17a1c3a, 7ac3381
+     - ``dcmp_slice``
+     - The same clone moved forward: the slice from its new grid ECO stage
+       (13 cells moved off overloaded rail via stacks), then its electrical
+       and setup ECOs; ``SIGNOFF PASS`` of the slice, the project's checks
+       all passing (``GRID PASS``, worst item 84.5% of its bar); the top's
+       databases are run 37's, signed off again against the new slice
+     - slice +0.070 (flow, final; sign-off +0.070)
+     - 0
+     - slice +0.007 at fast (sign-off)
+     - 0
+     - 0
+     - slice 67.3%
+     - ``grid_eco.rst``

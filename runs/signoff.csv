@@ -1,18 +1,18 @@
 name,figure,value
 dcmp_slice,bench_samples_per_cycle,2
 dcmp_slice,bench_slice_latency_cycles,6
-dcmp_slice,cell_area_um2,964695
+dcmp_slice,cell_area_um2,964687
 dcmp_slice,core_area_um2,2.32471e+06
 dcmp_slice,die_area_um2,2.39175e+06
 dcmp_slice,excepted_endpoints,0
 dcmp_slice,exceptions,7
-dcmp_slice,hold_slack_ns,0.011344
+dcmp_slice,hold_slack_ns,0.007221
 dcmp_slice,period_ns,8.51
-dcmp_slice,power_mw,23.4084
-dcmp_slice,setup_slack_ns,0.011377
+dcmp_slice,power_mw,23.3976
+dcmp_slice,setup_slack_ns,0.070232
 dcmp_slice,synth_cells,47557
 dcmp_slice,timed_endpoints,43607
-dcmp_slice,wire_length_um,3.38961e+06
+dcmp_slice,wire_length_um,3.38996e+06
 dcmp_top,bench_samples_per_cycle,2
 dcmp_top,cell_area_um2,709978
 dcmp_top,core_area_um2,1.14099e+07
@@ -22,7 +22,7 @@ dcmp_top,exceptions,40
 dcmp_top,hold_slack_ns,0.015353
 dcmp_top,max_delays_ns,16.51
 dcmp_top,period_ns,8.51
-dcmp_top,power_mw,129.481
+dcmp_top,power_mw,129.438
 dcmp_top,setup_slack_ns,0.190102
 dcmp_top,synth_cells,19391
 dcmp_top,timed_endpoints,44421

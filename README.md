@@ -13,14 +13,16 @@ once and placed four times, and a top (`dcmp_top`).
 
 The picture is the routed top of the repair, run 37 (commit 05987f4, the
 top's last stages with e0d2e23's Makefile), drawn from its GDS. The routed
-slice of the same run is in `doc/images/dcmp_slice_routed.png`. The placed
+slice of the same run is in `doc/images/dcmp_slice_routed.png`; run 38 moved
+13 of its cells by a few rows, which the pictures do not show. The placed
 pictures and `doc/images/dcmp_top_eco_region.png` (the ECO's new cells of
 release 1.3) are older and were not drawn again.
 
 ## Status
 
 The main branch holds the repair of release 1.3, laid out by run 37 from
-commit 05987f4 (`runs/repair_run.rst`). It changes the RTL of both levels:
+commit 05987f4 (`runs/repair_run.rst`), with the slice's grid ECO of run 38
+(commit 7ac3381, `runs/grid_eco.rst`). It changes the RTL of both levels:
 
 - `reg_ack` is a register that a register-domain copy of the core reset holds
   off, so it never rises while the core domain is in reset; it now rises on
@@ -52,69 +54,81 @@ firing. This is a failure of the throughput requirement, listed in
 Run 37 built the repair from commit 05987f4, in the build folder of run 36's
 clean clone, whose content stamps kept the slice's stages up to its
 clock-fix stage from run 36's second pass; the top's electrical stage ran
-again after commit e0d2e23 (`runs/repair_run.rst`):
-- `SIGNOFF PASS dcmp_slice: 28 passed` in the run, and `30 passed` with
-  `--release`: setup +0.011 ns, hold +0.011 ns, at 67% utilization.
-- `SIGNOFF PASS dcmp_top: 31 passed` in the run (`drc` with the kit's extra
-  rules included, 3,026 s): setup +0.190 ns, hold +0.015 ns. A `--release`
-  run on the same databases, started before the run had recorded its
-  figures, gave `SIGNOFF FAIL dcmp_top: 31 passed; failed: record`, because
-  `runs/signoff.csv` still held release 1.2's figures of the top. The run's
-  `--record` has since written them (committed), and the top's release run
-  has not been repeated, so the top's `--release` verdict is still open.
-- The project's checks: scan shift through all chains of both levels, memory
-  BIST on the final netlist, the four-state reset simulation and flat timing
-  (+0.013 ns setup, +0.013 ns hold) pass; the partition report passes but for
-  the two utilization misses that `signoff/pending` lists. The grid
-  analysis fails (`GRID FAIL`): static drop meets, but 2 via items on each
-  of Via3 and Via4 of the slice's VSS carry 0.012 against the bar of 0.010
-  (70% of the cut current limit), listed in `signoff/pending` as
-  `grid_current_density`. The flow-timing comparison did not run: the make
-  was stopped when it began to rebuild the slice's clock tree (see the
-  record).
+again after commit e0d2e23 (`runs/repair_run.rst`). Its grid analysis failed
+on two rail via stacks of the slice (118% and 112% of the current-density
+bar), each beside three or four sg13g2_buf_16 clock buffers. Run 38 added a
+grid ECO stage after the clock-fix stage that moves such cells to rails with
+room (`flow/6_grid.tcl`, moves written by `flow/grid_moves.py`), and rebuilt
+the slice from that stage in the same build folder; the top's databases are
+run 37's, with its GDS streamed again around the new slice
+(`runs/grid_eco.rst`):
+- `SIGNOFF PASS dcmp_slice: 29 passed`: setup +0.070 ns, hold +0.007 ns, at
+  67% utilization.
+- `SIGNOFF PASS dcmp_top: 31 passed` against the slice's new views and GDS
+  (`drc` with the kit's extra rules, 2,615 s): setup +0.190 ns, hold
+  +0.015 ns, as in run 37.
+- The project's checks on run 38 all pass: scan shift through all chains of
+  both levels, memory BIST on the final netlists, the four-state reset
+  simulation, flat timing (+0.019 ns setup, +0.015 ns hold), the partition
+  report but for the two utilization misses that `signoff/pending` lists, and
+  the grid analysis (`GRID PASS`; the worst item is a rail via stack of the
+  slice at 84.5% of its bar).
+- `make flow-timing`, `make handoff` and the `--release` runs were not run
+  on run 38's databases.
+
+A `make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8` from a clean clone
+of commit 7ac3381 with an empty build folder (run 39) was started to give the
+repair's verdict from a clean checkout. Its slice came out byte for byte
+equal to run 38's, from the routed database to the final netlist, DEF and
+abstract, so its grid ECO found every cell where the moves name it. Its top
+is built against those views and will differ from run 37's; the run had not
+ended when this commit was made (`runs/grid_eco.rst`).
 
 Release 1.3 (tag `release-1.3`, design commit 9b1dbdd) stays the last
-release (run 33, `runs/line_depth_eco.rst`): the repair is signed off at both
-levels in run 37, but its top's `--release` run is open and the block drops
-frames of its stated traffic. Only `SIGNOFF PASS` counts as signed off.
+release (run 33, `runs/line_depth_eco.rst`). The repair gives `SIGNOFF PASS`
+at both levels in runs 37 and 38, but in a build folder carried from run 36,
+not yet from a clean checkout; its `--release` runs are open, and the block
+drops frames of its stated traffic. Only `SIGNOFF PASS` counts as signed off.
 
 The benches pass on the repaired RTL (slice 10 of 10 runs, top 12 of 12),
-and CI (`.ci/run`) passed on a clean clone of commit ad74728 in 1,105 s with
+and CI (`.ci/run`) passed on a clean clone of commit 7ac3381 in 1,340 s with
 an empty home folder; the commits after it change only the documents, the
-records and the pending list.
+records, the recorded figures and the pending list.
 
 The ECO scripts of release 1.3 are in `eco/`, outside the build and CI
 (`eco/README.rst`), and run at commit 9b1dbdd; the repair builds the change
 into the RTL.
 
-The table gives the repair's figures from run 37 (commit 05987f4) beside
-release 1.3's, from run 33 (commit 9b1dbdd, the slice's are release 1.2's).
+The table gives the repair's figures beside release 1.3's, from run 33
+(commit 9b1dbdd, the slice's are release 1.2's). The repair's slice figures
+and the project's checks come from run 38 (commit 7ac3381), and the top's
+databases from run 37 (commit 05987f4), signed off in run 38 against the new
+slice.
 
-| Target | Limit | Release 1.3 (run 33) | Repair (run 37) | Source |
+| Target | Limit | Release 1.3 (run 33) | Repair (runs 37 and 38) | Source |
 |---|---|---|---|---|
-| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | Slice +0.011 ns, top +0.190 ns; met | sign-off |
-| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | Slice +0.011 ns, top +0.015 ns (fast); met | sign-off |
-| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.020 ns (into the slices; +0.180 ns out of them), hold +0.026 ns; met | Setup +0.013 ns (+0.024 ns into the slices, +0.258 ns out of them), hold +0.013 ns; met | flat timing |
-| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160% (slice 0.260, top 0.900), VSS 0.828% (slice 0.234, top 0.594); met (estimate, typical power) | VDD 1.439% (slice 0.314, top 1.125), VSS 0.900% (slice 0.238, top 0.662); met (estimate, typical power); via current density on the slice's VSS over the project's bar (`signoff/pending`) | grid analysis |
+| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | Slice +0.070 ns, top +0.190 ns; met | sign-off |
+| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | Slice +0.007 ns, top +0.015 ns (fast); met | sign-off |
+| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.020 ns (into the slices; +0.180 ns out of them), hold +0.026 ns; met | Setup +0.019 ns (into the slices; +0.284 ns out of them), hold +0.015 ns; met | flat timing |
+| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160% (slice 0.260, top 0.900), VSS 0.828% (slice 0.234, top 0.594); met (estimate, typical power) | VDD 1.439% (slice 0.314, top 1.125), VSS 0.900% (slice 0.238, top 0.662); met (estimate, typical power) | grid analysis |
+| DC current density, every strap, via and tap | Under 70% of the technology limit at 1.25 times peak power | Worst a slice rail via stack (Via1 to Via4) at 94.8% of that bar (run 28); met (estimate, typical power) | Worst a slice rail via stack at 84.5% of that bar (run 37 before the grid ECO: 117.2%); met (estimate, typical power) | grid analysis |
 | Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | 6 cycles | slice bench, latency run |
 | Slice throughput | 2 samples per cycle, 160 MS/s of need delivered whole | 2.00 at both levels (`FIGURE samples_per_cycle`) | 2.00 at both levels; frames dropped in five orders of the stated traffic (`make queue-orders`); not met | workload runs; queue-order run |
 | Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.6% of its own rows; met to a whole percent | Slice 67.3%; top 56.5% of its own rows; not met (`signoff/pending`) | partition report |
 | Die area | Slice at most 2,392,000 um2, top at most 11,516,000 um2 | Slice 2,391,753 um2; top 11,508,202 um2 (4,312.32 x 2,668.68 um); met | Slice 2,391,753 um2 (outline kept); top 11,515,888 um2 (4,315.20 x 2,668.68 um, the whole outline); met | sign-off goals |
-| Memory BIST | Passes on all 16 macros in the final netlist | Passes on all 16 macros | Passes on all 16 macros (5,133 cycles) | netlist BIST |
+| Memory BIST | Passes on all 16 macros in the final netlist | Passes on all 16 macros | Passes on all 16 macros | netlist BIST |
 
-Peak power is the BIST workload on all sixteen macros, 171.64 mW at the typical
-corner in run 33. It rests on the typical SRAM Liberty and is an estimate.
-The grid analysis of run 33 passed (`GRID PASS`); run 37's fails on the
-slice's via current density, as above.
+Peak power is the BIST workload on all sixteen macros, 176.92 mW at the
+typical corner in run 38 (171.64 mW in run 33). It rests on the typical SRAM
+Liberty and is an estimate.
 
 Open:
 - The block drops frames of its stated traffic (above; `queue_room`).
 - `signoff/pending`: the slice's utilization above 56% inside the frozen
   outline (`utilization_dcmp_slice`, 67.3%), the top's at 56.5% of its rows
-  (`utilization_dcmp_top`), `grid_current_density` and `queue_room`.
-- The top's `--release` run against the recorded figures.
-- The slice's via current density under its TopMetal1 straps
-  (`grid_current_density`).
+  (`utilization_dcmp_top`) and `queue_room`.
+- The repair's sign-off from a clean checkout (run 39, started), and the
+  `--release` runs against the recorded figures.
 - `make flow-timing` and the hand-off (`make handoff`, whose SDC check
   passed on the top's six hand-off SDCs in run 37) of the repaired design,
   and the placed pictures.
@@ -230,12 +244,19 @@ Weaknesses known and not yet removed, release 1.3's and the repair's:
   against flat timing (run 25). The top's flow adds both at the pins
   concerned (`constraints/dcmp_top.flow.sdc`); sign-off of the top still reads
   the views, and flat timing checks the difference.
-- The slice's Via1 to Via4 stacks under its 4 um TopMetal1 straps carry
-  94.8% of 70% of the cut current limit at 1.25 times the BIST power (runs 23
-  to 31), and in run 37 two items on each of Via3 and Via4 of its VSS are
-  over that bar (`grid_current_density`). Straps of 6 um would give them 15 cuts instead of 10, but cost the
-  slice's routing 0.25 ns of setup, which no ECO recovered (run 17,
-  `runs/cell_liberty.rst`).
+- Each rail via stack of the slice (ten cuts on Via1 to Via4 under a 4 um
+  TopMetal1 strap) carries at most about 96 uW of cells at the bar, and the
+  clock tree stage does not look at the grid. The grid ECO moves the cells
+  named by a grid analysis of an earlier run (`flow/dcmp_slice/grid_moves.tcl`,
+  from run 37), and its stage stops when the clock-fix database no longer
+  matches; a change before that stage needs the analysis and the moves again
+  (`make grid-moves`). The worst stack stays at 84.5% of the bar (run 38), a
+  stack that received a moved buffer. Straps of 6 um would give every stack 15
+  cuts instead of 10, but cost the slice's routing 0.25 ns of setup, which no
+  ECO recovered (run 17, `runs/cell_liberty.rst`).
+- Messages FLW-0060 to FLW-0065 and FLW-0070 to FLW-0073 of the flow's
+  electrical and grid ECO stages repeat numbers that release 1.3's ECO scripts
+  in `eco/` use for other messages.
 - The ECO stage and the clock-fix stage route every signal net again,
   because they extract and route in one session, and the extraction leaves
   wires that the detailed router cannot read back (DRT-1010). Each such
