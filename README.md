@@ -132,8 +132,11 @@ Open:
 - `make flow-timing` and the hand-off (`make handoff`, whose SDC check
   passed on the top's six hand-off SDCs in run 37) of the repaired design,
   and the placed pictures.
-- The top's utilization growth over release 1.3 (11,600 um2) has not been
-  analysed by cell type.
+- The top's utilization, 56.5% of its rows: it grew by about 15,900 um2
+  over release 1.3's top, about 9,300 um2 of it cells that serve the
+  repair's new registers in the deaggregator and the link FIFO; the rest was
+  not split by cell type, because no database of release 1.3's top is left
+  (`signoff/pending`).
 
 Closed in release 1.3 (the list below describes it, run 33):
 - RTL of every unit, frozen as of commit 75b1b21 (`doc/specification.rst`).
