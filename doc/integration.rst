@@ -31,8 +31,8 @@ In run 38 the slice is routed and signed off. ``signoff`` gives ``SIGNOFF PASS
 dcmp_slice`` with 29 checks passed, with setup at +0.070 ns at slow in the
 functional and BIST modes (``u_input.word_read[1]_reg`` to
 ``u_input.u_beat.q[47]_reg/D``) and hold at +0.007 ns at fast in all three
-modes (``in_data[45]`` to ``u_input.stage_data[45]_reg/D``). Its ``--release``
-run has not been made. The slice's cells and macros fill 67% of its core,
+modes (``in_data[45]`` to ``u_input.stage_data[45]_reg/D``). With ``--release`` it
+gives ``SIGNOFF PASS dcmp_slice`` with 30 checks passed. The slice's cells and macros fill 67% of its core,
 against the specification's 56%, because the larger queue has to fit the
 frozen outline (``signoff/pending``). The top is routed against run 37's slice
 views, and its cells fill 56.5% of its rows, which the partition report counts
@@ -43,7 +43,8 @@ hold at +0.015 ns at fast (``u_fifo.g_entry[6].entry[29]_reg`` to
 ``u_fifo.g_entry[31].entry[15]_reg``), and sign-off of the top in run 37 gave
 ``SIGNOFF PASS dcmp_top: 31 passed``. Run 38 signed off the same top again
 against the slice's new views and GDS, with ``SIGNOFF PASS dcmp_top: 31
-passed`` and the same setup and hold figures. Run 37's grid analysis failed on the current density of a rail via stack
+passed`` and the same setup and hold figures, and 32 passed with
+``--release``. Run 37's grid analysis failed on the current density of a rail via stack
 in the slice, at 117.2% of the bar. Run 38's grid ECO moved 13 cells off the
 overloaded stacks, 12 of them sg13g2_buf_16 clock buffers, and run 38's grid
 analysis passes with 84.5% of the bar at worst (see Supply). The scan shift,

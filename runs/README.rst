@@ -503,7 +503,8 @@ is the placed standard-cell and macro area over the partition's core area.
        (13 cells moved off overloaded rail via stacks), then its electrical
        and setup ECOs; ``SIGNOFF PASS`` of the slice, the project's checks
        all passing (``GRID PASS``, worst item 84.5% of its bar); the top's
-       databases are run 37's, signed off again against the new slice
+       databases are run 37's, signed off again against the new slice;
+       both levels also pass with ``--release``
      - slice +0.070 (flow, final; sign-off +0.070)
      - 0
      - slice +0.007 at fast (sign-off)

@@ -125,6 +125,15 @@ Sign-off of the top, run 37's databases with the slice's new views and GDS,
 Setup is +0.190 ns and hold +0.015 ns, on the same paths as in run 37, and the
 recorded power of the top moved from 129.48 to 129.44 mW.
 
+With ``--release`` on the same databases, after both levels had recorded
+their figures::
+
+   PASS  record       16 of 16 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1920 s
+   SIGNOFF PASS dcmp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 1938 s
+   SIGNOFF PASS dcmp_top: 32 passed; not applicable: frozen, rebuilt
+
 The project's checks, on run 38's slice and run 37's top::
 
    scan_shift: 2 passed, 0 failed

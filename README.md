@@ -73,8 +73,10 @@ run 37's, with its GDS streamed again around the new slice
   report but for the two utilization misses that `signoff/pending` lists, and
   the grid analysis (`GRID PASS`; the worst item is a rail via stack of the
   slice at 84.5% of its bar).
-- `make flow-timing`, `make handoff` and the `--release` runs were not run
-  on run 38's databases.
+- With `--release` on the same databases, after the run had recorded its
+  figures: `SIGNOFF PASS dcmp_slice: 30 passed` and `SIGNOFF PASS dcmp_top:
+  32 passed`.
+- `make flow-timing` and `make handoff` were not run on run 38's databases.
 
 A `make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8` from a clean clone
 of commit 7ac3381 with an empty build folder (run 39) was started to give the
@@ -86,9 +88,9 @@ ended when this commit was made (`runs/grid_eco.rst`).
 
 Release 1.3 (tag `release-1.3`, design commit 9b1dbdd) stays the last
 release (run 33, `runs/line_depth_eco.rst`). The repair gives `SIGNOFF PASS`
-at both levels in runs 37 and 38, but in a build folder carried from run 36,
-not yet from a clean checkout; its `--release` runs are open, and the block
-drops frames of its stated traffic. Only `SIGNOFF PASS` counts as signed off.
+at both levels in run 38, also with `--release`, but in a build folder
+carried from run 36, not yet from a clean checkout, and the block drops frames
+of its stated traffic. Only `SIGNOFF PASS` counts as signed off.
 
 The benches pass on the repaired RTL (slice 10 of 10 runs, top 12 of 12),
 and CI (`.ci/run`) passed on a clean clone of commit 7ac3381 in 1,340 s with
@@ -127,8 +129,8 @@ Open:
 - `signoff/pending`: the slice's utilization above 56% inside the frozen
   outline (`utilization_dcmp_slice`, 67.3%), the top's at 56.5% of its rows
   (`utilization_dcmp_top`) and `queue_room`.
-- The repair's sign-off from a clean checkout (run 39, started), and the
-  `--release` runs against the recorded figures.
+- The repair's sign-off from a clean checkout (run 39, started) and its
+  `--release` runs.
 - `make flow-timing` and the hand-off (`make handoff`, whose SDC check
   passed on the top's six hand-off SDCs in run 37) of the repaired design,
   and the placed pictures.
