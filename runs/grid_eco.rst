@@ -176,5 +176,7 @@ Its slice came out equal to the databases above: ``6_route.odb``,
 ``7_final.def``, ``7_final.v``, the abstract and the slow Liberty view as
 well (the SPEF differs only in its date line). Its grid ECO therefore found
 every cell where the moves file names it. The top is built against these
-views, so its databases will differ from run 37's. The run had not ended when
-this record was written; its sign-off verdicts are still to be recorded.
+views, so its databases will differ from run 37's. When this record was
+written, the slice's sign-off was in its DRC and the top in its detailed
+routing; the run stops with the session, and its stages are kept by their
+content stamps in its own build folder, so it goes on from there.

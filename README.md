@@ -93,9 +93,10 @@ carried from run 36, not yet from a clean checkout, and the block drops frames
 of its stated traffic. Only `SIGNOFF PASS` counts as signed off.
 
 The benches pass on the repaired RTL (slice 10 of 10 runs, top 12 of 12),
-and CI (`.ci/run`) passed on a clean clone of commit 7ac3381 in 1,340 s with
-an empty home folder; the commits after it change only the documents, the
-records, the recorded figures and the pending list.
+and CI (`.ci/run`) passed on a clean clone of commit 7bb0e75 in 1,222 s with
+an empty home folder (and on commit 7ac3381, the last that changed the flow,
+in 1,340 s); the commits after 7bb0e75 change only the documents and the
+records.
 
 The ECO scripts of release 1.3 are in `eco/`, outside the build and CI
 (`eco/README.rst`), and run at commit 9b1dbdd; the repair builds the change
