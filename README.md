@@ -27,9 +27,9 @@ commit 05987f4 (`runs/repair_run.rst`), with the slice's grid ECO of run 38
 - `reg_ack` is a register that a register-domain copy of the core reset holds
   off, so it never rises while the core domain is in reset; it now rises on
   the fifth `clk_reg` edge after `reg_req`.
-- The slice's input queue holds 36 words and 16 headers (24 and 8 before), so
-  that the probe's frames are delivered whole under the striped map and under
-  a map that puts a slice's channels side by side with equal codewords.
+- The slice's input queue holds 36 words and 16 headers (24 and 8 before).
+  It holds the frame orders of the design review's Q1 and Q2, but not every
+  order of the stated traffic, under the striped map either (below).
 - Every loss that the block sees breaks its channel until the next key
   firing, however many firings were lost: a lost flag from the link side
   (CRC-32 failure, no room in the FIFO, loss of lock), a broken bit in the
