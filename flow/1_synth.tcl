@@ -28,8 +28,9 @@ synth -top $design -flatten -run :fine
 synth -top $design -flatten -extra-map +/choices/kogge-stone.v -run fine:check
 chformal -remove
 
-# Name every flop after the register it holds
+# Name every flop and latch after the register it holds
 yosys rename -wire -suffix _reg {t:$_*DFF*}
+yosys rename -wire -suffix _latch {t:$_DLATCH*}
 opt -purge
 
 # Map flops, keeping the kit's clock gates and odd cells out of the logic

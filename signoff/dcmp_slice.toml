@@ -86,3 +86,9 @@ reason = "scan flops are swapped in before placement and stitched by location af
 [[retimed]]
 registers = ["u_unpacker.sum_total[1][0]", "u_unpacker.sum_total[3][0]", "u_unpacker.sum_total[5][0]"]
 reason = "synthesis replaces the constant low bits of the odd pair-length entries by a tie cell"
+
+# Intended structure
+[[allow]]
+what = "latch"
+names = ["u_input.g_word*"]
+reason = "the input queue's word store is a latch array, open in the low clock phase of a write behind a clock gate on the inverted clock, so that the queue holds the frame orders of the probe's traffic inside the slice's outline"

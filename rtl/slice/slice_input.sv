@@ -28,7 +28,7 @@ module slice_input (
 );
 
     // Count the head register as one entry of each queue
-    localparam int WORD_ENTRIES = 35;
+    localparam int WORD_ENTRIES = 95;
     localparam int HEAD_ENTRIES = 15;
     localparam int HEAD_BITS = 31;
     localparam int WORD_INDEX_BITS = $clog2(WORD_ENTRIES);
@@ -48,6 +48,7 @@ module slice_input (
     logic stage_word;
     logic stage_head;
 
+    logic clk_n;
     logic [127:0] word_store [WORD_ENTRIES];
     logic [WORD_INDEX_BITS-1:0] word_write;
     logic [WORD_INDEX_BITS-1:0] word_read;
@@ -153,19 +154,25 @@ module slice_input (
         end
     end
 
+    // Invert the clock for the word latches
+    clock_invert u_clk_n (
+        .clk   (clk),
+        .clk_n (clk_n)
+    );
+
     // Write a staged word into the next free entry even when it also goes
     // straight to the head register, so that the gate enables come from
     // registers alone and not from the decoder's take. The entry is free
-    // then, and the write pointer does not move.
+    // then, and the write pointer does not move. Each entry is a latch
+    // register, open in the low phase of its write cycle.
     for (genvar i = 0; i < WORD_ENTRIES; i++) begin : g_word
-        gated_register #(
+        latch_register #(
             .WIDTH (128)
         ) u_entry (
-            .clk       (clk),
-            .test_mode (test_mode),
-            .enable    (stage_word && word_write == WORD_INDEX_BITS'(i)),
-            .d         (stage_data),
-            .q         (word_store[i])
+            .clk_n  (clk_n),
+            .enable (stage_word && word_write == WORD_INDEX_BITS'(i)),
+            .d      (stage_data),
+            .q      (word_store[i])
         );
     end
 

@@ -23,7 +23,7 @@ module deaggregator (
     output logic         count_continuity
 );
 
-    localparam int WORD_CREDITS = 36;
+    localparam int WORD_CREDITS = 96;
     localparam int HEAD_CREDITS = 16;
     localparam int WORD_CREDIT_BITS = $clog2(WORD_CREDITS + 1);
     localparam int HEAD_CREDIT_BITS = $clog2(HEAD_CREDITS + 1);

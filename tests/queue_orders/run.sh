@@ -23,7 +23,7 @@ echo "queue_orders: building dcmp_top_tb from $rtl in $out"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --Mdir "$out/obj" --top-module dcmp_top_tb -o bench \
     "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    tb/models/sg13g2_slgcp_1.sv "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv \
+    tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_inv_2.sv "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv \
     tb/dcmp_top_tb.sv > "$out/build.log" 2>&1 || give_up "build failed, see $out/build.log"
 
 # Run the five orders and report each at its QUEUE_DROP read
