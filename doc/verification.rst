@@ -1286,7 +1286,7 @@ Grid ECO
 
 The grid ECO stage's checks of its moves file were each seen to fail once, on
 run 37's ``6_fix.odb`` of the slice, with one changed field in a scratch copy
-of ``flow/dcmp_slice/grid_moves.tcl``: a starting x of 2368.9 instead of
+of run 37's moves file (now ``eco/flow/dcmp_slice/grid_moves.tcl``): a starting x of 2368.9 instead of
 2368.8 gave ``FLW-0071`` (the cell is not where the moves were written), and
 the master ``sg13g2_buf_8`` instead of ``sg13g2_buf_16`` gave ``FLW-0070``.
 Both exited with 1 before any change to the database. The legalizer check
