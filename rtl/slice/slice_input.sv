@@ -48,7 +48,6 @@ module slice_input (
     logic stage_word;
     logic stage_head;
 
-    logic clk_n;
     logic [127:0] word_store [WORD_ENTRIES];
     logic [WORD_INDEX_BITS-1:0] word_write;
     logic [WORD_INDEX_BITS-1:0] word_read;
@@ -154,12 +153,6 @@ module slice_input (
         end
     end
 
-    // Invert the clock for the word latches
-    clock_invert u_clk_n (
-        .clk   (clk),
-        .clk_n (clk_n)
-    );
-
     // Write a staged word into the next free entry even when it also goes
     // straight to the head register, so that the gate enables come from
     // registers alone and not from the decoder's take. The entry is free
@@ -169,7 +162,7 @@ module slice_input (
         latch_register #(
             .WIDTH (128)
         ) u_entry (
-            .clk_n  (clk_n),
+            .clk    (clk),
             .enable (stage_word && word_write == WORD_INDEX_BITS'(i)),
             .d      (stage_data),
             .q      (word_store[i])
