@@ -90,5 +90,5 @@ reason = "synthesis replaces the constant low bits of the odd pair-length entrie
 # Intended structure
 [[allow]]
 what = "latch"
-names = ["u_input.g_word*"]
-reason = "the input queue's word store is a latch array, open in the low clock phase of a write behind a clock gate on the inverted clock, so that the queue holds the frame orders of the probe's traffic inside the slice's outline"
+names = ["u_input.g_word*", "u_input.u_hold*"]
+reason = "the input queue's word store is a latch array: stage_hold, open in the low clock phase, holds the staged word while the entry that its clock gate opens in the next high phase takes it, so that the queue holds the frame orders of the probe's traffic inside the slice's outline"

@@ -45,6 +45,7 @@ module slice_input (
     logic stage_valid;
     logic stage_first;
     logic [127:0] stage_data;
+    logic [127:0] stage_hold;
     logic stage_word;
     logic stage_head;
 
@@ -123,6 +124,17 @@ module slice_input (
         stage_data <= in_data;
     end
 
+    // Hold the staged word through the entries' open phase
+    // This latch and an entry form a flop that takes stage_data at the
+    // rising edge that ends its write cycle, as a gated register would.
+    hold_latch #(
+        .WIDTH (128)
+    ) u_hold (
+        .clk (clk),
+        .d   (stage_data),
+        .q   (stage_hold)
+    );
+
     // Keep the word queue
     function automatic logic [WORD_INDEX_BITS-1:0] word_next(input logic [WORD_INDEX_BITS-1:0] index);
         word_next = index == WORD_INDEX_BITS'(WORD_ENTRIES - 1) ? '0 : index + WORD_INDEX_BITS'(1);
@@ -156,15 +168,14 @@ module slice_input (
     // Write a staged word into the next free entry even when it also goes
     // straight to the head register, so that the gate enables come from
     // registers alone and not from the decoder's take. The entry is free
-    // then, and the write pointer does not move. Each entry is a latch
-    // register, open in the low phase of its write cycle.
+    // then, and the write pointer does not move.
     for (genvar i = 0; i < WORD_ENTRIES; i++) begin : g_word
         latch_register #(
             .WIDTH (128)
         ) u_entry (
             .clk    (clk),
             .enable (stage_word && word_write == WORD_INDEX_BITS'(i)),
-            .d      (stage_data),
+            .d      (stage_hold),
             .q      (word_store[i])
         );
     end

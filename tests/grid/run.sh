@@ -39,7 +39,7 @@ if stage sim; then
     for file in cells.v grid_probes.sv trace.vlt; do
         cmp -s "$GRID_SIM/$file.new" "$GRID_SIM/$file" && rm "$GRID_SIM/$file.new" || mv "$GRID_SIM/$file.new" "$GRID_SIM/$file"
     done
-    sources="$GRID_SIM/trace.vlt $GRID_SIM/cells.v tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_inv_2.sv $SRAM_MODELS $SLICE_DIR/7_final.v \
+    sources="$GRID_SIM/trace.vlt $GRID_SIM/cells.v tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_dllrq_1.sv $SRAM_MODELS $SLICE_DIR/7_final.v \
         $TOP_DIR/7_final.v $TOP_BENCH tests/grid/grid_window.sv $GRID_SIM/grid_probes.sv"
     if [ -x "$GRID_SIM/obj/grid_sim" ] && [ -z "$(find $sources -newer "$GRID_SIM/obj/grid_sim")" ]; then
         echo "grid: simulation is up to date"

@@ -23,7 +23,7 @@ echo "long_counter: building dcmp_top from $rtl in $out"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
     -DFUNCTIONAL --Mdir "$out/obj" --top-module long_counter_tb -o long_counter \
     "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_inv_2.sv "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv \
+    tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_dllrq_1.sv "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv \
     tests/long_counter/long_counter_tb.sv > "$out/build.log" 2>&1 || give_up "build failed, see $out/build.log"
 
 # Run until the counter has held 0xFFFF for 16 reads

@@ -21,7 +21,7 @@ give_up() {
 echo "reset_x: compiling dcmp_top from $rtl in $out"
 iverilog -g2012 -DFUNCTIONAL -s dcmp_reset_x_tb -o "$out/reset_x.vvp" \
     "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_inv_2.sv "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv tests/reset_x/dcmp_reset_x_tb.sv \
+    tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_dllrq_1.sv "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv tests/reset_x/dcmp_reset_x_tb.sv \
     > "$out/compile.log" 2>&1
 status=$?
 grep -v "constant selects in always_\* processes" "$out/compile.log"
