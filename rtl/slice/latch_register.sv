@@ -12,8 +12,8 @@ module latch_register #(
 
     // Open the latches in the high phase after the write cycle
     // d must hold through that phase, so it comes from a latch that closes
-    // at the rising edge. The latches are not scanned, so test_mode leaves
-    // the gate to the enable and the entries keep their words in scan capture.
+    // at the rising edge. The latches are not scanned, so test_mode does not
+    // open the gate.
     clock_gate u_gate (
         .clk       (clk),
         .enable    (enable),
