@@ -51,7 +51,8 @@ module slice_input (
 
     logic [127:0] word_store [WORD_ENTRIES];
     logic [WORD_INDEX_BITS-1:0] word_write;
-    logic [WORD_INDEX_BITS-1:0] word_read;
+    logic [WORD_ENTRIES-1:0] read_select;
+    logic [127:0] stored_word;
     logic [WORD_COUNT_BITS-1:0] word_count;
     logic word_head_free;
     logic word_pop;
@@ -144,12 +145,12 @@ module slice_input (
         if (!rst_n) begin
             beat_valid <= 1'b0;
             word_write <= '0;
-            word_read <= '0;
+            read_select <= WORD_ENTRIES'(1);
             word_count <= '0;
         end else if (flush) begin
             beat_valid <= 1'b0;
             word_write <= '0;
-            word_read <= '0;
+            read_select <= WORD_ENTRIES'(1);
             word_count <= '0;
         end else begin
             if (word_head_free) begin
@@ -159,7 +160,7 @@ module slice_input (
                 word_write <= word_next(word_write);
             end
             if (word_pop) begin
-                word_read <= word_next(word_read);
+                read_select <= {read_select[WORD_ENTRIES-2:0], read_select[WORD_ENTRIES-1]};
             end
             word_count <= word_count + WORD_COUNT_BITS'(word_store_stage) - WORD_COUNT_BITS'(word_pop);
         end
@@ -180,12 +181,22 @@ module slice_input (
         );
     end
 
+    // Read the oldest entry
+    // The read pointer is one-hot, so that each of its bits selects one entry
+    // of 128 latches and no bit fans out to the whole multiplexer.
+    always_comb begin
+        stored_word = '0;
+        for (int i = 0; i < WORD_ENTRIES; i++) begin
+            stored_word = stored_word | ({128{read_select[i]}} & word_store[i]);
+        end
+    end
+
     // Load the head word
     // A beat offered but not accepted only loads a head register that is
     // not valid, which keeps the handshake terms off its enable.
     always_comb begin
         if (word_pop) begin
-            next_beat = word_store[word_read];
+            next_beat = stored_word;
         end else if (stage_word) begin
             next_beat = stage_data;
         end else begin
