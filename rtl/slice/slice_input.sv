@@ -31,7 +31,6 @@ module slice_input (
     localparam int WORD_ENTRIES = 95;
     localparam int HEAD_ENTRIES = 15;
     localparam int HEAD_BITS = 31;
-    localparam int WORD_INDEX_BITS = $clog2(WORD_ENTRIES);
     localparam int WORD_COUNT_BITS = $clog2(WORD_ENTRIES + 1);
     localparam int HEAD_INDEX_BITS = $clog2(HEAD_ENTRIES);
     localparam int HEAD_COUNT_BITS = $clog2(HEAD_ENTRIES + 1);
@@ -50,7 +49,7 @@ module slice_input (
     logic stage_head;
 
     logic [127:0] word_store [WORD_ENTRIES];
-    logic [WORD_INDEX_BITS-1:0] word_write;
+    logic [WORD_ENTRIES-1:0] write_select;
     logic [WORD_ENTRIES-1:0] read_select;
     logic [127:0] stored_word;
     logic [WORD_COUNT_BITS-1:0] word_count;
@@ -137,19 +136,17 @@ module slice_input (
     );
 
     // Keep the word queue
-    function automatic logic [WORD_INDEX_BITS-1:0] word_next(input logic [WORD_INDEX_BITS-1:0] index);
-        word_next = index == WORD_INDEX_BITS'(WORD_ENTRIES - 1) ? '0 : index + WORD_INDEX_BITS'(1);
-    endfunction
-
+    // Both pointers are one-hot and rotate by one entry. Each bit then drives
+    // one entry's gate enable or read select, and no bit fans out to all 95.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_valid <= 1'b0;
-            word_write <= '0;
+            write_select <= WORD_ENTRIES'(1);
             read_select <= WORD_ENTRIES'(1);
             word_count <= '0;
         end else if (flush) begin
             beat_valid <= 1'b0;
-            word_write <= '0;
+            write_select <= WORD_ENTRIES'(1);
             read_select <= WORD_ENTRIES'(1);
             word_count <= '0;
         end else begin
@@ -157,7 +154,7 @@ module slice_input (
                 beat_valid <= word_pop || word_from_stage || word_bypass;
             end
             if (word_store_stage) begin
-                word_write <= word_next(word_write);
+                write_select <= {write_select[WORD_ENTRIES-2:0], write_select[WORD_ENTRIES-1]};
             end
             if (word_pop) begin
                 read_select <= {read_select[WORD_ENTRIES-2:0], read_select[WORD_ENTRIES-1]};
@@ -175,15 +172,13 @@ module slice_input (
             .WIDTH (128)
         ) u_entry (
             .clk    (clk),
-            .enable (stage_word && word_write == WORD_INDEX_BITS'(i)),
+            .enable (stage_word && write_select[i]),
             .d      (stage_hold),
             .q      (word_store[i])
         );
     end
 
     // Read the oldest entry
-    // The read pointer is one-hot, so that each of its bits selects one entry
-    // of 128 latches and no bit fans out to the whole multiplexer.
     always_comb begin
         stored_word = '0;
         for (int i = 0; i < WORD_ENTRIES; i++) begin
