@@ -47,7 +47,13 @@ set tie_sharing {}
 # slow corner, so they are clocked 0.8 ns ahead of the registers around them.
 set early_macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set macro_clock_lead 0.8
-set clock_buffers {root sg13g2_buf_16 trunk {} leaf {}}
+
+# Tree buffers by level of the tree
+# The queue's 95 word entries add 95 gated nets of 128 latches each. With
+# sg13g2_buf_16 at every level the slice's tree took 6,557 of them (run 40,
+# about 296,000 um2), so trunks and leaves take the top's smaller buffers. A
+# leaf drives at most 8 sinks within 60 um.
+set clock_buffers {root sg13g2_buf_16 trunk sg13g2_buf_8 leaf sg13g2_buf_4}
 set clock_cluster_diameter 60
 
 # Routing
