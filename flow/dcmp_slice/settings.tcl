@@ -51,13 +51,10 @@ set macro_clock_lead 0.8
 # Tree buffers by level of the tree
 # The queue's 95 word entries add 95 gated nets of 128 latches each. With
 # sg13g2_buf_16 at every level the slice's tree took 6,557 of them (run 40,
-# about 296,000 um2), so trunks and leaves take the top's smaller buffers.
-# Placement spreads the 12,160 word latches over about 1,800 x 480 um, so the
-# latches of one entry stand about 80 um apart. Leaf clusters of 60 um gathered
-# few of them, and the tree took about 6,700 buffers, so a leaf gathers up to 8
-# sinks within 200 um. A sg13g2_buf_4 drives 8 sinks on about 400 um of wire.
+# about 296,000 um2), so trunks and leaves take the top's smaller buffers. A
+# leaf drives at most 8 sinks within 60 um.
 set clock_buffers {root sg13g2_buf_16 trunk sg13g2_buf_8 leaf sg13g2_buf_4}
-set clock_cluster_diameter 200
+set clock_cluster_diameter 60
 
 # Routing
 # Metal2 and Metal3 carry the pin access and most short wires of the dense

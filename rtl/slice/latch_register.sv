@@ -1,7 +1,6 @@
-// Latch register behind clock gates
+// Latch register behind a clock gate
 module latch_register #(
-    parameter int WIDTH = 128,
-    parameter int GROUP = 8
+    parameter int WIDTH = 128
 ) (
     input  logic             clk,
     input  logic             enable,
@@ -9,25 +8,22 @@ module latch_register #(
     output logic [WIDTH-1:0] q
 );
 
+    logic gated_clk;
+
     // Open the latches in the high phase after the write cycle
     // d must hold through that phase, so it comes from a latch that closes
-    // at the rising edge. Each gate serves GROUP latches of neighbouring bits,
-    // which placement keeps together, so that no gated net spans the whole
-    // store. The latches are not scanned, so test_mode does not open the gates.
-    for (genvar g = 0; g < WIDTH / GROUP; g++) begin : g_group
-        logic gated_clk;
+    // at the rising edge. The latches are not scanned, so test_mode does not
+    // open the gate.
+    clock_gate u_gate (
+        .clk       (clk),
+        .enable    (enable),
+        .test_mode (1'b0),
+        .gated_clk (gated_clk)
+    );
 
-        clock_gate u_gate (
-            .clk       (clk),
-            .enable    (enable),
-            .test_mode (1'b0),
-            .gated_clk (gated_clk)
-        );
-
-        always_latch begin
-            if (gated_clk) begin
-                q[g*GROUP +: GROUP] <= d[g*GROUP +: GROUP];
-            end
+    always_latch begin
+        if (gated_clk) begin
+            q <= d;
         end
     end
 
