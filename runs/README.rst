@@ -512,3 +512,17 @@ is the placed standard-cell and macro area over the partition's core area.
      - 0
      - slice 67.3%
      - ``grid_eco.rst``
+   * - 40
+     - 286589d to a22dd1e
+     - ``dcmp_slice``
+     - The 96-word latch queue, one clean clone moved forward through eight
+       commits, each built again from synthesis; the best stopped in global
+       routing with 4,160 overflows (commit 351d1d3, GRT-0116); no detailed
+       routing, no top layout
+     - -0.042 (5_cts, commit 351d1d3)
+     - -0.042
+     - -0.166 at fast (5_cts)
+     - 4,160
+     -
+     - slice 72% after 5_cts
+     - ``latch_queue_run.rst``

@@ -1,0 +1,146 @@
+Latch queue of the slice (run 40)
+=================================
+
+Run 40 is ``make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` in one
+clean clone with an empty build folder, moved forward commit by commit as the
+slice's queue changed. Each commit changed the RTL of the slice or its clock
+tree settings, so the slice was built again from synthesis each time, and the
+content stamps kept nothing of the earlier attempt. No attempt reached
+detailed routing, and the top was synthesized but not laid out.
+
+Cause
+-----
+
+The queue holds 96 words of 128 bits. As scan flops with their enables and tie
+cells it would not fit the slice's frozen outline, so its 95 entries are rows
+of ``sg13g2_dlhq_1`` latches, each behind a clock gate. Synthesis of the first
+form (commit 286589d) gave 836,674 um2 against 684,548 um2 for the 36 flop
+words, and the floorplan's own estimate left the slice near its old size. The
+clock tree then cost far more than planned: each entry is a gated net of 128
+latch sinks, and placement spreads those latches over the whole queue.
+
+Attempts
+--------
+
+Figures are the flow's stage reports at slow (setup) and fast (hold), with
+placement parasitics. Utilization is the placed area over the core after the
+stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 12 10 26
+
+   * - Commit
+     - Change
+     - After placement
+     - After the clock-tree stage
+     - Hold (fast)
+     - Outcome
+   * - 286589d
+     - Word latches open in the low phase, behind gates on one shared clock
+       inverter
+     - -0.124 ns, 64%
+     - -2.841 ns, TNS -750.0 ns
+     - -1.147 ns
+     - Register latency at slow from 2.22 to 7.42 ns (mean 5.79 ns). Stopped.
+   * - 08286ba
+     - An inverter in each entry
+     - not kept
+     - not reached
+     -
+     - The tree builder took no latch behind an inverter as a sink (none of
+       the 95 word nets in its CTS-0010 list), latency 2.42 to 5.67 ns.
+       Stopped.
+   * - f975eed
+     - Gates on the core clock, entries open in the high phase, a shared
+       low-phase hold latch (``hold_latch``)
+     - -0.291 ns
+     - -0.476 ns, TNS -5.4 ns
+     - +0.036 ns
+     - All 129 gated nets got trees, latency 3.33 to 4.12 ns. The worst path
+       ran from the binary read pointer's low bit through twelve buffers
+       (4.3 ns) to the head register. Stopped.
+   * - e9a979c
+     - One-hot read pointer
+     - not kept
+     - -1.433 ns, TNS -152.2 ns
+     - +0.019 ns
+     - Worst: ``out_ready`` into the output stage, and a chain of 46
+       sg13g2_buf_1 left by the setup repair before ``head_valid``. Stopped.
+   * - 5598ab4
+     - One-hot write pointer
+     - -0.039 ns, 63%
+     - -0.404 ns, 77%
+     - -0.260 ns
+     - 6,670 tree buffers, 6,557 of them sg13g2_buf_16, about 296,000 um2.
+       Global routing needed its overflow iterations. Stopped.
+   * - 351d1d3
+     - 8-fold trunks and 4-fold leaves, as at the top
+     - not kept
+     - -0.042 ns, 72%
+     - -0.166 ns
+     - Global routing failed (GRT-0116), below.
+   * - 71cec99
+     - Leaf clusters up to 200 um
+     - not kept
+     - -0.378 ns, 72%
+     - +0.030 ns
+     - Tree unchanged in size: 6,589 buffers, 186,398 um2, about 55 for each
+       word entry. Stopped in global routing.
+   * - a22dd1e
+     - A gate for each 8 bits of an entry
+     - -0.010 ns, 66%
+     - -0.180 ns, 78%
+     - +0.010 ns
+     - The tree builder gave each gated net of 8 latches an H-tree of its
+       own. Undone.
+
+Global routing of commit 351d1d3, whose design files equal those of commit
+052daa3, the design on the main branch at the end of run 40::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          149518        103528           69.24%             1 /  3 / 89
+   Metal3          278419        229833           82.55%            20 /  1 / 1257
+   Metal4          364536        180435           49.50%             3 / 14 / 663
+   Metal5          471810        307265           65.12%            14 /  2 / 2151
+   Total          1264283        821061           64.94%            38 / 20 / 4160
+   [INFO GRT-0018] Total wirelength: 7504596 um
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Where the latches lie
+---------------------
+
+On the clock-tree database of commit 71cec99, the 95 latches of one bit stand
+within about 195 x 75 um, and the 128 latches of one entry spread over about
+1,800 x 363 um (10% to 90% of each). On that of commit 351d1d3, with the
+same RTL and another leaf cluster size, all word latches lie in the western
+2,400 um of the slice, beside the unpacker, with the four SRAMs east of them.
+Placement therefore lays the store out by bit, and every entry's gated net
+spans the whole store. The tree builder gives each gated net an H-tree of its
+own, about 55 buffers for 128 sinks, whatever the leaf cluster size, because
+no two latches of an entry are close.
+
+What follows for the next run
+-----------------------------
+
+- The clock of a word entry must reach its 128 latches without an H-tree
+  over the store. Either the store is placed as an array whose rows are
+  entries (a placement script before global placement, so that each entry's
+  gated net is one row), or the entries' gated nets are buffered as plain
+  nets after the tree stage and their latency is checked against the hold
+  latch's (the falling-edge hold rule of the plan's Queue latches). Each is to
+  be judged at the clock-tree stage and at global routing.
+- At 72% after the clock-tree stage the slice cannot route with the flow's
+  derating of Metal2 and Metal3. The old slice routed at 67.3%.
+- The port paths into the output stage lose the gap between the registers'
+  mean clock latency, to which the slice's port budgets are referred, and the
+  output stage's own, about 0.8 ns at slow with latencies near 4.4 ns.
+- Hold at the SRAMs' address pins at fast (-0.260 and -0.166 ns after the
+  stage) was left by the tree stage's repair in two attempts.
+
+What did not run
+----------------
+
+No attempt reached detailed routing, the ECO stages, sign-off or the
+project's checks, and the top was not laid out. The last finished layout is
+run 38's (``runs/grid_eco.rst``), of the 36-word design.
