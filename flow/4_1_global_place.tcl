@@ -40,40 +40,6 @@ if {[info exists placement_anchors]} {
     }
 }
 
-# Hold a register array in rows
-# A level's settings may lay a register array out as rows, one row of cells for
-# each entry in order of bit, with a free row between two entries for the
-# logic that reads them, and the entries split into side-by-side halves. Each
-# entry's gated clock then reaches one row, and each bit's cells form a column.
-# The cells are held there while the global placer places the rest, and are
-# then released for legalization.
-if {[info exists register_array]} {
-    set core [$block getCoreArea]
-    set array_lx [expr {[$core xMin] / double($dbu) + [dict get $register_array x_offset]}]
-    set array_ly [expr {[$core yMin] / double($dbu) + [dict get $register_array first_row] * $row_height}]
-    set entries_per_half [dict get $register_array entries_per_half]
-    set cell_sites [dict get $register_array cell_sites]
-    set half_sites [dict get $register_array half_sites]
-    set held 0
-    foreach inst [$block getInsts] {
-        if {![regexp [dict get $register_array pattern] [$inst getName] -> entry bit]} {
-            continue
-        }
-        set half [expr {$entry / $entries_per_half}]
-        set row [expr {2 * ($entry % $entries_per_half)}]
-        set site [expr {$half * $half_sites + $bit * $cell_sites}]
-        $inst setLocation [expr {round(($array_lx + $site * $site_width) * $dbu)}] \
-            [expr {round(($array_ly + $row * $row_height) * $dbu)}]
-        $inst setPlacementStatus FIRM
-        lappend anchored $inst
-        incr held
-    }
-    if {$held != [dict get $register_array cells]} {
-        error "register array: [dict get $register_array cells] cells expected, $held matched"
-    }
-    puts [format "register array: %d cells in rows from %.2f %.2f um" $held $array_lx $array_ly]
-}
-
 # Timing-driven global placement
 # A target density of 0.65 leaves a third of each bin for repair and clock tree buffers.
 global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1

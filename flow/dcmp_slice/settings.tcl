@@ -48,22 +48,6 @@ set tie_sharing {}
 set early_macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set macro_clock_lead 0.8
 
-# Word store of the input queue
-# Left to the placer, the store lies by bit, so each entry's gated clock spans
-# the whole store and gets an H-tree of about 55 buffers (run 40). The 95
-# entries are held as rows of 128 abutting sg13g2_dlhq_1 (17 sites each) in two
-# halves of 48 and 47, 1,044 um wide and 363 um high each with the free rows,
-# west of the macros' keep-outs and centred on the core's height.
-set register_array {
-    pattern {^u_input\.g_word\\?\[(\d+)\\?\]\.u_entry\.q\\?\[(\d+)\\?\]_latch$}
-    cells 12160
-    entries_per_half 48
-    cell_sites 17
-    half_sites 2210
-    x_offset 12.0
-    first_row 33
-}
-
 # Tree buffers by level of the tree
 # The queue's 95 word entries add 95 gated nets of 128 latches each. With
 # sg13g2_buf_16 at every level the slice's tree took 6,557 of them (run 40,
