@@ -321,10 +321,11 @@ ci-place: $(BUILD)/dcmp_slice/4_1_global_place.odb
 	@DESIGN=dcmp_slice CHECKPOINT=$< openroad -exit -no_splash flow/check_floorplan.tcl 2>&1 | grep "check:"
 
 # Continuous integration: lock, design, bench and mutants of both levels, the
-# slice through global placement, and the early sign-off of both levels
+# queue-order run, the slice through global placement, and the early sign-off
+# of both levels
 SIGNOFF_CORES ?= 8
 
-ci: ci-function ci-reset-x ci-make-rebuild ci-handoff-sdc ci-place ci-early
+ci: ci-function queue-orders ci-reset-x ci-make-rebuild ci-handoff-sdc ci-place ci-early
 
 # Which stages the Makefile redoes, with stand-in tools
 ci-make-rebuild:
@@ -350,10 +351,10 @@ grid-moves:
 long-counter:
 	bash tests/long_counter/run.sh
 
-# Frame orders of the plan's traffic that the slice's queue cannot hold; the
-# run fails on the design as built and is kept outside CI as a listed miss
+# Frame orders of the plan's traffic that need the most of the slice's queue;
+# the run fails if any frame is dropped
 queue-orders:
-	sh tests/queue_orders/run.sh
+	QUEUE_ORDERS_OUT=$(abspath $(BUILD))/queue_orders sh tests/queue_orders/run.sh
 
 ci-function:
 	signoff run signoff/dcmp_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_dcmp_slice

@@ -10,8 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import timing
 from case_files import write_hex
-from dcmp_model import (CHANNELS, MASK16, SLICES, STATUS_LOCK, Probe, codeword_length, depth_usable,
-                        quotients_for, top_quotient, unpack_header)
+from dcmp_model import (CHANNELS, HEADER_CREDITS, MASK16, SLICES, STATUS_LOCK, Probe, codeword_length,
+                        depth_usable, quotients_for, top_quotient, unpack_header)
 from slice_case import SliceCase
 from top_case import STALL_CAPACITY, TopCase
 
@@ -181,13 +181,17 @@ def block_load(case):
 
 
 # Key frames of 64 samples in P payload words: 64 codewords of P bits, or escapes for P = 20
+# P = 17 to 19 mix codewords of 13 bits at k = 12 with as many escapes of 20 bits as P words hold.
 def sized_plan(words):
     if words == 20:
         return 0, True, 0, [4] * 64
-    return 0, True, words - 1, [0] * 64
+    if words <= 16:
+        return 0, True, words - 1, [0] * 64
+    escapes = (64 * words - 13 * 64) // 7
+    return 0, True, 12, [4] * escapes + [0] * (64 - escapes)
 
 
-# Frame orders of the plan's buffer sizing that need more than the queue holds
+# Frame orders of the plan's buffer sizing that need the most queue
 # Every frame is a key frame of a new firing at depth 0, so a dropped frame costs only its own samples.
 # Each order ends with a spaced round of every channel, which shows a dropped last frame before the
 # QUEUE_DROP read of that order.
@@ -212,17 +216,20 @@ def top_queue_orders():
     def run_order(name, periods):
         first = len(case.link.placements)
         for sizes in periods:
+            start = len(case.link.placements)
             words = sum(size + 2 for size in sizes)
+            assert words <= 399, f"order {name}: a period of {words} words"
             used = real_time_period(case, [sized_plan(size) for size in sizes])
             assert used in (words, words + 1), f"order {name}: {words} words take {used} link cycles"
-        for placement in case.link.placements[first:]:
-            assert len(placement.frame.payload) in (1, 13, 14, 20)
+            sent = [len(placement.frame.payload) for placement in case.link.placements[start:]]
+            assert sent == list(sizes), f"order {name}: payloads of {sent} words for {list(sizes)}"
         spaced_round()
         case.gap_words(400)
         case.read(case.link.cycle, "QUEUE_DROP")
         case.write(case.link.cycle + 130, "QUEUE_DROP", 0)
         case.gap_words(300)
-        orders.append((name, len(case.link.placements) - first))
+        numbers = {placement.frame.number for placement in case.link.placements[first:]}
+        orders.append((name, numbers))
 
     # Striped map: long frames early in one period, escapes of slice 2 late in the next
     long_period = [1 if channel % 4 == 2 else (14 if channel < 20 else 13) for channel in range(CHANNELS)]
@@ -249,10 +256,26 @@ def top_queue_orders():
         sizes = [20 if channel // 8 == block and channel % 8 >= 3 else 1 for channel in range(CHANNELS)]
         assert sum(words + 2 for words in sizes) == 191
         run_order(f"C{block}", [sizes] * 12)
+
+    # Slice 2's shortest frames and one of P = 5 end a full period, its frames of P = 19 open the next
+    long_period = [20] * 15 + [15] + [1] * 7 + [5] + [1] * 8
+    short_period = [1] * 16 + [19] * 8 + [1] * 8
+    assert sum(words + 2 for words in long_period) == 399 and sum(words + 2 for words in short_period) == 240
+    run_order("D", [long_period, short_period] * 6)
+
+    # The same with P = 17 last in the full period, the worst order when a frame's words are held until
+    # it is released
+    long_period = [20] * 15 + [3] + [1] * 7 + [17] + [1] * 8
+    assert sum(words + 2 for words in long_period) == 399
+    run_order("E", [long_period, short_period] * 6)
     case.prepare()
-    short = sum(1 for room in case.queue_ok if not room)
-    case.notes.append(f"orders {', '.join(f'{name} ({count} frames)' for name, count in orders)}; "
-                      f"{short} frames lack queue room by the timing bounds")
+
+    # Demand of each order on its slices' queues by the timing bounds, the arriving frame included
+    for name, numbers in orders:
+        demands = [demand for number, demand in zip(case.numbers, case.queue_demand) if number in numbers]
+        case.notes.append(f"order {name}: {len(numbers)} frames, queue demand up to "
+                          f"{max(words for words, _ in demands)} words and "
+                          f"{max(headers for _, headers in demands)} headers")
     case.final_reads(ALL_COUNTERS)
     case.complete()
     return case
@@ -451,22 +474,22 @@ def top_ready_stall():
     case = TopCase("ready_stall", 15, (3, 0, 1, 2))
     case.write(10, "LINE_DEPTH", 64)
     stalled = 2
-    plan = ["key", "pred", "pred", "gap", "pred", "key", "pred", "short", "short", "short", "gap", "long", "gap",
-            "key", "pred", "pred"]
+    plan = ["key", "pred", "pred", "gap", "pred", "key", "pred", "short", "short", "short", "gap", "long key",
+            "long", "gap", "gap", "key", "pred", "pred"]
     start = 300
     for period, kind in enumerate(plan):
         case.link.fill_until(start + 400 * period)
         if period == 1:
             case.stall(stalled, case.link.cycle + 60, start + 400 * 3)
 
-        # Hold every slice while frames of one payload word use up its header credits, and later while long
-        # frames use up its word credits
-        holds = {7: 1100, 11: 500}
+        # Hold every slice while frames of one payload word use up its header credits, and later while two
+        # rounds of frames of 14 payload words, the first a key firing, use up its word credits
+        holds = {7: 1100, 11: 1100}
         if period in holds:
             case.stall(range(SLICES), case.link.cycle + 20, case.link.cycle + holds[period])
 
         # Halve every slice's output rate for a period, so that segments start with the output full
-        if period == 15:
+        if period == len(plan) - 1:
             cycle = case.link.cycle + 20
             while cycle < case.link.cycle + 380:
                 case.stall(range(SLICES), cycle, cycle + 2)
@@ -475,8 +498,8 @@ def top_ready_stall():
             continue
         if kind == "short":
             send_round(case, range(CHANNELS), 0, 64, False, 0, 1.0, True, gaps=lambda position: 3)
-        elif kind == "long":
-            send_round(case, range(CHANNELS), 0, 64, False, 8, 10.0, True)
+        elif kind.startswith("long"):
+            send_round(case, range(CHANNELS), 0, 64, kind == "long key", 12, 14.0, True)
         else:
             send_round(case, range(CHANNELS), 0, 64, kind == "key", 5, 8.0, True)
 
@@ -859,10 +882,26 @@ def top_scan_capture():
     # Hold the predicted firing in the slice's queue, then decode it with test_mode high
     hold = case.link.cycle
     firing(False, (0, 64))
+
+    # Fill every slice's header queue behind the segment in its decoder, so that each stored header
+    # must hold through its own enable while test_mode is high
+    fill = []
+    for slice_index in range(SLICES):
+        others = [channel for channel in range(slice_index, CHANNELS, SLICES) if channel not in channels]
+        frames = [(channel, depth) for channel in others for depth in (0, 64)] + [(others[0], 0)]
+        fill.append(frames[:HEADER_CREDITS + 1 - (2 * len(channels) if slice_index == 3 else 0)])
+    for position in range(HEADER_CREDITS + 1):
+        for frames in fill:
+            if position < len(frames):
+                channel, depth = frames[position]
+                if depth == 0:
+                    case.probe.next_firing(channel)
+                quotients = quotients_for(case.rng, 64, 3, 6.0)
+                case.send(case.probe.frame(channel, depth, 64, True, 3, quotients))
     start = case.link.cycle + 80
     release = start + 10
-    end = release + 220
-    case.stall(3, hold, release)
+    end = release + 700
+    case.stall(range(SLICES), hold, release)
     case.test_mode(start, end)
 
     # Reset the core side, which restores the map, the line depth and the continuity state
@@ -1015,10 +1054,13 @@ def slice_stall():
     case = SliceCase("stall", 36, 64)
 
     # The fifth firing meets the long stall, and its beats are offered past their word credits
+    # From the third firing on each segment takes 7 payload beats, so that the word credits run out
+    # before the 16 header credits do.
     for firing in range(8):
+        k, average = (4, 7.0) if firing < 2 else (10, 13.0)
         for local in range(8):
-            quotients = quotients_for(case.rng, 64, 4, 7.0, escapes=case.rng.randrange(8))
-            case.segment(local, 0, 64, firing == 0, 4, quotients, idle=4 if firing == local == 0 else 0,
+            quotients = quotients_for(case.rng, 64, k, average, escapes=case.rng.randrange(8))
+            case.segment(local, 0, 64, firing == 0, k, quotients, idle=4 if firing == local == 0 else 0,
                          past_credits=firing == 4)
     cycle = 60
     patterns = [(1, 1), (1, 2), (3, 1), (2, 5)]
@@ -1035,6 +1077,9 @@ def slice_stall():
         cycle += low + case.rng.randint(1, 4)
     case.stall_span(cycle + 30, cycle + 430)
     case.build()
+    held = sum(1 for refused in case.refused_cycles if cycle + 30 <= refused < cycle + 430)
+    assert held > 0, "stall: no beat waits on in_ready through the long stall"
+    case.notes.append(f"{held} of those cycles fall in the long stall")
     return case
 
 

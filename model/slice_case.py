@@ -346,6 +346,7 @@ class SliceCase:
     # Output cycle of every listed beat, where no reset or BIST makes it uncertain
     def _time_beats(self):
         self.beat_cycles = None
+        self.refused_cycles = []
         if self.resets or self.bist_runs:
             assert not any(segment.past_credits for segment in self.segments), f"{self.name}: untimed beats past credits"
             return
@@ -353,9 +354,10 @@ class SliceCase:
         sent = [kind == "required" for kind in self.classes]
         timing = SliceTiming(self.records(), self.events, sent)
         self.beat_cycles = timing.run()
+        self.refused_cycles = timing.refused_cycles
         if any(segment.past_credits for segment in self.segments):
-            assert timing.refused_cycles > 0, f"{self.name}: no beat past its credits meets a full queue"
-            self.notes.append(f"a beat past its credits waits on in_ready for {timing.refused_cycles} cycles "
+            assert self.refused_cycles, f"{self.name}: no beat past its credits meets a full queue"
+            self.notes.append(f"a beat past its credits waits on in_ready for {len(self.refused_cycles)} cycles "
                               f"with all {WORD_CREDITS} words held")
         assert len(self.beat_cycles) == len(self.expect), f"{self.name}: the cycle model sends another beat count"
 

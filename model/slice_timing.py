@@ -76,7 +76,7 @@ class SliceTiming:
             self.segments.append(dict(count=count, beats=beats, lengths=pair_lengths(count, k, payload),
                                       send=sent[len(self.segments)]))
             index += 1 + beats
-        self.refused_cycles = 0
+        self.refused_cycles = []
         self.segment_of = []
         for number, segment in enumerate(self.segments):
             self.segment_of += [number] * (1 + segment["beats"])
@@ -187,7 +187,7 @@ class SliceTiming:
             in_ready = ready and not word_full
             accept = in_valid and in_ready
             if in_valid and word_full:
-                self.refused_cycles += 1
+                self.refused_cycles.append(cycle)
             if accept:
                 if in_first:
                     header_credits -= 1

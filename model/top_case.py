@@ -73,8 +73,8 @@ class TopCase:
         # Bound the link FIFO with the fast pace alone, for a case whose FIFO_OVERFLOW read would show an overflow
         self.fifo_fast_only = False
 
-        # Require every frame, for traffic that the plan's buffer sizing must carry whole even where the
-        # timing bounds find the queue short
+        # Require queue room by the timing bounds for every frame, also one that a stall or reset meets,
+        # for traffic that the plan's buffer sizing must carry whole
         self.queue_room_required = False
 
     # Bench events
@@ -202,8 +202,11 @@ class TopCase:
         elif stalls and not queue_ok:
             fates.append(Fate("maybe", True, "queue", "stall"))
         assert len(fates) <= 1, f"{self.name}: frame {index} meets two disturbances"
-        if not fates and not queue_ok and not self.queue_room_required:
-            raise AssertionError(f"{self.name}: frame {index} may be dropped for queue room")
+        if not queue_ok and (self.queue_room_required or not fates):
+            words, headers = self.queue_demand[index]
+            raise AssertionError(f"{self.name}: frame {index} may be dropped for queue room, needing {words} of "
+                                 f"{WORD_CREDITS} words and {headers} of {HEADER_CREDITS} headers in slice "
+                                 f"{slice_index}")
         return fates[0] if fates else Fate()
 
     # Position of a frame among its slice's frames read while the stall surely holds
@@ -340,14 +343,17 @@ class TopCase:
     def _queue_room(self, shape, mixed, skipped):
         room = []
         self.queue_peak = (0, 0)
+        self.queue_demand = []
         open_entries = {}
         for index, ((_, words, _, slice_index), time) in enumerate(zip(shape, mixed)):
             if index in skipped:
                 room.append(True)
+                self.queue_demand.append((0, 0))
                 continue
             entries = open_entries.setdefault(slice_index, [])
             entries[:] = [entry for entry in entries if entry[0] > time.read]
             need_words = sum(entry[1] for entry in entries) + (words + 1) // 2
+            self.queue_demand.append((need_words, len(entries) + 1))
             room.append(need_words <= WORD_CREDITS and len(entries) + 1 <= HEADER_CREDITS)
             if room[-1]:
                 self.queue_peak = max(self.queue_peak, (need_words, len(entries) + 1))

@@ -23,12 +23,12 @@ echo "queue_orders: building dcmp_top_tb from $rtl in $out"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --Mdir "$out/obj" --top-module dcmp_top_tb -o bench \
     "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_inv_2.sv "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv \
+    tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_dllrq_1.sv "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv \
     tb/dcmp_top_tb.sv > "$out/build.log" 2>&1 || give_up "build failed, see $out/build.log"
 
-# Run the five orders and report each at its QUEUE_DROP read
+# Run the seven orders and report each at its QUEUE_DROP read
 # Every missing segment is an error, so the bench's error limit is raised to see them all.
-echo "queue_orders: simulating orders A, B, C1, C2 and C3 (about 33,000 link cycles)"
+echo "queue_orders: simulating orders A, B, C1, C2, C3, D and E (about 45,000 link cycles)"
 "$out/obj/bench" +verilator+seed+1 +test=queue_orders +error_limit=100000 +period_ns=8.51 2>&1 | tee "$out/run.log" | awk '
     function hex(text,    value, index_, digit) {
         value = 0
@@ -38,9 +38,9 @@ echo "queue_orders: simulating orders A, B, C1, C2 and C3 (about 33,000 link cyc
         }
         return value
     }
-    BEGIN { split("A B C1 C2 C3", names, " "); order = 1; missing = 0; dropped = 0 }
+    BEGIN { orders = split("A B C1 C2 C3 D E", names, " "); order = 1; missing = 0; dropped = 0 }
     /is missing, [0-9]+ samples/ { match($0, /is missing, [0-9]+/); missing += substr($0, RSTART + 12, RLENGTH - 12) }
-    / register read 14 QUEUE_DROP / && order <= 5 {
+    / register read 14 QUEUE_DROP / && order <= orders {
         if (match($0, /gave [0-9a-f]+/))
             count = hex(substr($0, RSTART + 5, RLENGTH - 5))
         else if (match($0, /= [0-9a-f]+ as listed/))
@@ -56,7 +56,7 @@ echo "queue_orders: simulating orders A, B, C1, C2 and C3 (about 33,000 link cyc
     }
     /^slice [0-3]: |^summary: |^BENCH / { print "queue_orders: " $0; fflush() }
     END {
-        if (order <= 5) {
+        if (order <= orders) {
             print "queue_orders: the run ended before the QUEUE_DROP read of order " names[order]
             dropped++
         }
