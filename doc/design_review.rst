@@ -5,15 +5,20 @@ The plan was reviewed against the requirements before design work began.
 The review read it for ordinary operation, for limits, errors and mode changes,
 and against its budgets, worked concrete cases through it by arithmetic, and
 kept only faults that a case shows. The plan was then fixed. A second review of
-the fixed plan gave the five cases in the second table.
+the fixed plan gave the five cases in the second table. The slice's latch
+queue, which changed the architecture after release 1.3, was reviewed the same
+way, and its cases are in the last table.
 
 Each row gives the failing case, its severity, the fix as built in this project
 and the run or check that covers it. A bench run is named as the top's or the
 slice's run of that name. Every bench run named here exists. Those of the
 sign-off bench check pass on the RTL, 10 of 10 runs in the slice's testbench
-and 12 of 12 in the top's. The top's ``queue_orders`` run is kept outside that
-check, because the design drops frames in it (Q3 to Q5). A check marked (not yet run) exists but has not been run
-on this design. Results on a routed database name the run in ``runs/``.
+and 12 of 12 in the top's. The top's ``queue_orders`` run
+(``tests/queue_orders/run.sh``) is not one of the sign-off bench's runs. It
+runs in ``make ci`` and fails on any dropped frame. A check marked (not yet
+run) exists but has not been run on this design, and a row marked open has
+nothing that covers it. Results on a routed database name the run in
+``runs/``.
 
 First review
 ------------
@@ -363,7 +368,9 @@ Repair of release 1.3
 These items come from faults found in release 1.3. The repair changes the
 RTL of both levels, and both are laid out again. Q1 and Q2 change the
 buffering, so the plan's buffer sizing is derived again for them. Q3 to Q5
-are orders of the same traffic that the buffering as built does not hold.
+are orders of the same traffic that the first repair's queue of 36 words did
+not hold. The slice's input queue of 96 words in latches holds them, and its
+own review follows in Latch queue.
 
 .. list-table::
    :header-rows: 1
@@ -379,47 +386,43 @@ are orders of the same traffic that the buffering as built does not hold.
      - Striped map, periods of 396 words (escapes late on slice 2) followed
        by the worst mix at P = 13: a slice's frames of two periods meet, and
        6 frames in 12 pairs of periods are dropped for queue room.
-     - The slice's queue holds 36 words and 16 headers, and the
-       deaggregator's credits start there. The plan derives 26 words for
-       this order, 35 by the testbench's stricter bound.
+     - The slice's queue holds 96 words and 16 headers (36 words in the first
+       repair), and the deaggregator's credits start there.
      - Top ``realtime`` (after its ten periods, every frame required and ``QUEUE_DROP`` read as 0).
    * - Q2
      - serious
      - Channel c on slice c div 8 and equal codewords of 9 or 10 bits: each
        slice's eight frames arrive back to back and the eighth finds the
        queue full, 48 of 384 frames dropped.
-     - As Q1. The plan derives 29 words for equal codewords under any map.
+     - As Q1. The plan derives 29 words for equal codewords under any map,
+       30 held whole.
      - Top ``realtime`` (at its end, under that map).
    * - Q3
      - serious
      - Order B of the plan's buffer sizing (channel c on slice c div 8, the
        shortest frames of slice 3 late in one period, its frames of P = 20
-       early in the next): slice 3 needs 80 words, 30 frames in 12 periods
-       are dropped, and each drop breaks its channel. The decoder as built
-       needs up to 81 words and 12 headers over the orders of the traffic,
-       and any decoder that keeps firing order at two samples a cycle needs
-       at least 46 words.
-     - None. The cell limit leaves room for about 38 words (an estimate),
-       the frozen outline is at 67% with 36 words, and the four SRAMs of a
-       slice are full. The throughput requirement is not met for this order,
-       which ``signoff/pending`` lists as ``queue_room``.
-     - Top ``queue_orders`` (``tests/queue_orders/run.sh``, outside the
-       sign-off bench, a listed miss), order B. ``model/queue_sizing.py``.
+       early in the next): slice 3 needs 80 words, and with the first
+       repair's 36-word queue 30 frames in 12 periods are dropped, each
+       breaking its channel.
+     - Fixed by the 96-word latch store (Latch queue). The plan's worst order
+       found needs 90 words and 14 headers held whole.
+     - Top ``queue_orders``, order B (``QUEUE_DROP`` 0 on commits 8189990,
+       e9a979c, 5598ab4 and a22dd1e). ``model/queue_sizing.py``.
    * - Q4
      - serious
      - Order A of the buffer sizing (striped map, periods alternating between
        399 words with slice 2 at P = 1 and 172 words with channels 18, 22, 26
-       and 30 at P = 20): slice 2 needs 37 words, and 6 frames in 12 periods
-       are dropped.
-     - None, as Q3.
+       and 30 at P = 20): slice 2 needs 37 words, and with the 36-word queue
+       6 frames in 12 periods are dropped.
+     - Fixed by the 96-word latch store (Latch queue).
      - Top ``queue_orders``, order A. ``model/queue_sizing.py``.
    * - Q5
      - serious
      - Order C of the buffer sizing (channel c on slice c div 8, channels
        8b + 3 to 8b + 7 at P = 20 and all others at P = 1 in every period,
-       b = 1, 2 or 3): slice b needs 48 words, and 24 frames in 12 periods
-       are dropped for each b.
-     - None, as Q3.
+       b = 1, 2 or 3): slice b needs 48 words, and with the 36-word queue 24
+       frames in 12 periods are dropped for each b.
+     - Fixed by the 96-word latch store (Latch queue).
      - Top ``queue_orders``, order C for b = 1, 2 and 3.
        ``model/queue_sizing.py``.
    * - L1
@@ -473,3 +476,136 @@ are orders of the same traffic that the buffering as built does not hold.
      - The check captures the read through the logger and fails on either
        form, and on a capture that holds nothing.
      - ``make ci-handoff-sdc`` in CI (a missing port fails the check).
+
+Latch queue
+-----------
+
+The repair of release 1.3 replaced the slice's 36-word flop queue with 96
+words in latch entries (commits 286589d to f975eed). The changed plan was
+reviewed as the first one was, from the requirements and the plan at commit
+f975eed alone. The one-hot read and write pointers (commits e9a979c and
+5598ab4) came after the review, and the fixes below describe the design of
+commit 052daa3, whose slice RTL is that of 5598ab4. Row B10 was not found by
+the review but by run 40 (``runs/latch_queue_run.rst``), which took the slice
+as far as global routing on design files equal to those of 052daa3. It is
+kept here because it breaks the plan's clock structure for the store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix as built
+     - Covered by
+   * - B1
+     - serious
+     - The 96-word slice does not fit its frozen core at 56%. Its synthesis
+       at f975eed is 151,710 um2 larger than the 36-word slice's, which
+       routed at 67.3% of the core, and still at least 55,800 um2 larger once
+       scan twins and tie cells are counted, so it would route at about 70%.
+       The plan and the specification still gave the freeze's 56.3%.
+     - None. The locked die area freezes the outline. The plan gives run
+       40's figures and the specification marks its areas as those of the
+       first freeze.
+     - Not met in run 40, with 72% of the core after the clock-tree stage
+       and 4,160 overflows in global routing. Listed in ``signoff/pending``
+       as ``utilization_dcmp_slice`` and ``route_dcmp_slice``.
+   * - B2
+     - serious
+     - The store has no production test. Each slice's 12,160 word latches,
+       128 hold latches, 95 clock gates and the 128-bit read of 95 entries
+       are neither scanned nor in memory BIST. A stuck-at-0 on entry 17's
+       gate enable only changes that entry's contents, which a scan pattern
+       does not know, so the plan's claim that scan covers the write decode
+       and read selects was wrong.
+     - None. The plan states that full scan is not met for the store and
+       drops the claim. A March test of the store under ``mbist_en`` through
+       the hold latch and the head register is not built.
+     - Open.
+   * - B3
+     - moderate
+     - A payload may be longer than its codewords, and the unpacker discards
+       the beats that they do not reach one a cycle, so a frame of P = 19 in
+       1-bit codewords takes 32 + 9 = 41 cycles. With such frames the search
+       needs 88 words taken as decoded and 90 held whole, against the plan's
+       81 and 89.
+     - The model charges a padded frame 32 + ceil(P/2) - 1 cycles and frees
+       its words after its last pair. The worst found is 89 words taken as
+       decoded and 90 held whole, within the 96 words.
+     - ``model/queue_sizing.py`` (padded searches, and orders A to E
+       padded). The queue-order run sends only frames whose codewords fill
+       the payload.
+   * - B4
+     - moderate
+     - No run of the queue orders was cited on the write path through the
+       hold latch, and orders D and E had never been run.
+     - Orders D and E are in the queue-order run, which runs in ``make ci``.
+     - Top ``queue_orders``, orders A to E (``QUEUE_DROP`` 0 on commits
+       8189990, e9a979c, 5598ab4 and a22dd1e).
+   * - B5
+     - moderate
+     - The specification froze the RTL at 75b1b21 and made any later change
+       to ``rtl/`` an ECO, but commits 286589d, 8189990 and f975eed change
+       ``rtl/`` directly.
+     - The specification says that the repair of release 1.3 froze the RTL
+       again (commit 052daa3) and that the latch queue is laid out by a new
+       run of both levels, because no metal or placement ECO can add 7,680
+       latches to a routed database.
+     - ``make signoff`` of both levels. Run 40, on design files equal to
+       052daa3's, stopped in the slice's global routing, and the top was not
+       laid out.
+   * - B6
+     - moderate
+     - The plan gave the ``size`` limit as 1.5 times a planned 34,000 cells
+       with no source, and requirement 3 estimates the slice at 17,000.
+     - The plan cites the slice's locked limits, which set 34,000 cells as
+       twice that estimate. No other change was needed.
+     - Sign-off ``size`` of the slice. The synthesis of 5598ab4, whose RTL is
+       that of 052daa3, has 43,177 cells without buffers against 51,000.
+   * - B7
+     - minor
+     - The plan said that an entry is never read in the cycle in which it
+       opens. With a beat in the head register, the store empty and the next
+       beat staged in cycle c, the decoder does not take the head beat in c,
+       so the staged beat is written to an entry that opens in c+1. The
+       decoder takes the head beat in c+1, and the head register loads the
+       new one from that entry while it is open.
+     - The claim is dropped. The read path is timed from the entry's
+       opening, less any time borrowed at the entry, by the usual latch rules
+       with no exception.
+     - Sign-off timing of the routed 96-word slice (not yet run, because run
+       40 stopped in global routing).
+   * - B8
+     - minor
+     - The plan gave every period 399 words of frames, but only a period with
+       the alignment marker, about one in 5.1, is that short. With 400-word
+       periods the worst held whole is 90 words, and with padded frames and
+       the arrivals spread as well, 90 words and 14 headers.
+     - The model searches 400-word periods, padded frames and the spread. The
+       plan gives the margins held whole as 6 words and 2 headers.
+     - ``model/queue_sizing.py``.
+   * - B9
+     - minor
+     - The area of a latch entry left out the tie cell on its clock gate's
+       tied-low scan enable, 95 x 7.26 = 690 um2 a slice.
+     - The plan counts it, 3,986 um2 an entry. A reset latch
+       (``sg13g2_dlhrq_1``) would save area only with shared tie cells, and
+       the slice gives every tied pin its own.
+     - Run 40, whose placed slice holds a tie cell for every tied pin (63%
+       of the core after placement, commit 5598ab4).
+   * - B10
+     - serious
+     - Each word entry's gated net of 128 latches spans the whole store,
+       because placement lays the store out by bit (one entry's latches over
+       about 1,800 x 363 um, one bit's over about 195 x 75 um). The tree
+       builder gives every entry an H-tree of about 55 buffers, about
+       186,000 um2 of tree in all, which fills the slice to 72% of its core
+       after the clock-tree stage and stops global routing.
+     - None yet. Rows by entry, held during global placement, spread the
+       bits' nets instead (74% after the clock-tree stage). The next run must
+       buffer the entries' gated nets outside the tree builder, or find
+       another structure for them, and check their latency against the hold
+       latch's.
+     - Run 40, open.

@@ -10,9 +10,15 @@ west edge, the four sample streams leave toward the beamformer on the east
 edge, and the register port and test pins sit on the south edge. The supply
 taps are on the north edge.
 
-These notes describe the design on the main branch at commit 7ac3381. It is
-release 1.3 with a repaired RTL: the slice's input queue holds 36 words and 16
-headers, ``reg_ack`` is held off while the core domain is in reset, and every
+These notes describe the last finished layout, which is of commit 7ac3381.
+The design on the main branch has since changed the slice's input queue to 96
+words in latch entries (commit 052daa3), so that the probe's traffic is
+delivered whole. That design has not been laid out: its slice stopped in
+global routing (``runs/latch_queue_run.rst``), so no hand-off views exist
+for it, and everything below is of commit 7ac3381. The ports, pins, clocks,
+modes and registers are the same in both. Commit 7ac3381 is release 1.3 with
+a repaired RTL: the slice's input queue holds 36 words and 16
+headers, which drops frames in some orders of the probe's traffic, ``reg_ack`` is held off while the core domain is in reset, and every
 loss that the block sees breaks its channel, including a stray word that the
 framer skips while it hunts (see the specification and the interface
 description). The refusal of a bad ``LINE_DEPTH``, which release 1.3 added by

@@ -116,7 +116,8 @@ Top-level ports
      - in
      - static
      - south
-     - Scan mode: clock gates open, reset synchronizers bypassed
+     - Scan mode: clock gates open, except those of the slices' queue word
+       latches, and reset synchronizers bypassed
    * - ``test_scan_en``
      - in
      - static
@@ -176,8 +177,9 @@ Slice ports
    * - ``in_ready``
      - out
      - west
-     - Slice takes the beat. Low in reset, and from the cycle after ``mbist_en``
-       rises until BIST ends
+     - Slice takes the beat. Low in reset and in the first cycle after it,
+       from the cycle after ``mbist_en`` rises until BIST ends, and while all
+       96 words of the input queue are held
    * - ``in_first``
      - in
      - west

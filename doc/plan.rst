@@ -78,11 +78,14 @@ specified skew needs.
    * - Unit
      - Function
    * - ``slice_input``
-     - Input queue of 36 words of 128 bits and 16 segment headers, each
-       counting its head register, which the decoder reads. An idle queue
-       passes a beat straight from the port to its head register, and any other
-       beat waits one cycle in an input stage. Returns a credit to the
-       deaggregator for each entry that the decoder takes.
+     - Input queue of 96 words of 128 bits and 16 segment headers, each
+       counting its head register, which the decoder reads. The 95 word
+       entries are latch registers, written through one hold latch under a
+       one-hot write pointer and read through an AND-OR of the entries under
+       a one-hot read pointer, and the 15 header entries are gated registers. An idle queue passes a beat
+       straight from the port to its head register, and any other beat waits
+       one cycle in an input stage. Returns a credit to the deaggregator for
+       each entry that the decoder takes.
    * - ``rice_unpacker``
      - Decoder of whole pairs of codewords with a 40-bit window, described
        below.
@@ -108,15 +111,18 @@ specified skew needs.
      - Output register, a skid buffer of 4 beats and the credit count that
        throttles the decoder.
 
-SRAMs, clock gates and synchronizers sit behind wrappers, and kit cells appear
-in the RTL only inside them: ``line_sram``, ``clock_gate`` (``sg13g2_slgcp_1``
-with its test enable on ``test_mode``), ``bit_sync`` (two flops) and
-``reset_sync``. The reset synchronizer passes the reset pin straight through
-while ``test_mode`` is 1, so that shifting a chain cannot reset a domain. Wide
-registers use ``gated_register``, a clock gate with a register that also keeps
-its enable on the data, so that it holds when ``test_mode`` opens the gate. The
-SRAM read data go into ``capture_register``, which has nothing in front of its
-D pins.
+SRAMs, clock gates, the queue's hold latch and synchronizers sit behind
+wrappers, and kit cells appear in the RTL only inside them: ``line_sram``,
+``clock_gate`` (``sg13g2_slgcp_1`` with its test enable on ``test_mode``),
+``hold_latch`` (``sg13g2_dllrq_1`` with ``RESET_B`` tied high), ``bit_sync``
+(two flops) and ``reset_sync``. The reset synchronizer passes the reset pin
+straight through while ``test_mode`` is 1, so that shifting a chain cannot
+reset a domain. Wide registers use ``gated_register``, a clock gate with a
+register that also keeps its enable on the data, so that it holds when
+``test_mode`` opens the gate. The SRAM read data go into ``capture_register``,
+which has nothing in front of its D pins. The queue's word entries use ``latch_register``, a row of latches
+(``sg13g2_dlhq_1`` once synthesized) behind its own ``clock_gate`` on
+``clk_core``, with the gate's test enable tied low.
 
 Slice pipeline
 --------------
@@ -163,8 +169,9 @@ the end of that cycle.
 Later pairs follow one a cycle. A new segment is loaded in the cycle that
 decodes the last pair of the one before, and its first pair is decoded in the
 next cycle, so segments follow each other with no bubble. Any two codewords
-fit the window, so the rate does not depend on the codewords. The workload runs
-of both testbenches measure 2.00 samples a cycle.
+fit the window, so the rate does not depend on the codewords. Only payload
+beats beyond the last codeword cost cycles of their own (see Buffer sizing).
+The workload runs of both testbenches measure 2.00 samples a cycle.
 
 Unpacker
 ~~~~~~~~
@@ -354,15 +361,96 @@ west edge the slice allows 3.0 ns outside for its inputs and 4.0 ns for its
 outputs, which covers the top's flops in the west strip up to about 0.3 mm
 away.
 
+Queue latches
+~~~~~~~~~~~~~
+
+Each word entry of the slice's input queue is a ``latch_register``. Its clock
+gate takes ``clk_core`` itself and samples the write enable while the clock is
+low at the end of the write cycle, as for a gated register. The enable is
+``stage_word`` and the entry's bit of the write pointer (``write_select``),
+both registers. The entry's latches are open in the high phase after the write
+cycle and close at the falling edge.
+
+The input stage (``stage_data``) changes at the rising edge at which the entry
+opens, so the staged word reaches the entries through ``hold_latch``. Its 128
+latches are transparent while ``clk_core`` is low, take ``stage_data`` in the
+low phase and close at the rising edge, which holds the word through the high
+phase in which the entry is open. The hold latch and an entry together act as
+a flop that takes the staged word at the rising edge that ends the write
+cycle, as a gated register would.
+
+Both pointers are one-hot. Each has 95 flops that reset to entry 0 and rotate
+by one place on each store (``write_select``) or take (``read_select``). The
+head register (``u_beat``) loads the AND-OR of every entry with its read
+pointer bit. Each pointer bit therefore drives one clock gate's enable or the
+128 gates of one entry, and no bit fans out to all 95 entries.
+
+The clock tree reaches the word latches through their gates like any gated
+register, and the hold latches are sinks of the ungated tree. Static timing
+checks the paths below by the usual latch rules, with no exception.
+
+.. list-table:: Queue latch paths at 8.51 ns
+   :header-rows: 1
+   :widths: 22 18 24 20 16
+
+   * - Path
+     - Launch
+     - Capture
+     - Time
+     - Hold check
+   * - Write enable (``stage_word``, ``write_select``) to the entry's clock gate
+     - Rising edge
+     - Next rising edge, where the gate stops sampling
+     - One cycle, 8.51 ns
+     - Rising edge
+   * - ``stage_data`` to the hold latch
+     - Rising edge
+     - Falling edge, where the hold latch opens, up to the next rising edge,
+       where it closes
+     - Half a cycle, and up to one cycle with borrowing
+     - Rising edge, where the hold latch closes
+   * - Hold latch to the entries
+     - Falling edge, where the hold latch opens
+     - Rising edge, where the entry opens, up to the falling edge, where it
+       closes
+     - Half a cycle, and up to one cycle with borrowing
+     - Falling edge, where the hold latch reopens and the entries close
+   * - Entry through the AND-OR to the head register
+     - Rising edge, where the entry opens, or later by the time borrowed at
+       the entry
+     - Next rising edge
+     - One cycle less the time borrowed at the entry
+     - Rising edge
+   * - ``read_select`` through the AND-OR to the head register
+     - Rising edge
+     - Next rising edge
+     - One cycle, 8.51 ns
+     - Rising edge
+
+The hold check at the falling edge sets a rule for the clock tree. There the
+hold latch reopens while the entries close, so an entry's gated clock must not
+lag the hold latch's clock by more than the hold latch's delay and its wire to
+the entry.
+
+An entry can be read in the cycle in which it opens. Take the head register
+holding one beat, the store empty and the next beat in the input stage in
+cycle c. When the decoder does not take the head beat in c, the staged beat is
+written to the next entry, which opens in the high phase of c+1. When the
+decoder takes the head beat in c+1, the head register loads the new beat from
+that entry while it is open. The read path is therefore timed from the entry's
+opening, and any time that the hold latch's path borrows at the entry comes off
+the read path's cycle.
+
 Scan
 ~~~~
 
-Scan is full. The flow swaps every flop for its scan twin before the power grid
-and stitches the chains after global placement, in bands of ten rows swept in
-alternating directions. No chain crosses a clock domain, so no lockup latch is
-needed, and a synchronizer's first stage is always followed by its own second
-stage, so no chain ends on it. Clock gates are transparent while ``test_mode``
-is 1. Chains are numbered as ``test_scan_in``.
+Every flop is scanned. The flow swaps every flop for its scan twin before the
+power grid and stitches the chains after global placement, in bands of ten
+rows swept in alternating directions. No chain crosses a clock domain, so no
+lockup latch is needed, and a synchronizer's first stage is always followed by
+its own second stage, so no chain ends on it. Clock gates are transparent
+while ``test_mode`` is 1, except those of the queue's word latches. Chains are
+numbered as ``test_scan_in``.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -381,11 +469,28 @@ is 1. Chains are numbered as ``test_scan_in``.
      - 46
    * - 4+3s to 6+3s
      - Slice s, ``clk_core``
-     - 1,690, 1,689 and 1,689
+     - 853, 852 and 852
 
 The link domain holds 4,921 of the top's 6,578 flops, 4,160 of them the link
 FIFO's storage, so the top's link chains are the longest. Shift time follows
-them, 2,461 x 40 ns = 98.4 us a load at 25 MHz.
+them, 2,461 x 40 ns = 98.4 us a load at 25 MHz. The slice's chains divide the
+2,557 flops of the synthesis of commit 5598ab4, whose slice RTL is that of
+commit 052daa3, the 190 flops of the two pointers included. The slice's chains
+have not been counted on a stitched netlist.
+
+The input queue's word store has no production test, so the requirement of
+full scan is not met for it. In each slice the 12,160 word latches, the 128
+hold latches, the 95 word clock gates and the AND-OR read are outside the scan
+chains, and memory BIST covers only the line SRAMs. The word gates' test
+enables are tied low, so ``test_mode`` does not open them, and scan shift and
+capture write an entry only when its enable, decoded from scanned flops,
+selects it. A scan pattern does not know what the latches hold, so a fault in
+the write-enable decode or in the read pointer's gates only changes which
+unknown word is written or read, and is not observed either. The testbench
+runs that fill and drain the queue exercise the store in simulation, which is
+no test of a manufactured part. A March test of the store under ``mbist_en``,
+written through the hold latch and read through the AND-OR into the head
+register, would cover it, and is not built.
 
 Buffer sizing
 -------------
@@ -395,40 +500,51 @@ frames of a period back to back in channel order, and fills the rest of the
 period with idle words. A period is 400 link cycles and 376 core cycles. A
 frame of P payload words (P = 1 to 20) takes P + 2 link words, 1 + ceil(P/2)
 link FIFO entries, and ceil(P/2) queue words and one header in its slice. A
-period can carry at most 399 words of frames, because one period in 2,048
-words also carries an alignment marker. The channel map can be any one-to-one
-map of the 32 channels onto the slices' local channels. At reset it is striped
-(slice = channel mod 4).
+period can carry 400 words of frames. The alignment marker takes one word in
+2,048, about one period in 5.1, and a period that carries it has room for 399.
+The channel map can be any one-to-one map of the 32 channels onto the slices'
+local channels. At reset it is striped (slice = channel mod 4).
 
 With equal codewords of L bits a frame has P = L words, so 32 (L + 2) <= 400
 allows L up to 10. Mixed frames average at most 10.5 bits a codeword, but one
 slice's eight channels can send 20-bit escapes while the other 24 send short
 codewords.
 
-Decoding time does not depend on the codewords. The 40-bit window holds any
-two codewords, because none is longer than 20 bits, so each cycle decodes a
-pair and a 64-sample frame takes 32 cycles. A slice's eight frames take 256 of
-the 376 core cycles of a period, which is the ratio of the 160 MS/s that a
-slice needs to the 235 MS/s that it can deliver.
+The 40-bit window holds any two codewords, because none is longer than 20
+bits, so each cycle decodes a pair and the codewords of a 64-sample frame take
+32 cycles. A slice's eight frames take 256 of the 376 core cycles of a period,
+which is the ratio of the 160 MS/s that a slice needs to the 235 MS/s that it
+can deliver.
+
+A payload may be longer than its codewords need, and the unpacker discards
+each beat that the codewords do not reach, one a cycle, before it starts the
+next segment. The codewords always reach the first beat, so a frame of P words
+takes at most 32 + ceil(P/2) - 1 cycles, 41 cycles at P = 19 or 20. A frame
+whose codewords all lie in its first beat is called padded below, and the
+sizing charges it this bound. The unpacker as built takes the second beat into
+its free slot while it decodes the first, and spends one cycle less. Eight
+padded frames of P = 20 take 328 of the 376 cycles of a period, which still
+keeps a slice ahead of its traffic.
 
 Slice queue
 ~~~~~~~~~~~
 
-The queue holds 36 words of 128 bits and 16 headers, the head registers
+The queue holds 96 words of 128 bits and 16 headers, the head registers
 included, and the deaggregator's credits start there. A frame is sent only
 when its whole frame of words and one header are free, and is dropped
 otherwise, so the queue must hold the largest backlog that the traffic can
-build. The decoder takes the frames of its slice in order of arrival.
+build. The decoder takes the frames of its slice in order of arrival, and the
+slice returns the credit of each word and header as the decoder takes it.
 
 A slice falls behind while its frames arrive more often than one every 32 core
 cycles (34.0 link cycles). The worst backlog builds when a slice's frames are
 the shortest late in one period and the longest early in the next. Take the
 slice's channels adjacent (channel c on slice c div 8 puts slice 3 on channels
-24 to 31). Its eight frames of P = 1 end a period of 399 words, 3 link words
+24 to 31). Its eight frames of P = 1 end a period of 400 words, 3 link words
 apart, and leave 256 cycles of decoding behind them. In the next period the
 other 24 channels send P = 1 (72 link words), and the slice's eight frames of
 P = 19 follow, each 10 queue words in 21 link words. The last of them ends
-262 link cycles (246 core cycles) after the first short frame, before the
+261 link cycles (245 core cycles) after the first short frame, before the
 decoder has finished the short frames, which take 256 cycles. The queue then
 holds all 80 words of the long frames.
 
@@ -436,119 +552,310 @@ holds all 80 words of the long frames.
 including the frame that arrives, and the drops with the queue as built. It
 follows each frame's P + 2 link words, ceil(P/2) queue words and 32 cycles of
 decoding, with the slow paces of the timing bounds for the publish, header
-and credit-return delays. The figures are estimates to within a word or two.
-The testbench holds the queue to a stricter bound, with frames arriving at the
-fast paces and credits returning at the slow ones, and by that bound the
-orders of the first and third rows need 35 words, which set the queue at 36.
+and credit-return delays. Periods carry 400 words of frames, except in the
+orders of the queue-order run, which keep to 399 as the run sends them. Each
+order gets two counts. Taken as decoded, a frame frees its header and words as
+the decoder takes them, which is how the slice returns credits. Held whole, a
+frame keeps its header and all its words until the whole frame is released,
+which is the bound that the testbench holds its cases to. The figures are
+estimates to within a word or two.
 
-.. list-table:: Queue needed by frame order, decoder in order of arrival
+The script takes frames of two kinds. In a dense frame the codewords fill the
+payload, and its words are freed in step with its 32 cycles of pairs. In a
+padded frame the codewords lie in the first beat, which is freed as decoding
+starts, and the other ceil(P/2) - 1 words are freed one a
+cycle after the last pair. A padded frame holds its words longer and delays
+every frame behind it, so for any order the padded count is at least the
+dense one. The testbench also lets frames arrive at the fast paces. The
+script's spread search covers this with the late period's frames at the slow
+paces and the early period's at the fast ones, 19.5 link cycles earlier, and
+no frame overtakes the one before it.
+
+.. list-table:: Queue needed by frame order, dense frames
    :header-rows: 1
+   :widths: 36 22 10 10 11 11
 
    * - Frame order
      - Map
-     - Words
-     - Headers
+     - Words, taken as decoded
+     - Words, held whole
+     - Headers, taken as decoded
+     - Headers, held whole
    * - Equal codewords, L = 1 to 10 bits
      - Any, worst with a slice's frames back to back
-     - 29 (L = 9)
+     - 29
+     - 30
      - 5
+     - 6
    * - Worst mix: one slice's eight frames of P words, the other 24 of
        P = 1
      - Striped
-     - 22 (P = 13)
+     - 22
+     - 30
      - 3
-   * - A period of escapes late on one slice, then the worst mix at P = 13
-     - Striped
-     - 26
      - 3
    * - Worst mix
      - Any, the busy slice's frames back to back
-     - 39 (P = 19)
+     - 39
+     - 45
      - 7
+     - 8
    * - Three shortest frames, then five of P = 19, back to back
      - Any
      - 49
+     - 50
      - 7
+     - 8
    * - The shortest frames, late in one period and early in the next
      - Any
      - 35
+     - 42
      - 12
-   * - Order A below
-     - Striped
-     - 37
-     - 4
-   * - Order C below
-     - Channel c on slice c div 8
-     - 48
-     - 7
-   * - Order B below (P = 20), or the same with P = 19
-     - Channel c on slice c div 8
+     - 13
+   * - The shortest frames late in one period, then eight of P = 19 or 20
+       early in the next
+     - Channels 24 to 31 on one slice
      - 80
+     - 81
      - 10
-   * - Worst found: seven shortest frames and one of P = 5 late, then eight
-       of P = 19 early
+     - 11
+   * - Seven shortest frames and one of P = 5 late, then eight of P = 19
+       early (order D)
      - Channels 16 to 23 on one slice
      - 81
-     - 12 (shortest frames in both periods)
+     - 83
+     - 8
+     - 9
+   * - Seven shortest frames and one of P = 17 late, then eight of P = 19
+       early (order E)
+     - Channels 16 to 23 on one slice
+     - 80
+     - 89
+     - 8
+     - 9
 
-The script searches three families of orders in about 30 seconds:
+The script then searches three families of orders, in about 45 seconds:
 
 - the shortest frames late in one period, then frames of P = 1, 19 or 20 early
   in the next, under every placement of a slice's channels that forms at most
   three runs in the channel order (50,425 placements). With
-  ``--every-placement`` it takes all 10,518,300 placements, in about ten
-  minutes, and finds the same figures;
+  ``--every-placement`` it takes all 10,518,300 placements, in about
+  nine minutes, and finds the same figures;
 - 585,225 pairs of periods with a slice's channels adjacent, in which each
   period's frames of the slice are a few of P = 1 followed by frames of one
   size (153 patterns a period), the other frames as long as the period allows
   in the first period and the shortest in the second;
-- 200,000 random orders of three periods under random maps, which reach 44
-  words and 6 headers.
+- 200,000 random orders of three periods under random maps.
 
-The decoder as built therefore needs 81 words and 12 headers.
-
-No decoder can do much better. A decoder that keeps each channel's frames in
-firing order and delivers at most two samples a cycle cannot decode a
-channel's sample before the same depth of its previous frame. In order B with
-P = 19, the first short frame ends at link cycle 379 of the first period and
-the last long frame at cycle 641, 262 link cycles or 246.3 core cycles later.
-In that time at most 492 samples are decoded. Each long frame's words are
-freed only as fast as the same channel's short frame is decoded beside it, so
-at best 11 words are freed for every 128 samples, 42.3 of the 88 words that
-arrived. At least 46 words are held. With P = 20, as order B is reported,
-the same count gives 45 words. The script computes this bound for every
-window between two arrivals. It does not depend on the paces, which shift
-every arrival alike, and it allows the decoder to start a frame on arrival
-and to free its words as it decodes them. Frames cannot wait in the line
-SRAMs, because the four 512x64 macros of a slice hold exactly the 1,024-sample
-lines of its eight channels.
-
-Neither queue fits. The slice's only RTL change from 24 words and 8 headers
-(release 1.2, 29,951 cells synthesized) to 36 words and 16 headers (run 36,
-47,561 cells) is the queue, so a word costs about 1,260 cells and a header
-about 310, shared out by stored bits (an estimate, 9,160 of the 17,610 added
-cells being buffers and inverters). The ``size`` check allows 51,000 cells, 1.5
-times the planned 34,000, which leaves 3,439 cells, or about 38 words at 16
-headers. By the same estimate 46 words and 16 headers would take about 60,200 cells and 81
-words about 104,400. The slice's outline (die 2,391,753 um2, core
-2,324,714 um2) is frozen by the locked die area, and the 36-word slice
-already fills 67% of the core against the 56% target.
-
-The design as built drops frames of the stated traffic, which fails the
-throughput requirement. The slice cannot hold the queue that its traffic
-needs inside the frozen outline and the cell limit, and every dropped frame
-breaks its channel until the next key firing. ``signoff/pending`` lists it as
-``queue_room``, and the top run ``queue_orders`` sends the orders below.
-
-.. list-table:: Frame orders that the design drops (12 periods each)
+.. list-table:: Worst orders found by the searches
    :header-rows: 1
+   :widths: 34 24 10 10 11 11
+
+   * - Search
+     - Frames
+     - Words, taken as decoded
+     - Words, held whole
+     - Headers, taken as decoded
+     - Headers, held whole
+   * - Placements
+     - Dense or padded
+     - 80
+     - 81
+     - 12
+     - 13
+   * - Pairs of period patterns
+     - Dense
+     - 81
+     - 90
+     - 12
+     - 13
+   * - Pairs of period patterns
+     - Padded
+     - 89
+     - 90
+     - 12
+     - 13
+   * - Pairs of period patterns
+     - Padded, arrivals spread
+     - 89
+     - 90
+     - 13
+     - 14
+   * - Random orders
+     - Dense
+     - 44
+     - 49
+     - 6
+     - 7
+   * - Random orders
+     - Padded
+     - 48
+     - 51
+     - 6
+     - 7
+
+The worst order for words is seven shortest frames and one of P = 19 late in
+one period, then eight of P = 19 early in the next, all padded. It needs 89
+words taken as decoded and 90 held whole. The worst for headers is the
+shortest frames late in one period and early in the next, which need 14
+headers held whole with the arrivals spread. The queue of 96 words and 16
+headers therefore covers the held-whole bound with 6 words and 2 headers to
+spare. Each effect adds little on its own. The 400-word period raises the
+dense held-whole count from 89 to 90 words, padding raises the count taken as
+decoded from 81 to 89, and the spread adds one header.
+
+The script ends with these lines.
+
+.. code-block:: text
+
+   queue search: pairs of period patterns, a slice's channels adjacent, padded frames, arrivals spread ...
+   queue search: 153 patterns a period, 585225 orders
+   queue search: 89 words (late [1, 1, 1, 1, 1, 1, 1, 19], early [19, 19, 19, 19, 19, 19, 19, 19], from channel 14)
+   queue search: 90 words held whole (late [1, 1, 1, 1, 1, 1, 1, 19], early [19, 19, 19, 19, 19, 19, 19, 19], from channel 14)
+   queue search: 13 headers (late [1, 1, 1, 1, 1, 1, 1, 1], early [1, 1, 1, 1, 1, 1, 1, 1], from channel 16)
+   queue search: 14 headers held whole (late [1, 1, 1, 1, 1, 1, 1, 1], early [1, 1, 1, 1, 1, 1, 1, 1], from channel 16)
+   queue search: random orders, dense frames ...
+   queue search: 200000 random orders of three periods: 44 words, 49 words held whole, 6 headers, 7 headers held whole
+   queue search: random orders, padded frames ...
+   queue search: 200000 random orders of three periods: 48 words, 51 words held whole, 6 headers, 7 headers held whole
+   queue bound: 89 words and 13 headers taken as decoded, 90 and 14 held whole, 6 words and 2 headers under the queue as built
+
+Word store
+~~~~~~~~~~
+
+The 95 word entries behind the head register are latch registers, because a
+store of scan flops of that size does not fit the slice. A 128-bit latch entry
+is 128 latches (``sg13g2_dlhq_1``, 30.84 um2), one clock gate
+(``sg13g2_slgcp_1``, 30.84 um2) and the tie cell on the gate's scan enable
+(7.26 um2), 3,986 um2 in all. A flop entry is 128 scan flops
+(``sg13g2_sdfrbpq_1``, 63.50 um2), each with a tie cell on its reset pin,
+9,057 um2 before its enable logic. The 95 latch entries take 378,692 um2, and
+the hold latch ahead of them, 128 ``sg13g2_dllrq_1`` (29.03 um2) with a tie
+cell each on ``RESET_B``, takes 4,645 um2. As flop entries they would take
+860,461 um2 before their enable logic, more than the whole synthesized slice.
+The 15 header entries are gated registers.
+
+A latch with a reset pin (``sg13g2_dlhrq_1``, 27.22 um2) is smaller, but its
+reset pin needs a tie cell, and the slice gives every tied pin a tie cell of
+its own. With it, each bit would take 34.47 um2 against 30.84 um2.
+
+.. list-table:: Slice with each word store
+   :header-rows: 1
+
+   * - Item
+     - 36 words in flop entries
+     - 96 words in latch entries
+   * - Synthesis, commit
+     - 60d3954
+     - 5598ab4
+   * - Cells
+     - 47,555
+     - 50,113
+   * - Buffers
+     - 12,607
+     - 6,936
+   * - Flops
+     - 6,858
+     - 2,557
+   * - Latches
+     - 0
+     - 12,160 ``sg13g2_dlhq_1`` and 128 ``sg13g2_dllrq_1``
+   * - Clock gates
+     -
+     - 129
+   * - Synthesized area
+     - 684,548 um2
+     - 814,300 um2
+
+The slice's RTL of commit 052daa3 is that of commit 5598ab4, and the synthesis
+of 5598ab4 (``flow/1_synth.tcl``) also has 2,795 inverters, and its 2,557 flops include
+the 190 of the two pointers. The cell count leaves out the tie cells, and
+without the buffers it is 50,113 - 6,936 = 43,177 cells, within the ``size``
+check's limit of 51,000. That limit is 1.5 times the 34,000 cells in the
+slice's locked limits (``signoff/dcmp_slice.limits.toml``), set there at twice
+the requirement's estimate of 17,000 cells for the slice.
+
+The slice's outline is frozen by the locked die area, so its core stays
+3,796.32 x 612.36 um (2,324,714 um2) whatever the queue. At 56% the core holds
+701,430 um2 of routed cells beside the four macros. The slice with 36 flop
+words routed at 67.3% of it (runs 37 and 38). Run 40 took the 96-word slice as
+far as global routing, and the table gives what it measured. Utilization there
+is the placed cell and macro area over the core after each stage, and the
+timing is that of the stage reports with placement parasitics. Global routing
+failed, so the slice has no routed database and its routed utilization is not
+known. It is already above the 56% target after the clock-tree stage. The
+misses stand in ``signoff/pending`` as ``utilization_dcmp_slice`` and
+``route_dcmp_slice``.
+
+.. list-table:: 96-word slice in its frozen core (run 40)
+   :header-rows: 1
+   :widths: 22 34 16 28
+
+   * - Stage
+     - Commit
+     - Utilization
+     - Worst slack
+   * - Placement
+     - 5598ab4, whose placement inputs differ from 052daa3's only in the
+       clock-tree settings
+     - 63%
+     - -0.039 ns setup at slow
+   * - Clock-tree stage
+     - 351d1d3, whose design files are those of 052daa3
+     - 72%
+     - -0.042 ns setup at slow, -0.166 ns hold at fast
+   * - Global routing
+     - 351d1d3
+     - Failed with 4,160 overflows (GRT-0116)
+     -
+   * - Routed
+     - Not reached
+     - Not known
+     -
+
+Most of the rise after placement is the clock of the word entries. Each entry
+is one gated net of 128 latches. The slice's tree takes ``sg13g2_buf_16`` at
+its root, ``sg13g2_buf_8`` in its trunks and ``sg13g2_buf_4`` at its leaves,
+and a leaf gathers sinks within 60 um (``flow/dcmp_slice/settings.tcl``).
+Placement lays the store out by bit. The 95 latches of one bit lie within
+about 195 x 75 um, while the 128 latches of one entry spread over about
+1,800 x 363 um. Every entry's gated net therefore spans the whole store with
+no two of its latches close together, and the tree builder gives each entry an
+H-tree of about 55 buffers. The slice's clock tree takes about 186,000 um2 in
+all (``runs/latch_queue_run.rst``). Holding the entries as rows during global
+placement only moves the spread to the bits' write and read nets (74% after the
+clock-tree stage in run 40). The slice cannot route until the clock of each
+entry reaches its latches without a tree over the whole store while the store
+still lies by bit, for example by buffering the entries' gated nets outside the
+tree builder, with their latency held to the falling-edge rule of Queue
+latches. That is not built.
+
+Queue-order run
+~~~~~~~~~~~~~~~
+
+The top run ``queue_orders`` (``tests/queue_orders/run.sh``) sends the orders
+below, 12 periods each, and reads ``QUEUE_DROP`` after each. It fails on any
+dropped frame and runs in ``make ci``, but it is not one of the sign-off
+bench's runs. It delivered every frame of orders A to E, with ``QUEUE_DROP``
+0 after every order (Verilator), on commits 8189990, e9a979c, 5598ab4 and
+a22dd1e, and the slice's RTL of commit 052daa3 is that of 5598ab4.
+
+The run's codewords fill each payload, and the table gives the script's counts
+for those dense frames, with the drops at 96 words both taken as decoded and
+held whole. With every frame padded, the script still drops nothing at 96
+words. The most it then needs is 88 words taken as decoded and 89 held whole,
+in order E, and 11 headers taken as decoded and 12 held whole, in order B.
+
+.. list-table:: Frame orders of the queue-order run (12 periods each)
+   :header-rows: 1
+   :widths: 6 14 44 12 12 12
 
    * - Order
      - Map
      - Periods
-     - Needed in order of arrival
-     - Needed in firing order
-     - Drops at 36 words
+     - Taken as decoded
+     - Held whole
+     - Drops at 96 words
    * - A
      - Striped
      - Alternating. First 399 words: channels 2, 6, ..., 30 (slice 2) send
@@ -556,22 +863,41 @@ breaks its channel until the next key firing. ``signoff/pending`` lists it as
        Second 172 words: channels 18, 22, 26 and 30 send P = 20, all others
        P = 1.
      - 37 words, 4 headers
-     - 13 words
-     - 6
+     - 40 words, 5 headers
+     - 0
    * - B
      - Channel c on slice c div 8
      - Alternating. First 399 words: channels 0 to 8 send P = 13, 9 to 23
        P = 14, 24 to 31 P = 1. Second 248 words: channels 0 to 23 send P = 1,
        24 to 31 P = 20.
      - 80 words, 10 headers
-     - 45 words
-     - 30
+     - 81 words, 11 headers
+     - 0
    * - C (b = 1, 2 or 3)
      - Channel c on slice c div 8
      - Every period: channels 8b + 3 to 8b + 7 send P = 20, all others P = 1.
      - 48 words, 7 headers
-     - 25 words
-     - 24 for each b
+     - 50 words, 8 headers
+     - 0 for each b
+   * - D
+     - Channel c on slice c div 8
+     - Alternating. First 399 words: channels 0 to 14 send P = 20, 15
+       P = 15, 16 to 22 P = 1, 23 P = 5, 24 to 31 P = 1. Second 240 words:
+       channels 16 to 23 send P = 19, all others P = 1.
+     - 81 words, 8 headers
+     - 83 words, 9 headers
+     - 0
+   * - E
+     - Channel c on slice c div 8
+     - Alternating. First 399 words: channels 0 to 14 send P = 20, 15
+       P = 3, 16 to 22 P = 1, 23 P = 17, 24 to 31 P = 1. Second 240 words as
+       in D.
+     - 80 words, 8 headers
+     - 89 words, 9 headers
+     - 0
+
+Link FIFO
+~~~~~~~~~
 
 The link FIFO fills by at most 2 entries in 3 link cycles (P = 1), which is
 0.71 entries a core cycle, and the deaggregator reads one entry a cycle.
@@ -584,8 +910,12 @@ the next frame is written at half an entry a link cycle while the last one
 drains at one a core cycle. The spare entries absorb short pauses of the
 deaggregator, such as the four cycles before it resumes after BIST.
 
-You can repeat these figures for another frame order from three numbers a
-frame: P + 2 link words, 1 + ceil(P/2) FIFO entries and 32 cycles of decoding.
+You can repeat the figures of the queue and the FIFO for another frame order
+from three numbers a frame: P + 2 link words, 1 + ceil(P/2) FIFO entries and 32
+cycles of decoding, or 32 + ceil(P/2) - 1 for a padded frame.
+
+Throughput runs
+~~~~~~~~~~~~~~~
 
 The same arithmetic sets the throughput run. Four slices at two samples a cycle
 take 8 samples a core cycle, and the link brings 64 x 125 / 117.5 = 68.1 bits
@@ -620,7 +950,9 @@ up to the fanout limit of 8, and the floorplan counts one tie cell for every 8
 tied pins. The clock tree, repair and hold buffers then add 28% to the slice's
 area by the end of routing (19% after detailed placement), and 32.2% to the
 top's (21% after detailed placement). Cells and macros fill 56% of the slice's
-core once routed, and the top's cells 56% of its rows.
+core once routed, and the top's cells 56% of its rows. The table gives the
+figures of RTL freeze. The slice's input queue has grown since, and the Word
+store section gives run 40's figures for it in the frozen core.
 
 .. list-table:: Outline derivation
    :header-rows: 1
@@ -964,11 +1296,12 @@ Hazards
        read.
    * - SRAM input hold (``A_DIN`` and ``A_BM`` about 1.05 ns at slow, 0.41 ns
        at fast)
-     - The macros are to be clocked about 0.8 ns ahead of the registers around
-       them, which also adds margin to the read path. Address and control setup
-       (at most 0.97 ns) still fits. Otherwise two delay cells a pin, about
-       1,200 cells a slice. The clock tree stage that sets this is not built
-       yet.
+     - The clock-tree stage clocks the macros 0.8 ns ahead of the registers
+       around them (``flow/dcmp_slice/settings.tcl``), which also adds margin
+       to the read path. Address and control setup (at most 0.97 ns) still
+       fits. In run 40 the hold at the macros' address pins was -0.166 ns at
+       fast after the clock-tree stage (commit 351d1d3), and that stage's
+       repair did not clear it.
    * - Read of a word whose write is still in the pipeline
      - At the add the word's macro and address are compared with the last two
        words written, and a match takes the newer one.
@@ -980,8 +1313,46 @@ Hazards
      - Per-slice queues with credits, a frame for a full queue dropped and
        counted, and the striped channel map.
    * - Queue room for the worst frame orders
-     - Not met. Orders A, B and C of the buffer sizing drop frames, and the
-       queue that they need does not fit the slice (see Buffer sizing).
+     - The queue holds 96 words and 16 headers. With 400-word periods, padded
+       frames and the arrivals spread, the worst orders found need 90 words
+       and 14 headers held whole, which leaves 6 words and 2 headers spare.
+       The script
+       drops no frame of orders A to E at 96 words, dense or padded, and the
+       queue-order run delivered every frame of A to E on commit 5598ab4,
+       whose slice RTL is that of commit 052daa3.
+   * - Slice utilization in the frozen outline
+     - The latch store keeps the slice's cells within the ``size`` check
+       (43,177 of 51,000 at commit 5598ab4). The outline is frozen. In run 40
+       the slice filled 63% of its core after placement and 72% after the
+       clock-tree stage against the 56% target, because each word entry's
+       gated net spans the store and gets an H-tree of its own (Word store).
+       Global routing failed with 4,160 overflows, so no routed database
+       exists and the routed figure is not known. Both misses are listed in
+       ``signoff/pending``.
+   * - Hold at the queue's word latches
+     - At the falling edge the hold latch reopens while the entries close, so
+       the entries' gated clocks must not lag the hold latch's clock by more
+       than its delay and wire. Every path of the hold latch and the entries
+       is timed by the usual latch rules with no exception. The write enable
+       and the read pointer each have a full cycle, and the read of an entry
+       a cycle from its opening, less any time borrowed there. Run 40 stopped
+       in global routing, so these paths have no routed slack, and the
+       entries' clock latency has not been held against the hold latch's on
+       a routed database.
+   * - Fanout of the queue's pointers
+     - Both pointers are one-hot. A bit of the read pointer drives the 128
+       gates of one entry in the AND-OR, and a bit of the write pointer the
+       enable of one entry's clock gate. A binary read pointer would reach
+       the whole 95-to-1 read of 128 bits, about 6,000 pins, and a binary
+       write pointer all 95 enables, which must arrive before the gates' own
+       clock edge. These paths have no routed slack yet (run 40).
+   * - Queue latches without production test
+     - Full scan is not met for the store. In each slice the 12,160 word
+       latches, the 128 hold latches, the 95 word clock gates and the AND-OR
+       read are neither scanned nor covered by memory BIST, and scan cannot
+       observe a fault in their write-enable decode or read selects, because
+       the latches' contents are unknown to it. Only simulation exercises the
+       store.
    * - Paths from the slice's BIST inputs to its stream ports
      - ``in_ready`` and ``out_valid`` fall through the registered flush, so
        ``mbist_en`` has no path to a port.

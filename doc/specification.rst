@@ -209,13 +209,13 @@ lost flag nor the broken bit counts in ``CONTINUITY``. A change of the channel m
 line, so a remapped channel must start again with a key firing.
 
 The deaggregator never waits on one slice. It holds one credit counter of words
-and one of headers for each slice, starting at 36 and 16, and takes a whole
+and one of headers for each slice, starting at 96 and 16, and takes a whole
 frame's credits when it decides to send the frame. The slice returns a credit
 for every queue entry that it frees, on ``in_release_word`` one cycle after its
 decoder takes a payload beat and on ``in_release_head`` one cycle after it
 takes a header. The deaggregator does not use ``in_ready``. The slice lowers
 ``in_ready`` only in reset, in the first cycle after reset, during BIST (see
-Memory BIST), and when all 36 words of its queue are held, which a sender that
+Memory BIST), and when all 96 words of its queue are held, which a sender that
 keeps to its credits never meets.
 
 .. list-table:: Segment header beat (``in_first`` = 1)
@@ -438,15 +438,27 @@ stay readable in ``BIST_FAIL`` until the next BIST run or core reset.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 75b1b21. A later change to ``rtl/`` is made as
-an ECO, with the frozen RTL and scripts left as they are so that ``make``
-rebuilds the frozen database.
+The RTL was first frozen as of commit 75b1b21, and the line-depth ECO on
+release 1.2 was made on that database. The repair of release 1.3 changed the
+RTL of both levels and froze it again, as of commit 052daa3. Its slice input
+queue of 96 words in latches is laid out by a new run of both levels, because
+a change of the queue's size cannot be carried as an ECO on a routed
+database. No metal or placement ECO can add the 7,680 latches by which it
+exceeds the 36-word queue of runs 37 and 38. That run has not finished. Run 40
+stopped in the slice's global routing, on design files equal to those of
+commit 052daa3, and the top of this RTL has not been laid out
+(``runs/latch_queue_run.rst``). A later change to ``rtl/`` is made as an ECO,
+with the frozen RTL and scripts left as they are so that ``make`` rebuilds the
+frozen database.
 
-The outline follows from the measured areas at 56% utilization once routed.
-The synthesized areas leave out the buffers that ABC inserts. The routed areas
-are those of the sign-off databases (``runs/``), without fill.
+The outline follows from the areas measured at the first freeze, at 56%
+utilization once routed. The synthesized areas leave out the buffers that ABC
+inserts. The routed areas are those of the sign-off databases (``runs/``),
+without fill. The locked die area keeps the outline as it was frozen, and the
+slice with the 96-word queue fills more than the 56% target inside it (the
+plan's Word store section gives run 40's figures).
 
-.. list-table:: Measured areas and outline
+.. list-table:: Areas measured at the first freeze, and the outline
    :header-rows: 1
 
    * - Item

@@ -513,9 +513,9 @@ is the placed standard-cell and macro area over the partition's core area.
      - slice 67.3%
      - ``grid_eco.rst``
    * - 40
-     - 286589d to a22dd1e
+     - 286589d to 6afe944
      - ``dcmp_slice``
-     - The 96-word latch queue, one clean clone moved forward through eight
+     - The 96-word latch queue, one clean clone moved forward through nine
        commits, each built again from synthesis; the best stopped in global
        routing with 4,160 overflows (commit 351d1d3, GRT-0116); no detailed
        routing, no top layout

@@ -2,10 +2,10 @@ Latch queue of the slice (run 40)
 =================================
 
 Run 40 is ``make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` in one
-clean clone with an empty build folder, moved forward commit by commit as the
-slice's queue changed. Each commit changed the RTL of the slice or its clock
-tree settings, so the slice was built again from synthesis each time, and the
-content stamps kept nothing of the earlier attempt. No attempt reached
+clean clone with an empty build folder, moved forward commit by commit, from
+286589d to 6afe944, as the slice's queue changed. Each commit changed the RTL
+of the slice, its clock tree settings or its placement, and the slice's
+stages from the first one that it changed ran again. No attempt reached
 detailed routing, and the top was synthesized but not laid out.
 
 Cause
@@ -93,7 +93,16 @@ stage.
      - -0.180 ns, 78%
      - +0.010 ns
      - The tree builder gave each gated net of 8 latches an H-tree of its
-       own. Undone.
+       own. Undone in 052daa3.
+   * - 6afe944
+     - The 95 entries held as rows of 128 latches during global placement,
+       in two halves west of the macros
+     - -0.593 ns, 67%
+     - -0.866 ns, 74%
+     - +0.034 ns
+     - Each bit's write and read nets now spanned the store: 6,700 more
+       buffers after placement, and the read path from ``read_select`` into
+       the head register missed. Undone in 77667e3.
 
 Global routing of commit 351d1d3, whose design files equal those of commit
 052daa3, the design on the main branch at the end of run 40::
@@ -124,12 +133,12 @@ What follows for the next run
 -----------------------------
 
 - The clock of a word entry must reach its 128 latches without an H-tree
-  over the store. Either the store is placed as an array whose rows are
-  entries (a placement script before global placement, so that each entry's
-  gated net is one row), or the entries' gated nets are buffered as plain
-  nets after the tree stage and their latency is checked against the hold
-  latch's (the falling-edge hold rule of the plan's Queue latches). Each is to
-  be judged at the clock-tree stage and at global routing.
+  over the store, and the bits' nets must stay short as they are when the
+  store lies by bit. Rows by entry (commit 6afe944) moved the cost from the
+  clocks to the data nets and did worse. What is left to judge at the
+  clock-tree stage and at global routing is the entries' gated nets buffered
+  as plain nets after the tree stage, with their latency checked against the
+  hold latch's (the falling-edge hold rule of the plan's Queue latches).
 - At 72% after the clock-tree stage the slice cannot route with the flow's
   derating of Metal2 and Metal3. The old slice routed at 67.3%.
 - The port paths into the output stage lose the gap between the registers'

@@ -11,8 +11,9 @@ once and placed four times, and a top (`dcmp_top`).
 
 ![Routed top: the top's strip on the west, four slices stacked north to south, supply straps on TopMetal1 and TopMetal2](doc/images/dcmp_top_routed.png)
 
-The picture is the routed top of the repair, run 37 (commit 05987f4, the
-top's last stages with e0d2e23's Makefile), drawn from its GDS. The routed
+The picture is the routed top of the 36-word repair, run 37 (commit 05987f4,
+the top's last stages with e0d2e23's Makefile), drawn from its GDS. The design
+on the main branch, with its latch queue, has no routed layout yet. The routed
 slice of the same run is in `doc/images/dcmp_slice_routed.png`; run 38 moved
 13 of its cells by a few rows, which the pictures do not show. The placed
 pictures and `doc/images/dcmp_top_eco_region.png` (the ECO's new cells of
@@ -20,16 +21,20 @@ release 1.3) are older and were not drawn again.
 
 ## Status
 
-The main branch holds the repair of release 1.3, laid out by run 37 from
-commit 05987f4 (`runs/repair_run.rst`), with the slice's grid ECO of run 38
-(commit 7ac3381, `runs/grid_eco.rst`). It changes the RTL of both levels:
+The design on the main branch is commit 052daa3: the repair of release 1.3
+with a new input queue in the slice. Its RTL changes both levels against
+release 1.3:
 
 - `reg_ack` is a register that a register-domain copy of the core reset holds
   off, so it never rises while the core domain is in reset; it now rises on
   the fifth `clk_reg` edge after `reg_req`.
-- The slice's input queue holds 36 words and 16 headers (24 and 8 before).
-  It holds the frame orders of the design review's Q1 and Q2, but not every
-  order of the stated traffic, under the striped map either (below).
+- The slice's input queue holds 96 words and 16 headers (24 and 8 in release
+  1.3), and the deaggregator's credits start there. The words are held in 95
+  entries of 128 latches and the head register. By the plan's buffer sizing
+  the worst frame order of the probe's traffic needs 89 words and 13 headers,
+  or 90 and 14 by the testbench's stricter bound (`model/queue_sizing.py`).
+  The queue-order run (`make queue-orders`, now part of `make ci`) sends
+  orders A to E of the plan and delivers every frame (`QUEUE_DROP` 0).
 - Every loss that the block sees breaks its channel until the next key
   firing, however many firings were lost: a lost flag from the link side
   (CRC-32 failure, no room in the FIFO, loss of lock), a broken bit in the
@@ -38,108 +43,78 @@ commit 05987f4 (`runs/repair_run.rst`), with the slice's grid ECO of run 38
   hunts), which breaks every channel.
 - The hand-off SDC check fails on OpenROAD's `[WARNING ...]` lines.
 
-**The block loses frames of its own stated traffic.** Under the plan's
-traffic (one 64-sample frame per channel every 3.2 us, at most 399 words of
-frames a period), some frame orders need more queue room than a slice has:
-the decoder as built needs up to 81 words and 12 headers, and any decoder
-that keeps each channel's firing order at two samples a cycle needs at least
-46 words (`doc/plan.rst`, Buffer sizing; `model/queue_sizing.py`). A queue
-of that size does not fit the frozen outline and the cell limit (about 38
-words fit under 51,000 cells, an estimate), and the SRAMs are full. `make
-queue-orders` sends five such orders and fails: `QUEUE_DROP` reads 6, 30,
-24, 24 and 24, and each dropped frame breaks its channel until its next key
-firing. This is a failure of the throughput requirement, listed in
-`signoff/pending` (`queue_room`) and in the design review (Q3 to Q5).
+**The latch queue is not laid out, and the design on the main branch is not
+signed off.** Run 40 built the slice from a clean clone through nine commits
+of the queue (`runs/latch_queue_run.rst`). With the design files of commit
+052daa3 the slice fills 72% of its frozen core after the clock-tree stage,
+with -0.042 ns of setup at slow by the stage report, and global routing ends
+with 4,160 overflows (GRT-0116). Each word entry's gated net of 128 latches
+spans the whole store, because placement lays the store out by bit, and the
+tree builder gives each such net an H-tree of about 55 buffers. No detailed
+routing, sign-off or project check has run on the latch design, and its top
+has not been laid out. `signoff/pending` lists the slice's utilization and
+routing.
 
-Run 37 built the repair from commit 05987f4, in the build folder of run 36's
-clean clone, whose content stamps kept the slice's stages up to its
-clock-fix stage from run 36's second pass; the top's electrical stage ran
-again after commit e0d2e23 (`runs/repair_run.rst`). Its grid analysis failed
-on two rail via stacks of the slice (118% and 112% of the current-density
-bar), each beside three or four sg13g2_buf_16 clock buffers. Run 38 added a
-grid ECO stage after the clock-fix stage that moves such cells to rails with
-room (`flow/6_grid.tcl`, moves written by `flow/grid_moves.py`), and rebuilt
-the slice from that stage in the same build folder; the top's databases are
-run 37's, with its GDS streamed again around the new slice
-(`runs/grid_eco.rst`):
-- `SIGNOFF PASS dcmp_slice: 29 passed`: setup +0.070 ns, hold +0.007 ns, at
-  67% utilization.
-- `SIGNOFF PASS dcmp_top: 31 passed` against the slice's new views and GDS
-  (`drc` with the kit's extra rules, 2,615 s): setup +0.190 ns, hold
-  +0.015 ns, as in run 37.
-- The project's checks on run 38 all pass: scan shift through all chains of
-  both levels, memory BIST on the final netlists, the four-state reset
-  simulation, flat timing (+0.019 ns setup, +0.015 ns hold), the partition
-  report but for the two utilization misses that `signoff/pending` lists, and
-  the grid analysis (`GRID PASS`; the worst item is a rail via stack of the
-  slice at 84.5% of its bar).
-- With `--release` on the same databases, after the run had recorded its
-  figures: `SIGNOFF PASS dcmp_slice: 30 passed` and `SIGNOFF PASS dcmp_top:
-  32 passed`.
-- `make flow-timing` and `make handoff` were not run on run 38's databases.
-
-A `make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8` from a clean clone
-of commit 7ac3381 with an empty build folder (run 39) was started to give the
-repair's verdict from a clean checkout. Its slice came out byte for byte
-equal to run 38's, from the routed database to the final netlist, DEF and
-abstract, so its grid ECO found every cell where the moves name it. Its top
-is built against those views and will differ from run 37's; the run had not
-ended when this commit was made (`runs/grid_eco.rst`).
+The last finished layout is run 38's: the slice of commit 7ac3381 and the top
+of run 37 (commit 05987f4), with the 36-word queue, which drops frames in
+orders A to C of the plan (`runs/grid_eco.rst`, `runs/repair_run.rst`). It
+gives `SIGNOFF PASS dcmp_slice: 29 passed` and `SIGNOFF PASS dcmp_top: 31
+passed`, and 30 and 32 with `--release`, in a build folder carried from run
+36, with all the project's checks passing. `make flow-timing` and `make
+handoff` were not run on it. Its pictures are the ones above. The ECO and grid
+moves that its layout needed are in `eco/`, outside the build and CI
+(`eco/README.rst`): the grid moves run at commit 7ac3381, release 1.3's ECO at
+commit 9b1dbdd.
 
 Release 1.3 (tag `release-1.3`, design commit 9b1dbdd) stays the last
-release (run 33, `runs/line_depth_eco.rst`). The repair gives `SIGNOFF PASS`
-at both levels in run 38, also with `--release`, but in a build folder
-carried from run 36, not yet from a clean checkout, and the block drops frames
-of its stated traffic. Only `SIGNOFF PASS` counts as signed off.
+release. Only `SIGNOFF PASS` counts as signed off.
 
-The benches pass on the repaired RTL (slice 10 of 10 runs, top 12 of 12),
-and CI (`.ci/run`) passed on a clean clone of commit 7bb0e75 in 1,222 s with
-an empty home folder (and on commit 7ac3381, the last that changed the flow,
-in 1,340 s); the commits after 7bb0e75 change only the documents and the
-records.
+On the RTL of the main branch, sign-off's `lock`, `design`, `bench`,
+`coverage` and `mutants` checks pass at both levels: slice 13 of 13 bench
+items, 99.46% of lines and 99.25% of branches, 29 of 30 mutants caught; top 17
+of 17, 98.40% and 97.46%, 27 of 30 mutants caught. A mutant that inverts the
+clock of one word entry's gate survives, because the entry then stores the
+same word half a cycle early (`doc/verification.rst`).
 
-The ECO scripts of release 1.3 are in `eco/`, outside the build and CI
-(`eco/README.rst`), and run at commit 9b1dbdd; the repair builds the change
-into the RTL.
+The table gives release 1.3's figures (run 33, commit 9b1dbdd, the slice's
+are release 1.2's), those of the 36-word repair (run 38, slice of commit
+7ac3381, top of run 37), and what exists for the design on the main branch.
 
-The table gives the repair's figures beside release 1.3's, from run 33
-(commit 9b1dbdd, the slice's are release 1.2's). The repair's slice figures
-and the project's checks come from run 38 (commit 7ac3381), and the top's
-databases from run 37 (commit 05987f4), signed off in run 38 against the new
-slice.
+| Target | Limit | Release 1.3 (run 33) | 36-word repair (runs 37 and 38) | Main branch, 052daa3 (run 40) | Source |
+|---|---|---|---|---|---|
+| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | Slice +0.070 ns, top +0.190 ns; met | Not routed; slice -0.042 ns after the clock-tree stage (flow estimate) | sign-off; flow stage report |
+| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | Slice +0.007 ns, top +0.015 ns (fast); met | Not routed; slice -0.166 ns at fast after the clock-tree stage | sign-off; flow stage report |
+| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.020 ns, hold +0.026 ns; met | Setup +0.019 ns, hold +0.015 ns; met | Not run | flat timing |
+| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160%, VSS 0.828%; met (estimate, typical power) | VDD 1.439%, VSS 0.900%; met (estimate, typical power) | Not run | grid analysis |
+| DC current density, every strap, via and tap | Under 70% of the technology limit at 1.25 times peak power | Worst 94.8% of that bar (run 28); met (estimate) | Worst 84.5% of that bar; met (estimate) | Not run | grid analysis |
+| Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | 6 cycles | 6 cycles on the RTL; not laid out | slice bench, latency run |
+| Slice throughput | 2 samples per cycle, 160 MS/s of need delivered whole | 2.00 at both levels (`FIGURE samples_per_cycle`) | 2.00; frames dropped in five orders of the stated traffic; not met | 2.00 on the RTL; every frame of orders A to E delivered (`make queue-orders`); not laid out | workload runs; queue-order run |
+| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.6% of its own rows | Slice 67.3%; top 56.5%; not met | Slice 72% after the clock-tree stage, not routed; top not laid out; not met | partition report; flow stage report |
+| Die area | Slice at most 2,392,000 um2, top at most 11,516,000 um2 | Slice 2,391,753 um2; top 11,508,202 um2; met | Slice 2,391,753 um2; top 11,515,888 um2; met | Slice outline kept (2,391,753 um2) | sign-off goals |
+| Memory BIST | Passes on all 16 macros in the final netlist | Passes | Passes | Not run on a final netlist | netlist BIST |
 
-| Target | Limit | Release 1.3 (run 33) | Repair (runs 37 and 38) | Source |
-|---|---|---|---|---|
-| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | Slice +0.070 ns, top +0.190 ns; met | sign-off |
-| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | Slice +0.007 ns, top +0.015 ns (fast); met | sign-off |
-| Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.020 ns (into the slices; +0.180 ns out of them), hold +0.026 ns; met | Setup +0.019 ns (into the slices; +0.284 ns out of them), hold +0.015 ns; met | flat timing |
-| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160% (slice 0.260, top 0.900), VSS 0.828% (slice 0.234, top 0.594); met (estimate, typical power) | VDD 1.439% (slice 0.314, top 1.125), VSS 0.900% (slice 0.238, top 0.662); met (estimate, typical power) | grid analysis |
-| DC current density, every strap, via and tap | Under 70% of the technology limit at 1.25 times peak power | Worst a slice rail via stack (Via1 to Via4) at 94.8% of that bar (run 28); met (estimate, typical power) | Worst a slice rail via stack at 84.5% of that bar (run 37 before the grid ECO: 117.2%); met (estimate, typical power) | grid analysis |
-| Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | 6 cycles | slice bench, latency run |
-| Slice throughput | 2 samples per cycle, 160 MS/s of need delivered whole | 2.00 at both levels (`FIGURE samples_per_cycle`) | 2.00 at both levels; frames dropped in five orders of the stated traffic (`make queue-orders`); not met | workload runs; queue-order run |
-| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.6% of its own rows; met to a whole percent | Slice 67.3%; top 56.5% of its own rows; not met (`signoff/pending`) | partition report |
-| Die area | Slice at most 2,392,000 um2, top at most 11,516,000 um2 | Slice 2,391,753 um2; top 11,508,202 um2 (4,312.32 x 2,668.68 um); met | Slice 2,391,753 um2 (outline kept); top 11,515,888 um2 (4,315.20 x 2,668.68 um, the whole outline); met | sign-off goals |
-| Memory BIST | Passes on all 16 macros in the final netlist | Passes on all 16 macros | Passes on all 16 macros | netlist BIST |
-
-Peak power is the BIST workload on all sixteen macros, 176.92 mW at the
-typical corner in run 38 (171.64 mW in run 33). It rests on the typical SRAM
-Liberty and is an estimate.
+Peak power of the last finished layout is the BIST workload on all sixteen
+macros, 176.92 mW at the typical corner in run 38 (171.64 mW in run 33). It
+rests on the typical SRAM Liberty and is an estimate.
 
 Open:
-- The block drops frames of its stated traffic (above; `queue_room`).
-- `signoff/pending`: the slice's utilization above 56% inside the frozen
-  outline (`utilization_dcmp_slice`, 67.3%), the top's at 56.5% of its rows
-  (`utilization_dcmp_top`) and `queue_room`.
-- The repair's sign-off from a clean checkout (run 39, started) and its
-  `--release` runs.
-- `make flow-timing` and the hand-off (`make handoff`, whose SDC check
-  passed on the top's six hand-off SDCs in run 37) of the repaired design,
-  and the placed pictures.
-- The top's utilization, 56.5% of its rows: it grew by about 15,900 um2
-  over release 1.3's top, about 9,300 um2 of it cells that serve the
-  repair's new registers in the deaggregator and the link FIFO; the rest was
-  not split by cell type, because no database of release 1.3's top is left
-  (`signoff/pending`).
+- A layout of the latch queue that routes: the word entries' clocks need a
+  structure that does not span the store with one H-tree an entry (an array
+  placement of the store by entry rows, or the entries' nets buffered outside
+  the tree builder), judged at the clock-tree stage and global routing
+  (`runs/latch_queue_run.rst`). Then the slice's and the top's layout, sign-off
+  from a clean checkout with the project's checks, `make flow-timing` and
+  `make handoff`.
+- Full scan: the 12,160 word latches and 128 hold latches of each slice are
+  outside the scan chains and have no BIST, so scan does not test them or the
+  read multiplexer's data inputs (design review B2).
+- `signoff/pending`: the slice's utilization (`utilization_dcmp_slice`) and
+  routing (`route_dcmp_slice`) of the latch design, and the top's utilization
+  in run 37 (`utilization_dcmp_top`, 56.5% of its rows).
+- The top's utilization growth over release 1.3, about 15,900 um2 in run 37,
+  about 9,300 um2 of it cells that serve the repair's new registers in the
+  deaggregator and the link FIFO; the rest was not split by cell type,
+  because no database of release 1.3's top is left.
 
 Closed in release 1.3 (the list below describes it, run 33):
 - RTL of every unit, frozen as of commit 75b1b21 (`doc/specification.rst`).
@@ -209,7 +184,8 @@ Closed in release 1.3 (the list below describes it, run 33):
   It fails on a file that is missing or stale against its database
   (`doc/integration.rst`).
 
-Weaknesses known and not yet removed, release 1.3's and the repair's:
+
+Weaknesses known and not yet removed, release 1.3's, the repair's and the latch queue's:
 - The flow's wire capacitance (`flow/layer_rc.tcl`) is fitted to one routed
   database, run 35's slice, with an RMS error of 14.8% per net above 20 fF;
   the top's long nets were not part of the fit.
@@ -252,12 +228,12 @@ Weaknesses known and not yet removed, release 1.3's and the repair's:
   the views, and flat timing checks the difference.
 - Each rail via stack of the slice (ten cuts on Via1 to Via4 under a 4 um
   TopMetal1 strap) carries at most about 96 uW of cells at the bar, and the
-  clock tree stage does not look at the grid. The grid ECO moves the cells
-  named by a grid analysis of an earlier run (`flow/dcmp_slice/grid_moves.tcl`,
-  from run 37), and its stage stops when the clock-fix database no longer
-  matches; a change before that stage needs the analysis and the moves again
-  (`make grid-moves`). The worst stack stays at 84.5% of the bar (run 38), a
-  stack that received a moved buffer. Straps of 6 um would give every stack 15
+  clock tree stage does not look at the grid. The grid ECO stage moves the
+  cells named by a grid analysis of the same layout (`make grid-moves` writes
+  `flow/dcmp_slice/grid_moves.tcl`), and stops when the clock-fix database no
+  longer matches the moves. The latch design has no moves file yet, and run
+  38's moves are in `eco/`. With them the worst stack of run 38 stood at
+  84.5% of the bar, a stack that received a moved buffer. Straps of 6 um would give every stack 15
   cuts instead of 10, but cost the slice's routing 0.25 ns of setup, which no
   ECO recovered (run 17, `runs/cell_liberty.rst`).
 - Messages FLW-0060 to FLW-0065 and FLW-0070 to FLW-0073 of the flow's
