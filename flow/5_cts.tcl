@@ -35,6 +35,34 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $early_pins] macro clock pins held out of the tree"
 
+# Take a level's spread clock groups off the tree
+# A level's settings may name clock gates whose sinks lie spread over a wide
+# area. The tree builder gives each such gated net an H-tree over its whole
+# spread, so the gates and their sinks are held out here. Once the tree is
+# built, each gate is hung on it ahead of the registers by the delay of its
+# group, and its sinks take a plain buffer tree.
+set spread_groups {}
+if {[info exists spread_clock_gates]} {
+    foreach inst [$block getInsts] {
+        if {![string match $spread_clock_gates [$inst getName]]} {
+            continue
+        }
+        set gated_net [[$inst findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gated_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks $iterm
+            }
+        }
+        foreach iterm $sinks {
+            $iterm disconnect
+        }
+        [$inst findITerm CLK] disconnect
+        lappend spread_groups [list $inst $gated_net $sinks]
+    }
+    puts "clock tree: [llength $spread_groups] spread clock gates held out of the tree"
+}
+
 # Build the tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at
 # most 8 sinks within the level's diameter, and the trunk from the west pin is
@@ -139,6 +167,108 @@ foreach iterm $early_pins {
     puts [format "clock tree: %s hung behind %s, registers around it at %.3f ns, target %.3f ns" \
         [$inst getName] [[$driver getInst] getName] [expr {$target * 1e9 + $macro_clock_lead}] [expr {$target * 1e9}]]
     incr index
+}
+
+# Hang each spread clock group
+# Each gate takes a sg13g2_buf_8 beside it on the tree buffer within reach
+# whose arrival is nearest to the registers' mean less the group's lead. Its
+# sinks are split in halves across the longer side until a part holds at most
+# 8, each part takes a sg13g2_buf_4 at its centre, and the buffers are split
+# the same way under sg13g2_buf_8 until one is left, which stands at the gate.
+proc split_parts {items} {
+    if {[llength $items] <= 8} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_parts [lrange $sorted 0 [expr {$half - 1}]]] [split_parts [lrange $sorted $half end]]]
+}
+
+if {[llength $spread_groups]} {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $register_arrival]] / [dict size $register_arrival]}]
+    set target [expr {$mean - $spread_clock_lead * 1e-9}]
+    set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+    set trunk_master [[ord::get_db] findMaster sg13g2_buf_8]
+    set misses {}
+    set added 0
+    set index 0
+    foreach group $spread_groups {
+        lassign $group gate gated_net sinks
+        lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+
+        # Tree buffer nearest in arrival, with the sg13g2_buf_8 beside the gate
+        set best {}
+        foreach reach {150 300 600 1200} {
+            foreach driver $free_drivers {
+                lassign [$driver getAvgXY] found x y
+                set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+                if {$distance > $reach || [llength [[$driver getNet] getITerms]] >= 8} {
+                    continue
+                }
+                set arrival [dict get [::clock_arrival::at_vertex [lindex [[get_pins [$driver getName]] vertices] 0] rise] \
+                    [lindex [dict keys $latencies] 0] slow]
+                set miss [expr {abs($arrival + 0.12e-9 - $target)}]
+                if {![llength $best] || $miss < [lindex $best 0]} {
+                    set best [list $miss $driver]
+                }
+            }
+            if {[llength $best] && [lindex $best 0] < 0.15e-9} {
+                break
+            }
+        }
+        lassign $best miss driver
+        lappend misses $miss
+        set buffer [odb::dbInst_create $block $trunk_master spread_clock_gate_$index]
+        set net [odb::dbNet_create $block spread_clock_gate_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$driver getNet]
+        [$buffer findITerm X] connect $net
+        [$gate findITerm CLK] connect $net
+        $buffer setLocation $gate_x $gate_y
+        $buffer setPlacementStatus PLACED
+        incr added
+
+        # Plain tree under the gate
+        set items {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            lappend items [list $x $y $iterm]
+        }
+        set level 0
+        while {[llength $items] > 1 || $level == 0} {
+            set master [expr {$level == 0 ? $leaf_master : $trunk_master}]
+            set next {}
+            set part_index 0
+            foreach part [split_parts $items] {
+                set x [expr {round([tcl::mathop::+ {*}[lmap item $part {lindex $item 0}]] / double([llength $part]))}]
+                set y [expr {round([tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / double([llength $part]))}]
+                set name spread_clock_${index}_${level}_$part_index
+                set buffer [odb::dbInst_create $block $master $name]
+                set net [odb::dbNet_create $block $name]
+                $net setSigType CLOCK
+                [$buffer findITerm X] connect $net
+                foreach item $part {
+                    [lindex $item 2] connect $net
+                }
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                lappend next [list $x $y [$buffer findITerm A]]
+                incr part_index
+                incr added
+            }
+            set items $next
+            incr level
+        }
+        [lindex $items 0 2] connect $gated_net
+        [[lindex $items 0 2] getInst] setLocation $gate_x $gate_y
+        incr index
+    }
+    puts [format "clock tree: %d spread clock gates hung %.3f ns ahead of the registers' mean of %.3f ns (worst miss %.3f ns), %d buffers added" \
+        [llength $spread_groups] $spread_clock_lead [expr {$mean * 1e9}] [expr {[tcl::mathfunc::max {*}$misses] * 1e9}] $added]
 }
 
 # Hang each hardened block as late as its own latency asks

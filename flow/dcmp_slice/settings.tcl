@@ -56,6 +56,16 @@ set macro_clock_lead 0.8
 set clock_buffers {root sg13g2_buf_16 trunk sg13g2_buf_8 leaf sg13g2_buf_4}
 set clock_cluster_diameter 60
 
+# Clocks of the word entries
+# Placement lays the word store out by bit, so each entry's gated net of 128
+# latches spans the store, and the tree builder gave each an H-tree of about 55
+# buffers (run 40). Their gates are held out of the tree builder instead and
+# hung 1.0 ns ahead of the registers' mean, an estimate of a gate and three
+# buffer levels at the slow corner, and each entry's latches take a plain tree
+# of 16 sg13g2_buf_4 under three sg13g2_buf_8.
+set spread_clock_gates {u_input.g_word*.u_entry.u_gate.u_cell}
+set spread_clock_lead 1.0
+
 # Routing
 # Metal2 and Metal3 carry the pin access and most short wires of the dense
 # cell area, so they are derated hardest. This leaves room for the detailed
