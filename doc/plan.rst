@@ -813,22 +813,47 @@ misses stand in ``signoff/pending`` as ``utilization_dcmp_slice`` and
      - Not known
      -
 
-Most of the rise after placement is the clock of the word entries. Each entry
-is one gated net of 128 latches. The slice's tree takes ``sg13g2_buf_16`` at
-its root, ``sg13g2_buf_8`` in its trunks and ``sg13g2_buf_4`` at its leaves,
-and a leaf gathers sinks within 60 um (``flow/dcmp_slice/settings.tcl``).
-Placement lays the store out by bit. The 95 latches of one bit lie within
-about 195 x 75 um, while the 128 latches of one entry spread over about
-1,800 x 363 um. Every entry's gated net therefore spans the whole store with
-no two of its latches close together, and the tree builder gives each entry an
-H-tree of about 55 buffers. The slice's clock tree takes about 186,000 um2 in
-all (``runs/latch_queue_run.rst``). Holding the entries as rows during global
-placement only moves the spread to the bits' write and read nets (74% after the
-clock-tree stage in run 40). The slice cannot route until the clock of each
-entry reaches its latches without a tree over the whole store while the store
-still lies by bit, for example by buffering the entries' gated nets outside the
-tree builder, with their latency held to the falling-edge rule of Queue
-latches. That is not built.
+The clock of the word entries needs a structure of its own. Each entry is one
+gated net of 128 latches, and placement lays the store out by bit: the 95
+latches of one bit lie within about 195 x 75 um, while the 128 latches of one
+entry spread over about 1,800 x 363 um. Left to the tree builder, every entry
+got an H-tree of about 55 buffers over the whole store, about 186,000 um2 of
+tree, and the slice filled 72% of its core after the clock-tree stage and
+failed global routing (``runs/latch_queue_run.rst``). Holding the entries as
+rows during placement only moved the spread to the bits' nets.
+
+The tree stage therefore holds the 95 word gates and their latches out of the
+tree builder (``spread_clock_gates`` in ``flow/dcmp_slice/settings.tcl``).
+Once the tree is built, each gate takes a ``sg13g2_buf_8`` beside it on the
+tree buffer within reach whose arrival leads the registers' mean by
+``spread_clock_lead``, and its latches are split in halves across the longer
+side into parts of 8, each under a ``sg13g2_buf_4`` at its centre, with two
+``sg13g2_buf_8`` above them and one more at the gate. That is 20 buffers an
+entry, 1,900 in all. The lead must equal the delay of the gate and its tree,
+so that the latches arrive with the registers. The port budgets are referred
+to the mean arrival of all register clock pins, latches included, so latches
+that arrive late move the mean and take the difference from every input path.
+
+.. list-table:: Slice with the word gates' own trees (run 40, commit bbd45ef)
+   :header-rows: 1
+
+   * - Stage
+     - Utilization
+     - Setup at slow
+     - Hold at fast
+   * - Clock-tree stage
+     - 67%
+     - -0.302 ns
+     - -0.151 ns
+   * - Global routing, then its repair
+     - no overflow, 6.2 m of wire
+     - -0.101 ns
+     - +0.051 ns
+
+With a lead of 1.0 ns the latches arrived about 1 ns later than meant: the
+registers' mean was 3.765 ns at slow without the latches and 4.601 ns with
+them, so the port paths into the output stage lost about 1.2 ns, which set the
+worst paths of the stage.
 
 Queue-order run
 ~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ Latch queue of the slice (run 40)
 
 Run 40 is ``make -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` in one
 clean clone with an empty build folder, moved forward commit by commit, from
-286589d to 6afe944, as the slice's queue changed. Each commit changed the RTL
+286589d to bbd45ef, as the slice's queue changed. Each commit changed the RTL
 of the slice, its clock tree settings or its placement, and the slice's
 stages from the first one that it changed ran again. No attempt reached
 detailed routing, and the top was synthesized but not laid out.
@@ -103,6 +103,15 @@ stage.
      - Each bit's write and read nets now spanned the store: 6,700 more
        buffers after placement, and the read path from ``read_select`` into
        the head register missed. Undone in 77667e3.
+   * - bbd45ef
+     - The word entries' gates held out of the tree builder, hung 1.0 ns
+       ahead of the registers' mean, their latches on plain trees of 16
+       sg13g2_buf_4 under three sg13g2_buf_8
+     - -0.039 ns, 63%
+     - -0.302 ns, 67%
+     - -0.151 ns
+     - 1,900 tree buffers for the 95 gates. Global routing ended without
+       overflow, below.
 
 Global routing of commit 351d1d3, whose design files equal those of commit
 052daa3, the design on the main branch at the end of run 40::
