@@ -164,12 +164,11 @@ which the decoder takes it, which the bench learns from the
 ``in_release_word`` pulse in the cycle after. ``in_ready`` must be low in the
 first cycle after a core reset. Outside a core reset, that cycle and the
 cycles from the rise of ``mbist_en`` up to and including the cycle after its
-fall, ``in_ready`` must be high exactly when fewer than 36 words are held.
-A sender that keeps its credits fills all 36 words in every slice run but
-``latency``, and a beat offered past its credits waits on ``in_ready`` while
-the queue is full. The summary gives the cycles with all 36 words held and
-those in which a beat waited, and a run whose beats past their credits never
-meet a full queue fails.
+fall, ``in_ready`` must be high exactly when fewer than 96 words are held.
+Only the two ``stall`` runs fill all 96 words, and a beat offered past its
+credits waits on ``in_ready`` while the queue is full. The summary gives the
+cycles with all 96 words held and those in which a beat waited, and a run whose
+beats past their credits never meet a full queue fails.
 
 The top bench checks ``reg_ack`` in every run. It must never rise while
 ``rst_core_n`` is low, nor before the third ``clk_reg`` edge that samples
@@ -215,7 +214,7 @@ Slice cycle model
 ``timing.hex``. It keeps the bench's side (idle cycles, credits, the rule
 that a header waits until its whole segment has credits, and beats offered
 past their credits), the input queue (head register, input stage and store,
-with the bypass of an idle queue, and ``in_ready`` low while all 36 words are
+with the bypass of an idle queue, and ``in_ready`` low while all 96 words are
 held), the unpacker (its three states, the two 128-bit slots of the bit
 buffer, the bit pointer and the rule that it decodes only with 80 bits ahead
 or the last beat loaded), and the output register with its four skid entries
@@ -310,11 +309,12 @@ of its 16 header entries, and three for the segment in the decoder and the
 short segments that the decoder finishes into its output.
 
 With the slow pace and the fast link side, each case must also keep the demand
-on a slice queue within 36 words and 16 headers outside a stall, and the link
-FIFO within 28 of its 32 entries. The ``realtime`` run holds the link FIFO to
-that bound with the fast pace only, because its striped load sends frames of
-20 words nearly back to back, which the slow pace would leave unread longer
-than the FIFO holds them. It relies instead on its ``FIFO_OVERFLOW`` read of 0.
+on a slice queue within 96 words and 16 headers outside a stall, and the link
+FIFO within 28 of its 32 entries. The ``queue_orders`` case must keep the
+queue demand within those bounds for every frame. The ``realtime`` run holds
+the link FIFO to that bound with the fast pace only, because its striped load
+sends frames of 20 words nearly back to back, which the slow pace would leave
+unread longer than the FIFO holds them. It relies instead on its ``FIFO_OVERFLOW`` read of 0.
 
 A register access that depends on traffic is placed where no frame is handled
 and no link error is counted during its 130 link cycles (110 in the registers
@@ -402,19 +402,22 @@ from three random starts and from all ones.
      - Slice 2 held for 740 link cycles over two real-time periods, then a
        quiet period, a predicted, a key and a predicted firing. Then every
        slice held for 1,100 link cycles over three periods of frames of one
-       payload word (3 idle words apart), and later for 500 link cycles over
-       a period of 10-bit codewords, so that header and then word credits run
-       out. After a key and a predicted firing, a predicted firing with
-       ``bf_ready`` of every slice low for 2 of every 4 link cycles. At the
-       end a key firing of channel 9 and four predicted ones, then slice 1
-       held with its queue full of 19 key frames of channel 13 while 256
-       predicted frames of channel 9 arrive and are dropped for queue room,
-       then three predicted frames of channel 9 that continue the last
-       delivered firing
+       payload word (3 idle words apart), so that header credits run out, and
+       later for 1,100 link cycles over two rounds of frames of 14 payload
+       words, a key and a predicted firing, so that word credits run out.
+       After two quiet periods, a key and a predicted firing, a predicted
+       firing with ``bf_ready`` of every slice low for 2 of every 4 link
+       cycles. At the end a key firing of channel 9 and four predicted ones,
+       then slice 1 held with its queue full of 19 key frames of channel 13
+       while 256 predicted frames of channel 9 arrive and are dropped for
+       queue room, then three predicted frames of channel 9 that continue the
+       last delivered firing
      - Other slices required; slice 2 optional or absent until its key firing;
        in the later holds every slice the same; the three frames of channel 9
        absent; ``QUEUE_DROP`` at least 270; every counter 0 after it is
-       cleared
+       cleared. Slice 0 has 98 required, 11 optional and 3 absent segments.
+       In the run on commit 7cd7d12 each slice drops 3 frames of the
+       predicted round of 14-word frames for word credits
    * - ``reset_link``
      - Link reset of 20 cycles in a predicted firing, cutting channel 12's
        frame, new lane stream and a ``LOCK_LOSS`` read as the reset ends.
@@ -473,11 +476,14 @@ from three random starts and from all ones.
      - Everything required, every beat of a segment in consecutive cycles
    * - ``scan_capture``
      - Line depth 128, a key firing of channels 11 and 15 (macro 1 of
-       slice 3), then a predicted firing held in the slice's queue by
-       ``bf_ready``. ``test_mode`` rises with the link idle, ``bf_ready``
-       rises 10 link cycles later, and ``test_mode`` falls 220 link cycles
-       after that. A core reset of 30 cycles follows, then line depth 64, a key
-       firing up to depth 64, line depth 128 and predicted frames at depth 64
+       slice 3), then a predicted firing of both, behind which key frames of
+       the other channels bring every slice to 17 frames (one for the decoder
+       and 16 in the header queue), all held by ``bf_ready``. ``test_mode``
+       rises with the link idle, ``bf_ready`` rises 10 link cycles later, and
+       ``test_mode`` falls 700 link cycles after that, so that every stored
+       header must hold through its own enable. A core reset of 30 cycles
+       follows, then line depth 64, a key firing up to depth 64, line depth
+       128 and predicted frames at depth 64
      - Everything required. The last frames are predicted from the words that
        the slice wrote with ``test_mode`` high
 
@@ -507,15 +513,19 @@ from three random starts and from all ones.
      - Everything required
    * - ``stall``
      - ``out_ready`` toggling in fixed and random patterns, then low for 400
-       cycles with the queue full. The beats of the fifth firing are offered
-       past their word credits, so that a beat waits on ``in_ready`` with all
-       36 words held in 686 cycles, through the long stall among them
+       cycles with the queue full. From the third firing on, each segment
+       takes 7 payload beats at k = 10, so that the word credits run out
+       before the 16 header credits. The beats of the fifth firing are
+       offered past their word credits, so that a beat waits on ``in_ready``
+       with all 96 words held in 744 cycles, 400 of them in the long stall
      - Everything required, ``in_ready`` low exactly while the queue is
-       full
+       full. On commit 7cd7d12 the bench counts 775 cycles in 51 spells with
+       all 96 words held and 48 beats offered past their credits
    * - ``stall`` with ``+test_mode=1``
      - The ``stall`` case with ``test_mode`` high, so that every clock gate
-       of the slice is open and each gated register must hold through its
-       own enable, as in the scan capture cycle
+       of the slice's registers is open and each gated register must hold
+       through its own enable, as in the scan capture cycle. The gates of the
+       word latches ignore ``test_mode``, because the latches are not scanned
      - As for ``stall``, in the same cycles
    * - ``validity``
      - Lost segments in predicted and key firings, forced breaks, a key
@@ -557,7 +567,9 @@ Each one fails on a miss, a missing input or an output it cannot read.
      - Every chain traced from its ``test_scan_out`` through the final
        netlist, with every scan flop on one chain, and an LFSR pattern shifted
        through all chains at once in Icarus comes out unchanged after the
-       chain's length (3 chains at the slice, 16 at the top)
+       chain's length (3 chains at the slice, 16 at the top). The word
+       latches and the hold latch of the slice's input queue are on no chain,
+       so this check does not reach them
    * - Memory BIST
      - ``tests/netlist_bist/run.sh``
      - BIST on the top's final netlist with four slice netlists and the kit's
@@ -647,14 +659,17 @@ Queue order run
 ---------------
 
 ``tests/queue_orders/run.sh`` runs the top bench with ``+test=queue_orders``
-outside the bench list of ``designs/dcmp_top.json``, because the design drops
-frames in it. It builds the bench with the kit's SRAM model in Verilator,
-writes to ``build/queue_orders`` (``QUEUE_ORDERS_OUT``) and takes the RTL from
-another folder with ``QUEUE_ORDERS_RTL``. The case sends five orders of the
-plan's buffer sizing in real-time periods of 400 link cycles, every frame a
-key frame of 64 samples, and requires every frame and ``QUEUE_DROP`` 0 after
-each order. Each order ends with a spaced round of every channel, so that a
-dropped last frame shows before the order's ``QUEUE_DROP`` read.
+outside the bench list of ``designs/dcmp_top.json``, which already holds the
+twelve runs that sign-off allows. It builds the bench with the kit's SRAM
+model in Verilator, writes to ``build/queue_orders`` (``QUEUE_ORDERS_OUT``)
+and takes the RTL from another folder with ``QUEUE_ORDERS_RTL``. ``make
+queue-orders`` runs it, and ``make ci`` runs that target. The case sends seven
+orders of the plan's buffer sizing in real-time periods of 400 link cycles,
+every frame a key frame of 64 samples, and requires every frame and
+``QUEUE_DROP`` 0 after each order. Each order ends with a spaced round of
+every channel, so that a dropped last frame shows before the order's
+``QUEUE_DROP`` read. A frame of P = 17 to 19 words carries 13-bit codewords at
+k = 12 and as many escapes as its words hold.
 
 .. list-table::
    :header-rows: 1
@@ -676,35 +691,76 @@ dropped last frame shows before the order's ``QUEUE_DROP`` read.
      - Channel c on slice c div 8
      - Twelve periods of 191 words each: channels 8b to 8b + 2 of slice b at
        P = 1, then 8b + 3 to 8b + 7 at P = 20, the others at P = 1
+   * - D
+     - Channel c on slice c div 8
+     - Six pairs: 399 words with channels 0 to 14 at P = 20, 15 at P = 15,
+       23 at P = 5 and the others at P = 1, then 240 words with channels 16
+       to 23 at P = 19 and the others at P = 1
+   * - E
+     - Channel c on slice c div 8
+     - As D, with channel 15 at P = 3 and channel 23 at P = 17
+
+The generator also requires every frame of the case to find room in its
+slice's queue by the timing bounds, with each frame's words held until it is
+released, and prints the largest demand of each order. It refuses the case
+with fewer than 90 word credits. With 36 credits in the model it stops at
+frame 62, which needs 41 words in slice 2, and with 89 credits at a frame of
+order E that needs 90.
 
 The script prints ``QUEUE_DROP`` and the missing samples of each order and
-fails when any frame is dropped. On the RTL of commit 2b2cd33 it fails with
-the figures below, which are also those of the RTL before that commit's
-framer change. ``make queue-orders`` runs it, outside CI.
+fails when any frame is dropped or the bench fails. On commit 7cd7d12 it
+passes: every order reads ``QUEUE_DROP`` 0 with no sample missing, and the
+bench ends with ``BENCH PASS``. The word credits in use were read from the
+deaggregator's credit counters by a probe in a scratch copy of the bench, in
+the same run. On the RTL of commit 60d3954, the last with the 36-word queue,
+the same case fails with 177 errors (``BENCH FAIL``).
 
 .. list-table::
    :header-rows: 1
 
    * - Order
-     - ``QUEUE_DROP``
-     - Samples missing
+     - Demand by the timing bounds
+     - Word credits in use, busiest slice
+     - ``QUEUE_DROP``, 36-word queue
+     - Samples missing, 36-word queue
    * - A
+     - 41 words, 5 headers
+     - 38
      - 6
      - 384
    * - B
+     - 82 words, 11 headers
+     - 80
      - 30
      - 1,920
-   * - C1, C2, C3
+   * - C1, C2
+     - 52 words, 8 headers
+     - 47
      - 24 each
      - 1,536 each
+   * - C3
+     - 53 words, 8 headers
+     - 47
+     - 24
+     - 1,536
+   * - D
+     - 84 words, 10 headers
+     - 80
+     - 30
+     - 1,920
+   * - E
+     - 90 words, 10 headers
+     - 80
+     - 30
+     - 1,920
 
 Coverage
 --------
 
-Sign-off's coverage check passes at both levels on commit ffffad8, and at the
-slice on commit 7e0134c as well, which leaves the figures unchanged
-(runs with ``--only lock,design,bench,mutants,coverage``, see Mutant scores).
-Neither configuration has a coverage exclusion.
+Sign-off's coverage check passes at both levels on commit 7cd7d12, in the run
+with ``--only lock,design,bench,mutants,coverage`` and again in a copy of the
+commit (see Mutant scores), with the figures below. Neither configuration has
+a coverage exclusion.
 
 .. list-table::
    :header-rows: 1
@@ -714,11 +770,11 @@ Neither configuration has a coverage exclusion.
      - Branches
      - Design's own bench alone
    * - ``dcmp_top``
-     - 914 of 929 (98.4%)
+     - 922 of 937 (98.4%)
      - 345 of 354 (97.5%)
      - 98.4% of lines, 96.9% of branches
    * - ``dcmp_slice``
-     - 366 of 368 (99.5%)
+     - 371 of 373 (99.5%)
      - 133 of 134 (99.3%)
      - The same
 
@@ -730,14 +786,13 @@ Surviving mutants
 -----------------
 
 The mutant check of ``signoff`` (default seed) leaves the mutants below alive
-at both levels, at the top on commit ffffad8 and at the slice on commit
-7e0134c, which adds the ``in_ready`` check to its bench. Each one was examined. Where a
-run can catch a mutant, the benches have that run, for example the cycle check
-of ``timing.hex``, the slice run with ``test_mode`` high, the check of
-consecutive beats in the top runs and the top's ``scan_capture`` run. The rest change no output on any
-input that the top applies in its functional mode, change only results that no
-firing defines, or need a run longer than the bench budget, which
-``make long-counter`` makes outside the benches.
+at both levels on commit 7cd7d12. Each one was examined. Where a run can catch
+a mutant, the benches have that run, for example the cycle check of
+``timing.hex``, the slice run with ``test_mode`` high, the check of
+consecutive beats in the top runs and the top's ``scan_capture`` run. The rest
+change no output on any input that the top applies in its functional mode,
+change only results that no firing defines, or change only when a latch opens,
+which a simulation without delays does not show.
 
 .. list-table::
    :header-rows: 1
@@ -752,24 +807,25 @@ firing defines, or need a run longer than the bench budget, which
      - No output changes while each core reset spans a rising edge of
        ``clk_core``
    * - Slice
-     - ``slice_input.sv:108``
+     - ``slice_input.sv:109``
      - ``head_count_stored == 0`` stuck at 0 in ``head_from_stage``
      - No output changes while every segment holds at least four samples
    * - Slice
-     - ``line_predictor.sv:190``
-     - Bit 7 of the held write's address of macro 2 stuck at 0 where it
-       loads ``mem_address``
-     - Not examined. The check draws it once the input queue writes a
-       staged beat into its entry even when the beat goes straight to the
-       head register, and no run is known to catch it. It stays a listed
-       miss
+     - ``mbist_collar.sv:42``
+     - ``request`` has no reset
+     - No output changes while ``mbist_en`` is low during a core reset, as
+       it is in the top
+   * - Slice
+     - ``rice_unpacker.sv:125``
+     - ``state == DECODE`` stuck at 1 in ``take_first``
+     - Equal to the original in every reachable state
    * - Top
-     - ``frame_crc.sv:150``
+     - ``frame_crc.sv:151``
      - ``payload_last`` has no reset
      - No output changes while each link reset spans a rising edge of
        ``clk_link``
    * - Top
-     - ``link_fifo.sv:356``
+     - ``link_fifo.sv:358``
      - ``read_select`` has no reset
      - No output changes while each core reset spans a rising edge of
        ``clk_core``
@@ -782,25 +838,28 @@ firing defines, or need a run longer than the bench budget, which
      - A flush sets ``recent_valid`` to 2'b01
      - Changes only predictions that no firing defines
    * - Top
-     - ``event_counter.sv:33``, ``FIFO_OVERFLOW``
-     - The counter saturates at 0xFFFB
-     - Needs 65,536 FIFO overflows. ``make long-counter`` catches it
+     - ``clock_gate.sv:9``, word entry 12 of slice 0
+     - The clock of the entry's clock gate inverted
+     - The entry stores the same word half a cycle early, which shows only
+       with delays
 
-Earlier draws of the slice also left ``request`` of ``mbist_collar.sv:42``
-without its reset and ``take_first`` of ``rice_unpacker.sv:125`` without
-``state == DECODE``. Neither is drawn on commit ffffad8, and the analyses
-below (BIST request over a core reset, First cycle of a segment) still apply,
-because neither file has changed since.
+The sections below give the reasoning for each row. Two mutants of earlier
+tables are not drawn on commit 7cd7d12: the saturation of
+``event_counter.sv:33`` at 0xFFFB, which ``make long-counter`` catches, and
+bit 7 of the held write's address of macro 2 stuck at 0 where it loads
+``mem_address`` (``line_predictor.sv:190``), which was never examined and
+which no run is known to catch.
 
-On commit ffffad8 the slice's check also left ``beat_valid`` inverted in
-``word_full`` (``slice_input.sv:82``) alive, which keeps ``in_ready`` high
-with all 36 words held. The slice bench's check of ``in_ready`` against the
-words held catches it in every slice run that fills the queue, and the
-``stall`` run loses beats with it (see Checks of the surviving mutants).
+The mutant that inverts ``beat_valid`` in ``word_full``
+(``slice_input.sv:83``) keeps ``in_ready`` high with all 96 words held. It
+survived on commit ffffad8, before the slice bench checked ``in_ready``
+against the words held. On commit 7cd7d12 it is drawn again and the ``stall``
+runs catch it, and they also lose beats with it (see Checks of the surviving
+mutants).
 
 The mutant check on commit 8859146 also left the three mutants below alive.
 On commit 59f504e it catches the first two. The third is caught only by the
-long counter run, so it stays in the table above.
+long counter run.
 
 .. list-table::
    :header-rows: 1
@@ -830,11 +889,15 @@ folder, first on commit 8859146 and then on commit 59f504e. On commit ffffad8
 each level ran with ``--only lock,design,bench,mutants,coverage`` (the top
 with ``faults`` as well) in a copy of the commit, and the slice ran again in
 a copy of the files of commit 7e0134c (the ``in_ready`` check, its cases and
-the two new mutant patches). On commit a514c5a, whose input queue writes its entries on
-register-only enables, the slice ran in the working tree with ``-j 4`` and
-caught 28 of 30 mutants over all modules (93.3%) and 19 of 20 in control logic
-(95.0%), with ``line_predictor.sv:170``, ``line_predictor.sv:190`` and
-``slice_input.sv:108`` alive.
+the two new mutant patches). On commit a514c5a, whose input queue writes its
+entries on register-only enables, the slice ran in the working tree with
+``-j 4`` and caught 28 of 30 mutants over all modules (93.3%) and 19 of 20 in
+control logic (95.0%), with ``line_predictor.sv:170``,
+``line_predictor.sv:190`` and ``slice_input.sv:108`` alive. On commit 7cd7d12,
+the first with the benches of the 96-word queue, each level ran with
+``--only lock,design,bench,mutants,coverage``, and again with ``--only
+design,bench,mutants,coverage -j 4`` in a copy of the commit (``git
+archive``), which gave the same scores and survivors.
 
 .. code-block:: sh
 
@@ -851,6 +914,7 @@ caught 28 of 30 mutants over all modules (93.3%) and 19 of 20 in control logic
      - Commit 59f504e
      - Commit ffffad8
      - Commit 7e0134c
+     - Commit 7cd7d12
    * - ``dcmp_top``
      - All modules
      - 85%
@@ -858,6 +922,7 @@ caught 28 of 30 mutants over all modules (93.3%) and 19 of 20 in control logic
      - 27 of 30 (90.0%)
      - 27 of 30 (90.0%)
      - Not run
+     - 27 of 30 (90.0%)
    * - ``dcmp_top``
      - Control logic
      - 70%
@@ -865,9 +930,11 @@ caught 28 of 30 mutants over all modules (93.3%) and 19 of 20 in control logic
      - 18 of 20 (90.0%)
      - 18 of 20 (90.0%)
      - Not run
+     - 18 of 20 (90.0%)
    * - ``dcmp_slice``
      - All modules
      - 85%
+     - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
@@ -879,15 +946,29 @@ caught 28 of 30 mutants over all modules (93.3%) and 19 of 20 in control logic
      - 18 of 20 (90.0%)
      - 18 of 20 (90.0%)
      - 19 of 20 (95.0%)
+     - 17 of 20 (85.0%)
+
+On commit 7cd7d12 the top's draw also held mutants that did not count. One
+was set aside by rule, without proof, because it changes only a RAM's idle
+pins (``mem_enable[2]`` of slice 3 stuck at 1, ``line_predictor.sv:170``).
+Two in control logic were proved equivalent and replaced: ``checked_locked``
+without its reset (``frame_crc.sv:104``), and the core reset taken out of the
+clock gate enable of ``MAP`` entry 20 (``reg_file.sv:90``). The slice's draw
+had none of either kind.
 
 The top's ``scan_capture`` run is an ``[[extra_bench]]``, which sign-off leaves
 out at a release. On commit 59f504e the design's own bench alone caught 26 of
-30 mutants over all modules (86.7%) and 18 of 20 in control logic (90.0%), and
-on commit ffffad8 27 of 30 (90.0%) and 18 of 20 (90.0%), which meets both bars.
+30 mutants over all modules (86.7%) and 18 of 20 in control logic (90.0%), on
+commit ffffad8 27 of 30 (90.0%) and 18 of 20 (90.0%), and on commit 7cd7d12
+26 of 30 (86.7%) and 18 of 20 (90.0%), which meets both bars. On commit
+7cd7d12 only ``scan_capture`` catches the mutant that holds the enable of
+header entry 7 in slice 1 at 1 (see Holding register with open gates).
 On commits 8859146 and 59f504e the mutant check of the top took 302 s and 287 s,
 and that of the slice 68 s and 73 s. On commit ffffad8, with a layout run
 sharing the machine, the top took 704 s and the slice 182 s, and 168 s with
-the ``in_ready`` check.
+the ``in_ready`` check. In the copy of commit 7cd7d12, with the two levels and
+other simulations sharing the machine, the top took 3,254 s and the slice
+244 s.
 
 Resets without a clock edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1003,9 +1084,10 @@ pairs, so it takes the next header no earlier than the second cycle after the
 load. By then the late header is in the head register too, and no output,
 release pulse or ``in_ready`` changes. Only a header beat with a sample count
 of 2, which the specification does not allow and the deaggregator never sends,
-would show the delay. A probe in a scratch copy of the RTL counts the
-situation twice in ``macro_gaps`` and once in ``multiword``, and with ``tests/cases/mutants/head_from_stage.patch`` every
-slice run passes with every beat in its ``timing.hex`` cycle.
+would show the delay. On commit 7cd7d12 a probe in a scratch copy of the RTL
+counts the situation twice in ``macro_gaps`` and once in ``multiword``, and
+with ``tests/cases/mutants/head_from_stage.patch`` every slice run passes with
+every beat in its ``timing.hex`` cycle.
 
 Holding register with open gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1021,6 +1103,28 @@ functional state does not survive the window (the link FIFO entries, the
 channel map, the line depth and the deaggregator's continuity state load on
 every edge that their gates pass), so the run keeps the link idle in it and
 resets the core side after it.
+
+The header entries of the input queue are gated registers too. In
+``scan_capture`` every slice holds a segment in its decoder and 16 headers in
+its queue as ``test_mode`` rises, so an entry that loads without its enable
+replaces a stored header with the staged beat. A mutant that holds the enable
+of header entry 7 in slice 1 at 1 survived an earlier draw, and the run,
+which now fills every slice's header queue, catches it.
+
+Word entry opened early
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each word entry is a row of latches behind its own clock gate, and it opens in
+the high phase after its write cycle. The hold latch in front of the entries
+is open in the low phase, so it keeps the word staged in the write cycle
+through that high phase. With the clock of the entry's gate inverted, the
+entry opens in the low phase of its own write cycle instead. The hold latch is
+transparent then and already shows the same staged word, so the entry stores
+the same word half a cycle early. Nothing reads the entry before the rising
+edge that ends its write cycle, because the word counts as stored only from
+that edge, so no output changes in a simulation without delays. Only the
+timing of the entry differs, which the benches do not model. The word latches
+are not scanned either, so the scan shift simulation does not reach them.
 
 Project checks on bad inputs
 ----------------------------
@@ -1298,37 +1402,37 @@ the cells at their new places, and then by run 38's grid analysis
 Checks of the surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The checks written for the surviving mutants were each run once with their
-mutant applied from ``tests/cases/mutants/`` (``git apply``, run,
-``git checkout rtl``). Each patch puts the mutant into every slice or counter,
-where sign-off's mutant sits in one instance. The consecutive-beat check ran
-through ``signoff run signoff/dcmp_top.toml --only bench`` on commit 2288ef1.
-``scan_capture`` ran on commit d9639f4 in the top testbench built by Verilator
-with the kit's SRAM model and ``tb/models/sg13g2_slgcp_1.sv``, because the
-bench check does not run extra benches. The long counter ran through
-``tests/long_counter/run.sh`` on commit c0ac3b4. Without the patches all three
-pass. With ``word_from_stage.patch`` the other eleven top runs pass, so only
-``segment_pairs`` meets the timing that the mutant changes.
+The checks written for the surviving mutants were each run with their mutant
+applied from ``tests/cases/mutants/``. Each patch puts the mutant into every
+slice or counter, where sign-off's mutant sits in one instance. On commit
+7cd7d12 each patch was applied with ``patch -p1`` to its own copy of the
+commit (``git archive``), and the bench was built by Verilator with the kit's
+SRAM model and the two cell models in ``tb/models``, as
+``tests/queue_orders/run.sh`` builds it, then run with ``+verilator+seed+1``
+and ``+period_ns=8.51``. Sign-off's bench check passes every run on the same
+commit without the patches. The long counter ran through
+``tests/long_counter/run.sh`` on the same commit, with ``LONG_COUNTER_RTL`` at
+a patched copy of ``rtl/``, and passes without the patch. Its missing input
+was tried in a copy without ``tests/cases/long_counter/``.
 
-The slice's ``in_ready`` check ran on a copy of commit ffffad8 (``git
-archive``) with the new slice bench, model and cases, each patch applied to
-its own copy, and the slice bench built by Verilator as sign-off's bench check
-builds it. Without the patches all ten slice runs pass. With
-``word_full_beat_valid.patch`` nine fail on the ``in_ready`` check, and only
-``latency``, whose one segment never fills the queue, passes. To see the beats
-that the mutant loses, the ``stall`` run was repeated with the comparison of
-``in_ready`` taken out of a scratch copy of the bench. ``workload``, whose
-sender keeps its credits, then passes, and ``stall`` fails on the beats offered
-past their credits. With ``head_from_stage.patch`` all ten runs pass, as
-explained above.
+* With ``word_from_stage.patch`` only ``segment_pairs`` fails among the twelve
+  top runs and ``scan_capture``, so only that run meets the timing that the
+  mutant changes.
+* With ``hold_register_bit21.patch`` ``scan_capture`` fails.
+* With ``word_full_beat_valid.patch`` the two ``stall`` runs fail on the
+  ``in_ready`` check, and the other eight slice runs pass, because only the
+  ``stall`` runs fill the queue.
+* With ``head_from_stage.patch`` all ten slice runs pass, as explained above.
 
-The slice bench's two other new checks were seen to fail in the same way. A
-scratch copy of ``slice_input.sv`` whose ``in_ready`` also rises with
-``rst_core_n`` fails ``latency`` and ``reset`` with ``in_ready is high in the
-first cycle after the core reset``. With ``word_full_beat_valid.patch``, the
-``in_ready`` comparison taken out and the error limit raised, ``stall`` ends
-with ``33 beats were offered past their credits, but none met a queue with
-all 36 words held``.
+To see the beats that ``word_full_beat_valid.patch`` loses, ``stall`` and
+``workload`` were repeated with the comparison of ``in_ready`` taken out of a
+scratch copy of the bench and the error limit raised. ``workload``, whose
+sender keeps its credits, then passes. ``stall`` fails on the beats offered
+past their credits, and its bench also ends with ``55 beats were offered past
+their credits, but none met a queue with all 96 words held``. A scratch copy of
+``slice_input.sv`` whose ``in_ready`` follows ``rst_core_n`` directly, in
+place of the registered ``ready``, fails every slice run with ``in_ready is
+high in the first cycle after the core reset``.
 
 .. list-table::
    :header-rows: 1
@@ -1345,22 +1449,27 @@ all 36 words held``.
      - BENCH FAIL
    * - ``scan_capture``
      - ``hold_register_bit21.patch``
-     - ``slice 3 beat ch 2 depth 64 samples 0013 0033 does not match the
-       required segment 10 ch 2 depth 64 samples 0013 0013 (record 321)``
+     - ``slice 3 beat ch 2 depth 64 samples 000f 0049 does not match the
+       required segment 74 ch 2 depth 64 samples 000f 0029 (record 737)``
      - BENCH FAIL
    * - Long counter
      - ``counter_saturation.patch``
      - ``ERROR: FIFO_OVERFLOW fell from fffe to fffc``
      - BENCH FAIL, exit 1
-   * - ``in_ready`` against the words held (``stall``)
+   * - ``in_ready`` against the words held (``stall``, also with
+       ``+test_mode=1``)
      - ``word_full_beat_valid.patch``
-     - ``cycle 88: in_ready is 1 with 36 of 36 words held``
+     - ``cycle 477: in_ready is 1 with 96 of 96 words held``
      - BENCH FAIL
    * - Beats past their credits (``stall``, without the ``in_ready``
        comparison)
      - ``word_full_beat_valid.patch``
-     - ``beat ch 7 depth 14 samples fffd 001d does not match the required
-       segment 23 ch 7 depth 14 samples fffd 0019 (record 744)``
+     - ``cycle 978: beat ch 2 depth 38 samples 04ba 06c4 does not match the
+       required segment 18 ch 2 depth 38 samples 04ba 06bd (record 596)``
+     - BENCH FAIL
+   * - ``in_ready`` in the first cycle after a core reset (every slice run)
+     - ``slice_input.sv`` with ``in_ready`` from ``rst_core_n`` directly
+     - ``cycle 1: in_ready is high in the first cycle after the core reset``
      - BENCH FAIL
    * - Cycle check (``macro_gaps``, ``multiword``)
      - ``head_from_stage.patch``
