@@ -485,10 +485,11 @@ words in latch entries (commits 286589d to f975eed). The changed plan was
 reviewed as the first one was, from the requirements and the plan at commit
 f975eed alone. The one-hot read and write pointers (commits e9a979c and
 5598ab4) came after the review, and the fixes below describe the design of
-commit 052daa3, whose slice RTL is that of 5598ab4. Row B10 was not found by
-the review but by run 40 (``runs/latch_queue_run.rst``), which took the slice
-as far as global routing on design files equal to those of 052daa3. It is
-kept here because it breaks the plan's clock structure for the store.
+commit 71c8ef4, whose slice RTL is that of 5598ab4. Row B10 was not found by
+the review but by run 40 (``runs/latch_queue_run.rst``), whose slice failed
+global routing until the word entries' clocks were built outside the tree
+builder. It is kept here because it changes the plan's clock structure for the
+store.
 
 .. list-table::
    :header-rows: 1
@@ -509,9 +510,9 @@ kept here because it breaks the plan's clock structure for the store.
      - None. The locked die area freezes the outline. The plan gives run
        40's figures and the specification marks its areas as those of the
        first freeze.
-     - Not met in run 40, with 72% of the core after the clock-tree stage
-       and 4,160 overflows in global routing. Listed in ``signoff/pending``
-       as ``utilization_dcmp_slice`` and ``route_dcmp_slice``.
+     - Not met in run 40: 63% of the core after placement and 68% after
+       detailed routing (commit bbd45ef). Listed in ``signoff/pending`` as
+       ``utilization_dcmp_slice``.
    * - B2
      - serious
      - The store has no production test. Each slice's 12,160 word latches,
@@ -553,9 +554,9 @@ kept here because it breaks the plan's clock structure for the store.
        again (commit 052daa3) and that the latch queue is laid out by a new
        run of both levels, because no metal or placement ECO can add 7,680
        latches to a routed database.
-     - ``make signoff`` of both levels. Run 40, on design files equal to
-       052daa3's, stopped in the slice's global routing, and the top was not
-       laid out.
+     - ``make signoff`` of both levels, not yet run. Runs 40 and 41 routed
+       the slice but did not take it through the ECO stages, and the top was
+       not laid out.
    * - B6
      - moderate
      - The plan gave the ``size`` limit as 1.5 times a planned 34,000 cells
@@ -575,8 +576,8 @@ kept here because it breaks the plan's clock structure for the store.
      - The claim is dropped. The read path is timed from the entry's
        opening, less any time borrowed at the entry, by the usual latch rules
        with no exception.
-     - Sign-off timing of the routed 96-word slice (not yet run, because run
-       40 stopped in global routing).
+     - Sign-off timing of the 96-word slice, not yet run. The flow's
+       extracted timing of run 40 times the path.
    * - B8
      - minor
      - The plan gave every period 399 words of frames, but only a period with
@@ -603,9 +604,12 @@ kept here because it breaks the plan's clock structure for the store.
        builder gives every entry an H-tree of about 55 buffers, about
        186,000 um2 of tree in all, which fills the slice to 72% of its core
        after the clock-tree stage and stops global routing.
-     - None yet. Rows by entry, held during global placement, spread the
-       bits' nets instead (74% after the clock-tree stage). The next run must
-       buffer the entries' gated nets outside the tree builder, or find
-       another structure for them, and check their latency against the hold
-       latch's.
-     - Run 40, open.
+     - The tree stage holds the 95 word gates and their latches out of the
+       tree builder, hangs each gate on the tree ahead of the registers'
+       mean by the delay of its group (2.0 ns), and gives each entry's
+       latches a plain tree of 19 buffers. Rows by entry, held during global
+       placement, only spread the bits' nets instead.
+     - Runs 40 and 41: 67% and 68% after the clock-tree stage, global
+       routing without overflow, detailed routing without violation. The
+       entries' latency against the hold latch's is checked by the flow's
+       timing, and sign-off has not run.

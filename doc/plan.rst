@@ -778,40 +778,11 @@ the requirement's estimate of 17,000 cells for the slice.
 The slice's outline is frozen by the locked die area, so its core stays
 3,796.32 x 612.36 um (2,324,714 um2) whatever the queue. At 56% the core holds
 701,430 um2 of routed cells beside the four macros. The slice with 36 flop
-words routed at 67.3% of it (runs 37 and 38). Run 40 took the 96-word slice as
-far as global routing, and the table gives what it measured. Utilization there
-is the placed cell and macro area over the core after each stage, and the
-timing is that of the stage reports with placement parasitics. Global routing
-failed, so the slice has no routed database and its routed utilization is not
-known. It is already above the 56% target after the clock-tree stage. The
-misses stand in ``signoff/pending`` as ``utilization_dcmp_slice`` and
-``route_dcmp_slice``.
-
-.. list-table:: 96-word slice in its frozen core (run 40)
-   :header-rows: 1
-   :widths: 22 34 16 28
-
-   * - Stage
-     - Commit
-     - Utilization
-     - Worst slack
-   * - Placement
-     - 5598ab4, whose placement inputs differ from 052daa3's only in the
-       clock-tree settings
-     - 63%
-     - -0.039 ns setup at slow
-   * - Clock-tree stage
-     - 351d1d3, whose design files are those of 052daa3
-     - 72%
-     - -0.042 ns setup at slow, -0.166 ns hold at fast
-   * - Global routing
-     - 351d1d3
-     - Failed with 4,160 overflows (GRT-0116)
-     -
-   * - Routed
-     - Not reached
-     - Not known
-     -
+words routed at 67.3% of it (runs 37 and 38). The 96-word slice fills 63% of
+it after placement and 68% after detailed routing, with the word gates' own
+clock trees below (run 40), so the utilization target is not met. The miss
+stands in ``signoff/pending`` as ``utilization_dcmp_slice``. The slice has not
+been through the ECO stages or sign-off.
 
 The clock of the word entries needs a structure of its own. Each entry is one
 gated net of 128 latches, and placement lays the store out by bit: the 95
@@ -829,31 +800,33 @@ tree buffer within reach whose arrival leads the registers' mean by
 ``spread_clock_lead``, and its latches are split in halves across the longer
 side into parts of 8, each under a ``sg13g2_buf_4`` at its centre, with two
 ``sg13g2_buf_8`` above them and one more at the gate. That is 20 buffers an
-entry, 1,900 in all. The lead must equal the delay of the gate and its tree,
-so that the latches arrive with the registers. The port budgets are referred
-to the mean arrival of all register clock pins, latches included, so latches
-that arrive late move the mean and take the difference from every input path.
+entry, 1,900 in all. The lead is the delay of the gate and its tree, so that
+the latches arrive with the registers. This matters beyond the latches,
+because the port budgets are referred to the mean arrival of all register
+clock pins, latches included. With a lead of 1.0 ns the latches arrived about
+1 ns after the registers (mean 4.601 ns at slow against 3.765 ns without
+them), and the input paths lost the difference. The lead is 2.0 ns.
 
-.. list-table:: Slice with the word gates' own trees (run 40, commit bbd45ef)
+.. list-table:: Slice with the word gates' own trees (stage reports)
    :header-rows: 1
 
    * - Stage
-     - Utilization
-     - Setup at slow
-     - Hold at fast
+     - Lead 1.0 ns (run 40, commit bbd45ef)
+     - Lead 2.0 ns (run 41, commit 71c8ef4)
    * - Clock-tree stage
-     - 67%
-     - -0.302 ns
-     - -0.151 ns
-   * - Global routing, then its repair
-     - no overflow, 6.2 m of wire
-     - -0.101 ns
-     - +0.051 ns
+     - 67%, -0.302 ns setup, -0.151 ns hold at fast
+     - 68%, setup met, -0.009 ns hold at fast
+   * - Global routing and its repair
+     - No overflow, -0.101 ns setup, hold met
+     - No overflow, setup and hold met
+   * - Detailed routing, extracted
+     - No violation, -0.945 ns setup, -0.980 ns hold at slow
+     - No violation, -0.984 ns setup, -0.993 ns hold at slow
 
-With a lead of 1.0 ns the latches arrived about 1 ns later than meant: the
-registers' mean was 3.765 ns at slow without the latches and 4.601 ns with
-them, so the port paths into the output stage lost about 1.2 ns, which set the
-worst paths of the stage.
+The skew of the ungated tree remains. In run 40 the extracted worst path ran
+from ``read_select[55]`` (clock at 4.744 ns) into the head register (clock at
+3.378 ns). The ECO stages, which repair such paths on the routed database,
+have not run on the latch design.
 
 Queue-order run
 ~~~~~~~~~~~~~~~
@@ -1348,22 +1321,19 @@ Hazards
    * - Slice utilization in the frozen outline
      - The latch store keeps the slice's cells within the ``size`` check
        (43,177 of 51,000 at commit 5598ab4). The outline is frozen. In run 40
-       the slice filled 63% of its core after placement and 72% after the
-       clock-tree stage against the 56% target, because each word entry's
-       gated net spans the store and gets an H-tree of its own (Word store).
-       Global routing failed with 4,160 overflows, so no routed database
-       exists and the routed figure is not known. Both misses are listed in
-       ``signoff/pending``.
+       the slice filled 63% of its core after placement and 68% after
+       detailed routing against the 56% target, with the word entries'
+       clocks built outside the tree builder (Word store). The miss is
+       listed in ``signoff/pending``.
    * - Hold at the queue's word latches
      - At the falling edge the hold latch reopens while the entries close, so
        the entries' gated clocks must not lag the hold latch's clock by more
        than its delay and wire. Every path of the hold latch and the entries
        is timed by the usual latch rules with no exception. The write enable
        and the read pointer each have a full cycle, and the read of an entry
-       a cycle from its opening, less any time borrowed there. Run 40 stopped
-       in global routing, so these paths have no routed slack, and the
-       entries' clock latency has not been held against the hold latch's on
-       a routed database.
+       a cycle from its opening, less any time borrowed there. The flow's
+       extracted timing of run 40 covers these paths, and sign-off has not
+       run on them.
    * - Fanout of the queue's pointers
      - Both pointers are one-hot. A bit of the read pointer drives the 128
        gates of one entry in the AND-OR, and a bit of the write pointer the

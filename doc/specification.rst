@@ -444,10 +444,9 @@ RTL of both levels and froze it again, as of commit 052daa3. Its slice input
 queue of 96 words in latches is laid out by a new run of both levels, because
 a change of the queue's size cannot be carried as an ECO on a routed
 database. No metal or placement ECO can add the 7,680 latches by which it
-exceeds the 36-word queue of runs 37 and 38. That run has not finished. Run 40
-stopped in the slice's global routing, on design files equal to those of
-commit 052daa3, and the top of this RTL has not been laid out
-(``runs/latch_queue_run.rst``). A later change to ``rtl/`` is made as an ECO,
+exceeds the 36-word queue of runs 37 and 38. That run has not finished. Runs
+40 and 41 routed the slice but did not take it through the ECO stages, and
+the top of this RTL has not been laid out (``runs/latch_queue_run.rst``). A later change to ``rtl/`` is made as an ECO,
 with the frozen RTL and scripts left as they are so that ``make`` rebuilds the
 frozen database.
 

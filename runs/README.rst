@@ -513,16 +513,29 @@ is the placed standard-cell and macro area over the partition's core area.
      - slice 67.3%
      - ``grid_eco.rst``
    * - 40
-     - 286589d to 6afe944
+     - 286589d to bbd45ef
      - ``dcmp_slice``
-     - The 96-word latch queue, one clean clone moved forward through nine
-       commits, each built again from synthesis; the best stopped in global
-       routing with 4,160 overflows (commit 351d1d3, GRT-0116); no detailed
-       routing, no top layout
-     - -0.042 (5_cts, commit 351d1d3)
-     - -0.042
-     - -0.166 at fast (5_cts)
-     - 4,160
-     -
-     - slice 72% after 5_cts
+     - The 96-word latch queue, one clean clone moved forward through ten
+       commits; left to the tree builder the word entries' clocks stopped
+       global routing (4,160 overflows at 72%, commit 351d1d3); with the word
+       gates held out of it (commit bbd45ef, lead 1.0 ns) detailed routing
+       ended without violation; stopped before the ECO stages; no top layout
+     - -0.945 (extracted, commit bbd45ef)
+     - -34.078
+     - -0.980 at slow (extracted)
+     - 0
+     - 0
+     - slice 68%
+     - ``latch_queue_run.rst``
+   * - 41
+     - 71c8ef4
+     - ``dcmp_slice``
+     - The slice with the word gates leading the registers by 2.0 ns, to
+       the end of the routing stage at 6 threads
+     - -0.984 (extracted)
+     - -34.253
+     - -0.993 at slow (extracted)
+     - 0
+     - 0
+     - slice 68%
      - ``latch_queue_run.rst``

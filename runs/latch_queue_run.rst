@@ -111,10 +111,11 @@ stage.
      - -0.302 ns, 67%
      - -0.151 ns
      - 1,900 tree buffers for the 95 gates. Global routing ended without
-       overflow, below.
+       overflow, and detailed routing with no violation and no antenna
+       fault, below. Stopped in the electrical ECO stage.
 
-Global routing of commit 351d1d3, whose design files equal those of commit
-052daa3, the design on the main branch at the end of run 40::
+Global routing of commit 351d1d3 (one gate an entry, every gated net left to
+the tree builder)::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
    Metal2          149518        103528           69.24%             1 /  3 / 89
@@ -124,6 +125,51 @@ Global routing of commit 351d1d3, whose design files equal those of commit
    Total          1264283        821061           64.94%            38 / 20 / 4160
    [INFO GRT-0018] Total wirelength: 7504596 um
    [ERROR GRT-0116] Global routing finished with congestion.
+
+Global routing of commit bbd45ef (the word gates held out of the tree
+builder), then its repair, detailed routing (2,256 s for the stage) and
+extraction::
+
+   Total          1264283        698583           55.26%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 6211015 um
+   6_1_global_route   WNS  -0.707 ns  TNS  -71.930 ns  hold WNS slow  -0.300 fast  -0.150 ns
+   6_2_global_route_repair WNS  -0.101 ns  TNS   -5.587 ns  hold WNS slow   0.100 fast   0.051 ns
+   [INFO DRT-0199]   Number of violations = 0.
+   6_3_extracted      WNS  -0.945 ns  TNS  -34.078 ns  hold WNS slow  -0.980 fast  -0.326 ns
+
+Once extracted, the worst setup path runs from ``u_input.read_select[55]_reg``
+(clock at 4.744 ns) into ``u_input.u_beat.q[73]_reg`` (clock at 3.378 ns), so
+1.37 ns of it is skew between two ungated registers. The worst hold at slow is
+at the ``stage_data`` registers' inputs from the west ports, whose budgets
+start at the registers' mean, 4.601 ns with the late latches.
+
+Run 41
+------
+
+Run 41 is ``make build/dcmp_slice/6_route.odb NUM_THREADS=6`` in a clean clone
+of commit 71c8ef4, where the word gates lead the registers by 2.0 ns. It runs
+at 6 threads beside run 40 and the CI run, so its databases differ from those
+of the flow's 8 threads. The registers' mean clock arrival at slow is 3.798 ns
+with the latches, against 3.765 ns without them::
+
+   clk_core  slow  registers 14845  latency min  3.002 mean  3.798 max  4.680 ns  spread  1.679 ns
+   5_cts              WNS   0.000 ns  TNS    0.000 ns  hold WNS slow   0.075 fast  -0.009 ns
+   6_1_global_route   WNS  -0.965 ns  TNS  -59.570 ns  hold WNS slow  -0.546 fast  -0.234 ns
+   6_2_global_route_repair WNS   0.000 ns  TNS    0.000 ns  hold WNS slow   0.129 fast   0.040 ns
+
+The slice filled 68% of its core after the clock-tree stage, and global
+routing ended without overflow on 6.21 m of wire. Detailed routing ended
+without violation or antenna fault (2,275 s for the stage), at 68% of the
+core. The electrical ECO stage then extracted the routes::
+
+   6_3_extracted      WNS  -0.984 ns  TNS  -34.253 ns  hold WNS slow  -0.993 fast  -0.410 ns
+
+The worst setup path runs from ``u_input.read_select[83]_reg`` (clock at
+4.863 ns) into ``u_input.u_beat.q[82]_reg`` (clock at 3.782 ns), and the
+output ports ``in_ready`` (-0.91 ns) and ``out_valid`` (-0.77 ns) miss their
+budgets. The worst hold at slow is at ``u_input.stage_data[116]_reg`` from
+``in_data[116]``, a register clocked at 4.980 ns. These misses come from the
+skew among the ungated and gated registers, not from the word latches.
 
 Where the latches lie
 ---------------------
@@ -141,24 +187,23 @@ no two latches of an entry are close.
 What follows for the next run
 -----------------------------
 
-- The clock of a word entry must reach its 128 latches without an H-tree
-  over the store, and the bits' nets must stay short as they are when the
-  store lies by bit. Rows by entry (commit 6afe944) moved the cost from the
-  clocks to the data nets and did worse. What is left to judge at the
-  clock-tree stage and at global routing is the entries' gated nets buffered
-  as plain nets after the tree stage, with their latency checked against the
-  hold latch's (the falling-edge hold rule of the plan's Queue latches).
-- At 72% after the clock-tree stage the slice cannot route with the flow's
-  derating of Metal2 and Metal3. The old slice routed at 67.3%.
-- The port paths into the output stage lose the gap between the registers'
-  mean clock latency, to which the slice's port budgets are referred, and the
-  output stage's own, about 0.8 ns at slow with latencies near 4.4 ns.
-- Hold at the SRAMs' address pins at fast (-0.260 and -0.166 ns after the
-  stage) was left by the tree stage's repair in two attempts.
+- The word entries' clocks route: with the gates held out of the tree
+  builder, the slice fills 67% to 68% of its core and global routing ends
+  without overflow. The lead of 2.0 ns brings the registers' mean back to
+  about its value without the latches (3.798 ns against 3.765 ns at slow).
+- The misses after extraction are skew among the ordinary registers,
+  about 1.1 ns between the read pointer and the head register, and the
+  input stage clocked late against its ports. The ECO stages repair such
+  paths on the routed database, and the next run takes the slice through
+  them at the flow's 8 threads from a clean checkout of the main branch.
+- The port paths depend on the latches' latency through the registers'
+  mean, so a change of the lead or of the word entries' trees is judged at
+  the clock-tree stage by the stage's latency report before routing.
 
 What did not run
 ----------------
 
-No attempt reached detailed routing, the ECO stages, sign-off or the
-project's checks, and the top was not laid out. The last finished layout is
-run 38's (``runs/grid_eco.rst``), of the 36-word design.
+No attempt reached the ECO stages, sign-off or the project's checks, and the
+top was not laid out. Run 41 ran at 6 threads, so its databases are not those
+that ``make`` builds at the flow's 8. The last finished layout is run 38's
+(``runs/grid_eco.rst``), of the 36-word design.

@@ -21,7 +21,7 @@ release 1.3) are older and were not drawn again.
 
 ## Status
 
-The design on the main branch is commit 052daa3: the repair of release 1.3
+The design on the main branch is commit 71c8ef4: the repair of release 1.3
 with a new input queue in the slice. Its RTL changes both levels against
 release 1.3:
 
@@ -43,17 +43,25 @@ release 1.3:
   hunts), which breaks every channel.
 - The hand-off SDC check fails on OpenROAD's `[WARNING ...]` lines.
 
-**The latch queue is not laid out, and the design on the main branch is not
-signed off.** Run 40 built the slice from a clean clone through nine commits
-of the queue (`runs/latch_queue_run.rst`). With the design files of commit
-052daa3 the slice fills 72% of its frozen core after the clock-tree stage,
-with -0.042 ns of setup at slow by the stage report, and global routing ends
-with 4,160 overflows (GRT-0116). Each word entry's gated net of 128 latches
-spans the whole store, because placement lays the store out by bit, and the
-tree builder gives each such net an H-tree of about 55 buffers. No detailed
-routing, sign-off or project check has run on the latch design, and its top
-has not been laid out. `signoff/pending` lists the slice's utilization and
-routing.
+**The latch queue is routed but not signed off, and its top is not laid
+out.** Runs 40 and 41 built the slice from clean clones through eleven commits
+of the queue and its clock tree (`runs/latch_queue_run.rst`). Placement lays the
+word store out by bit, so each entry's gated net of 128 latches spans the
+store; left to the tree builder, each got an H-tree of about 55 buffers, and
+the slice filled 72% of its core and failed global routing. The tree stage
+now hangs the 95 word gates ahead of the registers and gives each entry's
+latches a plain tree of 19 buffers. With a lead of 1.0 ns (run 40, commit
+bbd45ef) the slice routed without a violation at 68% of its core, with
+-0.945 ns of setup and -0.980 ns of hold at slow once extracted, before the
+ECO stages. With the lead of 2.0 ns of the main branch (run 41, commit
+71c8ef4, 6 threads) setup and hold were met after global routing's repair,
+and detailed routing ended without violation at 68% of the core, with
+-0.984 ns of setup and -0.993 ns of hold at slow once extracted. Those misses
+come from skew among the ordinary registers (the read pointer against the
+head register, the input stage against the west ports), and the ECO stages
+have not run on them. The ECO stages, sign-off and the project's checks have not
+run on the latch design, and `signoff/pending` lists the slice's utilization
+and its unfinished layout.
 
 The last finished layout is run 38's: the slice of commit 7ac3381 and the top
 of run 37 (commit 05987f4), with the 36-word queue, which drops frames in
@@ -78,18 +86,19 @@ same word half a cycle early (`doc/verification.rst`).
 
 The table gives release 1.3's figures (run 33, commit 9b1dbdd, the slice's
 are release 1.2's), those of the 36-word repair (run 38, slice of commit
-7ac3381, top of run 37), and what exists for the design on the main branch.
+7ac3381, top of run 37), and what exists for the design on the main branch, whose slice was routed
+but not taken through the ECO stages.
 
-| Target | Limit | Release 1.3 (run 33) | 36-word repair (runs 37 and 38) | Main branch, 052daa3 (run 40) | Source |
+| Target | Limit | Release 1.3 (run 33) | 36-word repair (runs 37 and 38) | Main branch, 71c8ef4 (runs 40 and 41) | Source |
 |---|---|---|---|---|---|
-| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | Slice +0.070 ns, top +0.190 ns; met | Not routed; slice -0.042 ns after the clock-tree stage (flow estimate) | sign-off; flow stage report |
-| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | Slice +0.007 ns, top +0.015 ns (fast); met | Not routed; slice -0.166 ns at fast after the clock-tree stage | sign-off; flow stage report |
+| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | Slice +0.070 ns, top +0.190 ns; met | Not signed off; slice -0.984 ns extracted after routing, before the ECO stages (run 41, flow) | sign-off; flow stage report |
+| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | Slice +0.007 ns, top +0.015 ns (fast); met | Not signed off; slice -0.993 ns at slow extracted after routing, before the ECO stages (run 41, flow) | sign-off; flow stage report |
 | Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.020 ns, hold +0.026 ns; met | Setup +0.019 ns, hold +0.015 ns; met | Not run | flat timing |
 | Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160%, VSS 0.828%; met (estimate, typical power) | VDD 1.439%, VSS 0.900%; met (estimate, typical power) | Not run | grid analysis |
 | DC current density, every strap, via and tap | Under 70% of the technology limit at 1.25 times peak power | Worst 94.8% of that bar (run 28); met (estimate) | Worst 84.5% of that bar; met (estimate) | Not run | grid analysis |
 | Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | 6 cycles | 6 cycles on the RTL; not laid out | slice bench, latency run |
 | Slice throughput | 2 samples per cycle, 160 MS/s of need delivered whole | 2.00 at both levels (`FIGURE samples_per_cycle`) | 2.00; frames dropped in five orders of the stated traffic; not met | 2.00 on the RTL; every frame of orders A to E delivered (`make queue-orders`); not laid out | workload runs; queue-order run |
-| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.6% of its own rows | Slice 67.3%; top 56.5%; not met | Slice 72% after the clock-tree stage, not routed; top not laid out; not met | partition report; flow stage report |
+| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.6% of its own rows | Slice 67.3%; top 56.5%; not met | Slice 68% after routing (runs 40 and 41); top not laid out; not met | partition report; flow stage report |
 | Die area | Slice at most 2,392,000 um2, top at most 11,516,000 um2 | Slice 2,391,753 um2; top 11,508,202 um2; met | Slice 2,391,753 um2; top 11,515,888 um2; met | Slice outline kept (2,391,753 um2) | sign-off goals |
 | Memory BIST | Passes on all 16 macros in the final netlist | Passes | Passes | Not run on a final netlist | netlist BIST |
 
@@ -98,19 +107,16 @@ macros, 176.92 mW at the typical corner in run 38 (171.64 mW in run 33). It
 rests on the typical SRAM Liberty and is an estimate.
 
 Open:
-- A layout of the latch queue that routes: the word entries' clocks need a
-  structure that does not span the store with one H-tree an entry (an array
-  placement of the store by entry rows, or the entries' nets buffered outside
-  the tree builder), judged at the clock-tree stage and global routing
-  (`runs/latch_queue_run.rst`). Then the slice's and the top's layout, sign-off
-  from a clean checkout with the project's checks, `make flow-timing` and
-  `make handoff`.
+- The layout of the latch design: the slice's ECO stages on its routed
+  database, then the top's layout, sign-off of both levels from a clean
+  checkout at the flow's 8 threads with the project's checks, `make
+  flow-timing` and `make handoff` (`runs/latch_queue_run.rst`).
 - Full scan: the 12,160 word latches and 128 hold latches of each slice are
   outside the scan chains and have no BIST, so scan does not test them or the
   read multiplexer's data inputs (design review B2).
 - `signoff/pending`: the slice's utilization (`utilization_dcmp_slice`) and
-  routing (`route_dcmp_slice`) of the latch design, and the top's utilization
-  in run 37 (`utilization_dcmp_top`, 56.5% of its rows).
+  unfinished layout (`layout_dcmp_slice`) of the latch design, and the top's
+  utilization in run 37 (`utilization_dcmp_top`, 56.5% of its rows).
 - The top's utilization growth over release 1.3, about 15,900 um2 in run 37,
   about 9,300 um2 of it cells that serve the repair's new registers in the
   deaggregator and the link FIFO; the rest was not split by cell type,
@@ -189,12 +195,20 @@ Weaknesses known and not yet removed, release 1.3's, the repair's and the latch 
 - The flow's wire capacitance (`flow/layer_rc.tcl`) is fitted to one routed
   database, run 35's slice, with an RMS error of 14.8% per net above 20 fF;
   the top's long nets were not part of the fit.
-- The repair's mutant checks leave two new survivors in the slice:
-  `slice_input.sv:108` (`head_from_stage`), which changes no port on legal
-  segments, and `line_predictor.sv:190` (a held write's address bit of
-  macro 2), which was not examined (`doc/verification.rst`).
+- The mutant checks on commit 7cd7d12 leave one survivor of the slice in
+  `slice_input.sv` (`head_from_stage` stuck, which changes no port on legal
+  segments) and one of the latch store in the top's draw (one word entry's
+  gate clock inverted, which stores the same word half a cycle early), with
+  the older survivors that `doc/verification.rst` lists.
 - The queue sizes rest on `model/queue_sizing.py` and on the testbench's
-  bound, which are estimates of the pipeline's delays, not a proof.
+  bound, which are estimates of the pipeline's delays, not a proof. By that
+  bound the worst order found holds 90 of the 96 words.
+- The word entries' clocks are plain buffer trees hung on the clock tree by
+  one lead for all 95 gates, 2.0 ns, read off run 40 at the slow corner. They
+  are not balanced to the registers: in run 41 the slice's register latency at
+  slow ran from 3.00 to 4.68 ns. The port budgets are referred to the mean of
+  all register clock pins, 82% of which are these latches, so a change of
+  their latency moves every port path.
 - No bench case makes a FIFO overflow, which rated clocks do not reach; the
   lost flag after an overflow was seen only in a directed simulation with a
   slowed core clock, outside the repository.
