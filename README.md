@@ -58,14 +58,13 @@ ECO stages. With the lead of 2.0 ns of the main branch (run 41, commit
 and detailed routing ended without violation at 68% of the core, with
 -0.984 ns of setup and -0.993 ns of hold at slow once extracted. Those misses
 come from skew among the ordinary registers (the read pointer against the
-head register, the input stage against the west ports), and the ECO stages
-have not run on them. The ECO stages, sign-off and the project's checks have not
-run on the latch design, and `signoff/pending` lists the slice's utilization
-and its unfinished layout.
+head register, the input stage against the west ports). The ECO stages,
+sign-off and the project's checks have not run on the latch design, and
+`signoff/pending` lists the slice's utilization and its unfinished layout.
 
 The last finished layout is run 38's: the slice of commit 7ac3381 and the top
 of run 37 (commit 05987f4), with the 36-word queue, which drops frames in
-orders A to C of the plan (`runs/grid_eco.rst`, `runs/repair_run.rst`). It
+orders A to E of the plan (`runs/grid_eco.rst`, `runs/repair_run.rst`). It
 gives `SIGNOFF PASS dcmp_slice: 29 passed` and `SIGNOFF PASS dcmp_top: 31
 passed`, and 30 and 32 with `--release`, in a build folder carried from run
 36, with all the project's checks passing. `make flow-timing` and `make
@@ -82,12 +81,14 @@ On the RTL of the main branch, sign-off's `lock`, `design`, `bench`,
 items, 99.46% of lines and 99.25% of branches, 29 of 30 mutants caught; top 17
 of 17, 98.40% and 97.46%, 27 of 30 mutants caught. A mutant that inverts the
 clock of one word entry's gate survives, because the entry then stores the
-same word half a cycle early (`doc/verification.rst`).
+same word half a cycle early (`doc/verification.rst`). CI (`.ci/run`)
+passed with an empty home folder on a clean clone of commit 71c8ef4, the last
+that changes a file of the design, the flow or the tests, in 2,270 s.
 
 The table gives release 1.3's figures (run 33, commit 9b1dbdd, the slice's
 are release 1.2's), those of the 36-word repair (run 38, slice of commit
-7ac3381, top of run 37), and what exists for the design on the main branch, whose slice was routed
-but not taken through the ECO stages.
+7ac3381, top of run 37), and what exists for the design on the main
+branch, whose slice was routed but not taken through the ECO stages.
 
 | Target | Limit | Release 1.3 (run 33) | 36-word repair (runs 37 and 38) | Main branch, 71c8ef4 (runs 40 and 41) | Source |
 |---|---|---|---|---|---|
