@@ -171,6 +171,19 @@ budgets. The worst hold at slow is at ``u_input.stage_data[116]_reg`` from
 ``in_data[116]``, a register clocked at 4.980 ns. These misses come from the
 skew among the ungated and gated registers, not from the word latches.
 
+The electrical ECO stage (``make build/dcmp_slice/6_eco.odb NUM_THREADS=6``
+in the same clone) then repaired on the extracted routes, with its setup
+margin of 0.20 ns::
+
+   0* |  0 |   0 |   0 | 0 |  0 | +0.0% | -1.724 | -72.9 | -58.6 | 8210 | u_input.u_beat.q\[48\]_reg/D
+   final | 47 | 739 | 145 | 0 | 18 | +0.3% | -0.812 | -17.2 | -2.0 | 3744 | ctl_suppressed
+   [INFO RSZ-0032] Inserted 3500 hold buffers.
+
+Hold was repaired to +0.050 ns with 3,500 hold buffers (3.6% more area), and
+setup was left at -0.812 ns against the margin, at the ``ctl_suppressed``
+output. The stage was routing every net again when the session ended, so its
+final figures are not known.
+
 Where the latches lie
 ---------------------
 

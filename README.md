@@ -82,8 +82,10 @@ items, 99.46% of lines and 99.25% of branches, 29 of 30 mutants caught; top 17
 of 17, 98.40% and 97.46%, 27 of 30 mutants caught. A mutant that inverts the
 clock of one word entry's gate survives, because the entry then stores the
 same word half a cycle early (`doc/verification.rst`). CI (`.ci/run`)
-passed with an empty home folder on a clean clone of commit 71c8ef4, the last
-that changes a file of the design, the flow or the tests, in 2,270 s.
+passed with an empty home folder on a clean clone of commit 4cc36fb in
+2,451 s, and of commit 71c8ef4, the last that changes a file of the design,
+the flow or the tests, in 2,270 s. The commits after 4cc36fb change only the
+README and the run records.
 
 The table gives release 1.3's figures (run 33, commit 9b1dbdd, the slice's
 are release 1.2's), those of the 36-word repair (run 38, slice of commit
@@ -400,7 +402,9 @@ The test command is
     make ci
 
 It runs the `lock`, `design`, `bench`, `mutants` and `coverage` checks of
-`signoff` on both levels, the four-state reset simulation, the Makefile's
+`signoff` on both levels, the queue-order run (`make queue-orders`, orders A
+to E of the plan's buffer sizing, failing on any dropped frame), the
+four-state reset simulation, the Makefile's
 rebuild test with stand-in tools, the hand-off SDC check on a clean and a bad
 file (`tests/handoff_sdc`), takes the slice
 through global placement with the flow's own checks (constraint warnings,
