@@ -320,7 +320,7 @@ ci-place: $(BUILD)/dcmp_slice/4_1_global_place.odb
 	@grep "ci:" $(BUILD)/dcmp_slice/logs/ci_checks.log
 	@DESIGN=dcmp_slice CHECKPOINT=$< openroad -exit -no_splash flow/check_floorplan.tcl 2>&1 | grep "check:"
 
-# Continuous integration: lock, design, bench and mutants of both levels, the
+# Continuous integration: lock, design, bench, faults and mutants of both levels, the
 # queue-order run, the slice through global placement, and the early sign-off
 # of both levels
 SIGNOFF_CORES ?= 8
@@ -357,8 +357,8 @@ queue-orders:
 	QUEUE_ORDERS_OUT=$(abspath $(BUILD))/queue_orders sh tests/queue_orders/run.sh
 
 ci-function:
-	signoff run signoff/dcmp_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_dcmp_slice
-	signoff run signoff/dcmp_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_dcmp_top
+	signoff run signoff/dcmp_slice.toml --only lock,design,bench,faults,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_dcmp_slice
+	signoff run signoff/dcmp_top.toml --only lock,design,bench,faults,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_dcmp_top
 
 ci-early: ci-place $(BUILD)/dcmp_top/1_synth.v
 	signoff run signoff/dcmp_slice.toml --early $(BUILD)/dcmp_slice/4_1_global_place.odb --out $(BUILD)/signoff/early_dcmp_slice

@@ -23,7 +23,8 @@
       "+test=stall +test_mode=1",
       "+test=validity",
       "+test=reset",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,7 +36,8 @@ Top-level cases (``tests/cases/top/NAME/``)
        argument. Events are sorted by link cycle.
    * - ``expect_s0.hex`` to ``expect_s3.hex``
      - 64 bits for each expected beat of slice s: 63 optional, 62:48 segment
-       number, 47:45 zero, 44:42 local channel, 41:32 depth d, 31:16 sample
+       number, 47:45 the BIST run (counted from 1) that may flush the
+       segment, else zero, 44:42 local channel, 41:32 depth d, 31:16 sample
        at d+1, 15:0 sample at d.
 
 Slice cases (``tests/cases/slice/NAME/``)
@@ -158,6 +159,23 @@ specification. While the core reset is asserted, the slice bench requires
 may be unknown. The slice bench also requires ``in_ready`` and ``out_valid`` to
 stay low in the cycle after ``mbist_en`` falls.
 
+BIST empties every slice as it begins, and the specification withdraws a beat
+that waits in the output register at that moment without its being taken, also
+when ``bf_ready`` (``out_ready``) holds it there. The generator therefore marks
+each segment that a run may find in its slice with the run's number in bits
+47:45. These are the segments whose frame is read before ``test_mbist_en``
+rises, or may be read within 6 core cycles of the rise, and whose output may
+not have ended (at the slice, the segments that the run cuts), and they are
+always optional. Once ``test_mbist_en`` (at the slice, ``mbist_en``) has fallen
+after that run, no beat of a marked segment may be offered on ``bf_valid``
+(``out_valid``), whether or not it is taken. Without the mark such a beat would
+pass as the next beat of its optional segment, which may be cut short after any
+beat. The top bench also requires ``bf_valid`` to stay low from the 24th core
+cycle after ``test_mbist_en`` rises until it falls, because ``mbist_en``
+follows within 22 cycles and the flush lowers ``bf_valid`` in the cycle after.
+The slice bench drives ``mbist_en`` itself and requires ``out_valid`` to be low
+while it is high, after four cycles to settle.
+
 The slice bench counts the payload words that the input queue holds. A word
 is held from the cycle after its acceptance up to and including the cycle in
 which the decoder takes it, which the bench learns from the
@@ -183,6 +201,56 @@ The top bench times each BIST run. ``test_mbist_done`` must rise 5,131 to
 from ``mbist_en`` (four idle cycles, 5,120 accesses and five cycles to judge),
 plus at least two cycles of synchronizer and at most 20 cycles more for the
 frame that the deaggregator may still be sending.
+
+Beats flushed by BIST
+~~~~~~~~~~~~~~~~~~~~~
+
+A flush that leaves the valid bit of a slice's output register set
+(``tests/faults/output_valid_kept_at_flush.patch``) keeps the beat that waits
+there as BIST begins, and offers it again two cycles after ``mbist_en`` falls.
+That beat is the next beat of an optional segment, so only the BIST mark of
+its record shows it. The fault is a ``[[fault]]`` of both
+``signoff/dcmp_top.toml`` and ``signoff/dcmp_slice.toml`` with
+``fails = "bench"``.
+
+The runs below used the RTL of commit 348118b. Sign-off's bench check passes
+every run at both levels without the fault (17 of 17 items at the top, 14 of
+14 at the slice), and its ``design`` and ``lock`` checks pass. Its ``faults``
+check passes at both levels, with the four faults of the top and the one of the
+slice caught. The first row is a hand run of the top bench, built with the
+kit's SRAM model and the two cell models of ``tb/models`` as sign-off builds
+it, with ``+verilator+seed+1`` and ``+period_ns=8.51``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 38 8
+
+   * - Check
+     - Bad input
+     - Printed
+     - Result
+   * - ``bf_valid`` low in BIST (``mbist``, ``+error_limit=100000``)
+     - ``output_valid_kept_at_flush.patch`` with ``out_valid`` no longer
+       lowered by the flush
+     - ``bf_valid is 1111 24 core cycles after test_mbist_en rose``
+     - BENCH FAIL
+   * - Flushed beat offered (``mbist``), sign-off's ``faults`` check
+     - ``output_valid_kept_at_flush.patch``
+     - ``slice 2 offers a beat of the optional segment 74 ch 2 depth 4
+       samples 0058 0041 (record 579) after BIST run 1, which flushed it``,
+       and the same for the other three slices
+     - BENCH FAIL
+   * - Flushed beat offered (``bist``, ``bist_stall``), sign-off's
+       ``faults`` check
+     - ``output_valid_kept_at_flush.patch``
+     - ``out_valid offers a beat of the optional segment 12 ch 4 depth 4
+       samples ffff fffb (record 387) after BIST run 1, which flushed it``
+       (``bist_stall``, with ``out_ready`` still low)
+     - BENCH FAIL
+
+In the first row the stale beats of the other slices are taken again in every
+cycle, so the run stops on mismatched beats first under the usual error limit.
+Every other run of both benches passes with the fault.
 
 Reference model
 ---------------
@@ -459,8 +527,13 @@ from three random starts and from all ones.
    * - ``mbist``
      - BIST raised 150 link cycles into a predicted period of 4-bit
        codewords, which keeps every slice decoding, and lowered 6,400 link
-       cycles later, then a predicted, a key and a predicted firing
+       cycles later, then a predicted, a key and a predicted firing.
+       ``bf_ready`` of slice 2 falls 40 link cycles before BIST is raised and
+       rises after ``test_mbist_done``, so that the flush meets a beat waiting
+       on ``bf_ready`` there and a beat loaded in the cycle before in the
+       other slices
      - ``test_mbist_fail`` 0, ``BIST_FAIL`` 0, frames read in BIST absent,
+       no beat of a frame in flight at BIST entry offered after the run,
        every line suppressed until its key firing, every counter 0 after it
        is cleared
    * - ``maxtoggle``
@@ -546,7 +619,15 @@ from three random starts and from all ones.
        one without a break) and a predicted segment at depth 20
      - As for ``reset``, with every fail check exact, ``mbist_fail`` 0 after
        the core reset, and the last segment predicted from the word that BIST
-       wrote
+       wrote. No beat of the segment in flight offered after the first run
+   * - ``bist_stall``
+     - A key and a predicted firing, ``out_ready`` low from 4 cycles before
+       ``mbist_en`` rises in the predicted firing until 20 cycles after it
+       falls (a run of 40 cycles without accesses), then a key and a
+       predicted firing
+     - The segment in flight optional and none of its beats offered after
+       the run, the rest of that firing absent, the later firings required,
+       ``ctl_suppressed`` count exact
 
 Checks on the final databases
 -----------------------------

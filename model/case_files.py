@@ -20,9 +20,12 @@ def event_word(time, code, address=0, data=0, mask=0, argument=0):
     return value
 
 
-def beat_record(optional, segment, local, depth, sample0, sample1):
+# A beat of a segment that BIST run n (from 1) may cut carries n in bits 47:45
+def beat_record(optional, segment, local, depth, sample0, sample1, cut_by=0):
+    assert 0 <= cut_by < 8
     value = int(optional) << 63
     value |= (segment & 0x7FFF) << 48
+    value |= cut_by << 45
     value |= local << 42
     value |= depth << 32
     value |= sample1 << 16
@@ -39,6 +42,6 @@ def write_hex(path, records, digits):
             handle.write(f"{record:0{digits}x}\n")
 
 
-def segment_beats(optional, segment, local, depth, samples):
-    return [beat_record(optional, segment, local, depth + index, samples[index], samples[index + 1])
+def segment_beats(optional, segment, local, depth, samples, cut_by=0):
+    return [beat_record(optional, segment, local, depth + index, samples[index], samples[index + 1], cut_by)
             for index in range(0, len(samples), 2)]

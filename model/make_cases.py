@@ -794,6 +794,10 @@ def top_mbist():
         else:
             send_round(case, range(CHANNELS), 0, 64, kind == "key", 5, 8.0, True)
     case.bist(bist_on, bist_off)
+
+    # Hold slice 2 over BIST entry, so that the flush meets a beat waiting on bf_ready. The bench
+    # performs no event between the wait for test_mbist_done and its rise, so the hold ends after it.
+    case.stall(2, bist_on - 40, bist_off - 400)
     case.read(bist_off - 300, "BIST_FAIL")
     case.read(bist_off - 170, "STATUS", mask=0xD, expect=0x5)
     case.prepare()
@@ -1181,11 +1185,37 @@ def slice_bist():
     return case
 
 
+def slice_bist_stall():
+    case = SliceCase("bist_stall", 40, 64)
+    for local in range(8):
+        case.segment(local, 0, 64, True, 1, quotients_for(case.rng, 64, 1, 3.5), idle=4 if local == 0 else 0)
+    for local in range(8):
+        case.segment(local, 0, 64, False, 1, quotients_for(case.rng, 64, 1, 3.5),
+                     idle=250 if local == 0 else 0)
+
+    # Hold the output over the whole BIST run, so that a beat waits on out_ready as the flush begins
+    # and the end of the run finds out_ready still low
+    spans = case.schedule(2, None, True)
+    start = spans[12].first + 10
+    case.stall_span(start - 4, start + 60)
+    case.bist_on(start)
+    case.bist_off(start + 40)
+
+    # Send a key and a predicted firing after the run
+    for index, key in enumerate([True, False]):
+        for local in range(8):
+            idle = 250 if index == 0 and local == 0 else 0
+            case.segment(local, 0, 64, key, 3, quotients_for(case.rng, 64, 3, 6.0), idle=idle)
+    case.suppressed_check = True
+    case.build()
+    return case
+
+
 TOP_CASES = [top_workload, top_realtime, top_escapes, top_errors, top_ready_stall, top_reset_link,
              top_reset_core, top_registers, top_key_loss, top_mbist, top_maxtoggle, top_segment_pairs,
               top_scan_capture, top_queue_orders]
 SLICE_CASES = [slice_workload, slice_latency, slice_escapes, slice_macro_gaps, slice_multiword,
-               slice_stall, slice_validity, slice_reset, slice_bist]
+               slice_stall, slice_validity, slice_reset, slice_bist, slice_bist_stall]
 
 
 # Frame that the long counter run repeats: a predicted frame of four zero residuals

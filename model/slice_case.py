@@ -229,13 +229,20 @@ class SliceCase:
     # Certain, optional or lost, for every segment near a reset or BIST entry
     def _fates(self):
         self.fates = []
+        self.cut_by = []
         for segment, fast, slow in zip(self.segments, self.fast, self.slow):
             fate = "deliver"
             for cycle, length in self.resets:
                 fate = self._cut(fate, cycle, fast, slow, cycle + length)
-            for start, stop in self.bist_runs:
+            # Note the BIST run that cuts the segment
+            run = 0
+            for number, (start, stop) in enumerate(self.bist_runs, 1):
+                before = fate
                 fate = self._cut(fate, start, fast, slow, stop)
+                if fate != before:
+                    run = number
             self.fates.append(fate)
+            self.cut_by.append(run)
 
     def _cut(self, fate, moment, fast, slow, resume):
         assert slow.header < moment or fast.header >= resume, f"{self.name}: a segment may enter at {moment}"
@@ -302,11 +309,11 @@ class SliceCase:
                 self.classes.append("absent")
         self.suppressed_low, self.suppressed_high = low, high
         self.expect = []
-        for segment, kind in zip(self.segments, self.classes):
+        for segment, kind, run in zip(self.segments, self.classes, self.cut_by):
             if kind != "absent":
                 frame = segment.frame
                 self.expect += segment_beats(kind == "optional", segment.number, segment.local, frame.depth,
-                                             frame.samples)
+                                             frame.samples, run)
 
     # Decode the beats as written, in several outcomes, and compare with the probe
     def _self_check(self):

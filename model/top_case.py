@@ -27,6 +27,7 @@ class Fate:
     output_certain: bool = True
     cause: str = "discard"
     reason: str = ""
+    cut_by: int = 0
 
 
 @dataclass
@@ -182,15 +183,17 @@ class TopCase:
                 fates.append(Fate(False, True, "discard", "core reset"))
             elif fast.commit <= end + 40 * LINK_NS:
                 fates.append(Fate("maybe", True, "discard", "core reset"))
-        for start, stop in self.bist_runs:
+        # A frame that a run may find in its slice carries the run's number, because none of its
+        # beats may leave after the run
+        for run, (start, stop) in enumerate(self.bist_runs, 1):
             begin = start * LINK_NS
             end = stop * LINK_NS
             if slow.last < begin or fast.read > end + 40 * CORE_NS:
                 continue
             if slow.read < begin:
-                fates.append(Fate(True, False, "bist", "BIST entry"))
+                fates.append(Fate(True, False, "bist", "BIST entry", run))
             elif fast.read < begin + 6 * CORE_NS:
-                fates.append(Fate("maybe", False, "bist", "BIST entry"))
+                fates.append(Fate("maybe", False, "bist", "BIST entry", run))
             elif slow.read < end:
                 fates.append(Fate(False, True, "bist", "BIST"))
             else:
@@ -524,7 +527,7 @@ class TopCase:
             frame = self.probe.frames[self.numbers[index]]
             slice_index, local = self.places[index]
             self.expect[slice_index] += segment_beats(kind == "optional", frame.number, local, frame.depth,
-                                                      frame.samples)
+                                                      frame.samples, self.fates[index].cut_by)
 
     # Decode every received frame in several outcomes and compare with the probe
     def _self_check(self):

@@ -79,6 +79,11 @@ ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched by location after it"
 
+# The bench must see a beat that BIST flushed offered again after the run
+[[fault]]
+patch = "tests/faults/output_valid_kept_at_flush.patch"
+fails = "bench"
+
 # Synthesis ties three constant bits of the unpacker's length table
 # Bit 0 of sum_total[s] is s's own bit 0, and the RTL registers it without a
 # reset, so the netlist has a tie where the RTL has a flop. What those bits

@@ -67,6 +67,11 @@ fails = "bench"
 patch = "tests/faults/refused_bit_sticky.patch"
 fails = "bench"
 
+# The bench must see a beat that BIST flushed offered again after the run
+[[fault]]
+patch = "tests/faults/output_valid_kept_at_flush.patch"
+fails = "bench"
+
 # Reset synchronizers
 # In shift the synchronizers pass the pins straight through, and that mode is
 # not searched for crossings, so the entry names the two functional modes.

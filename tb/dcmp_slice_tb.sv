@@ -142,6 +142,8 @@ module dcmp_slice_tb;
     bit bist_requested = 1'b0;
     int since_bist = SETTLE_CYCLES;
     int bist_cycles = 0;
+    int bist_runs_ended = 0;
+    int flushed_reported = 0;
 
     // Output checking state
     int next_expected = 1;
@@ -214,6 +216,20 @@ module dcmp_slice_tb;
             end
             skip_segment();
         end
+    endfunction
+
+    // Find an offered beat among the segments that an ended BIST run flushed; return the record or 0
+    // Bits 47:45 of a record name the run that may find its segment in the
+    // slice. The flush drops such a beat, so it may not be offered again, and
+    // it can only stand among the optional records ahead of the next required one.
+    function automatic int flushed_record(logic [44:0] seen);
+        for (int index = next_expected; index <= expected_count; index++) begin
+            if (expected[index][47:45] != 3'd0 && int'(expected[index][47:45]) <= bist_runs_ended && expected[index][44:0] == seen)
+                return index;
+            if (!expected[index][63])
+                return 0;
+        end
+        return 0;
     endfunction
 
     // Check a record count against the bench's room
@@ -328,6 +344,7 @@ module dcmp_slice_tb;
                 bist_requested = 1'b0;
                 mbist_en = 1'b0;
                 since_bist = 0;
+                bist_runs_ended++;
             end
             EVENT_BIST_CHECK: begin
                 if (mbist_fail !== data[3:0])
@@ -402,6 +419,7 @@ module dcmp_slice_tb;
         bit taken = out_valid && out_ready;
         logic [44:0] beat = {out_channel, out_depth, out_sample1, out_sample0};
         int queue_words;
+        int record;
 
         // Judge nothing before the reset has acted
         if (reset_edges < RESET_EDGES) begin
@@ -434,6 +452,16 @@ module dcmp_slice_tb;
                                    out_valid, in_ready, in_release_word, in_release_head, ctl_suppressed, mbist_fail));
         if (out_valid === 1'b1 && $isunknown(beat))
             report_error("out beat has unknown bits while out_valid is high");
+
+        // Check that no beat flushed by BIST is offered after the run
+        if (running && rst_core_n && bist_runs_ended > 0 && out_valid === 1'b1) begin
+            record = flushed_record(beat);
+            if (record > 0 && record != flushed_reported) begin
+                report_error($sformatf("out_valid offers a beat of the %s (record %0d) after BIST run %0d, which flushed it",
+                                       expected_text(expected[record]), record, expected[record][47:45]));
+                flushed_reported = record;
+            end
+        end
 
         // Check the held beat while the output is stalled
         if (stalled && rst_core_n && !mbist_en) begin

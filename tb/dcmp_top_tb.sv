@@ -191,6 +191,9 @@ module dcmp_top_tb;
     logic fail_before = 1'b0;
     int bist_low_cycles = 0;
     int bist_rise_cycle = -1;
+    int bist_rise_resets = 0;
+    int bist_runs_ended = 0;
+    int flushed_reported [SLICES] = '{default: 0};
 
     // Report one failed check and stop after too many
     function automatic void report_error(string text);
@@ -323,6 +326,23 @@ module dcmp_top_tb;
             end
             skip_segment(slice);
         end
+    endfunction
+
+    // Find an offered beat among the segments that an ended BIST run flushed; return the record or 0
+    // Bits 47:45 of a record name the run that may find its segment in the
+    // slice. The flush drops such a beat, so it may not be offered again, and
+    // it can only stand among the optional records ahead of the next required one.
+    function automatic int flushed_record(int slice, logic [44:0] seen);
+        logic [63:0] listed;
+        for (int index = next_expected[slice]; index <= expected_count[slice] && index <= next_expected[slice] + RESYNC_RECORDS;
+             index++) begin
+            listed = expected[slice][index];
+            if (listed[47:45] != 3'd0 && int'(listed[47:45]) <= bist_runs_ended && listed[44:0] == seen)
+                return index;
+            if (!listed[63])
+                return 0;
+        end
+        return 0;
     endfunction
 
     // Check that the beats of one segment leave in consecutive cycles
@@ -542,8 +562,10 @@ module dcmp_top_tb;
             report_error("test_mbist_done is still high 8 cycles after test_mbist_en fell");
 
         // Time the March C- run from the rise of test_mbist_en
-        if (test_mbist_en && !bist_before)
+        if (test_mbist_en && !bist_before) begin
             bist_rise_cycle = core_cycle;
+            bist_rise_resets = core_resets;
+        end
         if (rst_core_n && test_mbist_done === 1'b1 && !done_before && bist_rise_cycle >= 0) begin
             if (core_cycle - bist_rise_cycle < BIST_RUN_CYCLES + BIST_ENTRY_MIN ||
                 core_cycle - bist_rise_cycle > BIST_RUN_CYCLES + BIST_ENTRY_MAX)
@@ -556,6 +578,8 @@ module dcmp_top_tb;
         end
         done_before = rst_core_n && (test_mbist_done === 1'b1);
         fail_before = test_mbist_fail;
+        if (bist_before && !test_mbist_en)
+            bist_runs_ended++;
         bist_before = test_mbist_en;
         if (test_mbist_done === 1'b1) begin
             mbist_done_seen = 1'b1;
@@ -571,6 +595,15 @@ module dcmp_top_tb;
             report_error("test_mbist_done is high during the core reset");
         if (test_mbist_done === 1'b1 && bf_valid !== 4'b0)
             report_error($sformatf("bf_valid is %04b while test_mbist_done is high", bf_valid));
+
+        // Check that bf_valid stays low in BIST
+        // mbist_en follows test_mbist_en within BIST_ENTRY_MAX cycles, and the
+        // flush holds bf_valid low from the cycle after until test_mbist_en falls.
+        if (rst_core_n && test_mbist_en && bist_rise_cycle >= 0 && core_resets == bist_rise_resets &&
+            core_cycle - bist_rise_cycle > BIST_ENTRY_MAX + 1 && bf_valid !== 4'b0)
+            report_error($sformatf("bf_valid is %04b %0d core cycles after test_mbist_en rose", bf_valid,
+                                   core_cycle - bist_rise_cycle));
+
         if (running && $isunknown({bf_valid, test_mbist_done, test_mbist_fail}))
             report_error($sformatf("control output unknown: bf_valid %b test_mbist_done %b test_mbist_fail %b", bf_valid,
                                    test_mbist_done, test_mbist_fail));
@@ -580,6 +613,17 @@ module dcmp_top_tb;
                     bf_sample0[16 * slice +: 16]};
             if (bf_valid[slice] === 1'b1 && $isunknown(beat))
                 report_error($sformatf("slice %0d beat has unknown bits while bf_valid is high", slice));
+
+            // Check that no beat flushed by BIST is offered after the run
+            if (running && rst_core_n && bist_runs_ended > 0 && bf_valid[slice] === 1'b1) begin
+                record = flushed_record(slice, beat);
+                if (record > 0 && record != flushed_reported[slice]) begin
+                    report_error($sformatf("slice %0d offers a beat of the %s (record %0d) after BIST run %0d, which flushed it",
+                                           slice, expected_text(expected[slice][record]), record,
+                                           expected[slice][record][47:45]));
+                    flushed_reported[slice] = record;
+                end
+            end
 
             // Check the held beat while the slice is stalled
             if (stalled[slice] && rst_core_n && !in_bist) begin
