@@ -143,7 +143,7 @@ $(BUILD)/%/stamps/6_route: FORCE
 	@flow/stamp.sh $@ flow/6_route.tcl $(OPENROAD_INPUTS) $(CORNER_INPUTS)
 
 $(BUILD)/%/stamps/6_eco: FORCE
-	@flow/stamp.sh $@ flow/6_eco.tcl $(wildcard flow/$*/6_eco.tcl) flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
+	@flow/stamp.sh $@ flow/6_eco.tcl $(wildcard flow/$*/6_eco.tcl) flow/spread_clock.tcl flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/%/stamps/6_fix: FORCE
 	@flow/stamp.sh $@ flow/6_clock_fix.tcl $(wildcard flow/$*/6_clock_fix.tcl) flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules

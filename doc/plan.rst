@@ -795,38 +795,45 @@ rows during placement only moved the spread to the bits' nets.
 
 The tree stage therefore holds the 95 word gates and their latches out of the
 tree builder (``spread_clock_gates`` in ``flow/dcmp_slice/settings.tcl``).
-Once the tree is built, each gate takes a ``sg13g2_buf_8`` beside it on the
-tree buffer within reach whose arrival leads the registers' mean by
-``spread_clock_lead``, and its latches are split in halves across the longer
-side into parts of 8, each under a ``sg13g2_buf_4`` at its centre, with two
-``sg13g2_buf_8`` above them and one more at the gate. That is 20 buffers an
-entry, 1,900 in all. The lead is the delay of the gate and its tree, so that
-the latches arrive with the registers. This matters beyond the latches,
-because the port budgets are referred to the mean arrival of all register
-clock pins, latches included. With a lead of 1.0 ns the latches arrived about
-1 ns after the registers (mean 4.601 ns at slow against 3.765 ns without
-them), and the input paths lost the difference. The lead is 2.0 ns.
+Once the registers' tree is built, each entry's latches are split in halves
+across the longer side into parts of 8, each under a ``sg13g2_buf_4`` at its
+centre, with two ``sg13g2_buf_8`` above them and one more at the gate. The 95
+gates take a tree of their own, split the same way under ``sg13g2_buf_8`` and
+reached from the clock port by a repeater every 250 um, so that no buffer of
+the registers' tree carries their load. That is 1,844 buffers in all.
 
-.. list-table:: Slice with the word gates' own trees (stage reports)
+The latches must arrive with the registers. The port budgets are referred to
+the mean arrival of all register clock pins, of which the 12,160 word latches
+are four fifths, and sign-off holds every register on a port path within
+0.5 ns of that mean at each corner. The side whose mean arrives earlier at the
+slow corner therefore takes a chain of ``sg13g2_buf_8`` at its root, once at
+the tree stage on placement estimates and again in the ECO stage on the
+extracted wires (``flow/spread_clock.tcl``). Hung on the registers' own tree
+buffers instead (run 41), the gates loaded those buffers and spread the port
+registers from 3.0 to 4.9 ns at the slow corner.
+
+.. list-table:: Mean clock arrival at the slow corner, run 42 (ns)
    :header-rows: 1
 
-   * - Stage
-     - Lead 1.0 ns (run 40, commit bbd45ef)
-     - Lead 2.0 ns (run 41, commit 71c8ef4)
-   * - Clock-tree stage
-     - 67%, -0.302 ns setup, -0.151 ns hold at fast
-     - 68%, setup met, -0.009 ns hold at fast
-   * - Global routing and its repair
-     - No overflow, -0.101 ns setup, hold met
-     - No overflow, setup and hold met
+   * - Point
+     - Word latches
+     - Other registers
+     - Chain added
+   * - Clock-tree stage, placement estimates
+     - 3.800
+     - 3.764
+     - none
    * - Detailed routing, extracted
-     - No violation, -0.945 ns setup, -0.980 ns hold at slow
-     - No violation, -0.984 ns setup, -0.993 ns hold at slow
+     - 4.244
+     - 3.716
+     -
+   * - ECO stage, extracted, after the chain
+     - 4.244
+     - 4.262
+     - 7 ahead of the registers
 
-The skew of the ungated tree remains. In run 40 the extracted worst path ran
-from ``read_select[55]`` (clock at 4.744 ns) into the head register (clock at
-3.378 ns). The ECO stages, which repair such paths on the routed database,
-have not run on the latch design.
+The chains at the registers' root delay the SRAMs and every other register
+alike, so they add latency but no skew among them.
 
 Queue-order run
 ~~~~~~~~~~~~~~~

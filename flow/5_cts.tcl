@@ -57,6 +57,11 @@ if {[info exists spread_clock_gates]} {
         foreach iterm $sinks {
             $iterm disconnect
         }
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {[llength [$clock_net getBTerms]] != 1} {
+            utl::error FLW 74 "spread clock gate [$inst getName] is not on a clock port's net"
+        }
+        set spread_clock_port [lindex [$clock_net getBTerms] 0]
         [$inst findITerm CLK] disconnect
         lappend spread_groups [list $inst $gated_net $sinks]
     }
@@ -170,11 +175,14 @@ foreach iterm $early_pins {
 }
 
 # Hang each spread clock group
-# Each gate takes a sg13g2_buf_8 beside it on the tree buffer within reach
-# whose arrival is nearest to the registers' mean less the group's lead. Its
-# sinks are split in halves across the longer side until a part holds at most
-# 8, each part takes a sg13g2_buf_4 at its centre, and the buffers are split
-# the same way under sg13g2_buf_8 until one is left, which stands at the gate.
+# Each gate's sinks are split in halves across the longer side until a part
+# holds at most 8, each part takes a sg13g2_buf_4 at its centre, and the
+# buffers are split the same way under sg13g2_buf_8 until one is left, which
+# stands at the gate. The gates themselves take a tree of their own from the
+# clock port, split the same way under sg13g2_buf_8 and reached by repeaters,
+# so that no tree buffer of the registers carries their load. The side whose
+# sinks arrive earlier at the slow corner then takes a chain of sg13g2_buf_8 at
+# its root, so that the gated sinks and the other registers share one mean.
 proc split_parts {items} {
     if {[llength $items] <= 8} {
         return [list $items]
@@ -188,87 +196,146 @@ proc split_parts {items} {
     return [concat [split_parts [lrange $sorted 0 [expr {$half - 1}]]] [split_parts [lrange $sorted $half end]]]
 }
 
+# Tree of one buffer master per level over items {x y load_iterm}; each buffer
+# is named PREFIX_LEVEL_PART and its net PREFIX_net_LEVEL_PART, so that no
+# net shares a name with a cell. Returns the top buffer's input and the count.
+proc build_plain_tree {items prefix leaf_master trunk_master} {
+    set count 0
+    set level 0
+    while {[llength $items] > 1 || $level == 0} {
+        set master [expr {$level == 0 ? $leaf_master : $trunk_master}]
+        set next {}
+        set part_index 0
+        foreach part [split_parts $items] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $part {lindex $item 0}]] / double([llength $part]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / double([llength $part]))}]
+            set buffer [odb::dbInst_create $::block $master ${prefix}_${level}_$part_index]
+            set net [odb::dbNet_create $::block ${prefix}_net_${level}_$part_index]
+            $net setSigType CLOCK
+            [$buffer findITerm X] connect $net
+            foreach item $part {
+                [lindex $item 2] connect $net
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend next [list $x $y [$buffer findITerm A]]
+            incr part_index
+            incr count
+        }
+        set items $next
+        incr level
+    }
+    return [list [lindex $items 0 2] $count]
+}
+
+# Mean clock arrival at the slow and fast corners of the register clock pins,
+# split by whether the instance matches the spread groups' sinks
+proc spread_means {sink_names} {
+    set times {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            set side [expr {[dict exists $sink_names [[sta::sta_to_db_inst [$pin instance]] getName]] ? "gated" : "registers"}]
+            dict for {corner time} $corners {
+                dict lappend times $side,$corner $time
+            }
+        }
+    }
+    return [dict map {key values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}}]
+}
+
 if {[llength $spread_groups]} {
-    set mean [expr {[tcl::mathop::+ {*}[dict values $register_arrival]] / [dict size $register_arrival]}]
-    set target [expr {$mean - $spread_clock_lead * 1e-9}]
     set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
     set trunk_master [[ord::get_db] findMaster sg13g2_buf_8]
-    set misses {}
     set added 0
     set index 0
+    set gate_items {}
+    set sink_names {}
     foreach group $spread_groups {
         lassign $group gate gated_net sinks
         lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
-
-        # Tree buffer nearest in arrival, with the sg13g2_buf_8 beside the gate
-        set best {}
-        foreach reach {150 300 600 1200} {
-            foreach driver $free_drivers {
-                lassign [$driver getAvgXY] found x y
-                set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-                if {$distance > $reach || [llength [[$driver getNet] getITerms]] >= 8} {
-                    continue
-                }
-                set arrival [dict get [::clock_arrival::at_vertex [lindex [[get_pins [$driver getName]] vertices] 0] rise] \
-                    [lindex [dict keys $latencies] 0] slow]
-                set miss [expr {abs($arrival + 0.12e-9 - $target)}]
-                if {![llength $best] || $miss < [lindex $best 0]} {
-                    set best [list $miss $driver]
-                }
-            }
-            if {[llength $best] && [lindex $best 0] < 0.15e-9} {
-                break
-            }
-        }
-        lassign $best miss driver
-        lappend misses $miss
-        set buffer [odb::dbInst_create $block $trunk_master spread_clock_gate_$index]
-        set net [odb::dbNet_create $block spread_clock_gate_$index]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [$driver getNet]
-        [$buffer findITerm X] connect $net
-        [$gate findITerm CLK] connect $net
-        $buffer setLocation $gate_x $gate_y
-        $buffer setPlacementStatus PLACED
-        incr added
 
         # Plain tree under the gate
         set items {}
         foreach iterm $sinks {
             lassign [$iterm getAvgXY] found x y
             lappend items [list $x $y $iterm]
+            dict set sink_names [[$iterm getInst] getName] 1
         }
-        set level 0
-        while {[llength $items] > 1 || $level == 0} {
-            set master [expr {$level == 0 ? $leaf_master : $trunk_master}]
-            set next {}
-            set part_index 0
-            foreach part [split_parts $items] {
-                set x [expr {round([tcl::mathop::+ {*}[lmap item $part {lindex $item 0}]] / double([llength $part]))}]
-                set y [expr {round([tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / double([llength $part]))}]
-                set name spread_clock_${index}_${level}_$part_index
-                set buffer [odb::dbInst_create $block $master $name]
-                set net [odb::dbNet_create $block $name]
-                $net setSigType CLOCK
-                [$buffer findITerm X] connect $net
-                foreach item $part {
-                    [lindex $item 2] connect $net
-                }
-                $buffer setLocation $x $y
-                $buffer setPlacementStatus PLACED
-                lappend next [list $x $y [$buffer findITerm A]]
-                incr part_index
-                incr added
-            }
-            set items $next
-            incr level
-        }
-        [lindex $items 0 2] connect $gated_net
-        [[lindex $items 0 2] getInst] setLocation $gate_x $gate_y
+        lassign [build_plain_tree $items spread_clock_$index $leaf_master $trunk_master] top count
+        $top connect $gated_net
+        [$top getInst] setLocation $gate_x $gate_y
+        incr added $count
+        lappend gate_items [list $gate_x $gate_y [$gate findITerm CLK]]
         incr index
     }
-    puts [format "clock tree: %d spread clock gates hung %.3f ns ahead of the registers' mean of %.3f ns (worst miss %.3f ns), %d buffers added" \
-        [llength $spread_groups] $spread_clock_lead [expr {$mean * 1e9}] [expr {[tcl::mathfunc::max {*}$misses] * 1e9}] $added]
+
+    # Tree of the gates, and repeaters every 250 um from the clock port to its top
+    lassign [build_plain_tree $gate_items spread_gate $trunk_master $trunk_master] gate_top count
+    incr added $count
+    set port_net [$spread_clock_port getNet]
+    set root_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    lassign [$spread_clock_port getFirstPinLocation] found port_x port_y
+    lassign [$gate_top getAvgXY] found top_x top_y
+    set repeaters [expr {max(1, int(ceil((abs($top_x - $port_x) + abs($top_y - $port_y)) / (250.0 * $dbu))))}]
+    set net $port_net
+    for {set step 0} {$step < $repeaters} {incr step} {
+        set buffer [odb::dbInst_create $block $trunk_master spread_gate_repeater_$step]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block spread_gate_repeater_net_$step]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        $buffer setLocation [expr {round($port_x + ($top_x - $port_x) * $step / double($repeaters))}] \
+            [expr {round($port_y + ($top_y - $port_y) * $step / double($repeaters))}]
+        $buffer setPlacementStatus PLACED
+        if {$step == 0} {
+            set gate_root [$buffer findITerm A]
+        }
+        incr added
+    }
+    $gate_top connect $net
+    incr added $repeaters
+    detailed_placement
+    estimate_parasitics -placement
+
+    # Balance the two sides' means at the slow corner, with about 0.11 ns a
+    # sg13g2_buf_8 and a second pass on the measured step
+    set means [spread_means $sink_names]
+    puts [format "clock tree: gated sinks' mean %.3f ns, registers' mean %.3f ns at slow before balancing" \
+        [dict get $means gated,slow] [dict get $means registers,slow]]
+    set step_ns 0.11
+    set delays 0
+    foreach pass {1 2} {
+        set gap [expr {[dict get $means registers,slow] - [dict get $means gated,slow]}]
+        set count [expr {int(round(abs($gap) / $step_ns))}]
+        if {$count == 0} {
+            break
+        }
+        set loads [expr {$gap > 0 ? [list $gate_root] : $root_loads}]
+        set pins [lmap iterm $loads {get_pins [$iterm getName]}]
+        for {set stage 0} {$stage < $count} {incr stage} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+                -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]] \
+                -buffer_name spread_balance_${pass}_$stage -net_name spread_balance_net_${pass}_$stage
+            foreach iterm $loads {
+                [$iterm getNet] setSigType CLOCK
+            }
+            incr delays
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        set before $gap
+        set means [spread_means $sink_names]
+        set after [expr {[dict get $means registers,slow] - [dict get $means gated,slow]}]
+        puts [format "clock tree: pass %d, %d sg13g2_buf_8 ahead of the %s, gap %.3f ns to %.3f ns" $pass $count \
+            [expr {$gap > 0 ? "gates" : "registers"}] $before $after]
+        if {abs($before - $after) > 0.01} {
+            set step_ns [expr {abs($before - $after) / $count}]
+        }
+    }
+    incr added $delays
+    puts [format "clock tree: %d spread clock gates on a tree of their own, %d buffers added; mean at slow %.3f ns gated, %.3f ns registers; at fast %.3f ns gated, %.3f ns registers" \
+        [llength $spread_groups] $added [dict get $means gated,slow] [dict get $means registers,slow] \
+        [dict get $means gated,fast] [dict get $means registers,fast]]
 }
 
 # Hang each hardened block as late as its own latency asks

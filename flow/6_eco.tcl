@@ -22,6 +22,23 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Balance the spread clock groups on the extracted wires
+# The tree stage balances the word latches' mean against the registers' on
+# placement estimates. Extraction put them 0.53 ns later at the slow corner in
+# run 42, beyond the 0.5 ns that the port registers may stand from the mean
+# of all register clock pins, so the balance is measured again here.
+set spread_buffers 0
+if {[info exists spread_clock_gates]} {
+    source flow/spread_clock.tcl
+    set gates [lmap inst [$block getInsts] {expr {[string match $spread_clock_gates [$inst getName]] ? $inst : [continue]}}]
+    set spread_buffers [balance_spread_clock $gates spread_eco_balance {
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $out/6_route_$corner.spef
+        }
+    }]
+}
+
 # Split clock nets over the fanout limit
 # The tree builder leaves up to 16 sinks on the root buffer of some gated
 # branches, against the kit's limit of 8, and never repairs clock nets. Each
@@ -116,7 +133,7 @@ read_constraints
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" \
     $setup_slack $hold_slack $electrical]
 
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $clock_splits > 0 || $far_pins > 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $clock_splits > 0 || $far_pins > 0 || $spread_buffers > 0} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment

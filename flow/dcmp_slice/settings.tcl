@@ -61,10 +61,11 @@ set clock_cluster_diameter 60
 # latches spans the store, and the tree builder gave each an H-tree of about 55
 # buffers (run 40). Their gates are held out of the tree builder instead, and
 # each entry's latches take a plain tree of 16 sg13g2_buf_4 under three
-# sg13g2_buf_8. Hung 1.0 ns ahead of the registers' mean, the latches arrived
-# about 1 ns after it at the slow corner (run 40), so the gates lead by 2.0 ns.
+# sg13g2_buf_8. The gates take a tree of their own from the clock port: hung
+# on the registers' tree buffers (run 41), they loaded those buffers and put
+# the port registers from 3.0 to 4.9 ns at the slow corner, against 0.5 ns
+# allowed about the mean.
 set spread_clock_gates {u_input.g_word*.u_entry.u_gate.u_cell}
-set spread_clock_lead 2.0
 
 # Routing
 # Metal2 and Metal3 carry the pin access and most short wires of the dense
