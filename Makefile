@@ -146,7 +146,7 @@ $(BUILD)/%/stamps/6_eco: FORCE
 	@flow/stamp.sh $@ flow/6_eco.tcl $(wildcard flow/$*/6_eco.tcl) flow/spread_clock.tcl flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/%/stamps/6_fix: FORCE
-	@flow/stamp.sh $@ flow/6_clock_fix.tcl $(wildcard flow/$*/6_clock_fix.tcl) flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
+	@flow/stamp.sh $@ flow/6_clock_fix.tcl $(wildcard flow/$*/6_clock_fix.tcl) flow/spread_clock.tcl flow/spread_centre.tcl flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/%/stamps/6_grid: FORCE
 	@flow/stamp.sh $@ flow/6_grid.tcl $(wildcard flow/$*/grid_moves.tcl) flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules

@@ -808,7 +808,10 @@ are four fifths, and sign-off holds every register on a port path within
 0.5 ns of that mean at each corner. The side whose mean arrives earlier at the
 slow corner therefore takes a chain of ``sg13g2_buf_8`` at its root, once at
 the tree stage on placement estimates and again in the ECO stage on the
-extracted wires (``flow/spread_clock.tcl``). Hung on the registers' own tree
+extracted wires (``flow/spread_clock.tcl``). The clock-fix stage then centres
+the other registers on the mean of all register clock pins, taking buffers out
+of the registers' chain or adding them, so that the earliest and the latest
+register stand about equally far from it (``flow/spread_centre.tcl``). Hung on the registers' own tree
 buffers instead (run 41), the gates loaded those buffers and spread the port
 registers from 3.0 to 4.9 ns at the slow corner.
 
@@ -831,6 +834,14 @@ registers from 3.0 to 4.9 ns at the slow corner.
      - 4.244
      - 4.262
      - 7 ahead of the registers
+   * - ECO stage, extracted after its reroute
+     - 4.269
+     - 4.416 (4.227 to 4.867)
+     -
+   * - Clock-fix stage, before its reroute
+     - 
+     - 3.922 to 4.542, mean of all 4.240
+     - 3 removed
 
 The chains at the registers' root delay the SRAMs and every other register
 alike, so they add latency but no skew among them.

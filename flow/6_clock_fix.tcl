@@ -68,6 +68,23 @@ foreach entry $pins {
     incr fixed
 }
 
+# Centre the registers of a level with spread clock groups
+# After the ECO's reroute the slice's registers stood 0.15 ns later against the
+# word latches than its estimate (run 42), and their latest, the input stage,
+# 0.57 ns after the mean of all register clock pins at slow.
+set centred 0
+if {[info exists spread_clock_gates]} {
+    source flow/spread_clock.tcl
+    source flow/spread_centre.tcl
+    set gates [lmap inst [$block getInsts] {expr {[string match $spread_clock_gates [$inst getName]] ? $inst : [continue]}}]
+    set centred [centre_spread_clock $gates spread_fix_balance {
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $out/6_fix_start_$corner.spef
+        }
+    }]
+}
+
 # Hold left over from the ECO's reroute
 # A level may repair hold once more here, to fix_hold_margin, where the ECO's
 # reroute left an endpoint under fix_hold_floor at either corner. The ECO then
@@ -88,7 +105,7 @@ if {[info exists fix_hold_margin]} {
     }
 }
 
-if {$fixed == 0 && $hold_repaired == 0} {
+if {$fixed == 0 && $hold_repaired == 0 && $centred == 0} {
     file copy -force $out/6_eco.odb $out/6_fix.odb
     file mtime $out/6_fix.odb [clock seconds]
     exit

@@ -5,3 +5,9 @@
 set clock_pin_slew_limit 0.18
 set clock_fix_hold_room 0.15
 set clock_fix_buffer sg13g2_buf_4
+
+# Hold left over from the ECO's reroute
+# Run 42's ECO left -0.156 ns of hold at fast on the input stage, and the
+# registers move against the word latches here, so hold is repaired once more.
+set fix_hold_floor 0.03
+set fix_hold_margin 0.05
