@@ -605,11 +605,14 @@ store.
        186,000 um2 of tree in all, which fills the slice to 72% of its core
        after the clock-tree stage and stops global routing.
      - The tree stage holds the 95 word gates and their latches out of the
-       tree builder, hangs each gate on the tree ahead of the registers'
-       mean by the delay of its group (2.0 ns), and gives each entry's
-       latches a plain tree of 19 buffers. Rows by entry, held during global
-       placement, only spread the bits' nets instead.
-     - Runs 40 and 41: 67% and 68% after the clock-tree stage, global
-       routing without overflow, detailed routing without violation. The
-       entries' latency against the hold latch's is checked by the flow's
-       timing, and sign-off has not run.
+       tree builder, gives each entry's latches a plain tree of 19 buffers
+       and the gates a tree of their own from the clock port, and balances
+       the latches' mean arrival against the other registers' with a chain
+       of buffers at the earlier side's root. The ECO stage balances again
+       on the extracted wires, and the clock-fix stage centres the other
+       registers on the mean of all register clock pins. Rows by entry,
+       held during global placement, only spread the bits' nets instead.
+     - Run 42 (commit 96fd1a9): 68% after routing, detailed routing without
+       violation, and sign-off's port skew met at every corner. Its word
+       latch clock pins read up to 237 ps of slew at typical against 150 ps
+       (``signoff/pending``).

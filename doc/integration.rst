@@ -13,9 +13,10 @@ taps are on the north edge.
 These notes describe the last finished layout, which is of commit 7ac3381.
 The design on the main branch has since changed the slice's input queue to 96
 words in latch entries (commit 71c8ef4), so that the probe's traffic is
-delivered whole. That design has not been laid out to the end: its slice was
-routed but has not been through the ECO stages, and its top has not been laid
-out (``runs/latch_queue_run.rst``), so no hand-off views exist for it, and
+delivered whole. Run 42 laid its slice out to GDS and views, which sign-off
+passes but for one hold endpoint and the word latches' clock slew
+(``signoff/pending``), and built its top on them without finishing
+(``runs/gate_tree_run.rst``). No hand-off views exist for that design, and
 everything below is of commit 7ac3381. The ports, pins, clocks,
 modes and registers are the same in both. Commit 7ac3381 is release 1.3 with
 a repaired RTL: the slice's input queue holds 36 words and 16

@@ -780,9 +780,8 @@ The slice's outline is frozen by the locked die area, so its core stays
 701,430 um2 of routed cells beside the four macros. The slice with 36 flop
 words routed at 67.3% of it (runs 37 and 38). The 96-word slice fills 63% of
 it after placement and 68% after detailed routing, with the word gates' own
-clock trees below (run 40), so the utilization target is not met. The miss
-stands in ``signoff/pending`` as ``utilization_dcmp_slice``. The slice has not
-been through the ECO stages or sign-off.
+clock trees below (run 42), so the utilization target is not met. The miss
+stands in ``signoff/pending`` as ``utilization_dcmp_slice``.
 
 The clock of the word entries needs a structure of its own. Each entry is one
 gated net of 128 latches, and placement lays the store out by bit: the 95

@@ -539,3 +539,16 @@ is the placed standard-cell and macro area over the partition's core area.
      - 0
      - slice 68%
      - ``latch_queue_run.rst``
+   * - 42
+     - 348118b to 96fd1a9
+     - ``dcmp_slice``, ``dcmp_top``
+     - The word gates on a tree of their own, balanced against the other
+       registers at the tree, ECO and clock-fix stages; slice to GDS and
+       sign-off, top built on its views and stopped in its ECO stage
+     - -0.014 (slice, final stage)
+     - -0.038
+     - -0.159 at fast (slice, one endpoint)
+     - 0
+     - 0
+     - slice 68%
+     - ``gate_tree_run.rst``

@@ -13,17 +13,19 @@ once and placed four times, and a top (`dcmp_top`).
 
 The picture is the routed top of the 36-word repair, run 37 (commit 05987f4,
 the top's last stages with e0d2e23's Makefile), drawn from its GDS. The design
-on the main branch, with its latch queue, has no routed layout yet. The routed
-slice of the same run is in `doc/images/dcmp_slice_routed.png`; run 38 moved
-13 of its cells by a few rows, which the pictures do not show. The placed
-pictures and `doc/images/dcmp_top_eco_region.png` (the ECO's new cells of
-release 1.3) are older and were not drawn again.
+on the main branch, with its latch queue, has a routed slice (run 42) but no
+finished top yet. The routed slice of run 37 is in
+`doc/images/dcmp_slice_routed.png`; run 38 moved 13 of its cells by a few
+rows, which the pictures do not show. The placed pictures and
+`doc/images/dcmp_top_eco_region.png` (the ECO's new cells of release 1.3) are
+older and were not drawn again.
 
 ## Status
 
-The design on the main branch is commit 71c8ef4: the repair of release 1.3
-with a new input queue in the slice. Its RTL changes both levels against
-release 1.3:
+The design on the main branch is commit 96fd1a9: the repair of release 1.3
+with a new input queue in the slice, and the slice's clock tree and benches
+of this round. Its RTL (frozen as of commit 052daa3) changes both levels
+against release 1.3:
 
 - `reg_ack` is a register that a register-domain copy of the core reset holds
   off, so it never rises while the core domain is in reset; it now rises on
@@ -43,24 +45,33 @@ release 1.3:
   hunts), which breaks every channel.
 - The hand-off SDC check fails on OpenROAD's `[WARNING ...]` lines.
 
-**The latch queue is routed but not signed off, and its top is not laid
-out.** Runs 40 and 41 built the slice from clean clones through eleven commits
-of the queue and its clock tree (`runs/latch_queue_run.rst`). Placement lays the
-word store out by bit, so each entry's gated net of 128 latches spans the
-store; left to the tree builder, each got an H-tree of about 55 buffers, and
-the slice filled 72% of its core and failed global routing. The tree stage
-now hangs the 95 word gates ahead of the registers and gives each entry's
-latches a plain tree of 19 buffers. With a lead of 1.0 ns (run 40, commit
-bbd45ef) the slice routed without a violation at 68% of its core, with
--0.945 ns of setup and -0.980 ns of hold at slow once extracted, before the
-ECO stages. With the lead of 2.0 ns of the main branch (run 41, commit
-71c8ef4, 6 threads) setup and hold were met after global routing's repair,
-and detailed routing ended without violation at 68% of the core, with
--0.984 ns of setup and -0.993 ns of hold at slow once extracted. Those misses
-come from skew among the ordinary registers (the read pointer against the
-head register, the input stage against the west ports). The ECO stages,
-sign-off and the project's checks have not run on the latch design, and
-`signoff/pending` lists the slice's utilization and its unfinished layout.
+**The latch queue's slice is laid out to GDS and signed off with misses; its
+top is not finished.** Run 42 built the slice at the flow's 8 threads from an
+empty build folder, through commits 6e40539 and 96fd1a9
+(`runs/gate_tree_run.rst`). The 95 word gates now take a tree of their own
+from the clock port, and chains of buffers balance the word latches against
+the other registers at the tree, ECO and clock-fix stages, because the port
+budgets are referred to the mean of all register clock pins, four fifths of
+which are word latches. Every buffer net of those trees is named apart from
+its cell, so the final netlist reads in Yosys. The slice routed without a DRC
+violation at 68% of its core. Sign-off gives `SIGNOFF FAIL dcmp_slice` with
+28 checks passed: setup +0.076 ns at slow, port skew 0.424 ns against 0.5 ns,
+and every layout, netlist and bench check passes, but hold misses by
+0.162 ns at one endpoint (`in_data[45]` to `stage_data[45]`) and the word
+latches' clock pins read up to 237 ps of slew at typical against 150 ps. Both
+misses stand in `signoff/pending` with their figures, and `runs/signoff.csv`
+holds the slice's figures of run 42.
+
+The top of run 42 was built on that slice's views with `make -j2 signoff`,
+and it was stopped in the top's clock-fix stage. After its ECO stage the
+top's flow read -0.605 ns of setup at slow with its own margins, on the core
+reset synchronizer's recovery and on paths into the slices' `rst_core_n` and
+`test_scan_in` pins. The slice's clock latency
+is about 4.2 ns at slow (2.7 ns in release 1.3), and the top's tree builder
+balances its core registers to it, so they spread over 1.75 ns at slow after
+the top's tree stage (5.70 to 7.46 ns), with the deaggregator's gated groups
+earliest. `make flow-timing`, `make handoff` and the project's checks have not
+run on the latch design.
 
 The last finished layout is run 38's: the slice of commit 7ac3381 and the top
 of run 37 (commit 05987f4), with the 36-word queue, which drops frames in
@@ -77,31 +88,34 @@ Release 1.3 (tag `release-1.3`, design commit 9b1dbdd) stays the last
 release. Only `SIGNOFF PASS` counts as signed off.
 
 On the RTL of the main branch, sign-off's `lock`, `design`, `bench`,
-`coverage` and `mutants` checks pass at both levels: slice 13 of 13 bench
-items, 99.46% of lines and 99.25% of branches, 29 of 30 mutants caught; top 17
-of 17, 98.40% and 97.46%, 27 of 30 mutants caught. A mutant that inverts the
-clock of one word entry's gate survives, because the entry then stores the
-same word half a cycle early (`doc/verification.rst`). CI (`.ci/run`)
-passed with an empty home folder on a clean clone of commit 4cc36fb in
-2,451 s, and of commit 71c8ef4, the last that changes a file of the design,
-the flow or the tests, in 2,270 s. The commits after 4cc36fb change only the
-README and the run records.
+`faults`, `coverage` and `mutants` checks pass at both levels: slice 14 of 14
+bench items, 99.46% of lines and 99.25% of branches, 29 of 30 mutants caught;
+top 17 of 17, 98.40% and 97.46%, 27 of 30 mutants caught. The benches reject
+a beat that BIST flushed and that is offered again after the run, and the
+fault that keeps the output register's valid bit through the flush
+(`tests/faults/output_valid_kept_at_flush.patch`) fails the bench at both
+levels. A mutant that inverts the clock of one word entry's gate survives,
+because the entry then stores the same word half a cycle early
+(`doc/verification.rst`). CI (`.ci/run`, which now runs the `faults` check
+too) passed with an empty home folder on a clean clone of commit 6e40539 in
+3,088 s, beside a layout run.
 
 The table gives release 1.3's figures (run 33, commit 9b1dbdd, the slice's
 are release 1.2's), those of the 36-word repair (run 38, slice of commit
 7ac3381, top of run 37), and what exists for the design on the main
-branch, whose slice was routed but not taken through the ECO stages.
+branch, whose slice run 42 laid out and signed off with misses and whose top
+it did not finish.
 
-| Target | Limit | Release 1.3 (run 33) | 36-word repair (runs 37 and 38) | Main branch, 71c8ef4 (runs 40 and 41) | Source |
+| Target | Limit | Release 1.3 (run 33) | 36-word repair (runs 37 and 38) | Main branch, 96fd1a9 (run 42) | Source |
 |---|---|---|---|---|---|
-| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | Slice +0.070 ns, top +0.190 ns; met | Not signed off; slice -0.984 ns extracted after routing, before the ECO stages (run 41, flow) | sign-off; flow stage report |
-| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | Slice +0.007 ns, top +0.015 ns (fast); met | Not signed off; slice -0.993 ns at slow extracted after routing, before the ECO stages (run 41, flow) | sign-off; flow stage report |
+| Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | Slice +0.070 ns, top +0.190 ns; met | Slice met at sign-off; top not finished, -0.622 ns extracted after routing with the flow's margins (flow) | sign-off; flow stage report |
+| Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | Slice +0.007 ns, top +0.015 ns (fast); met | Slice -0.162 ns at one endpoint (`in_data[45]`), not met; top not finished | sign-off; flow stage report |
 | Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.020 ns, hold +0.026 ns; met | Setup +0.019 ns, hold +0.015 ns; met | Not run | flat timing |
-| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160%, VSS 0.828%; met (estimate, typical power) | VDD 1.439%, VSS 0.900%; met (estimate, typical power) | Not run | grid analysis |
+| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160%, VSS 0.828%; met (estimate, typical power) | VDD 1.439%, VSS 0.900%; met (estimate, typical power) | Slice passes sign-off's `ir`; grid analysis not run | grid analysis |
 | DC current density, every strap, via and tap | Under 70% of the technology limit at 1.25 times peak power | Worst 94.8% of that bar (run 28); met (estimate) | Worst 84.5% of that bar; met (estimate) | Not run | grid analysis |
-| Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | 6 cycles | 6 cycles on the RTL; not laid out | slice bench, latency run |
+| Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | 6 cycles | 6 cycles on the RTL | slice bench, latency run |
 | Slice throughput | 2 samples per cycle, 160 MS/s of need delivered whole | 2.00 at both levels (`FIGURE samples_per_cycle`) | 2.00; frames dropped in five orders of the stated traffic; not met | 2.00 on the RTL; every frame of orders A to E delivered (`make queue-orders`); not laid out | workload runs; queue-order run |
-| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.6% of its own rows | Slice 67.3%; top 56.5%; not met | Slice 68% after routing (runs 40 and 41); top not laid out; not met | partition report; flow stage report |
+| Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.6% of its own rows | Slice 67.3%; top 56.5%; not met | Slice 68% after routing; top not finished; not met | partition report; flow stage report |
 | Die area | Slice at most 2,392,000 um2, top at most 11,516,000 um2 | Slice 2,391,753 um2; top 11,508,202 um2; met | Slice 2,391,753 um2; top 11,515,888 um2; met | Slice outline kept (2,391,753 um2) | sign-off goals |
 | Memory BIST | Passes on all 16 macros in the final netlist | Passes | Passes | Not run on a final netlist | netlist BIST |
 
@@ -110,15 +124,23 @@ macros, 176.92 mW at the typical corner in run 38 (171.64 mW in run 33). It
 rests on the typical SRAM Liberty and is an estimate.
 
 Open:
-- The layout of the latch design: the slice's ECO stages on its routed
-  database, then the top's layout, sign-off of both levels from a clean
-  checkout at the flow's 8 threads with the project's checks, `make
-  flow-timing` and `make handoff` (`runs/latch_queue_run.rst`).
+- The slice's hold miss: -0.162 ns at one endpoint (`in_data[45]` to
+  `stage_data[45]`), which the electrical stage's buffer reopened after the
+  clock-fix stage's repair; no stage after it repairs hold.
+- The word latches' clock slew: 237 ps at typical against 150 ps, 5,474 of
+  14,845 register clock pins over, from the sg13g2_buf_4 leaves of the word
+  entries' plain trees.
+- The top of the latch design: run 42 built it on the slice's views and did
+  not finish it. Its core registers spread over 1.75 ns at slow, because the
+  tree builder balances them to the slice's 4.28 ns of clock latency, and its
+  flow read -0.622 ns of setup after routing. Sign-off of the top, `make
+  flow-timing`, `make handoff` and the project's checks have not run on the
+  latch design.
 - Full scan: the 12,160 word latches and 128 hold latches of each slice are
   outside the scan chains and have no BIST, so scan does not test them or the
   read multiplexer's data inputs (design review B2).
-- `signoff/pending`: the slice's utilization (`utilization_dcmp_slice`) and
-  unfinished layout (`layout_dcmp_slice`) of the latch design, and the top's
+- `signoff/pending`: the slice's utilization (`utilization_dcmp_slice`, 68%),
+  hold and clock slew, the top's sign-off of the latch design, and the top's
   utilization in run 37 (`utilization_dcmp_top`, 56.5% of its rows).
 - The top's utilization growth over release 1.3, about 15,900 um2 in run 37,
   about 9,300 um2 of it cells that serve the repair's new registers in the
@@ -206,12 +228,17 @@ Weaknesses known and not yet removed, release 1.3's, the repair's and the latch 
 - The queue sizes rest on `model/queue_sizing.py` and on the testbench's
   bound, which are estimates of the pipeline's delays, not a proof. By that
   bound the worst order found holds 90 of the 96 words.
-- The word entries' clocks are plain buffer trees hung on the clock tree by
-  one lead for all 95 gates, 2.0 ns, read off run 40 at the slow corner. They
-  are not balanced to the registers: in run 41 the slice's register latency at
-  slow ran from 3.00 to 4.68 ns. The port budgets are referred to the mean of
-  all register clock pins, 82% of which are these latches, so a change of
-  their latency moves every port path.
+- The word entries' clocks are plain buffer trees under a tree of the 95
+  gates from the clock port. The balance against the other registers is a
+  chain of buffers at one root, set on measured means at the tree, ECO and
+  clock-fix stages (run 42). The port budgets are referred to the mean of all
+  register clock pins, 82% of which are these latches, so a change of their
+  latency moves every port path. Their leaves drive 8 latches from a
+  sg13g2_buf_4, which gives up to 237 ps of clock slew at typical.
+- The slice's clock latency is about 4.2 ns at slow (run 42, 2.7 ns in
+  release 1.3), and the top's tree builder balances its registers to it. The
+  top's core registers then spread over 1.75 ns at slow after its tree stage
+  (5.70 to 7.46 ns), the gated groups of the deaggregator earliest.
 - No bench case makes a FIFO overflow, which rated clocks do not reach; the
   lost flag after an overflow was seen only in a directed simulation with a
   slowed core clock, outside the repository.
