@@ -14,7 +14,10 @@ once and placed four times, and a top (`dcmp_top`).
 The picture is the routed top of the 36-word repair, run 37 (commit 05987f4,
 the top's last stages with e0d2e23's Makefile), drawn from its GDS. The design
 on the main branch, with its latch queue, has a routed slice (run 42) but no
-finished top yet. The routed slice of run 37 is in
+finished top yet. That slice, drawn from run 42's GDS by the Makefile's
+picture rule (`flow/gds_image.py`), is `doc/images/dcmp_slice_latch_routed.png`:
+the word store fills the western 58% of the slice and the four SRAMs the
+east. The routed slice of run 37 is in
 `doc/images/dcmp_slice_routed.png`; run 38 moved 13 of its cells by a few
 rows, which the pictures do not show. The placed pictures and
 `doc/images/dcmp_top_eco_region.png` (the ECO's new cells of release 1.3) are
