@@ -26,8 +26,8 @@ older and were not drawn again.
 ## Status
 
 The design on the main branch is commit 96fd1a9: the repair of release 1.3
-with a new input queue in the slice, and the slice's clock tree and benches
-of this round. Its RTL (frozen as of commit 052daa3) changes both levels
+with a new input queue in the slice and the word entries' own clock tree.
+Its RTL (frozen as of commit 052daa3) changes both levels
 against release 1.3:
 
 - `reg_ack` is a register that a register-domain copy of the core reset holds
@@ -100,8 +100,10 @@ fault that keeps the output register's valid bit through the flush
 levels. A mutant that inverts the clock of one word entry's gate survives,
 because the entry then stores the same word half a cycle early
 (`doc/verification.rst`). CI (`.ci/run`, which now runs the `faults` check
-too) passed with an empty home folder on a clean clone of commit 6e40539 in
-3,088 s, beside a layout run.
+too) passed with an empty home folder on clean clones of commit 6e40539 in
+3,088 s and of commit 96fd1a9, the last that changes a file of the flow, in
+2,933 s, each beside a layout run. The commits after 96fd1a9 change only the
+README, documents, records, the pending list and a picture.
 
 The table gives release 1.3's figures (run 33, commit 9b1dbdd, the slice's
 are release 1.2's), those of the 36-word repair (run 38, slice of commit
