@@ -476,6 +476,30 @@ own review follows in Latch queue.
      - The check captures the read through the logger and fails on either
        form, and on a capture that holds nothing.
      - ``make ci-handoff-sdc`` in CI (a missing port fails the check).
+   * - F1
+     - serious
+     - ``rst_link_n`` falls about 2.6 ns before the ``clk_core`` edge that
+       captures the publication of pointer 6, while the core reads at
+       pointer 60 a frame of P = 20 that crosses the pointers' wrap (57 to 3).
+       The capture takes the cleared ``publish_hold`` (0), the read stops at
+       pointer 0 inside the frame, ``read_boundary`` never rises, and the link
+       side stays in its clear and drops every later frame until a core reset.
+     - The core takes a captured pointer three core cycles after the capture,
+       and only if the synchronized ``link_settled`` has shown no link reset
+       and the core has not cleared since. That synchronizer shows a reset
+       that came before the capture within two cycles, even when it resolves
+       late. No other crossing of the link FIFO lets one domain act on a value
+       that the other domain's reset has cleared. The Gray read pointer is held
+       through a core reset and cleared with the acknowledge, the publication
+       toggle's synchronizer and ``publish_seen`` are kept out of the core
+       reset, the link side leaves its release on a new ``core_running`` level
+       instead of the fall of ``core_ack``, and the link side's pointers clear
+       on the clock, so that a reset edge cannot move the entry write select.
+     - Top ``reset_publish`` (``rst_link_n`` falls at each ``clk_core`` phase
+       around the capture of a publication while the frame being read
+       crosses the wrap), which runs beside ``scan_capture`` in the sign-off
+       mutant and coverage checks. Sign-off crossings, with
+       ``u_fifo.core_running`` listed as a synchronizer (not yet run).
 
 Latch queue
 -----------

@@ -271,12 +271,15 @@ is bounded by ``set_max_delay`` with ``set_false_path -hold``.
      - Scheme
    * - link to core
      - Published write pointer of the link FIFO
-     - Held bus behind a synchronized toggle
+     - Held bus behind a synchronized toggle, taken three core cycles after
+       its capture and only if the synchronized link state shows no link
+       reset by then
    * - core to link
      - Read pointer of the link FIFO
      - Gray code, which moves one entry at a time
    * - link to core, core to link
-     - FIFO clear request and acknowledge
+     - FIFO clear request and acknowledge, and the core's running level that
+       ends the link side's release
      - Two-flop synchronizer
    * - link to core
      - Lock, and error events for the counters
@@ -292,7 +295,10 @@ Each domain has an active-low reset, asserted asynchronously and released
 through ``reset_sync``. The link FIFO is the only place where one domain's reset
 reaches flops of another domain. There the reset is sent as a request through a
 synchronizer, applied on the far side as a synchronous clear and acknowledged,
-and both sides leave the clear together. The specification's Resets section
+and both sides leave the clear together. No register of one side takes a value
+that the other side's reset has cleared before it knows of that reset: a
+captured pointer waits for the link state's synchronizer, and the Gray read
+pointer and the publication's acknowledge are held through a core reset. The specification's Resets section
 gives what each reset does at the ports.
 
 .. list-table:: Modes

@@ -66,7 +66,11 @@ Slice cases (``tests/cases/slice/NAME/``)
    * - Code
      - Event
    * - 0x01
-     - Hold ``rst_link_n`` low for ``argument`` link cycles
+     - Hold ``rst_link_n`` low for ``argument`` link cycles. When ``data`` is
+       not zero (top bench only), the reset falls ``data`` ps after the event's
+       ``clk_link`` edge, and a ``mask`` that is not zero gives the time in ps
+       from the fall to the next ``clk_core`` edge, which the bench checks to
+       within 2 ps
    * - 0x02
      - Hold ``rst_core_n`` low for ``argument`` core cycles. When ``data`` is
        not zero (top bench only), the reset falls ``data`` ps after the
@@ -413,9 +417,9 @@ the table says otherwise, frames carry 64 samples, ``LINE_DEPTH`` is written at
 link cycle 10, and traffic starts at link cycle 300.
 
 The top bench has twelve runs in ``designs/dcmp_top.json``, and
-``scan_capture`` runs in the same testbench as an ``[[extra_bench]]`` of
-``signoff/dcmp_top.toml``. Sign-off's mutant and coverage checks run it, and its
-bench and gate-level checks do not. On commit 324ef6f the gate-level check of
+``scan_capture`` and ``reset_publish`` run in the same testbench as an
+``[[extra_bench]]`` of ``signoff/dcmp_top.toml``. Sign-off's mutant and
+coverage checks run them, and its bench and gate-level checks do not. On commit 324ef6f the gate-level check of
 the top passed all twelve runs on the synthesized and final netlists of run 16,
 from three random starts and from all ones.
 
@@ -496,6 +500,18 @@ from three random starts and from all ones.
      - Frames in flight optional, the rest of that firing absent (resync),
        later key and predicted firings required, the first key frame after
        the short reset included
+   * - ``reset_publish``
+     - 146 episodes, each at the line depth of the earlier ones: frames bring
+       the link FIFO's pointers to 57, then a frame of 20 payload words
+       (entries 57 to 63 and 0 to 3, across the pointers' wrap) and one of a
+       single word. ``rst_link_n`` falls 60.25 to 96.25 ns after the
+       ``clk_link`` edge that takes the second frame's trailer, in 0.5 ns
+       steps, at two phases of ``clk_core`` (its next edge 6.71 ns and
+       2.455 ns after that ``clk_link`` edge), and is held for 13 link
+       cycles. The lanes then lock again and eight frames of 4 words follow
+     - The eight frames after every relock required, the frames around the
+       reset optional, every counter and ``STATUS`` read at the end
+       (``FRAMES`` 0x800)
    * - ``reset_core``
      - Eight writes (four ``MAP`` entries and ``LINE_DEPTH`` 64, 512, 4 and
        128), each cut by a core reset of 13 to 35 cycles that falls 120 to
@@ -1556,6 +1572,17 @@ high in the first cycle after the core reset``.
      - ``head_from_stage.patch``
      - Every beat in its listed cycle
      - BENCH PASS
+   * - Link reset during a pointer publication (``reset_publish``)
+     - ``rtl/top/link_fifo.sv`` of commit 60c366c
+     - ``register read 18 FRAMES gave 000001ae, the case gives at least
+       0000076e under mask ffffffff`` and ``slice 0: 376 required segments
+       missing, 24064 samples``
+     - BENCH FAIL
+   * - Phase of a placed link reset (``reset_publish``)
+     - ``+period_ns=8.6`` on the bench's command line
+     - ``the link reset falls ... ns before a clk_core edge, the case gives
+       ... ns`` at the first placed reset
+     - BENCH FAIL
    * - Long counter
      - ``tests/cases/long_counter/frame.hex`` moved away
      - ``long_counter: no tests/cases/long_counter/frame.hex (run

@@ -559,6 +559,102 @@ def top_reset_link():
     return case
 
 
+# Bench clocks at the rated core period: the clk_link edge of link cycle 0 and the first clk_core edge
+LINK_PS = round(timing.LINK_NS * 1000)
+CORE_PS = round(timing.CORE_NS * 1000)
+BENCH_LINK_EDGE_PS = 246900
+BENCH_CORE_EDGE_PS = 5555
+
+# Phases of clk_core at the clk_link edge that takes a trailer's last lane (t0), as the time to the next
+# clk_core edge: that of the fault seen with a link reset 80.7 ns after t0, and half a period less
+PUBLISH_PHASES_PS = (6710, 2455)
+
+# Resets from t0 + 60.25 ns to t0 + 96.25 ns in steps of 0.5 ns, which meet every clk_core phase four times
+PUBLISH_RESETS_PS = range(60250, 96251, 500)
+
+
+def next_core_edge(time_ps):
+    periods = -(-(time_ps - BENCH_CORE_EDGE_PS) // CORE_PS)
+    return BENCH_CORE_EDGE_PS + periods * CORE_PS
+
+
+# Link resets while a commit is published and the frame being read crosses the link FIFO pointers' wrap
+# Each episode brings the pointers to 57, sends frames of 20 payload words (entries 57 to 63 and 0 to 3)
+# and 1 payload word back to back, resets the link a set time after the second one's trailer, and sends
+# eight frames of 4 payload words after the relock.
+def top_reset_publish():
+    case = TopCase("reset_publish", 29, (0, 2, 4, 1))
+    case.write(10, "LINE_DEPTH", 64)
+    case.link.fill_until(300)
+    skews = [(3, 1, 0, 4), (1, 4, 2, 0)]
+    frames = 0
+    entries = 0
+
+    def send(words):
+        nonlocal frames, entries
+        channel = frames % CHANNELS
+        case.probe.next_firing(channel)
+        depth, key, k, quotients = sized_plan(words)
+        frame = case.send(case.probe.frame(channel, depth, 64, key, k, quotients))
+        assert len(frame.payload) == words
+        frames += 1
+        entries = (entries + timing.fifo_entries(words)) % 64
+
+    # The first episode fills from pointer 0, later ones from the 24 entries after the relock
+    fill = [10] * 8 + [16]
+    episodes = 0
+    for phase_ps in PUBLISH_PHASES_PS:
+        for reset_ps in PUBLISH_RESETS_PS:
+            # Delay the episode by the idle words that bring t0 nearest the phase
+            stream = case.link.streams[-1]
+            words = sum(size + 2 for size in fill) + 22 + 3
+            trailer_index = len(stream.words) + words - 1
+            trailer_cycle = case.link.cycle + words - 1 + max(stream.skews)
+
+            def phase_error(idle):
+                t0 = BENCH_LINK_EDGE_PS + (trailer_cycle + idle + 1) * LINK_PS
+                return abs(next_core_edge(t0) - t0 - phase_ps)
+
+            idle = min(range(17), key=phase_error)
+            case.gap_words(idle)
+            trailer_index += idle
+            trailer_cycle += idle
+
+            # Fill to pointer 57, then send the frame across the wrap and the one whose commit the reset meets
+            for size in fill:
+                send(size)
+            assert entries == 57
+            send(20)
+            send(1)
+            assert entries == 6
+
+            # Reset the link from the clk_link edge 1.5 ns or more before the fall
+            # The bench performs an event 1 ns after its edge, so the fall must come later.
+            t0 = BENCH_LINK_EDGE_PS + (trailer_cycle + 1) * LINK_PS
+            fall = t0 + reset_ps
+            start = (fall - BENCH_LINK_EDGE_PS - 1500) // LINK_PS
+            case.link.fill_until(start)
+            assert case.link.output_cycle(len(case.link.streams) - 1, trailer_index) == trailer_cycle
+            fall_ps = fall - BENCH_LINK_EDGE_PS - start * LINK_PS
+            case.link_reset(13, skews[episodes % 2], fall_ps=fall_ps, core_ps=next_core_edge(fall) - fall)
+
+            # Send eight frames with each header's last lane on the ninth clk_link edge after the release or later
+            case.gap_words(6)
+            entries = 0
+            for _ in range(8):
+                send(4)
+            fill = [10] * 4 + [16]
+            episodes += 1
+    case.gap_words(200)
+    case.notes.append(f"{episodes} link resets from t0 + {PUBLISH_RESETS_PS[0] / 1000} ns to "
+                      f"t0 + {PUBLISH_RESETS_PS[-1] / 1000} ns at clk_core phases of "
+                      f"{', '.join(str(phase / 1000) for phase in PUBLISH_PHASES_PS)} ns")
+    case.prepare()
+    case.final_reads(ALL_COUNTERS + ["STATUS"])
+    case.complete()
+    return case
+
+
 def top_reset_core():
     case = TopCase("reset_core", 17, (4, 1, 3, 0))
     start = writes_cut_by_core_resets(case) + 300
@@ -1212,8 +1308,8 @@ def slice_bist_stall():
 
 
 TOP_CASES = [top_workload, top_realtime, top_escapes, top_errors, top_ready_stall, top_reset_link,
-             top_reset_core, top_registers, top_key_loss, top_mbist, top_maxtoggle, top_segment_pairs,
-              top_scan_capture, top_queue_orders]
+             top_reset_publish, top_reset_core, top_registers, top_key_loss, top_mbist, top_maxtoggle,
+             top_segment_pairs, top_scan_capture, top_queue_orders]
 SLICE_CASES = [slice_workload, slice_latency, slice_escapes, slice_macro_gaps, slice_multiword,
                slice_stall, slice_validity, slice_reset, slice_bist, slice_bist_stall]
 

@@ -65,6 +65,7 @@ class TopCase:
         self.accesses = []
         self.core_resets = []
         self.placed = {}
+        self.link_reset_ps = {}
         self.bist_runs = []
         self.stalls = {}
         self.test_windows = []
@@ -98,9 +99,13 @@ class TopCase:
         self.event(cycle, "READ", access=access)
         return access
 
-    def link_reset(self, length, skews, lost_markers=False):
+    # A placed reset falls fall_ps after the clk_link edge of its first cycle, and the bench checks that the
+    # next clk_core edge follows core_ps after the fall
+    def link_reset(self, length, skews, lost_markers=False, fall_ps=0, core_ps=0):
         start = self.link.link_reset(length, skews, lost_markers)
-        self.event(start, "LINK_RESET", argument=length)
+        if fall_ps:
+            self.link_reset_ps[start] = fall_ps
+        self.event(start, "LINK_RESET", argument=length, data=fall_ps, mask=core_ps)
         return start
 
     def core_reset(self, cycle, core_cycles):
@@ -165,7 +170,7 @@ class TopCase:
         received = self.received[index]
         fates = []
         for start, length in self.link.link_resets:
-            moment = start * LINK_NS
+            moment = start * LINK_NS + self.link_reset_ps.get(start, 0) / 1000
             if received.end_cycle >= start or slow.read < moment:
                 continue
             if fast.commit >= moment or fast.read > moment + 12 * CORE_NS:

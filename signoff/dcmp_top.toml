@@ -100,6 +100,7 @@ from = [
     "u_fifo.publish_seen",
     "u_fifo.core_settled",
     "u_fifo.core_ack",
+    "u_fifo.core_running",
     "u_fifo.link_settled",
     "u_deskew.locked_reg",
     "u_link_events.source_toggle[*]_reg",
@@ -107,14 +108,14 @@ from = [
     "u_reg_port.request_level",
     "u_reg_port.response",
 ]
-reason = "bit_sync on every control bit that crosses: the Gray read pointer, the publish toggle and its acknowledge, the FIFO clear handshake, lane lock, the event toggles with the link side's reset state, and the register request and response"
+reason = "bit_sync on every control bit that crosses: the Gray read pointer, the publish toggle and its acknowledge, the FIFO clear handshake with the core's running level that ends the link side's release, lane lock, the event toggles with the link side's reset state, and the register request and response"
 
 # Buses held behind a synchronized handshake
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo.publish_hold"]
 to = ["u_fifo.publish_capture"]
-reason = "committed write pointer, held on the link side while its toggle crosses and captured only after the synchronized toggle"
+reason = "committed write pointer, held on the link side while its toggle crosses and captured only after the synchronized toggle. A link reset clears it at once, so the capture is used three core cycles later and only if the synchronized link_settled shows no reset by then"
 
 [[crossing]]
 scheme = "qualified"
@@ -159,13 +160,16 @@ workload = "test=maxtoggle"
 from_ns = 2700
 to_ns = 25300
 
-# Scan capture
-# The same testbench with test_mode high while slice 3 decodes. Every gated
-# register of the slices must then hold through its own enable, and the top's
-# map, line depth and link FIFO are restored by a core reset before the next
-# frames. It stands apart from the functional runs, which fill the bench's twelve.
+# Scan capture and link resets placed around a pointer publication
+# The same testbench, in runs that stand apart from the functional runs, which
+# fill the bench's twelve. In scan_capture test_mode is high while slice 3
+# decodes, so every gated register of the slices must hold through its own
+# enable, and the top's map, line depth and link FIFO are restored by a core
+# reset before the next frames. In reset_publish rst_link_n falls at every
+# clk_core phase around the capture of a publication while the frame being
+# read crosses the link FIFO pointers' wrap.
 [[extra_bench]]
 top = "dcmp_top_tb"
 files = ["tb/dcmp_top_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=scan_capture"]
+plusargs = ["+test=scan_capture", "+test=reset_publish"]

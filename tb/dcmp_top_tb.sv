@@ -145,6 +145,13 @@ module dcmp_top_tb;
     int reg_high_reg_edges = 0;
     int reg_reset_left = 0;
 
+    // Link reset placed a set time after a clk_link edge, and the latest edge of each clock
+    int placed_link_ps = 0;
+    int placed_link_core_ps = 0;
+    realtime placed_link_edge_ns = 0.0;
+    realtime link_edge_ns = 0.0;
+    realtime core_edge_ns = 0.0;
+
     // Core reset placed after the clk_reg edge that raises the next register request
     int placed_reset_ps = 0;
     int placed_reset_cycles = 0;
@@ -240,7 +247,7 @@ module dcmp_top_tb;
 
     function automatic bit reset_asserted(logic [15:0] code);
         case (code)
-            16'(EVENT_LINK_RESET): return !rst_link_n;
+            16'(EVENT_LINK_RESET): return !rst_link_n || placed_link_ps != 0;
             16'(EVENT_CORE_RESET): return !rst_core_n;
             16'(EVENT_REG_RESET): return !rst_reg_n;
             default: return 1'b0;
@@ -439,9 +446,20 @@ module dcmp_top_tb;
         logic [15:0] argument = record[15:0];
         case (code)
             EVENT_LINK_RESET: begin
-                $display("link cycle %0d: link reset for %0d cycles", link_cycle, argument);
-                rst_link_n = 1'b0;
+                if (link_reset_left > 0 || placed_link_ps != 0)
+                    report_error($sformatf("link reset at link cycle %0d while the one before is still asserted", link_cycle));
                 link_reset_left = (argument == 0) ? 1 : int'(argument);
+                if (data == 0) begin
+                    $display("link cycle %0d: link reset for %0d cycles", link_cycle, argument);
+                    rst_link_n = 1'b0;
+                end else if (data <= 1000 || data >= 1000 * (int'(link_period_ns) * link_reset_left + 1)) begin
+                    report_error($sformatf("a link reset %0d ps after the clk_link edge does not fall inside its %0d cycles",
+                                           data, link_reset_left));
+                end else begin
+                    placed_link_ps = int'(data);
+                    placed_link_core_ps = int'(record[47:16]);
+                    placed_link_edge_ns = link_edge_ns;
+                end
             end
             EVENT_CORE_RESET: begin
                 if (data == 0) begin
@@ -822,6 +840,26 @@ module dcmp_top_tb;
         end
     end
 
+    // Pull the link reset a set time after the clk_link edge of its event
+    // The case may give the time from the fall to the next clk_core edge, which it works out from the
+    // clock phases below. A run whose clocks differ then fails instead of missing the phases it sweeps.
+    initial begin
+        realtime core_gap_ns;
+        forever begin
+            wait (placed_link_ps != 0);
+            #(placed_link_edge_ns + placed_link_ps / 1000.0 - $realtime);
+            rst_link_n = 1'b0;
+            core_gap_ns = core_edge_ns + core_period_ns - $realtime;
+            $display("%0.3f ns: link reset %0.3f ns after the clk_link edge and %0.3f ns before the next clk_core edge",
+                     $realtime, $realtime - placed_link_edge_ns, core_gap_ns);
+            if (placed_link_core_ps != 0 && (core_gap_ns * 1000.0 < placed_link_core_ps - 2 ||
+                                             core_gap_ns * 1000.0 > placed_link_core_ps + 2))
+                report_error($sformatf("the link reset falls %0.3f ns before a clk_core edge, the case gives %0.3f ns", core_gap_ns,
+                                       placed_link_core_ps / 1000.0));
+            placed_link_ps = 0;
+        end
+    end
+
     // Clocks with unrelated phases
     initial begin
         if (!$value$plusargs("period_ns=%f", core_period_ns))
@@ -890,6 +928,7 @@ module dcmp_top_tb;
         wait (running);
         forever begin
             @(posedge clk_link);
+            link_edge_ns = $realtime;
             #1;
             link_drive();
             link_cycle++;
@@ -905,6 +944,7 @@ module dcmp_top_tb;
     initial begin
         forever begin
             @(posedge clk_core);
+            core_edge_ns = $realtime;
             if (running)
                 core_cycle++;
             core_sample();

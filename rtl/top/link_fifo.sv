@@ -31,6 +31,7 @@ module link_fifo (
     logic       core_settled_sync;
     logic       core_request_sync;
     logic       core_ack_sync;
+    logic       core_running_sync;
 
     logic [5:0] write_pointer;
     logic [5:0] commit_pointer;
@@ -62,12 +63,13 @@ module link_fifo (
     logic       core_settled;
     logic       core_request;
     logic       core_ack;
+    logic       core_running;
     logic       core_clearing;
     logic       link_settled_sync;
     logic       link_clear_sync;
     logic       publish_request_sync;
     logic       publish_seen;
-    logic       publish_pending;
+    logic [2:0] publish_pending;
     logic [5:0] publish_capture;
     logic       capture_clock;
     logic [5:0] publish_pointer;
@@ -78,7 +80,7 @@ module link_fifo (
     logic       entry_ready;
 
     // Synchronize the core's flush handshake
-    // Every flop that crosses resets to zero, so that no inverter stands
+    // Every flop that crosses clears to zero, so that no inverter stands
     // between domains. The settled levels are therefore the inverse of the
     // flush requests, and their synchronizers stay out of the receiving
     // domain's reset, because a reset value of zero would read as a request.
@@ -98,7 +100,18 @@ module link_fifo (
         .q     (core_ack_sync)
     );
 
+    bit_sync u_core_running_sync (
+        .clk   (clk_link),
+        .rst_n (link_rst_n),
+        .d     (core_running),
+        .q     (core_running_sync)
+    );
+
     // Link flush states, run, clear and release
+    // Release ends on core_running rather than on the fall of core_ack,
+    // because a core reset clears core_ack too and its synchronizer may show
+    // that a cycle before the request. A request seen in release with core_ack
+    // low comes from such a reset, and the link side returns to its clear.
     always_ff @(posedge clk_link or negedge link_rst_n) begin
         if (!link_rst_n) begin
             link_settled <= 1'b0;
@@ -109,7 +122,10 @@ module link_fifo (
                 link_release <= 1'b1;
             end
         end else if (link_release) begin
-            if (!core_ack_sync) begin
+            if (core_running_sync) begin
+                link_release <= 1'b0;
+            end else if (core_request_sync && !core_ack_sync) begin
+                link_settled <= 1'b0;
                 link_release <= 1'b0;
             end
         end else if (core_request_sync) begin
@@ -134,12 +150,8 @@ module link_fifo (
         assign read_binary_sync[b] = ^read_gray_sync[5:b];
     end
 
-    always_ff @(posedge clk_link or negedge link_rst_n) begin
-        if (!link_rst_n) begin
-            read_pointer_link <= '0;
-        end else begin
-            read_pointer_link <= read_binary_sync;
-        end
+    always_ff @(posedge clk_link) begin
+        read_pointer_link <= read_binary_sync;
     end
 
     // Decide at the header whether the whole frame fits
@@ -192,39 +204,49 @@ module link_fifo (
     end
 
     // Write, commit and rewind
-    always_ff @(posedge clk_link or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    // These pointers and read_pointer_link have no reset and clear on the
+    // clock once link_running is low. Bits that a reset clears one by one
+    // could select, through the entry decode or frame_fits, an entry that the
+    // core is still reading while that entry's clock gate is open.
+    always_ff @(posedge clk_link) begin
+        if (!link_running) begin
             write_pointer <= '0;
             commit_pointer <= '0;
+        end else if (write_header) begin
+            if (frame_fits) begin
+                write_pointer <= write_pointer + 6'd1;
+            end
+        end else if (frame_pass) begin
+            if (frame_accepted) begin
+                commit_pointer <= write_pointer;
+            end
+        end else if (frame_drop) begin
+            write_pointer <= commit_pointer;
+        end else if (entry_write) begin
+            write_pointer <= write_pointer + 6'd1;
+        end
+    end
+
+    always_ff @(posedge clk_link or negedge link_rst_n) begin
+        if (!link_rst_n) begin
             frame_accepted <= 1'b0;
             frame_overflow <= 1'b0;
             overflow <= 1'b0;
         end else begin
             overflow <= 1'b0;
             if (!link_running) begin
-                write_pointer <= '0;
-                commit_pointer <= '0;
                 frame_accepted <= 1'b0;
                 frame_overflow <= 1'b0;
             end else if (write_header) begin
                 frame_accepted <= frame_fits;
                 frame_overflow <= !frame_fits;
-                if (frame_fits) begin
-                    write_pointer <= write_pointer + 6'd1;
-                end
             end else if (frame_pass) begin
                 frame_accepted <= 1'b0;
                 frame_overflow <= 1'b0;
                 overflow <= frame_overflow;
-                if (frame_accepted) begin
-                    commit_pointer <= write_pointer;
-                end
             end else if (frame_drop) begin
                 frame_accepted <= 1'b0;
                 frame_overflow <= 1'b0;
-                write_pointer <= commit_pointer;
-            end else if (entry_write) begin
-                write_pointer <= write_pointer + 6'd1;
             end
         end
     end
@@ -304,6 +326,7 @@ module link_fifo (
         if (!core_rst_n) begin
             core_settled <= 1'b0;
             core_ack <= 1'b0;
+            core_running <= 1'b0;
         end else if (core_request) begin
             if (link_clear_sync) begin
                 core_settled <= 1'b1;
@@ -312,19 +335,24 @@ module link_fifo (
         end else if (core_ack) begin
             if (!link_clear_sync) begin
                 core_ack <= 1'b0;
+                core_running <= 1'b1;
             end
         end else if (link_clear_sync && read_boundary) begin
             core_ack <= 1'b1;
+            core_running <= 1'b0;
         end
     end
 
-    // Take a new committed pointer one cycle after its toggle
-    // A link reset clears the toggle and the held pointer together with
-    // link_settled, and the two synchronizers may differ by one cycle, so the
-    // pointer is used only if the link has stayed settled for that cycle.
+    // Take a new committed pointer three cycles after its capture
+    // A link reset clears publish_hold at once, so a capture just after it may
+    // hold a cleared pointer. link_settled shows the reset within two cycles
+    // of that capture, a late synchronizer included, so the pointer is taken
+    // only if the link has stayed settled and the core has not cleared since.
+    // The toggle's synchronizer and publish_seen stay out of the core reset,
+    // so that a core reset never acknowledges a pointer still on offer.
     bit_sync u_publish_request_sync (
         .clk   (clk_core),
-        .rst_n (core_rst_n),
+        .rst_n (1'b1),
         .d     (publish_request),
         .q     (publish_request_sync)
     );
@@ -340,13 +368,17 @@ module link_fifo (
         publish_capture <= publish_hold;
     end
 
+    always_ff @(posedge clk_core) begin
+        publish_seen <= publish_request_sync;
+    end
+
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            publish_seen <= 1'b0;
-            publish_pending <= 1'b0;
+            publish_pending <= '0;
+        end else if (core_clearing || link_clear_sync) begin
+            publish_pending <= '0;
         end else begin
-            publish_seen <= publish_request_sync;
-            publish_pending <= publish_request_sync != publish_seen && !core_clearing;
+            publish_pending <= {publish_pending[1:0], publish_request_sync != publish_seen};
         end
     end
 
@@ -359,22 +391,31 @@ module link_fifo (
         if (!core_rst_n) begin
             publish_pointer <= '0;
             read_pointer <= '0;
-            read_gray <= '0;
             read_select <= ENTRIES'(1);
         end else if (core_clearing || (link_clear_sync && read_boundary)) begin
             publish_pointer <= '0;
             read_pointer <= '0;
-            read_gray <= '0;
             read_select <= ENTRIES'(1);
         end else begin
-            if (publish_pending && !link_clear_sync) begin
+            if (publish_pending[2] && !link_clear_sync) begin
                 publish_pointer <= publish_capture;
             end
             if (read_enable) begin
                 read_pointer <= read_pointer_next;
-                read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
                 read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
             end
+        end
+    end
+
+    // Gray copy for the link side, held through a core reset
+    // The link side reads it until it sees the clear request, so it is cleared
+    // only from the cycle in which the core acknowledges, when the link side
+    // is surely in its clear.
+    always_ff @(posedge clk_core) begin
+        if (core_ack || (core_request && link_clear_sync) || (link_clear_sync && read_boundary)) begin
+            read_gray <= '0;
+        end else if (!core_request && read_enable) begin
+            read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
         end
     end
 
