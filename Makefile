@@ -80,12 +80,12 @@ OPENROAD_INPUTS = flow/load.tcl flow/layer_rc.tcl flow/$*/settings.tcl $(FLOW_SD
 	threads=$(NUM_THREADS) $(TOOLS)
 CORNER_INPUTS = $(CELL_LIB_fast) $(MACRO_LIB_$*_fast)
 
-.PHONY: all slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-eco slice-grid slice-setup slice-drv \
+.PHONY: all slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-cts slice-route slice-eco slice-setup slice-drv \
 	slice-final slice-gds slice-views top-synth top-floorplan top-pdn top-global-place top-place top-cts \
-	top-route top-eco top-grid top-setup top-drv top-final top-gds images flow-timing signoff-timing ci-place ci ci-function ci-early ci-reset-x ci-make-rebuild \
+	top-route top-eco top-setup top-drv top-final top-gds images flow-timing signoff-timing ci-place ci ci-function ci-early ci-reset-x ci-make-rebuild \
 	signoff signoff-slice signoff-top \
 	project-checks scan-shift netlist-bist flat-timing partition-report grid-analysis check-floorplan top-views handoff \
-	long-counter queue-orders grid-moves clean FORCE
+	long-counter queue-orders clean FORCE
 
 all: slice-gds slice-views top-gds images
 
@@ -97,7 +97,6 @@ slice-place: $(BUILD)/dcmp_slice/4_place.odb
 slice-cts: $(BUILD)/dcmp_slice/5_cts.odb
 slice-route: $(BUILD)/dcmp_slice/6_route.odb
 slice-eco: $(BUILD)/dcmp_slice/6_eco.odb
-slice-grid: $(BUILD)/dcmp_slice/6_grid.odb
 slice-setup: $(BUILD)/dcmp_slice/6_setup.odb
 slice-drv: $(BUILD)/dcmp_slice/6_drv.odb
 slice-final: $(BUILD)/dcmp_slice/7_final.odb
@@ -111,7 +110,6 @@ top-place: $(BUILD)/dcmp_top/4_place.odb
 top-cts: $(BUILD)/dcmp_top/5_cts.odb
 top-route: $(BUILD)/dcmp_top/6_route.odb
 top-eco: $(BUILD)/dcmp_top/6_eco.odb
-top-grid: $(BUILD)/dcmp_top/6_grid.odb
 top-setup: $(BUILD)/dcmp_top/6_setup.odb
 top-drv: $(BUILD)/dcmp_top/6_drv.odb
 top-final: $(BUILD)/dcmp_top/7_final.odb
@@ -148,15 +146,12 @@ $(BUILD)/%/stamps/6_eco: FORCE
 $(BUILD)/%/stamps/6_fix: FORCE
 	@flow/stamp.sh $@ flow/6_clock_fix.tcl $(wildcard flow/$*/6_clock_fix.tcl) flow/spread_clock.tcl flow/spread_centre.tcl flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 
-$(BUILD)/%/stamps/6_grid: FORCE
-	@flow/stamp.sh $@ flow/6_grid.tcl $(wildcard flow/$*/grid_moves.tcl) flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
-
 $(BUILD)/%/stamps/6_setup: FORCE
-	@flow/stamp.sh $@ flow/6_setup_plan.tcl flow/6_setup_eco.tcl $(wildcard flow/$*/6_setup_eco.tcl) flow/scale_spef.py \
+	@flow/stamp.sh $@ flow/6_setup_plan.tcl flow/6_setup_eco.tcl flow/hold_cells.tcl $(wildcard flow/$*/6_setup_eco.tcl) flow/scale_spef.py \
 		$(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/%/stamps/6_drv: FORCE
-	@flow/stamp.sh $@ flow/6_drv_plan.tcl flow/6_drv.tcl flow/drv_limits.tcl flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
+	@flow/stamp.sh $@ flow/6_drv_plan.tcl flow/6_drv.tcl $(wildcard flow/$*/6_drv.tcl) flow/drv_limits.tcl flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(BUILD)/%/stamps/7_final: FORCE
 	@flow/stamp.sh $@ flow/7_final.tcl flow/scale_spef.py $(OPENROAD_INPUTS) $(CORNER_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
@@ -214,28 +209,23 @@ $(BUILD)/%/6_fix.odb: $(BUILD)/%/6_eco.odb $(BUILD)/%/stamps/6_fix
 	@$(call openroad_stage,$*,6_fix,flow/6_clock_fix.tcl,$(call corner_environment,$*))
 	@grep -h "^clock fix:" $(BUILD)/$*/logs/6_fix.log
 
-# Grid ECO: cells that overload a rail's via stack in the grid analysis move
-# to rails with room, and only their nets are routed again; a level without
-# moves passes through
-$(BUILD)/%/6_grid.odb: $(BUILD)/%/6_fix.odb $(BUILD)/%/stamps/6_grid
-	@$(call openroad_stage,$*,6_grid,flow/6_grid.tcl,$(call corner_environment,$*))
-	@grep -h "^grid eco:" $(BUILD)/$*/logs/6_grid.log
-
 # Electrical ECO: pins over their fanout, capacitance or slew limit once
-# routed get a buffer, chosen on the extracted wires in a first session, and
-# only the buffers' nets are routed again; a level with none passes through
+# routed get a buffer, and a level's named clock leaves a larger master, chosen
+# on the extracted wires in a first session, and only the changed cells' nets
+# are routed again; a level with none passes through
 # Its limits are sign-off's, from the functional mode file, and not the
 # tighter ones that the top's flow constraints set for the repairs
-$(BUILD)/%/6_drv.odb: $(BUILD)/%/6_grid.odb $(BUILD)/%/stamps/6_drv
+$(BUILD)/%/6_drv.odb: $(BUILD)/%/6_fix.odb $(BUILD)/%/stamps/6_drv
 	@$(call openroad_stage,$*,6_drv_plan,flow/6_drv_plan.tcl,$(call corner_environment,$*) SDC=constraints/$*.func.sdc)
 	@grep -h "^drv:" $(BUILD)/$*/logs/6_drv_plan.log
 	@$(call openroad_stage,$*,6_drv,flow/6_drv.tcl,$(call corner_environment,$*) SDC=constraints/$*.func.sdc)
 	@grep -h "^drv:" $(BUILD)/$*/logs/6_drv.log
 
 # Setup ECO: a level under its setup floor gets cells resized on the routed
-# database, chosen on the extracted wires in a first session, and only their
-# nets are routed again; a level without settings, or over its floor, passes
-# through
+# database, and a level with a hold margin delay cells in front of its hold
+# endpoints, chosen on the extracted wires in a first session, and only their
+# nets are routed again; a level without settings, or with nothing to change,
+# passes through
 $(BUILD)/%/6_setup.odb: $(BUILD)/%/6_drv.odb $(BUILD)/%/stamps/6_setup
 	@$(call openroad_stage,$*,6_setup_plan,flow/6_setup_plan.tcl,$(call corner_environment,$*))
 	@grep -h "^setup eco:" $(BUILD)/$*/logs/6_setup_plan.log
@@ -260,7 +250,7 @@ $(BUILD)/%/7_final.gds: $(BUILD)/%/7_final.odb $(BUILD)/%/stamps/7_final_gds
 # that a view written again with the same content redoes nothing.
 $(BUILD)/dcmp_top/2_floorplan.odb $(BUILD)/dcmp_top/3_pdn.odb $(BUILD)/dcmp_top/4_1_global_place.odb \
 $(BUILD)/dcmp_top/4_place.odb $(BUILD)/dcmp_top/5_cts.odb $(BUILD)/dcmp_top/6_route.odb \
-$(BUILD)/dcmp_top/6_eco.odb $(BUILD)/dcmp_top/6_fix.odb $(BUILD)/dcmp_top/6_grid.odb $(BUILD)/dcmp_top/6_setup.odb \
+$(BUILD)/dcmp_top/6_eco.odb $(BUILD)/dcmp_top/6_fix.odb $(BUILD)/dcmp_top/6_setup.odb \
 $(BUILD)/dcmp_top/6_drv.odb \
 $(BUILD)/dcmp_top/7_final.odb: | $(SLICE_LEF)
 $(BUILD)/dcmp_top/7_final.gds: $(BUILD)/dcmp_slice/7_final.gds
@@ -270,7 +260,7 @@ $(BUILD)/dcmp_top/7_final.gds: $(BUILD)/dcmp_slice/7_final.gds
 # content, and only a change of content may redo the top's stages.
 $(BUILD)/dcmp_top/stamps/2_floorplan $(BUILD)/dcmp_top/stamps/3_pdn $(BUILD)/dcmp_top/stamps/4_1_global_place \
 $(BUILD)/dcmp_top/stamps/4_place $(BUILD)/dcmp_top/stamps/5_cts $(BUILD)/dcmp_top/stamps/6_route \
-$(BUILD)/dcmp_top/stamps/6_eco $(BUILD)/dcmp_top/stamps/6_fix $(BUILD)/dcmp_top/stamps/6_grid $(BUILD)/dcmp_top/stamps/6_setup \
+$(BUILD)/dcmp_top/stamps/6_eco $(BUILD)/dcmp_top/stamps/6_fix $(BUILD)/dcmp_top/stamps/6_setup \
 $(BUILD)/dcmp_top/stamps/6_drv $(BUILD)/dcmp_top/stamps/7_final: | $(SLICE_LEF)
 $(BUILD)/dcmp_top/stamps/7_final_gds: | $(BUILD)/dcmp_slice/7_final.gds
 
@@ -339,13 +329,6 @@ ci-reset-x:
 .PHONY: ci-handoff-sdc
 ci-handoff-sdc:
 	HANDOFF_SDC_OUT=$(abspath $(BUILD))/handoff_sdc bash tests/handoff_sdc/run.sh
-
-# Moves of the slice's grid ECO, written from the grid analysis of a finished
-# run; the file is committed, and the stage stops if the database it names has
-# changed (GRID_RUN names the run for the file's header)
-grid-moves:
-	python3 flow/grid_moves.py $(BUILD)/grid $(BUILD)/dcmp_slice/7_final.def $(CELL_LEF) dcmp_slice \
-		flow/dcmp_slice/grid_moves.tcl "$(GRID_RUN)"
 
 # Saturation of FIFO_OVERFLOW, about 4 ms of link traffic and too long for the benches
 long-counter:

@@ -44,20 +44,24 @@ signed the ECO off is described in ``runs/line_depth_eco.rst``.
 Grid moves of the 36-word slice
 ===============================
 
-The grid ECO stage (``flow/6_grid.tcl``) moved 13 cells of the 36-word slice
-off two overloaded rail via stacks, from a grid analysis of run 37's final
-database. The moves name each cell's place in that layout's clock-fix
-database, so they do not apply to a slice laid out again, which passes the
-stage through until its own grid analysis asks for moves (``make
-grid-moves``). The file below runs at commit 7ac3381, where it stands at the
-path given without the leading ``eco/``, and ``make signoff`` there builds
-the slice of runs 38 and 39.
+A grid ECO stage moved 13 cells of the 36-word slice off two overloaded rail
+via stacks, from a grid analysis of run 37's final database. The moves name
+each cell's place in that layout's clock-fix database, so they do not apply to
+a slice laid out again, and the build no longer has the stage. The files below
+run at commit 7ac3381, where they stand at the paths given without the leading
+``eco/``. There, ``make grid-moves`` writes the moves from a grid analysis,
+and ``make signoff`` builds the slice of runs 38 and 39.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Purpose
+   * - ``flow/6_grid.tcl``
+     - The stage after the clock fix: moves the cells and routes their nets
+       again
+   * - ``flow/grid_moves.py``
+     - Chooses the moves from a grid analysis and the final DEF
    * - ``flow/dcmp_slice/grid_moves.tcl``
      - The 13 moves, written by ``flow/grid_moves.py`` from run 37's grid
        analysis and final DEF

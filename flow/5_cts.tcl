@@ -68,6 +68,32 @@ if {[info exists spread_clock_gates]} {
     puts "clock tree: [llength $spread_groups] spread clock gates held out of the tree"
 }
 
+# Take hardened blocks' clock pins off the tree
+# A level may hold its blocks out of the tree builder, which balances the
+# registers to a block's longest internal clock path from its timing view.
+# With the latch slice's 4.28 ns (run 42) that took the top's core registers
+# to 5.7 to 7.5 ns at slow. The blocks take a trunk of their own from the
+# clock port instead, and the registers' tree a delay chain at its root.
+set held_block_pins {}
+if {[info exists hold_blocks_out_of_tree] && $hold_blocks_out_of_tree} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $hardened_blocks} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [get_property [get_pins [$iterm getName]] is_register_clock]} {
+                set clock_net [$iterm getNet]
+                if {[llength [$clock_net getBTerms]] != 1} {
+                    utl::error FLW 80 "block clock pin [$iterm getName] is not on a clock port's net"
+                }
+                lappend held_block_pins [list $iterm [lindex [$clock_net getBTerms] 0]]
+                $iterm disconnect
+            }
+        }
+    }
+    puts "clock tree: [llength $held_block_pins] block clock pins held out of the tree"
+}
+
 # Build the tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at
 # most 8 sinks within the level's diameter, and the trunk from the west pin is
@@ -356,23 +382,111 @@ if {[llength $hardened_blocks]} {
             set block_latency [expr {max($block_latency, $value)}]
         }
     }
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in $hardened_blocks} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal] && [get_property [get_pins [$iterm getName]] is_register_clock]} {
-                    lappend block_pins $iterm
+    if {![llength $held_block_pins]} {
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] in $hardened_blocks} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal] && [get_property [get_pins [$iterm getName]] is_register_clock]} {
+                        lappend block_pins $iterm
+                    }
                 }
             }
         }
     }
-    set mean_arrival {}
-    dict for {clock pins} [::clock_arrival::latencies $hardened_blocks] {
-        set values {}
-        dict for {pin corners} $pins {
-            lappend values [sta::time_sta_ui [dict get $corners slow]]
+
+    # Mean clock arrival of the registers outside the blocks at slow, by clock
+    proc register_means {} {
+        set means {}
+        dict for {clock pins} [::clock_arrival::latencies $::hardened_blocks] {
+            set values {}
+            dict for {pin corners} $pins {
+                lappend values [sta::time_sta_ui [dict get $corners slow]]
+            }
+            dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
         }
-        dict set mean_arrival $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        return $means
     }
+
+    # Trunk of sg13g2_buf_8 repeaters, every 250 um, from the clock port to
+    # each held-out pin
+    set root_loads {}
+    set index 0
+    foreach entry $held_block_pins {
+        lassign $entry iterm port
+        set port_net [$port getNet]
+        if {![dict exists $root_loads [$port getName]]} {
+            dict set root_loads [$port getName] \
+                [lmap load [$port_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        }
+        lassign [$port getFirstPinLocation] found port_x port_y
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set repeaters [expr {max(1, int(ceil((abs($pin_x - $port_x) + abs($pin_y - $port_y)) / (250.0 * $dbu))))}]
+        set net $port_net
+        for {set step 0} {$step < $repeaters} {incr step} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] block_trunk_${index}_$step]
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block block_trunk_net_${index}_$step]
+            $net setSigType CLOCK
+            [$buffer findITerm X] connect $net
+            $buffer setLocation [expr {round($port_x + ($pin_x - $port_x) * $step / double($repeaters))}] \
+                [expr {round($port_y + ($pin_y - $port_y) * $step / double($repeaters))}]
+            $buffer setPlacementStatus PLACED
+        }
+        $iterm connect $net
+        lappend block_pins $iterm
+        puts "clock tree: [$iterm getName] on a trunk of $repeaters repeaters from [$port getName]"
+        incr index
+    }
+
+    # Delay the registers' tree at its root, so that from each block's pin
+    # the block's longest internal path ends no later than the registers'
+    # mean, with about 0.11 ns a sg13g2_buf_8 and a second pass on the
+    # measured step
+    if {[llength $held_block_pins]} {
+        detailed_placement
+        estimate_parasitics -placement
+        set step_ns 0.11
+        foreach pass {1 2} {
+            set means [register_means]
+            dict for {port_name loads} $root_loads {
+                set port [$block findBTerm $port_name]
+                set clock ""
+                set need -1.0
+                foreach entry $held_block_pins {
+                    lassign $entry iterm pin_port
+                    if {[$pin_port getName] ne $port_name} {
+                        continue
+                    }
+                    set pin [get_pins [$iterm getName]]
+                    set clock [get_name [lindex [get_property $pin clocks] 0]]
+                    set need [expr {max($need, [get_property $pin arrival_max_rise] + $block_latency
+                        + $block_clock_driver_delay + $block_root_margin - [dict get $means $clock])}]
+                }
+                set count [expr {int(ceil($need / $step_ns))}]
+                if {$count <= 0} {
+                    continue
+                }
+                lassign [$port getFirstPinLocation] found port_x port_y
+                set pins [lmap load $loads {get_pins [$load getName]}]
+                set mean_before [dict get $means $clock]
+                for {set stage 0} {$stage < $count} {incr stage} {
+                    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+                        -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]] \
+                        -buffer_name block_root_delay_${pass}_$stage -net_name block_root_delay_net_${pass}_$stage
+                    foreach load $loads {
+                        [$load getNet] setSigType CLOCK
+                    }
+                }
+                detailed_placement
+                estimate_parasitics -placement
+                set mean_after [dict get [register_means] $clock]
+                puts [format "clock tree: pass %d, %d sg13g2_buf_8 at the root of %s, registers' mean %.3f to %.3f ns, %.3f ns short before" \
+                    $pass $count $port_name $mean_before $mean_after $need]
+                set step_ns [expr {max(0.05, ($mean_after - $mean_before) / $count)}]
+            }
+        }
+    }
+    set mean_arrival [register_means]
 
     # Chain of sg13g2_buf_8 beside the pin, about 0.11 ns each at the slow corner,
     # ahead of the pin's own driver

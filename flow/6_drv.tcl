@@ -1,18 +1,18 @@
-# Electrical ECO, second session: add the chosen buffers on the routed
-# database and route only their nets again
-# The session reads the database as the grid stage wrote it, so that the
+# Electrical ECO, second session: add the chosen buffers and resize the
+# chosen cells on the routed database, and route only their nets again
+# The session reads the database as the clock-fix stage wrote it, so that the
 # detailed router reads back every wire that it keeps. A level with nothing
 # to repair passes through. The stage fails if a violation is left.
-set checkpoint $::env(OUT)/6_grid.odb
+set checkpoint $::env(OUT)/6_fix.odb
 set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
 source flow/drv_limits.tcl
 
 source $out/6_drv_edits.tcl
-if {![llength $drv_edits]} {
+if {![llength $drv_edits] && ![llength $drv_resizes]} {
     puts "drv: nothing to repair, database kept"
-    file copy -force $out/6_grid.odb $out/6_drv.odb
+    file copy -force $out/6_fix.odb $out/6_drv.odb
     file mtime $out/6_drv.odb [clock seconds]
     exit
 }
@@ -27,6 +27,24 @@ global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
+}
+
+# Resize the chosen cells
+set locations {}
+foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+}
+set resized {}
+foreach {name master_name} $drv_resizes {
+    dict set resized $name 1
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        utl::error FLW 77 "drv: $name or $master_name is not in the database"
+    }
+    if {![$inst swapMaster $master]} {
+        utl::error FLW 76 "drv: $name cannot take $master_name"
+    }
 }
 
 # Add each buffer in front of its loads
@@ -60,10 +78,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Legalize only the new cells
+# Legalize only the new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before [$inst getName]] && ![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -75,10 +93,12 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Route again the nets of the new buffers, which include the nets that they split
+# Route again the nets of the new buffers, which include the nets that they
+# split, and of the resized cells and any cell that the legalizer moved
 set nets {}
 foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
+    if {![dict exists $before [$inst getName]] || [dict exists $resized [$inst getName]]
+            || [$inst getLocation] ne [dict get $locations [$inst getName]]} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -92,7 +112,7 @@ foreach net [dict values $nets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "drv: $buffers buffers added, [dict size $nets] nets to route again"
+puts "drv: $buffers buffers added, [dict size $resized] cells resized, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/6_drv_congestion.rpt {*}$route_flags
 
 set_thread_count $::env(NUM_THREADS)

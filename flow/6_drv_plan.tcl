@@ -1,4 +1,5 @@
-# Electrical ECO, first session: choose the buffers on the extracted routes
+# Electrical ECO, first session: choose the buffers and resizes on the
+# extracted routes
 # The ECO stage routes every signal net again after its own repair_design has
 # judged the changed nets on placement estimates, and its reroute can take a
 # net over a limit: in run 36 two pins of g_sram[3] ended at 68 fF against
@@ -8,7 +9,7 @@
 # session that the detailed router cannot read back (DRT-1010 and 500,000
 # violations in run 37), so the stage's second session applies the edits to
 # the database as it was written.
-set checkpoint $::env(OUT)/6_grid.odb
+set checkpoint $::env(OUT)/6_fix.odb
 set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
@@ -83,8 +84,25 @@ foreach name $pins {
     puts "drv: [$net getName] ($name): [llength $sinks] loads behind [llength $groups] ${cell}"
 }
 
+# Clock leaves to resize, where the level names them
+set resizes {}
+if {[file exists flow/$design/6_drv.tcl]} {
+    source flow/$design/6_drv.tcl
+}
+if {[info exists drv_clock_leaves]} {
+    foreach inst [$block getInsts] {
+        if {[regexp $drv_clock_leaves [$inst getName]] && [[$inst getMaster] getName] ne $drv_clock_leaf_master} {
+            lappend resizes [$inst getName] $drv_clock_leaf_master
+        }
+    }
+    puts "drv: [expr {[llength $resizes] / 2}] clock leaves to resize to $drv_clock_leaf_master"
+}
+
 set handle [open $out/6_drv_edits.tcl w]
-puts $handle "# Electrical ECO buffers of $design, written by flow/6_drv_plan.tcl: cell, location in um, load pins"
+puts $handle "# Electrical ECO of $design, written by flow/6_drv_plan.tcl"
+puts $handle "# Buffers: cell, location in um, load pins"
 puts $handle [list set drv_edits $edits]
+puts $handle "# Resized cells: instance, master"
+puts $handle [list set drv_resizes $resizes]
 close $handle
-puts "drv: [llength $edits] buffers to add"
+puts "drv: [llength $edits] buffers to add, [expr {[llength $resizes] / 2}] cells to resize"

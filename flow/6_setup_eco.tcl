@@ -6,7 +6,7 @@ source flow/load.tcl
 set_propagated_clock [all_clocks]
 
 source $out/6_setup_edits.tcl
-if {![llength $setup_edits]} {
+if {![llength $setup_edits] && ![llength $setup_hold_edits]} {
     puts "setup eco: nothing to resize, database kept"
     file copy -force $out/6_drv.odb $out/6_setup.odb
     file mtime $out/6_setup.odb [clock seconds]
@@ -37,9 +37,22 @@ foreach {name master_name} $setup_edits {
     }
     lappend resized $inst
 }
+# Hold delay cells in front of their endpoints
+set index 0
+foreach edit $setup_hold_edits {
+    lassign $edit cell x y load_names
+    set loads [lmap name $load_names {sta::find_pin $name}]
+    if {"" in $loads || "NULL" in $loads} {
+        utl::error FLW 81 "setup eco: no timing pin among $load_names"
+    }
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+        -buffer_name setup_hold_$index -net_name setup_hold_$index
+    incr index
+}
+
 set locked {}
 foreach inst [$block getInsts] {
-    if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $locations [$inst getName]] && $inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -51,11 +64,12 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# The nets of the resized cells are routed again, and the nets of any cell
-# that the legalizer moved, which can only be a resized one
+# The nets of the resized and new cells are routed again, and the nets of any
+# cell that the legalizer moved, which can only be one of those
 set nets {}
 foreach inst [$block getInsts] {
-    if {$inst in $resized || [$inst getLocation] ne [dict get $locations [$inst getName]]} {
+    if {![dict exists $locations [$inst getName]] || $inst in $resized
+            || [$inst getLocation] ne [dict get $locations [$inst getName]]} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -69,7 +83,7 @@ foreach net [dict values $nets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "setup eco: [llength $resized] cells resized, [dict size $nets] nets to route again"
+puts "setup eco: [llength $resized] cells resized, $index hold delay cells added, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/6_setup_congestion.rpt {*}$route_flags
 
 set_thread_count $::env(NUM_THREADS)

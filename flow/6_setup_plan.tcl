@@ -9,12 +9,31 @@ source flow/load.tcl
 set_propagated_clock [all_clocks]
 
 set edits_file $out/6_setup_edits.tcl
+set hold_edits {}
 proc write_edits {edits reason} {
     set handle [open $::edits_file w]
     puts $handle "# Setup ECO edits of $::design, written by flow/6_setup_plan.tcl: $reason"
+    puts $handle "# Resized cells: instance, master"
     puts $handle [list set setup_edits $edits]
+    puts $handle "# Hold delay cells: cell, location in um, load pins"
+    puts $handle [list set setup_hold_edits $::hold_edits]
     close $handle
-    puts "setup eco: [expr {[llength $edits] / 2}] cells to resize, $reason"
+    puts "setup eco: [expr {[llength $edits] / 2}] cells to resize, [llength $::hold_edits] hold delay cells, $reason"
+}
+
+# Hold delay cells, after any resizing, for a level that sets a hold margin
+# The electrical stage judges its buffers on placement estimates before they
+# are routed, and in run 42 its routed buffer on the input stage's fanout
+# took one endpoint to -0.157 ns of hold. This session sees the routed wires.
+source flow/hold_cells.tcl
+proc repair_hold {} {
+    if {![info exists ::setup_hold_margin]} {
+        return
+    }
+    set ::hold_edits [hold_cells setup_hold $::setup_hold_margin $::setup_hold_cells $::setup_hold_setup_floor \
+        $::setup_hold_max_cells]
+    puts [format "setup eco: %d hold delay cells, hold %.3f ns, setup %.3f ns after them" \
+        [llength $::hold_edits] [worst_slack -min] [worst_slack -max]]
 }
 
 # Levels without settings pass through
@@ -39,6 +58,7 @@ set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacit
 puts [format "setup eco: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations before" \
     $setup_before $hold_before $electrical_before]
 if {$setup_before >= $setup_eco_floor} {
+    repair_hold
     write_edits {} [format "setup %.3f ns is over the floor of %.3f ns" $setup_before $setup_eco_floor]
     exit
 }
@@ -226,5 +246,6 @@ if {$hold_after < min($setup_eco_hold_floor, $hold_before)} {
 if {$electrical > $electrical_before} {
     utl::error FLW 53 "setup eco: the resizing adds slew or capacitance violations ($electrical_before to $electrical)"
 }
-write_edits $edits [format "setup %.3f to %.3f ns, hold %.3f to %.3f ns on the extracted wires" \
+repair_hold
+write_edits $edits [format "setup %.3f to %.3f ns, hold %.3f to %.3f ns by the resizing on the extracted wires" \
     $setup_before $setup_after $hold_before $hold_after]

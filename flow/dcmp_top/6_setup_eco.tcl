@@ -16,3 +16,10 @@ set setup_eco_max_moves 200
 # Hold at either corner may not fall under this after the resizing. A larger
 # driver on a setup path also speeds the short paths through it.
 set setup_eco_hold_floor 0.02
+
+# Hold delay cells after the resizing, smallest first
+# The margin is the slice's, which sign-off's extraction needed there.
+set setup_hold_margin 0.1
+set setup_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set setup_hold_setup_floor 0.1
+set setup_hold_max_cells 4

@@ -80,7 +80,13 @@ set tie_sharing {fanout 8 distance 40}
 set placement_anchors {u_core_reset.* rst_core_n}
 
 # Clock tree
-# The slices stay on the tree, which reads their latency from their timing views.
+# The slices' clock pins are held out of the tree builder and reached by a
+# trunk of their own. The core registers' tree then takes a delay chain at its
+# root, so that the slices' longest internal clock path, 4.28 ns at slow in
+# run 42's views, ends 0.05 ns ahead of the registers' mean before each pin's
+# own chain makes up the rest.
+set hold_blocks_out_of_tree 1
+set block_root_margin 0.05
 set early_macros {}
 set macro_clock_lead 0.0
 

@@ -56,9 +56,9 @@ stages() {
 views="openroad dcmp_slice flow/write_views.tcl;openroad dcmp_slice flow/write_views.tcl;openroad dcmp_slice flow/write_views.tcl;"
 gds="klayout dcmp_slice/7_final.gds;klayout dcmp_top/7_final.gds;"
 slice_all=$(stages dcmp_slice flow/dcmp_slice/2_floorplan.tcl flow/dcmp_slice/3_pdn.tcl flow/4_1_global_place.tcl \
-    flow/4_2_detail_place.tcl flow/5_cts.tcl flow/6_route.tcl flow/6_eco.tcl flow/6_clock_fix.tcl flow/6_grid.tcl flow/6_drv_plan.tcl flow/6_drv.tcl flow/6_setup_plan.tcl flow/6_setup_eco.tcl flow/7_final.tcl)
+    flow/4_2_detail_place.tcl flow/5_cts.tcl flow/6_route.tcl flow/6_eco.tcl flow/6_clock_fix.tcl flow/6_drv_plan.tcl flow/6_drv.tcl flow/6_setup_plan.tcl flow/6_setup_eco.tcl flow/7_final.tcl)
 top_all=$(stages dcmp_top flow/dcmp_top/2_floorplan.tcl flow/dcmp_top/3_pdn.tcl flow/4_1_global_place.tcl \
-    flow/4_2_detail_place.tcl flow/5_cts.tcl flow/6_route.tcl flow/6_eco.tcl flow/6_clock_fix.tcl flow/6_grid.tcl flow/6_drv_plan.tcl flow/6_drv.tcl flow/6_setup_plan.tcl flow/6_setup_eco.tcl flow/7_final.tcl)
+    flow/4_2_detail_place.tcl flow/5_cts.tcl flow/6_route.tcl flow/6_eco.tcl flow/6_clock_fix.tcl flow/6_drv_plan.tcl flow/6_drv.tcl flow/6_setup_plan.tcl flow/6_setup_eco.tcl flow/7_final.tcl)
 
 # 1. From nothing: every stage of both levels once
 scenario clean "yosys dcmp_slice;yosys dcmp_top;$slice_all$top_all$views$gds"
@@ -73,18 +73,18 @@ scenario dates ""
 # 4. The slice's routed database written again: the slice's later stages, its
 #    views with the same content, and both GDS; none of the top's stages
 touch "$build/dcmp_slice/6_route.odb"
-scenario slice_rerouted "$(stages dcmp_slice flow/6_eco.tcl flow/6_clock_fix.tcl flow/6_grid.tcl flow/6_drv_plan.tcl flow/6_drv.tcl flow/6_setup_plan.tcl flow/6_setup_eco.tcl flow/7_final.tcl)$views$gds"
+scenario slice_rerouted "$(stages dcmp_slice flow/6_eco.tcl flow/6_clock_fix.tcl flow/6_drv_plan.tcl flow/6_drv.tcl flow/6_setup_plan.tcl flow/6_setup_eco.tcl flow/7_final.tcl)$views$gds"
 
 # 5. As 4, with the top's clock-fix database missing and its final stage's
 #    inputs changed: the top's last two stages, not its floorplan
 rm "$build/dcmp_top/6_fix.odb"
 echo changed >> "$build/dcmp_top/stamps/7_final"
 touch "$build/dcmp_slice/6_route.odb"
-scenario top_fix_missing "$(stages dcmp_slice flow/6_eco.tcl flow/6_clock_fix.tcl flow/6_grid.tcl flow/6_drv_plan.tcl flow/6_drv.tcl flow/6_setup_plan.tcl flow/6_setup_eco.tcl flow/7_final.tcl)$views$(stages dcmp_top flow/6_clock_fix.tcl flow/6_grid.tcl flow/6_drv_plan.tcl flow/6_drv.tcl flow/6_setup_plan.tcl flow/6_setup_eco.tcl flow/7_final.tcl)$gds"
+scenario top_fix_missing "$(stages dcmp_slice flow/6_eco.tcl flow/6_clock_fix.tcl flow/6_drv_plan.tcl flow/6_drv.tcl flow/6_setup_plan.tcl flow/6_setup_eco.tcl flow/7_final.tcl)$views$(stages dcmp_top flow/6_clock_fix.tcl flow/6_drv_plan.tcl flow/6_drv.tcl flow/6_setup_plan.tcl flow/6_setup_eco.tcl flow/7_final.tcl)$gds"
 
 # 6. A script of both levels changed in content: both levels from that stage
 echo "# changed" >> "$work/copy/flow/6_eco.tcl"
-scenario eco_script "$(stages dcmp_slice flow/6_eco.tcl flow/6_clock_fix.tcl flow/6_grid.tcl flow/6_drv_plan.tcl flow/6_drv.tcl flow/6_setup_plan.tcl flow/6_setup_eco.tcl flow/7_final.tcl)$views$(stages dcmp_top flow/6_eco.tcl flow/6_clock_fix.tcl flow/6_grid.tcl flow/6_drv_plan.tcl flow/6_drv.tcl flow/6_setup_plan.tcl flow/6_setup_eco.tcl flow/7_final.tcl)$gds"
+scenario eco_script "$(stages dcmp_slice flow/6_eco.tcl flow/6_clock_fix.tcl flow/6_drv_plan.tcl flow/6_drv.tcl flow/6_setup_plan.tcl flow/6_setup_eco.tcl flow/7_final.tcl)$views$(stages dcmp_top flow/6_eco.tcl flow/6_clock_fix.tcl flow/6_drv_plan.tcl flow/6_drv.tcl flow/6_setup_plan.tcl flow/6_setup_eco.tcl flow/7_final.tcl)$gds"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
