@@ -1165,10 +1165,12 @@ the stack a pitch away. A sg13g2_buf_16 of the clock tree takes 20 to 70 uW in
 either sizing workload, so three or four of them on one rail beside a stack
 overload it, although the grid as a whole has ample room. Run 37's tree did
 this at two stacks (118% and 112% of the bar). Wider straps would give more
-cuts, but at 6 um they cost the slice 0.25 ns of routed setup (run 17). The
-grid ECO stage therefore moves the heaviest cells off any stack over 85% of
-its bar in the grid analysis, an even number of rows to a rail with room,
-after the clock-fix stage (``flow/grid_moves.py``, ``flow/6_grid.tcl``).
+cuts, but at 6 um they cost the slice 0.25 ns of routed setup (run 17). Run
+38 therefore moved the heaviest cells off any stack over 85% of its bar in
+the grid analysis, an even number of rows to a rail with room, in a grid ECO
+stage after the clock-fix stage. That stage and its moves are kept in
+``eco/`` for the layout of run 38 (``eco/README.rst``), and the build of the
+latch design has no such stage.
 
 Sizing estimates
 ~~~~~~~~~~~~~~~~

@@ -444,11 +444,12 @@ RTL of both levels and froze it again, as of commit 052daa3. Its slice input
 queue of 96 words in latches is laid out by a new run of both levels, because
 a change of the queue's size cannot be carried as an ECO on a routed
 database. No metal or placement ECO can add the 7,680 latches by which it
-exceeds the 36-word queue of runs 37 and 38. That run has not finished. Runs
-40 and 41 routed the slice but did not take it through the ECO stages, and
-the top of this RTL has not been laid out (``runs/latch_queue_run.rst``). A later change to ``rtl/`` is made as an ECO,
-with the frozen RTL and scripts left as they are so that ``make`` rebuilds the
-frozen database.
+exceeds the 36-word queue of runs 37 and 38. Before the top of that RTL was
+laid out, the link FIFO's publication was mended (commit 5021a0d, review row
+F1), so the top's RTL is frozen as of that commit and the slice's as of
+052daa3. Run 43 lays out both (``runs/latch_signoff_run.rst``). A later change
+to ``rtl/`` is made as an ECO, with the frozen RTL and scripts left as they
+are so that ``make`` rebuilds the frozen database.
 
 The outline follows from the areas measured at the first freeze, at 56%
 utilization once routed. The synthesized areas leave out the buffers that ABC

@@ -1053,6 +1053,24 @@ without its reset (``frame_crc.sv:104``), and the core reset taken out of the
 clock gate enable of ``MAP`` entry 20 (``reg_file.sv:90``). The slice's draw
 had none of either kind.
 
+On commit d343412, the first with the link FIFO's mend and the
+``reset_publish`` run, CI ran ``make ci`` on a clean clone beside a layout
+run. The top caught 27 of 30 mutants over all modules (90.0%, 86.7% by the
+design's own bench alone) and 18 of 20 in control logic (90.0%), with one set
+aside by rule and two in control logic proved equivalent and replaced. Its
+survivors are ``frame_crc.sv:151`` (``payload_last`` without reset),
+``clock_gate.sv:9`` (a word entry's gate clock inverted),
+``residual_unmap.sv:60`` (``flush`` stuck at 0 in ``residual_valid``),
+``link_fifo.sv:390`` (``read_select`` without reset) and
+``line_predictor.sv:120``. The slice caught 29 of 30 (96.7%) and 17 of 20 in
+control logic (85.0%), with ``line_predictor.sv:170``, ``slice_input.sv:109``,
+``mbist_collar.sv:42`` and ``rice_unpacker.sv:125`` alive. Coverage: slice
+99.46% of lines and 99.25% of branches, top 98.10% and 96.96%. Only
+``link_fifo.sv:390`` was examined: a core reset clears ``core_settled``, so
+the first ``clk_core`` edge after it sets ``read_select`` through the clear
+before any entry can be read, and the mutant changes no port. That rests on
+reasoning, not on a proof.
+
 The top's ``scan_capture`` run is an ``[[extra_bench]]``, which sign-off leaves
 out at a release. On commit 59f504e the design's own bench alone caught 26 of
 30 mutants over all modules (86.7%) and 18 of 20 in control logic (90.0%), on
@@ -1482,10 +1500,23 @@ resizing), ``FLW-0053`` (added slew or capacitance violations) and
 ``flow/6_setup_plan.tcl``. Each exited with 1. The lines and the printed
 errors are in ``runs/setup_eco.rst``.
 
+Hold delay cells
+~~~~~~~~~~~~~~~~
+
+The setup stage's hold cells (``flow/hold_cells.tcl``) stop on two misses, and
+each was seen to fail once on run 42's final slice database with its extracted
+wires, from a scratch script outside the repository. A margin of 10 ns with
+one cell allowed gave ``FLW-0079`` (``stage_data[45]_reg/D stays under the
+hold margin after 1 delay cells``), and a setup floor of 100 ns gave
+``FLW-0078`` at the first cell. The checks of the electrical stage's resizes
+(``FLW-0076``, ``FLW-0077``), of the setup stage's delay cells (``FLW-0081``)
+and of the top's block clock pins (``FLW-0080``) have not been seen to fail.
+
 Grid ECO
 ~~~~~~~~
 
-The grid ECO stage's checks of its moves file were each seen to fail once, on
+The grid ECO stage is now outside the build, in ``eco/`` with the layout of
+run 38 that it served. Its checks of its moves file were each seen to fail once, on
 run 37's ``6_fix.odb`` of the slice, with one changed field in a scratch copy
 of run 37's moves file (now ``eco/flow/dcmp_slice/grid_moves.tcl``): a starting x of 2368.9 instead of
 2368.8 gave ``FLW-0071`` (the cell is not where the moves were written), and

@@ -1,18 +1,18 @@
 name,figure,value
 dcmp_slice,bench_samples_per_cycle,2
 dcmp_slice,bench_slice_latency_cycles,6
-dcmp_slice,cell_area_um2,970347
+dcmp_slice,cell_area_um2,1.01924e+06
 dcmp_slice,core_area_um2,2.32471e+06
 dcmp_slice,die_area_um2,2.39175e+06
 dcmp_slice,excepted_endpoints,0
 dcmp_slice,exceptions,7
-dcmp_slice,hold_slack_ns,-0.162272
+dcmp_slice,hold_slack_ns,0.050967
 dcmp_slice,period_ns,8.51
-dcmp_slice,power_mw,24.7065
-dcmp_slice,setup_slack_ns,0.07561
+dcmp_slice,power_mw,24.738
+dcmp_slice,setup_slack_ns,0.049719
 dcmp_slice,synth_cells,50115
 dcmp_slice,timed_endpoints,55203
-dcmp_slice,wire_length_um,5.11696e+06
+dcmp_slice,wire_length_um,5.08515e+06
 dcmp_top,bench_samples_per_cycle,2
 dcmp_top,cell_area_um2,709978
 dcmp_top,core_area_um2,1.14099e+07
