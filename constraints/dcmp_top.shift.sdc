@@ -52,8 +52,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # The pin is synchronized into the core domain, so only a bound of one link period applies
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports test_mbist_en]
 set_false_path -hold -from [get_ports test_mbist_en]
-# The zero delay only names its clock; the bound above times it
-set_input_delay {*}$core 0.0 [get_ports test_mbist_en]
+# The zero delay only names its clock, with no reference pin, whose latency
+# would count against the bound: the core registers' 6.6 ns at slow in run 43
+# left 1.4 ns of it
+set_input_delay -clock clk_core 0.0 [get_ports test_mbist_en]
 
 # Every other port at half the shift period, on the clock of its logic
 set link_ports [get_ports {link_data[*] link_valid test_scan_in[0] test_scan_in[1]}]

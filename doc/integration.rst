@@ -10,14 +10,15 @@ west edge, the four sample streams leave toward the beamformer on the east
 edge, and the register port and test pins sit on the south edge. The supply
 taps are on the north edge.
 
-These notes describe the last finished layout, which is of commit 7ac3381.
-The design on the main branch has since changed the slice's input queue to 96
+These notes describe the layout of commit 7ac3381 in their tables. The
+design on the main branch has since changed the slice's input queue to 96
 words in latch entries (commit 71c8ef4), so that the probe's traffic is
-delivered whole. Run 42 laid its slice out to GDS and views, which sign-off
-passes but for one hold endpoint and the word latches' clock slew
-(``signoff/pending``), and built its top on them without finishing
-(``runs/gate_tree_run.rst``). No hand-off views exist for that design, and
-everything below is of commit 7ac3381. The ports, pins, clocks,
+delivered whole, and mended the link FIFO's publication (commit 5021a0d).
+Run 43 (commit d343412, ``runs/latch_signoff_run.rst``) laid out both levels
+of that design, and its slice gives ``SIGNOFF PASS dcmp_slice: 30 passed``.
+The README gives the state of its top, its sign-off and its hand-off. The
+tables below were not refreshed from run 43's reports, and everything below
+is of commit 7ac3381 unless a paragraph names run 43. The ports, pins, clocks,
 modes and registers are the same in both. Commit 7ac3381 is release 1.3 with
 a repaired RTL: the slice's input queue holds 36 words and 16
 headers, which drops frames in some orders of the probe's traffic, ``reg_ack`` is held off while the core domain is in reset, and every
@@ -79,13 +80,14 @@ The flow takes both levels from the RTL to GDS: synthesis, floorplan with the
 scan swap, power grid, placement with scan stitching, clock tree with timing
 repair, global routing with repair, detailed routing with antenna repair, an
 ECO stage that repairs on the extracted routes and routes again, a clock-fix
-stage that buffers clock pins of high slew, a grid ECO that moves the cells
-that overload a rail's via stack in the grid analysis (slice only), an
-electrical ECO that buffers each
-pin over its fanout, capacitance or slew limit on the extracted routes and
-routes only the buffers' nets again, a setup ECO that resizes cells on the
+stage that buffers clock pins of high slew, an electrical ECO that buffers
+each pin over its fanout, capacitance or slew limit on the extracted routes,
+resizes a level's named clock leaves, and routes only the changed cells' nets
+again, a setup ECO that resizes cells and adds hold delay cells on the
 extracted routes and routes only their nets again, fill and the GDS. The
-grid, electrical and setup ECOs pass through where they find nothing to mend. The
+electrical and setup ECOs pass through where they find nothing to mend. Run
+38's layout also had a grid ECO stage after the clock fix, which is now in
+``eco/``. The
 slice's abstract and per-corner Liberty are written from the routed slice, and
 the top is built against them. The sign-off verdicts, the figures and what
 stays open are in the README and in ``signoff/pending``. Each run is recorded

@@ -29,7 +29,7 @@ def parse_cells(liberty_path):
                 cells[name]["functions"][pin] = match.group(1)
             if stripped.startswith("test_cell"):
                 test_depth = depth
-            match = re.match(r'(clear|preset|clocked_on|next_state)\s*:\s*"([^"]*)"', stripped)
+            match = re.match(r'(clear|preset|clocked_on|next_state|enable|data_in)\s*:\s*"([^"]*)"', stripped)
             if match and test_depth is None:
                 cells[name]["ff"][match.group(1)] = match.group(2)
         depth += line.count("{") - line.count("}")
@@ -52,7 +52,15 @@ def model(name, cell):
     for pin, direction in cell["pins"]:
         lines.append(f"    {direction} {pin};")
     ff = cell["ff"]
-    if ff:
+    if ff and "enable" in ff:
+        lines.append("    reg IQ;")
+        lines.append("    wire IQN = ~IQ;")
+        clear = expression(ff.get("clear", "0"))
+        lines.append(f"    wire clear_now = {clear};")
+        lines.append("    always @*")
+        lines.append("        if (clear_now) IQ = 1'b0;")
+        lines.append(f"        else if ({expression(ff['enable'])}) IQ = {expression(ff['data_in'])};")
+    elif ff:
         lines.append("    reg IQ;")
         lines.append("    wire IQN = ~IQ;")
         clear = expression(ff.get("clear", "0"))
