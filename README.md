@@ -16,7 +16,8 @@ the top's last stages with e0d2e23's Makefile), drawn from its GDS. The
 routed slice of the design on the main branch, drawn from run 43's GDS by the
 Makefile's picture rule (`flow/gds_image.py`), is
 `doc/images/dcmp_slice_latch_routed.png`: the word store fills the western
-58% of the slice and the four SRAMs the east. The routed slice of run 37 is in
+58% of the slice and the four SRAMs the east. Run 43's routed top, drawn by
+the same script from its GDS, is `doc/images/dcmp_top_latch_routed.png`. The routed slice of run 37 is in
 `doc/images/dcmp_slice_routed.png`. The placed pictures and
 `doc/images/dcmp_top_eco_region.png` (the ECO's new cells of release 1.3) are
 older and were not drawn again.
@@ -134,9 +135,11 @@ BIST flushed and that is offered again after the run, and the fault that
 keeps the output register's valid bit through the flush
 (`tests/faults/output_valid_kept_at_flush.patch`) fails the bench at both
 levels. The mutants that survive are listed under Weaknesses. CI (`.ci/run`)
-passed with an empty home folder on a clean clone of commit d343412, the last
-that changes a file of the RTL, benches or flow, in 3,146 s beside the layout
-run.
+passed with an empty home folder on a clean clone of commit d343412 in
+3,146 s beside the layout run. The later commits change documents, records,
+the pending list and a picture, the shift constraints of the top, with which
+the top's early sign-off (part of CI) passes, and the grid analysis's cell
+models, which CI does not run.
 
 The table gives release 1.3's figures (run 33, commit 9b1dbdd, the slice's
 are release 1.2's), those of the 36-word repair (run 38, slice of commit
