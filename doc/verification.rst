@@ -501,8 +501,8 @@ from three random starts and from all ones.
        later key and predicted firings required, the first key frame after
        the short reset included
    * - ``reset_publish``
-     - 146 episodes, each at the line depth of the earlier ones: frames bring
-       the link FIFO's pointers to 57, then a frame of 20 payload words
+     - 146 episodes, in each of which frames bring the link FIFO's pointers
+       to 57, then a frame of 20 payload words
        (entries 57 to 63 and 0 to 3, across the pointers' wrap) and one of a
        single word. ``rst_link_n`` falls 60.25 to 96.25 ns after the
        ``clk_link`` edge that takes the second frame's trailer, in 0.5 ns
