@@ -558,7 +558,8 @@ is the placed standard-cell and macro area over the partition's core area.
      - Slice from its electrical stage with sg13g2_buf_16 latch clock leaves
        and hold cells in the setup stage, signed off (``SIGNOFF PASS
        dcmp_slice: 30 passed``); top with the link FIFO's mend, slices held
-       out of its tree builder, to GDS; its sign-off stopped unfinished
+       out of its tree builder, to GDS; its sign-off stopped in the mutant
+       check, with slack failed on one shift item
      - +0.050 (slice, sign-off), +0.067 (top, final stage)
      - 0
      - +0.051 at fast (slice, sign-off), +0.083 (top, final stage)

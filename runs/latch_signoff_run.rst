@@ -244,13 +244,13 @@ was not measured at the top.
 Sign-off of the top and the project's checks
 --------------------------------------------
 
-The top's sign-off started at 13:03 and was still in its DRC, LVS, IR,
-``rtl`` and mutant checks at the stop, about 45 minutes later. Its other checks had
-ended:
+The top's sign-off started at 13:03 and was still in its mutant check at
+the stop, about 45 minutes later. Its other checks had ended:
 
-- 22 passed, among them ``clocks`` (33 of 33, port skew), ``crossings`` (11
-  of 11), ``equiv``, ``gatesim`` (24 of 24), ``electrical``, ``routing``,
-  ``power``, ``antenna``, ``constrained``, ``exceptions`` and ``sdc``.
+- 26 passed, among them ``drc`` (2,164 s), ``lvs``, ``rtl``, ``ir``,
+  ``clocks`` (33 of 33, port skew), ``crossings`` (11 of 11), ``equiv``,
+  ``gatesim`` (24 of 24), ``electrical``, ``routing``, ``power``,
+  ``antenna``, ``constrained``, ``exceptions`` and ``sdc``.
 - ``slack`` failed on one of 57 items: setup in shift mode at slow,
   -0.618 ns from ``test_mbist_en`` to ``u_mbist_sync.stage1_reg``. The bound
   is ``set_max_delay 8.0 -ignore_clock_latency``, but the port's zero input
@@ -311,6 +311,7 @@ order so that ``make`` does not route the top again.
 Not run
 -------
 
-``make flow-timing``, ``make handoff``, the whole top sign-off with the
-changed shift constraints, the grid analysis to its end, and a clean
+``make flow-timing``, ``make handoff``, the top's mutant check, the whole
+top sign-off with the changed shift constraints, the grid analysis to its
+end, and a clean
 ``make signoff`` of the main branch from an empty build folder.

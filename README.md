@@ -80,9 +80,9 @@ byte.
 this stop.** The top's flow ends at +0.067 ns of setup at slow and +0.083 ns
 of hold at fast with its own constraints, with 1,186 hold delay cells from the
 setup stage (984 of them at the link FIFO's entries). `make -j2 signoff` of
-run 43 signed the top off in the background and was still in its DRC, LVS,
-IR, `rtl` and mutant checks at the stop. Its other 22 checks had passed,
-among them `clocks` (port skew), `crossings` (11 of 11, with the mend's
+run 43 signed the top off in the background and was still in its mutant
+check at the stop. Its other 26 checks had passed, among them `drc`, `lvs`,
+`rtl`, `ir`, `clocks` (port skew), `crossings` (11 of 11, with the mend's
 `core_running`), `equiv`, `gatesim` (24 of 24), `electrical`, `routing`,
 `power` and `antenna`, but `slack` failed on one item: setup in shift mode at
 slow, -0.618 ns from `test_mbist_en` to `u_mbist_sync.stage1_reg`. The shift
@@ -166,8 +166,8 @@ rests on the typical SRAM Liberty and is an estimate.
 
 Open:
 - The top's sign-off: run 43's `make -j2 signoff` was stopped in the top's
-  DRC, LVS, IR, `rtl` and mutant checks, with `slack` failed on the shift
-  constraint of `test_mbist_en`, since changed. The top is not signed off,
+  mutant check, with `drc`, `lvs`, `rtl`, `ir` and 22 other checks passed and
+  `slack` failed on the shift constraint of `test_mbist_en`, since changed. The top is not signed off,
   and `runs/signoff.csv` still holds run 37's top.
 - Flat timing: -0.050 ns at slow in functional mode, recovery from the top's
   core reset synchronizer into slice 3, because the top aligns the slices'
