@@ -287,8 +287,10 @@ Project checks on the final netlists and databases:
    * - Grid analysis
      - Stopped at its cell models: ``tests/grid/cell_models.py`` wrote no
        latch and failed on the latch cells' Liberty (``KeyError:
-       'clocked_on'``). It now writes latch models; its run again had not
-       finished at the stop
+       'clocked_on'``). It now writes latch models. Run again by ``make
+       grid-analysis``: ``GRID FAIL``, a slice VSS via stack at (3,050.6,
+       415.8) at 131.3% of the bar on Via1 to Via4, and the top's VDD drop
+       1.127% against its 1.0% share (1.408% in all, VSS 0.900%), estimates
 
 The flat miss comes from the tree stage's rule: each slice's pin is placed so
 that the slice's longest internal clock path ends at the top's registers'
@@ -312,6 +314,5 @@ Not run
 -------
 
 ``make flow-timing``, ``make handoff``, the top's mutant check, the whole
-top sign-off with the changed shift constraints, the grid analysis to its
-end, and a clean
+top sign-off with the changed shift constraints, and a clean
 ``make signoff`` of the main branch from an empty build folder.

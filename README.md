@@ -99,7 +99,11 @@ netlist BIST (11 of 11), the four-state reset simulation (30 of 30) and the
 partition report (but for the two listed utilization misses: slice 69.7%, top
 57.0%) pass. The grid analysis first stopped on the latch cells, for which
 its zero-delay cell models had no latch (`tests/grid/cell_models.py` now
-writes them); its run again had not finished at the stop. The flat timing
+writes them). Run again, it gives `GRID FAIL` (estimates, typical power at
+1.25 times the peak workload, BIST): one slice VSS via stack at (3,050.6,
+415.8) carries 131.3% of the current bar on Via1 to Via4, and the top's own
+VDD drop is 1.127% against its 1.0% share, for 1.408% in all on VDD and
+0.900% on VSS against 2%. The flat timing
 fails: -0.050 ns at slow in functional mode, on the recovery paths from the
 top's core reset synchronizer (`u_core_reset.stage2_reg`, clocked at 6.62 ns)
 into slice 3's line-state registers (5.25 ns), which the slices' timing views
@@ -152,8 +156,8 @@ finish.
 | Setup, all three modes | Met at slow with OCV | Slice +0.104 ns, top +0.087 ns; met | Slice +0.070 ns, top +0.190 ns; met | Slice +0.050 ns at sign-off; top -0.618 ns in shift mode at sign-off (`test_mbist_en`, constraint since changed; 57 of 57 slack items pass with it, --only), +0.067 ns in the flow; not met | sign-off; flow stage report |
 | Hold, all three modes | Met at slow and fast | Slice +0.026 ns, top +0.035 ns; met | Slice +0.007 ns, top +0.015 ns (fast); met | Slice +0.051 ns at sign-off (fast); top +0.083 ns in the flow, and its sign-off's hold items pass; met at the slice | sign-off; flow stage report |
 | Flat timing across the hierarchy | Met in every mode at slow and fast | Setup +0.020 ns, hold +0.026 ns; met | Setup +0.019 ns, hold +0.015 ns; met | Setup -0.050 ns (func, slow, into slice 3), -0.618 ns (shift); not met | flat timing |
-| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160%, VSS 0.828%; met (estimate, typical power) | VDD 1.439%, VSS 0.900%; met (estimate, typical power) | Slice passes sign-off's `ir`; grid analysis not finished | grid analysis |
-| DC current density, every strap, via and tap | Under 70% of the technology limit at 1.25 times peak power | Worst 94.8% of that bar (run 28); met (estimate) | Worst 84.5% of that bar; met (estimate) | Not finished | grid analysis |
+| Static IR drop | 2% per rail at 1.25 times peak power | VDD 1.160%, VSS 0.828%; met (estimate, typical power) | VDD 1.439%, VSS 0.900%; met (estimate, typical power) | VDD 1.408%, VSS 0.900%, but the top's share 1.127% against 1.0% (estimate, typical power) | grid analysis |
+| DC current density, every strap, via and tap | Under 70% of the technology limit at 1.25 times peak power | Worst 94.8% of that bar (run 28); met (estimate) | Worst 84.5% of that bar; met (estimate) | Worst 131.3% of that bar (slice VSS via stack); not met (estimate) | grid analysis |
 | Slice latency | 7 cycles or fewer | 6 cycles (`FIGURE slice_latency_cycles`) | 6 cycles | 6 cycles (slice sign-off) | slice bench, latency run |
 | Slice throughput | 2 samples per cycle, 160 MS/s of need delivered whole | 2.00 at both levels (`FIGURE samples_per_cycle`) | 2.00; frames dropped in five orders of the stated traffic; not met | 2.00 at the slice's sign-off; every frame of orders A to E delivered (`make queue-orders`) | workload runs; queue-order run |
 | Utilization | 56%, setting the outline at RTL freeze | Slice 56.3%; top 55.6% of its own rows | Slice 67.3%; top 56.5%; not met | Slice 69.7%; top 57.0% of its rows; not met | partition report; flow stage report |
@@ -173,8 +177,10 @@ Open:
   core reset synchronizer into slice 3, because the top aligns the slices'
   longest internal clock path, not their registers' mean, with its own
   registers. Mending it takes the top's tree stage again.
-- The grid analysis of run 43 (stopped first on the latch cells' models, then
-  by the stop), `make flow-timing` and `make handoff` of the latch design.
+- The grid analysis of run 43: one slice VSS via stack at 131.3% of the
+  current bar, and the top's VDD drop share 1.127% against 1.0% (estimates).
+  Run 38 needed a grid ECO for the same kind of stack.
+- `make flow-timing` and `make handoff` of the latch design have not run.
 - The slice's utilization: 69.7% of its frozen core after routing against the
   56% target (`utilization_dcmp_slice` in `signoff/pending`), and the top's,
   57.0% of its rows (`utilization_dcmp_top`).
